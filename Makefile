@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of the receiver
+# ----------------------------------------------------------------------
+SHELL      := /bin/bash
+BUILD      := build
+CONFIG     := signoff/orx_chip.toml
+THREADS    ?= 8
+
+.PHONY: test lock bench unit cases count early check-floorplan signoff
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+test: lock bench-signoff place early check-floorplan
+
+lock:
+	signoff lock
+
+bench-signoff:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# ----------------------------------------------------------------------
+# Testbench and unit tests
+# ----------------------------------------------------------------------
+bench:
+	bash tests/bench/run.sh
+
+unit:
+	bash tests/unit/lane/run.sh
+	bash tests/unit/comb/run.sh
+	bash tests/unit/infra/run.sh
+	bash tests/unit/core/run.sh
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------
+# Cell count of one unit
+# ----------------------------------------------------------------------
+UNIT ?= orx_core
+LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+count:
+	mkdir -p $(BUILD)/count
+	yosys -q -l $(BUILD)/count/$(UNIT).log -p "read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') --top $(UNIT); synth -top $(UNIT) -flatten; dfflibmap -liberty $(LIB); abc -liberty $(LIB); opt_clean; stat -liberty $(LIB)"
+	grep -E "Number of cells|Chip area" $(BUILD)/count/$(UNIT).log | tail -2
