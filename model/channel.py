@@ -19,13 +19,18 @@ FREQUENCY = np.where(np.arange(N) < 256, np.arange(N), np.arange(N) - N).astype(
 
 class Packet:
     # preamble carries the pilots alone, then data blocks of QPSK and pilots
-    def __init__(self, data_blocks, seed):
+    def __init__(self, data_blocks, seed, preamble_data=False):
         rng = np.random.default_rng(seed)
         self.data_blocks = data_blocks
         self.bits = rng.integers(0, 2, size=(data_blocks, len(DATA_BINS), 2))
         self.symbols = np.zeros((data_blocks + 1, N), dtype=complex)
         self.symbols[:, PILOT_BINS] = PILOT_VALUES
         self.symbols[1:, DATA_BINS] = (1 - 2 * self.bits[:, :, 0]) + 1j * (1 - 2 * self.bits[:, :, 1])
+
+        # data-bearing preamble, outside the interface specification
+        if preamble_data:
+            extra = rng.integers(0, 2, size=(len(DATA_BINS), 2))
+            self.symbols[0, DATA_BINS] = (1 - 2 * extra[:, 0]) + 1j * (1 - 2 * extra[:, 1])
 
     @property
     def length(self):

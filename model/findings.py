@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# findings.py  Design review findings shown on the model
+# ----------------------------------------------------------------------
+import os
+import sys
+import time
+
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "2")
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np  # noqa: E402
+
+from channel import BLOCK, DATA_BINS, FREQUENCY, Channel, Packet, nearest_candidate, packet_span  # noqa: E402
+from comb import candidate_ratio  # noqa: E402
+from gen_cases import matched_doppler  # noqa: E402
+from receiver import Receiver, llr_values, settings_word  # noqa: E402
+
+FS = 96000.0
+
+
+def run(packet, channel, settings, samples=None):
+    length = samples or packet_span(packet, channel.doppler, 64)
+    words = channel.receive_words(packet, length)
+    receiver = Receiver(settings)
+    receiver.feed_words(words, [0])
+    return receiver
+
+
+def block_llrs(receiver, packet):
+    blocks = len(receiver.blocks)
+    llr = np.array(llr_values(receiver.words)).reshape(blocks, len(DATA_BINS), 2)
+    errors = (llr < 0).astype(int) != packet.bits[:blocks]
+    return llr, errors
+
+
+def search_only(seed, doppler, carrier_ratio, preamble_data=False, count=16):
+    packet = Packet(1, seed, preamble_data=preamble_data)
+    channel = Channel(seed, doppler=doppler, snr_db=25.0)
+    settings = settings_word(count_m1=count - 1, carrier_ratio=carrier_ratio, data_blocks=1)
+    receiver = run(packet, channel, settings, samples=BLOCK + 20)
+    return receiver.packets[0]
+
+
+# ----------------------------------------------------------------------
+# R1 carrier Doppler in the search candidates
+# ----------------------------------------------------------------------
+def finding_r1(seeds):
+    doppler = 0.0043
+    near, _ = nearest_candidate(doppler, 16)
+    print("R1  Nearest candidate chosen, a = +0.43 %, fc/fs = 0.5 (48 kHz at 96 kHz), 16 candidates, SNR 25 dB")
+    print(f"    nearest candidate {near}; {len(seeds)} seeds x 4 elements")
+    print(f"    {'derotation':<22}{'nearest chosen':>16}{'chosen (all elements)':>28}")
+    for label, carrier in (("with (ratio 2048)", 2048), ("without (ratio 0)", 0)):
+        hits = 0
+        chosen = []
+        for seed in seeds:
+            best = search_only(seed, doppler, carrier)["best"]
+            hits += sum(b == near for b in best)
+            chosen.extend(best)
+        histogram = " ".join(f"{c}:{chosen.count(c)}" for c in sorted(set(chosen)))
+        print(f"    {label:<22}{hits:>10} / {4 * len(seeds):<5}{histogram:>28}")
+    print()
+
+
+# ----------------------------------------------------------------------
+# R2 pilot energy contrast across candidates
+# ----------------------------------------------------------------------
+def finding_r2(seeds):
+    doppler = 0.0043
+    near, _ = nearest_candidate(doppler, 16)
+    print("R2  Pilot energy across 16 candidates, a = +0.43 %, with derotation, SNR 25 dB")
+    print(f"    {'preamble':<16}{'E max / E min':>16}{'E max / E median':>20}{'nearest chosen':>18}")
+    for label, data in (("pilots only", False), ("data-bearing", True)):
+        ratios = []
+        medians = []
+        hits = 0
+        for seed in seeds:
+            packet = search_only(seed, doppler, 2048, preamble_data=data)
+            for e in range(4):
+                energy = np.array(packet["energy"][e], dtype=float)
+                ratios.append(energy.max() / energy.min())
+                medians.append(energy.max() / np.median(energy))
+            hits += sum(b == near for b in packet["best"])
+        print(f"    {label:<16}{min(ratios):>7.2f} to {max(ratios):<5.2f}{min(medians):>9.2f} to {max(medians):<6.2f}"
+              f"{hits:>10} / {4 * len(seeds)}")
+    print()
+
+
+# ----------------------------------------------------------------------
+# R3 residual CFO tracking
+# ----------------------------------------------------------------------
+def finding_r3(seeds, residuals):
+    print("R3  Residual CFO, ratio 1.0 (one candidate), forget_shift 3 (lambda 0.875), ten blocks, SNR 30 dB")
+    print("    CFO estimate in Hz (mean of elements and seeds) after block b; worst error over all elements")
+    print(f"    {'residual':>9}{'b=1':>8}{'b=2':>8}{'b=4':>8}{'b=10':>8}{'worst b=10':>12}"
+          f"{'within 2 Hz from b':>20}{'sign errors':>14}")
+    for residual in residuals:
+        estimates = []
+        errors = 0
+        bits = 0
+        for seed in seeds:
+            packet = Packet(10, 300 + seed)
+            channel = Channel(seed, cfo_hz=residual, snr_db=30.0)
+            receiver = run(packet, channel, settings_word(count_m1=0, llr_gain=1, forget_shift=3, data_blocks=10))
+            estimates.append(np.array(receiver.packets[0]["cfo"]) * FS / 2 ** 32)
+            _, wrong = block_llrs(receiver, packet)
+            errors += int(wrong.sum())
+            bits += wrong.size
+        estimates = np.concatenate(estimates, axis=1)
+        error = np.abs(estimates - residual).max(axis=1)
+        settled = next((b + 1 for b in range(10) if (error[b:] <= 2.0).all()), None)
+        mean = estimates.mean(axis=1)
+        print(f"    {residual:>6.0f} Hz{mean[0]:>8.2f}{mean[1]:>8.2f}{mean[3]:>8.2f}{mean[9]:>8.2f}{error[9]:>12.2f}"
+              f"{str(settled):>20}{errors:>8} / {bits}")
+    print()
+
+
+# ----------------------------------------------------------------------
+# R5 LLR scale against level and SNR
+# ----------------------------------------------------------------------
+def finding_r5(seeds):
+    print("R5  LLRs against level and SNR, one candidate, one block, llr_gain 1 (1/16), forget_shift 2")
+    print(f"    {'SNR':>6}{'level':>8}{'saturated':>11}{'mean |LLR|':>12}{'bit errors':>13}")
+    for snr in (10.0, 20.0):
+        for level in (0.0, -20.0):
+            saturated = []
+            magnitude = []
+            errors = 0
+            bits = 0
+            for seed in seeds:
+                packet = Packet(1, 500 + seed)
+                channel = Channel(seed, snr_db=snr, level_db=level)
+                receiver = run(packet, channel, settings_word(count_m1=0, llr_gain=1, data_blocks=1))
+                llr, wrong = block_llrs(receiver, packet)
+                saturated.append(np.mean((llr == 127) | (llr == -128)))
+                magnitude.append(np.abs(llr).mean())
+                errors += int(wrong.sum())
+                bits += wrong.size
+            print(f"    {snr:>3.0f} dB{level:>5.0f} dB{100 * np.mean(saturated):>9.1f} %{np.mean(magnitude):>12.1f}"
+                  f"{errors:>7} / {bits}")
+    print()
+
+
+# ----------------------------------------------------------------------
+# Ratio never refined: Doppler halfway between candidates
+# ----------------------------------------------------------------------
+def ratio_not_refined(seeds, blocks=12):
+    print(f"Ratio never refined: a = 0 with 16 candidates (ratio 1.0 halfway between 7 and 8, 0.067 % off), "
+          f"{blocks} blocks, SNR 25 dB, forget_shift 2")
+    print("    CFO error is the estimate less the residual that the chosen candidate leaves (about +-32 Hz)")
+    print(f"    {'block':>6}{'bit errors':>14}{'edge |f|>=192':>15}{'centre |f|<64':>15}{'CFO error Hz':>15}")
+    errors = np.zeros((blocks, 2), dtype=np.int64)
+    total = np.zeros(blocks, dtype=np.int64)
+    cfo_error = np.zeros(blocks)
+    chosen = []
+    frequency = np.abs(FREQUENCY[DATA_BINS])
+    for seed in seeds:
+        packet = Packet(blocks, 700 + seed)
+        channel = Channel(seed, snr_db=25.0)
+        receiver = run(packet, channel, settings_word(count_m1=15, llr_gain=1, data_blocks=blocks))
+        _, wrong = block_llrs(receiver, packet)
+        per_bin = wrong.sum(axis=2)
+        total += per_bin.sum(axis=1)
+        errors[:, 0] += per_bin[:, frequency >= 192].sum(axis=1)
+        errors[:, 1] += per_bin[:, frequency < 64].sum(axis=1)
+        result = receiver.packets[0]
+        residual = np.array([-0.5 * (1 - candidate_ratio(15, c) / 2 ** 22) * FS for c in result["best"]])
+        estimate = np.array(result["cfo"]) * FS / 2 ** 32
+        cfo_error = np.maximum(cfo_error, np.abs(estimate - residual).max(axis=1))
+        chosen.extend(result["best"])
+    bits = 768 * len(seeds)
+    for b in range(blocks):
+        print(f"    {b + 1:>6}{total[b]:>8} / {bits}{errors[b, 0]:>15}{errors[b, 1]:>15}{cfo_error[b]:>15.1f}")
+    print(f"    candidates chosen {sorted(set(chosen))} (worst CFO error over elements and seeds)")
+    print()
+
+
+# ----------------------------------------------------------------------
+# Cubic resampler near fs/2
+# ----------------------------------------------------------------------
+def resampler_edge(seeds):
+    print("Resampler near fs/2: Doppler matched exactly to a candidate, no CFO, SNR 30 dB, two blocks")
+    print(f"    {'ratio':>10}{'errors |f|<192':>17}{'errors |f|>=192':>18}")
+    frequency = np.abs(FREQUENCY[DATA_BINS])
+    for count, c in ((1, 0), (16, 4), (2, 1)):
+        doppler = 0.0 if count == 1 else matched_doppler(count - 1, c)
+        inner = outer = 0
+        for seed in seeds:
+            packet = Packet(2, 800 + seed)
+            channel = Channel(seed, doppler=doppler, snr_db=30.0)
+            receiver = run(packet, channel, settings_word(count_m1=count - 1, llr_gain=1, data_blocks=2))
+            _, wrong = block_llrs(receiver, packet)
+            per_bin = wrong.sum(axis=(0, 2))
+            inner += int(per_bin[frequency < 192].sum())
+            outer += int(per_bin[frequency >= 192].sum())
+        ratio = 1 / (1 + doppler)
+        print(f"    {ratio:>10.5f}{inner:>17}{outer:>18}   (of {768 * 2 * len(seeds)} bits)")
+    print()
+
+
+def main():
+    sections = {
+        "r1": lambda: finding_r1(range(1, 11)),
+        "r2": lambda: finding_r2(range(1, 6)),
+        "r3": lambda: finding_r3(range(1, 3), (5.0, 10.0, 20.0, 30.0)),
+        "r5": lambda: finding_r5(range(1, 4)),
+        "ratio": lambda: ratio_not_refined(range(1, 4)),
+        "edge": lambda: resampler_edge(range(1, 3)),
+    }
+    arguments = sys.argv[1:]
+    record = None
+    if "--record" in arguments:
+        record = arguments[arguments.index("--record") + 1]
+        arguments = [a for a in arguments if a not in ("--record", record)]
+        sys.stdout = open(record, "w")
+        print("// generated by model/findings.py: python3 model/findings.py --record " + record + "\n")
+    for name in arguments or list(sections):
+        start = time.time()
+        sections[name]()
+        print(f"    ({name}: {time.time() - start:.0f} s)", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
