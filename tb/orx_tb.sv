@@ -1,0 +1,1566 @@
+// ----------------------------------------------------------------------
+// orx_tb.sv  Self-checking chip testbench of the receiver
+// ----------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module orx_tb;
+  import orx_tb_pkg::*;
+
+  // ----------------------------------------------------------------------
+  // Chip
+  // ----------------------------------------------------------------------
+  logic        core_clk    = 1'b0;
+  logic        rst_core_n  = 1'b0;
+  logic        rst_smp_n   = 1'b0;
+  logic        rst_ring_n  = 1'b0;
+  logic        smp_clk     = 1'b0;
+  logic        smp_valid   = 1'b0;
+  logic        smp_sop     = 1'b0;
+  logic [1:0]  smp_elem    = 2'd0;
+  logic        smp_q       = 1'b0;
+  logic [15:0] smp_data    = 16'd0;
+  logic        ring_clk    = 1'b0;
+  logic        ring_in     = 1'b0;
+  logic        ring_update = 1'b0;
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [7:0]  scan_in     = 8'd0;
+  logic        bist_done;
+  logic        bist_fail;
+  logic        out_clk;
+  logic        out_valid;
+  logic        out_start;
+  logic [15:0] out_data;
+  logic        ring_out;
+  logic [3:0]  scan_out;
+
+  orx_chip dut (
+    .core_clk    (core_clk),
+    .rst_core_n  (rst_core_n),
+    .rst_smp_n   (rst_smp_n),
+    .rst_ring_n  (rst_ring_n),
+    .smp_clk     (smp_clk),
+    .smp_valid   (smp_valid),
+    .smp_sop     (smp_sop),
+    .smp_elem    (smp_elem),
+    .smp_q       (smp_q),
+    .smp_data    (smp_data),
+    .ring_clk    (ring_clk),
+    .ring_in     (ring_in),
+    .ring_update (ring_update),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .out_clk     (out_clk),
+    .out_valid   (out_valid),
+    .out_start   (out_start),
+    .out_data    (out_data),
+    .ring_out    (ring_out),
+    .scan_out    (scan_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run control and failure reporting
+  // ----------------------------------------------------------------------
+  string       test_name    = "";
+  int          seed         = 1;
+  int          failures     = 0;
+  int          checks       = 0;
+  real         deadline_ns  = 1.0e6;
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % int'(high - low + 1));
+  endfunction
+
+  function automatic real random_real(input real low, input real high);
+    return low + (high - low) * real'(random_next() % 100000) / 100000.0;
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 40)
+      $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
+    if (failures == 40)
+      $display("BENCH FAIL %s: further failures are counted only", test_name);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("%s: %0d checks, no failure", test_name, checks);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d failures in %0d checks", test_name, failures, checks);
+      $error("%s failed", test_name);
+      $finish;
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    forever begin
+      #(10000.0);
+      if ($realtime > deadline_ns) begin
+        fail($sformatf("watchdog: run still busy at %0.0f ns", deadline_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------
+  real core_period  = 8.474;
+  real smp_period   = 40.0;
+  real ring_period  = 100.0;
+  real core_phase   = 1.313;
+  real smp_phase    = 3.137;
+  real ring_phase   = 11.71;
+  bit  smp_stopped  = 1'b0;
+  longint cycle     = 0;
+
+  initial begin
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // smp_clk stops low and restarts with a full low phase
+  initial begin
+    #(smp_phase);
+    forever begin
+      #(smp_period / 2.0);
+      if (smp_clk || !smp_stopped)
+        smp_clk = ~smp_clk;
+    end
+  end
+
+  initial begin
+    #(ring_phase);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Case data
+  // ----------------------------------------------------------------------
+  localparam int SLOTS        = 4;
+  localparam int STIM_LINES   = 8192;
+  localparam int EXPECT_WORDS = 4096;
+  localparam int MAX_PACKETS  = 8;
+  localparam logic [127:0] STIM_EMPTY = {4{32'hdead_beef}};
+
+  logic [127:0] stim_mem   [SLOTS * STIM_LINES];
+  logic [15:0]  expect_mem [SLOTS * EXPECT_WORDS];
+  logic [31:0]  packet_mem [SLOTS * 2 * MAX_PACKETS];
+  logic [15:0]  best_mem   [SLOTS * MAX_PACKETS];
+  logic [39:0]  settings_mem [SLOTS];
+
+  string        case_name     [SLOTS];
+  int           case_lines    [SLOTS];
+  int           case_packets  [SLOTS];
+  int           packet_sop    [SLOTS][MAX_PACKETS];
+  int           packet_blocks [SLOTS][MAX_PACKETS];
+  int           packet_lines  [SLOTS][MAX_PACKETS];
+  int           packet_expect [SLOTS][MAX_PACKETS];
+
+  // packets.txt holds decimal numbers; read as hex, each digit is one nibble
+  function automatic int from_decimal_digits(input logic [31:0] value);
+    int result = 0;
+    for (int digit = 7; digit >= 0; digit--)
+      result = result * 10 + int'(value[4 * digit +: 4]);
+    return result;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string folder = {"tests/cases/", name, "/"};
+    logic [39:0] settings_file [1];
+    int words;
+
+    for (int line = 0; line < STIM_LINES; line++)
+      stim_mem[slot * STIM_LINES + line] = STIM_EMPTY;
+    for (int index = 0; index < 2 * MAX_PACKETS; index++)
+      packet_mem[slot * 2 * MAX_PACKETS + index] = 32'hffff_ffff;
+    settings_file[0] = 40'hff_ffff_ffff;
+
+    $readmemh({folder, "settings.hex"}, settings_file);
+    $readmemh({folder, "stim.hex"}, stim_mem, slot * STIM_LINES);
+    $readmemh({folder, "expect.hex"}, expect_mem, slot * EXPECT_WORDS);
+    $readmemh({folder, "packets.txt"}, packet_mem, slot * 2 * MAX_PACKETS);
+    $readmemh({folder, "best.hex"}, best_mem, slot * MAX_PACKETS);
+
+    case_name[slot]    = name;
+    settings_mem[slot] = settings_file[0];
+    case_lines[slot]   = 0;
+    while (case_lines[slot] < STIM_LINES && stim_mem[slot * STIM_LINES + case_lines[slot]] !== STIM_EMPTY)
+      case_lines[slot]++;
+
+    case_packets[slot] = 0;
+    words = 0;
+    for (int packet = 0; packet < MAX_PACKETS; packet++) begin
+      if (packet_mem[slot * 2 * MAX_PACKETS + 2 * packet] !== 32'hffff_ffff) begin
+        packet_sop[slot][packet]    = from_decimal_digits(packet_mem[slot * 2 * MAX_PACKETS + 2 * packet]);
+        packet_blocks[slot][packet] = from_decimal_digits(packet_mem[slot * 2 * MAX_PACKETS + 2 * packet + 1]);
+        packet_expect[slot][packet] = slot * EXPECT_WORDS + words;
+        words += WORDS_PER_BLOCK * packet_blocks[slot][packet];
+        case_packets[slot]++;
+      end
+    end
+    for (int packet = 0; packet < case_packets[slot]; packet++)
+      packet_lines[slot][packet] = (packet + 1 < case_packets[slot] ? packet_sop[slot][packet + 1] : case_lines[slot])
+                                   - packet_sop[slot][packet];
+
+    if (settings_file[0] === 40'hff_ffff_ffff || case_lines[slot] == 0 || case_packets[slot] == 0 || words > EXPECT_WORDS) begin
+      fail($sformatf("case %s: files missing or unreadable", name));
+      finish_run();
+    end
+    note($sformatf("case %s: settings %010h, %0d sample lines, %0d packets, %0d output words",
+                   name, settings_mem[slot], case_lines[slot], case_packets[slot], words));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Sample port driver
+  // ----------------------------------------------------------------------
+  // Queue word: {sop, elem[1:0], q, data[15:0]}
+  localparam int PORT_DEPTH = 16;
+
+  logic [19:0] port_queue [PORT_DEPTH];
+  int          port_head        = 0;
+  int          port_tail        = 0;
+  bit          port_hold        = 1'b0;
+  longint      port_words       = 0;
+  longint      port_samples     = 0;
+  real         port_last_q_ns   = 0.0;
+
+  logic [19:0] port_word;
+
+  always @(negedge smp_clk) begin
+    if (!port_hold && port_head != port_tail) begin
+      port_word = port_queue[port_head % PORT_DEPTH];
+      port_head++;
+      smp_valid <= 1'b1;
+      smp_sop   <= port_word[19];
+      smp_elem  <= port_word[18:17];
+      smp_q     <= port_word[16];
+      smp_data  <= port_word[15:0];
+      port_words++;
+      if (port_word[16] && port_word[18:17] == 2'd3)
+        port_samples++;
+    end else begin
+      smp_valid <= 1'b0;
+      smp_sop   <= 1'b0;
+      smp_elem  <= 2'd0;
+      smp_q     <= 1'b0;
+      smp_data  <= 16'd0;
+    end
+  end
+
+  always @(posedge smp_clk)
+    if (smp_valid && smp_q)
+      port_last_q_ns = $realtime;
+
+  task automatic push_word(input logic [19:0] word);
+    wait (port_tail - port_head < PORT_DEPTH);
+    port_queue[port_tail % PORT_DEPTH] = word;
+    port_tail++;
+  endtask
+
+  task automatic push_sample(input logic [127:0] line, input bit sop);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      push_word({sop && element == 0, 2'(element), 1'b0, line[127 - 32 * element -: 16]});
+      push_word({1'b0, 2'(element), 1'b1, line[111 - 32 * element -: 16]});
+    end
+  endtask
+
+  task automatic push_filler(input int count);
+    for (int index = 0; index < count; index++)
+      push_sample({random_next(), random_next(), random_next(), random_next()} & {8{16'h0fff}}, 1'b0);
+  endtask
+
+  // Returns once every queued word has been taken by the chip
+  task automatic port_drain();
+    wait (port_head == port_tail);
+    @(posedge smp_clk);
+    #0.1;
+  endtask
+
+  task automatic port_flush();
+    port_head = port_tail;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register ring and status poller
+  // ----------------------------------------------------------------------
+  bit          ring_poll          = 1'b0;
+  bit          ring_lock          = 1'b0;
+  bit          ring_active        = 1'b0;
+  bit          ring_bist_request  = 1'b0;
+  logic [39:0] host_settings      = SETTINGS_DEFAULT;
+  logic [95:0] ring_last_written  = '0;
+  bit          ring_chain         = 1'b0;
+  real         ring_update_ns     = 0.0;
+  int          ring_resets        = 0;
+  int          ring_accesses      = 0;
+
+  logic [55:0] status             = '0;
+  real         status_ns          = 0.0;
+  longint      status_count       = 0;
+  bit          search_seen        = 1'b0;
+  int          search_rises       = 0;
+  int          search_falls       = 0;
+  real         search_first_ns    = 0.0;
+  real         search_last_ns     = 0.0;
+  int          block_rises        = 0;
+
+  always @(negedge rst_ring_n) begin
+    ring_resets++;
+    ring_chain = 1'b0;
+  end
+
+  // A capture is read only when the access starts on the edge after the update
+  task automatic ring_access(input logic [95:0] data_in, output logic [95:0] data_out, output bit valid,
+                             input int lead = 0);
+    int  resets_before = ring_resets;
+    bit  chained;
+    real first_ns;
+
+    ring_active = 1'b1;
+    data_out    = '0;
+    for (int index = 0; index < lead + 96; index++) begin
+      @(negedge ring_clk);
+      if (index == 0) begin
+        first_ns = $realtime;
+        chained  = ring_chain && (first_ns - ring_update_ns) < ring_period;
+      end
+      if (index < 96)
+        data_out[index] = ring_out;
+      ring_in     = index >= lead ? data_in[index - lead] : 1'b0;
+      ring_update = 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_in     = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    ring_update_ns = $realtime;
+    #1.0;
+    ring_update = 1'b0;
+
+    valid      = chained && rst_ring_n && ring_resets == resets_before;
+    ring_chain = rst_ring_n && ring_resets == resets_before;
+    ring_accesses++;
+    ring_active = 1'b0;
+  endtask
+
+  function automatic logic [39:0] settings_read_back(input logic [39:0] written);
+    logic [39:0] value = written;
+    value[BIST_BIT] = 1'b0;
+    return value;
+  endfunction
+
+  task automatic status_seen(input logic [55:0] value, input real capture_ns);
+    bit busy = value[ST_SEARCH];
+    if (value[ST_BLOCK] && !status[ST_BLOCK])
+      block_rises++;
+    status    = value;
+    status_ns = capture_ns;
+    status_count++;
+    if (busy && !search_seen) begin
+      search_seen     = 1'b1;
+      search_first_ns = capture_ns;
+      search_rises++;
+    end
+    if (busy)
+      search_last_ns = capture_ns;
+    if (!busy && search_seen) begin
+      search_seen = 1'b0;
+      search_falls++;
+    end
+    check(value[ST_BIST_DONE] === bist_done || bist_edge_recent(capture_ns),
+          $sformatf("status bist_done %0b differs from the pad %0b", value[ST_BIST_DONE], bist_done));
+    check(value[ST_BIST_FAIL] === 1'b0, "status bist_fail set");
+  endtask
+
+  // One access: writes data_in, reads the capture of the previous update
+  task automatic ring_transfer(input logic [95:0] data_in, input int lead = 0);
+    logic [95:0] data_out;
+    logic [95:0] written = ring_last_written;
+    real         capture_ns = ring_update_ns;
+    bit          valid;
+
+    ring_access(data_in, data_out, valid, lead);
+    if (valid) begin
+      check(data_out[39:0] === settings_read_back(written[39:0]),
+            $sformatf("ring read back %010h, written %010h", data_out[39:0], written[39:0]));
+      status_seen(data_out[95:40], capture_ns);
+    end
+    ring_last_written = data_in;
+  endtask
+
+  logic [95:0] poll_word;
+
+  initial begin : poller
+    forever begin
+      wait (ring_poll && !ring_lock);
+      poll_word = {56'd0, host_settings};
+      if (ring_bist_request) begin
+        poll_word[BIST_BIT] = 1'b1;
+        ring_bist_request   = 1'b0;
+      end
+      ring_transfer(poll_word);
+    end
+  end
+
+  task automatic ring_take();
+    ring_lock = 1'b1;
+    wait (!ring_active);
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 1'b0;
+  endtask
+
+  // Settings are written, then read back by a second access
+  task automatic program_settings(input logic [39:0] settings);
+    ring_take();
+    host_settings = settings;
+    ring_transfer({56'd0, settings});
+    ring_transfer({56'd0, settings});
+    ring_release();
+  endtask
+
+  task automatic wait_polls(input int count);
+    longint target = status_count + count;
+    longint limit  = cycle + longint'((count + 3) * 100.0 * ring_period / core_period);
+    wait (status_count >= target || cycle >= limit);
+    if (status_count < target)
+      fail("status poll stalled");
+  endtask
+
+  // Stable read of the status: two equal captures in a row
+  task automatic read_status(output logic [55:0] value);
+    logic [55:0] previous;
+    wait_polls(1);
+    previous = status;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      wait_polls(1);
+      if (status === previous)
+        break;
+      previous = status;
+    end
+    value = status;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // BIST pads
+  // ----------------------------------------------------------------------
+  int  bist_done_rises = 0;
+  int  bist_done_falls = 0;
+  real bist_edge_ns    = -1.0e9;
+
+  always @(bist_done) begin
+    bist_edge_ns = $realtime;
+    if (bist_done === 1'b1)
+      bist_done_rises++;
+    else if (bist_done === 1'b0)
+      bist_done_falls++;
+  end
+
+  function automatic bit bist_edge_recent(input real capture_ns);
+    return ($realtime - bist_edge_ns) < 6.0 * ring_period || (capture_ns - bist_edge_ns) < 6.0 * ring_period;
+  endfunction
+
+  always @(posedge bist_fail)
+    if (rst_core_n)
+      fail("bist_fail rose");
+
+  always @(scan_out)
+    if (scan_out !== 4'd0)
+      fail($sformatf("scan_out %b in functional mode", scan_out));
+
+  // ----------------------------------------------------------------------
+  // Output port monitor
+  // ----------------------------------------------------------------------
+  localparam int EXPECT_QUEUE = 256;
+
+  int     expect_base  [EXPECT_QUEUE];
+  bit     expect_cut   [EXPECT_QUEUE];
+  string  expect_label [EXPECT_QUEUE];
+  int     expect_head  = 0;
+  int     expect_tail  = 0;
+
+  bit     block_active   = 1'b0;
+  bit     block_ignored  = 1'b0;
+  bit     block_cut_ok   = 1'b0;
+  int     block_base     = 0;
+  int     block_count    = 0;
+  int     block_errors   = 0;
+  string  block_label    = "";
+  longint ignore_until   = 0;
+  int     blocks_seen    = 0;
+  int     blocks_ignored = 0;
+  longint words_seen     = 0;
+  real    last_word_ns   = 0.0;
+  real    last_start_ns  = 0.0;
+  event   block_started;
+
+  logic [17:0] port_now;
+  logic [17:0] port_before = '0;
+  logic        out_clk_1   = 1'b0;
+  logic        out_clk_2   = 1'b0;
+  bit          out_clk_running = 1'b0;
+  int          port_rule_errors = 0;
+
+  task automatic expect_block(input int base, input bit cut_ok, input string label);
+    expect_base[expect_tail % EXPECT_QUEUE]  = base;
+    expect_cut[expect_tail % EXPECT_QUEUE]   = cut_ok;
+    expect_label[expect_tail % EXPECT_QUEUE] = label;
+    expect_tail++;
+  endtask
+
+  function automatic bit outputs_done();
+    return expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK);
+  endfunction
+
+  task automatic word_seen(input logic start, input logic [15:0] data);
+    words_seen++;
+    last_word_ns = $realtime;
+    if (start) begin
+      if (block_active && !block_ignored && block_count < WORDS_PER_BLOCK && !block_cut_ok)
+        fail($sformatf("%s ended after %0d words", block_label, block_count));
+      block_active  = 1'b1;
+      block_count   = 0;
+      block_errors  = 0;
+      last_start_ns = $realtime;
+      blocks_seen++;
+      if (cycle < ignore_until) begin
+        block_ignored = 1'b1;
+        blocks_ignored++;
+      end else if (expect_head == expect_tail) begin
+        fail("output block that no packet should produce");
+        block_ignored = 1'b1;
+      end else begin
+        block_ignored = 1'b0;
+        block_base    = expect_base[expect_head % EXPECT_QUEUE];
+        block_cut_ok  = expect_cut[expect_head % EXPECT_QUEUE];
+        block_label   = expect_label[expect_head % EXPECT_QUEUE];
+        expect_head++;
+      end
+      -> block_started;
+    end else if (!block_active) begin
+      fail($sformatf("output word %04h without a block start", data));
+      return;
+    end
+    if (block_ignored)
+      return;
+    if (block_count >= WORDS_PER_BLOCK) begin
+      fail($sformatf("%s: word %0d beyond the block", block_label, block_count));
+    end else begin
+      checks++;
+      if (data !== expect_mem[block_base + block_count]) begin
+        block_errors++;
+        if (block_errors <= 4)
+          fail($sformatf("%s word %0d: expected %04h, seen %04h", block_label, block_count,
+                         expect_mem[block_base + block_count], data));
+      end
+    end
+    block_count++;
+    if (block_count == WORDS_PER_BLOCK && block_errors > 4)
+      fail($sformatf("%s: %0d of 384 words differ", block_label, block_errors));
+  endtask
+
+  // Port registers may change only in the core cycle after out_clk rises
+  always @(negedge core_clk) begin
+    port_now = {out_valid, out_start, out_data};
+    if (rst_core_n !== 1'b1) begin
+      if (port_now !== '0 || out_clk !== 1'b0) begin
+        port_rule_errors++;
+        if (port_rule_errors <= 4)
+          fail($sformatf("output port not idle in core reset: out_clk %b valid %b start %b data %04h",
+                         out_clk, out_valid, out_start, out_data));
+      end
+      out_clk_running = 1'b0;
+    end else begin
+      if (port_now !== port_before && !(out_clk_1 === 1'b1 && out_clk_2 === 1'b0)) begin
+        port_rule_errors++;
+        if (port_rule_errors <= 4)
+          fail($sformatf("out_valid/out_start/out_data changed %05h -> %05h outside the cycle after out_clk rose",
+                         port_before, port_now));
+      end
+      if (out_clk_running && out_clk !== ~out_clk_2) begin
+        port_rule_errors++;
+        if (port_rule_errors <= 4)
+          fail("out_clk is not core_clk divided by four");
+      end
+      if (!out_valid && (out_start || out_data !== 16'd0)) begin
+        port_rule_errors++;
+        if (port_rule_errors <= 4)
+          fail($sformatf("out_start %b, out_data %04h with out_valid low", out_start, out_data));
+      end
+      if (out_clk === 1'b1 && out_clk_1 === 1'b0) begin
+        out_clk_running = 1'b1;
+        if (out_valid === 1'b1)
+          word_seen(out_start, out_data);
+      end
+    end
+    out_clk_2   = out_clk_1;
+    out_clk_1   = out_clk;
+    port_before = port_now;
+  end
+
+  task automatic wait_outputs(input longint timeout_cycles, input string what);
+    longint limit = cycle + timeout_cycles;
+    wait ((expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK))
+          || cycle >= limit);
+    if (!outputs_done()) begin
+      fail($sformatf("%s: output incomplete after %0d core cycles (%0d blocks still expected, current block %0d words)",
+                     what, timeout_cycles, expect_tail - expect_head, block_count));
+      expect_head = expect_tail;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Host packet sequence
+  // ----------------------------------------------------------------------
+  // Actions taken while the host pauses during the search
+  localparam int PAUSE_NONE      = 0;
+  localparam int PAUSE_SMP_RESET = 1;
+
+  int     pause_action    = PAUSE_NONE;
+  real    pause_offset    = 0.0;
+  real    packet_sop_ns   = 0.0;
+  real    packet_pre_ns   = 0.0;
+  bit     search_timed    = 1'b0;
+
+  task automatic expect_packet(input int slot, input int packet, input int blocks, input bit cut_last);
+    for (int block = 0; block < blocks; block++)
+      expect_block(packet_expect[slot][packet] + WORDS_PER_BLOCK * block, cut_last && block == blocks - 1,
+                   $sformatf("%s packet %0d block %0d", case_name[slot], packet, block + 1));
+  endtask
+
+  task automatic send_lines(input int slot, input int packet, input int from, input int to, input bit paced);
+    longint start = cycle;
+    for (int line = from; line < to; line++) begin
+      if (paced)
+        wait (cycle >= start + longint'(line - from) * BLOCK_LIMIT / BLOCK_SAMPLES);
+      push_sample(stim_mem[slot * STIM_LINES + packet_sop[slot][packet] + line], line == 0);
+    end
+  endtask
+
+  task automatic pause_work();
+    case (pause_action)
+      PAUSE_SMP_RESET: begin
+        @(posedge smp_clk);
+        #(pause_offset);
+        note($sformatf("rst_smp_n alone during the search pause, %0.3f ns after an smp_clk edge", pause_offset));
+        rst_smp_n = 1'b0;
+        #(SMP_RESET_NS);
+        rst_smp_n = 1'b1;
+      end
+      default: ;
+    endcase
+    pause_action = PAUSE_NONE;
+  endtask
+
+  // Wait for the search to end: by polling, or by the cycle budget
+  task automatic wait_search_end(input int candidates, input int falls_before);
+    longint limit = cycle + longint'(candidates) * CANDIDATE_LIMIT * 2 + 60000;
+    if (ring_poll && !search_timed) begin
+      wait (search_falls > falls_before || cycle >= limit);
+      if (search_falls <= falls_before)
+        fail($sformatf("search of %0d candidates did not end within %0d core cycles",
+                       candidates, longint'(candidates) * CANDIDATE_LIMIT * 2 + 60000));
+    end else begin
+      wait_cycles(longint'(candidates) * CANDIDATE_LIMIT + 2000);
+    end
+  endtask
+
+  // One packet of a case, paced by the host rules
+  task automatic send_packet(input int slot, input int packet, input int blocks = -1);
+    int lines      = packet_lines[slot][packet];
+    int candidates = search_count(host_settings);
+    int first      = lines < BLOCK_SAMPLES + SEARCH_EXTRA ? lines : BLOCK_SAMPLES + SEARCH_EXTRA;
+    int falls      = search_falls;
+
+    packet_sop_ns = $realtime;
+    send_lines(slot, packet, 0, first, 1'b0);
+    port_drain();
+    packet_pre_ns = $realtime;
+    pause_work();
+    wait_search_end(candidates, falls);
+    send_lines(slot, packet, first, lines, 1'b1);
+    port_drain();
+  endtask
+
+  task automatic run_packet(input int slot, input int packet);
+    int blocks = data_blocks(host_settings);
+    expect_packet(slot, packet, blocks, 1'b0);
+    send_packet(slot, packet);
+    wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000,
+                 $sformatf("%s packet %0d", case_name[slot], packet));
+  endtask
+
+  task automatic check_best(input int slot, input int packet);
+    logic [55:0] value;
+    read_status(value);
+    check(value[23:8] === best_mem[slot * MAX_PACKETS + packet],
+          $sformatf("%s packet %0d: best candidates %04h, expected %04h", case_name[slot], packet,
+                    value[23:8], best_mem[slot * MAX_PACKETS + packet]));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------
+  task automatic reset_all();
+    ring_poll  = 1'b0;
+    wait (!ring_active);
+    port_flush();
+    rst_core_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    rst_ring_n = 1'b0;
+    #(600.0);
+    rst_ring_n = 1'b1;
+    #(random_real(10.0, 60.0));
+    rst_smp_n  = 1'b1;
+    #(random_real(10.0, 60.0));
+    rst_core_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic core_reset_pulse(input real length);
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Setup
+  // ----------------------------------------------------------------------
+  task automatic setup();
+    real value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0193);
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    if ($value$plusargs("smp_ns=%f", value))
+      smp_period = value;
+    if ($value$plusargs("ring_ns=%f", value))
+      ring_period = value;
+    void'(random_next());
+    core_phase = random_real(0.1, core_period);
+    smp_phase  = random_real(0.1, smp_period);
+    ring_phase = random_real(0.1, ring_period);
+    note($sformatf("test %s seed %0d: core %0.3f ns, smp %0.3f ns, ring %0.3f ns, phases %0.3f %0.3f %0.3f",
+                   test_name, seed, core_period, smp_period, ring_period, core_phase, smp_phase, ring_phase));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Common test steps
+  // ----------------------------------------------------------------------
+  task automatic check_sticky_clear(input string when);
+    logic [55:0] value;
+    read_status(value);
+    check(value[7:4] === 4'b0000,
+          $sformatf("%s: sticky status bits overrun/overflow/sop_abort/dropped read %b, expected 0000", when,
+                    {value[ST_DROPPED], value[ST_SOP_ABORT], value[ST_OVERFLOW], value[ST_OVERRUN]}));
+  endtask
+
+  task automatic check_idle(input string when);
+    logic [55:0] value;
+    read_status(value);
+    check(value[ST_SEARCH] === 1'b0 && value[ST_BLOCK] === 1'b0,
+          $sformatf("%s: search_busy %b block_busy %b, expected idle", when, value[ST_SEARCH], value[ST_BLOCK]));
+  endtask
+
+  // Outputs of a packet hit by a reset or an abort are not judged
+  task automatic ignore_outputs();
+    ignore_until = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
+  task automatic judge_outputs();
+    ignore_until = cycle + 3000;
+  endtask
+
+  task automatic short_packet(input int slot, input string why);
+    note($sformatf("short packet after %s", why));
+    if (host_settings !== settings_mem[slot])
+      program_settings(settings_mem[slot]);
+    judge_outputs();
+    run_packet(slot, 0);
+  endtask
+
+  // Pad release on an smp_clk edge, so that the next edge carries a word
+  task automatic release_on_smp_edge(input bit core, input bit smp);
+    @(posedge smp_clk);
+    #0.1;
+    if (core)
+      rst_core_n = 1'b1;
+    if (smp)
+      rst_smp_n = 1'b1;
+  endtask
+
+  // First ring access after rst_ring_n: shifts may be lost while the ring leaves reset
+  task automatic ring_first_access(input logic [39:0] settings);
+    logic [95:0] data_out;
+    logic [95:0] read_back;
+    bit          valid;
+    bit          matched = 1'b0;
+    int          lost    = 0;
+
+    ring_access({56'd0, settings}, data_out, valid);
+    check(data_out === '0, $sformatf("ring shifted out %024h after rst_ring_n, expected zeros", data_out));
+    ring_access({56'd0, settings}, read_back, valid);
+    for (int bits = 0; bits <= 3 && !matched; bits++) begin
+      logic [39:0] masked = settings_read_back(settings) & ~((40'd1 << bits) - 40'd1);
+      if (read_back[39:0] === masked) begin
+        matched = 1'b1;
+        lost    = bits;
+      end
+    end
+    check(matched, $sformatf("first ring access after rst_ring_n read back %010h, written %010h",
+                             read_back[39:0], settings));
+    note($sformatf("first ring access after rst_ring_n: %0d leading shifts ignored", lost));
+    ring_last_written = {56'd0, settings};
+    ring_chain        = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Sustained workload
+  // ----------------------------------------------------------------------
+  task automatic test_workload();
+    int     candidates;
+    int     blocks;
+    int     worst_candidate = 0;
+    int     worst_block     = 0;
+    real    start_ns        = 0.0;
+    real    end_ns          = 0.0;
+    logic [55:0] value;
+
+    load_case(0, "workload");
+    deadline_ns = 16.0e6;
+    reset_all();
+    program_settings(settings_mem[0]);
+    ring_poll  = 1'b1;
+    candidates = search_count(host_settings);
+    blocks     = data_blocks(host_settings);
+
+    for (int packet = 0; packet < case_packets[0]; packet++) begin
+      int  rises = search_rises;
+      real measured;
+      real wait_cycles_real;
+      real poll_cycles = 97.0 * ring_period / core_period;
+      real lower;
+      real upper;
+
+      expect_packet(0, packet, blocks, 1'b0);
+      send_packet(0, packet);
+      check(search_rises > rises, $sformatf("packet %0d: search_busy never seen", packet));
+      start_ns = search_first_ns;
+      end_ns   = search_last_ns;
+      wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000, $sformatf("workload packet %0d", packet));
+
+      read_status(value);
+      check(value[23:8] === best_mem[packet],
+            $sformatf("packet %0d: best candidates %04h, expected %04h", packet, value[23:8], best_mem[packet]));
+      if (candidate_cycles(value) > worst_candidate)
+        worst_candidate = candidate_cycles(value);
+      if (block_cycles(value) > worst_block)
+        worst_block = block_cycles(value);
+
+      // Search length seen from outside against the count times the worst candidate
+      measured         = (end_ns - start_ns) / core_period;
+      wait_cycles_real = 640.0 * 8.0 * smp_period / core_period;
+      lower = 0.9 * candidates * candidate_cycles(value) - 2.0 * poll_cycles;
+      upper = 1.02 * candidates * candidate_cycles(value) + wait_cycles_real + 2.0 * poll_cycles;
+      note($sformatf("packet %0d: search busy %0.0f to %0.0f ns, %0.0f cycles; %0d x candidate_cycles %0d = %0d; block_cycles %0d",
+                     packet, start_ns, end_ns, measured, candidates, candidate_cycles(value),
+                     candidates * candidate_cycles(value), block_cycles(value)));
+      check(candidate_cycles(value) > 0, "candidate_cycles reads 0");
+      check(block_cycles(value) > 0, "block_cycles reads 0");
+      check(measured >= lower && measured <= upper,
+            $sformatf("packet %0d: search measured %0.0f cycles, expected %0.0f to %0.0f from candidate_cycles",
+                      packet, measured, lower, upper));
+    end
+
+    $display("FIGURE block_cycles %0d", worst_block);
+    $display("FIGURE candidate_cycles %0d", worst_candidate);
+    $display("FIGURE search_start_ns %0d", longint'(start_ns));
+    $display("FIGURE search_end_ns %0d", longint'(end_ns));
+    check(worst_block <= BLOCK_LIMIT, $sformatf("block_cycles %0d above %0d", worst_block, BLOCK_LIMIT));
+    check(worst_candidate <= CANDIDATE_LIMIT,
+          $sformatf("candidate_cycles %0d above %0d", worst_candidate, CANDIDATE_LIMIT));
+    check_idle("after the workload");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Search with 1 and 4 candidates, CFO and level cases
+  // ----------------------------------------------------------------------
+  task automatic run_case(input int slot);
+    program_settings(settings_mem[slot]);
+    for (int packet = 0; packet < case_packets[slot]; packet++) begin
+      note($sformatf("%s packet %0d", case_name[slot], packet));
+      run_packet(slot, packet);
+      check_best(slot, packet);
+    end
+  endtask
+
+  task automatic test_search();
+    load_case(0, "search1");
+    load_case(1, "doppler4");
+    deadline_ns = 5.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    run_case(0);
+    run_case(1);
+    check_sticky_clear("after search1 and doppler4");
+  endtask
+
+  task automatic test_channel();
+    load_case(0, "cfo");
+    load_case(1, "level");
+    deadline_ns = 8.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    run_case(0);
+    run_case(1);
+    check_sticky_clear("after cfo and level");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets alone and together, in mid-traffic
+  // ----------------------------------------------------------------------
+  // rst_ring_n during a packet: that packet decodes, then a ring access in the first cycle
+  task automatic reset_ring_alone(input int slot);
+    int rises = search_rises;
+    note("rst_ring_n alone during a packet");
+    program_settings(settings_mem[slot]);
+    judge_outputs();
+    search_timed = 1'b1;
+    fork
+      run_packet(slot, 0);
+      begin
+        wait (search_rises > rises);
+        wait_cycles(random_range(100, 15000));
+        #(random_real(0.0, ring_period));
+        rst_ring_n = 1'b0;
+        #(RING_RESET_NS);
+        ring_take();
+        @(posedge ring_clk);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_first_access(settings_mem[slot]);
+        host_settings = settings_mem[slot];
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+  endtask
+
+  // rst_core_n during a packet, samples keep streaming into the first cycle after it
+  task automatic reset_core_alone(input int slot);
+    int rises = search_rises;
+    note("rst_core_n alone during a packet");
+    program_settings(settings_mem[slot]);
+    ignore_outputs();
+    search_timed = 1'b1;
+    fork
+      send_packet(slot, 0);
+      begin
+        wait (search_rises > rises);
+        wait_cycles(random_range(100, 40000));
+        #(random_real(0.0, core_period));
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        release_on_smp_edge(1'b1, 1'b0);
+      end
+    join
+    search_timed = 1'b0;
+    check_sticky_clear("after rst_core_n");
+    check(bist_done === 1'b0, "bist_done set after rst_core_n");
+  endtask
+
+  // rst_smp_n with samples streaming: the packet under way is lost
+  task automatic reset_smp_streaming(input int slot);
+    int falls = search_falls;
+    note("rst_smp_n alone with samples streaming");
+    program_settings(settings_mem[slot]);
+    ignore_outputs();
+    fork
+      send_packet(slot, 0);
+      begin
+        wait (search_falls > falls);
+        wait_cycles(random_range(500, 12000));
+        #(random_real(0.0, smp_period));
+        rst_smp_n = 1'b0;
+        #(SMP_RESET_NS);
+        release_on_smp_edge(1'b0, 1'b1);
+      end
+    join
+    wait_cycles(2 * BLOCK_LIMIT);
+  endtask
+
+  // rst_smp_n while the host pauses: the packet must decode untouched
+  task automatic reset_smp_in_pause(input int slot, input real offset);
+    note("rst_smp_n alone while the host pauses in a search");
+    program_settings(settings_mem[slot]);
+    judge_outputs();
+    pause_action = PAUSE_SMP_RESET;
+    pause_offset = offset;
+    run_packet(slot, 0);
+  endtask
+
+  // All three at their minimum lengths, asserted together at a random point
+  task automatic reset_together(input int slot);
+    int rises = search_rises;
+    note("all resets together at their minimum lengths");
+    program_settings(settings_mem[slot]);
+    ignore_outputs();
+    search_timed = 1'b1;
+    fork
+      send_packet(slot, 0);
+      begin
+        wait (search_rises > rises);
+        wait_cycles(random_range(100, 50000));
+        #(random_real(0.0, 40.0));
+        rst_core_n = 1'b0;
+        rst_smp_n  = 1'b0;
+        rst_ring_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+        rst_smp_n  = 1'b1;
+        #(RING_RESET_NS - CORE_RESET_NS);
+        ring_take();
+        rst_ring_n = 1'b1;
+        ring_first_access(settings_mem[slot]);
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+    check_sticky_clear("after all resets");
+  endtask
+
+  task automatic test_reset();
+    load_case(0, "short");
+    deadline_ns = 8.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    check_sticky_clear("after power-on reset");
+    reset_ring_alone(0);
+    reset_core_alone(0);
+    reset_smp_in_pause(0, random_real(0.0, smp_period));
+    reset_smp_streaming(0);
+    reset_together(0);
+    short_packet(0, "all resets together");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets at each cycle offset of a transfer between clocks
+  // ----------------------------------------------------------------------
+  // rst_core_n k core cycles after a sample's last Q word, a packet start in the FIFO
+  task automatic reset_core_at_offset(input int slot, input int offset);
+    note($sformatf("rst_core_n %0d core cycles after a sample transfer", offset));
+    ignore_outputs();
+    push_sample(stim_mem[slot * STIM_LINES], 1'b1);
+    for (int line = 1; line < 4; line++)
+      push_sample(stim_mem[slot * STIM_LINES + line], 1'b0);
+    port_drain();
+    wait_cycles(offset);
+    #(random_real(0.0, core_period));
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    push_filler(3);
+    release_on_smp_edge(1'b1, 1'b0);
+    port_drain();
+    check_sticky_clear($sformatf("rst_core_n at offset %0d", offset));
+    short_packet(slot, $sformatf("rst_core_n at offset %0d", offset));
+    check_sticky_clear($sformatf("short packet after rst_core_n at offset %0d", offset));
+  endtask
+
+  // rst_core_n with smp_clk stopped after a packet start
+  task automatic reset_core_smp_stopped(input int slot);
+    int samples = random_range(1, 12);
+    note($sformatf("rst_core_n with smp_clk stopped, %0d samples after a packet start", samples));
+    ignore_outputs();
+    push_sample(stim_mem[slot * STIM_LINES], 1'b1);
+    for (int line = 1; line < samples; line++)
+      push_sample(stim_mem[slot * STIM_LINES + line], 1'b0);
+    port_drain();
+    smp_stopped = 1'b1;
+    wait (!smp_clk);
+    wait_cycles(random_range(2, 30));
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    wait_cycles(random_range(2, 30));
+    push_filler(3);
+    smp_stopped = 1'b0;
+    port_drain();
+    check_sticky_clear("rst_core_n with smp_clk stopped");
+    short_packet(slot, "rst_core_n with smp_clk stopped");
+    check_sticky_clear("short packet after rst_core_n with smp_clk stopped");
+  endtask
+
+  // rst_smp_n k core cycles after a sample transfer, core idle
+  task automatic reset_smp_at_offset(input int slot, input int offset);
+    note($sformatf("rst_smp_n %0d core cycles after a sample transfer", offset));
+    push_filler(4);
+    port_drain();
+    wait_cycles(offset);
+    #(random_real(0.0, core_period));
+    rst_smp_n = 1'b0;
+    #(SMP_RESET_NS);
+    push_filler(3);
+    release_on_smp_edge(1'b0, 1'b1);
+    port_drain();
+    short_packet(slot, $sformatf("rst_smp_n at offset %0d", offset));
+    check_sticky_clear($sformatf("short packet after rst_smp_n at offset %0d", offset));
+  endtask
+
+  task automatic test_offset();
+    int first;
+    int last;
+    load_case(0, "short");
+    deadline_ns = 10.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    program_settings(settings_mem[0]);
+    check_sticky_clear("after power-on reset");
+    if (!$value$plusargs("from=%d", first))
+      first = 0;
+    if (!$value$plusargs("to=%d", last))
+      last = 5;
+    for (int offset = first; offset <= last; offset++) begin
+      case (offset % 3)
+        0: reset_smp_in_pause(0, offset * core_period + 0.37);
+        1: reset_core_at_offset(0, offset);
+        default: reset_smp_at_offset(0, offset);
+      endcase
+    end
+    reset_core_smp_stopped(0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register ring
+  // ----------------------------------------------------------------------
+  task automatic test_ring();
+    logic [39:0] patterns [5];
+    logic [55:0] value;
+    int          rises;
+    int          blocks;
+    logic [39:0] old_settings;
+    logic [39:0] new_settings;
+
+    load_case(0, "short");
+    load_case(1, "doppler4");
+    load_case(2, "search1");
+    deadline_ns = 10.0e6;
+    reset_all();
+
+    // Defaults: no update before the packet start, so the core runs on the reset values
+    note("defaults after rst_ring_n: packet start without any ring update");
+    ignore_outputs();
+    rises = search_rises;
+    fork
+      begin
+        push_sample(stim_mem[0], 1'b1);
+        for (int line = 1; line < BLOCK_SAMPLES + SEARCH_EXTRA; line++)
+          push_sample(stim_mem[line], 1'b0);
+        port_drain();
+      end
+      begin
+        wait_cycles(200);
+        host_settings = SETTINGS_DEFAULT;
+        ring_poll     = 1'b1;
+      end
+    join
+    wait_cycles(6 * CANDIDATE_LIMIT);
+    read_status(value);
+    check(value[ST_SEARCH] === 1'b1 && search_rises > rises,
+          "default search of 16 candidates ended before six candidate budgets");
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(100);
+
+    // Write and read back
+    note("settings write and read back");
+    patterns[0] = 40'h00_0000_0000;
+    patterns[1] = 40'hff_efff_ffff;
+    patterns[2] = 40'haa_aaaa_aaaa;
+    patterns[3] = 40'h55_4555_5555;
+    patterns[4] = {random_next(), random_next()} & 40'hff_efff_ffff;
+    for (int index = 0; index < 5; index++)
+      program_settings(patterns[index]);
+
+    // Updates during the search and in a block leave the packet under way alone
+    note("ring updates during a search and inside a block (doppler4, then search1 settings)");
+    program_settings(settings_mem[1]);
+    judge_outputs();
+    rises = search_rises;
+    fork
+      run_packet(1, 0);
+      begin
+        int block_start = block_rises;
+        wait (search_rises > rises);
+        wait_cycles(CANDIDATE_LIMIT + random_range(0, 10000));
+        host_settings = settings_mem[2];
+        wait (block_rises > block_start);
+        wait_cycles(random_range(100, 5000));
+        host_settings = settings_mem[0];
+      end
+    join
+    check_idle("after the doppler4 packet with updates");
+    short_packet(0, "updates during doppler4");
+
+    // Programmed settings survive a core reset
+    note("doppler4 programmed, rst_core_n alone, then a doppler4 packet");
+    program_settings(settings_mem[1]);
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(200);
+    rises = search_rises;
+    run_packet(1, 0);
+    check_best(1, 0);
+    check(search_rises > rises && (search_last_ns - search_first_ns) / core_period < 8.0 * CANDIDATE_LIMIT,
+          $sformatf("search after rst_core_n took %0.0f cycles, more than eight candidates",
+                    (search_last_ns - search_first_ns) / core_period));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Settings update on the packet start (second review, case 2)
+  // ----------------------------------------------------------------------
+  // data_blocks changes from 1 to 2 with the update edge near the sop: the packet must show 1 or 2 blocks
+  task automatic update_trial(input int slot, input real offset);
+    logic [39:0] old_settings = {8'd1, settings_mem[slot][31:0]};
+    logic [39:0] new_settings = {8'd2, settings_mem[slot][31:0]};
+    logic [95:0] data_out;
+    logic [55:0] value;
+    bit          valid;
+    real         update_ns;
+    real         sop_q_ns;
+    int          blocks_before;
+    int          used;
+
+    program_settings(old_settings);
+    judge_outputs();
+    expect_packet(slot, 0, 2, 1'b0);
+    blocks_before = blocks_seen;
+    ring_take();
+    fork
+      begin
+        ring_access({56'd0, new_settings}, data_out, valid);
+        host_settings     = new_settings;
+        ring_last_written = {56'd0, new_settings};
+      end
+      begin
+        @(negedge ring_clk);
+        update_ns = $realtime + 96.5 * ring_period;
+        #(update_ns + offset - 1.5 * smp_period - $realtime);
+        send_lines(slot, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+      end
+    join
+    sop_q_ns = packet_pre_ns;
+    ring_release();
+    port_drain();
+    wait_search_end(1, search_falls - 1);
+    send_lines(slot, 0, BLOCK_SAMPLES + SEARCH_EXTRA, packet_lines[slot][0], 1'b1);
+    port_drain();
+    wait_outputs(3 * BLOCK_LIMIT, "update trial");
+    wait_cycles(BLOCK_LIMIT);
+    used = blocks_seen - blocks_before;
+    if (expect_head != expect_tail && used == 1)
+      expect_head = expect_tail;
+    read_status(value);
+    check(value[ST_BLOCK] === 1'b0 && value[ST_SEARCH] === 1'b0,
+          $sformatf("update %0.1f ns from the sop: core still busy after %0d blocks (mixed data_blocks)",
+                    offset, used));
+    check(used == 1 || used == 2, $sformatf("update %0.1f ns from the sop: %0d blocks", offset, used));
+    note($sformatf("update edge %0.1f ns from the sop word: packet used the %s settings (%0d blocks)",
+                   offset, used == 2 ? "new" : "old", used));
+  endtask
+
+  task automatic test_update();
+    int trials;
+    load_case(0, "search1");
+    deadline_ns = 10.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 4;
+    for (int trial = 0; trial < trials; trial++)
+      update_trial(0, (trial - trials / 2) * 0.5 * smp_period + random_real(0.0, core_period));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Memory BIST
+  // ----------------------------------------------------------------------
+  task automatic wait_bist_done(input string what, output longint took);
+    longint start = cycle;
+    longint limit = cycle + 400000;
+    wait (bist_done === 1'b1 || cycle >= limit);
+    took = cycle - start;
+    check(bist_done === 1'b1, $sformatf("%s: bist_done not set within 400000 core cycles", what));
+    check(bist_fail === 1'b0, $sformatf("%s: bist_fail set", what));
+  endtask
+
+  task automatic request_bist();
+    ring_bist_request = 1'b1;
+    wait (!ring_bist_request);
+  endtask
+
+  task automatic test_bist();
+    int     rises;
+    int     falls;
+    longint took;
+    longint bist_cycles;
+    bit     streaming = 1'b1;
+    logic [55:0] value;
+
+    load_case(0, "short");
+    load_case(1, "doppler4");
+    deadline_ns = 10.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    check(bist_done === 1'b0, "bist_done set after reset");
+
+    // Started mid-search with samples streaming
+    note("BIST started during a doppler4 search with samples streaming");
+    program_settings(settings_mem[1]);
+    rises = search_rises;
+    fork
+      begin
+        push_sample(stim_mem[STIM_LINES], 1'b1);
+        for (int line = 1; line < BLOCK_SAMPLES + SEARCH_EXTRA; line++)
+          push_sample(stim_mem[STIM_LINES + line], 1'b0);
+        while (streaming)
+          push_filler(1);
+        port_drain();
+      end
+      begin
+        wait (search_rises > rises);
+        wait_cycles(random_range(CANDIDATE_LIMIT, 2 * CANDIDATE_LIMIT));
+        read_status(value);
+        check(value[ST_SEARCH] === 1'b1, "search no longer busy when BIST is requested");
+        request_bist();
+        wait_bist_done("BIST during the search", bist_cycles);
+        note($sformatf("BIST done %0d core cycles after the request left the ring", bist_cycles));
+        wait_cycles(2000);
+        streaming = 1'b0;
+      end
+    join
+    read_status(value);
+    check(value[ST_BIST_DONE] === 1'b1 && value[ST_BIST_FAIL] === 1'b0,
+          $sformatf("status after BIST: done %b fail %b", value[ST_BIST_DONE], value[ST_BIST_FAIL]));
+    check(value[ST_DROPPED] === 1'b1, "samples during BIST not flagged as dropped");
+    check(value[ST_SEARCH] === 1'b0, "search still busy after BIST");
+    check(bist_done_rises == 1, $sformatf("%0d bist_done rises for one request", bist_done_rises));
+
+    // Decoding resumes at the next sop; packet starts never repeat the command
+    short_packet(0, "BIST");
+    wait_cycles(2 * bist_cycles + 2000);
+    check(bist_done === 1'b1 && bist_done_falls == 0 && bist_done_rises == 1,
+          $sformatf("BIST repeated after a packet start or a poll (rises %0d, falls %0d)",
+                    bist_done_rises, bist_done_falls));
+
+    // Core reset clears the result and never starts a run
+    note("rst_core_n after BIST");
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(20);
+    check(bist_done === 1'b0, "bist_done not cleared by rst_core_n");
+    wait_cycles(2 * bist_cycles + 2000);
+    check(bist_done === 1'b0 && bist_done_rises == 1,
+          $sformatf("BIST started by rst_core_n (bist_done %b, rises %0d)", bist_done, bist_done_rises));
+    short_packet(0, "rst_core_n after BIST");
+    check(bist_done === 1'b0 && bist_done_rises == 1, "BIST started by a packet start after rst_core_n");
+
+    // Each update with the bit set starts exactly one run, at once and without a packet
+    for (int run = 0; run < 2; run++) begin
+      falls = bist_done_falls;
+      rises = bist_done_rises;
+      note($sformatf("BIST command %0d with the chip idle", run + 1));
+      request_bist();
+      wait_bist_done($sformatf("idle BIST command %0d", run + 1), took);
+      check(bist_done_rises == rises + 1, $sformatf("idle BIST command %0d: %0d runs", run + 1, bist_done_rises - rises));
+      check(run == 0 || bist_done_falls == falls + 1,
+            $sformatf("idle BIST command %0d: bist_done did not clear at the start", run + 1));
+    end
+    wait_cycles(2 * bist_cycles + 2000);
+    check(bist_done_rises == 3, $sformatf("%0d BIST runs for three commands", bist_done_rises));
+
+    // A ring reset is no command
+    note("rst_ring_n after an odd number of BIST commands");
+    request_bist();
+    wait_bist_done("fourth BIST command", took);
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    ring_take();
+    rst_ring_n = 1'b0;
+    #(RING_RESET_NS);
+    rst_ring_n = 1'b1;
+    ring_release();
+    wait_cycles(2 * bist_cycles + 2000);
+    check(bist_done_rises == rises && bist_done_falls == falls,
+          $sformatf("rst_ring_n started a BIST run (rises %0d, falls %0d)", bist_done_rises - rises, bist_done_falls - falls));
+    program_settings(settings_mem[0]);
+    short_packet(0, "rst_ring_n after BIST");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Packet aborts, window overrun and FIFO overflow
+  // ----------------------------------------------------------------------
+  task automatic test_abort();
+    int          rises;
+    int          falls;
+    int          starts;
+    logic [55:0] value;
+
+    load_case(0, "short");
+    load_case(1, "doppler4");
+    load_case(2, "search1");
+    deadline_ns = 10.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+
+    // smp_sop inside a search
+    note("smp_sop inside a doppler4 search");
+    program_settings(settings_mem[1]);
+    rises = search_rises;
+    send_lines(1, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+    port_drain();
+    wait (search_rises > rises);
+    program_settings(settings_mem[0]);
+    read_status(value);
+    check(value[ST_SEARCH] === 1'b1, "doppler4 search over before the new sop");
+    run_packet(0, 0);
+    read_status(value);
+    check(value[ST_SOP_ABORT] === 1'b1, "sop_abort not set by a sop inside a search");
+    check(value[ST_OVERRUN] === 1'b0, "overrun set by a sop abort");
+
+    // smp_sop inside a block, lane pass still waiting for samples
+    note("smp_sop inside a search1 block");
+    program_settings(settings_mem[2]);
+    falls = search_falls;
+    rises = block_rises;
+    send_lines(2, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+    port_drain();
+    wait_search_end(1, falls);
+    send_lines(2, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 2 * BLOCK_SAMPLES - 100, 1'b1);
+    port_drain();
+    wait (block_rises > rises);
+    program_settings(settings_mem[0]);
+    read_status(value);
+    check(value[ST_BLOCK] === 1'b1, "search1 block not busy before the new sop");
+    run_packet(0, 0);
+
+    // smp_sop while a block is being sent: its words are cut, the next packet decodes
+    note("smp_sop while a search1 block is on the output port");
+    program_settings(settings_mem[2]);
+    falls  = search_falls;
+    starts = blocks_seen;
+    expect_block(packet_expect[2][0], 1'b1, "search1 packet 0 block 1 (cut)");
+    fork
+      begin
+        send_lines(2, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+        port_drain();
+        wait_search_end(1, falls);
+        send_lines(2, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 2 * BLOCK_SAMPLES + 200, 1'b1);
+      end
+      begin
+        wait (blocks_seen > starts);
+        host_settings = settings_mem[0];
+      end
+    join
+    wait_polls(2);
+    run_packet(0, 0);
+    note($sformatf("cut block carried %0d words", block_count));
+
+    // Window overrun: the whole packet at the port rate during a four-candidate search
+    note("window overrun: doppler4 sent without the search pause");
+    program_settings(settings_mem[1]);
+    send_lines(1, 0, 0, packet_lines[1][0], 1'b0);
+    port_drain();
+    wait_cycles(2000);
+    read_status(value);
+    check(value[ST_OVERRUN] === 1'b1, "overrun not flagged");
+    check(value[ST_SEARCH] === 1'b0, "search still busy after an overrun");
+    short_packet(0, "window overrun");
+
+    // FIFO overflow: smp_clk far above its limit
+    note("sample FIFO overflow: smp_clk at 2 ns");
+    check(status[ST_OVERFLOW] === 1'b0, "fifo_overflow set before the burst");
+    @(posedge smp_clk);
+    smp_period = 2.0;
+    for (int index = 0; index < 400; index++) begin
+      push_word({1'b0, 2'd0, 1'b0, 16'(random_next())});
+      push_word({1'b0, 2'd0, 1'b1, 16'(random_next())});
+    end
+    port_drain();
+    smp_period = 40.0;
+    wait_cycles(200);
+    read_status(value);
+    check(value[ST_OVERFLOW] === 1'b1, "fifo_overflow not flagged");
+    check(value[ST_DROPPED] === 1'b0, "dropped set without BIST");
+    short_packet(0, "FIFO overflow");
+
+    // Sticky flags clear on rst_core_n only
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(100);
+    check_sticky_clear("rst_core_n after the aborts");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test selection
+  // ----------------------------------------------------------------------
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "search":   test_search();
+      "channel":  test_channel();
+      "reset":    test_reset();
+      "offset":   test_offset();
+      "ring":     test_ring();
+      "update":   test_update();
+      "bist":     test_bist();
+      "abort":    test_abort();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!outputs_done())
+      fail($sformatf("%0d expected blocks never came out", expect_tail - expect_head));
+  endtask
+
+  initial begin : main
+    setup();
+    run_test();
+    finish_run();
+  end
+
+endmodule
