@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------
+// orx_derotator.sv  Phase derotation of resampled outputs
+// ----------------------------------------------------------------------
+module orx_derotator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               early,
+  input  logic               first,
+  input  logic signed [15:0] y,
+  input  logic [31:0]        phase,
+  output logic               phase_step,
+  output logic               out_valid,
+  output logic [31:0]        z
+);
+
+  // ----------------------------------------------------------------------
+  // Twiddle
+  // ----------------------------------------------------------------------
+  // p = ((th + 2^22) >> 23) mod 512, cosine in the I cycle, sine in the Q cycle
+  logic [8:0]         angle;
+  logic               second;
+  logic signed [15:0] table_value;
+  logic signed [15:0] unused_sine;
+  logic signed [15:0] cos_held;
+  logic signed [15:0] y_re;
+
+  assign phase_step = early;
+
+  orx_sincos u_sincos (
+    .angle  (second ? angle + 9'd384 : angle),
+    .cosine (table_value),
+    .sine   (unused_sine)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= 9'd0;
+      second <= 1'b0;
+      cos_held <= 16'sd0;
+      y_re <= 16'sd0;
+    end else begin
+      if (early) begin
+        angle <= phase[31:23] + 9'(phase[22]);
+      end
+      second <= first;
+      if (first) begin
+        cos_held <= table_value;
+        y_re <= y;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Complex multiply
+  // ----------------------------------------------------------------------
+  // One product pair per cycle: (yr C + yi S) then (yi C - yr S)
+  logic signed [15:0] mul_x1;
+  logic signed [15:0] mul_y1;
+  logic signed [15:0] mul_x2;
+  logic signed [15:0] mul_y2;
+  logic signed [31:0] product;
+  logic [2:0]         valid;
+  logic signed [15:0] z_re;
+
+  function automatic logic signed [15:0] scale_sat(input logic signed [31:0] value);
+    logic signed [16:0] scaled;
+    scaled = value[31:15];
+    if (scaled > 17'sd32767) begin
+      scale_sat = 16'sd32767;
+    end else if (scaled < -17'sd32768) begin
+      scale_sat = -16'sd32768;
+    end else begin
+      scale_sat = 16'(scaled);
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_x1 <= 16'sd0;
+      mul_y1 <= 16'sd0;
+      mul_x2 <= 16'sd0;
+      mul_y2 <= 16'sd0;
+      product <= 32'sd0;
+      valid <= 3'd0;
+      z_re <= 16'sd0;
+    end else begin
+      if (second) begin
+        mul_x1 <= y_re;
+        mul_y1 <= cos_held;
+        mul_x2 <= y;
+        mul_y2 <= table_value;
+      end else begin
+        mul_x1 <= mul_x2;
+        mul_x2 <= mul_x1;
+        mul_y2 <= -mul_y2;
+      end
+      product <= mul_x1 * mul_y1 + mul_x2 * mul_y2;
+      valid <= {valid[1:0], second};
+      if (valid[1]) begin
+        z_re <= scale_sat(product);
+      end
+    end
+  end
+
+  assign out_valid = valid[2];
+  assign z = {z_re, scale_sat(product)};
+
+endmodule

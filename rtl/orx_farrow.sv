@@ -1,0 +1,219 @@
+// ----------------------------------------------------------------------
+// orx_farrow.sv  Cubic Farrow interpolator with raw sample window
+// ----------------------------------------------------------------------
+module orx_farrow (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+  input  logic               enable,
+  input  logic [9:0]         keep,
+  input  logic [9:0]         write_index,
+  input  logic [31:0]        position,
+  output logic               issue,
+  output logic               idle,
+  output logic               starved,
+  output logic               raw_req,
+  output logic [8:0]         raw_addr,
+  input  logic               raw_gnt,
+  input  logic               raw_rvalid,
+  input  logic [63:0]        raw_rdata,
+  output logic               early,
+  output logic               first,
+  output logic signed [15:0] y
+);
+
+  // ----------------------------------------------------------------------
+  // Sample fetch
+  // ----------------------------------------------------------------------
+  // fetch_offset is the next sample to read, counted from keep. A word read
+  // brings one or two samples, never one that is not yet written.
+  logic [9:0] available;
+  logic [9:0] fetch_offset;
+  logic [9:0] fetch_index;
+  logic [2:0] level;
+  logic [2:0] in_flight;
+  logic       readable;
+  logic       pair;
+  logic       room;
+  logic [1:0] fetch_count;
+  logic [1:0] pending_half;
+  logic [1:0] pending_pair;
+
+  assign fetch_index = keep + fetch_offset;
+  assign readable = fetch_offset < available;
+  assign pair = !fetch_index[0] && (10'(fetch_offset + 10'd1) < available);
+  // A shift in this cycle frees a slot, so the next word is asked for in
+  // time to keep one output every two cycles.
+  assign room = (4'(level) + 4'(in_flight)) <= 4'd4 + 4'(shift);
+  assign raw_req = enable && readable && room;
+  assign raw_addr = fetch_index[9:1];
+  assign fetch_count = pair ? 2'd2 : 2'd1;
+  assign idle = (in_flight == 3'd0);
+
+  // ----------------------------------------------------------------------
+  // Window
+  // ----------------------------------------------------------------------
+  // window[0..3] are x(-1)..x(2) of the output at index window_index
+  logic [31:0] window [0:5];
+  logic [9:0]  window_index;
+  logic        phase;
+  logic        aligned;
+  logic        shift;
+  logic        arrive;
+  logic        arrive_pair;
+  logic [31:0] arrive_first;
+  logic [2:0]  destination;
+
+  assign aligned = (window_index == position[31:22]);
+  assign issue = enable && !phase && aligned && (level >= 3'd4);
+  assign shift = !aligned && (level != 3'd0);
+  assign arrive = raw_rvalid;
+  assign arrive_pair = pending_pair[1];
+  assign arrive_first = pending_half[1] ? raw_rdata[63:32] : raw_rdata[31:0];
+  assign destination = level - 3'(shift);
+  assign starved = enable && !issue && !shift && !phase && (in_flight == 3'd0) && !readable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      available <= 10'd0;
+      fetch_offset <= 10'd0;
+      level <= 3'd0;
+      in_flight <= 3'd0;
+      pending_half <= 2'd0;
+      pending_pair <= 2'd0;
+      window_index <= 10'd0;
+      phase <= 1'b0;
+    end else begin
+      available <= write_index - keep;
+      pending_half <= {pending_half[0], fetch_index[0]};
+      pending_pair <= {pending_pair[0], pair};
+      in_flight <= in_flight + (raw_req && raw_gnt ? 3'(fetch_count) : 3'd0)
+                             - (arrive ? (arrive_pair ? 3'd2 : 3'd1) : 3'd0);
+      if (clear) begin
+        fetch_offset <= position[31:22] - 10'd1 - keep;
+        level <= 3'd0;
+        window_index <= position[31:22];
+        phase <= 1'b0;
+      end else begin
+        if (raw_req && raw_gnt) begin
+          fetch_offset <= fetch_offset + 10'(fetch_count);
+        end
+        level <= level - 3'(shift) + (arrive ? (arrive_pair ? 3'd2 : 3'd1) : 3'd0);
+        window_index <= window_index + 10'(shift);
+        phase <= issue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        window[k] <= 32'd0;
+      end
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        if (arrive && 3'(k) == destination) begin
+          window[k] <= arrive_first;
+        end else if (arrive && arrive_pair && 3'(k) == destination + 3'd1) begin
+          window[k] <= raw_rdata[63:32];
+        end else if (shift && k < 5) begin
+          window[k] <= window[(k < 5) ? k + 1 : k];
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Coefficients
+  // ----------------------------------------------------------------------
+  // The issue cycle takes the I parts, the next cycle the Q parts
+  logic signed [15:0] x_m1;
+  logic signed [15:0] x_0;
+  logic signed [15:0] x_1;
+  logic signed [15:0] x_2;
+
+  assign x_m1 = phase ? window[0][15:0] : window[0][31:16];
+  assign x_0 = phase ? window[1][15:0] : window[1][31:16];
+  assign x_1 = phase ? window[2][15:0] : window[2][31:16];
+  assign x_2 = phase ? window[3][15:0] : window[3][31:16];
+
+  logic signed [18:0] coef_a3;
+  logic signed [19:0] coef_a2;
+  logic signed [16:0] coef_a1;
+  logic signed [15:0] coef_x0;
+  logic [15:0]        mu_a;
+  logic [15:0]        mu_b;
+  logic [15:0]        mu_c;
+  logic signed [16:0] delay_a1;
+  logic signed [15:0] delay_x0_b;
+  logic signed [15:0] delay_x0_c;
+  logic [3:0]         valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_a3 <= 19'sd0;
+      coef_a2 <= 20'sd0;
+      coef_a1 <= 17'sd0;
+      coef_x0 <= 16'sd0;
+      mu_a <= 16'd0;
+    end else begin
+      coef_a3 <= (19'(x_2) - 19'(x_m1)) + 19'sd3 * (19'(x_0) - 19'(x_1));
+      coef_a2 <= 20'sd2 * 20'(x_m1) - 20'sd5 * 20'(x_0) + 20'sd4 * 20'(x_1) - 20'(x_2);
+      coef_a1 <= 17'(x_1) - 17'(x_m1);
+      coef_x0 <= x_0;
+      if (issue) begin
+        mu_a <= position[21:6];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Horner chain
+  // ----------------------------------------------------------------------
+  // Each stage is one multiply with the next coefficient added in its tree:
+  // (t mu >>> 16) + a equals (t mu + a 2^16) >>> 16.
+  logic signed [20:0] horner_b;
+  logic signed [20:0] horner_c;
+  logic signed [20:0] horner_d;
+  logic signed [37:0] sum_b;
+  logic signed [38:0] sum_c;
+  logic signed [38:0] sum_d;
+
+  assign sum_b = 38'(coef_a3) * $signed({1'b0, mu_a}) + (38'(coef_a2) <<< 16);
+  assign sum_c = 39'(horner_b) * $signed({1'b0, mu_b}) + (39'(delay_a1) <<< 16);
+  assign sum_d = 39'(horner_c) * $signed({1'b0, mu_c}) + (39'(delay_x0_c) <<< 17);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horner_b <= 21'sd0;
+      horner_c <= 21'sd0;
+      horner_d <= 21'sd0;
+      mu_b <= 16'd0;
+      mu_c <= 16'd0;
+      delay_a1 <= 17'sd0;
+      delay_x0_b <= 16'sd0;
+      delay_x0_c <= 16'sd0;
+      valid <= 4'd0;
+    end else begin
+      horner_b <= sum_b[36:16];
+      horner_c <= sum_c[36:16];
+      horner_d <= sum_d[36:16];
+      mu_b <= mu_a;
+      mu_c <= mu_b;
+      delay_a1 <= coef_a1;
+      delay_x0_b <= coef_x0;
+      delay_x0_c <= delay_x0_b;
+      valid <= {valid[2:0], issue};
+    end
+  end
+
+  assign early = valid[2];
+  assign first = valid[3];
+
+  // y = sat16(t0 >>> 1)
+  logic signed [19:0] halved;
+
+  assign halved = horner_d[20:1];
+  assign y = (halved > 20'sd32767) ? 16'sd32767 : (halved < -20'sd32768) ? -16'sd32768 : 16'(halved);
+
+endmodule
