@@ -9,6 +9,9 @@ module orx_derotator (
   input  logic signed [15:0] y,
   input  logic [31:0]        phase,
   output logic               phase_step,
+  output logic               mul_load,
+  output logic [63:0]        mul_operands,
+  input  logic [31:0]        mul_product,
   output logic               out_valid,
   output logic [31:0]        z
 );
@@ -53,14 +56,13 @@ module orx_derotator (
   // ----------------------------------------------------------------------
   // Complex multiply
   // ----------------------------------------------------------------------
-  // One product pair per cycle: (yr C + yi S) then (yi C - yr S)
-  logic signed [15:0] mul_x1;
-  logic signed [15:0] mul_y1;
-  logic signed [15:0] mul_x2;
-  logic signed [15:0] mul_y2;
-  logic signed [31:0] product;
+  // The multiplier returns (yr C + yi S) two cycles after the load and
+  // (yi C - yr S) one cycle later.
   logic [2:0]         valid;
   logic signed [15:0] z_re;
+
+  assign mul_load = second;
+  assign mul_operands = {y_re, cos_held, y, table_value};
 
   function automatic logic signed [15:0] scale_sat(input logic signed [31:0] value);
     logic signed [16:0] scaled;
@@ -76,33 +78,17 @@ module orx_derotator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mul_x1 <= 16'sd0;
-      mul_y1 <= 16'sd0;
-      mul_x2 <= 16'sd0;
-      mul_y2 <= 16'sd0;
-      product <= 32'sd0;
       valid <= 3'd0;
       z_re <= 16'sd0;
     end else begin
-      if (second) begin
-        mul_x1 <= y_re;
-        mul_y1 <= cos_held;
-        mul_x2 <= y;
-        mul_y2 <= table_value;
-      end else begin
-        mul_x1 <= mul_x2;
-        mul_x2 <= mul_x1;
-        mul_y2 <= -mul_y2;
-      end
-      product <= mul_x1 * mul_y1 + mul_x2 * mul_y2;
       valid <= {valid[1:0], second};
       if (valid[1]) begin
-        z_re <= scale_sat(product);
+        z_re <= scale_sat(mul_product);
       end
     end
   end
 
   assign out_valid = valid[2];
-  assign z = {z_re, scale_sat(product)};
+  assign z = {z_re, scale_sat(mul_product)};
 
 endmodule

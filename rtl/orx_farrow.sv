@@ -17,6 +17,7 @@ module orx_farrow (
   input  logic               raw_gnt,
   input  logic               raw_rvalid,
   input  logic [63:0]        raw_rdata,
+  output logic               recent,
   output logic               early,
   output logic               first,
   output logic signed [15:0] y
@@ -35,6 +36,7 @@ module orx_farrow (
   logic       readable;
   logic       pair;
   logic       room;
+  logic       shift;
   logic [1:0] fetch_count;
   logic [1:0] pending_half;
   logic [1:0] pending_pair;
@@ -58,7 +60,6 @@ module orx_farrow (
   logic [9:0]  window_index;
   logic        phase;
   logic        aligned;
-  logic        shift;
   logic        arrive;
   logic        arrive_pair;
   logic [31:0] arrive_first;
@@ -207,6 +208,7 @@ module orx_farrow (
     end
   end
 
+  assign recent = |valid[3:1];
   assign early = valid[2];
   assign first = valid[3];
 

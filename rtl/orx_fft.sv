@@ -7,6 +7,10 @@ module orx_fft (
   input  logic        start,
   input  logic        slot,
   input  logic        abort,
+  input  logic        read_b_allowed,
+  input  logic        share_load,
+  input  logic [63:0] share_operands,
+  output logic [31:0] share_product,
   output logic        busy,
   output logic        done,
   output logic        req,
@@ -44,7 +48,7 @@ module orx_fft (
   assign stop_now = stopping && (phase == 2'd0);
   assign read_slot = running && !phase[1] && (butterfly < 9'd256) && !draining && !stop_now;
   assign write_slot = running && phase[1] && (butterfly != 9'd0) && (butterfly <= 9'd256);
-  assign req = read_slot || (write_slot && result_full);
+  assign req = (read_slot && (phase[0] || read_b_allowed)) || (write_slot && result_full);
   assign we = phase[1];
   assign advance = running && ((!read_slot && !write_slot) || (req && gnt));
 
@@ -178,10 +182,12 @@ module orx_fft (
   end
 
   // ----------------------------------------------------------------------
-  // Twiddle multiply
+  // Complex multiply
   // ----------------------------------------------------------------------
   // One product pair per cycle: (br C + bi S) then (bi C - br S) after the
-  // operands swap and S changes sign.
+  // operands swap and S changes sign. The derotator loads its own operands
+  // in the cycles that the butterflies leave free, so the two loads are
+  // always at least two cycles apart.
   logic signed [15:0] mul_x1;
   logic signed [15:0] mul_y1;
   logic signed [15:0] mul_x2;
@@ -205,6 +211,11 @@ module orx_fft (
         mul_y1 <= twiddle_cos;
         mul_x2 <= read_word[15:0];
         mul_y2 <= twiddle_sin;
+      end else if (share_load) begin
+        mul_x1 <= share_operands[63:48];
+        mul_y1 <= share_operands[47:32];
+        mul_x2 <= share_operands[31:16];
+        mul_y2 <= share_operands[15:0];
       end else begin
         mul_x1 <= mul_x2;
         mul_x2 <= mul_x1;
@@ -213,6 +224,8 @@ module orx_fft (
       product <= mul_x1 * mul_y1 + mul_x2 * mul_y2;
     end
   end
+
+  assign share_product = product;
 
   // ----------------------------------------------------------------------
   // Butterfly

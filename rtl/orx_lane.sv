@@ -158,8 +158,28 @@ module orx_lane #(
   logic [8:0]  write_addr;
   logic        write_go;
   logic        drained;
+  logic        share_load;
+  logic [63:0] share_operands;
+  logic [31:0] share_product;
 
-  assign farrow_enable = (res_state == RES_RUN) && (issued != 10'd512) && !recovering && !stopping;
+  // Multiplier sharing: while the FFT runs, outputs start only in beat 3 and
+  // b reads only in beat 0, so their loads land in beats 0 and 2.
+  logic [1:0] beat;
+  logic       farrow_recent;
+  logic       read_b_allowed;
+  logic       fft_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= 2'd0;
+    end else begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  assign farrow_enable = (res_state == RES_RUN) && (issued != 10'd512) && !recovering && !stopping
+                         && (!fft_busy || beat == 2'd3);
+  assign read_b_allowed = (res_state != RES_RUN || beat == 2'd0) && !farrow_recent;
   assign farrow_clear = (res_state == RES_CLEAR);
   assign rewinding = (res_state == RES_REWIND) && (rewind_count != 10'd0);
   assign drained = (in_pipe == 4'd0) && !write_valid && farrow_idle;
@@ -181,6 +201,7 @@ module orx_lane #(
     .raw_gnt     (raw_gnt[res_elem]),
     .raw_rvalid  (raw_rvalid[res_elem]),
     .raw_rdata   (raw_rdata[res_elem]),
+    .recent      (farrow_recent),
     .early       (farrow_early),
     .first       (farrow_first),
     .y           (farrow_y)
@@ -194,6 +215,9 @@ module orx_lane #(
     .y          (farrow_y),
     .phase      (phase[res_elem]),
     .phase_step (derotator_step),
+    .mul_load     (share_load),
+    .mul_operands (share_operands),
+    .mul_product  (share_product),
     .out_valid  (rotated_valid),
     .z          (rotated)
   );
@@ -319,7 +343,6 @@ module orx_lane #(
   // FFT
   // ----------------------------------------------------------------------
   logic       fft_start;
-  logic       fft_busy;
   logic       fft_finish;
   logic [1:0] fft_elem;
   logic       fft_started;
@@ -337,6 +360,10 @@ module orx_lane #(
     .start  (fft_start),
     .slot   (slot_held),
     .abort  (abort || stopping),
+    .read_b_allowed (read_b_allowed),
+    .share_load     (share_load),
+    .share_operands (share_operands),
+    .share_product  (share_product),
     .busy   (fft_busy),
     .done   (fft_finish),
     .req    (fft_req),

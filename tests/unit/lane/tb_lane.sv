@@ -118,6 +118,8 @@ module tb_lane;
   int              resample_length = 0;
   int              pass_begin = 0;
   int              rewinds = 0;
+  logic            b_load_seen = 1'b0;
+  logic            share_load_seen = 1'b0;
   logic            recovering_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -135,8 +137,15 @@ module tb_lane;
     if (dut.recovering && !recovering_seen) begin
       rewinds <= rewinds + 1;
     end
-    if (dut.u_fft.done) begin
+    if (dut.u_fft.done && int'(cycle) - fft_begin > fft_length) begin
       fft_length <= int'(cycle) - fft_begin;
+    end
+    // Shared multiplier: two operand loads must be two cycles apart
+    b_load_seen <= dut.u_fft.b_arrives;
+    share_load_seen <= dut.share_load;
+    if ((dut.u_fft.b_arrives && (dut.share_load || share_load_seen)) || (dut.share_load && b_load_seen)) begin
+      $display("  multiplier load collision at cycle %0d", cycle);
+      errors <= errors + 1;
     end
   end
 
@@ -311,6 +320,7 @@ module tb_lane;
       resample_length = 0;
       wait_cycles = 0;
       rewinds = 0;
+      fft_length = 0;
       @(posedge clk);
       start <= 1'b0;
       load <= 1'b0;
