@@ -549,7 +549,9 @@ module orx_seq
 
   assign prep_ratio   = best_ratio[prep_elem];
   assign prep_cstep   = best_step[prep_elem];
-  assign prep_cfo     = cfo[prep_elem];
+  // The first block of a packet runs on the search's carrier step alone,
+  // whatever CFO the estimator still shows from the previous packet.
+  assign prep_cfo     = first_block ? 32'd0 : cfo[prep_elem];
   assign prep_stepval = step_r[prep_elem];
 
   always_comb begin
