@@ -286,12 +286,18 @@ module orx_tb;
     end
   end
 
-  always @(posedge smp_clk)
+  int port_sops = 0;
+
+  always @(posedge smp_clk) begin
     if (smp_valid && smp_q)
       port_last_q_ns = $realtime;
+    if (smp_valid && smp_sop)
+      port_sops++;
+  end
 
   task automatic push_word(input logic [19:0] word);
-    wait (port_tail - port_head < PORT_DEPTH);
+    while (!(port_tail - port_head < PORT_DEPTH))
+      @(posedge core_clk);
     port_queue[port_tail % PORT_DEPTH] = word;
     port_tail++;
   endtask
@@ -310,7 +316,8 @@ module orx_tb;
 
   // Returns once every queued word has been taken by the chip
   task automatic port_drain();
-    wait (port_head == port_tail);
+    while (!(port_head == port_tail))
+      @(posedge core_clk);
     @(posedge smp_clk);
     #0.1;
   endtask
@@ -431,7 +438,8 @@ module orx_tb;
 
   initial begin : poller
     forever begin
-      wait (ring_poll && !ring_lock);
+      while (!(ring_poll && !ring_lock))
+        @(posedge core_clk);
       poll_word = {56'd0, host_settings};
       if (ring_bist_request) begin
         poll_word[BIST_BIT] = 1'b1;
@@ -443,7 +451,8 @@ module orx_tb;
 
   task automatic ring_take();
     ring_lock = 1'b1;
-    wait (!ring_active);
+    while (!(!ring_active))
+      @(posedge core_clk);
   endtask
 
   task automatic ring_release();
@@ -462,7 +471,8 @@ module orx_tb;
   task automatic wait_polls(input int count);
     longint target = status_count + count;
     longint limit  = cycle + longint'((count + 3) * 100.0 * ring_period / core_period);
-    wait (status_count >= target || cycle >= limit);
+    while (!(status_count >= target || cycle >= limit))
+      @(posedge core_clk);
     if (status_count < target)
       fail("status poll stalled");
   endtask
@@ -488,12 +498,16 @@ module orx_tb;
   int  bist_done_falls = 0;
   real bist_edge_ns    = -1.0e9;
 
+  logic bist_done_before = 1'b0;
+
   always @(bist_done) begin
     bist_edge_ns = $realtime;
-    if (bist_done === 1'b1)
+    note($sformatf("bist_done %b", bist_done));
+    if (bist_done === 1'b1 && bist_done_before === 1'b0)
       bist_done_rises++;
-    else if (bist_done === 1'b0)
+    else if (bist_done === 1'b0 && bist_done_before === 1'b1)
       bist_done_falls++;
+    bist_done_before = bist_done;
   end
 
   function automatic bit bist_edge_recent(input real capture_ns);
@@ -552,10 +566,13 @@ module orx_tb;
     return expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK);
   endfunction
 
+  int cut_words = 0;
+
   task automatic word_seen(input logic start, input logic [15:0] data);
     words_seen++;
     last_word_ns = $realtime;
     if (start) begin
+      cut_words = block_count;
       if (block_active && !block_ignored && block_count < WORDS_PER_BLOCK && !block_cut_ok)
         fail($sformatf("%s ended after %0d words", block_label, block_count));
       block_active  = 1'b1;
@@ -599,9 +616,16 @@ module orx_tb;
       fail($sformatf("%s: %0d of 384 words differ", block_label, block_errors));
   endtask
 
+  int port_trace = 0;
+
   // Port registers may change only in the core cycle after out_clk rises
   always @(negedge core_clk) begin
     port_now = {out_valid, out_start, out_data};
+    if (port_trace > 0) begin
+      port_trace--;
+      note($sformatf("port: rst_core_n %b out_clk %b valid %b start %b data %04h", rst_core_n, out_clk,
+                     out_valid, out_start, out_data));
+    end
     if (rst_core_n !== 1'b1) begin
       if (port_now !== '0 || out_clk !== 1'b0) begin
         port_rule_errors++;
@@ -640,8 +664,8 @@ module orx_tb;
 
   task automatic wait_outputs(input longint timeout_cycles, input string what);
     longint limit = cycle + timeout_cycles;
-    wait ((expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK))
-          || cycle >= limit);
+    while (!outputs_done() && cycle < limit)
+      @(posedge core_clk);
     if (!outputs_done()) begin
       fail($sformatf("%s: output incomplete after %0d core cycles (%0d blocks still expected, current block %0d words)",
                      what, timeout_cycles, expect_tail - expect_head, block_count));
@@ -671,8 +695,11 @@ module orx_tb;
   task automatic send_lines(input int slot, input int packet, input int from, input int to, input bit paced);
     longint start = cycle;
     for (int line = from; line < to; line++) begin
-      if (paced)
-        wait (cycle >= start + longint'(line - from) * BLOCK_LIMIT / BLOCK_SAMPLES);
+      if (paced) begin
+        longint target = start + longint'(line - from) * BLOCK_LIMIT / BLOCK_SAMPLES;
+        while (cycle < target)
+          @(posedge core_clk);
+      end
       push_sample(stim_mem[slot * STIM_LINES + packet_sop[slot][packet] + line], line == 0);
     end
   endtask
@@ -696,7 +723,8 @@ module orx_tb;
   task automatic wait_search_end(input int candidates, input int falls_before);
     longint limit = cycle + longint'(candidates) * CANDIDATE_LIMIT * 2 + 60000;
     if (ring_poll && !search_timed) begin
-      wait (search_falls > falls_before || cycle >= limit);
+      while (!(search_falls > falls_before || cycle >= limit))
+        @(posedge core_clk);
       if (search_falls <= falls_before)
         fail($sformatf("search of %0d candidates did not end within %0d core cycles",
                        candidates, longint'(candidates) * CANDIDATE_LIMIT * 2 + 60000));
@@ -743,7 +771,8 @@ module orx_tb;
   // ----------------------------------------------------------------------
   task automatic reset_all();
     ring_poll  = 1'b0;
-    wait (!ring_active);
+    while (!(!ring_active))
+      @(posedge core_clk);
     port_flush();
     rst_core_n = 1'b0;
     rst_smp_n  = 1'b0;
@@ -778,6 +807,8 @@ module orx_tb;
       smp_period = value;
     if ($value$plusargs("ring_ns=%f", value))
       ring_period = value;
+    if (!$value$plusargs("trace_port=%d", port_trace))
+      port_trace = 0;
     void'(random_next());
     core_phase = random_real(0.1, core_period);
     smp_phase  = random_real(0.1, smp_period);
@@ -842,14 +873,14 @@ module orx_tb;
     ring_access({56'd0, settings}, data_out, valid);
     check(data_out === '0, $sformatf("ring shifted out %024h after rst_ring_n, expected zeros", data_out));
     ring_access({56'd0, settings}, read_back, valid);
-    for (int bits = 0; bits <= 3 && !matched; bits++) begin
+    for (int bits = 2; bits <= 3 && !matched; bits++) begin
       logic [39:0] masked = settings_read_back(settings) & ~((40'd1 << bits) - 40'd1);
       if (read_back[39:0] === masked) begin
         matched = 1'b1;
         lost    = bits;
       end
     end
-    check(matched, $sformatf("first ring access after rst_ring_n read back %010h, written %010h",
+    check(matched, $sformatf("first ring access after rst_ring_n read back %010h, written %010h (2 or 3 leading shifts lost)",
                              read_back[39:0], settings));
     note($sformatf("first ring access after rst_ring_n: %0d leading shifts ignored", lost));
     ring_last_written = {56'd0, settings};
@@ -948,8 +979,8 @@ module orx_tb;
   endtask
 
   task automatic test_channel();
-    load_case(0, "cfo");
-    load_case(1, "level");
+    load_case(0, "level");
+    load_case(1, "cfo");
     deadline_ns = 8.0e6;
     reset_all();
     ring_poll = 1'b1;
@@ -971,7 +1002,8 @@ module orx_tb;
     fork
       run_packet(slot, 0);
       begin
-        wait (search_rises > rises);
+        while (!(search_rises > rises))
+          @(posedge core_clk);
         wait_cycles(random_range(100, 15000));
         #(random_real(0.0, ring_period));
         rst_ring_n = 1'b0;
@@ -998,7 +1030,8 @@ module orx_tb;
     fork
       send_packet(slot, 0);
       begin
-        wait (search_rises > rises);
+        while (!(search_rises > rises))
+          @(posedge core_clk);
         wait_cycles(random_range(100, 40000));
         #(random_real(0.0, core_period));
         rst_core_n = 1'b0;
@@ -1020,7 +1053,8 @@ module orx_tb;
     fork
       send_packet(slot, 0);
       begin
-        wait (search_falls > falls);
+        while (!(search_falls > falls))
+          @(posedge core_clk);
         wait_cycles(random_range(500, 12000));
         #(random_real(0.0, smp_period));
         rst_smp_n = 1'b0;
@@ -1051,7 +1085,8 @@ module orx_tb;
     fork
       send_packet(slot, 0);
       begin
-        wait (search_rises > rises);
+        while (!(search_rises > rises))
+          @(posedge core_clk);
         wait_cycles(random_range(100, 50000));
         #(random_real(0.0, 40.0));
         rst_core_n = 1'b0;
@@ -1118,13 +1153,14 @@ module orx_tb;
       push_sample(stim_mem[slot * STIM_LINES + line], 1'b0);
     port_drain();
     smp_stopped = 1'b1;
-    wait (!smp_clk);
+    while (!(!smp_clk))
+      @(posedge core_clk);
     wait_cycles(random_range(2, 30));
     rst_core_n = 1'b0;
     #(CORE_RESET_NS);
     rst_core_n = 1'b1;
     wait_cycles(random_range(2, 30));
-    push_filler(3);
+    push_filler(2);
     smp_stopped = 1'b0;
     port_drain();
     check_sticky_clear("rst_core_n with smp_clk stopped");
@@ -1231,10 +1267,12 @@ module orx_tb;
       run_packet(1, 0);
       begin
         int block_start = block_rises;
-        wait (search_rises > rises);
+        while (!(search_rises > rises))
+          @(posedge core_clk);
         wait_cycles(CANDIDATE_LIMIT + random_range(0, 10000));
         host_settings = settings_mem[2];
-        wait (block_rises > block_start);
+        while (!(block_rises > block_start))
+          @(posedge core_clk);
         wait_cycles(random_range(100, 5000));
         host_settings = settings_mem[0];
       end
@@ -1268,12 +1306,14 @@ module orx_tb;
     real         update_ns;
     real         sop_q_ns;
     int          blocks_before;
+    int          falls;
     int          used;
 
     program_settings(old_settings);
     judge_outputs();
     expect_packet(slot, 0, 2, 1'b0);
     blocks_before = blocks_seen;
+    falls         = search_falls;
     ring_take();
     fork
       begin
@@ -1291,7 +1331,7 @@ module orx_tb;
     sop_q_ns = packet_pre_ns;
     ring_release();
     port_drain();
-    wait_search_end(1, search_falls - 1);
+    wait_search_end(1, falls);
     send_lines(slot, 0, BLOCK_SAMPLES + SEARCH_EXTRA, packet_lines[slot][0], 1'b1);
     port_drain();
     wait_outputs(3 * BLOCK_LIMIT, "update trial");
@@ -1309,32 +1349,49 @@ module orx_tb;
   endtask
 
   task automatic test_update();
-    int trials;
+    int  trials;
+    real first_ns;
+    real step_ns;
     load_case(0, "search1");
     deadline_ns = 10.0e6;
     reset_all();
     ring_poll = 1'b1;
     if (!$value$plusargs("trials=%d", trials))
       trials = 4;
+    if (!$value$plusargs("first_ns=%f", first_ns))
+      first_ns = -40.0;
+    if (!$value$plusargs("step_ns=%f", step_ns))
+      step_ns = 110.0;
     for (int trial = 0; trial < trials; trial++)
-      update_trial(0, (trial - trials / 2) * 0.5 * smp_period + random_real(0.0, core_period));
+      update_trial(0, first_ns + trial * step_ns + random_real(0.0, core_period));
   endtask
 
   // ----------------------------------------------------------------------
   // Memory BIST
   // ----------------------------------------------------------------------
+  int bist_rises_at_request = 0;
+
   task automatic wait_bist_done(input string what, output longint took);
     longint start = cycle;
     longint limit = cycle + 400000;
-    wait (bist_done === 1'b1 || cycle >= limit);
+    while (!(bist_done_rises > bist_rises_at_request || cycle >= limit))
+      @(posedge core_clk);
     took = cycle - start;
-    check(bist_done === 1'b1, $sformatf("%s: bist_done not set within 400000 core cycles", what));
+    check(bist_done === 1'b1 && bist_done_rises > bist_rises_at_request,
+          $sformatf("%s: bist_done did not rise within 400000 core cycles of the command", what));
     check(bist_fail === 1'b0, $sformatf("%s: bist_fail set", what));
   endtask
 
+  // Returns after the update that carries the command
   task automatic request_bist();
-    ring_bist_request = 1'b1;
-    wait (!ring_bist_request);
+    int accesses;
+    bist_rises_at_request = bist_done_rises;
+    ring_bist_request     = 1'b1;
+    while (ring_bist_request)
+      @(posedge core_clk);
+    accesses = ring_accesses;
+    while (ring_accesses == accesses)
+      @(posedge core_clk);
   endtask
 
   task automatic test_bist();
@@ -1361,12 +1418,15 @@ module orx_tb;
         push_sample(stim_mem[STIM_LINES], 1'b1);
         for (int line = 1; line < BLOCK_SAMPLES + SEARCH_EXTRA; line++)
           push_sample(stim_mem[STIM_LINES + line], 1'b0);
-        while (streaming)
+        while (streaming) begin
           push_filler(1);
+          wait_cycles(400);
+        end
         port_drain();
       end
       begin
-        wait (search_rises > rises);
+        while (!(search_rises > rises))
+          @(posedge core_clk);
         wait_cycles(random_range(CANDIDATE_LIMIT, 2 * CANDIDATE_LIMIT));
         read_status(value);
         check(value[ST_SEARCH] === 1'b1, "search no longer busy when BIST is requested");
@@ -1456,7 +1516,8 @@ module orx_tb;
     rises = search_rises;
     send_lines(1, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
     port_drain();
-    wait (search_rises > rises);
+    while (!(search_rises > rises))
+      @(posedge core_clk);
     program_settings(settings_mem[0]);
     read_status(value);
     check(value[ST_SEARCH] === 1'b1, "doppler4 search over before the new sop");
@@ -1475,7 +1536,8 @@ module orx_tb;
     wait_search_end(1, falls);
     send_lines(2, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 2 * BLOCK_SAMPLES - 100, 1'b1);
     port_drain();
-    wait (block_rises > rises);
+    while (!(block_rises > rises))
+      @(posedge core_clk);
     program_settings(settings_mem[0]);
     read_status(value);
     check(value[ST_BLOCK] === 1'b1, "search1 block not busy before the new sop");
@@ -1487,21 +1549,32 @@ module orx_tb;
     falls  = search_falls;
     starts = blocks_seen;
     expect_block(packet_expect[2][0], 1'b1, "search1 packet 0 block 1 (cut)");
+    send_lines(2, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+    port_drain();
+    wait_search_end(1, falls);
+
+    // The next packet's settings go in during this block; the packet under way keeps its own
+    host_settings = settings_mem[0];
+    send_lines(2, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 2 * BLOCK_SAMPLES + 200, 1'b1);
+    port_drain();
+    while (blocks_seen == starts)
+      @(posedge core_clk);
     fork
+      run_packet(0, 0);
       begin
-        send_lines(2, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
-        port_drain();
-        wait_search_end(1, falls);
-        send_lines(2, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 2 * BLOCK_SAMPLES + 200, 1'b1);
-      end
-      begin
-        wait (blocks_seen > starts);
-        host_settings = settings_mem[0];
+        int words_at_sop;
+        int sops = port_sops;
+        while (port_sops == sops)
+          @(posedge core_clk);
+        words_at_sop = block_count;
+        while (blocks_seen == starts + 1)
+          @(posedge core_clk);
+        note($sformatf("new sop on the port after %0d words of the search1 block, which carried %0d words",
+                       words_at_sop, cut_words));
+        check(words_at_sop > 100 || cut_words < WORDS_PER_BLOCK,
+              $sformatf("search1 block not cut by a sop sent after its word %0d", words_at_sop));
       end
     join
-    wait_polls(2);
-    run_packet(0, 0);
-    note($sformatf("cut block carried %0d words", block_count));
 
     // Window overrun: the whole packet at the port rate during a four-candidate search
     note("window overrun: doppler4 sent without the search pause");

@@ -21,7 +21,7 @@ runs=(
   "+test=offset +seed=3 +from=0 +to=5"
   "+test=offset +seed=4 +from=6 +to=11 +smp_ns=40.1 +ring_ns=99.3"
   "+test=ring +seed=5"
-  "+test=update +seed=6 +trials=4"
+  "+test=update +seed=6 +trials=5"
   "+test=bist +seed=7"
   "+test=abort +seed=8"
 )
@@ -44,7 +44,7 @@ bench=(tb/orx_tb_pkg.sv tb/orx_tb.sv)
 mkdir -p "$build"
 echo "building in $build"
 if ! verilator --binary --timing -j 2 --top-module orx_tb -Mdir "$build/obj" \
-      +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 -i "error" "$build/build.log"
   echo "build failed, see $build/build.log"
