@@ -153,8 +153,8 @@ module tb_ring;
     if (held !== SETTINGS_DEFAULT) fail("held not back to defaults after reset");
     if (update_toggle !== 1'b0 || bist_toggle !== 1'b0) fail("toggles not cleared by reset");
 
-    // First access after reset
-    #(200.0);
+    // Access from the first cycle after the synchronized release
+    wait (rst_n === 1'b1);
     @(negedge clk);
     value = 40'h02_0000_1003;
     access(value);
