@@ -19,18 +19,21 @@ module orx_derotator (
   // ----------------------------------------------------------------------
   // Twiddle
   // ----------------------------------------------------------------------
-  // p = ((th + 2^22) >> 23) mod 512, cosine in the I cycle, sine in the Q cycle
+  // p = ((th + 2^22) >> 23) mod 512, cosine looked up one cycle before the
+  // I value arrives, sine with it
   logic [8:0]         angle;
+  logic               look;
   logic               second;
   logic signed [15:0] table_value;
   logic signed [15:0] unused_sine;
   logic signed [15:0] cos_held;
+  logic signed [15:0] sin_held;
   logic signed [15:0] y_re;
 
   assign phase_step = early;
 
   orx_sincos u_sincos (
-    .angle  (second ? angle + 9'd384 : angle),
+    .angle  (first ? angle + 9'd384 : angle),
     .cosine (table_value),
     .sine   (unused_sine)
   );
@@ -38,16 +41,22 @@ module orx_derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       angle <= 9'd0;
+      look <= 1'b0;
       second <= 1'b0;
       cos_held <= 16'sd0;
+      sin_held <= 16'sd0;
       y_re <= 16'sd0;
     end else begin
       if (early) begin
         angle <= phase[31:23] + 9'(phase[22]);
       end
+      look <= early;
       second <= first;
-      if (first) begin
+      if (look) begin
         cos_held <= table_value;
+      end
+      if (first) begin
+        sin_held <= table_value;
         y_re <= y;
       end
     end
@@ -56,13 +65,13 @@ module orx_derotator (
   // ----------------------------------------------------------------------
   // Complex multiply
   // ----------------------------------------------------------------------
-  // The multiplier returns (yr C + yi S) two cycles after the load and
-  // (yi C - yr S) one cycle later.
+  // The shared multiplier returns (yr C + yi S) two cycles after the load
+  // and (yi C - yr S) one cycle later.
   logic [2:0]         valid;
   logic signed [15:0] z_re;
 
   assign mul_load = second;
-  assign mul_operands = {y_re, cos_held, y, table_value};
+  assign mul_operands = {y_re, cos_held, y, sin_held};
 
   function automatic logic signed [15:0] scale_sat(input logic signed [31:0] value);
     logic signed [16:0] scaled;

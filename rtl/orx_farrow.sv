@@ -139,27 +139,27 @@ module orx_farrow (
   assign x_2 = phase ? window[3][15:0] : window[3][31:16];
 
   logic signed [18:0] coef_a3;
-  logic signed [19:0] coef_a2;
+  logic signed [17:0] coef_sum;
   logic signed [16:0] coef_a1;
   logic signed [15:0] coef_x0;
   logic [15:0]        mu_a;
-  logic [15:0]        mu_b;
-  logic [15:0]        mu_c;
-  logic signed [16:0] delay_a1;
-  logic signed [15:0] delay_x0_b;
-  logic signed [15:0] delay_x0_c;
-  logic [3:0]         valid;
+  logic signed [16:0] diff_outer;
+  logic signed [16:0] diff_inner;
+
+  // a2 = (x(-1) + x1 - 2 x0) - a3, formed one stage later
+  assign diff_outer = 17'(x_2) - 17'(x_m1);
+  assign diff_inner = 17'(x_0) - 17'(x_1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_a3 <= 19'sd0;
-      coef_a2 <= 20'sd0;
+      coef_sum <= 18'sd0;
       coef_a1 <= 17'sd0;
       coef_x0 <= 16'sd0;
       mu_a <= 16'd0;
     end else begin
-      coef_a3 <= (19'(x_2) - 19'(x_m1)) + 19'sd3 * (19'(x_0) - 19'(x_1));
-      coef_a2 <= 20'sd2 * 20'(x_m1) - 20'sd5 * 20'(x_0) + 20'sd4 * 20'(x_1) - 20'(x_2);
+      coef_a3 <= 19'(diff_outer) + 19'(diff_inner) + (19'(diff_inner) <<< 1);
+      coef_sum <= 18'(x_m1) + 18'(x_1) - (18'(x_0) <<< 1);
       coef_a1 <= 17'(x_1) - 17'(x_m1);
       coef_x0 <= x_0;
       if (issue) begin
@@ -171,51 +171,64 @@ module orx_farrow (
   // ----------------------------------------------------------------------
   // Horner chain
   // ----------------------------------------------------------------------
-  // Each stage is one multiply with the next coefficient added in its tree:
-  // (t mu >>> 16) + a equals (t mu + a 2^16) >>> 16.
-  logic signed [20:0] horner_b;
-  logic signed [20:0] horner_c;
-  logic signed [20:0] horner_d;
-  logic signed [37:0] sum_b;
-  logic signed [38:0] sum_c;
-  logic signed [38:0] sum_d;
+  // Multiply and add stages alternate. The coefficient has no bits below
+  // 2^16, so (t mu >>> 16) + a keeps only the top bits of the product.
+  logic signed [19:0] coef_a2;
+  logic signed [18:0] product_1;
+  logic signed [20:0] horner_t2;
+  logic signed [20:0] product_2;
+  logic signed [20:0] horner_t1;
+  logic signed [20:0] product_3;
+  logic signed [35:0] full_1;
+  logic signed [37:0] full_2;
+  logic signed [37:0] full_3;
+  logic [3:0][15:0]   mu_delay;
+  logic [2:0][16:0]   a1_delay;
+  logic [4:0][15:0]   x0_delay;
+  logic [5:0]         valid;
 
-  assign sum_b = 38'(coef_a3) * $signed({1'b0, mu_a}) + (38'(coef_a2) <<< 16);
-  assign sum_c = 39'(horner_b) * $signed({1'b0, mu_b}) + (39'(delay_a1) <<< 16);
-  assign sum_d = 39'(horner_c) * $signed({1'b0, mu_c}) + (39'(delay_x0_c) <<< 17);
+  assign full_1 = coef_a3 * $signed({1'b0, mu_a});
+  assign full_2 = horner_t2 * $signed({1'b0, mu_delay[1]});
+  assign full_3 = horner_t1 * $signed({1'b0, mu_delay[3]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      horner_b <= 21'sd0;
-      horner_c <= 21'sd0;
-      horner_d <= 21'sd0;
-      mu_b <= 16'd0;
-      mu_c <= 16'd0;
-      delay_a1 <= 17'sd0;
-      delay_x0_b <= 16'sd0;
-      delay_x0_c <= 16'sd0;
-      valid <= 4'd0;
+      coef_a2 <= 20'sd0;
+      product_1 <= 19'sd0;
+      horner_t2 <= 21'sd0;
+      product_2 <= 21'sd0;
+      horner_t1 <= 21'sd0;
+      product_3 <= 21'sd0;
+      mu_delay <= '0;
+      a1_delay <= '0;
+      x0_delay <= '0;
+      valid <= 6'd0;
     end else begin
-      horner_b <= sum_b[36:16];
-      horner_c <= sum_c[36:16];
-      horner_d <= sum_d[36:16];
-      mu_b <= mu_a;
-      mu_c <= mu_b;
-      delay_a1 <= coef_a1;
-      delay_x0_b <= coef_x0;
-      delay_x0_c <= delay_x0_b;
-      valid <= {valid[2:0], issue};
+      coef_a2 <= 20'(coef_sum) - 20'(coef_a3);
+      product_1 <= full_1[34:16];
+      horner_t2 <= 21'(product_1) + 21'(coef_a2);
+      product_2 <= full_2[36:16];
+      horner_t1 <= product_2 + 21'(signed'(a1_delay[2]));
+      product_3 <= full_3[36:16];
+      mu_delay <= {mu_delay[2:0], mu_a};
+      a1_delay <= {a1_delay[1:0], coef_a1};
+      x0_delay <= {x0_delay[3:0], coef_x0};
+      valid <= {valid[4:0], issue};
     end
   end
 
-  assign recent = |valid[3:1];
-  assign early = valid[2];
-  assign first = valid[3];
+  // Outputs started in the last three to five cycles load the shared
+  // multiplier one to three cycles after a b read would.
+  assign recent = |valid[5:3];
+  assign early = valid[3];
+  assign first = valid[5];
 
-  // y = sat16(t0 >>> 1)
-  logic signed [19:0] halved;
+  // y = sat16((t0 + 2 x0) >>> 1) with t0 the last product
+  logic signed [21:0] horner_t0;
+  logic signed [20:0] halved;
 
-  assign halved = horner_d[20:1];
-  assign y = (halved > 20'sd32767) ? 16'sd32767 : (halved < -20'sd32768) ? -16'sd32768 : 16'(halved);
+  assign horner_t0 = 22'(product_3) + (22'(signed'(x0_delay[4])) <<< 1);
+  assign halved = horner_t0[21:1];
+  assign y = (halved > 21'sd32767) ? 16'sd32767 : (halved < -21'sd32768) ? -16'sd32768 : 16'(halved);
 
 endmodule

@@ -192,6 +192,8 @@ module orx_fft (
   logic signed [15:0] mul_y1;
   logic signed [15:0] mul_x2;
   logic signed [15:0] mul_y2;
+  logic signed [30:0] product_1;
+  logic signed [30:0] product_2;
   logic signed [31:0] product;
   logic [2:0]         mac_state;
   logic signed [16:0] rotated_re;
@@ -204,7 +206,8 @@ module orx_fft (
       mul_y1 <= 16'sd0;
       mul_x2 <= 16'sd0;
       mul_y2 <= 16'sd0;
-      product <= 32'sd0;
+      product_1 <= 31'sd0;
+      product_2 <= 31'sd0;
     end else begin
       if (b_arrives) begin
         mul_x1 <= read_word[31:16];
@@ -221,10 +224,13 @@ module orx_fft (
         mul_x2 <= mul_x1;
         mul_y2 <= -mul_y2;
       end
-      product <= mul_x1 * mul_y1 + mul_x2 * mul_y2;
+      product_1 <= mul_x1 * mul_y1;
+      product_2 <= mul_x2 * mul_y2;
     end
   end
 
+  // Products are registered alone; the sum belongs to the next stage
+  assign product = 32'(product_1) + 32'(product_2);
   assign share_product = product;
 
   // ----------------------------------------------------------------------

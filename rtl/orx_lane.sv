@@ -84,6 +84,12 @@ module orx_lane #(
       logic [31:0] step_reg;
       logic [31:0] position_reg;
       logic [31:0] phase_reg;
+      logic [32:0] position_sum;
+      logic [32:0] phase_sum;
+
+      // Carry-in through a low bit keeps each add a single 33-bit adder
+      assign position_sum = {position_reg, 1'b1} + {ratio_reg ^ {32{backward}}, backward};
+      assign phase_sum = {phase_reg, 1'b1} + {step_reg ^ {32{backward}}, backward};
 
       assign position_step[e] = adding || (res_elem == 2'(e) && (farrow_issue || rewinding));
       assign phase_step[e] = adding || (res_elem == 2'(e) && (derotator_step || rewinding));
@@ -104,7 +110,7 @@ module orx_lane #(
         end else if (begin_pass && load) begin
           position_reg <= pos_load[e];
         end else if (position_step[e]) begin
-          position_reg <= position_reg + (ratio_reg ^ {32{backward}}) + 32'(backward);
+          position_reg <= position_sum[32:1];
         end
       end
 
@@ -114,7 +120,7 @@ module orx_lane #(
         end else if (begin_pass && load) begin
           phase_reg <= phase_load[e];
         end else if (phase_step[e]) begin
-          phase_reg <= phase_reg + (step_reg ^ {32{backward}}) + 32'(backward);
+          phase_reg <= phase_sum[32:1];
         end
       end
 
@@ -162,7 +168,7 @@ module orx_lane #(
   logic [63:0] share_operands;
   logic [31:0] share_product;
 
-  // Multiplier sharing: while the FFT runs, outputs start only in beat 3 and
+  // Multiplier sharing: while the FFT runs, outputs start only in beat 1 and
   // b reads only in beat 0, so their loads land in beats 0 and 2.
   logic [1:0] beat;
   logic       farrow_recent;
@@ -178,10 +184,9 @@ module orx_lane #(
   end
 
   assign farrow_enable = (res_state == RES_RUN) && (issued != 10'd512) && !recovering && !stopping
-                         && (!fft_busy || beat == 2'd3);
+                         && (!fft_busy || beat == 2'd1);
   assign read_b_allowed = (res_state != RES_RUN || beat == 2'd0) && !farrow_recent;
   assign farrow_clear = (res_state == RES_CLEAR);
-  assign rewinding = (res_state == RES_REWIND) && (rewind_count != 10'd0);
   assign drained = (in_pipe == 4'd0) && !write_valid && farrow_idle;
   assign wait_sample = farrow_starved;
 
@@ -229,6 +234,7 @@ module orx_lane #(
       keep <= 10'd0;
       issued <= 10'd0;
       rewind_count <= 10'd0;
+      rewinding <= 1'b0;
       resampled <= 4'd0;
     end else begin
       case (res_state)
@@ -260,6 +266,7 @@ module orx_lane #(
               res_state <= RES_IDLE;
             end else if (recovering) begin
               rewind_count <= issued - lost;
+              rewinding <= 1'b1;
               res_state <= RES_REWIND;
             end else if (issued == 10'd512) begin
               resampled[res_elem] <= 1'b1;
@@ -273,8 +280,9 @@ module orx_lane #(
           end
         end
         RES_REWIND: begin
-          if (rewind_count != 10'd0) begin
+          if (rewinding) begin
             rewind_count <= rewind_count - 10'd1;
+            rewinding <= (rewind_count != 10'd1);
           end else begin
             issued <= lost;
             res_state <= RES_CLEAR;
@@ -332,7 +340,7 @@ module orx_lane #(
       if (res_state == RES_KEEP) begin
         arrived <= 10'd0;
       end
-      if (res_state == RES_REWIND && rewind_count == 10'd0) begin
+      if (res_state == RES_REWIND && !rewinding) begin
         arrived <= lost;
         recovering <= 1'b0;
       end
