@@ -1259,7 +1259,7 @@ module orx_tb;
       program_settings(patterns[index]);
 
     // Updates during the search and in a block leave the packet under way alone
-    note("ring updates during a search and inside a block (doppler4, then search1 settings)");
+    note("ring updates during a search and inside a block (doppler4 packet, short then search1 settings)");
     program_settings(settings_mem[1]);
     judge_outputs();
     rises = search_rises;
@@ -1270,15 +1270,18 @@ module orx_tb;
         while (!(search_rises > rises))
           @(posedge core_clk);
         wait_cycles(CANDIDATE_LIMIT + random_range(0, 10000));
-        host_settings = settings_mem[2];
+        host_settings = {8'd3, settings_mem[0][31:0]};
         while (!(block_rises > block_start))
           @(posedge core_clk);
         wait_cycles(random_range(100, 5000));
-        host_settings = settings_mem[0];
+        host_settings = settings_mem[2];
       end
     join
-    check_idle("after the doppler4 packet with updates");
-    short_packet(0, "updates during doppler4");
+    wait_cycles(2 * BLOCK_LIMIT);
+    check_idle("after the doppler4 packet with updates (one block)");
+    note("search1 packet on the settings written during doppler4");
+    judge_outputs();
+    run_packet(2, 0);
 
     // Programmed settings survive a core reset
     note("doppler4 programmed, rst_core_n alone, then a doppler4 packet");
@@ -1324,7 +1327,7 @@ module orx_tb;
       begin
         @(negedge ring_clk);
         update_ns = $realtime + 96.5 * ring_period;
-        #(update_ns + offset - 1.5 * smp_period - $realtime);
+        #(update_ns - offset - 1.5 * smp_period - $realtime);
         send_lines(slot, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
       end
     join
@@ -1334,8 +1337,13 @@ module orx_tb;
     wait_search_end(1, falls);
     send_lines(slot, 0, BLOCK_SAMPLES + SEARCH_EXTRA, packet_lines[slot][0], 1'b1);
     port_drain();
-    wait_outputs(3 * BLOCK_LIMIT, "update trial");
-    wait_cycles(BLOCK_LIMIT);
+
+    // One block (old settings) or two (new); the second may never come
+    begin
+      longint limit = cycle + 2 * BLOCK_LIMIT;
+      while (!outputs_done() && cycle < limit)
+        @(posedge core_clk);
+    end
     used = blocks_seen - blocks_before;
     if (expect_head != expect_tail && used == 1)
       expect_head = expect_tail;
@@ -1344,7 +1352,10 @@ module orx_tb;
           $sformatf("update %0.1f ns from the sop: core still busy after %0d blocks (mixed data_blocks)",
                     offset, used));
     check(used == 1 || used == 2, $sformatf("update %0.1f ns from the sop: %0d blocks", offset, used));
-    note($sformatf("update edge %0.1f ns from the sop word: packet used the %s settings (%0d blocks)",
+    check(offset < 1000.0 || used == 1,
+          $sformatf("update %0.1f ns after the sop word, inside the search, changed the packet to %0d blocks",
+                    offset, used));
+    note($sformatf("update edge %0.1f ns after the sop word: packet used the %s settings (%0d blocks)",
                    offset, used == 2 ? "new" : "old", used));
   endtask
 
@@ -1359,11 +1370,12 @@ module orx_tb;
     if (!$value$plusargs("trials=%d", trials))
       trials = 4;
     if (!$value$plusargs("first_ns=%f", first_ns))
-      first_ns = -40.0;
+      first_ns = -10.0;
     if (!$value$plusargs("step_ns=%f", step_ns))
-      step_ns = 110.0;
+      step_ns = 30.0;
     for (int trial = 0; trial < trials; trial++)
       update_trial(0, first_ns + trial * step_ns + random_real(0.0, core_period));
+    update_trial(0, 3000.0 + random_real(0.0, core_period));
   endtask
 
   // ----------------------------------------------------------------------

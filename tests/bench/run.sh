@@ -21,7 +21,7 @@ runs=(
   "+test=offset +seed=3 +from=0 +to=5"
   "+test=offset +seed=4 +from=6 +to=11 +smp_ns=40.1 +ring_ns=99.3"
   "+test=ring +seed=5"
-  "+test=update +seed=6 +trials=5"
+  "+test=update +seed=6 +trials=4"
   "+test=bist +seed=7"
   "+test=abort +seed=8"
 )
