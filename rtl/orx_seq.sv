@@ -70,6 +70,7 @@ module orx_seq
   // Combining
   output logic                     mrc_start,
   input  logic                     mrc_done,
+  output logic                     mrc_words_enable,
   output logic [7:0]               llr_gain,
   output logic [2:0]               forget_shift,
 
@@ -182,6 +183,7 @@ module orx_seq
     S_IDLE,
     S_START,
     S_CAND,
+    S_CAND_LOAD,
     S_CAND_RUN,
     S_INIT,
     S_PREP,
@@ -217,7 +219,7 @@ module orx_seq
   logic                 fresh;
   logic                 bist_cleared;
 
-  assign in_packet      = (state == S_START) || (state == S_CAND) || (state == S_CAND_RUN) ||
+  assign in_packet      = (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) || (state == S_CAND_RUN) ||
                           (state == S_INIT) || (state == S_PREP) || (state == S_LANE) ||
                           (state == S_LS) || (state == S_MRC);
   assign lanes_finished = &lane_finished;
@@ -285,7 +287,7 @@ module orx_seq
       end
       pilots_seen <= pilots_seen | pilots_done;
 
-      // Packet ends: BIST first, then a new sop, then an overrun
+      // Packet ends: BIST first, then a new sop, then an overrun or a lost sample
       if (in_packet && bist_req) begin
         state       <= S_DRAIN;
         drain_bist  <= 1'b1;
@@ -303,7 +305,7 @@ module orx_seq
         searching   <= 1'b0;
         base_follow <= 1'b0;
         quiet_count <= 2'd0;
-      end else if (in_packet && overrun) begin
+      end else if (in_packet && (overrun || fifo_overflow)) begin
         state       <= S_DRAIN;
         sop_pending <= 1'b0;
         lane_abort  <= 1'b1;
@@ -336,6 +338,12 @@ module orx_seq
 
           S_CAND: begin
             if (!cand_start && cand_ready) begin
+              state <= S_CAND_LOAD;
+            end
+          end
+
+          S_CAND_LOAD: begin
+            if (prep_done) begin
               state         <= S_CAND_RUN;
               lane_start    <= 1'b1;
               lane_load     <= 1'b1;
@@ -345,7 +353,7 @@ module orx_seq
           end
 
           S_CAND_RUN: begin
-            if (!fresh && lanes_finished && (&pilots_seen) && !pilots_busy) begin
+            if (!fresh && lanes_finished && (&pilots_seen)) begin
               if (cand_idx == count_m1) begin
                 state      <= S_INIT;
                 searching  <= 1'b0;
@@ -464,6 +472,19 @@ module orx_seq
     end
   end
 
+  // The combiner has no abort, so an MRC pass under way when a packet ends
+  // early runs to its end with its words held back from the output port.
+  // The drain waits for that pass before a new packet starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mrc_words_enable <= 1'b1;
+    end else if (mrc_start) begin
+      mrc_words_enable <= 1'b1;
+    end else if (in_packet && (bist_req || sop || overrun || fifo_overflow)) begin
+      mrc_words_enable <= 1'b0;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Passes in flight
   // ----------------------------------------------------------------------
@@ -529,9 +550,11 @@ module orx_seq
   // ----------------------------------------------------------------------
   // Block start positions
   // ----------------------------------------------------------------------
-  // One shared adder works through the elements in six steps each:
-  // step = cstep + cfo, th = 766 step, pos = (s0 << 22) + 766 r,
-  // with 766 x = (x << 9) + (x << 8) - (x << 1).
+  // One shared adder fills the lane operand registers. For a candidate it
+  // copies the search's values to all elements in three steps. For a block
+  // it works through the elements in six steps each: step = cstep + cfo,
+  // th = 766 step, pos = (s0 << 22) + 766 r, with
+  // 766 x = (x << 9) + (x << 8) - (x << 1).
   logic [3:0][31:0] step_r;
   logic [3:0][31:0] phase_r;
   logic [3:0][31:0] pos_r;
@@ -546,6 +569,11 @@ module orx_seq
   logic [31:0]      prep_cstep;
   logic [31:0]      prep_cfo;
   logic [31:0]      prep_stepval;
+  logic             loading;
+  logic             preparing;
+
+  assign loading   = (state == S_CAND_LOAD);
+  assign preparing = (state == S_PREP) || loading;
 
   assign prep_ratio   = best_ratio[prep_elem];
   assign prep_cstep   = best_step[prep_elem];
@@ -558,31 +586,39 @@ module orx_seq
     add_a   = acc;
     add_b   = 32'd0;
     add_sub = 1'b0;
-    case (prep_step)
-      3'd0: begin
-        add_a = prep_cstep;
-        add_b = prep_cfo;
-      end
-      3'd1: begin
-        add_a = prep_stepval << 9;
-        add_b = prep_stepval << 8;
-      end
-      3'd2: begin
-        add_b   = prep_stepval << 1;
-        add_sub = 1'b1;
-      end
-      3'd3: begin
-        add_a = prep_ratio << 9;
-        add_b = prep_ratio << 8;
-      end
-      3'd4: begin
-        add_b   = prep_ratio << 1;
-        add_sub = 1'b1;
-      end
-      default: begin
-        add_b = {s0, 22'd0};
-      end
-    endcase
+    if (loading) begin
+      case (prep_step)
+        3'd0:    add_a = cand_pos;
+        3'd1:    add_a = cand_phase;
+        default: add_a = cand_step;
+      endcase
+    end else begin
+      case (prep_step)
+        3'd0: begin
+          add_a = prep_cstep;
+          add_b = prep_cfo;
+        end
+        3'd1: begin
+          add_a = prep_stepval << 9;
+          add_b = prep_stepval << 8;
+        end
+        3'd2: begin
+          add_b   = prep_stepval << 1;
+          add_sub = 1'b1;
+        end
+        3'd3: begin
+          add_a = prep_ratio << 9;
+          add_b = prep_ratio << 8;
+        end
+        3'd4: begin
+          add_b   = prep_ratio << 1;
+          add_sub = 1'b1;
+        end
+        default: begin
+          add_b = {s0, 22'd0};
+        end
+      endcase
+    end
   end
 
   assign add_sum = add_a + (add_b ^ {32{add_sub}}) + {31'd0, add_sub};
@@ -598,9 +634,21 @@ module orx_seq
       pos_r     <= '0;
     end else begin
       prep_done <= 1'b0;
-      if (state != S_PREP || prep_done) begin
+      if (!preparing || prep_done) begin
         prep_elem <= 2'd0;
         prep_step <= 3'd0;
+      end else if (loading) begin
+        for (int e = 0; e < 4; e++) begin
+          case (prep_step)
+            3'd0:    pos_r[e]   <= add_sum;
+            3'd1:    phase_r[e] <= add_sum;
+            default: step_r[e]  <= add_sum;
+          endcase
+        end
+        prep_step <= prep_step + 3'd1;
+        if (prep_step == 3'd2) begin
+          prep_done <= 1'b1;
+        end
       end else begin
         acc <= add_sum;
         case (prep_step)
@@ -622,15 +670,16 @@ module orx_seq
     end
   end
 
-  // Lane operands: candidates during the search, block values afterwards
+  // Lane operands
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      lane_pos[e]   = searching ? cand_pos   : pos_r[e];
-      lane_phase[e] = searching ? cand_phase : phase_r[e];
       lane_ratio[e] = searching ? cand_ratio : best_ratio[e];
-      lane_step[e]  = searching ? cand_step  : step_r[e];
     end
   end
+
+  assign lane_pos   = pos_r;
+  assign lane_phase = phase_r;
+  assign lane_step  = step_r;
 
   // ----------------------------------------------------------------------
   // Window base for the intake
@@ -687,7 +736,7 @@ module orx_seq
   logic        cand_end;
   logic        block_end;
 
-  assign cand_end  = (state == S_CAND_RUN) && !fresh && lanes_finished && (&pilots_seen) && !pilots_busy &&
+  assign cand_end  = (state == S_CAND_RUN) && !fresh && lanes_finished && (&pilots_seen) &&
                      !bist_req && !sop && !overrun;
   assign block_end = (state == S_MRC) && !fresh && mrc_done && !bist_req && !sop && !overrun;
 
@@ -705,7 +754,8 @@ module orx_seq
       end
       if (state == S_CAND && cand_start) begin
         cand_count <= 16'd1;
-      end else if ((state == S_CAND || state == S_CAND_RUN) && !any_wait && cand_count != 16'hFFFF) begin
+      end else if ((state == S_CAND || state == S_CAND_LOAD || state == S_CAND_RUN) && !any_wait &&
+                   cand_count != 16'hFFFF) begin
         cand_count <= cand_count + 16'd1;
       end
 
@@ -730,13 +780,19 @@ module orx_seq
   logic sticky_abort;
   logic sticky_dropped;
 
+  // Every status bit comes straight from a register, because each one is
+  // synchronized into the ring clock on its own.
+  logic search_busy;
+  logic block_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_overrun  <= 1'b0;
       sticky_overflow <= 1'b0;
       sticky_abort    <= 1'b0;
       sticky_dropped  <= 1'b0;
-      status          <= 56'd0;
+      search_busy     <= 1'b0;
+      block_busy      <= 1'b0;
     end else begin
       if (in_packet && overrun && !sop && !bist_req) begin
         sticky_overrun <= 1'b1;
@@ -750,19 +806,12 @@ module orx_seq
       if (dropped) begin
         sticky_dropped <= 1'b1;
       end
-
-      status[0]     <= bist_done;
-      status[1]     <= bist_fail;
-      status[2]     <= (state == S_START) || (state == S_CAND) || (state == S_CAND_RUN);
-      status[3]     <= (state == S_PREP) || (state == S_LANE) || (state == S_LS) || (state == S_MRC);
-      status[4]     <= sticky_overrun;
-      status[5]     <= sticky_overflow;
-      status[6]     <= sticky_abort;
-      status[7]     <= sticky_dropped;
-      status[23:8]  <= best_idx;
-      status[39:24] <= cand_worst;
-      status[55:40] <= block_worst;
+      search_busy <= (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) || (state == S_CAND_RUN);
+      block_busy  <= (state == S_PREP) || (state == S_LANE) || (state == S_LS) || (state == S_MRC);
     end
   end
+
+  assign status = {block_worst, cand_worst, best_idx, sticky_dropped, sticky_abort, sticky_overflow,
+                   sticky_overrun, block_busy, search_busy, bist_fail, bist_done};
 
 endmodule
