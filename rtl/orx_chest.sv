@@ -90,6 +90,11 @@ module orx_chest (
     return value[15:0];
   endfunction
 
+  // Every request of the pass is granted, the sequencer keeps the banks free
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+    else $error("orx_chest: bank request refused");
+
   // ----------------------------------------------------------------------
   // Bank requests, held until every port of the step is granted
   // ----------------------------------------------------------------------

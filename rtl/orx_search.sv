@@ -48,6 +48,12 @@ module orx_search
 
   localparam int ENGINES = FFT_LANES;
 
+  // Every request of the pass is granted, the sequencer keeps the banks free
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+    else $error("orx_search: bank request refused");
+
+
   function automatic int engine_of(input int element);
     return (element * FFT_LANES) / 4;
   endfunction

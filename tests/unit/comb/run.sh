@@ -10,8 +10,8 @@ mkdir -p "$BUILD"
 RTL="rtl/orx_pkg.sv rtl/orx_sincos.sv rtl/orx_pilot_rom.sv rtl/orx_reciprocal.sv rtl/orx_cordic.sv
      rtl/orx_search.sv rtl/orx_chest.sv rtl/orx_mrc.sv"
 
-# Lane count, case seed, percentage of refused bank requests
-RUNS="2:11:0 2:12:15 1:13:0 3:14:10 4:15:0 4:16:20 2:17:0 2:18:5"
+# Lane count and case seed
+RUNS="2:11 2:12 1:13 3:14 4:15 4:16 2:17 2:18"
 
 failed=0
 for lanes in 1 2 3 4; do
@@ -24,8 +24,8 @@ for lanes in 1 2 3 4; do
 done
 
 for run in $RUNS; do
-  IFS=: read -r lanes seed deny <<< "$run"
-  case_dir="$BUILD/case_l${lanes}_s${seed}_d${deny}"
+  IFS=: read -r lanes seed <<< "$run"
+  case_dir="$BUILD/case_l${lanes}_s${seed}"
   mkdir -p "$case_dir"
   rm -f "$case_dir/dump.txt"
   if ! python3 tests/unit/comb/comb_case.py gen "$case_dir" "$seed" "$lanes"; then
@@ -34,8 +34,11 @@ for run in $RUNS; do
     continue
   fi
   if [ -x "$BUILD/obj_l$lanes/Vtb_comb" ]; then
-    "$BUILD/obj_l$lanes/Vtb_comb" +dir="$case_dir" +deny="$deny" $(cat "$case_dir/args.txt") \
-      > "$case_dir/sim.log" 2>&1
+    "$BUILD/obj_l$lanes/Vtb_comb" +dir="$case_dir" $(cat "$case_dir/args.txt") > "$case_dir/sim.log" 2>&1
+  fi
+  if grep -q "Assertion failed" "$case_dir/sim.log"; then
+    echo "assertion failed in $case_dir, see $case_dir/sim.log"
+    failed=1
   fi
   if ! python3 tests/unit/comb/comb_case.py check "$case_dir"; then
     failed=1
@@ -43,7 +46,7 @@ for run in $RUNS; do
 done
 
 # The checker must reject a dump with one LLR word changed
-first="$BUILD/case_l2_s11_d0"
+first="$BUILD/case_l2_s11"
 if [ -f "$first/dump.txt" ]; then
   bad="$BUILD/case_bad"
   mkdir -p "$bad"
@@ -63,6 +66,23 @@ PY
     failed=1
   else
     echo "checker rejects a corrupted dump as it should"
+  fi
+else
+  failed=1
+fi
+
+# Every bank request must be granted: a refused one must trip the assertions
+refused="$BUILD/case_refused"
+mkdir -p "$refused"
+if [ -x "$BUILD/obj_l2/Vtb_comb" ] && [ -f "$first/args.txt" ]; then
+  cp "$first"/*.hex "$refused"/
+  "$BUILD/obj_l2/Vtb_comb" +dir="$refused" $(cat "$first/args.txt") +refuse_from=200 +refuse_to=400000 \
+    > "$refused/sim.log" 2>&1
+  if grep -q "Assertion failed" "$refused/sim.log"; then
+    echo "refused bank request trips the assertion as it should"
+  else
+    echo "refused bank request went unnoticed"
+    failed=1
   fi
 else
   failed=1

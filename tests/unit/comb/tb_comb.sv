@@ -23,7 +23,8 @@ module tb_comb;
   int    blocks;
   int    gap_lo;
   int    gap_hi;
-  int    deny_percent;
+  int    refuse_from;
+  int    refuse_to;
   string dir;
   int    dump;
 
@@ -168,12 +169,12 @@ module tb_comb;
   );
 
   // ----------------------------------------------------------------------
-  // Bank models: fixed priority, random refusals, read data two cycles on
+  // Bank models: fixed priority, read data two cycles on. A refusal window
+  // (+refuse_from, +refuse_to) exists only to show that the units' grant
+  // assertions fire.
   // ----------------------------------------------------------------------
   logic [63:0] spec_mem [4][512];
   logic [63:0] est_mem  [2][512];
-  logic [3:0]  spec_deny = '0;
-  logic [1:0]  est_deny  = '0;
   logic [63:0] spec_out  [4];
   logic [63:0] est_out   [2];
   logic [2:0][3:0] spec_read_q;
@@ -181,19 +182,14 @@ module tb_comb;
   logic [2:0][3:0] spec_read_d;
   logic [2:0][1:0] est_read_d;
 
-  always @(negedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      spec_deny[b] <= ($urandom % 100) < deny_percent;
-    end
-    for (int b = 0; b < 2; b++) begin
-      est_deny[b] <= ($urandom % 100) < deny_percent;
-    end
-  end
+  logic refusing;
+
+  assign refusing = cycle >= refuse_from && cycle < refuse_to;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int u = 0; u < 3; u++) begin
-        spec_gnt[u][b] = spec_req[u][b] && !spec_deny[b];
+        spec_gnt[u][b] = spec_req[u][b] && !refusing;
         for (int v = 0; v < u; v++) begin
           spec_gnt[u][b] = spec_gnt[u][b] && !spec_req[v][b];
         end
@@ -201,7 +197,7 @@ module tb_comb;
     end
     for (int b = 0; b < 2; b++) begin
       for (int u = 0; u < 3; u++) begin
-        est_gnt[u][b] = est_req[u][b] && !est_deny[b];
+        est_gnt[u][b] = est_req[u][b] && !refusing;
         for (int v = 0; v < u; v++) begin
           est_gnt[u][b] = est_gnt[u][b] && !est_req[v][b];
         end
@@ -323,7 +319,8 @@ module tb_comb;
     if (!$value$plusargs("blocks=%d", blocks)) blocks = 2;
     if (!$value$plusargs("gap_lo=%d", gap_lo)) gap_lo = 200;
     if (!$value$plusargs("gap_hi=%d", gap_hi)) gap_hi = 1600;
-    if (!$value$plusargs("deny=%d", deny_percent)) deny_percent = 0;
+    if (!$value$plusargs("refuse_from=%d", refuse_from)) refuse_from = -1;
+    if (!$value$plusargs("refuse_to=%d", refuse_to)) refuse_to = -1;
     void'($urandom(seed));
 
     $readmemh({dir, "/search.hex"}, search_words);
