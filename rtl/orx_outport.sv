@@ -31,9 +31,10 @@ module orx_outport (
   logic [16:0]            head;
 
   // Divider, out_clk high for phases 0 and 1
+  // The count leaves reset at phase 2, so the first high phase after reset is two cycles long
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase   <= 2'd0;
+      phase   <= 2'd2;
       out_clk <= 1'b0;
     end else begin
       phase   <= phase + 2'd1;
