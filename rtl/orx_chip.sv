@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------
 // orx_chip.sv  Chip level: pad ring around the receiver core
 // ----------------------------------------------------------------------
-module orx_chip (
+module orx_chip #(
+  parameter int FFT_LANES = 2
+) (
   input  wire         core_clk,
   input  wire         rst_core_n,
   input  wire         rst_smp_n,
@@ -163,7 +165,9 @@ module orx_chip (
   // ----------------------------------------------------------------------
   // Core
   // ----------------------------------------------------------------------
-  orx_core u_core (
+  orx_core #(
+    .FFT_LANES(FFT_LANES)
+  ) u_core (
     .core_clk    (core_clk_core),
     .rst_core_n  (rst_core_n_core),
     .rst_smp_n   (rst_smp_n_core),

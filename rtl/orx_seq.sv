@@ -686,12 +686,28 @@ module orx_seq
   // ----------------------------------------------------------------------
   // Outside a packet the base trails the write index, so the window is
   // empty and the sample carrying the next sop can never count as overrun.
-  logic base_restart;
-  logic base_track;
+  //
+  // During data blocks the base follows the lane's keep index less a margin,
+  // because a lane that lost a spectrum write steps its accumulators back
+  // by a few outputs. The base also never passes the write index, which a
+  // lane waiting for its first samples would otherwise drag it past.
+  localparam logic [9:0] KEEP_MARGIN = 10'd32;
+
+  logic            base_restart;
+  logic            base_track;
+  logic [3:0][9:0] keep_lagged;
+  logic [3:0]      keep_written;
 
   assign base_restart = (state == S_IDLE) || in_packet || (state == S_DRAIN && !drain_bist);
   assign base_track   = (state == S_IDLE) || (state == S_DRAIN && !sop_pending) ||
                         (state == S_BIST_WAIT) || (state == S_BIST_RUN) || (state == S_BIST_EXIT);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      keep_lagged[e]  = keep_idx[e] - KEEP_MARGIN;
+      keep_written[e] = (keep_lagged[e] - base_idx[e]) <= (wr_idx[e] - base_idx[e]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -702,8 +718,10 @@ module orx_seq
           base_idx[e] <= sop_idx;
         end else if (base_track) begin
           base_idx[e] <= wr_idx[e];
+        end else if (base_follow && keep_written[e]) begin
+          base_idx[e] <= keep_lagged[e];
         end else if (base_follow) begin
-          base_idx[e] <= keep_idx[e];
+          base_idx[e] <= wr_idx[e];
         end
       end
     end
@@ -716,6 +734,7 @@ module orx_seq
   // arrived). Until the window from base passes keep, the lane is shown
   // wr_idx = keep, so it waits. Keep only moves past the latched value
   // after samples beyond it were read, so the two agree whenever this holds.
+  // The test is made from base, which is never past keep or wr_idx.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       if ((wr_idx[e] - base_idx[e]) > (keep_idx[e] - base_idx[e])) begin

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/core/smoke
+LANES=${LANES:-2}
+OUT=$ROOT/build/core/smoke_lanes$LANES
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$OUT"
 cd "$ROOT"
@@ -12,7 +13,7 @@ cd "$ROOT"
 RTL="rtl/orx_pkg.sv $(ls rtl/*.sv | grep -v orx_pkg.sv)"
 EXTRA="${CORE_EXTRA_SOURCES:-}"
 
-verilator --binary --timing -j 2 --top-module tb_core_smoke --Mdir "$OUT/obj" \
+verilator --binary --timing -j 2 --top-module tb_core_smoke -GFFT_LANES=$LANES --Mdir "$OUT/obj" \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   +define+FUNCTIONAL \
   $RTL $EXTRA tests/unit/core/tb_core_smoke.sv \

@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module tb_core_smoke;
+module tb_core_smoke #(
+  parameter int FFT_LANES = 2
+);
 
   localparam real CORE_PERIOD = 8.474;
   localparam real SMP_PERIOD  = 40.0;
@@ -41,7 +43,9 @@ module tb_core_smoke;
   always #(SMP_PERIOD / 2.0)  smp_clk  = ~smp_clk;
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
 
-  orx_chip dut (
+  orx_chip #(
+    .FFT_LANES(FFT_LANES)
+  ) dut (
     .core_clk   (core_clk),
     .rst_core_n (rst_core_n),
     .rst_smp_n  (rst_smp_n),
