@@ -60,7 +60,6 @@ module orx_chest (
     logic [2:0]  d;
     logic [16:0] magnitude;
     logic        negative;
-    logic [31:0] row;
     logic [31:0] sum;
     digits = {b, 1'b0};
     sum    = '0;
@@ -72,22 +71,10 @@ module orx_chest (
         3'b011, 3'b100:                 magnitude = {a, 1'b0};
         default:                        magnitude = '0;
       endcase
-      row = 32'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
-      sum = sum + row + (32'(negative) << (2 * i));
+      sum = sum + (32'(signed'(negative ? ~magnitude : magnitude)) << (2 * i))
+                + (32'(negative) << (2 * i));
     end
     return sum;
-  endfunction
-
-  // Linear interpolation between two pilot estimates, j of four
-  function automatic logic [15:0] lerp(input logic [15:0] low, input logic [15:0] high,
-                                       input logic [1:0] j);
-    logic signed [16:0] delta;
-    logic signed [18:0] scaled;
-    logic signed [18:0] value;
-    delta  = 17'(signed'(high)) - 17'(signed'(low));
-    scaled = (j[0] ? 19'(delta) : 19'sd0) + (j[1] ? 19'(delta) <<< 1 : 19'sd0);
-    value  = 19'(signed'(low)) + (scaled >>> 2);
-    return value[15:0];
   endfunction
 
   // Every request of the pass is granted, the sequencer keeps the banks free
@@ -96,429 +83,243 @@ module orx_chest (
     else $error("orx_chest: bank request refused");
 
   // ----------------------------------------------------------------------
-  // Bank requests, held until every port of the step is granted
+  // Initial estimate, one element at a time in masked half-word writes
   // ----------------------------------------------------------------------
-  logic [3:0]       spec_req_q;
-  logic [3:0][8:0]  spec_addr_q;
-  logic [1:0]       est_req_q;
-  logic [1:0]       est_we_q;
-  logic [1:0][8:0]  est_addr_q;
-  logic [1:0][63:0] est_wdata_q;
-  logic             busy;
-  logic             run;
+  // Iteration i = 0..128 handles pilot m = (128 - i) mod 128 in five cycles:
+  // phase 0 takes L[m] from the read data and reads the next pilot, phases
+  // 1 to 4 write H[4m + j] = L[m] + ((L[m+1] - L[m]) * j) >>> 2 by adding
+  // L[m+1] - L[m] to 4 L[m]. Iteration 0 only fetches L[0], so no pilot is
+  // overwritten before it is read.
+  logic               init_busy;
+  logic [1:0]         init_elem;
+  logic [7:0]         init_iter;
+  logic [2:0]         init_phase;
+  logic               init_pre;
+  logic [6:0]         init_pilot;
+  logic [6:0]         next_pilot;
+  logic [31:0]        init_l;
+  logic [31:0]        high;
+  logic signed [16:0] delta_real;
+  logic signed [16:0] delta_imag;
+  logic signed [17:0] acc_real;
+  logic signed [17:0] acc_imag;
+  logic [63:0]        init_word;
 
-  assign spec_req  = spec_req_q;
-  assign spec_addr = spec_addr_q;
-  assign est_req   = est_req_q;
-  assign est_we    = est_we_q;
-  assign est_addr  = est_addr_q;
-  assign est_wdata = est_wdata_q;
-  assign est_wmask = {2{64'hFFFF_FFFF_FFFF_FFFF}};
-
-  assign run = busy && (&(~spec_req_q | spec_gnt)) && (&(~est_req_q | est_gnt));
-
-  typedef enum logic [3:0] {
-    S_IDLE     = 4'd0,
-    S_HIGH_A   = 4'd1,
-    S_HIGH_B   = 4'd2,
-    S_LOW_A    = 4'd3,
-    S_LOW_B    = 4'd4,
-    S_WAIT     = 4'd5,
-    S_WRITE    = 4'd6,
-    S_INIT_END = 4'd7,
-    S_LS       = 4'd8,
-    S_LS_END   = 4'd9
-  } chest_state_t;
-
-  // Read tags, two cycles from completion to data
-  typedef enum logic [2:0] {
-    T_NONE   = 3'd0,
-    T_HIGH_A = 3'd1,
-    T_HIGH_B = 3'd2,
-    T_LOW_A  = 3'd3,
-    T_LOW_B  = 3'd4,
-    T_PILOT  = 3'd5
-  } tag_t;
-
-  chest_state_t state;
-  tag_t         tag;
-  tag_t         tag_d1;
-  tag_t         tag_d2;
-  logic [6:0]   bin;
-  logic [1:0]   part;
-  logic [9:0]   ls_step;
-  logic         low_ready;
-  logic [1:0]   pilot_elem_d1;
-  logic [1:0]   pilot_elem_d2;
-  logic         pilot_last_d1;
-  logic         pilot_last_d2;
-  logic         pilot_first_d1;
-  logic         pilot_first_d2;
-  logic [9:0]   ls_next;
-  logic [1:0]   next_elem;
-  logic [6:0]   next_bin;
-
-  assign ls_next   = ls_step + 10'd1;
-  assign next_elem = ls_next[9:8];
-  assign next_bin  = ls_next[7:1];
+  assign init_pilot = 7'(8'd128 - init_iter);
+  assign next_pilot = 7'(8'd127 - init_iter);
+  assign init_word  = est_rdata[init_elem[1]];
+  assign init_l     = init_elem[0] ? init_word[63:32] : init_word[31:0];
 
   // ----------------------------------------------------------------------
-  // Initial estimate data, elements 2b (half 0) and 2b+1 (half 1)
+  // LS pass, element-major, one pilot every other cycle
   // ----------------------------------------------------------------------
-  logic [1:0][63:0] high;
-  logic [1:0][63:0] low;
-  logic [1:0][63:0] low_next;
-  logic [1:0][63:0] high_next;
-  logic [1:0][63:0] interpolated;
+  logic        ls_busy;
+  logic [10:0] ls_step;
+  logic [9:0]  ls_pilot;
+  logic        ls_issue;
+  logic [10:0] real_step;
+  logic        real_valid;
+  logic        imag_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic [1:0]  pair_elem;
 
-  // Slot A (word 4m+1) serves elements with sel = 0, slot B (4m+3) the others
+  assign ls_pilot   = ls_step[10:1];
+  assign ls_issue   = ls_busy && !ls_step[10] && !ls_step[0];
+  assign real_step  = ls_step - 11'd4;
+  assign real_valid = ls_busy && !ls_step[0] && ls_step >= 11'd4 && real_step < 11'd1024;
+  assign imag_valid = ls_busy && ls_step[0] && ls_step >= 11'd5 && real_step < 11'd1025;
+
+  // ----------------------------------------------------------------------
+  // Bank requests
+  // ----------------------------------------------------------------------
+  logic init_read;
+  logic init_write;
+  logic [8:0] init_read_addr;
+
+  assign init_read      = init_busy && ((init_pre && init_phase == 3'd3)
+                                        || (!init_pre && init_phase == 3'd0 && init_iter != 8'd128));
+  assign init_write     = init_busy && !init_pre && init_phase != 3'd0 && init_iter != 8'd0;
+  assign init_read_addr = init_pre ? {7'd0, best_sel[init_elem], 1'b1}
+                                   : {next_pilot, best_sel[init_elem], 1'b1};
+
   always_comb begin
-    low_next  = low;
-    high_next = high;
+    for (int e = 0; e < 4; e++) begin
+      spec_req[e]  = ls_issue && ls_pilot[8:7] == 2'(e);
+      spec_addr[e] = {ls_pilot[6:0], 2'd0};
+    end
     for (int b = 0; b < 2; b++) begin
-      for (int h = 0; h < 2; h++) begin
-        if ((tag_d2 == T_LOW_A && !best_sel[2*b+h]) || (tag_d2 == T_LOW_B && best_sel[2*b+h])) begin
-          low_next[b][32*h +: 32] = est_rdata[b][32*h +: 32];
-        end
-        if ((tag_d2 == T_HIGH_A && !best_sel[2*b+h]) || (tag_d2 == T_HIGH_B && best_sel[2*b+h])) begin
-          high_next[b][32*h +: 32] = est_rdata[b][32*h +: 32];
-        end
+      est_req[b]   = 1'b0;
+      est_we[b]    = init_write;
+      est_addr[b]  = {ls_pilot[6:0], 2'd0};
+      est_wdata[b] = {2{acc_real[17:2], acc_imag[17:2]}};
+      est_wmask[b] = init_elem[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
+      if (init_busy) begin
+        est_req[b]  = (init_read || init_write) && init_elem[1] == b[0];
+        est_addr[b] = init_write ? {init_pilot, 2'(init_phase - 3'd1)} : init_read_addr;
+      end else if (ls_issue) begin
+        est_req[b] = ls_pilot[8] == b[0];
       end
     end
   end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int h = 0; h < 2; h++) begin
-        interpolated[b][32*h+16 +: 16] = lerp(low_next[b][32*h+16 +: 16], high[b][32*h+16 +: 16], part);
-        interpolated[b][32*h +: 16]    = lerp(low_next[b][32*h +: 16], high[b][32*h +: 16], part);
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Issue sequence
-  // ----------------------------------------------------------------------
-  logic cordic_done;
-  logic cfo_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= S_IDLE;
-      busy        <= 1'b0;
-      tag         <= T_NONE;
-      bin         <= '0;
-      part        <= '0;
-      ls_step     <= '0;
-      low_ready   <= 1'b0;
-      init_done   <= 1'b0;
-      spec_req_q  <= '0;
-      spec_addr_q <= '0;
-      est_req_q   <= '0;
-      est_we_q    <= '0;
-      est_addr_q  <= '0;
-      est_wdata_q <= '0;
+      init_busy  <= 1'b0;
+      init_elem  <= '0;
+      init_iter  <= '0;
+      init_phase <= '0;
+      init_pre   <= 1'b0;
+      init_done  <= 1'b0;
+      high       <= '0;
+      delta_real <= '0;
+      delta_imag <= '0;
+      acc_real   <= '0;
+      acc_imag   <= '0;
     end else begin
       init_done <= 1'b0;
-      if (tag_d2 == T_LOW_B) begin
-        low_ready <= 1'b1;
-      end
-
       if (init_start) begin
-        // Pilot 0 first, then m = 127 down to 0 so no estimate is overwritten unread
-        state      <= S_HIGH_A;
-        busy       <= 1'b1;
-        tag        <= T_HIGH_A;
-        bin        <= 7'd127;
-        spec_req_q <= '0;
-        est_req_q  <= 2'b11;
-        est_we_q   <= 2'b00;
-        est_addr_q <= {9'd1, 9'd1};
-      end else if (ls_start) begin
-        state       <= S_LS;
-        busy        <= 1'b1;
-        tag         <= T_PILOT;
-        ls_step     <= '0;
-        spec_req_q  <= 4'b0001;
-        spec_addr_q <= '0;
-        est_req_q   <= 2'b01;
-        est_we_q    <= 2'b00;
-        est_addr_q  <= '0;
-      end else if (run) begin
-        spec_req_q <= '0;
-        est_req_q  <= '0;
-        tag        <= T_NONE;
-        case (state)
-          S_HIGH_A: begin
-            state      <= S_HIGH_B;
-            tag        <= T_HIGH_B;
-            est_req_q  <= 2'b11;
-            est_addr_q <= {9'd3, 9'd3};
+        init_busy  <= 1'b1;
+        init_elem  <= '0;
+        init_pre   <= 1'b1;
+        init_phase <= 3'd3;
+      end else if (init_busy) begin
+        init_phase <= init_phase == 3'd4 ? 3'd0 : init_phase + 3'd1;
+        if (init_pre) begin
+          if (init_phase == 3'd4) begin
+            init_pre  <= 1'b0;
+            init_iter <= '0;
           end
-          S_HIGH_B: begin
-            state      <= S_LOW_A;
-            tag        <= T_LOW_A;
-            est_req_q  <= 2'b11;
-            est_addr_q <= {2{bin, 2'd1}};
-          end
-          S_LOW_A: begin
-            state      <= S_LOW_B;
-            tag        <= T_LOW_B;
-            low_ready  <= 1'b0;
-            est_req_q  <= 2'b11;
-            est_addr_q <= {2{bin, 2'd3}};
-          end
-          S_LOW_B: begin
-            state <= S_WAIT;
-            part  <= 2'd0;
-          end
-          S_WAIT: begin
-            if (low_ready || tag_d2 == T_LOW_B) begin
-              state       <= S_WRITE;
-              est_req_q   <= 2'b11;
-              est_we_q    <= 2'b11;
-              est_addr_q  <= {2{bin, 2'd0}};
-              est_wdata_q <= interpolated;
-              part        <= 2'd1;
-            end
-          end
-          S_WRITE: begin
-            if (part == 2'd0) begin
-              est_we_q <= 2'b00;
-              if (bin == 7'd0) begin
-                state <= S_INIT_END;
-              end else begin
-                state      <= S_LOW_A;
-                tag        <= T_LOW_A;
-                bin        <= bin - 7'd1;
-                est_req_q  <= 2'b11;
-                est_addr_q <= {2{bin - 7'd1, 2'd1}};
+        end else if (init_phase == 3'd0) begin
+          high       <= init_l;
+          delta_real <= 17'(signed'(high[31:16])) - 17'(signed'(init_l[31:16]));
+          delta_imag <= 17'(signed'(high[15:0])) - 17'(signed'(init_l[15:0]));
+          acc_real   <= {init_l[31:16], 2'd0};
+          acc_imag   <= {init_l[15:0], 2'd0};
+        end else begin
+          acc_real <= acc_real + 18'(delta_real);
+          acc_imag <= acc_imag + 18'(delta_imag);
+          if (init_phase == 3'd4) begin
+            init_iter <= init_iter + 8'd1;
+            if (init_iter == 8'd128) begin
+              init_elem  <= init_elem + 2'd1;
+              init_pre   <= 1'b1;
+              init_phase <= 3'd3;
+              if (init_elem == 2'd3) begin
+                init_busy <= 1'b0;
+                init_done <= 1'b1;
               end
-            end else begin
-              est_req_q   <= 2'b11;
-              est_addr_q  <= {2{bin, part}};
-              est_wdata_q <= interpolated;
-              part        <= part + 2'd1;
             end
           end
-          S_INIT_END: begin
-            state     <= S_IDLE;
-            busy      <= 1'b0;
-            init_done <= 1'b1;
-          end
-
-          // Element-major pilot reads, one every other cycle
-          S_LS: begin
-            ls_step <= ls_step + 10'd1;
-            if (ls_step == 10'd1023) begin
-              state <= S_LS_END;
-            end else if (ls_step[0]) begin
-              tag                                 <= T_PILOT;
-              spec_req_q[next_elem]               <= 1'b1;
-              spec_addr_q[next_elem]              <= {next_bin, 2'd0};
-              est_req_q[next_elem[1]]             <= 1'b1;
-              est_addr_q[next_elem[1]]            <= {next_bin, 2'd0};
-            end
-          end
-          S_LS_END: begin
-            if (cfo_done) begin
-              state <= S_IDLE;
-              busy  <= 1'b0;
-            end
-          end
-          default: begin
-            busy  <= 1'b0;
-            state <= S_IDLE;
-          end
-        endcase
+        end
       end
-    end
-  end
-
-  // The high pair moves down after the fourth write of a bin has been loaded
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low  <= '0;
-      high <= '0;
-    end else begin
-      low <= low_next;
-      if (run && state == S_WRITE && part == 2'd0) begin
-        high <= low_next;
-      end else begin
-        high <= high_next;
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Read return tags
-  // ----------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_d1        <= T_NONE;
-      tag_d2        <= T_NONE;
-      pilot_elem_d1 <= '0;
-      pilot_elem_d2 <= '0;
-      pilot_last_d1 <= 1'b0;
-      pilot_last_d2 <= 1'b0;
-      pilot_first_d1 <= 1'b0;
-      pilot_first_d2 <= 1'b0;
-    end else begin
-      tag_d1        <= run ? tag : T_NONE;
-      tag_d2        <= tag_d1;
-      pilot_elem_d1 <= ls_step[9:8];
-      pilot_elem_d2 <= pilot_elem_d1;
-      pilot_last_d1 <= ls_step[7:1] == 7'd127;
-      pilot_last_d2 <= pilot_last_d1;
-      pilot_first_d1 <= ls_step[7:1] == 7'd0;
-      pilot_first_d2 <= pilot_first_d1;
     end
   end
 
   // ----------------------------------------------------------------------
   // Pilot correlation, two multipliers over two cycles per pilot
   // ----------------------------------------------------------------------
-  logic                pilot_fire;
-  logic [1:0]          pilot;
-  logic [63:0]         spec_word;
-  logic [63:0]         est_word;
-  logic [31:0]         y;
-  logic [31:0]         h;
-  logic [31:0]         l_value;
+  // Pilot data is valid two cycles after its read, the real pair of products
+  // two cycles later and the imaginary pair in the cycle after.
+  logic [1:0]         pilot;
+  logic               pilot_fire;
+  logic [1:0]         fire_elem;
+  logic [63:0]        spec_word;
+  logic [63:0]        est_word;
+  logic [31:0]        y;
+  logic [31:0]        h;
+  logic [31:0]        l_value;
+  logic signed [15:0] op_l1;
+  logic signed [15:0] op_l2;
+  logic signed [15:0] op_h1;
+  logic signed [15:0] op_h2;
+  logic signed [31:0] product1;
+  logic signed [31:0] product2;
+  logic signed [39:0] c0_real;
+  logic signed [39:0] c0_imag;
+  logic               element_ready;
+  logic [1:0]         element_index;
+  logic               cfo_phase;
+  logic [2:0]         cfo_count;
+  logic signed [39:0] accumulate_base;
+  logic signed [32:0] pair_value;
 
-  logic signed [15:0]  op_l1;
-  logic signed [15:0]  op_l2;
-  logic signed [15:0]  op_h1;
-  logic signed [15:0]  op_h2;
-  logic                op_real;
-  logic                op_imag;
-  logic                op_last;
-  logic [1:0]          op_elem;
-  logic signed [31:0]  product1;
-  logic signed [31:0]  product2;
-  logic                product_real;
-  logic                product_imag;
-  logic                product_last;
-  logic signed [32:0]  pair_sum;
-  logic                pair_real;
-  logic                pair_imag;
-  logic                pair_first;
-  logic                pair_last;
-  logic signed [39:0]  c0_real;
-  logic signed [39:0]  c0_imag;
-  logic signed [39:0]  accumulate_in;
-  logic signed [39:0]  accumulate_sum;
-  logic                element_ready;
-  logic [1:0]          element_index;
-  logic                op_first;
-  logic                product_first;
-  logic [1:0]          product_elem;
-  logic [1:0]          pair_elem;
-
-  logic                cfo_phase;
-  logic [2:0]          cfo_count;
-
-  assign pilot_fire = tag_d2 == T_PILOT;
-  assign spec_word  = spec_rdata[pilot_elem_d2];
-  assign est_word   = est_rdata[pilot_elem_d2[1]];
+  assign pilot_fire = ls_busy && !ls_step[0] && ls_step >= 11'd2 && ls_step < 11'd1026;
+  assign fire_elem  = 2'((ls_step - 11'd2) >> 8);
+  assign spec_word  = spec_rdata[fire_elem];
+  assign est_word   = est_rdata[fire_elem[1]];
   assign y          = slot ? spec_word[63:32] : spec_word[31:0];
-  assign h          = pilot_elem_d2[0] ? est_word[63:32] : est_word[31:0];
+  assign h          = fire_elem[0] ? est_word[63:32] : est_word[31:0];
   assign l_value    = ls_value(y, pilot);
+
+  assign pair_elem  = 2'(real_step >> 8);
+  assign pair_first = real_step[7:1] == 7'd0;
+  assign pair_last  = real_step[7:1] == 7'd127;
 
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
-    .restart(ls_start || (pilot_fire && pilot_last_d2)),
+    .restart(ls_start || (pilot_fire && ls_step[7:1] == 7'd0)),
     .advance(pilot_fire),
     .pilot  (pilot)
   );
 
-  // CFO products reuse the first multiplier once the four angles are in
-  logic signed [15:0] cfo_phi;
-
-  assign cfo_phi = phi[cfo_count[1:0]];
-
-  assign accumulate_in  = pair_first ? 40'sd0 : (pair_real ? c0_real : c0_imag);
-  assign accumulate_sum = accumulate_in + 40'(pair_sum);
+  assign pair_value      = ls_step[0] ? 33'(product1) - 33'(product2) : 33'(product1) + 33'(product2);
+  assign accumulate_base = pair_first ? 40'sd0 : (ls_step[0] ? c0_imag : c0_real);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ls_busy       <= 1'b0;
+      ls_step       <= '0;
       op_l1         <= '0;
       op_l2         <= '0;
       op_h1         <= '0;
       op_h2         <= '0;
-      op_real       <= 1'b0;
-      op_imag       <= 1'b0;
-      op_last       <= 1'b0;
-      op_first      <= 1'b0;
-      op_elem       <= '0;
       product1      <= '0;
       product2      <= '0;
-      product_real  <= 1'b0;
-      product_imag  <= 1'b0;
-      product_last  <= 1'b0;
-      product_first <= 1'b0;
-      product_elem  <= '0;
-      pair_elem     <= '0;
-      pair_sum      <= '0;
-      pair_real     <= 1'b0;
-      pair_imag     <= 1'b0;
-      pair_first    <= 1'b0;
-      pair_last     <= 1'b0;
       c0_real       <= '0;
       c0_imag       <= '0;
       element_ready <= 1'b0;
       element_index <= '0;
     end else begin
-      // L.H = Lr Hr + Li Hi, then L.conj(H) imag = Li Hr - Lr Hi after a swap
-      op_real <= 1'b0;
-      op_imag <= op_real;
+      if (ls_start) begin
+        ls_busy <= 1'b1;
+        ls_step <= '0;
+      end else if (ls_busy && ls_step != 11'd1031) begin
+        ls_step <= ls_step + 11'd1;
+      end
+
+      // L conj(H): Lr Hr + Li Hi first, Li Hr - Lr Hi after a swap
       if (pilot_fire) begin
-        op_l1    <= signed'(l_value[31:16]);
-        op_l2    <= signed'(l_value[15:0]);
-        op_h1    <= signed'(h[31:16]);
-        op_h2    <= signed'(h[15:0]);
-        op_real  <= 1'b1;
-        op_last  <= pilot_last_d2;
-        op_first <= pilot_first_d2;
-        op_elem  <= pilot_elem_d2;
-      end else if (op_real) begin
+        op_l1 <= signed'(l_value[31:16]);
+        op_l2 <= signed'(l_value[15:0]);
+        op_h1 <= signed'(h[31:16]);
+        op_h2 <= signed'(h[15:0]);
+      end else if (cfo_phase) begin
+        op_l1 <= signed'(phi[cfo_count[1:0]]);
+        op_h1 <= 16'sd6523;
+      end else begin
         op_l1 <= op_l2;
         op_l2 <= op_l1;
-      end else if (cfo_phase) begin
-        op_l1 <= cfo_phi;
-        op_h1 <= 16'sd6523;
       end
 
-      product1      <= mul16(op_l1, op_h1);
-      product2      <= mul16(op_l2, op_h2);
-      product_real  <= op_real;
-      product_imag  <= op_imag;
-      product_last  <= op_last;
-      product_first <= op_first;
-      product_elem  <= op_elem;
-
-      pair_real  <= product_real;
-      pair_imag  <= product_imag;
-      pair_first <= product_first;
-      pair_last  <= product_last;
-      pair_elem  <= product_elem;
-      if (product_real) begin
-        pair_sum <= 33'(product1) + 33'(product2);
-      end else begin
-        pair_sum <= 33'(product1) - 33'(product2);
-      end
+      product1 <= mul16(op_l1, op_h1);
+      product2 <= mul16(op_l2, op_h2);
 
       element_ready <= 1'b0;
-      if (pair_real) begin
-        c0_real <= accumulate_sum;
+      if (real_valid) begin
+        c0_real <= accumulate_base + 40'(pair_value);
       end
-      if (pair_imag) begin
-        c0_imag <= accumulate_sum;
+      if (imag_valid) begin
+        c0_imag <= accumulate_base + 40'(pair_value);
         if (pair_last) begin
           element_ready <= 1'b1;
           element_index <= pair_elem;
         end
+      end
+
+      if (ls_done) begin
+        ls_busy <= 1'b0;
       end
     end
   end
@@ -526,9 +327,11 @@ module orx_chest (
   // ----------------------------------------------------------------------
   // Angle per element, then the CFO update of all four
   // ----------------------------------------------------------------------
-  logic [15:0] angle;
-  logic [1:0]  cordic_elem;
-  logic        cordic_busy;
+  logic [15:0]        angle;
+  logic [1:0]         cordic_elem;
+  logic               cordic_busy;
+  logic               cordic_done;
+  logic signed [31:0] cfo_value;
 
   orx_cordic u_cordic (
     .clk  (clk),
@@ -541,12 +344,8 @@ module orx_chest (
     .angle(angle)
   );
 
-  logic signed [31:0] cfo_product;
-  logic signed [31:0] cfo_value;
-
-  assign cfo_product = product1;
-  assign cfo_value   = first_block ? cfo_product >>> 6
-                                   : signed'(cfo[cfo_count[1:0] - 2'd2]) + (cfo_product >>> 8);
+  // Operand load at count n, product at n+1, update of element n-2 at n+2
+  assign cfo_value = first_block ? product1 >>> 6 : signed'(cfo[cfo_count[1:0] - 2'd2]) + (product1 >>> 8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -555,11 +354,9 @@ module orx_chest (
       cordic_elem <= '0;
       cfo_phase   <= 1'b0;
       cfo_count   <= '0;
-      cfo_done    <= 1'b0;
       ls_done     <= 1'b0;
     end else begin
-      cfo_done <= 1'b0;
-      ls_done  <= 1'b0;
+      ls_done <= 1'b0;
       if (element_ready) begin
         cordic_elem <= element_index;
       end
@@ -570,8 +367,6 @@ module orx_chest (
           cfo_count <= '0;
         end
       end
-
-      // Operand load at count n, product at n+1, update of element n-2 at n+2
       if (cfo_phase) begin
         cfo_count <= cfo_count + 3'd1;
         if (cfo_count >= 3'd2) begin
@@ -579,7 +374,6 @@ module orx_chest (
         end
         if (cfo_count == 3'd5) begin
           cfo_phase <= 1'b0;
-          cfo_done  <= 1'b1;
           ls_done   <= 1'b1;
         end
       end

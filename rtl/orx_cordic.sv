@@ -22,13 +22,9 @@ module orx_cordic (
   cordic_state_t      state;
   logic signed [39:0] x_q;
   logic signed [39:0] y_q;
-  logic [39:0]        magnitude;
+  logic               x_exact;
+  logic               y_exact;
   logic [3:0]         step;
-
-  logic signed [23:0] x_n;
-  logic signed [23:0] y_n;
-  logic signed [23:0] x_shift;
-  logic signed [23:0] y_shift;
   logic [15:0]        table_angle;
 
   // atan(2^-i) in 2^16 per turn
@@ -51,72 +47,88 @@ module orx_cordic (
     endcase
   end
 
-  // After normalization both parts stay within 22 bits
-  assign x_n     = x_q[23:0];
-  assign y_n     = y_q[23:0];
+  // The shift count follows the input magnitude, max(|x|, |y|) >= 2^(20+j)
+  // after j floor shifts. A negative value of -2^(20+j) still counts, so the
+  // shifted-out bits are tracked as well.
+  function automatic logic too_wide(input logic signed [39:0] value, input logic exact);
+    if (value[39]) begin
+      return value[39:20] != '1 || (value[19:0] == '0 && exact);
+    end
+    return value[39:20] != '0;
+  endfunction
+
+  // Normalized parts stay below 2^20, and 2^22 after the rotations
+  logic signed [22:0] x_n;
+  logic signed [22:0] y_n;
+  logic signed [22:0] x_shift;
+  logic signed [22:0] y_shift;
+
+  assign x_n     = x_q[22:0];
+  assign y_n     = y_q[22:0];
   assign x_shift = x_n >>> step;
   assign y_shift = y_n >>> step;
 
+  // A negative y is rotated up, any other down
+  logic negative_y;
+
+  assign negative_y = y_n[22];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      x_q       <= '0;
-      y_q       <= '0;
-      magnitude <= '0;
-      step      <= '0;
-      angle     <= '0;
-      busy      <= 1'b0;
-      done      <= 1'b0;
+      state   <= IDLE;
+      x_q     <= '0;
+      y_q     <= '0;
+      x_exact <= 1'b0;
+      y_exact <= 1'b0;
+      step    <= '0;
+      angle   <= '0;
+      busy    <= 1'b0;
+      done    <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
-            x_q       <= x;
-            y_q       <= y;
-            magnitude <= (x[39] ? -x : x) | (y[39] ? -y : y);
-            angle     <= '0;
-            busy      <= 1'b1;
-            if (x == '0 && y == '0) begin
-              busy <= 1'b0;
-              done <= 1'b1;
-            end else begin
-              state <= NORMALIZE;
-            end
+            x_q     <= x;
+            y_q     <= y;
+            x_exact <= 1'b1;
+            y_exact <= 1'b1;
+            busy    <= 1'b1;
+            state   <= NORMALIZE;
           end
         end
 
-        // Shift until max(|x|, |y|) fits 20 bits, counted on the original magnitudes
         NORMALIZE: begin
-          if (magnitude[39:20] != '0) begin
-            magnitude <= magnitude >> 1;
-            x_q       <= x_q >>> 1;
-            y_q       <= y_q >>> 1;
+          if (too_wide(x_q, x_exact) || too_wide(y_q, y_exact)) begin
+            x_q     <= x_q >>> 1;
+            y_q     <= y_q >>> 1;
+            x_exact <= x_exact && !x_q[0];
+            y_exact <= y_exact && !y_q[0];
           end else begin
             state <= FOLD;
           end
         end
 
+        // A zero vector only stays zero through the normalization
         FOLD: begin
           step  <= '0;
+          angle <= '0;
           state <= ROTATE;
-          if (x_q[39]) begin
-            x_q   <= -x_q;
-            y_q   <= -y_q;
-            angle <= 16'h8000;
+          if (x_n == '0 && y_n == '0) begin
+            state <= IDLE;
+            busy  <= 1'b0;
+            done  <= 1'b1;
+          end else if (x_n[22]) begin
+            x_q[22:0] <= -x_n;
+            y_q[22:0] <= -y_n;
+            angle     <= 16'h8000;
           end
         end
 
         default: begin
-          if (!y_n[23]) begin
-            x_q   <= 40'(x_n + y_shift);
-            y_q   <= 40'(y_n - x_shift);
-            angle <= angle + table_angle;
-          end else begin
-            x_q   <= 40'(x_n - y_shift);
-            y_q   <= 40'(y_n + x_shift);
-            angle <= angle - table_angle;
-          end
+          x_q[22:0] <= x_n + (y_shift ^ {23{negative_y}}) + 23'(negative_y);
+          y_q[22:0] <= y_n + (x_shift ^ {23{!negative_y}}) + 23'(!negative_y);
+          angle     <= angle + (table_angle ^ {16{negative_y}}) + 16'(negative_y);
           step <= step + 4'd1;
           if (step == 4'd13) begin
             state <= IDLE;

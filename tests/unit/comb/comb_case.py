@@ -285,11 +285,48 @@ def check(out):
     return errors
 
 
+def cordic_vectors(out, seed):
+    # powers of two at every normalization step, both signs, plus random values
+    rng = random.Random(seed)
+    edges = [0, 1, -1]
+    for k in range(17, 40):
+        edges += [1 << k, -(1 << k), (1 << k) - 1, -(1 << k) + 1, -(1 << k) - 1]
+    edges = [v for v in edges if -(1 << 39) <= v < (1 << 39)]
+    pairs = [(a, b) for a in edges for b in (0, 1, -1, 1 << 20, -(1 << 20), -(1 << 38), (1 << 39) - 1)]
+    pairs += [(b, a) for a, b in pairs]
+    for _ in range(600):
+        scale = 1 << rng.randrange(0, 39)
+        pairs.append((rng.randrange(-scale, scale), rng.randrange(-scale, scale)))
+    pairs = pairs[:4096]
+    with open(os.path.join(out, "cordic_in.hex"), "w") as f:
+        for a, b in pairs:
+            f.write("%010x%010x\n" % (a & ((1 << 40) - 1), b & ((1 << 40) - 1)))
+    with open(os.path.join(out, "cordic_expected.txt"), "w") as f:
+        for a, b in pairs:
+            f.write("%04x\n" % (comb.angle16(a, b) & 0xFFFF))
+    return len(pairs)
+
+
+def cordic_check(out):
+    want = open(os.path.join(out, "cordic_expected.txt")).read().split()
+    path = os.path.join(out, "cordic_out.txt")
+    have = open(path).read().split() if os.path.exists(path) else []
+    bad = [n for n in range(len(want)) if n >= len(have) or have[n] != want[n]]
+    return len(want), bad
+
+
 if __name__ == "__main__":
     mode = sys.argv[1]
     out = sys.argv[2]
     if mode == "gen":
         generate(out, int(sys.argv[3]), int(sys.argv[4]))
+    elif mode == "cordic_gen":
+        os.makedirs(out, exist_ok=True)
+        print(cordic_vectors(out, int(sys.argv[3])))
+    elif mode == "cordic_check":
+        total, bad = cordic_check(out)
+        print("CORDIC %d vectors, %d differ%s" % (total, len(bad), (", first %d" % bad[0]) if bad else ""))
+        sys.exit(1 if bad or total == 0 else 0)
     else:
         errors = check(out)
         for e in errors[:20]:

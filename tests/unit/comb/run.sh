@@ -23,6 +23,21 @@ for lanes in 1 2 3 4; do
   fi
 done
 
+# Angle unit alone on corner vectors
+cordic="$BUILD/cordic"
+mkdir -p "$cordic"
+rm -f "$cordic/cordic_out.txt"
+if verilator --binary --timing -j 2 -Wno-fatal --top-module tb_cordic -Mdir "$BUILD/obj_cordic" \
+     rtl/orx_cordic.sv tests/unit/comb/tb_cordic.sv > "$BUILD/build_cordic.log" 2>&1; then
+  vectors=$(python3 tests/unit/comb/comb_case.py cordic_gen "$cordic" 5)
+  "$BUILD/obj_cordic/Vtb_cordic" +dir="$cordic" +count="$vectors" > "$cordic/sim.log" 2>&1
+else
+  echo "build of the angle testbench failed, see $BUILD/build_cordic.log"
+fi
+if ! python3 tests/unit/comb/comb_case.py cordic_check "$cordic"; then
+  failed=1
+fi
+
 for run in $RUNS; do
   IFS=: read -r lanes seed <<< "$run"
   case_dir="$BUILD/case_l${lanes}_s${seed}"
