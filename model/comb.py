@@ -12,7 +12,11 @@ RATIO_ONE = 0x0040_0000
 RATIO_LOW = 0x003F_5C29
 SPACING = [0] + [int(math.floor(0.02 * (1 << 22) / n + 0.5)) for n in range(1, 16)]
 ATAN = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5)) for i in range(14)]
+SLOPE_BAND = 16
+SLOPE_BITS = 15
+RATIO_GAIN = 1
 PILOT_BINS = np.arange(0, 512, 4)
+SIGNED_BINS = np.where(np.arange(512) < 256, np.arange(512), np.arange(512) - 512).astype(np.int64)
 DATA_BINS = np.array([k for k in range(512) if k % 4], dtype=np.int64)
 
 
@@ -111,6 +115,43 @@ def angle16(x, y):
     return a - 65536 if a & 0x8000 else a
 
 
+def normalize_shift(value, band=SLOPE_BAND):
+    # next block's band sums scaled by 2^-shift; |C0| is about 128/band band sums
+    return max(0, bitlen(value) - SLOPE_BITS - 4 + band.bit_length() - 1)
+
+
+def correlate_slope(spectrum, h_list, shift, band=SLOPE_BAND):
+    # Q = L * conj(H) summed over bands of `band` pilots, S[j] scaled by 2^-shift and saturated to 16 bits,
+    # C1 = sum of S[j] * conj(S[j-1]) over neighbouring bands on the same side of k = 256;
+    # band = 1 is the plain neighbouring-pilot correlator
+    y = as_pairs(spectrum)[PILOT_BINS]
+    h = as_pairs(h_list)[PILOT_BINS]
+    l = _ls_np(y, PILOTS_NP)
+    qr = l[:, 0] * h[:, 0] + l[:, 1] * h[:, 1]
+    qi = l[:, 1] * h[:, 0] - l[:, 0] * h[:, 1]
+    bands = 128 // band
+    sr = sat16_np(qr.reshape(bands, band).sum(axis=1) >> shift)
+    si = sat16_np(qi.reshape(bands, band).sum(axis=1) >> shift)
+
+    # band bands/2 starts at k = 256 (signed -256) and has no neighbour before it
+    late = np.array([j for j in range(1, bands) if j != bands // 2], dtype=np.int64)
+    ar, ai = sr[late], si[late]
+    br, bi = sr[late - 1], si[late - 1]
+    c1r = int((ar * br + ai * bi).sum())
+    c1i = int((ai * br - ar * bi).sum())
+    return c1r, c1i
+
+
+def ratio_update(correction, slope, first, band=SLOPE_BAND, gain=RATIO_GAIN):
+    # 6523/512 = 2^22/(512*643) turns one block's slip into a Q10.22 ratio change; slope is the
+    # phase across 4*band subcarriers, loop gain 2^-gain
+    shift = 9 + band.bit_length() - 1 + gain
+    change = (slope * 6523 + (1 << (shift - 1))) >> shift
+    if first:
+        return (-change) & MASK32
+    return (signed32(correction) - change) & MASK32
+
+
 def cfo_update(cfo, phi, first):
     # 6523/64 = 2^16/643; returned as a 32-bit word
     if first:
@@ -134,12 +175,27 @@ def _llr(v, gm, sh):
     return sat8_np(v * gm * (1 << -sh))
 
 
-def _mrc(spectra, h, phi, gain, forget_shift, noise):
+def rotation_index(phi, slope, band=SLOPE_BAND):
+    # per element accumulator phi * 4 band + slope * k_signed (2^(18+b) per cycle, band = 2^b),
+    # rounded to the 9-bit sincos index
+    b = band.bit_length() - 1
+    base = (np.array([v & 0xFFFF for v in phi], dtype=np.int64) << (2 + b))[:, None]
+    step = np.array(slope, dtype=np.int64)[:, None]
+    acc = (base + step * SIGNED_BINS[None, :]) & ((1 << (18 + b)) - 1)
+    return ((acc + (1 << (8 + b))) >> (9 + b)) & 511
+
+
+def _mrc(spectra, h, phi, gain, forget_shift, noise, slope=None, band=SLOPE_BAND):
     y = np.stack([as_pairs(s) for s in spectra])
     hh = np.stack([as_pairs(x) for x in h])
-    p = ((np.array([v & 0xFFFF for v in phi], dtype=np.int64) + 64) >> 7) & 511
-    c = COS9[p][:, None]
-    s = SIN9[p][:, None]
+    if slope is None:
+        p = ((np.array([v & 0xFFFF for v in phi], dtype=np.int64) + 64) >> 7) & 511
+        c = COS9[p][:, None]
+        s = SIN9[p][:, None]
+    else:
+        p = rotation_index(phi, slope, band)
+        c = COS9[p]
+        s = SIN9[p]
 
     # derotated estimate
     hr = sat16_np((hh[:, :, 0] * c - hh[:, :, 1] * s) >> 15)
@@ -178,7 +234,7 @@ def _mrc(spectra, h, phi, gain, forget_shift, noise):
     return words, h_next, noise_next
 
 
-def mrc_block(spectra, h, phi, gain, forget_shift, noise):
-    # words {llr_i, llr_q}, k = 1, 2, 3, 5, ...
-    words, h_next, noise_next = _mrc(spectra, h, phi, gain, forget_shift, noise)
+def mrc_block(spectra, h, phi, gain, forget_shift, noise, slope=None, band=SLOPE_BAND):
+    # words {llr_i, llr_q}, k = 1, 2, 3, 5, ...; slope None keeps the common phase alone
+    words, h_next, noise_next = _mrc(spectra, h, phi, gain, forget_shift, noise, slope, band)
     return [int(w) for w in words], [to_pairs(x) for x in h_next], noise_next

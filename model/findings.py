@@ -14,17 +14,17 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import numpy as np  # noqa: E402
 
 from channel import BLOCK, DATA_BINS, FREQUENCY, Channel, Packet, nearest_candidate, packet_span  # noqa: E402
-from comb import candidate_ratio  # noqa: E402
+from comb import RATIO_GAIN, RATIO_LOW, RATIO_ONE, SLOPE_BAND, SPACING, candidate_ratio  # noqa: E402
 from gen_cases import matched_doppler  # noqa: E402
 from receiver import Receiver, llr_values, settings_word  # noqa: E402
 
 FS = 96000.0
 
 
-def run(packet, channel, settings, samples=None):
+def run(packet, channel, settings, samples=None, **options):
     length = samples or packet_span(packet, channel.doppler, 64)
     words = channel.receive_words(packet, length)
-    receiver = Receiver(settings)
+    receiver = Receiver(settings, **options)
     receiver.feed_words(words, [0])
     return receiver
 
@@ -201,6 +201,127 @@ def resampler_edge(seeds):
     print()
 
 
+# ----------------------------------------------------------------------
+# Ratio refinement from the pilot phase slope
+# ----------------------------------------------------------------------
+def refined_run(blocks, seed, data_seed, doppler, count=16, refine=True, snr=25.0, level=0.0, cfo=0.0,
+                forget=2, band=SLOPE_BAND, gain=RATIO_GAIN):
+    # per block: bit errors, worst CFO error (Hz), worst ratio error (Q10.22 LSB), worst window slip (samples)
+    packet = Packet(blocks, data_seed)
+    channel = Channel(seed, doppler=doppler, snr_db=snr, level_db=level, cfo_hz=cfo)
+    settings = settings_word(count_m1=count - 1, llr_gain=1, forget_shift=forget, data_blocks=blocks)
+    receiver = run(packet, channel, settings, refine=refine, band=band, gain=gain)
+    _, wrong = block_llrs(receiver, packet)
+    result = receiver.packets[0]
+    true_ratio = RATIO_ONE / (1 + doppler)
+    residual = np.array([0.5 * FS * (candidate_ratio(count - 1, c) - true_ratio) / RATIO_ONE + cfo
+                         for c in result["best"]])
+    cfo_error = np.abs(np.array(result["cfo"]) * FS / 2 ** 32 - residual).max(axis=1)
+    ideal = (643 * np.arange(1, blocks + 1) + 123) * true_ratio
+    if refine:
+        ratios = np.array(result["ratios"], dtype=float)
+        starts = np.array(result["starts"], dtype=float)
+    else:
+        ratios = np.tile(np.array(result["ratio"], dtype=float), (blocks, 1))
+        starts = (643 * np.arange(1, blocks + 1)[:, None] + 123) * ratios
+    ratio_error = np.abs(ratios - true_ratio).max(axis=1)
+    slip = np.abs(starts - ideal[:, None]).max(axis=1) / RATIO_ONE
+    return wrong.sum(axis=(1, 2)), cfo_error, ratio_error, slip
+
+
+def refined_collect(seeds, blocks, doppler, data_base=700, per_seed=None, **options):
+    errors = np.zeros(blocks, dtype=np.int64)
+    cfo = np.zeros(blocks)
+    ratio = np.zeros(blocks)
+    slip = np.zeros(blocks)
+    for seed in seeds:
+        e, c, r, s = refined_run(blocks, seed, data_base + seed, doppler, **options)
+        errors += e
+        cfo = np.maximum(cfo, c)
+        ratio = np.maximum(ratio, r)
+        slip = np.maximum(slip, s)
+        if per_seed is not None:
+            per_seed.append(e)
+    return errors, cfo, ratio, slip
+
+
+def refine_halfway(seeds, blocks=12):
+    print(f"Ratio refinement, Doppler halfway: a = 0 with 16 candidates (ratio 1.0 between 7 and 8), {blocks} blocks, "
+          f"SNR 25 dB, forget_shift 2")
+    print(f"    band {SLOPE_BAND} pilots, loop gain 2^-{RATIO_GAIN}; {len(seeds)} seeds x 768 bits per block; "
+          "ratio error in Q10.22 LSB (2^-22), |slip| = window start less ideal, samples, worst element")
+    print(f"    {'block':>6}{'errors off':>12}{'errors on':>11}{'CFO err off':>13}{'CFO err on':>12}"
+          f"{'ratio err off':>15}{'ratio err on':>14}{'|slip| off':>12}{'|slip| on':>11}")
+    off = refined_collect(seeds, blocks, 0.0, refine=False)
+    on = refined_collect(seeds, blocks, 0.0, refine=True)
+    for b in range(blocks):
+        print(f"    {b + 1:>6}{off[0][b]:>12}{on[0][b]:>11}{off[1][b]:>13.1f}{on[1][b]:>12.1f}"
+              f"{off[2][b]:>15.0f}{on[2][b]:>14.0f}{off[3][b]:>12.2f}{on[3][b]:>11.2f}")
+    print(f"    total {int(off[0].sum())} / {int(on[0].sum())} of {768 * len(seeds) * blocks} bits (off / on)")
+    print()
+
+
+def refine_cases(seeds, blocks=12):
+    print(f"Ratio refinement against the unrefined receiver, {blocks} blocks ({768 * len(seeds) * blocks} bits per "
+          f"row), {len(seeds)} seeds, 16 candidates unless noted")
+    print("    CFO error at the last block, ratio error worst over the second half of the packet")
+    print(f"    {'case':<40}{'errors off':>11}{'errors on':>10}{'CFO err off':>13}{'CFO err on':>12}"
+          f"{'ratio err on':>14}{'|slip| on':>11}")
+    halfway_three = RATIO_ONE / (RATIO_LOW + 3.5 * SPACING[15]) - 1
+    cases = [
+        ("one candidate, a = 0, CFO 20 Hz, f = 3", 0.0, dict(count=1, cfo=20.0, forget=3, snr=30.0)),
+        ("on candidate 7 (ratio 0.99933)", matched_doppler(15, 7), {}),
+        ("on candidate 4 (ratio 0.99533)", matched_doppler(15, 4), {}),
+        ("a = +0.43 % (0.039 % from candidate 4)", 0.0043, {}),
+        ("halfway between 3 and 4 (a = +0.536 %)", halfway_three, {}),
+        ("halfway, a = 0, SNR 10 dB", 0.0, dict(snr=10.0)),
+        ("halfway, a = 0, level -20 dB", 0.0, dict(level=-20.0)),
+        ("on candidate 7, level -20 dB", matched_doppler(15, 7), dict(level=-20.0)),
+    ]
+    for label, doppler, options in cases:
+        off = refined_collect(seeds, blocks, doppler, refine=False, **options)
+        on = refined_collect(seeds, blocks, doppler, refine=True, **options)
+        half = blocks // 2
+        print(f"    {label:<40}{int(off[0].sum()):>11}{int(on[0].sum()):>10}{off[1][-1]:>13.1f}{on[1][-1]:>12.1f}"
+              f"{on[2][half:].max():>14.0f}{on[3].max():>11.2f}")
+    print()
+
+
+def refine_long(seeds, blocks=40, group=5):
+    print(f"Ratio refinement, long packet: {blocks} blocks, a = 0 with 16 candidates (halfway), SNR 25 dB, "
+          f"forget_shift 2, {len(seeds)} seeds")
+    print(f"    bit errors per {group} blocks ({768 * len(seeds) * group} bits), worst ratio error and slip at the "
+          "group's last block")
+    print(f"    {'blocks':>8}{'errors off':>12}{'errors on':>11}{'ratio err on':>14}{'|slip| off':>12}"
+          f"{'|slip| on':>11}{'CFO err on':>12}")
+    off = refined_collect(seeds, blocks, 0.0, data_base=900, refine=False)
+    per_seed = []
+    on = refined_collect(seeds, blocks, 0.0, data_base=900, per_seed=per_seed, refine=True)
+    for start in range(0, blocks, group):
+        end = start + group
+        print(f"    {start + 1:>3}-{end:<4}{int(off[0][start:end].sum()):>12}{int(on[0][start:end].sum()):>11}"
+              f"{on[2][end - 1]:>14.0f}{off[3][end - 1]:>12.2f}{on[3][end - 1]:>11.2f}{on[1][end - 1]:>12.1f}")
+    print(f"    total {int(off[0].sum())} / {int(on[0].sum())} of {768 * len(seeds) * blocks} bits (off / on)")
+    print("    refined, errors per seed in blocks 1 / 2-" + str(blocks) + ": "
+          + ", ".join(f"{int(e[0])} / {int(e[1:].sum())}" for e in per_seed))
+    print()
+
+
+def refine_variants(seeds, blocks=12):
+    print(f"Ratio refinement variants: band size and loop gain, {blocks} blocks, SNR 25 dB, {len(seeds)} seeds "
+          f"({768 * len(seeds)} bits per block)")
+    print("    band 1 correlates neighbouring pilots; ratio error worst over the second half, Q10.22 LSB")
+    print(f"    {'band':>6}{'gain':>7}{'halfway b1':>12}{'b2-' + str(blocks):>8}{'ratio err':>11}"
+          f"{'cand. 7 b1':>12}{'b2-' + str(blocks):>8}{'ratio err':>11}")
+    for band, gain in ((1, 1), (4, 1), (16, 1), (32, 1), (16, 0), (16, 2)):
+        row = f"    {band:>6}{'2^-' + str(gain):>7}"
+        for doppler in (0.0, matched_doppler(15, 7)):
+            errors, _, ratio, _ = refined_collect(seeds, blocks, doppler, band=band, gain=gain)
+            row += f"{int(errors[0]):>12}{int(errors[1:].sum()):>8}{ratio[blocks // 2:].max():>11.0f}"
+        print(row)
+    print()
+
+
 def main():
     sections = {
         "r1": lambda: finding_r1(range(1, 11)),
@@ -210,13 +331,25 @@ def main():
         "ratio": lambda: ratio_not_refined(range(1, 4)),
         "edge": lambda: resampler_edge(range(1, 3)),
     }
+    refined = {
+        "halfway": lambda: refine_halfway(range(1, 4)),
+        "cases": lambda: refine_cases(range(1, 4)),
+        "long": lambda: refine_long(range(1, 4)),
+        "variants": lambda: refine_variants(range(1, 4)),
+    }
     arguments = sys.argv[1:]
-    record = None
-    if "--record" in arguments:
-        record = arguments[arguments.index("--record") + 1]
-        arguments = [a for a in arguments if a not in ("--record", record)]
-        sys.stdout = open(record, "w")
-        print("// generated by model/findings.py: python3 model/findings.py --record " + record + "\n")
+    command = "python3 model/findings.py " + " ".join(arguments)
+
+    # --refine selects the refinement sections, which never run by default
+    if "--refine" in arguments:
+        arguments = [a for a in arguments if a != "--refine"]
+        sections = refined
+    for option, mode in (("--record", "w"), ("--append", "a")):
+        if option in arguments:
+            target = arguments[arguments.index(option) + 1]
+            arguments = [a for a in arguments if a not in (option, target)]
+            sys.stdout = open(target, mode)
+            print(("\n" if mode == "a" else "") + "// generated by model/findings.py: " + command + "\n")
     for name in arguments or list(sections):
         start = time.time()
         sections[name]()

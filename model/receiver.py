@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 import numpy as np
 
-from comb import (MASK32, candidate_params, candidate_ratio, cfo_update, correlate_pilots, angle16,
-                  block_start, init_estimate, mrc_block, noise_first, pilot_pass, signed32)
+from comb import (MASK32, RATIO_GAIN, SLOPE_BAND, candidate_params, candidate_ratio, cfo_update, correlate_pilots,
+                  correlate_slope, angle16, block_start, init_estimate, mrc_block, noise_first,
+                  normalize_shift, pilot_pass, ratio_update, signed32)
 from lane import lane_pass
 
 ELEMENTS = 4
@@ -27,8 +28,12 @@ def decode_settings(word):
 
 
 class Receiver:
-    def __init__(self, settings=settings_word()):
+    # refine = True adds the per-element pilot phase slope and ratio refinement
+    def __init__(self, settings=settings_word(), refine=False, band=SLOPE_BAND, gain=RATIO_GAIN):
         self.pending = settings
+        self.refine = refine
+        self.band = band
+        self.gain = gain
         self.window = np.zeros((ELEMENTS, 1024, 2), dtype=np.int64)
         self.wr_idx = [0] * ELEMENTS
         self.count = [0] * ELEMENTS
@@ -98,8 +103,13 @@ class Receiver:
                     self._init()
             else:
                 block = step - candidates + 1
-                offsets = [766 * r + 643 * r * (block - 1) for r in packet["ratio"]]
-                if not all(self._ready(self._needed(o, r)) for o, r in zip(offsets, packet["ratio"])):
+                if self.refine:
+                    ratios = self._block_ratios()
+                    offsets = self._block_offsets(block, ratios)
+                else:
+                    ratios = packet["ratio"]
+                    offsets = [766 * r + 643 * r * (block - 1) for r in ratios]
+                if not all(self._ready(self._needed(o, r)) for o, r in zip(offsets, ratios)):
                     return
                 self._data_block(block)
                 if block == settings["data_blocks"]:
@@ -145,10 +155,34 @@ class Receiver:
         packet["cfo_word"] = [0] * ELEMENTS
         packet["pos_end"] = [0] * ELEMENTS
         packet["th_end"] = [0] * ELEMENTS
+        if self.refine:
+            packet["ratio_word"] = [0] * ELEMENTS
+            packet["shift"] = [normalize_shift(v, self.band) for v in packet["best_energy"]]
+            packet["slope"] = []
+            packet["ratios"] = []
+            packet["starts"] = []
+
+    def _block_ratios(self):
+        packet = self.packet
+        return [(r + packet["ratio_word"][e]) & MASK32 for e, r in enumerate(packet["ratio"])]
+
+    def _block_offsets(self, block, ratios):
+        # unwrapped start position after s0; the previous pass ran 512 outputs at its own ratio
+        packet = self.packet
+        offsets = []
+        for e, r in enumerate(ratios):
+            if block == 1:
+                offsets.append(766 * r)
+            else:
+                offsets.append(packet["starts"][-1][e] + 512 * packet["ratios"][-1][e] + 131 * r)
+        return offsets
 
     # Data block
 
     def _data_block(self, block):
+        if self.refine:
+            self._refined_block(block)
+            return
         packet = self.packet
         settings = packet["settings"]
         first = block == 1
@@ -171,6 +205,46 @@ class Receiver:
         words, packet["h"], packet["noise_next"] = mrc_block(
             spectra, packet["h"], phis, settings["llr_gain"], settings["forget_shift"], packet["noise_next"])
         packet["phi"].append(phis)
+        packet["cfo"].append([signed32(w) for w in packet["cfo_word"]])
+        packet["noise"].append(packet["noise_next"])
+        packet["blocks"] = block
+        self.words.extend(words)
+        self.blocks.append(words)
+
+    def _refined_block(self, block):
+        # as _data_block, with the ratio corrected from the slope and the estimate de-sloped
+        packet = self.packet
+        settings = packet["settings"]
+        first = block == 1
+        ratios = self._block_ratios()
+        offsets = self._block_offsets(block, ratios)
+        spectra = []
+        for e in range(ELEMENTS):
+            step = (packet["cstep"][e] + packet["cfo_word"][e]) & MASK32
+            pos, th = block_start(packet["s0"], ratios[e], step, first, packet["pos_end"][e], packet["th_end"][e])
+            spectrum, packet["pos_end"][e], packet["th_end"][e] = lane_pass(self.window[e], pos, ratios[e], th, step)
+            spectra.append(spectrum)
+
+        phis = []
+        slopes = []
+        for e in range(ELEMENTS):
+            c0r, c0i = correlate_pilots(spectra[e], packet["h"][e])
+            c1r, c1i = correlate_slope(spectra[e], packet["h"][e], packet["shift"][e], self.band)
+            phi = angle16(c0r, c0i)
+            slope = angle16(c1r, c1i)
+            phis.append(phi)
+            slopes.append(slope)
+            packet["shift"][e] = normalize_shift(max(abs(c0r), abs(c0i)), self.band)
+            packet["cfo_word"][e] = cfo_update(packet["cfo_word"][e], phi, first)
+            packet["ratio_word"][e] = ratio_update(packet["ratio_word"][e], slope, first, self.band, self.gain)
+
+        words, packet["h"], packet["noise_next"] = mrc_block(
+            spectra, packet["h"], phis, settings["llr_gain"], settings["forget_shift"], packet["noise_next"],
+            slopes, self.band)
+        packet["phi"].append(phis)
+        packet["slope"].append(slopes)
+        packet["ratios"].append(ratios)
+        packet["starts"].append(offsets)
         packet["cfo"].append([signed32(w) for w in packet["cfo_word"]])
         packet["noise"].append(packet["noise_next"])
         packet["blocks"] = block
