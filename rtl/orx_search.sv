@@ -48,37 +48,14 @@ module orx_search
 
   localparam int ENGINES = FFT_LANES;
 
-  // Every request of the pass is granted, the sequencer keeps the banks free
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
-    else $error("orx_search: bank request refused");
-
-
   function automatic int engine_of(input int element);
     return (element * FFT_LANES) / 4;
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -18'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
-  // Y * conj(P) / 2 with P from the pilot bits (bit set = negative part)
-  function automatic logic [31:0] ls_value(input logic [31:0] y, input logic [1:0] pilot);
-    logic signed [17:0] yr;
-    logic signed [17:0] yi;
-    logic signed [17:0] real_sum;
-    logic signed [17:0] imag_sum;
-    yr = 18'(signed'(y[31:16]));
-    yi = 18'(signed'(y[15:0]));
-    real_sum = (pilot[1] ? -yr : yr) + (pilot[0] ? -yi : yi);
-    imag_sum = (pilot[1] ? -yi : yi) - (pilot[0] ? -yr : yr);
-    return {sat16(real_sum >>> 1), sat16(imag_sum >>> 1)};
-  endfunction
+  // Every request of a pass is granted, the sequencer keeps the banks free
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+    else $error("orx_search: bank request refused");
 
   // Square of a 16-bit magnitude as a sum of partial-product rows
   function automatic logic [30:0] square16(input logic [15:0] value);
@@ -97,33 +74,46 @@ module orx_search
   endfunction
 
   // ----------------------------------------------------------------------
-  // Candidate parameters
+  // Candidate parameters, then the first-block noise, on one adder
   // ----------------------------------------------------------------------
+  // Ratios fit 23 bits and carrier steps 28 bits, so the registers stop there.
   typedef enum logic [3:0] {
-    C_IDLE   = 4'd0,
-    C_RATIO  = 4'd1,
-    C_DIFF   = 4'd2,
-    C_STEP   = 4'd3,
-    C_PHASE1 = 4'd4,
-    C_PHASE2 = 4'd5,
-    C_POS1   = 4'd6,
-    C_POS2   = 4'd7,
-    C_POS3   = 4'd8,
-    C_DONE   = 4'd9
+    C_IDLE    = 4'd0,
+    C_RATIO   = 4'd1,
+    C_DIFF    = 4'd2,
+    C_STEP    = 4'd3,
+    C_PHASE   = 4'd4,
+    C_POS     = 4'd5,
+    C_DONE    = 4'd6,
+    C_SUM     = 4'd7,
+    C_SIXTH   = 4'd8
   } cand_state_t;
+
+  localparam logic [15:0] SIXTH    = 16'd43691;
+  localparam logic [12:0] POSITION = 13'd123;
 
   cand_state_t  cand_state;
   logic [3:0]   cand_c;
-  logic [31:0]  work;
+  logic [41:0]  work;
   logic [31:0]  multiplicand;
   logic [12:0]  multiplier;
   logic [3:0]   count;
   logic [16:0]  spacing;
-  logic [31:0]  operand_a;
-  logic [31:0]  operand_b;
+  logic [22:0]  ratio_q;
+  logic [27:0]  step_q;
+  logic [42:0]  operand_a;
+  logic [42:0]  operand_b;
   logic         subtract;
-  logic [31:0]  sum;
+  logic [42:0]  sum;
   logic [31:0]  step_value;
+  logic [31:0]  ratio_value;
+  logic [41:0]  noise_q;
+  logic         last_bit;
+
+  logic [3:0][39:0] noise_best;
+  logic [3:0]       finished;
+  logic [3:0]       done_now;
+  logic             noise_start;
 
   // Candidate spacing D[n], n = count_m1
   always_comb begin
@@ -147,122 +137,139 @@ module orx_search
     endcase
   end
 
-  assign step_value = {{2{work[31]}}, work[31:2]};
+  // The position is left in the work register and the phase kept apart;
+  // both are valid from cand_ready until the next cand_start.
+  assign step_value  = {{4{step_q[27]}}, step_q};
+  assign ratio_value = {9'd0, ratio_q};
+  assign cand_ratio  = ratio_value;
+  assign cand_step   = step_value;
+  assign cand_pos    = work[31:0];
+  assign noise_first = {2'd0, noise_q};
+  assign last_bit    = count == 4'd0;
 
-  // One shared adder, 123 x = (x << 7) - (x << 2) - x
   always_comb begin
-    operand_a = work;
-    operand_b = multiplicand;
+    operand_a = 43'(work);
+    operand_b = 43'(signed'(multiplicand));
     subtract  = 1'b0;
     case (cand_state)
       C_DIFF: begin
-        operand_a = RATIO_ONE;
-        operand_b = work;
+        operand_a = 43'(RATIO_ONE);
+        operand_b = 43'(work);
         subtract  = 1'b1;
       end
-      C_PHASE1: begin
-        operand_a = step_value << 7;
-        operand_b = step_value << 2;
-        subtract  = 1'b1;
+      C_SUM: begin
+        operand_b = 43'(noise_best[count[1:0]]);
       end
-      C_PHASE2: begin
-        operand_b = cand_step;
-        subtract  = 1'b1;
-      end
-      C_POS1: begin
-        operand_a = cand_ratio << 7;
-        operand_b = cand_ratio << 2;
-        subtract  = 1'b1;
-      end
-      C_POS2: begin
-        operand_b = cand_ratio;
-        subtract  = 1'b1;
-      end
-      C_POS3: begin
-        operand_b = {s0, 22'd0};
+      C_SIXTH: begin
+        operand_a = 43'(noise_q);
+        operand_b = SIXTH[count] ? 43'(work) : '0;
       end
       default: begin
       end
     endcase
   end
 
-  assign sum = operand_a + (subtract ? ~operand_b : operand_b) + {31'd0, subtract};
+  assign sum = operand_a + (subtract ? ~operand_b : operand_b) + 43'(subtract);
 
+  // Products by shift and add: c D, carrier_ratio (1 - r), 123 step, 123 r
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_state   <= C_IDLE;
       cand_c       <= '0;
       cand_ready   <= 1'b0;
-      cand_pos     <= '0;
       cand_phase   <= '0;
-      cand_ratio   <= '0;
-      cand_step    <= '0;
+      ratio_q      <= '0;
+      step_q       <= '0;
       work         <= '0;
       multiplicand <= '0;
       multiplier   <= '0;
       count        <= '0;
+      noise_q      <= '0;
     end else begin
+      if (cand_state == C_RATIO || cand_state == C_STEP || cand_state == C_PHASE || cand_state == C_POS) begin
+        if (multiplier[0]) begin
+          work <= sum[41:0];
+        end
+        multiplicand <= multiplicand << 1;
+        multiplier   <= multiplier >> 1;
+        count        <= count - 4'd1;
+      end
+
       case (cand_state)
         C_RATIO: begin
-          if (multiplier[0]) begin
-            work <= sum;
-          end
-          multiplicand <= multiplicand << 1;
-          multiplier   <= multiplier >> 1;
-          count        <= count - 4'd1;
-          if (count == 4'd0) begin
+          if (last_bit) begin
             cand_state <= C_DIFF;
           end
         end
         C_DIFF: begin
-          cand_ratio   <= work;
-          multiplicand <= sum;
+          ratio_q      <= work[22:0];
+          multiplicand <= sum[31:0];
           work         <= '0;
           multiplier   <= carrier_ratio;
           count        <= 4'd12;
           cand_state   <= C_STEP;
         end
         C_STEP: begin
-          if (multiplier[0]) begin
-            work <= sum;
+          if (last_bit) begin
+            step_q     <= multiplier[0] ? sum[29:2] : work[29:2];
+            cand_state <= C_PHASE;
+            count      <= 4'd6;
+            multiplier <= POSITION;
+            work       <= '0;
+            if (multiplier[0]) begin
+              multiplicand <= 32'(signed'(sum[29:2]));
+            end else begin
+              multiplicand <= 32'(signed'(work[29:2]));
+            end
           end
-          multiplicand <= multiplicand << 1;
-          multiplier   <= multiplier >> 1;
-          count        <= count - 4'd1;
-          if (count == 4'd0) begin
-            cand_state <= C_PHASE1;
+        end
+        C_PHASE: begin
+          if (last_bit) begin
+            cand_phase   <= multiplier[0] ? sum[31:0] : work[31:0];
+            cand_state   <= C_POS;
+            count        <= 4'd6;
+            multiplier   <= POSITION;
+            multiplicand <= ratio_value;
+            work         <= 42'({s0, 22'd0});
           end
         end
-        C_PHASE1: begin
-          cand_step  <= step_value;
-          work       <= sum;
-          cand_state <= C_PHASE2;
-        end
-        C_PHASE2: begin
-          work       <= sum;
-          cand_state <= C_POS1;
-        end
-        C_POS1: begin
-          cand_phase <= work;
-          work       <= sum;
-          cand_state <= C_POS2;
-        end
-        C_POS2: begin
-          work       <= sum;
-          cand_state <= C_POS3;
-        end
-        C_POS3: begin
-          work       <= sum;
-          cand_state <= C_DONE;
+        C_POS: begin
+          if (last_bit) begin
+            cand_state <= C_DONE;
+          end
         end
         C_DONE: begin
-          cand_pos   <= work;
           cand_ready <= 1'b1;
           cand_state <= C_IDLE;
+        end
+
+        // (sum of Nbest) * 43691 >> 18, one multiplier bit per cycle
+        C_SUM: begin
+          work  <= sum[41:0];
+          count <= count + 4'd1;
+          if (count == 4'd3) begin
+            count      <= '0;
+            noise_q    <= '0;
+            cand_state <= C_SIXTH;
+          end
+        end
+        C_SIXTH: begin
+          noise_q <= sum[42:1];
+          count   <= count + 4'd1;
+          if (count == 4'd15) begin
+            noise_q    <= 42'(sum[42:3]);
+            cand_state <= C_IDLE;
+          end
         end
         default: begin
         end
       endcase
+
+      if (noise_start) begin
+        work       <= '0;
+        count      <= '0;
+        cand_state <= C_SUM;
+      end
 
       // A start always restarts the computation
       if (cand_start) begin
@@ -272,10 +279,10 @@ module orx_search
         multiplier   <= {9'd0, cand_idx};
         count        <= 4'd3;
         if (count_m1 == 4'd0) begin
-          work       <= RATIO_ONE;
+          work       <= 42'(RATIO_ONE);
           multiplier <= '0;
         end else begin
-          work <= RATIO_LOW;
+          work <= 42'(RATIO_LOW);
         end
         cand_state <= C_RATIO;
       end
@@ -285,55 +292,62 @@ module orx_search
   // ----------------------------------------------------------------------
   // Pilot pass engines, one per lane
   // ----------------------------------------------------------------------
+  // Engine step s reads bin s/2 at even s < 1024. The bin's data is there
+  // from s+2 for two cycles, one part squared per cycle, accumulated at s+4
+  // and s+5. A pilot's L[m] is written to the estimate bank at step 8m+4.
   logic [3:0]               pending;
   logic [ENGINES-1:0]       active;
   logic [ENGINES-1:0]       finish;
   logic [ENGINES-1:0][1:0]  element;
-  logic [ENGINES-1:0][10:0] issue_step;
-  logic [ENGINES-1:0][3:0]  drain;
-  logic [ENGINES-1:0]       spec_req_q;
-  logic [ENGINES-1:0][8:0]  spec_addr_q;
-  logic [ENGINES-1:0]       est_req_q;
-  logic [ENGINES-1:0][8:0]  est_addr_q;
-  logic [ENGINES-1:0][31:0] est_data_q;
-  logic [ENGINES-1:0]       est_granted;
-  logic [ENGINES-1:0]       run;
+  logic [ENGINES-1:0][10:0] engine_step;
   logic [ENGINES-1:0][3:0]  take;
-  logic [ENGINES-1:0][41:0] energy;
-  logic [ENGINES-1:0][41:0] noise;
+  logic [ENGINES-1:0][38:0] energy;
+  logic [ENGINES-1:0][39:0] noise;
+  logic [ENGINES-1:0][31:0] l_q;
+  logic [ENGINES-1:0]       write_want;
+  logic [ENGINES-1:0]       write_hold;
+  logic [ENGINES-1:0]       write_granted;
+  logic [ENGINES-1:0]       better;
 
-  logic [3:0][39:0]         energy_best;
-  logic [3:0][41:0]         noise_best;
+  logic [3:0][38:0]         energy_best;
+  logic [3:0][22:0]         best_ratio_q;
+  logic [3:0][27:0]         best_step_q;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      best_ratio[e] = {9'd0, best_ratio_q[e]};
+      best_step[e]  = {{4{best_step_q[e][27]}}, best_step_q[e]};
+    end
+  end
 
   // Engine start, lowest pending element of the engine first
   always_comb begin
     for (int n = 0; n < ENGINES; n++) begin
       take[n] = '0;
       for (int e = 3; e >= 0; e--) begin
-        if (engine_of(e) == n && pending[e] && !active[n] && !finish[n] && drain[n] == 4'd0) begin
+        if (engine_of(e) == n && pending[e] && !active[n] && !finish[n]) begin
           take[n] = 4'(1 << e);
         end
       end
     end
   end
 
-  // Estimate bank arbiter, lower engine first
+  // Estimate bank writes, lower engine first where engines share a bank
   always_comb begin
-    est_req     = '0;
-    est_we      = '0;
-    est_addr    = '0;
-    est_wdata   = '0;
-    est_wmask   = '0;
-    est_granted = '0;
+    est_req       = '0;
+    est_we        = '1;
+    est_addr      = '0;
+    est_wdata     = '0;
+    est_wmask     = '0;
+    write_granted = '0;
     for (int b = 0; b < 2; b++) begin
       for (int n = 0; n < ENGINES; n++) begin
-        if (est_req_q[n] && element[n][1] == b[0] && !est_req[b]) begin
-          est_req[b]     = 1'b1;
-          est_we[b]      = 1'b1;
-          est_addr[b]    = est_addr_q[n];
-          est_wdata[b]   = {est_data_q[n], est_data_q[n]};
-          est_wmask[b]   = element[n][0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
-          est_granted[n] = est_gnt[b];
+        if (write_want[n] && element[n][1] == b[0] && !est_req[b]) begin
+          est_req[b]       = 1'b1;
+          est_addr[b]      = {engine_step[n][9:3], cand_c != 4'd0 && !best_sel[element[n]], 1'b1};
+          est_wdata[b]     = {l_q[n], l_q[n]};
+          est_wmask[b]     = element[n][0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
+          write_granted[n] = 1'b1;
         end
       end
     end
@@ -342,197 +356,179 @@ module orx_search
   // Spectrum bank requests, each element belongs to one engine
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      spec_req[e]  = spec_req_q[engine_of(e)] && element[engine_of(e)] == 2'(e);
-      spec_addr[e] = spec_addr_q[engine_of(e)];
+      spec_req[e]  = active[engine_of(e)] && element[engine_of(e)] == 2'(e)
+                     && !engine_step[engine_of(e)][10] && !engine_step[engine_of(e)][0];
+      spec_addr[e] = engine_step[engine_of(e)][9:1];
     end
   end
 
   for (genvar n = 0; n < ENGINES; n++) begin : g_engine
-    logic        spec_ok;
-    logic        read_d1;
-    logic        read_d2;
-    logic        pilot_d1;
-    logic        pilot_d2;
-    logic [1:0]  pilot;
-    logic [63:0] word;
-    logic [31:0] y;
-    logic [31:0] l_value;
-    logic [31:0] l_q;
-    logic [31:0] pair;
-    logic [15:0] square_in;
-    logic [15:0] second;
-    logic        second_pending;
-    logic        in_valid;
-    logic        in_pilot;
-    logic [30:0] square_out;
-    logic        out_valid;
-    logic        out_pilot;
-    logic [41:0] accumulate_in;
-    logic [41:0] accumulate_sum;
-    logic [10:0] next_step;
-    logic        last_issue;
+    logic [10:0]        step;
+    logic               data_valid;
+    logic               data_pilot;
+    logic               second;
+    logic [63:0]        word;
+    logic [31:0]        y;
+    logic signed [16:0] part_a;
+    logic signed [16:0] part_b;
+    logic               negate_a;
+    logic               negate_b;
+    logic signed [17:0] ls_sum;
+    logic signed [16:0] ls_half;
+    logic signed [15:0] ls_part;
+    logic signed [15:0] part;
+    logic [1:0]         pilot;
+    logic [15:0]        square_in;
+    logic               square_valid;
+    logic               square_pilot;
+    logic [30:0]        square_out;
+    logic               out_valid;
+    logic               out_pilot;
+    logic [39:0]        accumulate_in;
+    logic [39:0]        accumulate_sum;
+    logic [38:0]        energy_held;
 
-    assign spec_ok = !spec_req_q[n] || spec_gnt[element[n]];
-    assign run[n]  = active[n] && spec_ok && (!est_req_q[n] || est_granted[n]);
+    assign step       = engine_step[n];
+    assign data_valid = active[n] && step >= 11'd2 && step < 11'd1026;
+    assign data_pilot = step[2:1] == 2'd1;
+    assign second     = step[0];
+    assign write_want[n] = write_hold[n] || (active[n] && step[2:0] == 3'd4 && step < 11'd1024);
 
-    // ---------------- Issue: even steps read bin step/2, step 8m+5 writes L[m]
-    assign next_step  = issue_step[n] + 11'd1;
-    assign last_issue = issue_step[n] == 11'd1023;
+    // Only the engine's own elements reach its read data
+    always_comb begin
+      word = spec_rdata[0];
+      for (int e = 0; e < 4; e++) begin
+        if (engine_of(e) == n && element[n] == 2'(e)) begin
+          word = spec_rdata[e];
+        end
+      end
+    end
+
+    // One part per cycle: Y itself, or L = Y conj(P) / 2 at pilots
+    assign y        = slot ? word[63:32] : word[31:0];
+    assign part_a   = second ? 17'(signed'(y[15:0])) : 17'(signed'(y[31:16]));
+    assign part_b   = second ? 17'(signed'(y[31:16])) : 17'(signed'(y[15:0]));
+    assign negate_a = pilot[1];
+    assign negate_b = pilot[0] ^ second;
+    assign ls_sum   = (negate_a ? -18'(part_a) : 18'(part_a)) + (negate_b ? -18'(part_b) : 18'(part_b));
+    assign ls_half  = 17'(ls_sum >>> 1);
+    assign ls_part  = ls_half > 17'sd32767 ? 16'sh7FFF : ls_half < -17'sd32768 ? 16'sh8000 : ls_half[15:0];
+    assign part     = data_pilot ? ls_part : part_a[15:0];
+
+    orx_pilot_rom u_pilot (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .restart(|take[n]),
+      .advance(data_valid && data_pilot && second),
+      .pilot  (pilot)
+    );
+
+    assign accumulate_in  = out_pilot ? 40'(energy[n]) : noise[n];
+    assign accumulate_sum = accumulate_in + 40'(square_out);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         active[n]      <= 1'b0;
         finish[n]      <= 1'b0;
         element[n]     <= '0;
-        issue_step[n]  <= '0;
-        drain[n]       <= '0;
-        spec_req_q[n]  <= 1'b0;
-        spec_addr_q[n] <= '0;
-        est_req_q[n]   <= 1'b0;
-        est_addr_q[n]  <= '0;
-        est_data_q[n]  <= '0;
-      end else begin
-        finish[n] <= 1'b0;
-        if (|take[n]) begin
-          active[n]      <= 1'b1;
-          issue_step[n]  <= '0;
-          spec_req_q[n]  <= 1'b1;
-          spec_addr_q[n] <= '0;
-          est_req_q[n]   <= 1'b0;
-          for (int e = 0; e < 4; e++) begin
-            if (take[n][e]) begin
-              element[n] <= 2'(e);
-            end
-          end
-        end else if (run[n]) begin
-          issue_step[n]  <= next_step;
-          spec_req_q[n]  <= 1'b0;
-          est_req_q[n]   <= 1'b0;
-          if (last_issue) begin
-            active[n] <= 1'b0;
-            drain[n]  <= 4'd7;
-          end else if (!next_step[0]) begin
-            spec_req_q[n]  <= 1'b1;
-            spec_addr_q[n] <= next_step[9:1];
-          end else if (next_step[2:0] == 3'd5) begin
-            est_req_q[n]  <= 1'b1;
-            est_data_q[n] <= l_q;
-            // Candidate 0 takes the first slot, later ones the slot not holding the best
-            est_addr_q[n] <= {next_step[9:3], 2'b01}
-                             + ((cand_c != 4'd0 && !best_sel[element[n]]) ? 9'd2 : 9'd0);
-          end
-        end else if (drain[n] != 4'd0) begin
-          drain[n] <= drain[n] - 4'd1;
-          if (drain[n] == 4'd1) begin
-            finish[n] <= 1'b1;
-          end
-        end
-      end
-    end
-
-    // ---------------- Return: read data arrives two cycles after the completed step
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_d1  <= 1'b0;
-        read_d2  <= 1'b0;
-        pilot_d1 <= 1'b0;
-        pilot_d2 <= 1'b0;
-      end else begin
-        read_d1  <= run[n] && spec_req_q[n];
-        read_d2  <= read_d1;
-        pilot_d1 <= spec_addr_q[n][1:0] == 2'd0;
-        pilot_d2 <= pilot_d1;
-      end
-    end
-
-    orx_pilot_rom u_pilot (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .restart(|take[n]),
-      .advance(read_d2 && pilot_d2),
-      .pilot  (pilot)
-    );
-
-    assign word    = spec_rdata[element[n]];
-    assign y       = slot ? word[63:32] : word[31:0];
-    assign l_value = ls_value(y, pilot);
-    assign pair    = pilot_d2 ? l_value : y;
-
-    // ---------------- Squares, two per bin through one squarer
-    assign accumulate_in  = out_pilot ? energy[n] : noise[n];
-    assign accumulate_sum = accumulate_in + {11'd0, square_out};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        l_q            <= '0;
+        engine_step[n] <= '0;
+        write_hold[n]  <= 1'b0;
+        l_q[n]         <= '0;
         square_in      <= '0;
-        second         <= '0;
-        second_pending <= 1'b0;
-        in_valid       <= 1'b0;
-        in_pilot       <= 1'b0;
+        square_valid   <= 1'b0;
+        square_pilot   <= 1'b0;
         square_out     <= '0;
         out_valid      <= 1'b0;
         out_pilot      <= 1'b0;
         energy[n]      <= '0;
         noise[n]       <= '0;
       end else begin
-        second_pending <= 1'b0;
-        in_valid       <= 1'b0;
-        if (read_d2) begin
-          square_in      <= pair[31] ? -pair[31:16] : pair[31:16];
-          second         <= pair[15] ? -pair[15:0] : pair[15:0];
-          second_pending <= 1'b1;
-          in_valid       <= 1'b1;
-          in_pilot       <= pilot_d2;
-          if (pilot_d2) begin
-            l_q <= l_value;
+        finish[n]     <= 1'b0;
+        write_hold[n] <= write_want[n] && !write_granted[n];
+        if (|take[n]) begin
+          active[n]      <= 1'b1;
+          engine_step[n] <= '0;
+          for (int e = 0; e < 4; e++) begin
+            if (take[n][e]) begin
+              element[n] <= 2'(e);
+            end
           end
-        end else if (second_pending) begin
-          square_in <= second;
-          in_valid  <= 1'b1;
+        end else if (active[n]) begin
+          engine_step[n] <= step + 11'd1;
+          if (step == 11'd1027) begin
+            active[n] <= 1'b0;
+            finish[n] <= 1'b1;
+          end
         end
 
-        square_out <= square16(square_in);
-        out_valid  <= in_valid;
-        out_pilot  <= in_pilot;
+        if (data_valid && data_pilot) begin
+          if (second) begin
+            l_q[n][15:0] <= ls_part;
+          end else begin
+            l_q[n][31:16] <= ls_part;
+          end
+        end
+
+        square_in    <= part[15] ? 16'(-part) : part;
+        square_valid <= data_valid;
+        square_pilot <= data_pilot;
+        square_out   <= square16(square_in);
+        out_valid    <= square_valid;
+        out_pilot    <= square_pilot;
 
         if (|take[n]) begin
           energy[n] <= '0;
           noise[n]  <= '0;
         end else if (out_valid) begin
           if (out_pilot) begin
-            energy[n] <= accumulate_sum;
+            energy[n] <= accumulate_sum[38:0];
           end else begin
             noise[n] <= accumulate_sum;
           end
         end
       end
     end
+
+    // One comparison per engine against the best of its current element
+    always_comb begin
+      energy_held = energy_best[0];
+      for (int e = 0; e < 4; e++) begin
+        if (engine_of(e) == n && element[n] == 2'(e)) begin
+          energy_held = energy_best[e];
+        end
+      end
+    end
+
+    // Ties keep the earlier candidate
+    assign better[n] = cand_c == 4'd0 || energy[n] > energy_held;
   end
 
   // ----------------------------------------------------------------------
   // Best candidate per element
   // ----------------------------------------------------------------------
-  logic [3:0] done_now;
-
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       done_now[e] = finish[engine_of(e)] && element[engine_of(e)] == 2'(e);
     end
   end
 
+  // The first-block noise follows the last candidate's four passes
+  assign noise_start = cand_c == count_m1 && (finished | done_now) == 4'hF && finished != 4'hF;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending     <= '0;
+      finished    <= '0;
       pilots_done <= '0;
       energy_best <= '0;
       noise_best  <= '0;
       best_idx    <= '0;
-      best_ratio  <= '0;
-      best_step   <= '0;
+      best_ratio_q <= '0;
+      best_step_q  <= '0;
       best_sel    <= '0;
     end else begin
       pilots_done <= done_now;
+      finished    <= cand_start ? 4'd0 : finished | done_now;
       for (int e = 0; e < 4; e++) begin
         if (fft_done[e]) begin
           pending[e] <= 1'b1;
@@ -540,89 +536,21 @@ module orx_search
           pending[e] <= 1'b0;
         end
 
-        // Ties keep the earlier candidate
-        if (done_now[e]) begin
-          if (cand_c == 4'd0 || energy[engine_of(e)][39:0] > energy_best[e]) begin
-            energy_best[e] <= energy[engine_of(e)][39:0];
-            noise_best[e]  <= noise[engine_of(e)];
-            best_idx[e]    <= cand_c;
-            best_ratio[e]  <= cand_ratio;
-            best_step[e]   <= cand_step;
-            best_sel[e]    <= cand_c != 4'd0 && !best_sel[e];
-          end
+        if (done_now[e] && better[engine_of(e)]) begin
+          energy_best[e] <= energy[engine_of(e)];
+          noise_best[e]  <= noise[engine_of(e)];
+          best_idx[e]    <= cand_c;
+          best_ratio_q[e] <= ratio_q;
+          best_step_q[e]  <= step_q;
+          best_sel[e]    <= cand_c != 4'd0 && !best_sel[e];
         end
       end
     end
   end
 
-  // ----------------------------------------------------------------------
-  // First-block noise, (sum of Nbest) * 43691 >> 18
-  // ----------------------------------------------------------------------
-  localparam logic [15:0] SIXTH = 16'd43691;
+  logic noise_busy;
 
-  logic        noise_busy;
-  logic        noise_sum_phase;
-  logic [3:0]  noise_count;
-  logic [44:0] noise_total;
-  logic [44:0] noise_product;
-  logic [44:0] noise_a;
-  logic [44:0] noise_b;
-  logic [44:0] noise_add;
-
-  always_comb begin
-    if (noise_sum_phase) begin
-      noise_a = noise_total;
-      noise_b = {3'd0, noise_best[noise_count[1:0]]};
-    end else begin
-      noise_a = noise_product;
-      noise_b = SIXTH[noise_count] ? noise_total : '0;
-    end
-  end
-
-  assign noise_add   = noise_a + noise_b;
-  assign noise_first = {2'd0, noise_product[43:2]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      noise_busy      <= 1'b0;
-      noise_sum_phase <= 1'b0;
-      noise_count     <= '0;
-      noise_total     <= '0;
-      noise_product   <= '0;
-    end else begin
-      if (|done_now) begin
-        noise_busy      <= 1'b1;
-        noise_sum_phase <= 1'b1;
-        noise_count     <= '0;
-        noise_total     <= '0;
-      end else if (noise_busy) begin
-        noise_count <= noise_count + 4'd1;
-        if (noise_sum_phase) begin
-          noise_total <= noise_add;
-          if (noise_count == 4'd3) begin
-            noise_sum_phase <= 1'b0;
-            noise_count     <= '0;
-            noise_product   <= '0;
-          end
-        end else begin
-          noise_product <= noise_add >> 1;
-          if (noise_count == 4'd15) begin
-            noise_busy <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  logic [ENGINES-1:0] drain_busy;
-
-  always_comb begin
-    for (int n = 0; n < ENGINES; n++) begin
-      drain_busy[n] = drain[n] != 4'd0;
-    end
-  end
-
-  assign pilots_busy = (|pending) || (|active) || (|drain_busy) || (|finish) || (|pilots_done)
-                       || noise_busy;
+  assign noise_busy  = cand_state == C_SUM || cand_state == C_SIXTH;
+  assign pilots_busy = (|pending) || (|active) || (|finish) || (|pilots_done) || noise_start || noise_busy;
 
 endmodule
