@@ -46,16 +46,32 @@ module orx_search
   input  logic [1:0]             est_gnt
 );
 
-  localparam int ENGINES = FFT_LANES;
-
-  function automatic int engine_of(input int element);
-    return (element * FFT_LANES) / 4;
-  endfunction
-
   // Every request of a pass is granted, the sequencer keeps the banks free
   assert property (@(posedge clk) disable iff (!rst_n)
                    ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
     else $error("orx_search: bank request refused");
+
+  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Y * conj(P) / 2 with P from the pilot bits (bit set = negative part)
+  function automatic logic [31:0] ls_value(input logic [31:0] y, input logic [1:0] pilot);
+    logic signed [17:0] yr;
+    logic signed [17:0] yi;
+    logic signed [17:0] real_sum;
+    logic signed [17:0] imag_sum;
+    yr = 18'(signed'(y[31:16]));
+    yi = 18'(signed'(y[15:0]));
+    real_sum = (pilot[1] ? -yr : yr) + (pilot[0] ? -yi : yi);
+    imag_sum = (pilot[1] ? -yi : yi) - (pilot[0] ? -yr : yr);
+    return {sat16(real_sum >>> 1), sat16(imag_sum >>> 1)};
+  endfunction
 
   // Square of a 16-bit magnitude as a sum of partial-product rows
   function automatic logic [30:0] square16(input logic [15:0] value);
@@ -290,28 +306,46 @@ module orx_search
   end
 
   // ----------------------------------------------------------------------
-  // Pilot pass engines, one per lane
+  // Pilot pass, one bin per cycle for all elements in turn
   // ----------------------------------------------------------------------
-  // Engine step s reads bin s/2 at even s < 1024. The bin's data is there
-  // from s+2 for two cycles, one part squared per cycle, accumulated at s+4
-  // and s+5. A pilot's L[m] is written to the estimate bank at step 8m+4.
-  logic [3:0]               pending;
-  logic [ENGINES-1:0]       active;
-  logic [ENGINES-1:0]       finish;
-  logic [ENGINES-1:0][1:0]  element;
-  logic [ENGINES-1:0][10:0] engine_step;
-  logic [ENGINES-1:0][3:0]  take;
-  logic [ENGINES-1:0][38:0] energy;
-  logic [ENGINES-1:0][39:0] noise;
-  logic [ENGINES-1:0][31:0] l_q;
-  logic [ENGINES-1:0]       write_want;
-  logic [ENGINES-1:0]       write_hold;
-  logic [ENGINES-1:0]       write_granted;
-  logic [ENGINES-1:0]       better;
+  // Step s reads bin s for s < 512. The bin's data is there at s+2, both
+  // parts are squared in the next cycle and accumulated in the one after.
+  // A pilot's L[m] is written to the estimate bank at step 4m+3. Two lanes
+  // finish their last transforms together, and their two passes in a row
+  // take as long as one pass at a bin every other cycle.
+  logic [3:0]         pending;
+  logic               active;
+  logic               finish;
+  logic [1:0]         element;
+  logic [9:0]         step;
+  logic [3:0]         take;
+  logic               data_valid;
+  logic               data_pilot;
+  logic [63:0]        word;
+  logic [31:0]        y;
+  logic [1:0]         pilot;
+  logic [31:0]        l_value;
+  logic [31:0]        pair;
+  logic [31:0]        l_q;
+  logic [15:0]        square_real;
+  logic [15:0]        square_imag;
+  logic               square_valid;
+  logic               square_pilot;
+  logic [30:0]        real_out;
+  logic [30:0]        imag_out;
+  logic               out_valid;
+  logic               out_pilot;
+  logic [39:0]        accumulate_in;
+  logic [39:0]        accumulate_sum;
+  logic [38:0]        energy;
+  logic [39:0]        noise;
+  logic [38:0]        energy_held;
+  logic               better;
+  logic               write_slot;
 
-  logic [3:0][38:0]         energy_best;
-  logic [3:0][22:0]         best_ratio_q;
-  logic [3:0][27:0]         best_step_q;
+  logic [3:0][38:0]   energy_best;
+  logic [3:0][22:0]   best_ratio_q;
+  logic [3:0][27:0]   best_step_q;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -320,195 +354,121 @@ module orx_search
     end
   end
 
-  // Engine start, lowest pending element of the engine first
+  // Lowest pending element first
   always_comb begin
-    for (int n = 0; n < ENGINES; n++) begin
-      take[n] = '0;
-      for (int e = 3; e >= 0; e--) begin
-        if (engine_of(e) == n && pending[e] && !active[n] && !finish[n]) begin
-          take[n] = 4'(1 << e);
-        end
+    take = '0;
+    for (int e = 3; e >= 0; e--) begin
+      if (pending[e] && !active && !finish) begin
+        take = 4'(1 << e);
       end
     end
   end
 
-  // Estimate bank writes, lower engine first where engines share a bank
-  always_comb begin
-    est_req       = '0;
-    est_we        = '1;
-    est_addr      = '0;
-    est_wdata     = '0;
-    est_wmask     = '0;
-    write_granted = '0;
-    for (int b = 0; b < 2; b++) begin
-      for (int n = 0; n < ENGINES; n++) begin
-        if (write_want[n] && element[n][1] == b[0] && !est_req[b]) begin
-          est_req[b]       = 1'b1;
-          est_addr[b]      = {engine_step[n][9:3], cand_c != 4'd0 && !best_sel[element[n]], 1'b1};
-          est_wdata[b]     = {l_q[n], l_q[n]};
-          est_wmask[b]     = element[n][0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
-          write_granted[n] = 1'b1;
-        end
-      end
-    end
-  end
+  assign data_valid = active && step >= 10'd2 && step < 10'd514;
+  assign data_pilot = step[1:0] == 2'd2;
+  assign write_slot = active && step[1:0] == 2'd3 && step < 10'd512;
 
-  // Spectrum bank requests, each element belongs to one engine
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      spec_req[e]  = active[engine_of(e)] && element[engine_of(e)] == 2'(e)
-                     && !engine_step[engine_of(e)][10] && !engine_step[engine_of(e)][0];
-      spec_addr[e] = engine_step[engine_of(e)][9:1];
+      spec_req[e]  = active && !step[9] && element == 2'(e);
+      spec_addr[e] = step[8:0];
+    end
+    for (int b = 0; b < 2; b++) begin
+      est_req[b]   = write_slot && element[1] == b[0];
+      est_we[b]    = 1'b1;
+      est_addr[b]  = {step[8:2], cand_c != 4'd0 && !best_sel[element], 1'b1};
+      est_wdata[b] = {l_q, l_q};
+      est_wmask[b] = element[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
     end
   end
 
-  for (genvar n = 0; n < ENGINES; n++) begin : g_engine
-    logic [10:0]        step;
-    logic               data_valid;
-    logic               data_pilot;
-    logic               second;
-    logic [63:0]        word;
-    logic [31:0]        y;
-    logic signed [16:0] part_a;
-    logic signed [16:0] part_b;
-    logic               negate_a;
-    logic               negate_b;
-    logic signed [17:0] ls_sum;
-    logic signed [16:0] ls_half;
-    logic signed [15:0] ls_part;
-    logic signed [15:0] part;
-    logic [1:0]         pilot;
-    logic [15:0]        square_in;
-    logic               square_valid;
-    logic               square_pilot;
-    logic [30:0]        square_out;
-    logic               out_valid;
-    logic               out_pilot;
-    logic [39:0]        accumulate_in;
-    logic [39:0]        accumulate_sum;
-    logic [38:0]        energy_held;
+  assign word    = spec_rdata[element];
+  assign y       = slot ? word[63:32] : word[31:0];
+  assign l_value = ls_value(y, pilot);
+  assign pair    = data_pilot ? l_value : y;
 
-    assign step       = engine_step[n];
-    assign data_valid = active[n] && step >= 11'd2 && step < 11'd1026;
-    assign data_pilot = step[2:1] == 2'd1;
-    assign second     = step[0];
-    assign write_want[n] = write_hold[n] || (active[n] && step[2:0] == 3'd4 && step < 11'd1024);
+  orx_pilot_rom u_pilot (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart(|take),
+    .advance(data_valid && data_pilot),
+    .pilot  (pilot)
+  );
 
-    // Only the engine's own elements reach its read data
-    always_comb begin
-      word = spec_rdata[0];
-      for (int e = 0; e < 4; e++) begin
-        if (engine_of(e) == n && element[n] == 2'(e)) begin
-          word = spec_rdata[e];
+  assign accumulate_in  = out_pilot ? 40'(energy) : noise;
+  assign accumulate_sum = accumulate_in + 40'(real_out) + 40'(imag_out);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active       <= 1'b0;
+      finish       <= 1'b0;
+      element      <= '0;
+      step         <= '0;
+      l_q          <= '0;
+      square_real  <= '0;
+      square_imag  <= '0;
+      square_valid <= 1'b0;
+      square_pilot <= 1'b0;
+      real_out     <= '0;
+      imag_out     <= '0;
+      out_valid    <= 1'b0;
+      out_pilot    <= 1'b0;
+      energy       <= '0;
+      noise        <= '0;
+    end else begin
+      finish <= 1'b0;
+      if (|take) begin
+        active <= 1'b1;
+        step   <= '0;
+        for (int e = 0; e < 4; e++) begin
+          if (take[e]) begin
+            element <= 2'(e);
+          end
+        end
+      end else if (active) begin
+        step <= step + 10'd1;
+        if (step == 10'd515) begin
+          active <= 1'b0;
+          finish <= 1'b1;
+        end
+      end
+
+      if (data_valid && data_pilot) begin
+        l_q <= l_value;
+      end
+
+      square_real  <= pair[31] ? 16'(-pair[31:16]) : pair[31:16];
+      square_imag  <= pair[15] ? 16'(-pair[15:0]) : pair[15:0];
+      square_valid <= data_valid;
+      square_pilot <= data_pilot;
+      real_out     <= square16(square_real);
+      imag_out     <= square16(square_imag);
+      out_valid    <= square_valid;
+      out_pilot    <= square_pilot;
+
+      if (|take) begin
+        energy <= '0;
+        noise  <= '0;
+      end else if (out_valid) begin
+        if (out_pilot) begin
+          energy <= accumulate_sum[38:0];
+        end else begin
+          noise <= accumulate_sum;
         end
       end
     end
-
-    // One part per cycle: Y itself, or L = Y conj(P) / 2 at pilots
-    assign y        = slot ? word[63:32] : word[31:0];
-    assign part_a   = second ? 17'(signed'(y[15:0])) : 17'(signed'(y[31:16]));
-    assign part_b   = second ? 17'(signed'(y[31:16])) : 17'(signed'(y[15:0]));
-    assign negate_a = pilot[1];
-    assign negate_b = pilot[0] ^ second;
-    assign ls_sum   = (negate_a ? -18'(part_a) : 18'(part_a)) + (negate_b ? -18'(part_b) : 18'(part_b));
-    assign ls_half  = 17'(ls_sum >>> 1);
-    assign ls_part  = ls_half > 17'sd32767 ? 16'sh7FFF : ls_half < -17'sd32768 ? 16'sh8000 : ls_half[15:0];
-    assign part     = data_pilot ? ls_part : part_a[15:0];
-
-    orx_pilot_rom u_pilot (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .restart(|take[n]),
-      .advance(data_valid && data_pilot && second),
-      .pilot  (pilot)
-    );
-
-    assign accumulate_in  = out_pilot ? 40'(energy[n]) : noise[n];
-    assign accumulate_sum = accumulate_in + 40'(square_out);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        active[n]      <= 1'b0;
-        finish[n]      <= 1'b0;
-        element[n]     <= '0;
-        engine_step[n] <= '0;
-        write_hold[n]  <= 1'b0;
-        l_q[n]         <= '0;
-        square_in      <= '0;
-        square_valid   <= 1'b0;
-        square_pilot   <= 1'b0;
-        square_out     <= '0;
-        out_valid      <= 1'b0;
-        out_pilot      <= 1'b0;
-        energy[n]      <= '0;
-        noise[n]       <= '0;
-      end else begin
-        finish[n]     <= 1'b0;
-        write_hold[n] <= write_want[n] && !write_granted[n];
-        if (|take[n]) begin
-          active[n]      <= 1'b1;
-          engine_step[n] <= '0;
-          for (int e = 0; e < 4; e++) begin
-            if (take[n][e]) begin
-              element[n] <= 2'(e);
-            end
-          end
-        end else if (active[n]) begin
-          engine_step[n] <= step + 11'd1;
-          if (step == 11'd1027) begin
-            active[n] <= 1'b0;
-            finish[n] <= 1'b1;
-          end
-        end
-
-        if (data_valid && data_pilot) begin
-          if (second) begin
-            l_q[n][15:0] <= ls_part;
-          end else begin
-            l_q[n][31:16] <= ls_part;
-          end
-        end
-
-        square_in    <= part[15] ? 16'(-part) : part;
-        square_valid <= data_valid;
-        square_pilot <= data_pilot;
-        square_out   <= square16(square_in);
-        out_valid    <= square_valid;
-        out_pilot    <= square_pilot;
-
-        if (|take[n]) begin
-          energy[n] <= '0;
-          noise[n]  <= '0;
-        end else if (out_valid) begin
-          if (out_pilot) begin
-            energy[n] <= accumulate_sum[38:0];
-          end else begin
-            noise[n] <= accumulate_sum;
-          end
-        end
-      end
-    end
-
-    // One comparison per engine against the best of its current element
-    always_comb begin
-      energy_held = energy_best[0];
-      for (int e = 0; e < 4; e++) begin
-        if (engine_of(e) == n && element[n] == 2'(e)) begin
-          energy_held = energy_best[e];
-        end
-      end
-    end
-
-    // Ties keep the earlier candidate
-    assign better[n] = cand_c == 4'd0 || energy[n] > energy_held;
   end
+
+  // Ties keep the earlier candidate
+  assign energy_held = energy_best[element];
+  assign better      = cand_c == 4'd0 || energy > energy_held;
 
   // ----------------------------------------------------------------------
   // Best candidate per element
   // ----------------------------------------------------------------------
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      done_now[e] = finish[engine_of(e)] && element[engine_of(e)] == 2'(e);
+      done_now[e] = finish && element == 2'(e);
     end
   end
 
@@ -517,32 +477,32 @@ module orx_search
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending     <= '0;
-      finished    <= '0;
-      pilots_done <= '0;
-      energy_best <= '0;
-      noise_best  <= '0;
-      best_idx    <= '0;
+      pending      <= '0;
+      finished     <= '0;
+      pilots_done  <= '0;
+      energy_best  <= '0;
+      noise_best   <= '0;
+      best_idx     <= '0;
       best_ratio_q <= '0;
       best_step_q  <= '0;
-      best_sel    <= '0;
+      best_sel     <= '0;
     end else begin
       pilots_done <= done_now;
       finished    <= cand_start ? 4'd0 : finished | done_now;
       for (int e = 0; e < 4; e++) begin
         if (fft_done[e]) begin
           pending[e] <= 1'b1;
-        end else if (take[engine_of(e)][e]) begin
+        end else if (take[e]) begin
           pending[e] <= 1'b0;
         end
 
-        if (done_now[e] && better[engine_of(e)]) begin
-          energy_best[e] <= energy[engine_of(e)];
-          noise_best[e]  <= noise[engine_of(e)];
-          best_idx[e]    <= cand_c;
+        if (done_now[e] && better) begin
+          energy_best[e]  <= energy;
+          noise_best[e]   <= noise;
+          best_idx[e]     <= cand_c;
           best_ratio_q[e] <= ratio_q;
           best_step_q[e]  <= step_q;
-          best_sel[e]    <= cand_c != 4'd0 && !best_sel[e];
+          best_sel[e]     <= cand_c != 4'd0 && !best_sel[e];
         end
       end
     end
@@ -551,6 +511,6 @@ module orx_search
   logic noise_busy;
 
   assign noise_busy  = cand_state == C_SUM || cand_state == C_SIXTH;
-  assign pilots_busy = (|pending) || (|active) || (|finish) || (|pilots_done) || noise_start || noise_busy;
+  assign pilots_busy = (|pending) || active || finish || (|pilots_done) || noise_start || noise_busy;
 
 endmodule

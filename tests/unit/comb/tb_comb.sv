@@ -293,7 +293,7 @@ module tb_comb;
     for (int e = 0; e < 4; e++) begin
       if (pilots_done[e]) begin
         $fdisplay(out_file, "energy %0d %0d %x %x", cand_now, e,
-                  u_search.energy[(e * FFT_LANES) / 4], u_search.noise[(e * FFT_LANES) / 4]);
+                  u_search.energy, u_search.noise);
       end
     end
     if (word_valid) begin
