@@ -78,8 +78,7 @@ module orx_chest (
   endfunction
 
   // Every request of the pass is granted, the sequencer keeps the banks free
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+  assert property (@(posedge clk) ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
     else $error("orx_chest: bank request refused");
 
   // ----------------------------------------------------------------------

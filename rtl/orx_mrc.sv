@@ -232,8 +232,7 @@ module orx_mrc (
   end
 
   // Every request of the pass is granted, the sequencer keeps the banks free
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+  assert property (@(posedge clk) ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
     else $error("orx_mrc: bank request refused");
 
   // ----------------------------------------------------------------------
@@ -393,7 +392,7 @@ module orx_mrc (
       decision_q      <= '0;
       refreshed       <= '0;
     end else begin
-      tag_q <= {tag_q[7:0], tag_t'{valid: stage_a_valid, pilot: t[3:2] == 2'd1}};
+      tag_q <= {tag_q[7:0], stage_a_valid, t[3:2] == 2'd1};
 
       // Stage A
       a_real          <= h_real;

@@ -47,8 +47,7 @@ module orx_search
 );
 
   // Every request of a pass is granted, the sequencer keeps the banks free
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
+  assert property (@(posedge clk) ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
     else $error("orx_search: bank request refused");
 
   function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
