@@ -213,6 +213,8 @@ module orx_seq
   logic [3:0]           wait_count;
   logic [7:0]           block_count;
   logic                 base_follow;
+  logic                 keep_from_lane;
+  logic                 init_pending;
   logic                 prep_done;
   logic                 any_wait;
   logic                 start_late;
@@ -248,29 +250,31 @@ module orx_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= S_IDLE;
-      s0            <= 10'd0;
-      slot          <= 1'b0;
-      cand_idx      <= 4'd0;
-      cand_start    <= 1'b0;
-      lane_start    <= 1'b0;
-      lane_load     <= 1'b0;
-      lane_abort    <= 1'b0;
-      init_start    <= 1'b0;
-      ls_start      <= 1'b0;
-      mrc_start     <= 1'b0;
-      bist_start    <= 1'b0;
-      first_block   <= 1'b0;
-      searching     <= 1'b0;
-      intake_hold   <= 1'b0;
-      sop_pending   <= 1'b0;
-      drain_bist    <= 1'b0;
-      quiet_count   <= 2'd0;
-      wait_count    <= 4'd0;
-      block_count   <= 8'd0;
-      base_follow   <= 1'b0;
-      lane_finished <= '0;
-      pilots_seen   <= 4'd0;
+      state          <= S_IDLE;
+      s0             <= 10'd0;
+      slot           <= 1'b0;
+      cand_idx       <= 4'd0;
+      cand_start     <= 1'b0;
+      lane_start     <= 1'b0;
+      lane_load      <= 1'b0;
+      lane_abort     <= 1'b0;
+      init_start     <= 1'b0;
+      ls_start       <= 1'b0;
+      mrc_start      <= 1'b0;
+      bist_start     <= 1'b0;
+      first_block    <= 1'b0;
+      searching      <= 1'b0;
+      intake_hold    <= 1'b0;
+      sop_pending    <= 1'b0;
+      drain_bist     <= 1'b0;
+      quiet_count    <= 2'd0;
+      wait_count     <= 4'd0;
+      block_count    <= 8'd0;
+      base_follow    <= 1'b0;
+      keep_from_lane <= 1'b0;
+      init_pending   <= 1'b0;
+      lane_finished  <= '0;
+      pilots_seen    <= 4'd0;
     end else begin
       cand_start <= 1'b0;
       lane_start <= 1'b0;
@@ -289,33 +293,41 @@ module orx_seq
 
       // Packet ends: BIST first, then a new sop, then an overrun or a lost sample
       if (in_packet && bist_req) begin
-        state       <= S_DRAIN;
-        drain_bist  <= 1'b1;
-        intake_hold <= 1'b1;
-        sop_pending <= 1'b0;
-        lane_abort  <= 1'b1;
-        searching   <= 1'b0;
-        base_follow <= 1'b0;
-        quiet_count <= 2'd0;
+        state          <= S_DRAIN;
+        drain_bist     <= 1'b1;
+        intake_hold    <= 1'b1;
+        sop_pending    <= 1'b0;
+        lane_abort     <= 1'b1;
+        searching      <= 1'b0;
+        base_follow    <= 1'b0;
+        keep_from_lane <= 1'b0;
+        init_pending   <= 1'b0;
+        quiet_count    <= 2'd0;
       end else if (in_packet && sop) begin
-        state       <= S_DRAIN;
-        s0          <= sop_idx;
-        sop_pending <= 1'b1;
-        lane_abort  <= 1'b1;
-        searching   <= 1'b0;
-        base_follow <= 1'b0;
-        quiet_count <= 2'd0;
+        state          <= S_DRAIN;
+        s0             <= sop_idx;
+        sop_pending    <= 1'b1;
+        lane_abort     <= 1'b1;
+        searching      <= 1'b0;
+        base_follow    <= 1'b0;
+        keep_from_lane <= 1'b0;
+        init_pending   <= 1'b0;
+        quiet_count    <= 2'd0;
       end else if (in_packet && (overrun || fifo_overflow)) begin
-        state       <= S_DRAIN;
-        sop_pending <= 1'b0;
-        lane_abort  <= 1'b1;
-        searching   <= 1'b0;
-        base_follow <= 1'b0;
-        quiet_count <= 2'd0;
+        state          <= S_DRAIN;
+        sop_pending    <= 1'b0;
+        lane_abort     <= 1'b1;
+        searching      <= 1'b0;
+        base_follow    <= 1'b0;
+        keep_from_lane <= 1'b0;
+        init_pending   <= 1'b0;
+        quiet_count    <= 2'd0;
       end else begin
         case (state)
           S_IDLE: begin
-            base_follow <= 1'b0;
+            base_follow    <= 1'b0;
+            keep_from_lane <= 1'b0;
+            init_pending   <= 1'b0;
             if (bist_req) begin
               state       <= S_DRAIN;
               drain_bist  <= 1'b1;
@@ -355,9 +367,11 @@ module orx_seq
           S_CAND_RUN: begin
             if (!fresh && lanes_finished && (&pilots_seen)) begin
               if (cand_idx == count_m1) begin
-                state      <= S_INIT;
-                searching  <= 1'b0;
-                init_start <= 1'b1;
+                state        <= S_PREP;
+                searching    <= 1'b0;
+                init_pending <= 1'b1;
+                block_count  <= 8'd0;
+                first_block  <= 1'b1;
               end else begin
                 state      <= S_CAND;
                 cand_idx   <= cand_idx + 4'd1;
@@ -366,16 +380,15 @@ module orx_seq
             end
           end
 
-          S_INIT: begin
-            if (!fresh && init_done) begin
-              state       <= S_PREP;
-              block_count <= 8'd0;
-              first_block <= 1'b1;
-            end
-          end
-
+          // Block 1 positions are known before the initial estimate, so the
+          // window base moves up to them while the estimate is built.
           S_PREP: begin
-            if (prep_done) begin
+            if (prep_done && init_pending) begin
+              state        <= S_INIT;
+              init_start   <= 1'b1;
+              init_pending <= 1'b0;
+              base_follow  <= 1'b1;
+            end else if (prep_done) begin
               state         <= S_LANE;
               slot          <= ~slot;
               lane_start    <= 1'b1;
@@ -384,11 +397,20 @@ module orx_seq
             end
           end
 
+          S_INIT: begin
+            if (!fresh && init_done) begin
+              state         <= S_LANE;
+              slot          <= ~slot;
+              lane_start    <= 1'b1;
+              lane_load     <= 1'b1;
+              lane_finished <= '0;
+            end
+          end
+
           S_LANE: begin
-            // The lanes load their block-1 positions in the cycles after
-            // start, so the window base follows them from then on.
-            if (!lane_start) begin
-              base_follow <= 1'b1;
+            // The lanes have loaded their positions once start is past
+            if (!fresh) begin
+              keep_from_lane <= 1'b1;
             end
             if (!fresh && lanes_finished) begin
               state    <= S_LS;
@@ -621,23 +643,41 @@ module orx_seq
     end
   end
 
-  assign add_sum = add_a + (add_b ^ {32{add_sub}}) + {31'd0, add_sub};
+  // Each step takes two cycles: operand select, then the add on registered
+  // operands, to keep the 32-bit carry chain alone in its stage.
+  logic        prep_add;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic        operand_sub;
+
+  assign add_sum = operand_a + operand_b + {31'd0, operand_sub};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc       <= 32'd0;
-      prep_elem <= 2'd0;
-      prep_step <= 3'd0;
-      prep_done <= 1'b0;
-      step_r    <= '0;
-      phase_r   <= '0;
-      pos_r     <= '0;
+      acc         <= 32'd0;
+      prep_elem   <= 2'd0;
+      prep_step   <= 3'd0;
+      prep_done   <= 1'b0;
+      prep_add    <= 1'b0;
+      operand_a   <= 32'd0;
+      operand_b   <= 32'd0;
+      operand_sub <= 1'b0;
+      step_r      <= '0;
+      phase_r     <= '0;
+      pos_r       <= '0;
     end else begin
       prep_done <= 1'b0;
       if (!preparing || prep_done) begin
         prep_elem <= 2'd0;
         prep_step <= 3'd0;
+        prep_add  <= 1'b0;
+      end else if (!prep_add) begin
+        operand_a   <= add_a;
+        operand_b   <= add_b ^ {32{add_sub}};
+        operand_sub <= add_sub;
+        prep_add    <= 1'b1;
       end else if (loading) begin
+        prep_add <= 1'b0;
         for (int e = 0; e < 4; e++) begin
           case (prep_step)
             3'd0:    pos_r[e]   <= add_sum;
@@ -650,7 +690,8 @@ module orx_seq
           prep_done <= 1'b1;
         end
       end else begin
-        acc <= add_sum;
+        prep_add <= 1'b0;
+        acc      <= add_sum;
         case (prep_step)
           3'd0: step_r[prep_elem]  <= add_sum;
           3'd2: phase_r[prep_elem] <= add_sum;
@@ -687,14 +728,16 @@ module orx_seq
   // Outside a packet the base trails the write index, so the window is
   // empty and the sample carrying the next sop can never count as overrun.
   //
-  // During data blocks the base follows the lane's keep index less a margin,
-  // because a lane that lost a spectrum write steps its accumulators back
-  // by a few outputs. The base also never passes the write index, which a
-  // lane waiting for its first samples would otherwise drag it past.
+  // From the initial estimate on, the base follows the keep index of block 1
+  // and then the lane's own, less a margin, because a lane that lost a
+  // spectrum write steps its accumulators back by a few outputs. The base
+  // only moves forward and only up to samples already written, so it is
+  // never past keep or the write index.
   localparam logic [9:0] KEEP_MARGIN = 10'd32;
 
   logic            base_restart;
   logic            base_track;
+  logic [3:0][9:0] keep_source;
   logic [3:0][9:0] keep_lagged;
   logic [3:0]      keep_written;
 
@@ -704,7 +747,8 @@ module orx_seq
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      keep_lagged[e]  = keep_idx[e] - KEEP_MARGIN;
+      keep_source[e]  = keep_from_lane ? keep_idx[e] : pos_r[e][31:22] - 10'd1;
+      keep_lagged[e]  = keep_source[e] - KEEP_MARGIN;
       keep_written[e] = (keep_lagged[e] - base_idx[e]) <= (wr_idx[e] - base_idx[e]);
     end
   end
@@ -720,8 +764,6 @@ module orx_seq
           base_idx[e] <= wr_idx[e];
         end else if (base_follow && keep_written[e]) begin
           base_idx[e] <= keep_lagged[e];
-        end else if (base_follow) begin
-          base_idx[e] <= wr_idx[e];
         end
       end
     end
@@ -825,8 +867,10 @@ module orx_seq
       if (dropped) begin
         sticky_dropped <= 1'b1;
       end
-      search_busy <= (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) || (state == S_CAND_RUN);
-      block_busy  <= (state == S_PREP) || (state == S_LANE) || (state == S_LS) || (state == S_MRC);
+      search_busy <= (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) ||
+                     (state == S_CAND_RUN);
+      block_busy  <= (state == S_PREP) || (state == S_INIT) || (state == S_LANE) ||
+                     (state == S_LS) || (state == S_MRC);
     end
   end
 
