@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# func.sdc  Functional mode of the receiver chip
+# ----------------------------------------------------------------------
+set orx_root [expr {[info exists ::env(ORX_ROOT)] ? $::env(ORX_ROOT) : "."}]
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name smp_clk  -period 40.0  [get_ports smp_clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+
+# out_clk leaves the divider register through its pad; it is generated on the
+# port so that out_* are timed against the pin that the board sees.
+create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 4 [get_ports out_clk]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+# Functional mode: the clock muxes pass smp_clk and ring_clk, the reset
+# synchronizers are in use and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $orx_root/constraints/common.tcl
+
+# The timer's clock network follows core_clk through the test input of the
+# clock muxes in spite of the case analysis, and counts two clocks on every
+# sample and ring register; that input is cut in functional mode.
+foreach mux [get_cells -quiet -filter "ref_name =~ sg13g2_mux2*" *] {
+  set name [get_full_name $mux]
+  if {![sta::is_clock [get_pins $name/X]]} continue
+  set unused [expr {[sta::pin_sim_logic_value [get_pins $name/S]] eq "1" ? "A0" : "A1"}]
+  set_disable_timing -from $unused -to X $mux
+}
+
+# ----------------------------------------------------------------------
+# Sample port
+# ----------------------------------------------------------------------
+input_budget smp_clk 18.0 2.0 $smp_inputs
+
+# ----------------------------------------------------------------------
+# Output port
+# ----------------------------------------------------------------------
+output_budget out_clk 15.0 0.0 $out_ports
+
+# The output registers load only in the core cycle after out_clk rises, so the
+# board's capturing edge comes three core cycles after launch. Hold is checked
+# against the launching edge itself, one core cycle earlier than in use.
+set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $out_ports
+# Hold of the same paths, returned to the launching edge.
+set_multicycle_path -hold -start 2 -from [get_clocks core_clk] -to $out_ports
+
+# ----------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------
+input_budget  ring_clk 45.0 0.0 $ring_inputs
+output_budget ring_clk 50.0 0.0 [get_ports ring_out]
+
+# ----------------------------------------------------------------------
+# Resets, test and status ports on core_clk
+# ----------------------------------------------------------------------
+set core_budget [expr {0.4 * 8.474}]
+input_budget  core_clk $core_budget 0.0 [concat $reset_inputs $test_inputs $scan_inputs]
+output_budget core_clk $core_budget 0.0 $scan_outputs
+
+# Resets are asserted asynchronously and released through two-flop
+# synchronizers in each domain, so only a bound on their delay is kept.
+set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# Hold of the asynchronous resets, see above.
+set_false_path -hold -from $reset_inputs
+
+# bist_done and bist_fail are static flags read by the host after a run, so
+# they are bounded like the resets and have no output budget: a pad into
+# 10 pF takes 4.4 to 5 ns alone.
+set_max_delay 8.0 -ignore_clock_latency -to $bist_outputs
+# Hold of the BIST flags, see above.
+set_false_path -hold -to $bist_outputs
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+# core_clk and smp_clk meet only at the sample FIFO (Gray pointers through
+# four-flop and two-flop synchronizers) and at the reset-state flag; core_clk
+# and ring_clk at the held settings, copied under a synchronized toggle, and at
+# status bits and toggles through two-flop synchronizers. Each crossing keeps a
+# bound below one core period and no hold check.
+foreach {launch capture} {core_clk smp_clk smp_clk core_clk core_clk ring_clk ring_clk core_clk} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

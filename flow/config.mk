@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------
+# config.mk  OpenROAD flow settings of the receiver chip
+# ----------------------------------------------------------------------
+export DESIGN_NAME     = orx_chip
+export DESIGN_NICKNAME = orx_chip
+export PLATFORM        = ihp-sg13g2
+
+ORX_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export ORX_ROOT
+ORX_FLOW  = $(ORX_ROOT)/flow
+SRAM      = RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT       = $(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+ORX_RTL ?= $(shell cd $(ORX_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(ORX_RTL)),)
+  ORX_RTL = rtl/orx_pkg.sv $(filter-out rtl/orx_pkg.sv,$(sort $(wildcard $(ORX_ROOT)/rtl/*.sv)))
+endif
+export VERILOG_FILES = $(foreach file,$(ORX_RTL),$(if $(filter /%,$(file)),$(file),$(ORX_ROOT)/$(file)))
+export SDC_FILE      = $(ORX_ROOT)/constraints/func.sdc
+export ORX_SDC       = $(SDC_FILE)
+
+# ----------------------------------------------------------------------
+# Kit views: pads come with FOOTPRINT_TCL, the SRAM is added here
+# ----------------------------------------------------------------------
+export ADDITIONAL_LEFS      = $(KIT)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS      = $(KIT)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(KIT)/lib/$(SRAM)_typ_1p20V_25C.lib
+# The SRAM's max_capacitance of 6.4e-14 pF is 64 fF written in farads; the
+# timing views get a run-time copy with 0.064 pF (flow/Makefile.inc).
+ORX_KIT_COPY ?= $(ORX_ROOT)/build/flow/kit
+export ADDITIONAL_SLOW_LIBS = $(ORX_KIT_COPY)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(ORX_KIT_COPY)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS       = $(KIT)/gds/$(SRAM).gds
+export CORNERS              = slow fast
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL   ?= 0
+export ABC_AREA             ?= 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+export REMOVE_ABC_BUFFERS    = 1
+export DONT_USE_CELLS        = sg13g2_IOPad*
+export DONT_BUFFER_PORTS     = 1
+
+# ----------------------------------------------------------------------
+# Floorplan: size, pads, macros, keep-out, grid
+# ----------------------------------------------------------------------
+# The core side comes from the netlist's area at 53% (flow/size.tcl);
+# ORX_CORE_SIDE fixes it in um once the RTL is frozen.
+export ORX_UTILIZATION = 0.53
+export ORX_CORE_SIDE  ?=
+export ORX_PAD_DEPTH   = 320
+export ORX_RING_BAND   = 35
+export ORX_PAD_SPAN    = 2640
+export ORX_KEEPOUT     = 0.15
+
+export PRE_FLOORPLAN_TCL   = $(ORX_FLOW)/size.tcl
+export FOOTPRINT_TCL       = $(ORX_FLOW)/pads.tcl
+export POST_FLOORPLAN_TCL  = $(ORX_FLOW)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(ORX_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export PDN_TCL             = $(ORX_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(ORX_FLOW)/check_supply.tcl
+export MAKE_TRACKS         = $(ORX_FLOW)/tracks.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY        ?= 0.55
+export GPL_TIMING_DRIVEN    ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export TNS_END_PERCENT       = 100
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 0.05
+export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl

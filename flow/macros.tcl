@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# macros.tcl  SRAM rows, halos and the south-west keep-out
+# ----------------------------------------------------------------------
+# Five rows of two, listed north to south: west macro flush with the west core
+# edge, east macro flush with the east one. R0 puts the pins on the south edge,
+# MX on the north edge, so that each row faces its logic channel.
+set rows {
+  raw0 spec0 R0
+  raw1 spec1 MX
+  est0 est1  MX
+  raw2 spec2 R0
+  raw3 spec3 MX
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set x0 [expr {[$core xMin] / double($dbu)}]
+set y0 [expr {[$core yMin] / double($dbu)}]
+set x1 [expr {[$core xMax] / double($dbu)}]
+set y1 [expr {[$core yMax] / double($dbu)}]
+set row_height 3.78
+set site_width 0.48
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc snap {value step direction} {
+  set steps [expr {$value / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$steps * $step}]
+}
+
+# Banks by name; the macro instance sits inside each bank
+set sram_of {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {u_(raw\d|spec\d|est\d)\W+u_sram$} [$inst getName] -> bank]} {
+    dict set sram_of $bank $inst
+  }
+}
+if {[dict size $sram_of] != 10} {
+  utl::error FLW 910 "Found [dict size $sram_of] of the ten SRAM banks: [dict keys $sram_of]."
+}
+set master [[dict get $sram_of raw0] getMaster]
+set macro_width  [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+
+# Keep-out, 15% of each core side
+set keepout_x [expr {$x0 + [snap [expr {$::env(ORX_KEEPOUT) * ($x1 - $x0)}] $site_width up]}]
+set keepout_y [expr {$y0 + [snap [expr {$::env(ORX_KEEPOUT) * ($y1 - $y0)}] $row_height up]}]
+
+# Rows: row 1 against the north core edge, row 5 on the keep-out, rows 3 and 4
+# back to back, and three equal channels A, M and B
+set top    [expr {$y0 + [snap [expr {$y1 - $y0 - $macro_height}] $row_height down]}]
+set bottom $keepout_y
+set channel [expr {($top - $bottom - 4 * $macro_height) / 3}]
+set row_y [list $top]
+lappend row_y [expr {$y0 + [snap [expr {$top - $y0 - $channel - $macro_height}] $row_height down]}]
+lappend row_y [expr {$y0 + [snap [expr {[lindex $row_y 1] - $y0 - $channel - $macro_height}] $row_height down]}]
+lappend row_y [expr {[lindex $row_y 2] - $macro_height}]
+lappend row_y $bottom
+
+set east_x [expr {$x1 - $macro_width}]
+set index 0
+foreach {west east orient} $rows {
+  set y [lindex $row_y $index]
+  foreach {bank x} [list $west $x0 $east $east_x] {
+    set inst [dict get $sram_of $bank]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    utl::report [format "Macro %-6s %s %9.2f %9.2f" $bank $orient $x $y]
+  }
+  incr index
+}
+utl::report [format "Channels %.2f um, keep-out %.2f x %.2f um" $channel \
+  [expr {$keepout_x - $x0}] [expr {$keepout_y - $y0}]]
+
+# Halos as hard placement blockages
+foreach inst [dict values $sram_of] {
+  set box [$inst getBBox]
+  set bx0 [expr {max($x0, [$box xMin] / double($dbu) - $halo_x)}]
+  set by0 [expr {max($y0, [$box yMin] / double($dbu) - $halo_y)}]
+  set bx1 [expr {min($x1, [$box xMax] / double($dbu) + $halo_x)}]
+  set by1 [expr {min($y1, [$box yMax] / double($dbu) + $halo_y)}]
+  create_blockage -region [list $bx0 $by0 $bx1 $by1]
+}
+
+# Keep-out: no cells, no signal wires and no straps
+create_blockage -region [list $x0 $y0 $keepout_x $keepout_y]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}]
+}
+
+# The stock step runs the macro placer after this file even on fixed macros,
+# and it stops on them (MPL-0065); the rows above are final.
+proc ::rtl_macro_placer {args} {
+  utl::report "Macro placer skipped: macros placed by flow/macros.tcl"
+}
