@@ -84,18 +84,17 @@ module orx_chest (
   // ----------------------------------------------------------------------
   // Initial estimate, one element at a time in masked half-word writes
   // ----------------------------------------------------------------------
-  // Iteration i = 0..128 handles pilot m = (128 - i) mod 128 in five cycles:
-  // phase 0 takes L[m] from the read data and reads the next pilot, phases
-  // 1 to 4 write H[4m + j] = L[m] + ((L[m+1] - L[m]) * j) >>> 2 by adding
-  // L[m+1] - L[m] to 4 L[m]. Iteration 0 only fetches L[0], so no pilot is
-  // overwritten before it is read.
+  // Iteration i = 0..128 handles pilot m = (128 - i) mod 128 in seven
+  // cycles: phase 0 reads L[m], phase 2 loads 4 L[m], phases 3 to 6 write
+  // H[4m + j] = L[m] + ((L[m+1] - L[m]) * j) >>> 2 by adding L[m+1] - L[m]
+  // after each write, and phase 6 keeps L[m] as the next upper pilot. The
+  // read data holds L[m] until the next read. Iteration 0 only fetches L[0],
+  // so no pilot is overwritten before it is read.
   logic               init_busy;
   logic [1:0]         init_elem;
   logic [7:0]         init_iter;
   logic [2:0]         init_phase;
-  logic               init_pre;
   logic [6:0]         init_pilot;
-  logic [6:0]         next_pilot;
   logic [31:0]        init_l;
   logic [31:0]        high;
   logic signed [16:0] delta_real;
@@ -105,9 +104,10 @@ module orx_chest (
   logic [63:0]        init_word;
 
   assign init_pilot = 7'(8'd128 - init_iter);
-  assign next_pilot = 7'(8'd127 - init_iter);
   assign init_word  = est_rdata[init_elem[1]];
   assign init_l     = init_elem[0] ? init_word[63:32] : init_word[31:0];
+  assign delta_real = 17'(signed'(high[31:16])) - 17'(signed'(init_l[31:16]));
+  assign delta_imag = 17'(signed'(high[15:0])) - 17'(signed'(init_l[15:0]));
 
   // ----------------------------------------------------------------------
   // LS pass, element-major, one pilot every other cycle
@@ -134,13 +134,9 @@ module orx_chest (
   // ----------------------------------------------------------------------
   logic init_read;
   logic init_write;
-  logic [8:0] init_read_addr;
 
-  assign init_read      = init_busy && ((init_pre && init_phase == 3'd3)
-                                        || (!init_pre && init_phase == 3'd0 && init_iter != 8'd128));
-  assign init_write     = init_busy && !init_pre && init_phase != 3'd0 && init_iter != 8'd0;
-  assign init_read_addr = init_pre ? {7'd0, best_sel[init_elem], 1'b1}
-                                   : {next_pilot, best_sel[init_elem], 1'b1};
+  assign init_read  = init_busy && init_phase == 3'd0;
+  assign init_write = init_busy && init_phase >= 3'd3 && init_iter != 8'd0;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -155,7 +151,7 @@ module orx_chest (
       est_wmask[b] = init_elem[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
       if (init_busy) begin
         est_req[b]  = (init_read || init_write) && init_elem[1] == b[0];
-        est_addr[b] = init_write ? {init_pilot, 2'(init_phase - 3'd1)} : init_read_addr;
+        est_addr[b] = init_write ? {init_pilot, 2'(init_phase - 3'd3)} : {init_pilot, best_sel[init_elem], 1'b1};
       end else if (ls_issue) begin
         est_req[b] = ls_pilot[8] == b[0];
       end
@@ -168,11 +164,8 @@ module orx_chest (
       init_elem  <= '0;
       init_iter  <= '0;
       init_phase <= '0;
-      init_pre   <= 1'b0;
       init_done  <= 1'b0;
       high       <= '0;
-      delta_real <= '0;
-      delta_imag <= '0;
       acc_real   <= '0;
       acc_imag   <= '0;
     end else begin
@@ -180,34 +173,27 @@ module orx_chest (
       if (init_start) begin
         init_busy  <= 1'b1;
         init_elem  <= '0;
-        init_pre   <= 1'b1;
-        init_phase <= 3'd3;
+        init_iter  <= '0;
+        init_phase <= '0;
       end else if (init_busy) begin
-        init_phase <= init_phase == 3'd4 ? 3'd0 : init_phase + 3'd1;
-        if (init_pre) begin
-          if (init_phase == 3'd4) begin
-            init_pre  <= 1'b0;
-            init_iter <= '0;
-          end
-        end else if (init_phase == 3'd0) begin
-          high       <= init_l;
-          delta_real <= 17'(signed'(high[31:16])) - 17'(signed'(init_l[31:16]));
-          delta_imag <= 17'(signed'(high[15:0])) - 17'(signed'(init_l[15:0]));
-          acc_real   <= {init_l[31:16], 2'd0};
-          acc_imag   <= {init_l[15:0], 2'd0};
+        init_phase <= init_phase + 3'd1;
+        if (init_phase == 3'd2) begin
+          acc_real <= {init_l[31:16], 2'd0};
+          acc_imag <= {init_l[15:0], 2'd0};
         end else begin
           acc_real <= acc_real + 18'(delta_real);
           acc_imag <= acc_imag + 18'(delta_imag);
-          if (init_phase == 3'd4) begin
-            init_iter <= init_iter + 8'd1;
-            if (init_iter == 8'd128) begin
-              init_elem  <= init_elem + 2'd1;
-              init_pre   <= 1'b1;
-              init_phase <= 3'd3;
-              if (init_elem == 2'd3) begin
-                init_busy <= 1'b0;
-                init_done <= 1'b1;
-              end
+        end
+        if (init_phase == 3'd6) begin
+          high       <= init_l;
+          init_phase <= '0;
+          init_iter  <= init_iter + 8'd1;
+          if (init_iter == 8'd128) begin
+            init_iter <= '0;
+            init_elem <= init_elem + 2'd1;
+            if (init_elem == 2'd3) begin
+              init_busy <= 1'b0;
+              init_done <= 1'b1;
             end
           end
         end
