@@ -117,10 +117,9 @@ module orx_seq
   logic        bist_req;
   logic        bist_taken;
   logic        packet_begin;
+  logic        active_loaded;
 
   assign booting = (boot_count != 3'd0);
-
-  logic        active_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,14 +160,16 @@ module orx_seq
   logic [7:0]  data_blocks;
   assign data_blocks = active[39:32];
 
-  // BIST command toggle
+  // BIST command toggle, ignored while a run is under way
+  logic bist_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_seen <= 1'b0;
       bist_req  <= 1'b0;
     end else begin
       bist_seen <= bist_sync;
-      if (!booting && bist_sync != bist_seen) begin
+      if (!booting && !bist_busy && bist_sync != bist_seen) begin
         bist_req <= 1'b1;
       end else if (bist_taken) begin
         bist_req <= 1'b0;
@@ -221,14 +222,15 @@ module orx_seq
   logic                 fresh;
   logic                 bist_cleared;
 
-  assign in_packet      = (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) || (state == S_CAND_RUN) ||
-                          (state == S_INIT) || (state == S_PREP) || (state == S_LANE) ||
-                          (state == S_LS) || (state == S_MRC);
+  assign in_packet      = (state == S_START) || (state == S_CAND) || (state == S_CAND_LOAD) ||
+                          (state == S_CAND_RUN) || (state == S_INIT) || (state == S_PREP) ||
+                          (state == S_LANE) || (state == S_LS) || (state == S_MRC);
   assign lanes_finished = &lane_finished;
   assign any_wait       = |lane_wait;
   assign quiet          = !(|lane_busy) && !pilots_busy && !chest_run && !mrc_run && !cand_wait;
   assign packet_begin   = (state == S_START);
   assign bist_taken     = (state == S_BIST_RUN) && bist_start;
+  assign bist_busy      = drain_bist;
 
   // A unit's done is looked at from the second cycle after its start, so a
   // level done left over from the previous pass is never taken.
@@ -437,8 +439,8 @@ module orx_seq
             end
           end
 
-          // Lanes stop at a butterfly boundary; search, estimation and
-          // combining have no abort, so their running pass is let finish.
+          // The lanes stop at a butterfly boundary. Search, estimation and
+          // combining have no abort, so a pass under way runs to its end.
           S_DRAIN: begin
             if (sop && !drain_bist) begin
               s0          <= sop_idx;
