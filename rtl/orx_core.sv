@@ -308,7 +308,7 @@ module orx_core
   // Lanes
   // ----------------------------------------------------------------------
   // Element e runs on lane floor(e * FFT_LANES / 4). Each lane sees the
-  // bank signals of its own elements only; the others are tied to 0.
+  // bank signals of its own elements only, and the others are tied to 0.
   logic [FFT_LANES-1:0]                 lane_clk;
   logic [FFT_LANES-1:0]                 lane_fft_done;
   logic [FFT_LANES-1:0][1:0]            lane_fft_elem;

@@ -11,12 +11,11 @@ mkdir -p "$OUT"
 cd "$ROOT"
 
 RTL="rtl/orx_pkg.sv $(ls rtl/*.sv | grep -v orx_pkg.sv)"
-EXTRA="${CORE_EXTRA_SOURCES:-}"
 
 verilator --binary --timing -j 2 --top-module tb_core_smoke -GFFT_LANES=$LANES --Mdir "$OUT/obj" \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   +define+FUNCTIONAL \
-  $RTL $EXTRA tests/unit/core/tb_core_smoke.sv \
+  $RTL tests/unit/core/tb_core_smoke.sv \
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $KIT/sg13g2_io/verilog/sg13g2_io.v \
@@ -29,9 +28,13 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-"$OUT/obj/Vtb_core_smoke" "$@" | tee "$OUT/run.log"
-if grep -q "^PASS" "$OUT/run.log"; then
-  exit 0
+"$OUT/obj/Vtb_core_smoke" "$@" > "$OUT/run.log" 2>&1
+grep -v "^- " "$OUT/run.log"
+
+# Verdict last
+verdict=$(grep -m 1 "^PASS\|^FAIL" "$OUT/run.log")
+if [ -z "$verdict" ]; then
+  verdict="FAIL core smoke: no verdict"
 fi
-grep -q "^FAIL" "$OUT/run.log" || echo "FAIL core smoke: no verdict"
-exit 1
+echo "$verdict (FFT_LANES=$LANES)"
+[[ "$verdict" == PASS* ]]

@@ -290,12 +290,12 @@ module tb_core_smoke #(
         errors++;
       end
     end else begin
-      $display("note: no expect.hex, words not compared");
+      $display("ERROR no expect.hex with %0d words in %s", WORDS, case_dir);
+      errors++;
     end
 
     if (errors == 0) begin
-      $display("PASS core smoke: %0d words, out_start on the first%s",
-               words_seen, have_expect ? ", all equal to expect.hex" : "");
+      $display("PASS core smoke: %0d words, out_start on the first, all equal to expect.hex", words_seen);
     end else begin
       $display("FAIL core smoke: %0d errors", errors);
     end
