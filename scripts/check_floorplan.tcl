@@ -48,7 +48,10 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+# The core is sized from the netlist at the target; the placer's buffers
+# (place*, wire*) come on top and must leave room for the tree and hold cells.
 set used 0.0
+set added 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,12 +60,15 @@ foreach inst [$block getInsts] {
   if {[string match *Filler* [$master getName]] || [string match *Corner* [$master getName]]} continue
   if {[string match bondpad* [$master getName]]} continue
   if {[$master isBlock]} { lappend macros $inst }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  if {[regexp {^(place|wire)\d+$} [$inst getName]]} { set added [expr {$added + $area}] }
 }
 set utilization [expr {$used / $core_area}]
-set line [format "utilization %.1f%% of a %.1f x %.1f um core (target %.0f%%)" \
-  [expr {100 * $utilization}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $target}]]
-if {abs($utilization - $target) <= 0.03} { pass $line } else { fail $line }
+set netlist [expr {($used - $added) / $core_area}]
+set line [format "utilization %.1f%% without the placer's buffers, %.1f%% placed, of a %.1f x %.1f um core (target %.0f%%)" \
+  [expr {100 * $netlist}] [expr {100 * $utilization}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $target}]]
+if {abs($netlist - $target) <= 0.02 && $utilization <= 0.60} { pass $line } else { fail $line }
 
 # ----------------------------------------------------------------------
 # South-west keep-out: no cells, macros, wires or straps
@@ -301,9 +307,11 @@ foreach inst [$block getInsts] {
   incr scan_flops
   set net [[$inst findITerm SCD] getNet]
   if {$net eq "NULL"} continue
+  # A scan input tied to the flop's own output is the placeholder before stitching
   set from_flop 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^sg13g2_sdfrbpq?_\d$} [[[$iterm getInst] getMaster] getName]]} { set from_flop 1 }
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst &&
+        [regexp {^sg13g2_sdfrbpq?_\d$} [[[$iterm getInst] getMaster] getName]]} { set from_flop 1 }
   }
   if {$from_flop} { incr stitched } else {
     foreach iterm [$net getITerms] {

@@ -1,0 +1,3 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+01_first_placement,3_place,-4.321,-669.7,-0.300,,,3023589
+02_placement_repair,3_place,-2.337,-309.5,-0.258,,,3020943
