@@ -125,9 +125,9 @@ module orx_chest (
 
   assign ls_pilot   = ls_step[10:1];
   assign ls_issue   = ls_busy && !ls_step[10] && !ls_step[0];
-  assign real_step  = ls_step - 11'd4;
-  assign real_valid = ls_busy && !ls_step[0] && ls_step >= 11'd4 && real_step < 11'd1024;
-  assign imag_valid = ls_busy && ls_step[0] && ls_step >= 11'd5 && real_step < 11'd1025;
+  assign real_step  = ls_step - 11'd5;
+  assign real_valid = ls_busy && ls_step[0] && ls_step >= 11'd5 && real_step < 11'd1024;
+  assign imag_valid = ls_busy && !ls_step[0] && ls_step >= 11'd6 && real_step < 11'd1025;
 
   // ----------------------------------------------------------------------
   // Bank requests
@@ -205,7 +205,8 @@ module orx_chest (
   // Pilot correlation, two multipliers over two cycles per pilot
   // ----------------------------------------------------------------------
   // Pilot data is valid two cycles after its read, the real pair of products
-  // two cycles later and the imaginary pair in the cycle after.
+  // two cycles later and the imaginary pair in the cycle after. Each pair is
+  // summed into a register before it is accumulated.
   logic [1:0]         pilot;
   logic               pilot_fire;
   logic [1:0]         fire_elem;
@@ -228,6 +229,7 @@ module orx_chest (
   logic [2:0]         cfo_count;
   logic signed [39:0] accumulate_base;
   logic signed [32:0] pair_value;
+  logic signed [32:0] pair_q;
 
   assign pilot_fire = ls_busy && !ls_step[0] && ls_step >= 11'd2 && ls_step < 11'd1026;
   assign fire_elem  = 2'((ls_step - 11'd2) >> 8);
@@ -250,7 +252,7 @@ module orx_chest (
   );
 
   assign pair_value      = ls_step[0] ? 33'(product1) - 33'(product2) : 33'(product1) + 33'(product2);
-  assign accumulate_base = pair_first ? 40'sd0 : (ls_step[0] ? c0_imag : c0_real);
+  assign accumulate_base = pair_first ? 40'sd0 : (ls_step[0] ? c0_real : c0_imag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,6 +264,7 @@ module orx_chest (
       op_h2         <= '0;
       product1      <= '0;
       product2      <= '0;
+      pair_q        <= '0;
       c0_real       <= '0;
       c0_imag       <= '0;
       element_ready <= 1'b0;
@@ -290,13 +293,14 @@ module orx_chest (
 
       product1 <= mul16(op_l1, op_h1);
       product2 <= mul16(op_l2, op_h2);
+      pair_q   <= pair_value;
 
       element_ready <= 1'b0;
       if (real_valid) begin
-        c0_real <= accumulate_base + 40'(pair_value);
+        c0_real <= accumulate_base + 40'(pair_q);
       end
       if (imag_valid) begin
-        c0_imag <= accumulate_base + 40'(pair_value);
+        c0_imag <= accumulate_base + 40'(pair_q);
         if (pair_last) begin
           element_ready <= 1'b1;
           element_index <= pair_elem;

@@ -148,7 +148,7 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   // Step t of the run: estimate bank 0 reads word k at 4k, bank 1 at 4k+2,
   // spectrum bank e at 4k+e+4. Element e of bin k enters stage A at
-  // a = 4k+e+4, its refreshed estimate is written at a+9.
+  // a = 4k+e+4, its refreshed estimate is written at a+10.
   typedef enum logic [2:0] {
     M_IDLE   = 3'd0,
     M_NORM_R = 3'd1,
@@ -197,7 +197,7 @@ module orx_mrc (
     logic pilot;
   } tag_t;
 
-  tag_t [8:0]  tag_q;
+  tag_t [9:0]  tag_q;
   logic        read_window;
   logic        stage_a_valid;
   logic [11:0] write_step;
@@ -206,7 +206,7 @@ module orx_mrc (
 
   assign read_window   = running && t < 12'd2048;
   assign stage_a_valid = running && t >= 12'd4 && t < 12'd2052;
-  assign write_step    = t - 12'd13;
+  assign write_step    = t - 12'd14;
   assign write_elem    = write_step[1:0];
 
   always_comb begin
@@ -223,7 +223,7 @@ module orx_mrc (
       est_wmask[b] = write_elem[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
       if (read_window && t[1:0] == 2'(2 * b)) begin
         est_req[b] = 1'b1;
-      end else if (tag_q[8].valid && write_elem[1] == b[0]) begin
+      end else if (tag_q[9].valid && write_elem[1] == b[0]) begin
         est_req[b]  = 1'b1;
         est_we[b]   = 1'b1;
         est_addr[b] = write_step[10:2];
@@ -250,10 +250,21 @@ module orx_mrc (
   assign est_word    = est_rdata[elem_a[1]];
   assign h_real      = signed'(elem_a[0] ? est_word[63:48] : est_word[31:16]);
   assign h_imag      = signed'(elem_a[0] ? est_word[47:32] : est_word[15:0]);
-  assign phi_rounded = phi[elem_a] + 16'd64;
+  assign phi_rounded = phi[elem_a + 2'd1] + 16'd64;
+
+  // The table index is registered a cycle ahead of its element
+  logic [8:0] angle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= '0;
+    end else begin
+      angle <= phi_rounded[15:7];
+    end
+  end
 
   orx_sincos u_sincos (
-    .angle (phi_rounded[15:7]),
+    .angle (angle),
     .cosine(cosine),
     .sine  (sine)
   );
@@ -329,15 +340,15 @@ module orx_mrc (
   logic signed [43:0] imag_base;
   logic signed [43:0] imag_total;
 
-  assign first_e    = t[1:0] == 2'd0;
   assign imag_base  = tag_q[3].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
   assign imag_total = imag_base + 44'(prod4) + 44'(prod5);
 
   // ----------------------------------------------------------------------
   // Refresh, four cycles after the bin's last element
   // ----------------------------------------------------------------------
-  logic [4:0][31:0]   rotated_delay;
-  logic [2:0][31:0]   spec_delay;
+  logic [5:0][31:0]   rotated_delay;
+  logic [31:0]        fresh_q;
+  logic [2:0][33:0]   spec_delay;
   logic [1:0]         elem_r;
   logic [1:0]         decision_q;
   logic [1:0]         decision;
@@ -345,14 +356,14 @@ module orx_mrc (
   logic [31:0]        spec_late;
   logic signed [16:0] late_sum;
   logic signed [16:0] late_diff;
+  logic               refresh_first;
 
   assign elem_r    = t[1:0];
   assign spec_late = slot ? spec_rdata[t[1:0] - 2'd1][63:32] : spec_rdata[t[1:0] - 2'd1][31:0];
-  assign decision  = tag_q[7].pilot ? pilot
-                   : (elem_r == 2'd0 ? {z_real[34], z_imag[34]} : decision_q);
-  assign late_sum  = 17'(signed'(spec_delay[2][31:16])) + 17'(signed'(spec_delay[2][15:0]));
-  assign late_diff = 17'(signed'(spec_delay[2][15:0])) - 17'(signed'(spec_delay[2][31:16]));
-  assign fresh     = ls_sums(late_sum, late_diff, decision);
+  assign late_sum  = 17'(signed'(spec_late[31:16])) + 17'(signed'(spec_late[15:0]));
+  assign late_diff = 17'(signed'(spec_late[15:0])) - 17'(signed'(spec_late[31:16]));
+  assign decision  = tag_q[7].pilot ? pilot : (refresh_first ? {z_real[34], z_imag[34]} : decision_q);
+  assign fresh     = ls_sums(spec_delay[2][33:17], spec_delay[2][16:0], decision);
 
   // Pilot sequence, moved on after the last refresh of each pilot bin
   orx_pilot_rom u_pilot (
@@ -388,11 +399,14 @@ module orx_mrc (
       z_real          <= '0;
       z_imag          <= '0;
       rotated_delay   <= '0;
+      fresh_q         <= '0;
       spec_delay      <= '0;
+      refresh_first   <= 1'b0;
+      first_e         <= 1'b0;
       decision_q      <= '0;
       refreshed       <= '0;
     end else begin
-      tag_q <= {tag_q[7:0], stage_a_valid, t[3:2] == 2'd1};
+      tag_q <= {tag_q[8:0], stage_a_valid, t[3:2] == 2'd1};
 
       // Stage A
       a_real          <= h_real;
@@ -435,14 +449,17 @@ module orx_mrc (
       end
 
       // Hold H' and Y until the bin's decision is known
-      rotated_delay <= {rotated_delay[3:0], c_rotated};
-      spec_delay    <= {spec_delay[1:0], spec_late};
+      rotated_delay <= {rotated_delay[4:0], c_rotated};
+      spec_delay    <= {spec_delay[1:0], late_sum, late_diff};
+      refresh_first <= t[1:0] == 2'd3;
+      first_e       <= t[1:0] == 2'd3;
 
       if (elem_r == 2'd0) begin
         decision_q <= {z_real[34], z_imag[34]};
       end
-      refreshed <= {forget(rotated_delay[4][31:16], fresh[31:16], forget_shift),
-                    forget(rotated_delay[4][15:0], fresh[15:0], forget_shift)};
+      fresh_q   <= fresh;
+      refreshed <= {forget(rotated_delay[5][31:16], fresh_q[31:16], forget_shift),
+                    forget(rotated_delay[5][15:0], fresh_q[15:0], forget_shift)};
     end
   end
 
