@@ -499,15 +499,29 @@ module orx_tb;
   real bist_edge_ns    = -1.0e9;
 
   logic bist_done_before = 1'b0;
+  bit   core_reset_acted = 1'b0;
+  int   core_reset_edges = 0;
+
+  // Pad edges count only once the first core reset has acted for a few cycles
+  always @(negedge core_clk)
+    if (!core_reset_acted && rst_core_n === 1'b0) begin
+      core_reset_edges++;
+      if (core_reset_edges == 4) begin
+        core_reset_acted = 1'b1;
+        bist_done_before = bist_done;
+      end
+    end
 
   always @(bist_done) begin
     bist_edge_ns = $realtime;
     note($sformatf("bist_done %b", bist_done));
-    if (bist_done === 1'b1 && bist_done_before === 1'b0)
-      bist_done_rises++;
-    else if (bist_done === 1'b0 && bist_done_before === 1'b1)
-      bist_done_falls++;
-    bist_done_before = bist_done;
+    if (core_reset_acted) begin
+      if (bist_done === 1'b1 && bist_done_before === 1'b0)
+        bist_done_rises++;
+      else if (bist_done === 1'b0 && bist_done_before === 1'b1)
+        bist_done_falls++;
+      bist_done_before = bist_done;
+    end
   end
 
   function automatic bit bist_edge_recent(input real capture_ns);
@@ -1406,11 +1420,79 @@ module orx_tb;
       @(posedge core_clk);
   endtask
 
+  // A command by a direct ring access; returns just after its update
+  task automatic bist_command_direct();
+    logic [95:0] frame = {56'd0, host_settings};
+    logic [95:0] data_out;
+    bit          valid;
+    frame[BIST_BIT] = 1'b1;
+    ring_access(frame, data_out, valid);
+    ring_last_written = frame;
+  endtask
+
+  // rst_core_n a given number of cycles into a run, then a second command whose update comes
+  // at least lag_ns after the release. The second run must complete, alone and without a fault.
+  task automatic bist_reset_trial(input longint reset_after, input real lag_ns, input longint run_cycles);
+    longint      command_cycle;
+    real         command_ns;
+    real         release_ns;
+    real         start_ns;
+    longint      took;
+    int          rises;
+    int          falls;
+
+    note($sformatf("rst_core_n %0d cycles after a BIST command, next command %0.0f ns after the release",
+                   reset_after, lag_ns));
+    ring_take();
+    bist_rises_at_request = bist_done_rises;
+    bist_command_direct();
+    command_cycle = cycle;
+    command_ns    = ring_update_ns;
+    fork
+      begin
+        wait_cycles(reset_after);
+        #(random_real(0.0, core_period));
+        check(reset_after < 100 || bist_done === 1'b0, $sformatf("bist_done set %0d cycles into a run", reset_after));
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+        release_ns = $realtime;
+        wait_cycles(20);
+        check(bist_done === 1'b0 && bist_fail === 1'b0,
+              $sformatf("rst_core_n %0d cycles into a run: bist_done %b bist_fail %b after the release",
+                        reset_after, bist_done, bist_fail));
+      end
+      begin
+        start_ns = command_ns + reset_after * core_period + CORE_RESET_NS + lag_ns + 3.0 * core_period
+                   - 96.5 * ring_period;
+        if (start_ns > $realtime)
+          #(start_ns - $realtime);
+        bist_rises_at_request = bist_done_rises;
+        bist_command_direct();
+      end
+    join
+    ring_release();
+    check(ring_update_ns > release_ns + 100.0,
+          $sformatf("second command %0.0f ns after the release, too early to be judged", ring_update_ns - release_ns));
+    note($sformatf("second command %0.0f ns after the release of rst_core_n", ring_update_ns - release_ns));
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    wait_bist_done($sformatf("command after rst_core_n %0d cycles into a run", reset_after), took);
+    check(bist_done_rises == rises + 1 && bist_done_falls == falls,
+          $sformatf("command after rst_core_n %0d cycles into a run: %0d rises, %0d falls", reset_after,
+                    bist_done_rises - rises, bist_done_falls - falls));
+    wait_cycles(run_cycles + run_cycles / 4);
+    check(bist_done === 1'b1 && bist_done_rises == rises + 1 && bist_done_falls == falls,
+          $sformatf("command after rst_core_n %0d cycles into a run: another run followed (rises %0d, falls %0d)",
+                    reset_after, bist_done_rises - rises, bist_done_falls - falls));
+  endtask
+
   task automatic test_bist();
     int     rises;
     int     falls;
     longint took;
     longint bist_cycles;
+    longint idle_cycles;
     bit     streaming = 1'b1;
     logic [55:0] value;
 
@@ -1504,6 +1586,46 @@ module orx_tb;
           $sformatf("rst_ring_n started a BIST run (rises %0d, falls %0d)", bist_done_rises - rises, bist_done_falls - falls));
     program_settings(settings_mem[0]);
     short_packet(0, "rst_ring_n after BIST");
+
+    // rst_core_n at points of an idle run: bank entry, early, middle, last cycles
+    idle_cycles = took;
+    bist_reset_trial(random_range(0, 40), random_real(150.0, 400.0), idle_cycles);
+    bist_reset_trial(random_range(40, 400), random_real(150.0, 400.0), idle_cycles);
+    bist_reset_trial(random_range(400, int'(idle_cycles) - 400), random_real(150.0, 400.0), idle_cycles);
+    bist_reset_trial(idle_cycles - random_range(4, 30), random_real(150.0, 400.0), idle_cycles);
+    check_sticky_clear("BIST runs cut by rst_core_n");
+    short_packet(0, "BIST runs cut by rst_core_n");
+
+    // A command and an smp_sop during a run are both ignored
+    note("BIST command and smp_sop during a run");
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    request_bist();
+    fork
+      begin
+        wait_bist_done("BIST with a second command during the run", took);
+      end
+      begin
+        int accesses = ring_accesses;
+        wait_cycles(100);
+        ring_bist_request = 1'b1;
+        while (ring_accesses == accesses || ring_bist_request)
+          @(posedge core_clk);
+        while (ring_accesses == accesses + 1)
+          @(posedge core_clk);
+        check(bist_done === 1'b0, "second command came after the run, nothing judged");
+        push_word({1'b1, 2'd0, 1'b0, stim_mem[0][127:112]});
+        push_word({1'b0, 2'd0, 1'b1, stim_mem[0][111:96]});
+      end
+    join
+    wait_cycles(idle_cycles + idle_cycles / 2);
+    check(bist_done_rises == rises + 1 && bist_done_falls == falls + 1,
+          $sformatf("command during a run: %0d rises, %0d falls, expected one run", bist_done_rises - rises,
+                    bist_done_falls - falls));
+    read_status(value);
+    check(value[ST_DROPPED] === 1'b1, "sample with smp_sop during a run not flagged as dropped");
+    check(value[ST_SEARCH] === 1'b0 && value[ST_BLOCK] === 1'b0, "smp_sop during a run started a packet");
+    short_packet(0, "smp_sop during a run");
   endtask
 
   // ----------------------------------------------------------------------
