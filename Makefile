@@ -6,18 +6,20 @@ BUILD      := build
 CONFIG     := signoff/orx_chip.toml
 THREADS    ?= 8
 
-.PHONY: test lock bench unit cases count early check-floorplan signoff
+.PHONY: test lock function bench unit cases count
+
+include flow/Makefile.inc
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-test: lock bench-signoff place early check-floorplan
+test: lock function place early check-floorplan-bad check-floorplan
 
 lock:
 	signoff lock
 
-bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Testbench and unit tests
