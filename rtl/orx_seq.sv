@@ -579,12 +579,18 @@ module orx_seq
   // it works through the elements in six steps each: step = cstep + cfo,
   // th = 766 step, pos = (s0 << 22) + 766 r, with
   // 766 x = (x << 9) + (x << 8) - (x << 1).
+  //
+  // Each step takes three cycles: operand select, low half, high half. The
+  // 32-bit add is split at bit 16 with the carry registered, so no carry
+  // chain longer than 16 bits meets the operand select or the write-back.
   logic [3:0][31:0] step_r;
   logic [3:0][31:0] phase_r;
   logic [3:0][31:0] pos_r;
   logic [31:0]      acc;
   logic [1:0]       prep_elem;
   logic [2:0]       prep_step;
+  logic [1:0]       prep_stage;
+  logic             prep_last;
   logic [31:0]      add_a;
   logic [31:0]      add_b;
   logic             add_sub;
@@ -645,67 +651,88 @@ module orx_seq
     end
   end
 
-  // Each step takes two cycles: operand select, then the add on registered
-  // operands, to keep the 32-bit carry chain alone in its stage.
-  logic        prep_add;
+  // Write enables, decoded at operand select
+  logic [3:0] write_step;
+  logic [3:0] write_phase;
+  logic [3:0] write_pos;
+  logic [3:0] elem_select;
+
+  always_comb begin
+    elem_select = 4'd0;
+    elem_select[prep_elem] = 1'b1;
+  end
+
+  // Split adder
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic        operand_sub;
+  logic [16:0] low_sum;
+  logic [15:0] high_sum;
 
-  assign add_sum = operand_a + operand_b + {31'd0, operand_sub};
+  assign high_sum = operand_a[31:16] + operand_b[31:16] + {15'd0, low_sum[16]};
+  assign add_sum  = {high_sum, low_sum[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc         <= 32'd0;
       prep_elem   <= 2'd0;
       prep_step   <= 3'd0;
+      prep_stage  <= 2'd0;
+      prep_last   <= 1'b0;
       prep_done   <= 1'b0;
-      prep_add    <= 1'b0;
       operand_a   <= 32'd0;
       operand_b   <= 32'd0;
       operand_sub <= 1'b0;
+      low_sum     <= 17'd0;
+      write_step  <= 4'd0;
+      write_phase <= 4'd0;
+      write_pos   <= 4'd0;
       step_r      <= '0;
       phase_r     <= '0;
       pos_r       <= '0;
     end else begin
       prep_done <= 1'b0;
       if (!preparing || prep_done) begin
-        prep_elem <= 2'd0;
-        prep_step <= 3'd0;
-        prep_add  <= 1'b0;
-      end else if (!prep_add) begin
+        prep_elem  <= 2'd0;
+        prep_step  <= 3'd0;
+        prep_stage <= 2'd0;
+      end else if (prep_stage == 2'd0) begin
         operand_a   <= add_a;
         operand_b   <= add_b ^ {32{add_sub}};
         operand_sub <= add_sub;
-        prep_add    <= 1'b1;
-      end else if (loading) begin
-        prep_add <= 1'b0;
-        for (int e = 0; e < 4; e++) begin
-          case (prep_step)
-            3'd0:    pos_r[e]   <= add_sum;
-            3'd1:    phase_r[e] <= add_sum;
-            default: step_r[e]  <= add_sum;
-          endcase
+        if (loading) begin
+          write_pos   <= {4{prep_step == 3'd0}};
+          write_phase <= {4{prep_step == 3'd1}};
+          write_step  <= {4{prep_step == 3'd2}};
+          prep_last   <= (prep_step == 3'd2);
+        end else begin
+          write_step  <= (prep_step == 3'd0) ? elem_select : 4'd0;
+          write_phase <= (prep_step == 3'd2) ? elem_select : 4'd0;
+          write_pos   <= (prep_step == 3'd5) ? elem_select : 4'd0;
+          prep_last   <= (prep_step == 3'd5) && (prep_elem == 2'd3);
         end
-        prep_step <= prep_step + 3'd1;
-        if (prep_step == 3'd2) begin
-          prep_done <= 1'b1;
-        end
+        prep_stage <= 2'd1;
+      end else if (prep_stage == 2'd1) begin
+        low_sum    <= {1'b0, operand_a[15:0]} + {1'b0, operand_b[15:0]} + {16'd0, operand_sub};
+        prep_stage <= 2'd2;
       end else begin
-        prep_add <= 1'b0;
-        acc      <= add_sum;
-        case (prep_step)
-          3'd0: step_r[prep_elem]  <= add_sum;
-          3'd2: phase_r[prep_elem] <= add_sum;
-          3'd5: pos_r[prep_elem]   <= add_sum;
-          default: ;
-        endcase
-        if (prep_step == 3'd5) begin
+        acc <= add_sum;
+        for (int e = 0; e < 4; e++) begin
+          if (write_step[e]) begin
+            step_r[e] <= add_sum;
+          end
+          if (write_phase[e]) begin
+            phase_r[e] <= add_sum;
+          end
+          if (write_pos[e]) begin
+            pos_r[e] <= add_sum;
+          end
+        end
+        prep_stage <= 2'd0;
+        prep_done  <= prep_last;
+        if (!loading && prep_step == 3'd5) begin
           prep_step <= 3'd0;
           prep_elem <= prep_elem + 2'd1;
-          if (prep_elem == 2'd3) begin
-            prep_done <= 1'b1;
-          end
         end else begin
           prep_step <= prep_step + 3'd1;
         end
@@ -734,7 +761,9 @@ module orx_seq
   // and then the lane's own, less a margin, because a lane that lost a
   // spectrum write steps its accumulators back by a few outputs. The base
   // only moves forward and only up to samples already written, so it is
-  // never past keep or the write index.
+  // never past keep or the write index. The lagged keep is registered, so
+  // the base follows it one cycle late, which only keeps the base further
+  // back.
   localparam logic [9:0] KEEP_MARGIN = 10'd32;
 
   logic            base_restart;
@@ -750,16 +779,17 @@ module orx_seq
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       keep_source[e]  = keep_from_lane ? keep_idx[e] : pos_r[e][31:22] - 10'd1;
-      keep_lagged[e]  = keep_source[e] - KEEP_MARGIN;
       keep_written[e] = (keep_lagged[e] - base_idx[e]) <= (wr_idx[e] - base_idx[e]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_idx <= '0;
+      keep_lagged <= '0;
+      base_idx    <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
+        keep_lagged[e] <= keep_source[e] - KEEP_MARGIN;
         if (sop && base_restart) begin
           base_idx[e] <= sop_idx;
         end else if (base_track) begin
@@ -779,12 +809,21 @@ module orx_seq
   // wr_idx = keep, so it waits. Keep only moves past the latched value
   // after samples beyond it were read, so the two agree whenever this holds.
   // The test is made from base, which is never past keep or wr_idx.
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      if ((wr_idx[e] - base_idx[e]) > (keep_idx[e] - base_idx[e])) begin
-        lane_wr_idx[e] = wr_idx[e];
-      end else begin
-        lane_wr_idx[e] = keep_idx[e];
+  //
+  // The view is registered, so the lane sees it one cycle late. A lane
+  // latches its keep in the cycle after its accumulators load or stop
+  // adding, and reads the view against it one cycle later still, so the
+  // view it takes was already made from the new keep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_wr_idx <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if ((wr_idx[e] - base_idx[e]) > (keep_idx[e] - base_idx[e])) begin
+          lane_wr_idx[e] <= wr_idx[e];
+        end else begin
+          lane_wr_idx[e] <= keep_idx[e];
+        end
       end
     end
   end
