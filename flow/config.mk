@@ -85,7 +85,6 @@ export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
 # ----------------------------------------------------------------------
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
-export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------
 # Routing

@@ -63,5 +63,6 @@ Design area (um2)         3,023,589       3,020,943
 Run time                  22 min 19 s     13 min 42 s
 ========================  ==============  ==============
 
+Run 1 includes synthesis; run 2 starts at ``1_synth``.
 ``scripts/check_floorplan.tcl`` passed on the placed database (53.2% without
 the placer's buffers, 56.5% placed). Global routing was not run.
