@@ -96,14 +96,14 @@ module orx_chip #(
   sg13g2_IOPadIn pad_ring_update (.pad(ring_update), .p2c(ring_update_core));
   sg13g2_IOPadIn pad_test_mode (.pad(test_mode), .p2c(test_mode_core));
   sg13g2_IOPadIn pad_scan_en (.pad(scan_en), .p2c(scan_en_core));
-  sg13g2_IOPadIn pad_scan_in_0 (.pad(scan_in[0]), .p2c(scan_in_core[0]));
-  sg13g2_IOPadIn pad_scan_in_1 (.pad(scan_in[1]), .p2c(scan_in_core[1]));
-  sg13g2_IOPadIn pad_scan_in_2 (.pad(scan_in[2]), .p2c(scan_in_core[2]));
-  sg13g2_IOPadIn pad_scan_in_3 (.pad(scan_in[3]), .p2c(scan_in_core[3]));
-  sg13g2_IOPadIn pad_scan_in_4 (.pad(scan_in[4]), .p2c(scan_in_core[4]));
-  sg13g2_IOPadIn pad_scan_in_5 (.pad(scan_in[5]), .p2c(scan_in_core[5]));
-  sg13g2_IOPadIn pad_scan_in_6 (.pad(scan_in[6]), .p2c(scan_in_core[6]));
-  sg13g2_IOPadIn pad_scan_in_7 (.pad(scan_in[7]), .p2c(scan_in_core[7]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_0 (.pad(scan_in[0]), .p2c(scan_in_core[0]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_1 (.pad(scan_in[1]), .p2c(scan_in_core[1]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_2 (.pad(scan_in[2]), .p2c(scan_in_core[2]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_3 (.pad(scan_in[3]), .p2c(scan_in_core[3]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_4 (.pad(scan_in[4]), .p2c(scan_in_core[4]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_5 (.pad(scan_in[5]), .p2c(scan_in_core[5]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_6 (.pad(scan_in[6]), .p2c(scan_in_core[6]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_7 (.pad(scan_in[7]), .p2c(scan_in_core[7]));
 
   // South outputs
   sg13g2_IOPadOut16mA pad_ring_out (.pad(ring_out), .c2p(ring_out_core));
