@@ -69,27 +69,30 @@ module orx_lane #(
   logic [3:0][31:0] phase;
   logic [3:0]       position_step;
   logic [3:0]       phase_step;
-  logic             backward;
   logic [1:0]       res_elem;
   logic             farrow_issue;
   logic             derotator_step;
   logic             rewinding;
+  logic             rewind_begin;
+  logic             rewind_end;
+  logic             rewind_toggle;
 
-  assign backward = rewinding;
+  assign rewind_toggle = rewind_begin || rewind_end;
 
-  // Each accumulator is a single add; a rewind adds the complement plus one
+  // Each accumulator is a single add of registered operands. The ratio and
+  // step registers are negated for the length of a rewind, so no control
+  // signal reaches the adder.
   for (genvar e = 0; e < 4; e++) begin : g_element
     if (e >= ELEM_LO && e <= ELEM_HI) begin : g_served
       logic [31:0] ratio_reg;
       logic [31:0] step_reg;
       logic [31:0] position_reg;
       logic [31:0] phase_reg;
-      logic [32:0] position_sum;
-      logic [32:0] phase_sum;
+      logic [31:0] position_sum;
+      logic [31:0] phase_sum;
 
-      // Carry-in through a low bit keeps each add a single 33-bit adder
-      assign position_sum = {position_reg, 1'b1} + {ratio_reg ^ {32{backward}}, backward};
-      assign phase_sum = {phase_reg, 1'b1} + {step_reg ^ {32{backward}}, backward};
+      assign position_sum = position_reg + ratio_reg;
+      assign phase_sum = phase_reg + step_reg;
 
       assign position_step[e] = adding || (res_elem == 2'(e) && (farrow_issue || rewinding));
       assign phase_step[e] = adding || (res_elem == 2'(e) && (derotator_step || rewinding));
@@ -101,6 +104,9 @@ module orx_lane #(
         end else if (begin_pass) begin
           ratio_reg <= ratio[e];
           step_reg <= step[e];
+        end else if (rewind_toggle) begin
+          ratio_reg <= -ratio_reg;
+          step_reg <= -step_reg;
         end
       end
 
@@ -110,7 +116,7 @@ module orx_lane #(
         end else if (begin_pass && load) begin
           position_reg <= pos_load[e];
         end else if (position_step[e]) begin
-          position_reg <= position_sum[32:1];
+          position_reg <= position_sum;
         end
       end
 
@@ -120,7 +126,7 @@ module orx_lane #(
         end else if (begin_pass && load) begin
           phase_reg <= phase_load[e];
         end else if (phase_step[e]) begin
-          phase_reg <= phase_sum[32:1];
+          phase_reg <= phase_sum;
         end
       end
 
@@ -227,6 +233,9 @@ module orx_lane #(
     .z          (rotated)
   );
 
+  assign rewind_begin = (res_state == RES_RUN) && drained && !stopping && recovering;
+  assign rewind_end = (res_state == RES_REWIND) && rewinding && (rewind_count == 10'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_state <= RES_IDLE;
@@ -264,7 +273,7 @@ module orx_lane #(
           if (drained) begin
             if (stopping) begin
               res_state <= RES_IDLE;
-            end else if (recovering) begin
+            end else if (rewind_begin) begin
               rewind_count <= issued - lost;
               rewinding <= 1'b1;
               res_state <= RES_REWIND;
@@ -282,7 +291,7 @@ module orx_lane #(
         RES_REWIND: begin
           if (rewinding) begin
             rewind_count <= rewind_count - 10'd1;
-            rewinding <= (rewind_count != 10'd1);
+            rewinding <= !rewind_end;
           end else begin
             issued <= lost;
             res_state <= RES_CLEAR;
