@@ -5,7 +5,10 @@ Hennebont-ORX Design Review
 The architecture was reviewed against the requirements before design work, by working concrete
 cases through it and recomputing its budgets. Every finding R1 to R11 is listed below with its
 failing case, its severity, the fix taken into the design and the test or run that covers it.
-Testbench runs are named by their ``+test`` argument.
+Testbench runs are named by their ``+test`` argument in ``tests/bench/run.sh`` (``workload``,
+``search``, ``channel``, ``reset`` and ``offset`` with two seeds each, ``ring``, ``update``,
+``bist`` and ``abort``). The runs compare the output words and the best candidates with the reference model's. Sign-off
+checks marked as not yet run have not been made on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +26,16 @@ Testbench runs are named by their ``+test`` argument.
      - High
      - A ring setting holds fc/fs, and every candidate and data block loads the phase step
        (fc/fs)(1 - r) plus the residual CFO.
-     - ``+test=search`` at a = +0.43% and fc = 48 kHz, every element choosing the nearest
-       candidate. model/findings.py.
+     - ``+test=workload`` (a = +0.43%, fc = 48 kHz, 16 candidates, every element's best
+       candidate checked) and ``+test=search`` (four candidates, a = -0.6%). model/findings.py.
    * - R2
      - With QPSK on every preamble subcarrier, a Doppler error moves as much energy into each
        pilot as out of it, so the pilot energy is nearly flat across the candidates.
      - High
      - The preamble carries the pilots alone, with its other subcarriers null.
-     - ``+test=search`` with a pilots-only preamble. model/findings.py shows the data-bearing
-       preamble failing, which is outside the specification.
+     - Every bench run uses a pilots-only preamble, with the search in ``+test=workload`` and
+       ``+test=search``. model/findings.py shows the data-bearing preamble failing, which is
+       outside the specification.
    * - R3
      - In multipath one block's pilot phases cannot separate the CFO from the channel phase, and
        a 5 Hz residual turns 12 degrees a block, faster than the refresh can follow.
@@ -39,15 +43,16 @@ Testbench runs are named by their ``+test`` argument.
      - The CFO comes from the pilot phase change between the preamble's kept estimates and the
        first data block, is tracked every block, and the common phase is removed before each
        refresh.
-     - ``+test=cfo`` (5 to 30 Hz residual, ten data blocks). model/findings.py.
+     - ``+test=channel``, cfo case (20 Hz residual, ten data blocks). model/findings.py (5 to
+       30 Hz).
    * - R4
      - With lane k serving elements k and k + 2, lane 0 used ``spec2`` about 2 mm away inside
        the 7-cycle FFT loop, and about 560 more wires crossed the spine.
      - Medium
      - Element e is served by lane floor(e x FFT_LANES / 4), and every bank a lane uses faces
        that lane's channel.
-     - Elaboration at FFT_LANES 1 to 4 and the cycle figures of ``+test=workload``. Floorplan
-       check in CI. Spine congestion at global route in the flow run.
+     - The cycle figures of ``+test=workload`` at two lanes. Floorplan check in CI. Spine
+       congestion at global route, not yet run.
    * - R5
      - With a fixed shift the LLRs move 40 dB for a 20 dB level change, against the 42 dB range
        of an 8-bit LLR, and dividing by the channel power loses the soft information of faded
@@ -55,8 +60,8 @@ Testbench runs are named by their ``+test`` argument.
      - Medium
      - The noise is estimated every block from the pilot residuals, and the LLRs are
        g Re(z) / sigma^2 and g Im(z) / sigma^2, saturated, with g set over the ring.
-     - ``+test=level`` (0 and -20 dB at two SNRs, under 5% saturated LLRs, mean magnitude
-       following SNR and not level). model/findings.py.
+     - ``+test=channel``, level case (0 and -20 dB at SNRs of 10 and 20 dB). model/findings.py
+       (saturated LLRs and mean magnitude against level and SNR).
    * - R6
      - ``rst_smp_n`` alone cleared the Gray write pointer from 0111 to 0000, so the core saw 0 to
        15 entries, and ``rst_core_n`` alone with ``smp_clk`` stopped left 5 stale entries to
@@ -64,8 +69,9 @@ Testbench runs are named by their ``+test`` argument.
      - High
      - Either reset clears the write side, each side is released by its own synchronizer, and
        the reader ignores the write pointer while the write side is in reset.
-     - ``+test=resets`` (each reset alone at every cycle offset of a transfer, ``rst_core_n``
-       with ``smp_clk`` stopped).
+     - ``+test=reset`` (each reset alone in mid-traffic, all three at their minimum lengths) and
+       ``+test=offset`` (resets at cycle offsets 0 to 11 of a transfer, ``rst_core_n`` with
+       ``smp_clk`` stopped, sop on the first edges after a release).
    * - R7
      - A BIST start during a search met the FFT on its bank, and after ``bist_done`` queued
        intake writes and FFT write-backs fell in the cycle after ``A_BIST_EN`` dropped, which
@@ -74,8 +80,9 @@ Testbench runs are named by their ``+test`` argument.
      - The lanes are stopped at a butterfly boundary and drained and the intake is held before
        BIST. ``orx_bank`` holds both enables at 0 around every ``A_BIST_EN`` change. Decoding
        resumes at the next sop, and a core reset during BIST is specified.
-     - ``+test=bist`` on the final netlist, started mid-search with samples streaming, with a
-       monitor on all ten macros, then a packet decoded.
+     - ``+test=bist`` on the RTL, started mid-search with samples streaming, then a packet
+       decoded, and ``rst_core_n`` at four points of a run. The run on the final netlist is not
+       yet made.
    * - R8
      - A count change from 16 to 4 at candidate 9 moved that candidate to +5%, outside the
        window, and after a core-only reset the core used defaults while the ring read back the
@@ -83,16 +90,17 @@ Testbench runs are named by their ``+test`` argument.
      - Medium
      - The ring's held settings are the only copy, and the core takes them at each packet start
        and once after its own reset.
-     - ``+test=ring`` (updates at each candidate and mid-block, core reset alone followed by a
-       search with the programmed count).
+     - ``+test=ring`` (updates during a search and inside a block, core reset alone followed by
+       a packet with the programmed settings) and ``+test=update`` (updates at offsets around a
+       packet start).
    * - R9
      - Static timing also checked a launch one core cycle before the next ``out_clk`` edge,
        8.474 - 15 - 0.25 = -6.8 ns.
      - Medium
      - Multicycle of 3 (setup) and 2 (hold) from the output registers, with its reason, and the
        load phase taken from the divider count.
-     - Sign-off timing of ``out_*`` in func at slow and fast. ``+test=outport`` assertion,
-       including the first word after ``rst_core_n``.
+     - The port assertion of the testbench, active in every run, including the core reset and
+       the first words after it. Sign-off timing of ``out_*`` in func, not yet run.
    * - R10
      - At a 2,650 um die the pads left 15 um per side for the core ring, and with rings under
        5 um the drop was 21.8 to 22.8 mV against 19.2 mV.
@@ -101,14 +109,16 @@ Testbench runs are named by their ``+test`` argument.
        2 x (320 um + ring band) and the 2,640 um pad limit. Rings of about 10 um per net and a
        mesh of 10 um straps at 75 um pitch.
      - Sign-off power grid and IR check fed only at the 12 core pad pins, the current-density
-       check at 1.25 times the workload power, DRC of the ring against the pads.
+       check at 1.25 times the workload power, DRC of the ring against the pads, not yet run.
+       The die is now about 2,978 um (section 9 of the Hennebont-ORX Specification).
    * - R11
      - The ``A_BIST_*`` inputs add another 1,400 inputs with the same hold needs at 118 MHz,
        about 3,000 more delay cells (9% of the area).
      - Medium
      - The BIST inputs are launched from falling-edge registers in ``orx_bank``.
      - Minimum-delay reports to ``*/A_BIST_*`` and ``*/A_*`` at slow and fast after the clock
-       tree, and the count of hold cells in the run records.
+       tree, and the count of hold cells in the run records, not yet run (the flow runs stop
+       at placement).
 
 A second review of the specified design found the four cases S1 to S4 listed below.
 
@@ -123,29 +133,55 @@ A second review of the specified design found the four cases S1 to S4 listed bel
      - Covered by
    * - S1
      - A Doppler between two candidates is never refined, so with 16 candidates the ratio can be
-       0.067% off and the FFT window drifts 0.43 samples per block for the whole packet.
-     - Medium
-     - Open, listed as a known limitation in the interface specification. The drift stays in
-       the window's margin for about 18 data blocks, and the carrier residual is tracked as CFO.
-     - model/findings.py (ratio not refined).
+       0.067% off and the FFT window drifts 0.43 samples per block for the whole packet. Halfway
+       between two candidates the model loses 9,832 of 27,648 bits (36%) over 12 blocks.
+     - High
+     - Open, listed as a known limitation in the Hennebont-ORX Interface, section 7. A refinement
+       from the pilot phase slope (``Receiver(refine=True)``) brings the case to 41 bit errors
+       in the model. The RTL does not have it.
+     - model/findings.py, and ``python3 model/findings.py --refine``. Results in
+       runs/model_findings.txt.
    * - S2
      - A ring update that lands at a packet start could be sampled while the held settings
        changed, so the packet could run with a mix of old and new fields.
      - Medium
      - The core copies the held settings at every change of the synchronized update toggle and
        copies again if the toggle changed four cycles later. The packet start takes that copy.
-     - ``+test=ring``
+     - ``+test=ring``, ``+test=update``
    * - S3
      - ``rst_smp_n`` cleared the core-side FIFO pointers asynchronously, at any point of a core
        cycle, so core logic could see a pointer change outside its clock.
      - High
      - The read side is reset by the core reset only. It sees the write side's reset state
        through a synchronizer and clears its read pointer synchronously.
-     - ``+test=resets``
+     - ``+test=reset``, ``+test=offset``
    * - S4
      - A held ``bist_start`` bit had more than one meaning (start once, restart at every packet
        start or core reset, or stop on 0).
      - Medium
      - One-shot command. Every update with bit 28 = 1 starts exactly one run, the bit is not
-       held and reads 0, and packet starts and resets never start a run.
+       held and reads 0, and packet starts and core resets never start a run. A ring reset
+       after an odd number of commands does (open item below).
      - ``+test=bist``, ``+test=ring``
+
+The design as built leaves the items below open. They were found by comparing the RTL and the
+flow runs with the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Item
+     - Design as built
+     - Covered by
+   * - Size
+     - The placed netlist has about 82,600 cells and 1,100,000 um2 of cells, about twice the
+       33,000 instances and 530,000 um2 of the original sizing. The outline will be fixed at RTL
+       freeze.
+     - Flow run 3, ``runs/03_current_rtl.rst``.
+   * - Ring reset and the toggles
+     - The core sees only the ring's toggles. A ring reset after an odd number of BIST commands
+       starts a run, and after an even number of updates the core keeps its last settings while
+       the ring reads back the defaults.
+     - ``+test=bist`` checks a ring reset after four commands, with the toggle at 0, and passes.
+       The odd case is not run.

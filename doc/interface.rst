@@ -99,27 +99,31 @@ The nominal rate is 96 kS/s per element, that is 8 words every 10.42 us.
 Each element has a circular window of 1,024 samples. While a packet runs, the window has a base:
 
 * the packet's first sample s0 during the search,
-* the first sample read by the current data block's lane pass during the data blocks.
+* from the initial estimate on, 32 samples before the first sample that the current data block's
+  lane pass keeps, moving only forward and only to samples already written.
 
 A sample whose window index would be base + 1,023 is a window overrun. It is not written, the
-``overrun`` status bit is set and the packet ends. Outside a packet the window has no base, and
-samples are written and wrap freely without an overrun.
+``overrun`` status bit is set and the packet ends. A sample with ``smp_sop`` is never an overrun.
+Outside a packet the base follows the write index, so samples are written and wrap freely without
+an overrun.
 
 The host must respect the following rules.
 
 * During a search, sample s0 + 1,023 must not arrive before the search ends. At 96 kS/s a
-  16-candidate search with two lanes ends at about sample s0 + 880, so any count is allowed. A
+  16-candidate search with two lanes ends at about sample s0 + 900, so any count is allowed. A
   one-lane build allows at most 12 candidates (``search_count_m1`` up to 11).
 * Data blocks follow each other without gaps. At 96 kS/s the window never overruns during data
-  blocks, because a block is processed in less than 24,000 core cycles, about 20 sample periods.
-  A host that sends faster must stay within 1,023 samples of the base. The stream may pause at
-  any time, and the passes wait for their samples.
+  blocks, because a block is processed in less than 24,000 core cycles (22,853 measured), about
+  20 sample periods. A host that sends faster must stay within 1,023 samples of the base. The
+  stream may pause at any time, and the passes wait for their samples.
 * The next ``smp_sop`` must come at least 24,000 core cycles (20 sample periods at 96 kS/s)
-  after the last sample of a packet, or about 41,000 core cycles (34 sample periods) in a
+  after the last sample of a packet, or about 42,000 core cycles (35 sample periods) in a
   one-lane build. An earlier sop falls inside the packet and ends its last block early.
 
-With ``smp_clk`` within its limit the core empties the sample FIFO faster than the port can fill
-it, so a FIFO overflow points to a fault of ``smp_clk``.
+With ``smp_clk`` within its limit the core empties the eight-entry sample FIFO faster than the
+port can fill it, so a FIFO overflow points to a fault of ``smp_clk``. The overflow is held on the
+sample side until ``rst_smp_n`` or ``rst_core_n``, so only the first overflow after such a reset
+ends a packet.
 
 ------------------------
 3 Packets and blocks
@@ -220,7 +224,13 @@ directly. It copies them into a pending copy at every change of the update toggl
 through its synchronizer, and it compares the toggle again four core cycles after each copy and
 copies again if the toggle changed meanwhile. The settings in use take the pending copy at every
 packet start, and a packet keeps them to its end. After a core reset the core makes the copy
-once, the same way, and after a ring reset it copies the defaults once.
+once, the same way.
+
+A ring reset clears both toggles, and the core sees only the toggles, not the reset. If the
+update toggle was 1 (an odd number of updates since the last ring reset), its fall is taken as an
+update and the core copies the defaults. If it was 0, the core keeps its last copy although the
+ring reads back the defaults. The host should therefore write its settings again after a ring
+reset.
 
 A copy completes within 8 core cycles of the update edge. If an update edge and a packet start
 fall within 8 core cycles of each other the order is free, and the packet runs with either the
@@ -250,18 +260,20 @@ Bits     Name                Meaning
                              saturating
 =======  ==================  ======================================================================
 
-``candidate_cycles`` counts from a candidate's start to its end, and ``block_cycles`` from a data
-block's lane start to the end of its MRC pass. Both leave out the cycles in which a lane waits for
-a sample not yet written. ``candidate_cycles`` restarts with every search and ``block_cycles``
-with every packet.
+``candidate_cycles`` counts from a candidate's start to the end of its last pilot pass, and
+``block_cycles`` from a data block's lane start to the end of its MRC pass. Both leave out the
+cycles in which any lane waits for a sample not yet written, and a candidate or block cut short
+by a packet end is not counted. ``candidate_cycles`` restarts with every search and
+``block_cycles`` with every packet.
 
 4.5 BIST command
 ~~~~~~~~~~~~~~~~
 
 Memory BIST is started by a one-shot command. Every update with bit 28 = 1 requests exactly one
 run, at once. Bit 28 is not held and reads back 0, so later updates do not repeat the command. A
-packet start, a core reset or a ring reset never starts a run, and a command that arrives while
-a run is in progress is ignored.
+packet start or a core reset never starts a run, and a command that arrives while a run is in
+progress is ignored. A ring reset after an odd number of commands since the last ring reset
+starts a run, because it clears the BIST toggle from 1 to 0 (section 7).
 
 A run ends any packet in progress (section 6) and holds the intake, so samples are dropped and
 ``dropped`` is set. It clears ``bist_done`` and ``bist_fail``, tests all ten memories, and then
@@ -279,7 +291,9 @@ decoding resumes at the next ``smp_sop``.
 two. ``out_valid``, ``out_start`` and ``out_data`` change only in the core cycle after
 ``out_clk`` rises, and the board samples them on the next rising edge of ``out_clk``, three core
 cycles later. They are therefore stable from one core cycle after an ``out_clk`` rising edge to
-one core cycle after the next. During the core reset all four outputs are 0.
+one core cycle after the next. During the core reset all four outputs are 0. ``out_clk`` stays low for
+two core cycles after the synchronized core reset is released and then starts its first high
+phase.
 
 5.2 Framing and word format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +305,9 @@ be separated by edges with ``out_valid`` = 0, and the port has no backpressure, 
 must take every word. With ``out_valid`` = 0, ``out_start`` and ``out_data`` are 0.
 
 A block's last word leaves within about 24,000 core cycles (203 us) of the block's last sample at
-two lanes. A block cut short by the end of a packet has fewer than 384 words, and the next block
-starts with ``out_start`` as usual.
+two lanes. A block cut short by the end of a packet has fewer than 384 words, because the words
+that its MRC pass produces after the packet end are held back. The next block starts with
+``out_start`` as usual.
 
 The word format is listed below. Each LLR is a signed 8-bit value, and a positive LLR means that
 the bit is 0.
@@ -314,8 +329,9 @@ arithmetic is in the Hennebont-ORX Specification, section 13.10.
 -----------------------------------------
 
 A packet ends normally after the MRC pass of its last data block. It ends early in the cases
-below, in the same way each time. The lanes are stopped at a butterfly boundary and drained,
-every pass stops, and words already in the output FIFO still go out.
+below, in the same way each time. The lanes are stopped at a butterfly boundary and drained. A
+search, estimation or MRC pass under way runs to its end, and the MRC words that it produces
+after the packet end are held back. Words already in the output FIFO still go out.
 
 The outcome of every case where two requests can meet on one address or resource is listed
 below.
@@ -356,7 +372,7 @@ below.
      - The packet ends, ``sop_abort`` is set, and a new packet starts with this sop.
    * - Sample FIFO full
      - The sample is lost, ``fifo_overflow`` is set and the packet in progress ends. The next sop
-       starts a packet.
+       starts a packet. Until ``rst_smp_n`` or ``rst_core_n``, later overflows end no packet.
    * - Window overrun
      - The sample is not written, ``overrun`` is set and the packet ends. Samples are written
        again once it has ended, and the next sop starts a packet.
@@ -370,22 +386,38 @@ below.
        ``smp_sop``.
    * - ``rst_ring_n`` alone
      - The ring returns to its defaults and ignores shifts and updates. The packet in progress
-       keeps its settings, and the defaults apply from the next packet start. No BIST run starts,
-       and the status is unchanged.
+       keeps its settings, and the status is unchanged. After an odd number of updates the core
+       copies the defaults for the next packet, and otherwise it keeps its last copy. After an
+       odd number of BIST commands a BIST run starts (section 4.5).
 
 The effect of each reset inside the chip, the minimum reset lengths and the first transfer that
 each port accepts after a reset are given in the Hennebont-ORX Specification, section 6.
 
-----------------------
-7 Known limitation
-----------------------
+-----------------------
+7 Known limitations
+-----------------------
 
-The resampling ratio is not refined after the search. Each element keeps the ratio of its best
-candidate for the whole packet, so a Doppler that falls between two candidates leaves a residual
-timing drift. The worst case is half the candidate spacing, 0.01 / (C - 1) for C candidates. The
-FFT window then drifts by up to 643 x 0.01 / (C - 1) samples per block, 0.43 samples with 16
-candidates. The window has 8 samples of margin toward the next block, and toward the previous block
-the part of the prefix that the delay spread leaves free. With 16 candidates a packet of up to
-about 18 data blocks therefore stays clear of both.
-The matching carrier residual (up to about 32 Hz at 48 kHz with 16 candidates) lies within the
-CFO range and is tracked.
+The limitations of the design as built are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Limitation
+     - Effect
+   * - Resampling ratio not refined after the search
+     - Each element keeps the ratio of its best candidate for the whole packet, so a Doppler
+       between two candidates leaves a ratio error of up to half the candidate spacing (0.067%
+       with 16 candidates). The FFT window then slips by up to 0.43 samples per block, which turns
+       subcarrier k by 2 pi k slip / 512 against the stored estimate, so the outer subcarriers
+       fail first. With the Doppler halfway between two of 16 candidates, the reference model
+       loses 9,832 of 27,648 bits (36%) over 12 blocks and three seeds at 25 dB SNR. The matching
+       carrier residual (up to about 32 Hz at 48 kHz) lies within the CFO range and is tracked.
+       A refinement of the ratio from the pilot phase slope across the subcarriers has been shown
+       in the model only, where it brings the same case to 41 bit errors. The chip does not have
+       it.
+   * - Ring reset seen as a toggle
+     - A ring reset clears the update and BIST toggles, and the core sees only the toggles. After
+       an odd number of BIST commands since the last ring reset, the ring reset starts a BIST
+       run, which ends any packet in progress. After an even number of updates the core keeps
+       its last copy of the settings while the ring reads back the defaults (section 4.3).

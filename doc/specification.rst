@@ -13,9 +13,8 @@ the four channels and combines them by maximum-ratio combining (MRC) into two 8-
 log-likelihood ratios (LLRs) per data subcarrier.
 
 The chip is built in IHP SG13G2 as one flat level, ``orx_chip``, made of the core ``orx_core``
-and a ring of 85 pads. It holds ten 512 x 64 single-port SRAM macros and about 33,000 instances
-as placed (an estimate until the placed design is measured). The core clock runs at 118 MHz
-(8.474 ns).
+and a ring of 85 pads. It holds ten 512 x 64 single-port SRAM macros and about 82,600 standard
+cells as placed (section 9). The core clock runs at 118 MHz (8.474 ns).
 
 The OFDM parameters are listed below.
 
@@ -55,14 +54,15 @@ output port. The units are listed below.
 Unit                 Module                     Function
 ===================  =========================  ==============================================================
 Intake               orx_intake                 Captures the sample port on ``smp_clk``, pairs I and Q per
-                                                element, crosses to the core through an asynchronous FIFO and
-                                                writes each element's 1,024-sample circular window.
+                                                element, crosses to the core through an eight-entry
+                                                asynchronous FIFO and writes each element's 1,024-sample
+                                                circular window.
 Lane                 orx_lane                   Resampler and derotator followed by an FFT engine, on the
                                                 lane's own elements. ``FFT_LANES`` lanes are built (1 to 4,
-                                                planned 2).
+                                                2 in ``orx_chip``).
 Resampler            orx_farrow, orx_derotator  Per element, a cubic Farrow interpolator driven by a 32-bit
                                                 position accumulator and a derotator driven by a 32-bit phase
-                                                accumulator.
+                                                accumulator, one output every two cycles.
 FFT engine           orx_fft                    In-place 512-point radix-2 transform, one butterfly every four
                                                 cycles.
 Doppler search       orx_search                 Steps 1 to 16 candidate ratios over the preamble and keeps, per
@@ -94,20 +94,59 @@ channel. Three lanes serve two, one and one elements and therefore run at the pa
 
 The sequencer is idle until a sample with start of packet (sop) reaches the core. At the packet
 start it latches the settings in use, the packet's first window index s0 and the slot pointers,
-and then runs three steps.
+and then runs the steps below.
 
 1. Doppler search. For every candidate c, each lane runs the candidate pass on its elements
-   (section 13.6). Each element's pilot pass starts right after that element's FFT. The next
-   candidate starts when every lane and every pilot pass of the candidate is done, except that
-   a lane may begin its next resample during the pilot pass of its last element.
-2. Initial estimate on both estimate banks (section 13.7).
-3. For every data block b = 1 to ``data_blocks``, the lane pass on every element (section 13.8),
+   (section 13.6), and each element's pilot pass starts right after that element's FFT. The next
+   candidate starts when every lane and every pilot pass of the candidate is done.
+2. Preparation of block 1. One shared adder forms each element's start position, phase and step
+   for block 1 (section 13.8).
+3. Initial estimate on both estimate banks (section 13.7), about 3,600 cycles.
+4. For every data block b = 1 to ``data_blocks``, the lane pass on every element (section 13.8),
    then the LS pass (section 13.9), then the MRC pass (section 13.10), whose words go to the
-   output port.
+   output port. The preparation of block b + 1 follows the MRC pass.
 
-The sequencer then returns to idle. A packet also ends early on a new sop, a window overrun, a
-sample FIFO overflow or a BIST command. The lanes are then stopped at a butterfly boundary and
-drained, every pass stops, and words already in the output FIFO still go out.
+The sequencer then returns to idle.
+
+2.2 Intake and window base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The intake pops one sample from the FIFO at a time and waits for the raw bank's grant before it
+takes the next. After a sample with sop it takes no sample for 4 cycles. A sample with sop is
+never counted as an overrun. While the intake is held for BIST, popped samples are dropped and a
+write not yet granted is cancelled, because the banks stop granting in BIST mode.
+
+The overrun test uses a window base per element, set by the sequencer as listed below.
+
+==============================  ================================================================
+State                           Window base
+==============================  ================================================================
+Idle, BIST                      The write index, so the window is empty and the next sop can
+                                never be an overrun
+Doppler search                  s0
+Initial estimate, data blocks   Block 1's keep index, then each lane's own keep index, less
+                                32 samples. The base only moves forward and only to samples
+                                already written.
+==============================  ================================================================
+
+The 32-sample margin covers a lane that steps its accumulators back after a lost spectrum write.
+The lanes see a write index held at their keep index until the write index, counted from the
+base, is past keep (section 13.3). A pass that starts before its first sample has arrived
+therefore waits for it.
+
+2.3 Packet end
+~~~~~~~~~~~~~~
+
+A packet also ends early on a BIST command, a new sop, a window overrun or a sample FIFO
+overflow, taken in that order of priority. The lanes are then stopped at a butterfly boundary and
+drained. A search, estimation or MRC pass under way has no abort and runs to its end, and the
+words of such an MRC pass are held back from the output port. Words already in the output FIFO
+still go out. The sequencer waits until every unit has been idle for 4 cycles, and then starts
+the packet of a pending sop, enters BIST or returns to idle. The last sop seen during the drain
+gives s0.
+
+The sample-side overflow flag stays set until the write side is reset, so only the first
+overflow after an ``rst_smp_n`` or ``rst_core_n`` ends a packet.
 
 -------------
 3 Memories
@@ -139,7 +178,8 @@ Bank                       Word format
 
 Each bank grants its users by fixed priority, and the grant is given in the cycle of the request.
 A read granted in cycle t returns its data from the bank's read register in cycle t + 2, and a
-write completes when it is granted. The users are listed below, highest priority first.
+write completes when it is granted. The read register loads the macro output in every cycle, and
+the macro holds the last word read, so the register also holds it until the next read. The users are listed below, highest priority first.
 
 =========================  ==========================================================================
 Bank                       Users
@@ -155,65 +195,68 @@ resampler reads about one word for every two outputs. The sequencer keeps all ot
 bank apart in time, and every user still waits for its grant.
 
 Entry into BIST follows the macro's rule that no access may happen one cycle before or after a
-change of ``A_BIST_EN``. When BIST mode is requested, the bank stops granting, holds ``A_MEN``
-and ``A_BIST_MEN`` at 0 for one cycle, raises ``A_BIST_EN``, holds both enables at 0 for one more
-cycle and then reports ready. The exit mirrors the entry. ``A_BIST_BM`` is all ones, and the
-BIST read data returns on the bank's read register.
+change of ``A_BIST_EN``. When ``bist_mode`` is raised, the bank stops granting and
+``A_BIST_EN`` changes in the middle of six cycles with both enables at 0, so at least three idle
+macro clock edges lie on each side of the change. ``bist_ready`` follows 8 cycles after
+``bist_mode``. The exit mirrors the entry. ``A_BIST_BM`` is all ones, and the BIST read data
+returns on the bank's read register.
 
 -------------
 4 Throughput
 -------------
 
-The cycle budget follows from the FFT engine. A transform has 9 stages of 256 butterflies, that
-is 2,304 butterflies. Each butterfly takes 4 cycles on the single-port bank (read, read, write,
-write), and each of the 9 stage boundaries costs 7 idle cycles because a butterfly's read to
-write-back takes up to 7 cycles. A transform therefore takes 2,304 x 4 + 9 x 7 = 9,279 cycles.
+The cycle budget is set by the FFT engine. A transform has 9 stages of 256 butterflies, and each
+butterfly takes 4 cycles on the single-port bank (read, read, write, write). Each stage boundary
+costs 7 idle cycles, the longest read to write-back, so a transform takes
+2,304 x 4 + 9 x 7 = 9,279 cycles. The Farrow interpolator gives one output every two cycles, so
+a resample pass takes about 1,045 cycles. A lane resamples its next element while it transforms
+the previous one, since the two use different spectrum banks, and only its first resample adds
+to the lane pass.
 
-A resample pass gives 512 outputs at one per cycle, plus about 28 cycles of pipeline fill and
-grant waits, so 540 cycles. The LS pass takes one complex product per cycle over 128 pilots and
-4 elements, 512 cycles plus the pipeline, so 520 cycles. The MRC pass takes one element per cycle
-over 512 subcarriers, so 2,048 cycles. A lane resamples its next element while it transforms the
-previous one, since the two use different spectrum banks.
+The pass lengths below were measured in the ``+test=workload`` run of the chip testbench (two
+lanes, 16 candidates, two data blocks per packet). The candidate and block figures are the
+``candidate_cycles`` and ``block_cycles`` status fields. The one-lane figures are derived from the
+two-lane passes and were not run.
 
-The budget per step is given below. The rounded figures include about 100 to 180 cycles of
-hand-over between passes, and the limits apply at two lanes.
+=======================================  ======================  ======================
+Step                                     2 lanes, measured       1 lane, derived
+=======================================  ======================  ======================
+Resample, first element                  about 1,045             about 1,045
+FFT, one element                         9,279                   9,279
+Lane pass                                about 19,610            about 38,200
+Search pilot pass, one element           516                     516
+Search candidate, limit 21,000           20,699                  about 39,300
+LS pass                                  about 1,066             about 1,066
+MRC pass                                 about 2,135             about 2,135
+Data block, limit 24,000                 22,853                  about 41,400
+16-candidate search                      331,200 (2.8 ms)        629,000 (5.3 ms)
+=======================================  ======================  ======================
 
-=================================================  ===================  ===================
-Step                                               2 lanes, cycles      1 lane, cycles
-=================================================  ===================  ===================
-Resample, one element                              540                  540
-FFT, one element                                   9,279                9,279
-Lane work per candidate or block                   540 + 2 x 9,279      540 + 4 x 9,279
-                                                   = 19,098             = 37,656
-Search candidate, limit 21,000                     19,200               37,800
-Data block (LS 520, MRC 2,048), limit 24,000       21,800               40,400
-16-candidate search                                307,000 (2.6 ms)     605,000 (5.1 ms)
-=================================================  ===================  ===================
-
-The candidate figure assumes that a lane's next resample overlaps the pilot pass of its last
-element. Without that overlap a candidate takes about 520 cycles more (19,700 at two lanes),
-which still meets the limit. A block lasts 643 / 96 kS/s = 6.698 ms, or 790,400 core cycles, so
-a 16-candidate search fits in one block at either lane count.
+A candidate is the lane pass and the pilot pass of the last element, plus about 570 cycles of
+candidate set-up and hand-over. A block is the lane, LS and MRC passes, plus about 40 cycles of
+hand-over. Neither figure counts cycles in which a lane waits for a sample. A block lasts
+643 / 96 kS/s = 6.698 ms, or 790,400 core cycles, so a 16-candidate search fits in one block at
+either lane count.
 
 4.1 Search against the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-During the search the window is counted from s0, and it can hold 1,023 samples (the overrun rule
+During the search the window base is s0, and the window can hold 1,023 samples (the overrun rule
 is given in the Hennebont-ORX Interface, section 2.3). A sample arrives every 1,229 core cycles at
 96 kS/s. Candidate 0 has the lowest ratio (0.99), so it has all its samples once sample
 s0 + 629 has arrived, and every later candidate finds its samples already written. The occupancy
-at the end of a 16-candidate search is derived below.
+at the end of a 16-candidate search is derived below from the candidate lengths of section 4.
 
 =================================================  ===================  ===================
 Samples since s0                                   2 lanes              1 lane
 =================================================  ===================  ===================
 Last sample needed by candidate 0                  630                  630
-Arriving during the rest of candidate 0            16                   31
-Arriving during candidates 1 to 15                 234                  461
-At the end of the search                           880                  1,122
+Arriving during the rest of candidate 0            17                   32
+Arriving during candidates 1 to 15                 253                  480
+At the end of the search                           900                  1,142
 =================================================  ===================  ===================
 
-Two lanes leave 143 samples of margin. One lane overruns the window with 16 candidates, so a
+Two lanes leave 123 samples of margin. One lane overruns the window with 16 candidates, so a
 one-lane build supports at most 12 candidates (``search_count_m1`` up to 11) at 96 kS/s.
 
 ---------
@@ -237,11 +280,11 @@ The uncertainty is 250 ps for setup and 50 ps for hold on every clock. Signals c
 domains only through the following paths, each timed with a maximum delay of 8 ns and no hold
 check.
 
-* Sample FIFO (depth 16, Gray pointers). The write pointer reaches the core through four flops,
+* Sample FIFO (depth 8, Gray pointers). The write pointer reaches the core through four flops,
   the write side's reset state through two, and the read pointer reaches the write side through
   two.
-* Ring to core. The update and BIST toggles and the ring's reset state pass through
-  synchronizers, and the held settings are read only after a toggle has been seen.
+* Ring to core. The update and BIST toggles pass through two-flop synchronizers, and the held
+  settings are read only after a toggle change has been seen.
 * Core to ring. Each status bit passes through a two-flop synchronizer on ``ring_clk``.
 * The ``bist_done`` and ``bist_fail`` pads and the reset inputs.
 
@@ -270,22 +313,26 @@ rst_core_n      Clears every core register, including the sticky status bits, th
                 (``out_clk``, ``out_valid``, ``out_start`` and ``out_data`` at 0) and a BIST run
                 in progress (``bist_done`` and ``bist_fail`` at 0). It also holds the write side
                 of the sample FIFO in reset. The ring keeps its settings, and the core copies them
-                once after its release (section 4.3 of the Hennebont-ORX Interface).
+                once after its release (section 4.3 of the Hennebont-ORX Interface). For 4 cycles
+                after the release the core follows both toggles without acting on them.
 rst_smp_n       Clears the write side of the sample FIFO and the I and Q pairing registers.
                 Entries not yet read and words sent during the reset are lost. No core register
                 is cleared asynchronously. The reader sees the write side in reset, clears its
                 read pointer synchronously and otherwise keeps its state, so a packet in progress
                 continues and waits for samples.
-rst_ring_n      Clears the shift register (``ring_out`` at 0) and the toggles and sets the held
-                settings to their defaults. Shifts and updates are ignored. The core keeps the
-                settings of a packet in progress and takes the defaults at the next packet start.
-                A ring reset never starts BIST and leaves the status bits unchanged.
+rst_ring_n      Clears the shift register (``ring_out`` at 0) and both toggles and sets the held
+                settings to their defaults. Shifts and updates are ignored. The status bits and
+                the packet in progress are unchanged, and what the core does next depends on
+                the toggles, as described below.
 ==============  ====================================================================================
 
-The ring's reset state reaches the core through a two-flop synchronizer, ahead of the toggles.
-While it is set the core follows the toggles without acting on them, and when it clears the core
-copies the held settings once, with the same re-check as for an update. This keeps a ring reset
-from being taken for a BIST command or an update.
+The core has no view of the ring's reset and sees only the two toggles through its
+synchronizers. A toggle that was 1 falls to 0 and is taken as one more event. An update toggle at
+1 (an odd number of updates since the last ring reset) makes the core copy the defaults, which
+then apply from the next packet start. A BIST toggle at 1 (an odd number of BIST commands) starts
+a BIST run. A toggle at 0 gives no event, so the core keeps the settings that it copied last,
+although the ring reads back the defaults. A host that resets the ring should therefore write its
+settings again before the next packet.
 
 6.2 Sample FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -322,8 +369,8 @@ rst_smp_n       Write side's reset state into the core (2 flops + 1 cycle)    15
 rst_core_n      Cleared read pointer through the write side's                 145.4 ns      160 ns
                 synchronizer, 3 x 40 ns. Bank pipeline registers without
                 reset refilled, 3 x 8.474 ns.
-rst_ring_n      Ring's reset state into the core (2 flops + 1 cycle) and      33.9 ns       400 ns (4 ring_clk
-                the toggles behind it (1 cycle), 4 x 8.474 ns.                              periods)
+rst_ring_n      Cleared toggles into the core (2 flops + 1 cycle) and the     33.9 ns       400 ns (4 ring_clk
+                settings copy that they start (1 cycle), 4 x 8.474 ns.                      periods)
 ==============  ===========================================================  ============  ==================
 
 The ring's minimum is set at four of its own clock periods, the same rule as the sample port, so
@@ -343,8 +390,9 @@ Sample port     The third or fourth rising edge of ``smp_clk`` after the later o
                 and ``rst_core_n`` is released. Earlier words are dropped without a flag.
 Register ring   The third or fourth rising edge of ``ring_clk`` after ``rst_ring_n`` is released.
                 The status captured by the first update may still read 0.
-Output port     Words follow the first packet after the core release. ``out_clk`` starts
-                toggling within three core cycles of the release.
+Output port     Words follow the first packet after the core release. ``out_clk`` stays low for
+                two core cycles after the core reset synchronizer releases, then runs two high
+                and two low.
 ==============  ====================================================================================
 
 --------
@@ -404,22 +452,37 @@ Supply pads are named by net, side and index (``pad_vdd_n0``, ``pad_vss_e1``, ``
 ------------
 
 Utilization is the area of the standard cells (without fill and decap) and the macros over the
-whole core, and it is 53%. The macros take 10 x 784.48 x 191.34 = 1,501,000 um2, and the cells
-are estimated at 530,000 um2 until the synthesized area is measured. The core area is then
-(1,501,000 + 530,000) / 0.53 = 3,832,000 um2, a square of about 1,960 um. The outline is fixed
-from the measured area at RTL freeze.
+whole core, and it is 53%. The macros take 10 x 784.48 x 191.34 = 1,501,000 um2. The cell figures
+of the design as built are listed below, against the original sizing.
+
+====================================================  ==============  ==================
+Netlist                                               Cells           Cell area, um2
+====================================================  ==============  ==================
+Original sizing (target)                              33,000          530,000
+Synthesized, Booth multipliers                        about 66,000    not measured
+Placed, flow run 3, without synthesis buffers         about 82,600    about 1,100,000
+Placed, flow run 3, with 8,143 scan flops                             about 1,218,000
+====================================================  ==============  ==================
+
+The synthesized count is taken from Yosys before scan insertion and buffering. The measured design
+is about twice the original target, which it misses. The datapath holds
+about forty 16-bit multipliers: the Farrow interpolator, FFT and derotator of each lane, the
+search squarers, the LS pass, the estimate rotation, the combining and the LLR scaling. With the
+scan flops the core area is (1,501,000 + 1,218,000) / 0.53 = 5,130,000 um2, a square of about
+2,266 um. The outline will be fixed from the area at RTL freeze.
 
 The die is the larger of two sizes. The first is the core plus twice the depth from the die edge
-to the core, that is 320 um of seal ring, bond pad and 180 um pad cell plus about 35 um of core
-ring band, which gives 1,960 + 2 x 355 = 2,670 um. The second is the 2,640 um that the east side
+to the core, that is 320 um of seal ring, bond pad and 180 um pad cell plus about 36 um of core
+ring band, which gives 2,266 + 2 x 356 = 2,978 um. The second is the 2,640 um that the east side
 needs for its 25 pads of 80 um, its two 180 um corner cells and the fillers that keep its supply
-pads apart. The die is therefore about 2,670 um square.
+pads apart. The die is therefore about 2,978 um square (flow run 3 in
+``runs/03_current_rtl.rst``).
 
 9.1 Macro rows
 ~~~~~~~~~~~~~~
 
 The macros stand in five rows of two, one flush with the west edge of the core and one flush
-with the east edge. This leaves a central spine of 1,960 - 2 x 784.48 = 391 um. Pin edges face
+with the east edge. This leaves a central spine of 2,266 - 2 x 784.48 = 697 um. Pin edges face
 logic channels, and every bank that a lane uses faces that lane's channel, so no bus crosses a
 macro. The rows are listed from north to south.
 
@@ -435,12 +498,12 @@ Row    West, east          Orientation  Pins face    Channel served
 =====  ==================  ===========  ===========  ===================================================
 
 The rows take 5 x 191.34 = 957 um of the core height. The strip below row 5 is at least as tall
-as the keep-out (294 um), which leaves about 710 um for channels A, M and B and the north margin.
+as the keep-out (340 um), which leaves about 969 um for channels A, M and B and the north margin.
 
 9.2 Keep-out and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south-west corner of the core, 15% of each side (294 x 294 um), holds no cells, macros or
+The south-west corner of the core, 15% of each side (340 x 340 um), holds no cells, macros or
 straps. It is kept for the process monitor and ESD clamp of the previous die. The strip below
 row 5 holds the intake beside the keep-out, near the west pads, and the ring and BIST controller
 near the south pads. The clock enters from the north pad and is distributed from the centre of
@@ -541,10 +604,14 @@ A flush of every chain is simulated on the final netlist.
 ~~~~~~~~~~~~~~~~
 
 A command over the register ring starts one run of March C- on all ten macros in parallel through
-their BIST ports at 118 MHz. The sequencer first ends any packet and holds the intake, and each
-bank enters BIST mode as described in section 3. At the end ``bist_done`` is set, and
-``bist_fail`` is set if any read differed from its expected value. Both are cleared when a run
-starts and by the core reset. A run is simulated on the final netlist.
+their BIST ports at 118 MHz. The sequencer first ends any packet and holds the intake, waits
+16 cycles so that queued intake writes land, and then starts the run, and each bank enters BIST
+mode as described in section 3. The march runs twice, first with a solid background and then with
+a checkerboard (bit j of word a is inverted when j + a is odd), and takes 10,265 cycles. At the
+end ``bist_done`` is set, and ``bist_fail`` is set if any read differed from its expected value.
+Both are cleared when a run starts and by the core reset. The intake is released 16 cycles after
+the run ends. A command during a run is ignored. A run is simulated on the final
+netlist.
 
 ------------------------------
 13 Fixed-point datapath
@@ -620,8 +687,12 @@ as {zr, zi}.
 
 A pass latches keep = (i_start - 1) mod 1024 at its start, where i_start is the integer part of
 its first position. Window index x is readable when
-``((x - keep) mod 1024) < ((wr_idx[e] - keep) mod 1024)``, wr_idx[e] being the intake's next
-write index. Otherwise the resampler waits.
+``((x - keep) mod 1024) < ((w[e] - keep) mod 1024)``. Otherwise the resampler waits. w[e] is the
+lane's view of the intake's next write index wr_idx[e], held at keep until wr_idx[e] is past keep
+counted from the window base (section 2.2)::
+
+    w[e] = wr_idx[e]   if ((wr_idx[e] - base[e]) mod 1024) > ((keep - base[e]) mod 1024)
+    w[e] = keep        otherwise
 
 13.4 FFT
 ~~~~~~~~

@@ -11,12 +11,12 @@ output is unread and the pad ring then misses them.
 Cause
 -----
 
-The netlist is much larger than the plan. Without the buffers of the ABC
-script it has 95,500 cells and 1,247,000 um2 (1,333,000 um2 with scan flops),
-against 29,000 cells and 530,000 um2 in the Hennebont-ORX Architecture Plan,
-section 7. The flow sizes the core from the netlist at 53%, so the core came out
-at 2,312.6 x 2,313.4 um and the die at 3,024 um, where the plan expected 1,960
-and 2,670 um. The largest units, counted with the kit's typical Liberty and
+The netlist is much larger than the original sizing. Without the buffers of
+the ABC script it has 95,500 cells and 1,247,000 um2 (1,333,000 um2 with scan
+flops), against 29,000 cells and 530,000 um2 in the Hennebont-ORX
+Specification, section 9. The flow sizes the core from the netlist at 53%, so
+the core came out at 2,312.6 x 2,313.4 um and the die at 3,024 um, where the
+original sizing gave 1,960 and 2,670 um. The largest units, counted with the kit's typical Liberty and
 the hierarchy kept, were the combiner (18,500 cells), each lane's resampler
 (9,200) and FFT (5,900), channel estimation (10,300) and the search (7,900).
 

@@ -13,8 +13,8 @@ Cause
 The new netlist is smaller: 82,600 cells and 1,100,000 um2 without the
 buffers of the ABC script (1,218,000 um2 with scan flops, 8,143 of them). The
 core shrank to 2,265.6 x 2,268.0 um and the die to 2,978 um. It is still about
-twice the 530,000 um2 that the Hennebont-ORX Architecture Plan, section 7,
-sized the core for.
+twice the 530,000 um2 that the Hennebont-ORX Specification, section 9,
+gives as the original sizing.
 
 The sequencer and the search improved, the combiner did not. Both of its
 worst paths, and the search's, start at the bank slot pointer:
@@ -32,8 +32,9 @@ Fix
 None in the flow; the combiner needs a register after the slot select (or
 after the operand multiplexers) and the sequencer's accumulator one more
 stage. The lanes' accumulators fail by 0.33 to 0.58 ns because the direction
-flag ``backward`` reaches them through the whole adder; the plan keeps each
-accumulator a one-cycle add with nothing else in it.
+flag ``backward`` reaches them through the whole adder; the Hennebont-ORX
+Specification, section 11, keeps each accumulator a one-cycle add with
+nothing else in it.
 
 Results
 -------
