@@ -231,11 +231,24 @@ module orx_chest (
   logic signed [32:0] pair_value;
   logic signed [32:0] pair_q;
 
+  // Local copy of the slot pointer, loaded at the pass start
+  // The sequencer's slot register fans out to every spec reader; a copy here
+  // keeps its buffer tree out of the read-data paths.
+  logic slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= 1'b0;
+    end else if (ls_start) begin
+      slot_q <= slot;
+    end
+  end
+
   assign pilot_fire = ls_busy && !ls_step[0] && ls_step >= 11'd2 && ls_step < 11'd1026;
   assign fire_elem  = 2'((ls_step - 11'd2) >> 8);
   assign spec_word  = spec_rdata[fire_elem];
   assign est_word   = est_rdata[fire_elem[1]];
-  assign y          = slot ? spec_word[63:32] : spec_word[31:0];
+  assign y          = slot_q ? spec_word[63:32] : spec_word[31:0];
   assign h          = fire_elem[0] ? est_word[63:32] : est_word[31:0];
   assign l_value    = ls_value(y, pilot);
 

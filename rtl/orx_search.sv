@@ -381,8 +381,21 @@ module orx_search
     end
   end
 
+  // Local copy of the slot pointer, loaded at the pass start
+  // The sequencer's slot register fans out to every spec reader; a copy here
+  // keeps its buffer tree out of the read-data paths.
+  logic slot_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_q <= 1'b0;
+    end else if (cand_start) begin
+      slot_q <= slot;
+    end
+  end
+
   assign word    = spec_rdata[element];
-  assign y       = slot ? word[63:32] : word[31:0];
+  assign y       = slot_q ? word[63:32] : word[31:0];
   assign l_value = ls_value(y, pilot);
   assign pair    = data_pilot ? l_value : y;
 
