@@ -137,6 +137,7 @@ module orx_tb;
   real smp_phase    = 3.137;
   real ring_phase   = 11.71;
   bit  smp_stopped  = 1'b0;
+  bit  ring_stopped = 1'b0;
   longint cycle     = 0;
 
   initial begin
@@ -161,7 +162,8 @@ module orx_tb;
     #(ring_phase);
     forever begin
       #(ring_period / 2.0);
-      ring_clk = ~ring_clk;
+      if (ring_clk || !ring_stopped)
+        ring_clk = ~ring_clk;
     end
   end
 
@@ -533,7 +535,7 @@ module orx_tb;
       fail("bist_fail rose");
 
   always @(scan_out)
-    if (scan_out !== 4'd0)
+    if (test_mode === 1'b0 && scan_out !== 4'd0)
       fail($sformatf("scan_out %b in functional mode", scan_out));
 
   // ----------------------------------------------------------------------
@@ -981,15 +983,37 @@ module orx_tb;
     end
   endtask
 
+  // All-zero samples: every spectrum, estimate and correlation is 0, so every LLR word and best index is 0
+  task automatic zero_case(input int slot, input int like);
+    case_name[slot]     = "zero";
+    settings_mem[slot]  = settings_mem[like];
+    case_lines[slot]    = packet_lines[like][0];
+    case_packets[slot]  = 1;
+    packet_sop[slot][0]    = 0;
+    packet_blocks[slot][0] = packet_blocks[like][0];
+    packet_lines[slot][0]  = packet_lines[like][0];
+    packet_expect[slot][0] = slot * EXPECT_WORDS;
+    best_mem[slot * MAX_PACKETS] = 16'h0000;
+    for (int line = 0; line < STIM_LINES; line++)
+      stim_mem[slot * STIM_LINES + line] = line < case_lines[slot] ? '0 : STIM_EMPTY;
+    for (int word = 0; word < EXPECT_WORDS; word++)
+      expect_mem[slot * EXPECT_WORDS + word] = 16'd0;
+  endtask
+
   task automatic test_search();
     load_case(0, "search1");
     load_case(1, "doppler4");
+    load_case(2, "short");
+    zero_case(3, 2);
     deadline_ns = 5.0e6;
     reset_all();
     ring_poll = 1'b1;
     run_case(0);
     run_case(1);
-    check_sticky_clear("after search1 and doppler4");
+    note("all-zero packet");
+    run_case(3);
+    check_idle("after the all-zero packet");
+    check_sticky_clear("after search1, doppler4 and the all-zero packet");
   endtask
 
   task automatic test_channel();
@@ -1198,6 +1222,25 @@ module orx_tb;
     check_sticky_clear($sformatf("short packet after rst_smp_n at offset %0d", offset));
   endtask
 
+  // A sample with smp_sop on the first two smp_clk edges after a release is dropped: no packet starts
+  task automatic early_sop_after_release(input bit core, input bit smp);
+    string what = core ? "rst_core_n" : "rst_smp_n";
+    note($sformatf("sample with smp_sop on the first two smp_clk edges after %s", what));
+    port_drain();
+    if (core)
+      rst_core_n = 1'b0;
+    if (smp)
+      rst_smp_n = 1'b0;
+    #(CORE_RESET_NS);
+    release_on_smp_edge(core, smp);
+    push_word({1'b1, 2'd0, 1'b0, stim_mem[0][127:112]});
+    push_word({1'b0, 2'd0, 1'b1, stim_mem[0][111:96]});
+    port_drain();
+    wait_cycles(200);
+    check_idle($sformatf("sample with smp_sop on the first two smp_clk edges after %s", what));
+    check_sticky_clear($sformatf("sample with smp_sop on the first two smp_clk edges after %s", what));
+  endtask
+
   task automatic test_offset();
     int first;
     int last;
@@ -1219,11 +1262,109 @@ module orx_tb;
       endcase
     end
     reset_core_smp_stopped(0);
+    early_sop_after_release(1'b0, 1'b1);
+    early_sop_after_release(1'b1, 1'b0);
   endtask
 
   // ----------------------------------------------------------------------
   // Register ring
   // ----------------------------------------------------------------------
+  // ----------------------------------------------------------------------
+  // Capture mode: sample port and ring on core_clk
+  // ----------------------------------------------------------------------
+  localparam real CAPTURE_PERIOD = 40.0;
+
+  // Inputs change on the falling edge of core_clk, ring_out is read before the rising one
+  task automatic capture_ring_access(input logic [95:0] data_in, output logic [95:0] data_out);
+    for (int index = 0; index < 96; index++) begin
+      @(negedge core_clk);
+      data_out[index] = ring_out;
+      ring_in         = data_in[index];
+      ring_update     = 1'b0;
+    end
+    @(negedge core_clk);
+    ring_in     = 1'b0;
+    ring_update = 1'b1;
+    @(posedge core_clk);
+    #1.0;
+    ring_update = 1'b0;
+  endtask
+
+  task automatic capture_sample(input logic [127:0] line, input bit sop);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      for (int q = 0; q < 2; q++) begin
+        @(negedge core_clk);
+        smp_valid = 1'b1;
+        smp_sop   = sop && element == 0 && q == 0;
+        smp_elem  = 2'(element);
+        smp_q     = q[0];
+        smp_data  = q == 0 ? line[127 - 32 * element -: 16] : line[111 - 32 * element -: 16];
+      end
+    end
+    @(negedge core_clk);
+    smp_valid = 1'b0;
+    smp_sop   = 1'b0;
+    smp_elem  = 2'd0;
+    smp_q     = 1'b0;
+    smp_data  = 16'd0;
+  endtask
+
+  // smp_clk and ring_clk are stopped, so only core_clk can move the sample port and the ring
+  task automatic capture_mode_check(input logic [39:0] settings);
+    real         func_period = core_period;
+    logic [95:0] data_out;
+    logic [55:0] value;
+
+    note("capture mode: settings through the ring and a packet start on core_clk alone");
+    ring_poll = 1'b0;
+    while (!(!ring_active))
+      @(posedge core_clk);
+    port_drain();
+    rst_core_n   = 1'b0;
+    rst_smp_n    = 1'b0;
+    rst_ring_n   = 1'b0;
+    smp_stopped  = 1'b1;
+    ring_stopped = 1'b1;
+    #(2.0 * ring_period);
+    test_mode   = 1'b1;
+    core_period = CAPTURE_PERIOD;
+    wait_cycles(4);
+    #(RING_RESET_NS);
+    @(negedge core_clk);
+    rst_ring_n = 1'b1;
+    rst_smp_n  = 1'b1;
+    rst_core_n = 1'b1;
+    wait_cycles(8);
+
+    capture_ring_access({56'd0, settings}, data_out);
+    check(data_out === '0, $sformatf("capture mode: ring shifted out %024h after reset, expected zeros", data_out));
+    capture_ring_access({56'd0, settings}, data_out);
+    check(data_out[39:0] === settings_read_back(settings),
+          $sformatf("capture mode: ring read back %010h, written %010h", data_out[39:0], settings));
+    check(data_out[95:40] === '0, $sformatf("capture mode: status %014h after reset, expected 0", data_out[95:40]));
+
+    capture_sample(stim_mem[0], 1'b1);
+    for (int line = 1; line < 8; line++)
+      capture_sample(stim_mem[line], 1'b0);
+    wait_cycles(40);
+    capture_ring_access({56'd0, settings}, data_out);
+    capture_ring_access({56'd0, settings}, data_out);
+    value = data_out[95:40];
+    check(value[ST_SEARCH] === 1'b1 && value[7:4] === 4'd0,
+          $sformatf("capture mode: status %014h after a packet start, expected search_busy alone", value));
+
+    // Back to func
+    rst_core_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_cycles(4);
+    test_mode    = 1'b0;
+    core_period  = func_period;
+    smp_stopped  = 1'b0;
+    ring_stopped = 1'b0;
+    reset_all();
+  endtask
+
   task automatic test_ring();
     logic [39:0] patterns [5];
     logic [55:0] value;
@@ -1308,6 +1449,8 @@ module orx_tb;
     check(search_rises > rises && (search_last_ns - search_first_ns) / core_period < 8.0 * CANDIDATE_LIMIT,
           $sformatf("search after rst_core_n took %0.0f cycles, more than eight candidates",
                     (search_last_ns - search_first_ns) / core_period));
+
+    capture_mode_check(settings_mem[0]);
   endtask
 
   // ----------------------------------------------------------------------
