@@ -56,6 +56,13 @@ module orx_mrc (
     return half[15:0];
   endfunction
 
+  // Half of a signed sum or difference of Y's parts. Only -(Yr + Yi) with
+  // both parts at -32768 leaves 16 bits, so the caller flags that case from
+  // the operands and the clamp stays off the adder's carry path.
+  function automatic logic signed [15:0] half_clamped(input logic signed [17:0] value, input logic overflow);
+    return overflow ? 16'sh7FFF : value[16:1];
+  endfunction
+
   // Y * conj(D) / 2 from s = Yr + Yi and v = Yi - Yr, D from two sign bits
   // (bit set = negative part)
   function automatic logic [31:0] ls_sums(input logic signed [16:0] sum, input logic signed [16:0] diff,
@@ -143,12 +150,28 @@ module orx_mrc (
     return sum;
   endfunction
 
+  // Spectrum half from a one-hot pick of bank and half (bit 2e+1 = upper)
+  function automatic logic [31:0] pick_half(input logic [7:0] pick, input logic [3:0][63:0] words);
+    logic [31:0] value;
+    value = '0;
+    for (int e = 0; e < 4; e++) begin
+      value = value | ({32{pick[2*e+1]}} & words[e][63:32]) | ({32{pick[2*e]}} & words[e][31:0]);
+    end
+    return value;
+  endfunction
+
+  // Bank and half for the next step, one-hot
+  function automatic logic [7:0] pick_next(input logic [1:0] elem, input logic half);
+    return 8'(1) << {elem, half};
+  endfunction
+
   // ----------------------------------------------------------------------
   // Pass control
   // ----------------------------------------------------------------------
   // Step t of the run: estimate bank 0 reads word k at 4k, bank 1 at 4k+2,
   // spectrum bank e at 4k+e+4. Element e of bin k enters stage A at
-  // a = 4k+e+4, its refreshed estimate is written at a+10.
+  // a = 4k+e+4, its refreshed estimate is written at a+13. Writes at a+11
+  // or a+12 would meet an estimate read of the same bank.
   typedef enum logic [2:0] {
     M_IDLE   = 3'd0,
     M_NORM_R = 3'd1,
@@ -158,7 +181,7 @@ module orx_mrc (
     M_RUN    = 3'd5
   } mrc_state_t;
 
-  localparam logic [11:0] LAST_STEP = 12'd2064;
+  localparam logic [11:0] LAST_STEP = 12'd2067;
 
   mrc_state_t  state;
   logic [11:0] t;
@@ -175,6 +198,7 @@ module orx_mrc (
   logic [15:0] divisor;
   logic [43:0] noise;
   logic        running;
+  logic        slot_q;
 
   assign running = state == M_RUN;
   assign divisor = norm[15:0] == '0 ? 16'd1 : norm[15:0];
@@ -197,16 +221,17 @@ module orx_mrc (
     logic pilot;
   } tag_t;
 
-  tag_t [9:0]  tag_q;
+  tag_t [12:0] tag_q;
   logic        read_window;
   logic        stage_a_valid;
   logic [11:0] write_step;
   logic [1:0]  write_elem;
   logic [31:0] refreshed;
+  logic [1:0][31:0] refreshed_delay;
 
   assign read_window   = running && t < 12'd2048;
   assign stage_a_valid = running && t >= 12'd4 && t < 12'd2052;
-  assign write_step    = t - 12'd14;
+  assign write_step    = t - 12'd17;
   assign write_elem    = write_step[1:0];
 
   always_comb begin
@@ -219,11 +244,11 @@ module orx_mrc (
       est_req[b]   = 1'b0;
       est_we[b]    = 1'b0;
       est_addr[b]  = t[10:2];
-      est_wdata[b] = {refreshed, refreshed};
+      est_wdata[b] = {refreshed_delay[1], refreshed_delay[1]};
       est_wmask[b] = write_elem[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
       if (read_window && t[1:0] == 2'(2 * b)) begin
         est_req[b] = 1'b1;
-      end else if (tag_q[9].valid && write_elem[1] == b[0]) begin
+      end else if (tag_q[12].valid && write_elem[1] == b[0]) begin
         est_req[b]  = 1'b1;
         est_we[b]   = 1'b1;
         est_addr[b] = write_step[10:2];
@@ -284,36 +309,55 @@ module orx_mrc (
   logic signed [32:0] rot3;
 
   // ----------------------------------------------------------------------
-  // Stage C: rotated estimate, combining or residual operands
+  // Stage C1: rotated estimate, Y sums and pilot LS estimate
   // ----------------------------------------------------------------------
-  logic [1:0]         elem_c;
+  logic [7:0]         pick_c;
   logic [31:0]        spec_c;
   logic signed [15:0] y_real;
   logic signed [15:0] y_imag;
   logic signed [33:0] rot_real_sum;
   logic signed [33:0] rot_imag_sum;
-  logic signed [15:0] rot_real;
-  logic signed [15:0] rot_imag;
-  logic signed [16:0] y_sum;
-  logic signed [16:0] y_diff;
+  logic signed [17:0] y_sum;
+  logic signed [17:0] y_diff;
+  logic signed [17:0] y_sum_negated;
+  logic signed [17:0] y_diff_negated;
   logic [1:0]         pilot;
-  logic [31:0]        pilot_ls;
+  logic               pilot_same;
+  logic signed [17:0] pilot_real;
+  logic signed [17:0] pilot_imag;
+  logic               both_minimum;
+
+  assign spec_c         = pick_half(pick_c, spec_rdata);
+  assign y_real         = signed'(spec_c[31:16]);
+  assign y_imag         = signed'(spec_c[15:0]);
+  assign rot_real_sum   = 34'(rot1) - 34'(rot3);
+  assign rot_imag_sum   = 34'(rot1) + 34'(rot2);
+  assign y_sum          = 18'(y_real) + 18'(y_imag);
+  assign y_diff         = 18'(y_imag) - 18'(y_real);
+  assign y_sum_negated  = -18'(y_real) - 18'(y_imag);
+  assign y_diff_negated = 18'(y_real) - 18'(y_imag);
+
+  // Same selection as ls_sums, each negation folded into its own adder
+  assign pilot_same   = pilot[1] == pilot[0];
+  assign both_minimum = spec_c == 32'h8000_8000;
+  assign pilot_real = pilot_same ? (pilot[0] ? y_sum_negated : y_sum) : (pilot[0] ? y_diff_negated : y_diff);
+  assign pilot_imag = pilot_same ? (pilot[1] ? y_diff_negated : y_diff) : (pilot[1] ? y_sum_negated : y_sum);
+
+  logic signed [15:0] rot_real_q;
+  logic signed [15:0] rot_imag_q;
+  logic signed [15:0] y_real_q;
+  logic signed [16:0] y_sum_q;
+  logic signed [16:0] y_diff_q;
+  logic [31:0]        pilot_ls_q;
+
+  // ----------------------------------------------------------------------
+  // Stage C2: combining or residual operands
+  // ----------------------------------------------------------------------
   logic signed [16:0] residual_real;
   logic signed [16:0] residual_imag;
 
-  assign elem_c       = t[1:0] + 2'd2;
-  assign spec_c       = slot ? spec_rdata[elem_c][63:32] : spec_rdata[elem_c][31:0];
-  assign y_real       = signed'(spec_c[31:16]);
-  assign y_imag       = signed'(spec_c[15:0]);
-  assign rot_real_sum = 34'(rot1) - 34'(rot3);
-  assign rot_imag_sum = 34'(rot1) + 34'(rot2);
-  assign rot_real     = sat16(19'(rot_real_sum >>> 15));
-  assign rot_imag     = sat16(19'(rot_imag_sum >>> 15));
-  assign y_sum        = 17'(y_real) + 17'(y_imag);
-  assign y_diff       = 17'(y_imag) - 17'(y_real);
-  assign pilot_ls     = ls_sums(y_sum, y_diff, pilot);
-  assign residual_real = 17'(signed'(pilot_ls[31:16])) - 17'(rot_real);
-  assign residual_imag = 17'(signed'(pilot_ls[15:0])) - 17'(rot_imag);
+  assign residual_real = 17'(signed'(pilot_ls_q[31:16])) - 17'(rot_real_q);
+  assign residual_imag = 17'(signed'(pilot_ls_q[15:0])) - 17'(rot_imag_q);
 
   logic signed [16:0] c_x4;
   logic signed [16:0] c_z4;
@@ -340,7 +384,7 @@ module orx_mrc (
   logic signed [43:0] imag_base;
   logic signed [43:0] imag_total;
 
-  assign imag_base  = tag_q[3].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
+  assign imag_base  = tag_q[4].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
   assign imag_total = imag_base + 44'(prod4) + 44'(prod5);
 
   // ----------------------------------------------------------------------
@@ -348,8 +392,9 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   logic [5:0][31:0]   rotated_delay;
   logic [31:0]        fresh_q;
-  logic [2:0][33:0]   spec_delay;
+  logic [3:0][33:0]   spec_delay;
   logic [1:0]         elem_r;
+  logic [7:0]         pick_late;
   logic [1:0]         decision_q;
   logic [1:0]         decision;
   logic [31:0]        fresh;
@@ -358,19 +403,19 @@ module orx_mrc (
   logic signed [16:0] late_diff;
   logic               refresh_first;
 
-  assign elem_r    = t[1:0];
-  assign spec_late = slot ? spec_rdata[t[1:0] - 2'd1][63:32] : spec_rdata[t[1:0] - 2'd1][31:0];
+  assign elem_r    = t[1:0] - 2'd1;
+  assign spec_late = pick_half(pick_late, spec_rdata);
   assign late_sum  = 17'(signed'(spec_late[31:16])) + 17'(signed'(spec_late[15:0]));
   assign late_diff = 17'(signed'(spec_late[15:0])) - 17'(signed'(spec_late[31:16]));
-  assign decision  = tag_q[7].pilot ? pilot : (refresh_first ? {z_real[34], z_imag[34]} : decision_q);
-  assign fresh     = ls_sums(spec_delay[2][33:17], spec_delay[2][16:0], decision);
+  assign decision  = tag_q[8].pilot ? pilot : (refresh_first ? {z_real[34], z_imag[34]} : decision_q);
+  assign fresh     = ls_sums(spec_delay[3][33:17], spec_delay[3][16:0], decision);
 
   // Pilot sequence, moved on after the last refresh of each pilot bin
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
     .restart(start),
-    .advance(tag_q[7].valid && tag_q[7].pilot && elem_r == 2'd3),
+    .advance(tag_q[8].valid && tag_q[8].pilot && elem_r == 2'd3),
     .pilot  (pilot)
   );
 
@@ -386,6 +431,12 @@ module orx_mrc (
       rot1            <= '0;
       rot2            <= '0;
       rot3            <= '0;
+      rot_real_q      <= '0;
+      rot_imag_q      <= '0;
+      y_real_q        <= '0;
+      y_sum_q         <= '0;
+      y_diff_q        <= '0;
+      pilot_ls_q      <= '0;
       c_x4            <= '0;
       c_z4            <= '0;
       c_x5            <= '0;
@@ -405,8 +456,22 @@ module orx_mrc (
       first_e         <= 1'b0;
       decision_q      <= '0;
       refreshed       <= '0;
+      refreshed_delay <= '0;
+      slot_q          <= 1'b0;
+      pick_c          <= '0;
+      pick_late       <= '0;
     end else begin
-      tag_q <= {tag_q[8:0], stage_a_valid, t[3:2] == 2'd1};
+      tag_q <= {tag_q[11:0], stage_a_valid, t[3:2] == 2'd1};
+
+      // The sequencer moves slot only between passes
+      if (start) begin
+        slot_q <= slot;
+      end
+
+      // The spectrum selects are decoded a step ahead because they drive
+      // every read data bit. Stage C1 takes element t+2, the refresh t-1.
+      pick_c    <= pick_next(t[1:0] + 2'd3, slot_q);
+      pick_late <= pick_next(t[1:0], slot_q);
 
       // Stage A
       a_real          <= h_real;
@@ -421,20 +486,29 @@ module orx_mrc (
       rot2 <= mul17x16(a_sin_minus_cos, a_real);
       rot3 <= mul17x16(a_cos_plus_sin, a_imag);
 
-      // Stage C
-      c_rotated <= {rot_real, rot_imag};
-      c_x6      <= rot_imag;
-      c_z6      <= y_sum;
-      if (tag_q[1].pilot) begin
+      // Stage C1
+      rot_real_q <= sat16(19'(rot_real_sum >>> 15));
+      rot_imag_q <= sat16(19'(rot_imag_sum >>> 15));
+      y_real_q   <= y_real;
+      y_sum_q    <= 17'(y_sum);
+      y_diff_q   <= 17'(y_diff);
+      pilot_ls_q <= {half_clamped(pilot_real, both_minimum && pilot_same && pilot[0]),
+                     half_clamped(pilot_imag, both_minimum && !pilot_same && pilot[1])};
+
+      // Stage C2
+      c_rotated <= {rot_real_q, rot_imag_q};
+      c_x6      <= rot_imag_q;
+      c_z6      <= y_sum_q;
+      if (tag_q[2].pilot) begin
         c_x4 <= residual_real;
         c_z4 <= residual_real;
         c_x5 <= residual_imag;
         c_z5 <= residual_imag;
       end else begin
-        c_x4 <= 17'(y_real);
-        c_z4 <= 17'(rot_real) - 17'(rot_imag);
-        c_x5 <= 17'(rot_real);
-        c_z5 <= y_diff;
+        c_x4 <= 17'(y_real_q);
+        c_z4 <= 17'(rot_real_q) - 17'(rot_imag_q);
+        c_x5 <= 17'(rot_real_q);
+        c_z5 <= y_diff_q;
       end
 
       // Stage D
@@ -443,16 +517,16 @@ module orx_mrc (
       prod6 <= mul17x16(c_z6, c_x6);
 
       // Stage E
-      if (tag_q[3].valid && !tag_q[3].pilot) begin
+      if (tag_q[4].valid && !tag_q[4].pilot) begin
         z_real <= (first_e ? 35'sd0 : z_real) + 35'(prod4) + 35'(prod6);
         z_imag <= 35'(imag_total);
       end
 
       // Hold H' and Y until the bin's decision is known
       rotated_delay <= {rotated_delay[4:0], c_rotated};
-      spec_delay    <= {spec_delay[1:0], late_sum, late_diff};
-      refresh_first <= t[1:0] == 2'd3;
-      first_e       <= t[1:0] == 2'd3;
+      spec_delay    <= {spec_delay[2:0], late_sum, late_diff};
+      refresh_first <= t[1:0] == 2'd0;
+      first_e       <= t[1:0] == 2'd0;
 
       if (elem_r == 2'd0) begin
         decision_q <= {z_real[34], z_imag[34]};
@@ -460,6 +534,7 @@ module orx_mrc (
       fresh_q   <= fresh;
       refreshed <= {forget(rotated_delay[5][31:16], fresh_q[31:16], forget_shift),
                     forget(rotated_delay[5][15:0], fresh_q[15:0], forget_shift)};
+      refreshed_delay <= {refreshed_delay[0], refreshed};
     end
   end
 
@@ -477,7 +552,9 @@ module orx_mrc (
   logic signed [7:0]  llr_real;
   logic [1:0]         word_flags;
   logic               first_word;
+  logic [1:0]         llr_phase;
 
+  assign llr_phase = t[1:0] - 2'd1;
   assign llr_scale = state == M_GAIN ? 17'(llr_gain) : 17'(gain_mantissa);
   assign shifted   = llr_full >>> shift;
   assign llr_value = shifted > 51'sd127 ? 8'sd127 : shifted < -51'sd128 ? -8'sd128 : shifted[7:0];
@@ -545,7 +622,7 @@ module orx_mrc (
       endcase
 
       // Pilot residual energy of the pass
-      if (tag_q[3].valid && tag_q[3].pilot) begin
+      if (tag_q[4].valid && tag_q[4].pilot) begin
         noise <= imag_total;
       end
 
@@ -562,7 +639,7 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   // LLRs: v * Gm in two halves per value through one multiplier
   // ----------------------------------------------------------------------
-  // Bin k is complete at t = 4k+12: real low half at +1, high at +2,
+  // Bin k is complete at t = 4k+13: real low half at +1, high at +2,
   // imaginary low at +3, high at +4; the word leaves at +6.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -600,14 +677,14 @@ module orx_mrc (
       end
 
       if (running) begin
-        case (t[1:0])
+        case (llr_phase)
           2'd0: begin
             llr_operand <= {1'b0, z_real[16:0]};
             hold_real   <= z_real[34:17];
             hold_imag   <= z_imag;
             llr_real    <= llr_value;
             llr_full    <= 51'(llr_product);
-            word_flags  <= {word_flags[0], tag_q[4].valid && !tag_q[4].pilot};
+            word_flags  <= {word_flags[0], tag_q[5].valid && !tag_q[5].pilot};
           end
           2'd1: begin
             llr_operand <= hold_real;
