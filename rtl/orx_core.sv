@@ -192,6 +192,7 @@ module orx_core
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .held            (ring_held),
+    .ring_rst_n      (ring_rst_n),
     .update_toggle   (ring_update_toggle),
     .bist_toggle     (ring_bist_toggle),
     .status          (status),

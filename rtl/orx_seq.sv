@@ -11,6 +11,7 @@ module orx_seq
 
   // Register ring
   input  logic [39:0]              held,
+  input  logic                     ring_rst_n,
   input  logic                     update_toggle,
   input  logic                     bist_toggle,
   output logic [55:0]              status,
@@ -86,15 +87,29 @@ module orx_seq
   // ----------------------------------------------------------------------
   logic        update_sync;
   logic        bist_sync;
+  logic        ring_running;
+  logic        ring_in_reset;
 
-  orx_sync #(.STAGES(2)) u_sync_update (
+  // A ring reset clears both toggles. Its own flag crosses in two stages and
+  // the toggles in three, so the flag is seen first and the cleared toggles
+  // are taken as a new baseline, never as an update or a BIST command.
+  orx_sync #(.STAGES(2)) u_sync_ring_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_rst_n),
+    .q     (ring_running)
+  );
+
+  assign ring_in_reset = !ring_running;
+
+  orx_sync #(.STAGES(3)) u_sync_update (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (update_toggle),
     .q     (update_sync)
   );
 
-  orx_sync #(.STAGES(2)) u_sync_bist (
+  orx_sync #(.STAGES(3)) u_sync_bist (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (bist_toggle),
@@ -134,6 +149,9 @@ module orx_seq
       if (booting) begin
         boot_count  <= boot_count - 3'd1;
         update_seen <= update_sync;
+      end else if (ring_in_reset) begin
+        update_seen <= update_sync;
+        boot_copy   <= 1'b1;
       end else if (recheck != 3'd0) begin
         recheck <= recheck - 3'd1;
       end else if (boot_copy || update_sync != update_seen) begin
@@ -169,7 +187,7 @@ module orx_seq
       bist_req  <= 1'b0;
     end else begin
       bist_seen <= bist_sync;
-      if (!booting && !bist_busy && bist_sync != bist_seen) begin
+      if (!booting && !ring_in_reset && !bist_busy && bist_sync != bist_seen) begin
         bist_req <= 1'b1;
       end else if (bist_taken) begin
         bist_req <= 1'b0;
