@@ -160,8 +160,9 @@ A second review of the specified design found the four cases S1 to S4 listed bel
        start or core reset, or stop on 0).
      - Medium
      - One-shot command. Every update with bit 28 = 1 starts exactly one run, the bit is not
-       held and reads 0, and packet starts and core resets never start a run. A ring reset
-       after an odd number of commands does (open item below).
+       held and reads 0, and packet starts, core resets and ring resets never start a run. The
+       ring's reset state reaches the core two synchronizer stages ahead of the toggles, so a
+       ring reset only sets a new toggle baseline and a copy of the default settings.
      - ``+test=bist``, ``+test=ring``
 
 The design as built leaves the items below open. They were found by comparing the RTL and the
@@ -180,8 +181,8 @@ flow runs with the specification.
        freeze.
      - Flow run 3, ``runs/03_current_rtl.rst``.
    * - Ring reset and the toggles
-     - The core sees only the ring's toggles. A ring reset after an odd number of BIST commands
-       starts a run, and after an even number of updates the core keeps its last settings while
-       the ring reads back the defaults.
-     - ``+test=bist`` checks a ring reset after four commands, with the toggle at 0, and passes.
-       The odd case is not run.
+     - Fixed in the RTL: a ring reset is seen by the core ahead of the cleared toggles and
+       starts no BIST run; the core copies the default settings after it.
+     - ``+test=bist`` checks a ring reset after four commands, with the toggle at 0, and
+       passes. The case of a ring reset after an odd number of commands is not yet in the
+       testbench.

@@ -226,11 +226,9 @@ copies again if the toggle changed meanwhile. The settings in use take the pendi
 packet start, and a packet keeps them to its end. After a core reset the core makes the copy
 once, the same way.
 
-A ring reset clears both toggles, and the core sees only the toggles, not the reset. If the
-update toggle was 1 (an odd number of updates since the last ring reset), its fall is taken as an
-update and the core copies the defaults. If it was 0, the core keeps its last copy although the
-ring reads back the defaults. The host should therefore write its settings again after a ring
-reset.
+A ring reset is seen by the core ahead of the cleared toggles. The core takes the cleared
+toggles as a new baseline and copies the default settings when the ring leaves reset, so the
+settings read back and the settings used from the next packet start agree.
 
 A copy completes within 8 core cycles of the update edge. If an update edge and a packet start
 fall within 8 core cycles of each other the order is free, and the packet runs with either the
@@ -272,8 +270,7 @@ by a packet end is not counted. ``candidate_cycles`` restarts with every search 
 Memory BIST is started by a one-shot command. Every update with bit 28 = 1 requests exactly one
 run, at once. Bit 28 is not held and reads back 0, so later updates do not repeat the command. A
 packet start or a core reset never starts a run, and a command that arrives while a run is in
-progress is ignored. A ring reset after an odd number of commands since the last ring reset
-starts a run, because it clears the BIST toggle from 1 to 0 (section 7).
+progress is ignored. A ring reset never starts a run.
 
 A run ends any packet in progress (section 6) and holds the intake, so samples are dropped and
 ``dropped`` is set. It clears ``bist_done`` and ``bist_fail``, tests all ten memories, and then
@@ -386,9 +383,8 @@ below.
        ``smp_sop``.
    * - ``rst_ring_n`` alone
      - The ring returns to its defaults and ignores shifts and updates. The packet in progress
-       keeps its settings, and the status is unchanged. After an odd number of updates the core
-       copies the defaults for the next packet, and otherwise it keeps its last copy. After an
-       odd number of BIST commands a BIST run starts (section 4.5).
+       keeps its settings, and the status is unchanged. The core copies the defaults for the
+       next packet. No BIST run starts (section 4.5).
 
 The effect of each reset inside the chip, the minimum reset lengths and the first transfer that
 each port accepts after a reset are given in the Hennebont-ORX Specification, section 6.
@@ -416,8 +412,3 @@ The limitations of the design as built are listed below.
        A refinement of the ratio from the pilot phase slope across the subcarriers has been shown
        in the model only, where it brings the same case to 41 bit errors. The chip does not have
        it.
-   * - Ring reset seen as a toggle
-     - A ring reset clears the update and BIST toggles, and the core sees only the toggles. After
-       an odd number of BIST commands since the last ring reset, the ring reset starts a BIST
-       run, which ends any packet in progress. After an even number of updates the core keeps
-       its last copy of the settings while the ring reads back the defaults (section 4.3).

@@ -326,13 +326,11 @@ rst_ring_n      Clears the shift register (``ring_out`` at 0) and both toggles a
                 the toggles, as described below.
 ==============  ====================================================================================
 
-The core has no view of the ring's reset and sees only the two toggles through its
-synchronizers. A toggle that was 1 falls to 0 and is taken as one more event. An update toggle at
-1 (an odd number of updates since the last ring reset) makes the core copy the defaults, which
-then apply from the next packet start. A BIST toggle at 1 (an odd number of BIST commands) starts
-a BIST run. A toggle at 0 gives no event, so the core keeps the settings that it copied last,
-although the ring reads back the defaults. A host that resets the ring should therefore write its
-settings again before the next packet.
+The ring's reset state crosses into the core through a two-stage synchronizer, and the two
+toggles through three stages, so the core sees the reset before the cleared toggles. While the
+ring is in reset the core takes the toggles as a new baseline, so a ring reset never starts a
+BIST run. When the ring leaves reset the core copies the default settings, which then apply from
+the next packet start.
 
 6.2 Sample FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~
