@@ -1575,8 +1575,7 @@ module orx_tb;
 
   // rst_core_n a given number of cycles into a run, then a second command whose update comes
   // at least lag_ns after the release. The second run must complete, alone and without a fault.
-  task automatic bist_reset_trial(input longint reset_after, input real lag_ns, input longint run_cycles);
-    longint      command_cycle;
+  task automatic bist_reset_trial(input longint reset_after, input real lag_ns);
     real         command_ns;
     real         release_ns;
     real         start_ns;
@@ -1589,8 +1588,7 @@ module orx_tb;
     ring_take();
     bist_rises_at_request = bist_done_rises;
     bist_command_direct();
-    command_cycle = cycle;
-    command_ns    = ring_update_ns;
+    command_ns = ring_update_ns;
     fork
       begin
         wait_cycles(reset_after);
@@ -1624,7 +1622,7 @@ module orx_tb;
     check(bist_done_rises == rises + 1 && bist_done_falls == falls,
           $sformatf("command after rst_core_n %0d cycles into a run: %0d rises, %0d falls", reset_after,
                     bist_done_rises - rises, bist_done_falls - falls));
-    wait_cycles(run_cycles + run_cycles / 4);
+    wait_cycles(2000);
     check(bist_done === 1'b1 && bist_done_rises == rises + 1 && bist_done_falls == falls,
           $sformatf("command after rst_core_n %0d cycles into a run: another run followed (rises %0d, falls %0d)",
                     reset_after, bist_done_rises - rises, bist_done_falls - falls));
@@ -1732,10 +1730,10 @@ module orx_tb;
 
     // rst_core_n at points of an idle run: bank entry, early, middle, last cycles
     idle_cycles = took;
-    bist_reset_trial(random_range(0, 40), random_real(150.0, 400.0), idle_cycles);
-    bist_reset_trial(random_range(40, 400), random_real(150.0, 400.0), idle_cycles);
-    bist_reset_trial(random_range(400, int'(idle_cycles) - 400), random_real(150.0, 400.0), idle_cycles);
-    bist_reset_trial(idle_cycles - random_range(4, 30), random_real(150.0, 400.0), idle_cycles);
+    bist_reset_trial(random_range(0, 40), random_real(150.0, 400.0));
+    bist_reset_trial(random_range(40, 400), random_real(150.0, 400.0));
+    bist_reset_trial(random_range(400, int'(idle_cycles) - 400), random_real(150.0, 400.0));
+    bist_reset_trial(idle_cycles - random_range(4, 30), random_real(150.0, 400.0));
     check_sticky_clear("BIST runs cut by rst_core_n");
     short_packet(0, "BIST runs cut by rst_core_n");
 
