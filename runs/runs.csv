@@ -2,3 +2,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 01_first_placement,3_place,-4.321,-669.7,-0.300,,,3023589
 02_placement_repair,3_place,-2.337,-309.5,-0.258,,,3020943
 03_current_rtl,3_place,-2.792,-284.5,-0.360,,,2890074
+04_mrc_chest_seq_timing,3_place,-2.46,-104.5,,,,2819505
+05_lane_accumulators,3_place,-3.46,-148.9,,,,2803449
+06_mrc_stage_split,3_place,-0.88,-5.19,-0.36,,,2818253
