@@ -40,9 +40,10 @@ cases:
 # Cell count of one unit
 # ----------------------------------------------------------------------
 UNIT ?= orx_core
-LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 count:
 	mkdir -p $(BUILD)/count
-	yosys -q -l $(BUILD)/count/$(UNIT).log -p "read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') --top $(UNIT); synth -top $(UNIT) -flatten; dfflibmap -liberty $(LIB); abc -liberty $(LIB); opt_clean; stat -liberty $(LIB)"
-	grep -E "Number of cells|Chip area" $(BUILD)/count/$(UNIT).log | tail -2
+	yosys -q -l $(BUILD)/count/$(UNIT).log -p "read_liberty -lib $(LIB); read_liberty -lib $(SRAM_LIB); read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') --top $(UNIT); synth -top $(UNIT) -flatten -booth; chformal -remove; dfflibmap -liberty $(LIB); abc -liberty $(LIB); opt_clean; stat -liberty $(LIB)"
+	grep -E "cells$$|Chip area" $(BUILD)/count/$(UNIT).log | tail -2
