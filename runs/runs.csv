@@ -5,3 +5,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 04_mrc_chest_seq_timing,3_place,-2.46,-104.5,,,,2819505
 05_lane_accumulators,3_place,-3.46,-148.9,,,,2803449
 06_mrc_stage_split,3_place,-0.88,-5.19,-0.36,,,2818253
+07_ci_configuration,3_place,-0.16,-0.88,-0.28,,,2809722
