@@ -9,15 +9,15 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Placed chip](runs/placed.png)
 
-The placed chip is shown above (run 06): five rows of two SRAM macros along the west and east core
+The placed chip is shown above (run 07): five rows of two SRAM macros along the west and east core
 edges, the logic channels between them, the empty south-west keep-out and the pad ring.
 
 ## Status
 
 The design is **not signed off**. The RTL, its testbench and reference model are complete and the
 chip runs through global placement on its own floorplan and power grid; clock tree, routing, GDS and the
-whole `signoff` run are the next stage. The figures below come from the RTL of commit 3fe162e (run 06 used its parent 7182a70, which
-differs only in the ring reset crossing) unless a row names another.
+whole `signoff` run are the next stage. The figures below come from commit 82896fa, whose RTL, flow and constraints are those of every
+later commit of this session, unless a row names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -25,8 +25,8 @@ differs only in the ring reset crossing) unless a row names another.
 | Search candidate, two lanes | at most 21,000 cycles | 20,699 | `+test=workload` |
 | Testbench on RTL | every run passes | 11 of 11 | `signoff run --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | `signoff run --only mutants` |
-| Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.88 ns (TNS -5.19 ns) | run 06 |
-| Core utilization | 53% | 53% of netlist cells and macros; 55% after placement repair | run 06 |
+| Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.16 ns (TNS -0.88 ns); -0.39 ns in a fresh STA of the database | run 07 (CI configuration) |
+| Core utilization | 53% | 53% of netlist cells and macros; 55% after placement repair | run 07 |
 | Instances as placed | about 33,000 | about 82,600 | run 03 |
 | Constraints by mode (func, shift, capture) | port budgets of the specification | lock, sdc, constrained and exceptions pass in every mode | `signoff run --early` on run 05 |
 | Hold at slow and fast, clock tree, routing | clean | not run yet | |
@@ -37,7 +37,9 @@ differs only in the ring reset crossing) unless a row names another.
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Placed setup timing misses the placement target; the worst paths are named in the latest run record in `runs/`.
+- Placed setup timing meets the placement target with little margin (run 07); the worst paths, the
+  search squarer and the combiner's multiplier stages, need two-stage multipliers before the clock tree.
+- Mutants in control logic: 13 of 20 caught against 14; most survivors change no port.
 - The design is about twice the planned size, because its datapath holds about forty 16-bit
   multipliers; the die grows with it (core about 2,270 um, die about 2,980 um at 53%).
 - The resampling ratio is not refined after the search, so a Doppler halfway between two candidates
