@@ -27,8 +27,8 @@ later commit of this session, unless a row names another.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | `signoff run --only mutants` |
 | Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.16 ns (TNS -0.88 ns); -0.39 ns in a fresh STA of the database | run 07 (CI configuration) |
 | Core utilization | 53% | 53% of netlist cells and macros; 55% after placement repair | run 07 |
-| Instances as placed | about 33,000 | about 82,600 | run 03 |
-| Constraints by mode (func, shift, capture) | port budgets of the specification | lock, sdc, constrained and exceptions pass in every mode | `signoff run --early` on run 05 |
+| Instances as placed | about 33,000 | about 92,300, with pads, macros and placement buffers | run 07 |
+| Constraints by mode (func, shift, capture) | port budgets of the specification | lock, sdc, constrained and exceptions pass in every mode | `signoff run --early` on run 07 |
 | Hold at slow and fast, clock tree, routing | clean | not run yet | |
 | Static IR drop at 1.25 x workload power | 2% per rail | not run yet | |
 | Current density | under 70% of the LEF DC limit | not run yet | |
