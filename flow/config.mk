@@ -19,7 +19,7 @@ ifeq ($(strip $(ORX_RTL)),)
   ORX_RTL = rtl/orx_pkg.sv $(filter-out rtl/orx_pkg.sv,$(sort $(wildcard $(ORX_ROOT)/rtl/*.sv)))
 endif
 export VERILOG_FILES = $(foreach file,$(ORX_RTL),$(if $(filter /%,$(file)),$(file),$(ORX_ROOT)/$(file)))
-export SDC_FILE      = $(ORX_ROOT)/constraints/func.sdc
+export SDC_FILE      = $(ORX_ROOT)/constraints/flow.sdc
 export ORX_SDC       = $(SDC_FILE)
 
 # ----------------------------------------------------------------------
@@ -85,8 +85,12 @@ export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
+# IHP's fanout limit of 8 binds the tree, so leaves cluster by 8 at most.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
+# Port budgets follow the tree: the SDC is read again before the repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(ORX_FLOW)/cts_repair.tcl
 
 # ----------------------------------------------------------------------
 # Routing
@@ -94,3 +98,11 @@ export CTS_BUF_DISTANCE  = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/macro_antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+# Decap cells break Metal1 spacing next to some cells, so only fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

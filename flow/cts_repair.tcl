@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl  Constraints again and timing repair after the tree
+# ----------------------------------------------------------------------
+# Port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the SDC is read again before any repair.
+set ::clock_tree_built 1
+source $::env(ORX_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
