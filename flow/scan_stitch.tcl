@@ -278,7 +278,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $feed
-    lappend links($chain) $name
+    lappend links($chain) [expr {$inverted($clock_of($name)) ? "fall:$name" : $name}]
     set feed [scan_output_net $block $inst]
     set previous $name
   }
@@ -368,7 +368,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         utl::error FLW 957 "Chain $chain ends on synchronizer first stage $name."
       }
       incr length($chain)
-      set walked [linsert $walked 0 $name]
+      set walked [linsert $walked 0 [expr {$inverted($clock_of($name)) ? "fall:$name" : $name}]]
       set net [[$inst findITerm SCD] getNet]
     } elseif {$master eq "sg13g2_dllrq_1"} {
       set walked [linsert $walked 0 "latch:$name"]
@@ -413,7 +413,8 @@ utl::report [format "Scan wire estimate: %.1f mm (Manhattan, cell to cell)" [exp
 
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set stream [open $chain_file w]
-puts $stream "# Scan chains in shift order, from scan_in\[i\] to the compactor (written by scan_stitch.tcl)"
+puts $stream "# Scan chains in shift order from scan_in\[i\], written by scan_stitch.tcl"
+puts $stream "# latch: lockup latch, fall: falling-edge flop"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $stream "$chain [join $links($chain) " "]"
 }
