@@ -341,6 +341,7 @@ module orx_tb;
   real         ring_update_ns     = 0.0;
   int          ring_resets        = 0;
   int          ring_accesses      = 0;
+  int          bist_commands      = 0;
 
   logic [55:0] status             = '0;
   real         status_ns          = 0.0;
@@ -352,9 +353,11 @@ module orx_tb;
   real         search_last_ns     = 0.0;
   int          block_rises        = 0;
 
+  // A ring reset clears the BIST toggle, so commands are counted from it
   always @(negedge rst_ring_n) begin
     ring_resets++;
-    ring_chain = 1'b0;
+    ring_chain    = 1'b0;
+    bist_commands = 0;
   end
 
   // A capture is read only when the access starts on the edge after the update
@@ -387,6 +390,8 @@ module orx_tb;
 
     valid      = chained && rst_ring_n && ring_resets == resets_before;
     ring_chain = rst_ring_n && ring_resets == resets_before;
+    if (ring_chain && data_in[BIST_BIT])
+      bist_commands++;
     ring_accesses++;
     ring_active = 1'b0;
   endtask
@@ -1711,10 +1716,11 @@ module orx_tb;
     wait_cycles(2 * bist_cycles + 2000);
     check(bist_done_rises == 3, $sformatf("%0d BIST runs for three commands", bist_done_rises));
 
-    // A ring reset is no command
-    note("rst_ring_n after an odd number of BIST commands");
-    request_bist();
-    wait_bist_done("fourth BIST command", took);
+    // A ring reset is no command. After an odd count the toggle stands at 1, so the reset
+    // clears it and the core sees a toggle change, which must not start a run.
+    note($sformatf("rst_ring_n after %0d BIST commands", bist_commands));
+    check(bist_commands % 2 == 1, $sformatf("%0d BIST commands before the ring reset, expected an odd count",
+                                            bist_commands));
     rises = bist_done_rises;
     falls = bist_done_falls;
     ring_take();
@@ -1722,9 +1728,12 @@ module orx_tb;
     #(RING_RESET_NS);
     rst_ring_n = 1'b1;
     ring_release();
-    wait_cycles(2 * bist_cycles + 2000);
-    check(bist_done_rises == rises && bist_done_falls == falls,
-          $sformatf("rst_ring_n started a BIST run (rises %0d, falls %0d)", bist_done_rises - rises, bist_done_falls - falls));
+
+    // A run would clear bist_done within about 30 cycles of the toggle reaching the core
+    wait_cycles(2000);
+    check(bist_done === 1'b1 && bist_done_rises == rises && bist_done_falls == falls,
+          $sformatf("rst_ring_n started a BIST run (bist_done %b, rises %0d, falls %0d)", bist_done,
+                    bist_done_rises - rises, bist_done_falls - falls));
     program_settings(settings_mem[0]);
     short_packet(0, "rst_ring_n after BIST");
 

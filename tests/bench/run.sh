@@ -3,10 +3,12 @@
 # run.sh  Builds the chip testbench in Verilator and runs it
 # ----------------------------------------------------------------------
 # Usage: tests/bench/run.sh [run filter]   e.g. tests/bench/run.sh test=reset
+# BENCH_RTL and BENCH_BUILD point the build at another RTL copy (self-tests)
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+rtl_dir=${BENCH_RTL:-rtl}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 filter=${1:-}
 period=8.474
@@ -27,9 +29,9 @@ runs=(
 )
 
 # Sources
-rtl=(rtl/orx_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/orx_pkg.sv ] || rtl+=("$file")
+rtl=("$rtl_dir/orx_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/orx_pkg.sv" ] || rtl+=("$file")
 done
 models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"

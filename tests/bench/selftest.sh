@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# selftest.sh  Bench checks seen to fail on broken RTL copies
+# ----------------------------------------------------------------------
+# Each trial copies rtl/ to the build area, breaks one rule there, and runs
+# one bench run on it. The trial passes when that run fails with the
+# expected message. rtl/ itself is never touched.
+set -u
+cd "$(dirname "$0")/../.."
+
+root=build/bench/selftest
+passed=0
+failed=0
+
+# trial NAME RUN_FILTER EXPECTED_MESSAGE PYTHON_EDIT
+trial() {
+  local name=$1 filter=$2 expected=$3 edit=$4
+  local copy=$root/$name
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  cp rtl/*.sv "$copy/rtl/"
+
+  if ! (cd "$copy/rtl" && python3 -c "$edit"); then
+    echo "FAIL  $name: the RTL edit did not apply"
+    failed=$((failed + 1))
+    return
+  fi
+
+  BENCH_RTL=$copy/rtl BENCH_BUILD=$copy bash tests/bench/run.sh "$filter" > "$copy/run.log" 2>&1
+  if grep -q "^FAIL" "$copy/run.log" && grep -q "$expected" "$copy"/*.log; then
+    echo "PASS  $name: caught ($expected)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: the bench did not report '$expected', see $copy/run.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# The core takes a ring reset's cleared BIST toggle as a command
+trial ring_reset_command test=bist "rst_ring_n started a BIST run" '
+import pathlib
+path = pathlib.Path("orx_seq.sv")
+text = path.read_text()
+old = "if (!booting && !ring_in_reset && !bist_busy && bist_sync != bist_seen) begin"
+assert old in text
+path.write_text(text.replace(old, "if (!booting && !bist_busy && bist_sync != bist_seen) begin"))
+'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
