@@ -338,6 +338,19 @@ global_connect
 # ----------------------------------------------------------------------
 # Check by walking each chain back from the compactor
 # ----------------------------------------------------------------------
+# ORX_SCAN_SELF_TEST swaps two scan inputs of chain 2 first, which the walk
+# must report (tests/scan/stitch_self_test.tcl).
+if {[info exists ::env(ORX_SCAN_SELF_TEST)]} {
+  set first  [[$block findInst [lindex $chains(2) 100]] findITerm SCD]
+  set second [[$block findInst [lindex $chains(2) 200]] findITerm SCD]
+  set first_net  [$first getNet]
+  set second_net [$second getNet]
+  $first disconnect
+  $second disconnect
+  $first connect $second_net
+  $second connect $first_net
+}
+
 array set seen {}
 set wire 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {

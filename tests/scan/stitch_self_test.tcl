@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# stitch_self_test.tcl  Scan stitching must catch a broken chain
+# ----------------------------------------------------------------------
+set root [file normalize [file dirname [info script]]/../..]
+set design [expr {[info exists ::env(ORX_SCAN_ODB)] ? $::env(ORX_SCAN_ODB) :
+  "$root/build/flow/results/ihp-sg13g2/orx_chip/base/3_2_place_iop.odb"}]
+set ::env(RESULTS_DIR) $root/build/scan/stitch_self_test
+file mkdir $::env(RESULTS_DIR)
+read_db $design
+
+# Stitched with two scan inputs swapped
+set ::env(ORX_SCAN_SELF_TEST) 1
+proc stitch {} { source $::root/flow/scan_stitch.tcl }
+if {![catch stitch message]} {
+  puts "SCAN STITCH SELF-TEST FAIL: the swapped scan inputs were not reported"
+  exit 1
+}
+if {![string match *FLW-0955* $message]} {
+  puts "SCAN STITCH SELF-TEST FAIL: stopped for another reason: $message"
+  exit 1
+}
+puts "SCAN STITCH SELF-TEST PASS: $message"
