@@ -103,7 +103,7 @@ if {$flop_count < $chain_count} {
   utl::error FLW 951 "Only $flop_count scan flops found."
 }
 
-# A synchronizer stage is a flop of an instance named *sync*; it is a first
+# A synchronizer stage is a flop of an instance named *sync*. It is a first
 # stage unless its D is driven by a flop of the same instance.
 foreach flop $flops {
   set name [lindex $flop 0]
@@ -139,7 +139,7 @@ foreach clock [array names members] {
 # ----------------------------------------------------------------------
 # One path through all groups
 # ----------------------------------------------------------------------
-# Falling-edge groups go first, so that they lead chain 0; each further group
+# Falling-edge groups go first, so that they lead chain 0. Each further group
 # is the one whose centre lies nearest to the end of the path so far.
 lassign [scan_center [$block findInst pad_scan_in_0]] tail_x tail_y
 set path {}
@@ -186,8 +186,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $size
 }
 
-# A chain must not end on a synchronizer's first stage: the nearest flop
-# before the tail on the same clock net that is no first stage moves to the end.
+# A chain must not end on a synchronizer's first stage, so the nearest flop
+# before such a tail on the same clock net moves to the end.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order $chains($chain)
   set tail [lindex $order end]
@@ -251,7 +251,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set capture $clock_of($name)
       if {$inverted($launch) && !$inverted($capture)} {
         # A falling-edge flop hands over to a rising-edge one half a cycle
-        # later; a latch there would open on the capture edge, so none is set.
+        # later. A latch there would open on the capture edge, so none is set.
       } elseif {!$inverted($launch) && $inverted($capture)} {
         utl::error FLW 953 "Chain $chain runs from rising-edge $previous into falling-edge $name."
       } elseif {$launch ne $capture} {
