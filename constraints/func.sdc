@@ -45,11 +45,12 @@ input_budget smp_clk 18.0 2.0 $smp_inputs
 output_budget out_clk 15.0 0.0 $out_ports
 
 # The output registers load only in the core cycle after out_clk rises, so the
-# board's capturing edge comes three core cycles after launch. Hold is checked
-# against the launching edge itself, one core cycle earlier than in use.
+# board's capturing edge comes three core cycles after launch. The bench
+# asserts that phase on every cycle (the output-port phase check).
 set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $out_ports
-# Hold of the same paths, returned to the launching edge.
-set_multicycle_path -hold -start 2 -from [get_clocks core_clk] -to $out_ports
+# Hold of the same paths: data launched one core cycle after out_clk rises is
+# held against that out_clk edge.
+set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $out_ports
 
 # ----------------------------------------------------------------------
 # Register ring
@@ -61,14 +62,23 @@ output_budget ring_clk 50.0 0.0 [get_ports ring_out]
 # Resets, test and status ports on core_clk
 # ----------------------------------------------------------------------
 set core_budget [expr {0.4 * 8.474}]
-input_budget  core_clk $core_budget 0.0 [concat $reset_inputs $test_inputs $scan_inputs]
+input_budget  core_clk $core_budget 0.0 $test_inputs
 output_budget core_clk $core_budget 0.0 $scan_outputs
 
 # Resets are asserted asynchronously and released through two-flop
-# synchronizers in each domain, so only a bound on their delay is kept.
+# synchronizers in each domain, so they have no input delay and only a bound
+# on their delay from the pad is kept.
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 # Hold of the asynchronous resets, see above.
 set_false_path -hold -from $reset_inputs
+
+# scan_in reaches only the scan inputs of the chain heads, which scan_en = 0
+# deselects in this mode; the flops' scan-input check ignores the enable, and
+# the first head captures on the falling edge. The inputs are bounded like
+# the resets.
+set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
+# Hold of the scan inputs, see above.
+set_false_path -hold -from $scan_inputs
 
 # bist_done and bist_fail are static flags read by the host after a run, so
 # they are bounded like the resets and have no output budget: a pad into

@@ -79,6 +79,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 0.05
+export POST_GLOBAL_PLACE_TCL = $(ORX_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(ORX_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
 

@@ -8,6 +8,10 @@ source $::env(ORX_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(ORX_ROOT)/flow/reset_tree.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement

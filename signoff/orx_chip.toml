@@ -53,3 +53,72 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_smp_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "each reset is asserted at once and released through the two-flop reset synchronizer of its domain; rst_core_n also resets the sample domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_smp_n", "rst_ring_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with the shift clock stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_intake.u_smp_reset.stage", "u_core.u_ring_reset_sync.stage"]
+reason = "the reset state of the sample and ring domains reaches the core as a level through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_intake.u_fifo.wr_gray", "u_core.u_intake.u_fifo.rd_gray"]
+reason = "sample FIFO pointers in Gray code, one bit changing per step, through four-flop and two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_intake.u_fifo.g_entry[*].data"]
+reason = "FIFO words are read only behind the synchronized write pointer, so each word is stable for two sample periods before it is read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring.update_toggle", "u_core.u_ring.bist_toggle"]
+reason = "ring update and BIST command toggles, each through a three-flop synchronizer into the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.held"]
+reason = "held settings are copied by the core only after the synchronized update toggle has changed and been checked again four cycles later"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_intake.overflow_flag", "u_core.u_mbist.done", "u_core.u_mbist.fail",
+          "u_core.u_search.best_idx", "u_core.u_seq.block_busy", "u_core.u_seq.block_worst",
+          "u_core.u_seq.cand_worst", "u_core.u_seq.search_busy", "u_core.u_seq.sticky_abort",
+          "u_core.u_seq.sticky_dropped", "u_core.u_seq.sticky_overflow", "u_core.u_seq.sticky_overrun"]
+reason = "status bits, each through its own two-flop synchronizer into ring_clk; a field that changes during a capture may read partly old and partly new, as the interface states"
+
+# ----------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains, lockup latches and the scan_out compactor are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock-tree branch"
+
+# ----------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["pad_out_*/pad", "pad_bist_*/pad", "pad_scan_out_*/pad", "pad_ring_out/pad"]
+reason = "the output pads' Liberty capacitance limits lie below the 10 pF board load, which their delay tables cover"
