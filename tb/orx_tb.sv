@@ -782,6 +782,8 @@ module orx_tb;
   task automatic check_best(input int slot, input int packet);
     logic [55:0] value;
     read_status(value);
+    note($sformatf("%s packet %0d: candidate_cycles %0d, block_cycles %0d", case_name[slot], packet,
+                   candidate_cycles(value), block_cycles(value)));
     check(value[23:8] === best_mem[slot * MAX_PACKETS + packet],
           $sformatf("%s packet %0d: best candidates %04h, expected %04h", case_name[slot], packet,
                     value[23:8], best_mem[slot * MAX_PACKETS + packet]));
@@ -1649,14 +1651,16 @@ module orx_tb;
     ring_poll = 1'b1;
     check(bist_done === 1'b0, "bist_done set after reset");
 
-    // Started mid-search with samples streaming
+    // Started mid-search with samples streaming. Only the samples that the search needs go in
+    // at the port rate, and the trickle after them stays far inside the window, so no overrun
+    // can end the packet ahead of the command.
     note("BIST started during a doppler4 search with samples streaming");
     program_settings(settings_mem[1]);
     rises = search_rises;
     fork
       begin
         push_sample(stim_mem[STIM_LINES], 1'b1);
-        for (int line = 1; line < BLOCK_SAMPLES + SEARCH_EXTRA; line++)
+        for (int line = 1; line < BLOCK_SAMPLES + 20; line++)
           push_sample(stim_mem[STIM_LINES + line], 1'b0);
         while (streaming) begin
           push_filler(1);
@@ -1682,6 +1686,14 @@ module orx_tb;
           $sformatf("status after BIST: done %b fail %b", value[ST_BIST_DONE], value[ST_BIST_FAIL]));
     check(value[ST_DROPPED] === 1'b1, "samples during BIST not flagged as dropped");
     check(value[ST_SEARCH] === 1'b0, "search still busy after BIST");
+    check(value[ST_OVERRUN] === 1'b0 && value[ST_SOP_ABORT] === 1'b0 && value[ST_OVERFLOW] === 1'b0,
+          $sformatf("BIST during a search: overrun %b sop_abort %b fifo_overflow %b, expected the command alone to end the packet",
+                    value[ST_OVERRUN], value[ST_SOP_ABORT], value[ST_OVERFLOW]));
+
+    // The run starts at once: the drain waits for at most one pilot pass of 516 cycles
+    check(bist_cycles < BIST_RUN_CYCLES + 2000,
+          $sformatf("BIST during a search done %0d cycles after the command, more than a run of %0d and a drain",
+                    bist_cycles, BIST_RUN_CYCLES));
     check(bist_done_rises == 1, $sformatf("%0d bist_done rises for one request", bist_done_rises));
 
     // Decoding resumes at the next sop; packet starts never repeat the command
@@ -1828,7 +1840,7 @@ module orx_tb;
     run_packet(0, 0);
 
     // smp_sop while a block is being sent: its words are cut, the next packet decodes
-    note("smp_sop while a search1 block is on the output port");
+    note("smp_sop while a search1 block is on the output port, a second one during the drain");
     program_settings(settings_mem[2]);
     falls  = search_falls;
     starts = blocks_seen;
@@ -1843,8 +1855,15 @@ module orx_tb;
     port_drain();
     while (blocks_seen == starts)
       @(posedge core_clk);
+
+    // A first sop on filler ends the packet. The MRC pass runs on for up to 2,100 cycles, and a
+    // second sop, DRAIN_LINES samples later, falls inside that drain and must give s0.
     fork
-      run_packet(0, 0);
+      begin
+        push_sample({random_next(), random_next(), random_next(), random_next()} & {8{16'h0fff}}, 1'b1);
+        push_filler(DRAIN_LINES);
+        run_packet(0, 0);
+      end
       begin
         int words_at_sop;
         int sops = port_sops;
@@ -1857,6 +1876,9 @@ module orx_tb;
                        words_at_sop, cut_words));
         check(words_at_sop > 100 || cut_words < WORDS_PER_BLOCK,
               $sformatf("search1 block not cut by a sop sent after its word %0d", words_at_sop));
+        check(cut_words < WORDS_PER_BLOCK / 2,
+              $sformatf("search1 block carried %0d words, so the second sop may have come after the drain",
+                        cut_words));
       end
     join
 

@@ -12,6 +12,8 @@ package orx_tb_pkg;
   localparam int CANDIDATE_LIMIT = 21000;
   localparam int BLOCK_LIMIT     = 24000;
   localparam int SEARCH_EXTRA    = 360;
+  localparam int BIST_RUN_CYCLES = 10265;
+  localparam int DRAIN_LINES     = 8;
 
   // Minimum reset lengths, ns
   localparam real CORE_RESET_NS = 160.0;

@@ -46,5 +46,25 @@ assert old in text
 path.write_text(text.replace(old, "if (!booting && !bist_busy && bist_sync != bist_seen) begin"))
 '
 
+# A BIST command during a packet waits for the packet to end
+trial bist_waits_for_packet test=bist "more than a run of" '
+import pathlib
+path = pathlib.Path("orx_seq.sv")
+text = path.read_text()
+old = "      if (in_packet && bist_req) begin"
+assert old in text
+path.write_text(text.replace(old, "      if (1'"'"'b0 && in_packet && bist_req) begin"))
+'
+
+# An sop during the drain is lost, so the packet keeps the first s0
+trial drain_sop_lost test=abort "short packet 0 block 1 word 0: expected" '
+import pathlib
+path = pathlib.Path("orx_seq.sv")
+text = path.read_text()
+old = "            if (sop && !drain_bist) begin"
+assert old in text
+path.write_text(text.replace(old, "            if (1'"'"'b0) begin"))
+'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
