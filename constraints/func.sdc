@@ -62,7 +62,13 @@ output_budget ring_clk 50.0 0.0 [get_ports ring_out]
 # Resets, test and status ports on core_clk
 # ----------------------------------------------------------------------
 set core_budget [expr {0.4 * 8.474}]
-input_budget  core_clk $core_budget 0.0 $test_inputs
+input_budget  core_clk $core_budget 0.0 [concat $test_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+
+# Chain 0 begins with the falling-edge flops, so its scan input is timed
+# against the falling edge.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -clock_fall -max $core_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_in[0]}]
 output_budget core_clk $core_budget 0.0 $scan_outputs
 
 # Resets are asserted asynchronously and released through two-flop
@@ -71,14 +77,6 @@ output_budget core_clk $core_budget 0.0 $scan_outputs
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 # Hold of the asynchronous resets, see above.
 set_false_path -hold -from $reset_inputs
-
-# scan_in reaches only the scan inputs of the chain heads, which scan_en = 0
-# deselects in this mode; the flops' scan-input check ignores the enable, and
-# the first head captures on the falling edge. The inputs are bounded like
-# the resets.
-set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
-# Hold of the scan inputs, see above.
-set_false_path -hold -from $scan_inputs
 
 # bist_done and bist_fail are static flags read by the host after a run, so
 # they are bounded like the resets and have no output budget: a pad into

@@ -84,23 +84,26 @@ foreach {root_name pins} $roots {
       set half [expr {[llength $sorted] / 2}]
       lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
-    set cell [expr {$level == 0 ? "sg13g2_buf_4" : ($level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : ($level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]]
     set index 0
     foreach group $done {
-      set group_pins {}
+      set name "reset_tree_${tree_count}_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set sx 0.0
       set sy 0.0
       foreach load $group {
         lassign $load inst mterm x y
-        lappend group_pins [get_pins [$inst getName]/[$mterm getName]]
+        set iterm [$inst getITerm $mterm]
+        $iterm disconnect
+        $iterm connect $net
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
       }
-      set x [expr {$sx / [llength $group] / $dbu}]
-      set y [expr {$sy / [llength $group] / $dbu}]
-      set name "reset_tree_${tree_count}_${level}_$index"
-      insert_buffer -buffer_cell $cell -net $root_name -load_pins $group_pins \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+      $buffer setPlacementStatus PLACED
       incr index
     }
     incr level
@@ -108,6 +111,7 @@ foreach {root_name pins} $roots {
   utl::report "Tree on $root_name: $pins reset or scan enable pins, [llength $old] old buffers removed, $level levels"
   incr tree_count
 }
+global_connect
 if {$tree_count == 0} {
   utl::error FLW 930 "No reset or scan enable net with 64 or more pins was found."
 }
