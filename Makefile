@@ -47,3 +47,108 @@ count:
 	mkdir -p $(BUILD)/count
 	yosys -q -l $(BUILD)/count/$(UNIT).log -p "read_liberty -lib $(LIB); read_liberty -lib $(SRAM_LIB); read_slang $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') --top $(UNIT); synth -top $(UNIT) -flatten -booth; chformal -remove; dfflibmap -liberty $(LIB); abc -liberty $(LIB); opt_clean; stat -liberty $(LIB)"
 	grep -E "cells$$|Chip area" $(BUILD)/count/$(UNIT).log | tail -2
+
+# ----------------------------------------------------------------------
+# Layout to GDS and sign-off
+# ----------------------------------------------------------------------
+RESULTS     := $(BUILD)/flow/results/ihp-sg13g2/orx_chip/base
+FINAL_ODB   := $(RESULTS)/6_final.odb
+FINAL_GDS   := $(RESULTS)/6_final.gds
+SEALED_GDS  := $(RESULTS)/6_final_sealed.gds
+SIGNOFF_RUN := $(BUILD)/signoff/orx_chip
+KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+OPENROAD    := openroad -no_init -no_splash -exit
+
+.PHONY: layout gds signoff signoff-run own-checks own-checks-bad handoff \
+  scan-flush scan-flush-bad stitch-bad xcheck xcheck-bad bist-netlist \
+  check-layout check-layout-bad check-ir-em check-ir-em-bad check-skew check-skew-bad \
+  check-utilization check-utilization-bad
+
+layout:
+	$(MAKE) -f flow/Makefile.inc place cts route finish THREADS=$(THREADS)
+
+gds:
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=$(FINAL_GDS) -rd output=$(SEALED_GDS)
+
+signoff: layout gds signoff-run own-checks own-checks-bad handoff
+
+signoff-run:
+	signoff run $(CONFIG) --out $(SIGNOFF_RUN) -j $(THREADS)
+
+own-checks: scan-flush xcheck bist-netlist check-layout
+own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad
+
+# ----------------------------------------------------------------------
+# Netlist simulations on the final database
+# ----------------------------------------------------------------------
+scan-flush:
+	bash scripts/scan_flush.sh $(FINAL_ODB) $(RESULTS)/scan_chains.txt
+
+scan-flush-bad:
+	bash scripts/scan_flush.sh --self-test $(FINAL_ODB) $(RESULTS)/scan_chains.txt
+
+stitch-bad:
+	$(OPENROAD) tests/scan/stitch_self_test.tcl
+
+xcheck:
+	bash scripts/xcheck.sh rtl
+	bash scripts/xcheck.sh $(FINAL_ODB)
+
+xcheck-bad:
+	bash scripts/xcheck.sh --self-test $(FINAL_ODB)
+
+bist-netlist:
+	bash scripts/bist_netlist.sh $(FINAL_ODB)
+
+# ----------------------------------------------------------------------
+# Layout checks after sign-off
+# ----------------------------------------------------------------------
+LAYOUTCHK := $(BUILD)/layoutchk
+CORNER    ?= slow
+
+check-layout: check-ir-em check-skew check-utilization
+check-layout-bad: check-ir-em-bad check-skew-bad check-utilization-bad
+
+check-ir-em:
+	python3 scripts/check_ir_em.py --run $(SIGNOFF_RUN)
+
+check-ir-em-bad:
+	python3 scripts/check_ir_em.py --run $(SIGNOFF_RUN) --selftest --work $(LAYOUTCHK)/selftest_ir
+
+check-skew:
+	for corner in slow typ fast; do \
+	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_skew.tcl || exit 1; done
+
+check-skew-bad:
+	ORX_CORNER=$(CORNER) ORX_ODB=$(FINAL_ODB) ORX_SELFTEST=1 $(OPENROAD) scripts/check_skew.tcl
+
+check-utilization:
+	ORX_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_utilization.tcl
+
+check-utilization-bad:
+	mkdir -p $(LAYOUTCHK)/selftest_util
+	sed 's/and it is 53%/and it lies between 1% and 99%/' doc/specification.rst > $(LAYOUTCHK)/selftest_util/wide.rst
+	sed 's/and it is 53%/and it lies between 1% and 2%/' doc/specification.rst > $(LAYOUTCHK)/selftest_util/missed.rst
+	sed 's/^Utilization is/Occupancy is/' doc/specification.rst > $(LAYOUTCHK)/selftest_util/none.rst
+	echo 'read_db $(FINAL_ODB); foreach inst [[ord::get_db_block] getInsts] { \
+	  if {[[$$inst getMaster] getType] eq "CORE"} { $$inst setPlacementStatus NONE; break } }; \
+	  write_db $(LAYOUTCHK)/selftest_util/unplaced.odb' > $(LAYOUTCHK)/selftest_util/unplace.tcl
+	$(OPENROAD) $(LAYOUTCHK)/selftest_util/unplace.tcl
+	ORX_ODB=$(FINAL_ODB) ORX_SPEC=$(LAYOUTCHK)/selftest_util/wide.rst $(OPENROAD) scripts/check_utilization.tcl
+	! ORX_ODB=$(FINAL_ODB) ORX_SPEC=$(LAYOUTCHK)/selftest_util/missed.rst $(OPENROAD) scripts/check_utilization.tcl
+	! ORX_ODB=$(FINAL_ODB) ORX_SPEC=$(LAYOUTCHK)/selftest_util/none.rst $(OPENROAD) scripts/check_utilization.tcl
+	! ORX_ODB=$(LAYOUTCHK)/selftest_util/unplaced.odb ORX_SPEC=$(LAYOUTCHK)/selftest_util/wide.rst \
+	  $(OPENROAD) scripts/check_utilization.tcl
+	@echo "check_utilization rejects a missed band, a missing figure and an unplaced cell"
+
+# ----------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+# ----------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(SEALED_GDS) $(HANDOFF)/orx_chip.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff.tcl || exit 1; done

@@ -8,7 +8,6 @@ source $orx_root/constraints/func.sdc
 # scan data paths get hold repair; the sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en switches with the 40 ns shift clock, so the flow gives its tree three
-# core periods, as the shift mode does, rather than one.
-set_multicycle_path -setup 3 -from [get_ports scan_en]
-set_multicycle_path -hold 2 -from [get_ports scan_en]
+# scan_en switches only between shift and capture, and its timing is judged in
+# the shift mode at 40 ns; the flow gives it a balanced tree and no repair.
+set_false_path -from [get_ports scan_en]
