@@ -19,7 +19,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Testbench and unit tests

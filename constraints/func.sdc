@@ -50,7 +50,7 @@ output_budget out_clk 15.0 0.0 $out_ports
 set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $out_ports
 # Hold of the same paths: data launched one core cycle after out_clk rises is
 # held against that out_clk edge.
-set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $out_ports
+set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $out_ports
 
 # ----------------------------------------------------------------------
 # Register ring

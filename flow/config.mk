@@ -99,7 +99,7 @@ export POST_CTS_TCL      = $(ORX_FLOW)/cts_repair.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/macro_antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/pre_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ----------------------------------------------------------------------

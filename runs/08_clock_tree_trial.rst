@@ -45,7 +45,7 @@ Setup, core_clk                                 -0.14       u_search.square_real
 
 3. The output hold check compared data launched on the edge where ``out_clk`` rises with that
    same edge. The output registers load one core cycle later, which the bench asserts in every
-   cycle, so the hold multicycle is now one core cycle (``-hold -start 1``). With the pad delay
+   cycle, so the hold check now compares data launched one core cycle after that edge with it (``-hold -start 3``). With the pad delay
    into 10 pF on both the clock and the data, the same path then has about 6.8 ns of hold slack.
 
 The synthesis and placement of run 8 are those of run 7, so the setup figures of the core clock

@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------
+# pre_route.tcl  Port pins and SRAM diodes before global routing
+# ----------------------------------------------------------------------
+# place_io_terminals gives each signal port the pad cell's pin shape beside
+# the bond pad's, and the router takes one pin a port (DRT-0302), so only the
+# bond pad's pin, the largest, is kept.
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2 || [$bterm getSigType] ne "SIGNAL"} continue
+  set sized {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend sized [list [expr {double([$box dx]) * [$box dy]}] $pin]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $sized] 1 end] {
+    odb::dbBPin_destroy [lindex $entry 1]
+    incr removed
+  }
+}
+utl::report "Port pins: $removed pad cell pin shapes removed, bond pad pins kept"
+
+source $::env(ORX_ROOT)/flow/macro_antenna.tcl
