@@ -88,7 +88,8 @@ scan-flush-bad:
 	bash scripts/scan_flush.sh --self-test $(FINAL_ODB) $(RESULTS)/scan_chains.txt
 
 stitch-bad:
-	$(OPENROAD) tests/scan/stitch_self_test.tcl
+	ORX_SCAN_CASE=swap $(OPENROAD) tests/scan/stitch_self_test.tcl
+	ORX_SCAN_CASE=split $(OPENROAD) tests/scan/stitch_self_test.tcl
 
 xcheck:
 	bash scripts/xcheck.sh rtl

@@ -87,6 +87,7 @@ proc scan_nearest_path {points x y} {
 set flops {}
 array set clock_of {}
 array set first_stage {}
+array set next_stage {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
@@ -121,6 +122,8 @@ foreach flop $flops {
   }
   if {[string first "$scope." $source] != 0 || ![info exists clock_of($source)]} {
     set first_stage($name) 1
+  } else {
+    set next_stage($source) $name
   }
 }
 
@@ -174,11 +177,62 @@ while {[llength $remaining]} {
   set remaining [lsearch -all -inline -not -exact $remaining $best]
 }
 
+# A synchronizer stage may feed only its next stage, so every synchronizer
+# is shifted in one piece, in stage order, where its first stage lies.
+array set point_of {}
+array set later_stage {}
+foreach point $path {
+  set point_of([lindex $point 0]) $point
+}
+foreach {stage next} [array get next_stage] {
+  set later_stage($next) 1
+}
+array set sync_next [array get next_stage]
+
+# ORX_SCAN_SELF_TEST=split leaves the synchronizers where the path put them,
+# which the walk below must report.
+if {[info exists ::env(ORX_SCAN_SELF_TEST)] && $::env(ORX_SCAN_SELF_TEST) eq "split"} {
+  array unset next_stage
+  array unset later_stage
+}
+set ordered {}
+foreach point $path {
+  set name [lindex $point 0]
+  if {[info exists later_stage($name)]} continue
+  lappend ordered $point
+  while {[info exists next_stage($name)]} {
+    set name $next_stage($name)
+    lappend ordered $point_of($name)
+  }
+}
+if {[llength $ordered] != $flop_count} {
+  utl::error FLW 960 "Synchronizer ordering kept [llength $ordered] of $flop_count flops."
+}
+
 # ----------------------------------------------------------------------
 # Eight chains cut from the path
 # ----------------------------------------------------------------------
+# A cut inside a synchronizer moves it whole behind the cut, and the flops
+# that followed it take its place ahead of the cut.
 set quotient  [expr {$flop_count / $chain_count}]
 set remainder [expr {$flop_count % $chain_count}]
+set cut 0
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+  incr cut [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
+  set before [lindex $ordered [expr {$cut - 1}] 0]
+  if {![info exists next_stage($before)]} continue
+  set first [expr {$cut - 1}]
+  while {$first > 0 && [info exists later_stage([lindex $ordered $first 0])]} { incr first -1 }
+  set last [expr {$cut - 1}]
+  while {[info exists next_stage([lindex $ordered $last 0])]} { incr last }
+  set block   [lrange $ordered $first $last]
+  set filler  [lrange $ordered [expr {$last + 1}] [expr {$last + $cut - $first}]]
+  set ordered [concat [lrange $ordered 0 [expr {$first - 1}]] $filler $block \
+    [lrange $ordered [expr {$last + $cut - $first + 1}] end]]
+  utl::report "Scan cut $chain: synchronizer [lindex $block 0 0] moved behind the cut"
+}
+set path $ordered
+
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set size [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
@@ -338,9 +392,9 @@ global_connect
 # ----------------------------------------------------------------------
 # Check by walking each chain back from the compactor
 # ----------------------------------------------------------------------
-# ORX_SCAN_SELF_TEST swaps two scan inputs of chain 2 first, which the walk
+# ORX_SCAN_SELF_TEST=swap swaps two scan inputs of chain 2 first, which the walk
 # must report (tests/scan/stitch_self_test.tcl).
-if {[info exists ::env(ORX_SCAN_SELF_TEST)]} {
+if {[info exists ::env(ORX_SCAN_SELF_TEST)] && $::env(ORX_SCAN_SELF_TEST) eq "swap"} {
   set first  [[$block findInst [lindex $chains(2) 100]] findITerm SCD]
   set second [[$block findInst [lindex $chains(2) 200]] findITerm SCD]
   set first_net  [$first getNet]
@@ -360,6 +414,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [scan_center $merge] load_x load_y
   set length($chain) 0
   set walked {}
+  set downstream ""
   while 1 {
     set driver [scan_driver $net]
     if {$driver eq ""} {
@@ -380,12 +435,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$length($chain) == 0 && [info exists first_stage($name)]} {
         utl::error FLW 957 "Chain $chain ends on synchronizer first stage $name."
       }
+      if {[info exists sync_next($name)] && $downstream ne $sync_next($name)} {
+        utl::error FLW 961 "Synchronizer stage $name shifts into $downstream, not its next stage."
+      }
       incr length($chain)
       set walked [linsert $walked 0 [expr {$inverted($clock_of($name)) ? "fall:$name" : $name}]]
       set net [[$inst findITerm SCD] getNet]
+      set downstream $name
     } elseif {$master eq "sg13g2_dllrq_1"} {
       set walked [linsert $walked 0 "latch:$name"]
       set net [[$inst findITerm D] getNet]
+      set downstream $name
     } elseif {$name eq "pad_scan_in_$chain"} {
       break
     } else {

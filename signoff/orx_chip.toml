@@ -5,10 +5,13 @@ include = "signoff/orx_chip.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/orx_chip/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/orx_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/orx_chip/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/orx_chip/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/orx_chip/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/orx_chip/$variant/6_final_sealed.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -8,14 +8,17 @@ set ::env(RESULTS_DIR) $root/build/scan/stitch_self_test
 file mkdir $::env(RESULTS_DIR)
 read_db $design
 
-# Stitched with two scan inputs swapped
-set ::env(ORX_SCAN_SELF_TEST) 1
+# Stitched with two scan inputs swapped (swap) or with the synchronizers
+# left where the path put them (split)
+set case [expr {[info exists ::env(ORX_SCAN_CASE)] ? $::env(ORX_SCAN_CASE) : "swap"}]
+array set expected {swap FLW-0955 split FLW-0961}
+set ::env(ORX_SCAN_SELF_TEST) $case
 proc stitch {} { source $::root/flow/scan_stitch.tcl }
 if {![catch stitch message]} {
-  puts "SCAN STITCH SELF-TEST FAIL: the swapped scan inputs were not reported"
+  puts "SCAN STITCH SELF-TEST FAIL: the $case case was not reported"
   exit 1
 }
-if {![string match *FLW-0955* $message]} {
+if {![string match *$expected($case)* $message]} {
   puts "SCAN STITCH SELF-TEST FAIL: stopped for another reason: $message"
   exit 1
 }
