@@ -51,7 +51,8 @@ count:
 # ----------------------------------------------------------------------
 # Layout to GDS and sign-off
 # ----------------------------------------------------------------------
-RESULTS     := $(BUILD)/flow/results/ihp-sg13g2/orx_chip/base
+VARIANT     ?= base
+RESULTS     := $(BUILD)/flow/results/ihp-sg13g2/orx_chip/$(VARIANT)
 FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_GDS   := $(RESULTS)/6_final.gds
 SEALED_GDS  := $(RESULTS)/6_final_sealed.gds
@@ -65,7 +66,7 @@ OPENROAD    := openroad -no_init -no_splash -exit
   check-utilization check-utilization-bad
 
 layout:
-	$(MAKE) -f flow/Makefile.inc place cts route finish THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile.inc place cts route finish THREADS=$(THREADS) FLOW_VARIANT=$(VARIANT)
 
 gds:
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=$(FINAL_GDS) -rd output=$(SEALED_GDS)
@@ -73,7 +74,7 @@ gds:
 signoff: layout gds signoff-run own-checks own-checks-bad handoff
 
 signoff-run:
-	signoff run $(CONFIG) --out $(SIGNOFF_RUN) -j $(THREADS)
+	signoff run $(CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_RUN) -j $(THREADS)
 
 own-checks: scan-flush xcheck bist-netlist check-layout
 own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad
