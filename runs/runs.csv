@@ -7,3 +7,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 06_mrc_stage_split,3_place,-0.88,-5.19,-0.36,,,2818253
 07_ci_configuration,3_place,-0.16,-0.88,-0.28,,,2809722
 08_clock_tree_trial,4_cts,-1.259,-30.0,-6.155,,,
+09_first_global_route,5_1_grt,-0.127,-0.468,0.049,6100,,
