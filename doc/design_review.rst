@@ -81,8 +81,10 @@ checks marked as not yet run have not been made on the design as built.
        BIST. ``orx_bank`` holds both enables at 0 around every ``A_BIST_EN`` change. Decoding
        resumes at the next sop, and a core reset during BIST is specified.
      - ``+test=bist`` on the RTL, started mid-search with samples streaming, then a packet
-       decoded, and ``rst_core_n`` at four points of a run. The run on the final netlist is not
-       yet made.
+       decoded, and ``rst_core_n`` at four points of a run. ``scripts/bist_netlist.sh`` starts a
+       run over the ring on a netlist and reads ``bist_done`` and ``bist_fail`` at the pads, once
+       clean and once with a stuck bit in one macro's model, which must fail. It passes on the
+       RTL, the synthesized netlist and the placed database; the final netlist is not yet made.
    * - R8
      - A count change from 16 to 4 at candidate 9 moved that candidate to +5%, outside the
        window, and after a core-only reset the core used defaults while the ring read back the
@@ -97,10 +99,13 @@ checks marked as not yet run have not been made on the design as built.
      - Static timing also checked a launch one core cycle before the next ``out_clk`` edge,
        8.474 - 15 - 0.25 = -6.8 ns.
      - Medium
-     - Multicycle of 3 (setup) and 2 (hold) from the output registers, with its reason, and the
+     - Multicycle of 3 (setup) and 3 (hold) from the output registers, with its reason, and the
        load phase taken from the divider count.
      - The port assertion of the testbench, active in every run, including the core reset and
-       the first words after it. Sign-off timing of ``out_*`` in func, not yet run.
+       the first words after it. With propagated clocks (run 8) the hold check compared the
+       launch with the ``out_clk`` edge of the same cycle (-1.69 ns); it now takes the edge one
+       core cycle before the launch, which the assertion covers. Sign-off timing of ``out_*`` in
+       func is not yet run.
    * - R10
      - At a 2,650 um die the pads left 15 um per side for the core ring, and with rings under
        5 um the drop was 21.8 to 22.8 mV against 19.2 mV.
@@ -108,17 +113,20 @@ checks marked as not yet run have not been made on the design as built.
      - Utilization over the whole core. The die is the larger of the core plus
        2 x (320 um + ring band) and the 2,640 um pad limit. Rings of about 10 um per net and a
        mesh of 10 um straps at 75 um pitch.
-     - Sign-off power grid and IR check fed only at the 12 core pad pins, the current-density
-       check at 1.25 times the workload power, DRC of the ring against the pads, not yet run.
-       The die is now about 2,978 um (section 9 of the Hennebont-ORX Specification).
+     - Sign-off power grid and IR check fed only at the 12 core pad pins, and
+       ``scripts/check_ir_em.py`` on its current files for drop and current density at 1.25
+       times the workload power (self-test on doctored files passes); DRC of the ring against
+       the pads. None has run on the chip yet. The die is now about 2,978 um (section 9 of the
+       Hennebont-ORX Specification).
    * - R11
      - The ``A_BIST_*`` inputs add another 1,400 inputs with the same hold needs at 118 MHz,
        about 3,000 more delay cells (9% of the area).
      - Medium
      - The BIST inputs are launched from falling-edge registers in ``orx_bank``.
-     - Minimum-delay reports to ``*/A_BIST_*`` and ``*/A_*`` at slow and fast after the clock
-       tree, and the count of hold cells in the run records, not yet run (the flow runs stop
-       at placement).
+     - Minimum-delay reports after the clock tree of run 10 (placement parasitics): the worst
+       ``A_BIST_*`` hold slack is +5.54 ns at slow and +4.41 ns at fast, and the worst
+       functional input (``u_raw1`` ``A_DIN[18]``) +0.56 ns and +0.13 ns. The flow inserted 880
+       hold cells in run 10 (425 in run 9), against the budget of about 3,000.
 
 A second review of the specified design found the four cases S1 to S4 listed below.
 
