@@ -191,6 +191,13 @@ flow runs with the specification.
    * - Ring reset and the toggles
      - Fixed in the RTL: a ring reset is seen by the core ahead of the cleared toggles and
        starts no BIST run; the core copies the default settings after it.
-     - ``+test=bist`` checks a ring reset after four commands, with the toggle at 0, and
-       passes. The case of a ring reset after an odd number of commands is not yet in the
-       testbench.
+     - ``+test=bist`` checks a ring reset after three commands, with the toggle at 1, and
+       passes; a copy of the RTL that takes the cleared toggle as a command fails it
+       (``tests/bench/selftest.sh``).
+   * - Macros flush with the core edges
+     - With every macro flush with its core edge, the only way past a macro stack was the
+       central spine, and global routing of run 10 left 4,283 overflowed edges, all in cells of
+       zero capacity over the macros and in the pad ring. The macros now stand 40 um from the
+       core edges, which leaves a routing channel at the outer end of every row.
+     - Global routing of run 11, ``runs/10_macro_edge_channels.rst``; the floorplan check holds
+       the 40 um gap.

@@ -479,10 +479,12 @@ pads apart. The die is therefore about 2,978 um square (flow run 3 in
 9.1 Macro rows
 ~~~~~~~~~~~~~~
 
-The macros stand in five rows of two, one flush with the west edge of the core and one flush
-with the east edge. This leaves a central spine of 2,266 - 2 x 784.48 = 697 um. Pin edges face
+The macros stand in five rows of two, one 40 um from the west edge of the core and one 40 um from
+the east edge. This leaves a central spine of 2,266 - 2 x (784.48 + 40) = 617 um. Pin edges face
 logic channels, and every bank that a lane uses faces that lane's channel, so no bus crosses a
-macro. The rows are listed from north to south.
+macro. The 40 um routing channels at the outer ends of the rows carry the nets that pass a macro
+stack near the core edge, and the nets of the pads that face a macro. The rows are listed from
+north to south.
 
 =====  ==================  ===========  ===========  ===================================================
 Row    West, east          Orientation  Pins face    Channel served

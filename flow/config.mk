@@ -60,6 +60,7 @@ export ORX_PAD_DEPTH   = 320
 export ORX_RING_BAND   = 35
 export ORX_PAD_SPAN    = 2640
 export ORX_KEEPOUT     = 0.15
+export ORX_MACRO_EDGE  = 40
 
 export PRE_FLOORPLAN_TCL   = $(ORX_FLOW)/size.tcl
 export FOOTPRINT_TCL       = $(ORX_FLOW)/pads.tcl

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
 # macros.tcl  SRAM rows, halos and the south-west keep-out
 # ----------------------------------------------------------------------
-# Five rows of two, listed north to south: west macro flush with the west core
-# edge, east macro flush with the east one. R0 puts the pins on the south edge,
-# MX on the north edge, so that each row faces its logic channel.
+# Five rows of two, listed north to south: west macro near the west core edge,
+# east macro near the east one. R0 puts the pins on the south edge, MX on the
+# north edge, so that each row faces its logic channel.
 set rows {
   raw0 spec0 R0
   raw1 spec1 MX
@@ -59,11 +59,17 @@ lappend row_y [expr {$y0 + [snap [expr {[lindex $row_y 1] - $y0 - $channel - $ma
 lappend row_y [expr {[lindex $row_y 2] - $macro_height}]
 lappend row_y $bottom
 
-set east_x [expr {$x1 - $macro_width}]
+# A routing channel between each macro and the core edge lets nets between
+# channels pass the macro stacks at their outer ends and reach the pads that
+# face the macros; with the macros flush, such nets overflowed into the pad
+# ring (run 10).
+set edge [snap $::env(ORX_MACRO_EDGE) $site_width up]
+set west_x [expr {$x0 + $edge}]
+set east_x [expr {$x0 + [snap [expr {$x1 - $x0 - $edge - $macro_width}] $site_width down]}]
 set index 0
 foreach {west east orient} $rows {
   set y [lindex $row_y $index]
-  foreach {bank x} [list $west $x0 $east $east_x] {
+  foreach {bank x} [list $west $west_x $east $east_x] {
     set inst [dict get $sram_of $bank]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

@@ -38,6 +38,7 @@ foreach {name allowed} {MIN_ROUTING_LAYER {Metal1 Metal2} MAX_ROUTING_LAYER {Met
 }
 set target [dict get $settings ORX_UTILIZATION]
 set keepout_share [dict get $settings ORX_KEEPOUT]
+set macro_edge [dict get $settings ORX_MACRO_EDGE]
 
 # ----------------------------------------------------------------------
 # Utilization over the whole core
@@ -204,8 +205,14 @@ if {[dict size $by_bank] != 10} {
     set west_box [[dict get $by_bank $west] getBBox]
     set east_box [[dict get $by_bank $east] getBBox]
     set problems {}
-    if {abs([um [$west_box xMin]] - $core_x0) > 0.01} { lappend problems "$west not on the west core edge" }
-    if {abs([um [$east_box xMax]] - $core_x1) > 0.01} { lappend problems "$east not on the east core edge" }
+    set west_gap [expr {[um [$west_box xMin]] - $core_x0}]
+    set east_gap [expr {$core_x1 - [um [$east_box xMax]]}]
+    if {$west_gap < $macro_edge - 0.01 || $west_gap > $macro_edge + 0.5} {
+      lappend problems [format "%s %.2f um from the west core edge, not %s" $west $west_gap $macro_edge]
+    }
+    if {$east_gap < $macro_edge - 0.01 || $east_gap > $macro_edge + 0.5} {
+      lappend problems [format "%s %.2f um from the east core edge, not %s" $east $east_gap $macro_edge]
+    }
     if {[$west_box yMin] != [$east_box yMin]} { lappend problems "$west and $east at different heights" }
     if {[um [$west_box yMax]] > $previous_bottom + 0.01} { lappend problems "row out of order" }
     set previous_bottom [um [$west_box yMin]]
