@@ -18,7 +18,7 @@ Cause
 -----
 
 Global routing again failed to remove its overflow. A separate global route of the tree database
-with five congestion iterations (``build/lead`` probe, four threads, 23 s) showed that the chip is
+with five congestion iterations (a separate OpenROAD session, four threads, 23 s) showed that the chip is
 far from full, and that the overflow is confined to a few nets:
 
 ::
