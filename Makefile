@@ -65,8 +65,13 @@ OPENROAD    := openroad -no_init -no_splash -exit
   check-layout check-layout-bad check-ir-em check-ir-em-bad check-skew check-skew-bad \
   check-utilization check-utilization-bad
 
+# Detailed routing takes most of the run, so it gets more threads. Results
+# repeat exactly only at the same counts.
+ROUTE_THREADS ?= 12
+
 layout:
-	$(MAKE) -f flow/Makefile.inc place cts route finish THREADS=$(THREADS) FLOW_VARIANT=$(VARIANT)
+	$(MAKE) -f flow/Makefile.inc place cts grt THREADS=$(THREADS) FLOW_VARIANT=$(VARIANT)
+	$(MAKE) -f flow/Makefile.inc route finish THREADS=$(ROUTE_THREADS) FLOW_VARIANT=$(VARIANT)
 
 gds:
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=$(FINAL_GDS) -rd output=$(SEALED_GDS)
