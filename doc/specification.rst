@@ -480,7 +480,7 @@ pads apart. The die is therefore about 2,978 um square (flow run 3 in
 ~~~~~~~~~~~~~~
 
 The macros stand in five rows of two, one 40 um from the west edge of the core and one 40 um from
-the east edge. This leaves a central spine of 2,266 - 2 x (784.48 + 40) = 617 um. Pin edges face
+the east edge. This leaves a central spine of about 2,266 - 2 x (784.48 + 40) = 617 um (612 um as placed). Pin edges face
 logic channels, and every bank that a lane uses faces that lane's channel, so no bus crosses a
 macro. The 40 um routing channels at the outer ends of the rows carry the nets that pass a macro
 stack near the core edge, and the nets of the pads that face a macro. The rows are listed from

@@ -44,6 +44,6 @@ Fix
 
 The macros now stand 40 um from the west and east core edges (``ORX_MACRO_EDGE`` in
 ``flow/config.mk``), which leaves a routing channel at the outer end of every row for these nets
-and for the pads that face a macro. The spine narrows from 697 um to 617 um. The floorplan check
+and for the pads that face a macro. The spine narrows from 697 um to 612 um. The floorplan check
 holds the gap, and the specification (section 9.1) and the review table state it. Run 11 is the
 same flow on this floorplan.

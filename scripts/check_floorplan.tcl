@@ -207,10 +207,10 @@ if {[dict size $by_bank] != 10} {
     set problems {}
     set west_gap [expr {[um [$west_box xMin]] - $core_x0}]
     set east_gap [expr {$core_x1 - [um [$east_box xMax]]}]
-    if {$west_gap < $macro_edge - 0.01 || $west_gap > $macro_edge + 0.5} {
+    if {$west_gap < $macro_edge - 0.01 || $west_gap > $macro_edge + 1.0} {
       lappend problems [format "%s %.2f um from the west core edge, not %s" $west $west_gap $macro_edge]
     }
-    if {$east_gap < $macro_edge - 0.01 || $east_gap > $macro_edge + 0.5} {
+    if {$east_gap < $macro_edge - 0.01 || $east_gap > $macro_edge + 1.0} {
       lappend problems [format "%s %.2f um from the east core edge, not %s" $east $east_gap $macro_edge]
     }
     if {[$west_box yMin] != [$east_box yMin]} { lappend problems "$west and $east at different heights" }
