@@ -21,4 +21,20 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "Port pins: $removed pad cell pin shapes removed, bond pad pins kept"
 
+# Nothing is routed outside the pads: the empty margin of seal ring and bond
+# pads would otherwise serve as a track around the macro stacks (run 11).
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set margin [expr {($::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)) * $dbu}]
+set width [$die xMax]
+set height [$die yMax]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set layer [$tech findLayer $name]
+  odb::dbObstruction_create $block $layer 0 0 $margin $height
+  odb::dbObstruction_create $block $layer [expr {$width - $margin}] 0 $width $height
+  odb::dbObstruction_create $block $layer 0 0 $width $margin
+  odb::dbObstruction_create $block $layer 0 [expr {$height - $margin}] $width $height
+}
+
 source $::env(ORX_ROOT)/flow/macro_antenna.tcl
