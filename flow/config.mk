@@ -105,7 +105,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # About a hundred nets between the channels find no way past the macro stacks
 # within the router's search (runs 9 to 11), so global routing keeps their
 # overflow and leaves them to detailed routing until the floorplan is revised.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
 
 # ----------------------------------------------------------------------
 # Finish

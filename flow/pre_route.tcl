@@ -21,6 +21,10 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "Port pins: $removed pad cell pin shapes removed, bond pad pins kept"
 
+# The flow reads the layer adjustments only at the floorplan, so they are set
+# again here from the routing script.
+source $::env(FASTROUTE_TCL)
+
 # Nothing is routed outside the pads: the empty margin of seal ring and bond
 # pads would otherwise serve as a track around the macro stacks (run 11).
 set tech [[ord::get_db] getTech]
