@@ -2,7 +2,10 @@ Global routing around the macro stacks: run 10
 ==============================================
 
 Run 10 repeated run 9 with the synchronizer-aware stitching and the global-routing adjustments
-lowered to 0.35, 0.3, 0.1 and 0.1 on Metal2 to Metal5 (commits after 054d182, eight threads).
+lowered to 0.35, 0.3, 0.1 and 0.1 on Metal2 to Metal5 (commits after 054d182, eight threads). The
+flow reads the adjustments only at the floorplan, which run 10 took from run 9, so its own global
+routing still ran with 0.65, 0.5, 0.15 and 0.15 (found later; the adjustments are now set again
+before routing). The separate global route below read the lowered ones.
 Placement and the clock tree closed as in run 9, and the sign-off checks of structure,
 equivalence, size and crossings passed on the tree database (12 of 12 crossings).
 
