@@ -19,7 +19,7 @@ The design is **not signed off**, and the RTL is frozen (see below). The RTL, it
 reference model are complete, the scan chains are stitched, and the chip runs through the clock tree
 with timing met. Global routing leaves about a hundred nets that find no way past the macro stacks,
 so routing, GDS and the whole `signoff` run are open. Figures name the run and the commit that made
-them; runs 9 to 11 were made from commits fbe30a1 to 2f7e2c1 of this checkout's history, with the RTL
+them; runs 9 to 11 were made from commits fbe30a1 to 4ddf58f, with the RTL
 unchanged since commit 82896fa.
 
 | Target | Specification | Measured | Source |
