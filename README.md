@@ -9,9 +9,9 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Placed chip](runs/placed.png)
 
-The placed chip is shown above (run 07): five rows of two SRAM macros along the west and east core
-edges, the logic channels between them, the empty south-west keep-out and the pad ring. Since run 11
-the macros stand 40 um from the core edges.
+The placed chip is shown above (run 11): five rows of two SRAM macros 40 um from the west and east
+core edges, the logic channels between them and the central spine, the empty south-west keep-out
+and the pad ring.
 
 ## Status
 
