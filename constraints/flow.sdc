@@ -9,5 +9,6 @@ source $orx_root/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan_en switches only between shift and capture, and its timing is judged in
-# the shift mode at 40 ns; the flow gives it a balanced tree and no repair.
-set_false_path -from [get_ports scan_en]
+# the shift mode, where 24 ns of the 40 ns period are left after its 16 ns
+# input delay; the flow holds it to that bound, not to a core-clock crossing.
+set_max_delay 24.0 -from [get_ports scan_en]
