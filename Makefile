@@ -57,10 +57,9 @@ FINAL_ODB   := $(RESULTS)/6_final.odb
 FINAL_GDS   := $(RESULTS)/6_final.gds
 SEALED_GDS  := $(RESULTS)/6_final_sealed.gds
 SIGNOFF_RUN := $(BUILD)/signoff/orx_chip
-KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: layout gds signoff signoff-run own-checks own-checks-bad handoff \
+.PHONY: layout gds check-gds-finish signoff signoff-run own-checks own-checks-bad handoff \
   scan-flush scan-flush-bad stitch-bad xcheck xcheck-bad bist-netlist \
   check-layout check-layout-bad check-ir-em check-ir-em-bad check-skew check-skew-bad \
   check-utilization check-utilization-bad
@@ -74,7 +73,10 @@ layout:
 	$(MAKE) -f flow/Makefile.inc route finish THREADS=$(ROUTE_THREADS) FLOW_VARIANT=$(VARIANT)
 
 gds:
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds_finish.py -rd input=$(FINAL_GDS) -rd output=$(SEALED_GDS)
+	THREADS=$(THREADS) bash flow/gds_finish.sh $(FINAL_GDS) $(SEALED_GDS)
+
+check-gds-finish:
+	bash flow/gds_finish.sh --self-test
 
 signoff: layout gds signoff-run own-checks own-checks-bad handoff
 
@@ -82,7 +84,7 @@ signoff-run:
 	signoff run $(CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_RUN) -j $(THREADS)
 
 own-checks: scan-flush xcheck bist-netlist check-layout
-own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad
+own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad check-gds-finish
 
 # ----------------------------------------------------------------------
 # Netlist simulations on the final database
