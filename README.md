@@ -37,7 +37,9 @@ unchanged since commit 82896fa.
 | Core utilization | 53% | 58.6% after the clock tree (cells 29.3%, macros 29.3%) | run 11, `scripts/check_utilization.tcl` |
 | Instances as placed | about 33,000 | about 98,600 after the clock tree | run 11 |
 | Global routing | no overflow | about 100 nets overflow past the macro stacks | runs 9 to 11 |
-| Detailed routing, GDS, seal ring, fill, DRC, LVS | clean | not done | |
+| Detailed routing, GDS, DRC, LVS | clean | not done | |
+| Seal ring and density fill | kit's density rules pass | pass on a GDS streamed from the placed database (no signal routing); routed chip not done | `flow/gds_finish.sh` |
+| Testbench run time | under 40 s for all runs | 42 s on a loaded machine, about 39 s on a quiet one | `signoff run --only bench`, CI trial |
 | Static IR drop, current density at 1.25 x workload power | 2% per rail, 70% of the LEF DC limit | not run (script ready) | `scripts/check_ir_em.py` |
 | Scan flush, four-state reset check, BIST on the final netlist | pass | pass on the placed netlist; final netlist not made | `scripts/scan_flush.sh`, `scripts/xcheck.sh`, `scripts/bist_netlist.sh` |
 
@@ -51,6 +53,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   the later stages can be exercised.
 - The whole `signoff` run, detailed routing, GDS with seal ring and fill, DRC and LVS.
 - Mutants in control logic: 13 of 20 caught against 14; six of the seven survivors change no port.
+- The testbench runs take about 39 s on a quiet machine, at the 40 s limit (42 s in the CI trial
+  while layout runs shared the machine).
 - The design is about three times the planned size (forty 16-bit multipliers), and the core at
   58.6% after the tree is above the 53% of the specification.
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
