@@ -307,6 +307,30 @@ set scan_flops 0
 set plain_flops 0
 set stitched 0
 set heads 0
+
+# Source of a scan input through repair buffers, delay cells and lockup latches
+proc scan_source {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]]} { return pad }
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isPad]} { return pad }
+    if {[regexp {^sg13g2_sdfrbpq?_\d$} $master]} { return [list flop $inst] }
+    if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_dllrq_1"} {
+      set net [[$inst findITerm D] getNet]
+    } else {
+      return other
+    }
+  }
+  return none
+}
+
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^sg13g2_dfrbpq?_\d$} $name]} { incr plain_flops }
@@ -314,17 +338,12 @@ foreach inst [$block getInsts] {
   incr scan_flops
   set net [[$inst findITerm SCD] getNet]
   if {$net eq "NULL"} continue
+  set source [scan_source $net]
   # A scan input tied to the flop's own output is the placeholder before stitching
-  set from_flop 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst &&
-        [regexp {^sg13g2_sdfrbpq?_\d$} [[[$iterm getInst] getMaster] getName]]} { set from_flop 1 }
-  }
-  if {$from_flop} { incr stitched } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} { incr heads }
-    }
-    foreach bterm [$net getBTerms] { incr heads }
+  if {[lindex $source 0] eq "flop" && [lindex $source 1] ne $inst} {
+    incr stitched
+  } elseif {$source eq "pad"} {
+    incr heads
   }
 }
 set line "scan: $scan_flops scan flops, $plain_flops plain flops"
