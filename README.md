@@ -29,7 +29,7 @@ unchanged since commit 82896fa.
 | Testbench on RTL | every run passes | 11 of 11 | `signoff run --only bench` |
 | Coverage of the RTL | 90% of lines and branches | 97.7% of lines, 96.4% of branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | `signoff run --only mutants` |
-| Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.24 ns (TNS -2.72 ns) | run 11 |
+| Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.24 ns (TNS -2.72 ns) in run 11; -1.02 ns (TNS -1.28 ns) in the CI configuration, on the core reset's recovery through the placement's buffer chain, which the reset tree replaces after the clock tree | run 11; run 12 (CI trial of commit dee3a51) |
 | Setup and hold after the clock tree, slow and fast | clean | setup +0.001 ns, hold +0.049 ns (margin 0.05 ns), 959 hold cells | run 11 |
 | Scan chains | eight, balanced within one flop | 1,078 to 1,079 flops, 25 lockup latches, XOR compactor | run 11 |
 | Structure, equivalence, crossings, size | pass | pass on the clock tree database | `signoff run --only structure,crossings,equiv,size`, run 10 |
@@ -52,6 +52,9 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   revision before detailed routing; the flow now keeps the overflow (`-allow_congestion`) so that
   the later stages can be exercised.
 - The whole `signoff` run, detailed routing, GDS with seal ring and fill, DRC and LVS.
+- In the CI configuration the placed slack is -1.02 ns on the core reset's recovery paths, because
+  the balanced reset tree is built only after the clock tree; building it at placement too is the
+  next flow change.
 - Mutants in control logic: 13 of 20 caught against 14; six of the seven survivors change no port.
 - The testbench runs take about 39 s on a quiet machine, at the 40 s limit (42 s in the CI trial
   while layout runs shared the machine).
