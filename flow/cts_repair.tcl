@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(ORX_ROOT)/flow/reset_tree.tcl
+source $::env(ORX_ROOT)/flow/detour.tcl
 detailed_placement
 estimate_parasitics -placement
 

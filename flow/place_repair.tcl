@@ -1,6 +1,12 @@
 # ----------------------------------------------------------------------
-# place_repair.tcl  Setup repair on the global placement
+# place_repair.tcl  Reset trees and setup repair on the global placement
 # ----------------------------------------------------------------------
+# Slew repair leaves each reset as a buffer chain whose recovery check fails by
+# about a nanosecond (run 12), so the balanced trees are built here as well as
+# after the clock tree.
+source $::env(ORX_ROOT)/flow/reset_tree.tcl
+estimate_parasitics -placement
+
 # The stock place step only repairs slew and load. Setup repair here, before
 # legalization, sizes and buffers the high-fanout selects and long channel
 # wires that placement alone leaves slow.

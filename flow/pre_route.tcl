@@ -41,4 +41,6 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block $layer 0 [expr {$height - $margin}] $width $height
 }
 
+# Repair after the tree may have split nets across a macro stack again
+source $::env(ORX_ROOT)/flow/detour.tcl
 source $::env(ORX_ROOT)/flow/macro_antenna.tcl
