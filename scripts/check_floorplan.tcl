@@ -69,7 +69,17 @@ set utilization [expr {$used / $core_area}]
 set netlist [expr {($used - $added) / $core_area}]
 set line [format "utilization %.1f%% without the placer's buffers, %.1f%% placed, of a %.1f x %.1f um core (target %.0f%%)" \
   [expr {100 * $netlist}] [expr {100 * $utilization}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $target}]]
-if {abs($netlist - $target) <= 0.02 && $utilization <= 0.60} { pass $line } else { fail $line }
+set frozen [expr {[dict exists $settings ORX_CORE_SIDE] ? [dict get $settings ORX_CORE_SIDE] : ""}]
+if {$frozen eq ""} {
+  set good [expr {abs($netlist - $target) <= 0.02 && $utilization <= 0.60}]
+} else {
+  # Frozen outline: the core is the freeze side, and the placed cells leave
+  # the tree, hold and detour cells room to reach the target
+  append line [format ", frozen side %s um" $frozen]
+  set good [expr {abs($core_x1 - $core_x0 - $frozen) < 1.0 && abs($core_y1 - $core_y0 - $frozen) < 3.78 &&
+                  $utilization <= $target + 0.005}]
+}
+if {$good} { pass $line } else { fail $line }
 
 # ----------------------------------------------------------------------
 # South-west keep-out: no cells, macros, wires or straps
