@@ -169,7 +169,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$found == 0} break
 }
 global_connect
-if {$added} {
-  set_dont_touch [get_cells detour_*]
-}
+
+# Later timing repair must not take these buffers out again. A dont_touch on
+# them stops repair_design at global routing (RSZ-3006, run 13), so buffer
+# removal is switched off for the rest of the flow instead.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 utl::report "Detour buffers: $added on nets across the macro stacks"
