@@ -715,6 +715,8 @@ module orx_tb;
 
   task automatic send_lines(input int slot, input int packet, input int from, input int to, input bit paced);
     longint start = cycle;
+    if (from == 0)
+      packet_sop_ns = $realtime;
     for (int line = from; line < to; line++) begin
       if (paced) begin
         longint target = start + longint'(line - from) * BLOCK_LIMIT / BLOCK_SAMPLES;
@@ -750,7 +752,12 @@ module orx_tb;
         fail($sformatf("search of %0d candidates did not end within %0d core cycles",
                        candidates, longint'(candidates) * CANDIDATE_LIMIT * 2 + 60000));
     end else begin
-      wait_cycles(longint'(candidates) * CANDIDATE_LIMIT + 2000);
+      // Every candidate reads only the preamble block, so after its last sample each candidate
+      // takes at most CANDIDATE_LIMIT cycles
+      real preamble_ns = packet_sop_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
+      real end_ns      = preamble_ns + (real'(candidates) * CANDIDATE_LIMIT + 2000.0) * core_period;
+      if (end_ns > $realtime)
+        wait_cycles(longint'((end_ns - $realtime) / core_period) + 1);
     end
   endtask
 
@@ -761,7 +768,6 @@ module orx_tb;
     int first      = lines < BLOCK_SAMPLES + SEARCH_EXTRA ? lines : BLOCK_SAMPLES + SEARCH_EXTRA;
     int falls      = search_falls;
 
-    packet_sop_ns = $realtime;
     send_lines(slot, packet, 0, first, 1'b0);
     port_drain();
     packet_pre_ns = $realtime;
@@ -849,6 +855,15 @@ module orx_tb;
     check(value[7:4] === 4'b0000,
           $sformatf("%s: sticky status bits overrun/overflow/sop_abort/dropped read %b, expected 0000", when,
                     {value[ST_DROPPED], value[ST_SOP_ABORT], value[ST_OVERFLOW], value[ST_OVERRUN]}));
+  endtask
+
+  // Returns once a stable status read shows neither a search nor a block, or after the limit
+  task automatic wait_idle(input longint limit_cycles);
+    logic [55:0] value;
+    longint      limit = cycle + limit_cycles;
+    do
+      read_status(value);
+    while (!(value[ST_SEARCH] === 1'b0 && value[ST_BLOCK] === 1'b0) && cycle < limit);
   endtask
 
   task automatic check_idle(input string when);
@@ -1107,7 +1122,7 @@ module orx_tb;
         release_on_smp_edge(1'b0, 1'b1);
       end
     join
-    wait_cycles(2 * BLOCK_LIMIT);
+    wait_idle(2 * BLOCK_LIMIT);
   endtask
 
   // rst_smp_n while the host pauses: the packet must decode untouched
@@ -1159,9 +1174,14 @@ module orx_tb;
     check_sticky_clear("after power-on reset");
     reset_ring_alone(0);
     reset_core_alone(0);
-    reset_smp_in_pause(0, random_real(0.0, smp_period));
+
+    // The packet after all resets also carries rst_smp_n in its search pause, at an offset drawn
+    // here so that the later reset points stay as they were
+    pause_offset = random_real(0.0, smp_period);
     reset_smp_streaming(0);
     reset_together(0);
+    note("rst_smp_n alone while the host pauses in a search");
+    pause_action = PAUSE_SMP_RESET;
     short_packet(0, "all resets together");
   endtask
 
@@ -1261,13 +1281,20 @@ module orx_tb;
       first = 0;
     if (!$value$plusargs("to=%d", last))
       last = 5;
+    // An rst_smp_n in the search pause rides on the next trial's short packet
     for (int offset = first; offset <= last; offset++) begin
       case (offset % 3)
-        0: reset_smp_in_pause(0, offset * core_period + 0.37);
+        0: begin
+          note($sformatf("rst_smp_n in the search pause of the next packet, offset %0d", offset));
+          pause_action = PAUSE_SMP_RESET;
+          pause_offset = offset * core_period + 0.37;
+        end
         1: reset_core_at_offset(0, offset);
         default: reset_smp_at_offset(0, offset);
       endcase
     end
+    if (pause_action != PAUSE_NONE)
+      reset_smp_in_pause(0, pause_offset);
     reset_core_smp_stopped(0);
     early_sop_after_release(1'b0, 1'b1);
     early_sop_after_release(1'b1, 1'b0);
@@ -1379,6 +1406,8 @@ module orx_tb;
     int          blocks;
     logic [39:0] old_settings;
     logic [39:0] new_settings;
+    real         start_ns;
+    real         preamble_ns;
 
     load_case(0, "short");
     load_case(1, "doppler4");
@@ -1389,7 +1418,8 @@ module orx_tb;
     // Defaults: no update before the packet start, so the core runs on the reset values
     note("defaults after rst_ring_n: packet start without any ring update");
     ignore_outputs();
-    rises = search_rises;
+    rises    = search_rises;
+    start_ns = $realtime;
     fork
       begin
         push_sample(stim_mem[0], 1'b1);
@@ -1403,7 +1433,11 @@ module orx_tb;
         ring_poll     = 1'b1;
       end
     join
-    wait_cycles(6 * CANDIDATE_LIMIT);
+
+    // Six candidate budgets counted from the end of the preamble, which holds every sample
+    // that the search reads
+    preamble_ns = start_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
+    wait_cycles(longint'((preamble_ns - $realtime) / core_period) + 6 * CANDIDATE_LIMIT);
     read_status(value);
     check(value[ST_SEARCH] === 1'b1 && search_rises > rises,
           "default search of 16 candidates ended before six candidate budgets");
@@ -1439,7 +1473,9 @@ module orx_tb;
         host_settings = settings_mem[2];
       end
     join
-    wait_cycles(2 * BLOCK_LIMIT);
+
+    // A second block would start right after the first one's MRC pass and then wait for samples
+    wait_cycles(2000);
     check_idle("after the doppler4 packet with updates (one block)");
     note("search1 packet on the settings written during doppler4");
     judge_outputs();
@@ -1502,11 +1538,19 @@ module orx_tb;
     send_lines(slot, 0, BLOCK_SAMPLES + SEARCH_EXTRA, packet_lines[slot][0], 1'b1);
     port_drain();
 
-    // One block (old settings) or two (new); the second may never come
+    // One block (old settings) or two (new). Block 2 would follow block 1's MRC pass at once, so
+    // a core found idle once block 1 is out has ended the packet, and the wait stops there.
     begin
       longint limit = cycle + 2 * BLOCK_LIMIT;
-      while (!outputs_done() && cycle < limit)
-        @(posedge core_clk);
+      bit     ended = 1'b0;
+      while (!outputs_done() && !ended && cycle < limit) begin
+        if (blocks_seen - blocks_before == 1 && block_count == WORDS_PER_BLOCK) begin
+          read_status(value);
+          ended = value[ST_BLOCK] === 1'b0 && value[ST_SEARCH] === 1'b0;
+        end else begin
+          @(posedge core_clk);
+        end
+      end
     end
     used = blocks_seen - blocks_before;
     if (expect_head != expect_tail && used == 1)
@@ -1556,6 +1600,13 @@ module orx_tb;
     check(bist_done === 1'b1 && bist_done_rises > bist_rises_at_request,
           $sformatf("%s: bist_done did not rise within 400000 core cycles of the command", what));
     check(bist_fail === 1'b0, $sformatf("%s: bist_fail set", what));
+  endtask
+
+  // A run clears bist_done within about 30 cycles of its command, so a run started by a poll
+  // or by the end of a packet shows within two more polls
+  task automatic wait_stray_run();
+    wait_polls(2);
+    wait_cycles(500);
   endtask
 
   // Returns after the update that carries the command
@@ -1698,7 +1749,7 @@ module orx_tb;
 
     // Decoding resumes at the next sop; packet starts never repeat the command
     short_packet(0, "BIST");
-    wait_cycles(2 * bist_cycles + 2000);
+    wait_stray_run();
     check(bist_done === 1'b1 && bist_done_falls == 0 && bist_done_rises == 1,
           $sformatf("BIST repeated after a packet start or a poll (rises %0d, falls %0d)",
                     bist_done_rises, bist_done_falls));
@@ -1708,7 +1759,9 @@ module orx_tb;
     core_reset_pulse(CORE_RESET_NS);
     wait_cycles(20);
     check(bist_done === 1'b0, "bist_done not cleared by rst_core_n");
-    wait_cycles(2 * bist_cycles + 2000);
+
+    // bist_done is already 0, so a stray run would show only when it ends
+    wait_cycles(bist_cycles + 2000);
     check(bist_done === 1'b0 && bist_done_rises == 1,
           $sformatf("BIST started by rst_core_n (bist_done %b, rises %0d)", bist_done, bist_done_rises));
     short_packet(0, "rst_core_n after BIST");
@@ -1725,7 +1778,7 @@ module orx_tb;
       check(run == 0 || bist_done_falls == falls + 1,
             $sformatf("idle BIST command %0d: bist_done did not clear at the start", run + 1));
     end
-    wait_cycles(2 * bist_cycles + 2000);
+    wait_stray_run();
     check(bist_done_rises == 3, $sformatf("%0d BIST runs for three commands", bist_done_rises));
 
     // A ring reset is no command. After an odd count the toggle stands at 1, so the reset
@@ -1780,7 +1833,7 @@ module orx_tb;
         push_word({1'b0, 2'd0, 1'b1, stim_mem[0][111:96]});
       end
     join
-    wait_cycles(idle_cycles + idle_cycles / 2);
+    wait_stray_run();
     check(bist_done_rises == rises + 1 && bist_done_falls == falls + 1,
           $sformatf("command during a run: %0d rises, %0d falls, expected one run", bist_done_rises - rises,
                     bist_done_falls - falls));
@@ -1891,9 +1944,9 @@ module orx_tb;
     read_status(value);
     check(value[ST_OVERRUN] === 1'b1, "overrun not flagged");
     check(value[ST_SEARCH] === 1'b0, "search still busy after an overrun");
-    short_packet(0, "window overrun");
 
-    // FIFO overflow: smp_clk far above its limit
+    // FIFO overflow: smp_clk far above its limit. One packet then shows that decoding resumes
+    // after both the overrun and the overflow.
     note("sample FIFO overflow: smp_clk at 2 ns");
     check(status[ST_OVERFLOW] === 1'b0, "fifo_overflow set before the burst");
     @(posedge smp_clk);
@@ -1908,7 +1961,7 @@ module orx_tb;
     read_status(value);
     check(value[ST_OVERFLOW] === 1'b1, "fifo_overflow not flagged");
     check(value[ST_DROPPED] === 1'b0, "dropped set without BIST");
-    short_packet(0, "FIFO overflow");
+    short_packet(0, "window overrun and FIFO overflow");
 
     // Sticky flags clear on rst_core_n only
     core_reset_pulse(CORE_RESET_NS);
