@@ -704,6 +704,7 @@ module orx_tb;
   int     pause_action    = PAUSE_NONE;
   real    pause_offset    = 0.0;
   real    packet_sop_ns   = 0.0;
+  bit     packet_cut      = 1'b0;
   real    packet_pre_ns   = 0.0;
   bit     search_timed    = 1'b0;
 
@@ -717,10 +718,10 @@ module orx_tb;
     longint start = cycle;
     if (from == 0)
       packet_sop_ns = $realtime;
-    for (int line = from; line < to; line++) begin
+    for (int line = from; line < to && !packet_cut; line++) begin
       if (paced) begin
         longint target = start + longint'(line - from) * BLOCK_LIMIT / BLOCK_SAMPLES;
-        while (cycle < target)
+        while (cycle < target && !packet_cut)
           @(posedge core_clk);
       end
       push_sample(stim_mem[slot * STIM_LINES + packet_sop[slot][packet] + line], line == 0);
@@ -754,10 +755,11 @@ module orx_tb;
     end else begin
       // Every candidate reads only the preamble block, so after its last sample each candidate
       // takes at most CANDIDATE_LIMIT cycles
-      real preamble_ns = packet_sop_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
-      real end_ns      = preamble_ns + (real'(candidates) * CANDIDATE_LIMIT + 2000.0) * core_period;
-      if (end_ns > $realtime)
-        wait_cycles(longint'((end_ns - $realtime) / core_period) + 1);
+      real    preamble_ns = packet_sop_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
+      real    end_ns      = preamble_ns + (real'(candidates) * CANDIDATE_LIMIT + 2000.0) * core_period;
+      longint end_cycle   = cycle + (end_ns > $realtime ? longint'((end_ns - $realtime) / core_period) + 1 : 0);
+      while (cycle < end_cycle && !packet_cut)
+        @(posedge core_clk);
     end
   endtask
 
@@ -990,6 +992,9 @@ module orx_tb;
     check(worst_block <= BLOCK_LIMIT, $sformatf("block_cycles %0d above %0d", worst_block, BLOCK_LIMIT));
     check(worst_candidate <= CANDIDATE_LIMIT,
           $sformatf("candidate_cycles %0d above %0d", worst_candidate, CANDIDATE_LIMIT));
+    check(worst_candidate == WORKLOAD_CANDIDATE_CYCLES && worst_block == WORKLOAD_BLOCK_CYCLES,
+          $sformatf("workload pass lengths: candidate_cycles %0d, block_cycles %0d; the specification gives %0d and %0d",
+                    worst_candidate, worst_block, WORKLOAD_CANDIDATE_CYCLES, WORKLOAD_BLOCK_CYCLES));
     check_idle("after the workload");
   endtask
 
@@ -1097,8 +1102,13 @@ module orx_tb;
         rst_core_n = 1'b0;
         #(CORE_RESET_NS);
         release_on_smp_edge(1'b1, 1'b0);
+
+        // Samples run on past the release for a while, and the rest of the lost packet is dropped
+        wait_cycles(1000);
+        packet_cut = 1'b1;
       end
     join
+    packet_cut   = 1'b0;
     search_timed = 1'b0;
     check_sticky_clear("after rst_core_n");
     check(bist_done === 1'b0, "bist_done set after rst_core_n");
@@ -1160,8 +1170,10 @@ module orx_tb;
         rst_ring_n = 1'b1;
         ring_first_access(settings_mem[slot]);
         ring_release();
+        packet_cut = 1'b1;
       end
     join
+    packet_cut   = 1'b0;
     search_timed = 1'b0;
     check_sticky_clear("after all resets");
   endtask

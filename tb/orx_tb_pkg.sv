@@ -15,6 +15,10 @@ package orx_tb_pkg;
   localparam int BIST_RUN_CYCLES = 10265;
   localparam int DRAIN_LINES     = 8;
 
+  // Pass lengths of the workload run as the specification gives them
+  localparam int WORKLOAD_CANDIDATE_CYCLES = 20699;
+  localparam int WORKLOAD_BLOCK_CYCLES     = 22859;
+
   // Minimum reset lengths, ns
   localparam real CORE_RESET_NS = 160.0;
   localparam real SMP_RESET_NS  = 160.0;

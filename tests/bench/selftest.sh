@@ -66,5 +66,15 @@ assert old in text
 path.write_text(text.replace(old, "            if (1'"'"'b0) begin"))
 '
 
+# One idle cycle more at each FFT stage boundary, so the workload passes run longer than specified
+trial fft_stage_cycle test=workload "workload pass lengths" '
+import pathlib
+path = pathlib.Path("orx_fft.sv")
+text = path.read_text()
+old = "localparam logic [10:0] STAGE_END = 11'"'"'d1030;"
+assert old in text
+path.write_text(text.replace(old, "localparam logic [10:0] STAGE_END = 11'"'"'d1031;"))
+'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
