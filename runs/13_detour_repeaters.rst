@@ -1,0 +1,78 @@
+Detour repeaters and the freeze outline: run 13
+===============================================
+
+Run 13 is the first run on the freeze outline (core 2,380 um, die 3,092 um) and the first whose
+global routing ended with no overflow. It reused run 11's synthesized netlist, since no RTL or
+synthesis setting had changed, and ran placement, the tree and global routing at eight threads
+(commits e16a38d to the record).
+
+Cause
+-----
+
+Runs 9 to 11 left about a hundred nets overflowed over the macro stacks. A count on run 11's tree
+database found 1,424 nets with pins on both sides of a stack and no gap beside the stack inside
+their bounding box. Most of them were routed by the router's own detours, and the rest stayed on
+zero-capacity edges over the macros, for example a net from a buffer at (1,225, 1,975) um to
+loads above and below the stack of est0 and raw2 whose tree ran straight across it.
+
+Fix
+---
+
+``flow/detour.tcl`` splits each net whose pins lie over a stack's width on both sides. The group
+of pins away from the driver gets a buffer in the nearest open gap beside the stack (the 40 um
+gap at the core edge, or the spine), so that each half routes as an L inside its own bounding
+box. A gap at the core edge takes at most one net per micron of its width, and gaps that end on
+the south-west keep-out are not used. The script runs after the clock tree (before the repair)
+and again before global routing. Buffer removal is switched off from then on, since a
+``dont_touch`` on the buffers stopped ``repair_design`` at global routing (RSZ-3006).
+
+Separate global routes of run 11's tree database (three congestion iterations, six threads) show
+the steps:
+
+=============================================  ====================  =================
+Probe on run 11's tree                         Overflowed edges      Buffers added
+=============================================  ====================  =================
+No repeaters                                   3,654 on 99 nets      0
+Only nets with no gap in their bounding box    10,535                1,475
+Gap capacity limited to the gap's width        176                   1,528
+Pins over the stack on both sides              15                    1,540
+=============================================  ====================  =================
+
+The first repeaters all took the 40 um gap at the core edge where it was nearest, and overflowed
+it into the pad ring. The second step sent the rest to the spine, and the third also split nets
+whose driver sits beside the stack.
+
+Run 13
+------
+
+The reset trees are now also built after global placement, which removes the reset recovery
+miss of the CI trial (run 12).
+
+=====================================  ==============================================
+Figure                                 Run 13
+=====================================  ==============================================
+Placed setup WNS, TNS                  -0.249 ns, -1.44 ns
+Placed utilization                     50.3% (48.9% without the placer's buffers)
+Detour buffers                         1,386 after the tree, 20 before global routing
+After the tree, setup WNS, TNS         -0.135 ns, -0.23 ns
+After the tree, hold WNS               +0.051 ns (margin 0.05 ns)
+Global routing overflow                0 (Metal2 41%, Metal3 37%, Metal4 21%, Metal5 17%)
+Global route wire length               8.80 m
+Repair at global route                 431 buffers (slew, load, fanout), 674 setup
+                                       buffers and 1,536 resized, 120 hold buffers
+Setup WNS at global route (estimate)   -0.274 ns on 16 endpoints
+Antenna violations after repair        0 (344 before, 201 jumpers)
+=====================================  ==============================================
+
+::
+
+  [INFO GRT-0096] Final congestion report:
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          558970        231210           41.36%             0 /  0 /  0
+  Metal3          940653        344273           36.60%             0 /  0 /  0
+  Metal4          812502        167954           20.67%             0 /  0 /  0
+  Metal5         1240412        207123           16.70%             0 /  0 /  0
+  Total          3552537        950560           26.76%             0 /  0 /  0
+
+Global routing took 23 minutes, of which about 3 were pin access and most of the rest timing
+repair. The slack at global route rests on the router's estimate and is not a sign-off figure.
