@@ -859,15 +859,6 @@ module orx_tb;
                     {value[ST_DROPPED], value[ST_SOP_ABORT], value[ST_OVERFLOW], value[ST_OVERRUN]}));
   endtask
 
-  // Returns once a stable status read shows neither a search nor a block, or after the limit
-  task automatic wait_idle(input longint limit_cycles);
-    logic [55:0] value;
-    longint      limit = cycle + limit_cycles;
-    do
-      read_status(value);
-    while (!(value[ST_SEARCH] === 1'b0 && value[ST_BLOCK] === 1'b0) && cycle < limit);
-  endtask
-
   task automatic check_idle(input string when);
     logic [55:0] value;
     read_status(value);
@@ -1114,7 +1105,8 @@ module orx_tb;
     check(bist_done === 1'b0, "bist_done set after rst_core_n");
   endtask
 
-  // rst_smp_n with samples streaming: the packet under way is lost
+  // rst_smp_n with samples streaming: the packet under way is lost. The host stops sending soon
+  // after the release, and the next sop, as the interface asks, ends the packet left waiting.
   task automatic reset_smp_streaming(input int slot);
     int falls = search_falls;
     note("rst_smp_n alone with samples streaming");
@@ -1130,9 +1122,11 @@ module orx_tb;
         rst_smp_n = 1'b0;
         #(SMP_RESET_NS);
         release_on_smp_edge(1'b0, 1'b1);
+        wait_cycles(1000);
+        packet_cut = 1'b1;
       end
     join
-    wait_idle(2 * BLOCK_LIMIT);
+    packet_cut = 1'b0;
   endtask
 
   // rst_smp_n while the host pauses: the packet must decode untouched
