@@ -113,3 +113,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ----------------------------------------------------------------------
 # Decap cells break Metal1 spacing next to some cells, so only fillers.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FILLCELL_TCL = $(ORX_FLOW)/rail_blockage.tcl
