@@ -52,13 +52,16 @@ FILL_DATATYPE = 22
 
 METAL_LARGE = [(2.0, 5.0, 1.2), (5.0, 2.0, 1.2)]
 METAL_SMALL = [(1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
+# Metal2 and Metal3 carry little routing in the open areas, so their large
+# boxes stand closer (Metal3's lowest window was at the limit in run 13)
+METAL_DENSE = [(2.0, 5.0, 0.6), (5.0, 2.0, 0.6)]
 TOP_METAL   = [(10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 
 METALS = [
     # name        layer  drawn  trans  boxes (width, height, spacing in um)
     ("Metal1",        8,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
-    ("Metal2",       10,  0.50,  1.00, METAL_LARGE[::-1] + METAL_SMALL),
-    ("Metal3",       30,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
+    ("Metal2",       10,  0.50,  1.00, METAL_DENSE[::-1] + METAL_SMALL),
+    ("Metal3",       30,  0.50,  1.00, METAL_DENSE + METAL_SMALL),
     ("Metal4",       50,  0.50,  1.00, METAL_LARGE[::-1] + METAL_SMALL),
     ("Metal5",       67,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
     ("TopMetal1",   126,  3.00,  4.90, TOP_METAL),
@@ -219,7 +222,16 @@ def holds_devices(cell):
     return device_cells[index]
 
 
+# The pad cells, I/O fillers and corners carry no metal-fill marker and
+# little Metal2, and they cover about a fifth of the die, so metal fill
+# enters them at the drawn spacings (Metal2 stayed at 33% of the die
+# without them, run 13). Activ and poly fill still keep out.
+PAD_RING_PREFIXES = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
+
+
 def is_block(instance):
+    if instance.cell.name.startswith(PAD_RING_PREFIXES):
+        return False
     outline = instance.bbox()
     return max(outline.width(), outline.height()) > um(BLOCK_SIDE)
 

@@ -443,8 +443,12 @@ def check(options):
                 for layer, rects in via["rects"].items():
                     for r in rects:
                         wires.add(layer, (r[0] + x, r[1] + y, r[2] + x, r[3] + y), None)
-                c = via["cutbox"]
-                box = (c[0] + x, c[1] + y, c[2] + x, c[3] + y)
+                # A via is found from a node anywhere on its metal, since the
+                # drop analysis puts some nodes at the enclosure's edge, outside
+                # the cuts (ring vias of run 13)
+                boxes = [r for rects in via["rects"].values() for r in rects] or [via["cutbox"]]
+                box = (min(r[0] for r in boxes) + x, min(r[1] for r in boxes) + y,
+                       max(r[2] for r in boxes) + x, max(r[3] for r in boxes) + y)
                 vias.add((via["bottom"], via["top"]), box, (name, x, y, via))
         net_pins = pins.get(net, [])
         for layer, rect in net_pins:
@@ -538,6 +542,21 @@ def check(options):
                                 found = (distance, item)
                     if found:
                         break
+                if found is None:
+                    # Nodes of ring vias can lie a few microns off the via on
+                    # both layers; the via that the segment's box overlaps,
+                    # nearest its middle, carries the current then
+                    sx0, sx1 = sorted((x0, x1))
+                    sy0, sy1 = sorted((y0, y1))
+                    mx, my = (sx0 + sx1) / 2, (sy0 + sy1) / 2
+                    for bx in range(math.floor(sx0 / BIN), math.floor(sx1 / BIN) + 1):
+                        for by in range(math.floor(sy0 / BIN), math.floor(sy1 / BIN) + 1):
+                            for rect, item in vias.at((low[0], high[0]), bx * BIN, by * BIN):
+                                if rect[0] > sx1 or rect[2] < sx0 or rect[1] > sy1 or rect[3] < sy0:
+                                    continue
+                                distance = abs(item[1] - mx) + abs(item[2] - my)
+                                if found is None or distance < found[0]:
+                                    found = (distance, item)
                 if found:
                     name, vx, vy, via = found[1]
                     key = (name, vx, vy)
@@ -680,14 +699,16 @@ def selftest(options, argv):
 
     target = copy_run("hot_segment")
     def hotter(lines):
-        index = max(range(1, len(lines)), key=lambda i: float(lines[i].split(",")[6])
-                    if lines[i].split(",")[0] == lines[i].split(",")[3] else -1)
-        fields = lines[index].split(",")
-        fields[6] = "%.4e" % (float(fields[6]) * 1000)
-        lines[index] = ",".join(fields)
+        # Every wire segment, since the largest may lie in a pad's own metal,
+        # which is not judged
+        for index in range(1, len(lines)):
+            fields = lines[index].split(",")
+            if fields[0] == fields[3]:
+                fields[6] = "%.4e" % (float(fields[6]) * 1000)
+                lines[index] = ",".join(fields)
         return lines
     edit(os.path.join(target, "ir", f"{rail}.current.csv"), hotter)
-    cases.append(("segment current x1000", target))
+    cases.append(("wire currents x1000", target))
 
     target = copy_run("deep_drop")
     def dropped(lines):
