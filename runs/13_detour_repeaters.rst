@@ -76,3 +76,49 @@ Antenna violations after repair        0 (344 before, 201 jumpers)
 
 Global routing took 23 minutes, of which about 3 were pin access and most of the rest timing
 repair. The slack at global route rests on the router's estimate and is not a sign-off figure.
+
+Detailed routing and finish
+---------------------------
+
+Detailed routing (twelve threads) started from 50,023 violations, most of them Metal2 shorts and
+spacing, and reached none after 16 iterations in 40 minutes. The router's antenna check then found
+31 violations, which 60 diodes and a second detailed route removed. The stage took 47 minutes
+with 11 GB at its peak.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 50023.
+  [INFO DRT-0199]   Number of violations = 24736.
+  [INFO DRT-0199]   Number of violations = 1920.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report then stopped on the grid check (``PSM-0069 Check connectivity failed on
+VDD``): 21 fill cells above the keep-out in the west gap stood on a row whose VDD rail the grid
+leaves out. Fill cells are now kept off every row stretch without both Metal1 rails
+(``flow/rail_blockage.tcl``, before fill placement), and both nets passed the check.
+
+The seal ring and fill step first missed the global Metal2 density (30.4% and then 33.2% of the
+die, against 35%), because the pad ring, a fifth of the die, held almost no Metal2 and took no
+fill. With metal fill inside the pad cells, I/O fillers and corners it reached 44.2%. Its own
+estimate still gives two 800 um windows below 25% (Metal2 22.4%, Metal3 24.8%), which the kit's
+deck judges in the sign-off run.
+
+=====================================  ==============================================
+Figure                                 Run 13, final database
+=====================================  ==============================================
+Instances (without fill and pad ring)  104,328, of which 1,406 detour buffers and
+                                       3,820 diodes
+Utilization (``check_utilization``)    53.89% (cells 27.41%, macros 26.48%); band 52.5
+                                       to 53.5% missed
+Static drop at 1.25 times (own check)  VDD 0.66%, VSS 0.50% (limit 2%); largest current
+                                       density 0.14 of 70% of the LEF limit
+Workload power (sign-off)              126.3 mW; drop 0.53% VDD, 0.40% VSS at 1 times
+Scan flush, four-state check, BIST     pass on the final netlist
+SRAM clock pins (``check_skew``)       1.68 to 2.33 ns against a register mean of
+                                       3.47 ns at the slow corner (limit 0.5 ns off)
+=====================================  ==============================================
+
+The clock tree builds the SRAM clock pins as a tree of their own, 1.8 ns ahead of the registers,
+so ``check_skew`` fails on them. The early clock lengthens the SRAM read paths' budget and shortens
+the paths into the SRAMs by the same amount.
