@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------
 # common.tcl  Settings shared by the three timing modes
 # ----------------------------------------------------------------------
-source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
 # Port groups
@@ -36,14 +35,16 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------
 # Port delays: clock, max and min in ns, against the registers' mean clock arrival
 # ----------------------------------------------------------------------
+# Pad ports are timed against the clock at its pin, as the board sees it, so
+# the tree's latency counts against the budgets and input hold is met by
+# delay in the chip (run 13 read the budgets from the registers' mean clock
+# arrival, which sign-off rejects at pads).
 proc input_budget {clock max min ports} {
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $max $ports
-  set_input_delay {*}$outside -min $min $ports
+  set_input_delay -clock $clock -max $max $ports
+  set_input_delay -clock $clock -min $min $ports
 }
 
 proc output_budget {clock max min ports} {
-  set outside [at_mean_arrival $clock]
-  set_output_delay {*}$outside -max $max $ports
-  set_output_delay {*}$outside -min $min $ports
+  set_output_delay -clock $clock -max $max $ports
+  set_output_delay -clock $clock -min $min $ports
 }

@@ -66,9 +66,8 @@ input_budget  core_clk $core_budget 0.0 [concat $test_inputs [get_ports {scan_in
 
 # Chain 0 begins with the falling-edge flops, so its scan input is timed
 # against the falling edge.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -clock_fall -max $core_budget [get_ports {scan_in[0]}]
-set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -clock_fall -max $core_budget [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -clock_fall -min 0.0 [get_ports {scan_in[0]}]
 output_budget core_clk $core_budget 0.0 $scan_outputs
 
 # Resets are asserted asynchronously and released through two-flop
