@@ -7,59 +7,67 @@ each element, estimates the four channels and combines them by maximum-ratio com
 LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, `orx_chip`, with ten
 512 x 64 SRAM macros and a ring of 85 pads.
 
-![Placed chip](runs/placed.png)
+![Routed chip](runs/routed.png)
 
-The placed chip is shown above (run 11): five rows of two SRAM macros 40 um from the west and east
-core edges, the logic channels between them and the central spine, the empty south-west keep-out
-and the pad ring.
+The routed chip of run 13 is shown above (Metal2 to TopMetal2): five rows of two SRAM macros
+40 um from the west and east core edges, the logic channels between them and the central
+spine, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid and the pad ring.
 
 ## Status
 
-The design is **not signed off**, and the RTL is frozen (see below). The RTL, its testbench and
-reference model are complete, the scan chains are stitched, and the chip runs through the clock tree
-with timing met. Global routing leaves about a hundred nets that find no way past the macro stacks,
-so routing, GDS and the whole `signoff` run are open. Figures name the run and the commit that made
-them; runs 9 to 11 were made from commits fbe30a1 to 4ddf58f, with the RTL
-unchanged since commit 82896fa.
+The design is **not signed off**. Run 13 (commits e16a38d to the run 13 record) took the frozen
+RTL through placement, clock tree, global routing with no overflow, detailed routing with no
+violation, seal ring and fill to a GDS, and a whole `signoff run` on it ended in
+**SIGNOFF FAIL**. An ECO round on the routed database (`make -f flow/Makefile.inc eco`) is the
+last stage; its own figures are given where it has been judged. Figures name the run that made
+them; the RTL is unchanged since commit 82896fa.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,859 | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,699 | `+test=workload` |
-| Testbench on RTL | every run passes | 11 of 11 | `signoff run --only bench` |
-| Coverage of the RTL | 90% of lines and branches | 97.7% of lines, 96.4% of branches | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | `signoff run --only mutants` |
-| Setup at slow corner, placed, 5% OCV, 250 ps | WNS no worse than -0.42 ns (placement stage) | -0.24 ns (TNS -2.72 ns) in run 11; -1.02 ns (TNS -1.28 ns) in the CI configuration, on the core reset's recovery through the placement's buffer chain, which the reset tree replaces after the clock tree | run 11; run 12 (CI trial of commit dee3a51) |
-| Setup and hold after the clock tree, slow and fast | clean | setup +0.001 ns, hold +0.049 ns (margin 0.05 ns), 959 hold cells | run 11 |
-| Scan chains | eight, balanced within one flop | 1,078 to 1,079 flops, 25 lockup latches, XOR compactor | run 11 |
-| Structure, equivalence, crossings, size | pass | pass on the clock tree database | `signoff run --only structure,crossings,equiv,size`, run 10 |
-| Constraints by mode (func, shift, capture) | port budgets of the specification | lock, sdc, constrained and exceptions pass in every mode | `signoff run --early`, run 9 placement |
-| Core utilization | 53% | 58.6% after the clock tree (cells 29.3%, macros 29.3%) | run 11, `scripts/check_utilization.tcl` |
-| Instances as placed | about 33,000 | about 98,600 after the clock tree | run 11 |
-| Global routing | no overflow | about 100 nets overflow past the macro stacks | runs 9 to 11 |
-| Detailed routing, GDS, DRC, LVS | clean | not done | |
-| Seal ring and density fill | kit's density rules pass | pass on a GDS streamed from the placed database (no signal routing); routed chip not done | `flow/gds_finish.sh` |
-| Testbench run time | under 40 s for all runs | 42 s on a loaded machine, about 39 s on a quiet one | `signoff run --only bench`, CI trial |
-| Static IR drop, current density at 1.25 x workload power | 2% per rail, 70% of the LEF DC limit | not run (script ready) | `scripts/check_ir_em.py` |
-| Scan flush, four-state reset check, BIST on the final netlist | pass | pass on the placed netlist; final netlist not made | `scripts/scan_flush.sh`, `scripts/xcheck.sh`, `scripts/bist_netlist.sh` |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | run 13 sign-off |
+| Coverage of the RTL | 90% of lines and branches | pass | run 13 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | run 13 sign-off |
+| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | run 13 sign-off |
+| Final netlist against the RTL (`rtl`) | pass | fail: 526 of 9,285 registers and 769 macro inputs differ, 886 RTL registers without a partner | run 13 sign-off |
+| Placed setup, slow corner | WNS no worse than -0.42 ns | -0.249 ns (TNS -1.44 ns) | run 13 |
+| Global routing | no overflow | 0 overflowed edges | run 13 |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations; `routing` fails only on the 65 port pins on TopMetal2 (moved to Metal5 in the ECO) | run 13, sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | -1.914 ns, 565 endpoints (func); -0.547 ns estimated after the ECO repair | run 13 sign-off; ECO log |
+| Hold, every mode, slow and fast | no negative slack | func clean; shift and capture -0.076 ns on the sample FIFO write pointer (6 endpoints) | run 13 sign-off |
+| Recovery, capture mode | no negative slack | -0.855 ns on 12 `rst_core_n` endpoints | run 13 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 179 slew and 113 capacitance misses at slow | run 13 sign-off |
+| Port budgets at pads | against the clock pin | failed with budgets from the registers' mean arrival; SDC now times pads against the pin | run 13 sign-off |
+| Clock slew and port-register skew | 150 ps, 0.5 ns | 352 ps at one SRAM read register; output registers 0.81 ns from the mean | run 13 sign-off |
+| Static IR drop at 1.25 x workload power | 2% per rail | VDD 0.66%, VSS 0.50% (workload 126.3 mW); sign-off at 1 x: 0.53% and 0.40% | `scripts/check_ir_em.py`, run 13 sign-off |
+| Current density at 1.25 x workload power | 70% of the LEF DC limit | largest 0.14 of that limit (TopMetal1) | `scripts/check_ir_em.py`, run 13 |
+| Core utilization | 53% | 53.89% (cells 27.41%, macros 26.48%) | `scripts/check_utilization.tcl`, run 13 |
+| Instances as placed | about 33,000 | 104,328 without fill and pad ring | run 13 |
+| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (and each self-test fails its broken input) | `make own-checks`, run 13 |
+| SRAM clock pins against the registers | within 0.5 ns | 1.68 to 2.33 ns against a register mean of 3.47 ns | `scripts/check_skew.tcl`, run 13 |
+| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%); DRC and LVS: see below | `flow/gds_finish.sh`, run 13 sign-off |
+| Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Global routing: with the macros in stacks of one and two rows across the core, about a hundred
-  nets between the channels (lane control, clock leaves) find no way past a stack within the
-  router's search; every overflowed edge lies over a macro or, before the routing blockage, in
-  the pad ring (runs 9 to 11). Edge channels of 40 um did not suffice. The floorplan needs a
-  revision before detailed routing; the flow now keeps the overflow (`-allow_congestion`) so that
-  the later stages can be exercised.
-- The whole `signoff` run, detailed routing, GDS with seal ring and fill, DRC and LVS.
-- In the CI configuration the placed slack is -1.02 ns on the core reset's recovery paths, because
-  the balanced reset tree is built only after the clock tree; building it at placement too is the
-  next flow change.
-- Mutants in control logic: 13 of 20 caught against 14; six of the seven survivors change no port.
-- The testbench runs take about 39 s on a quiet machine, at the 40 s limit (42 s in the CI trial
-  while layout runs shared the machine).
-- The design is about three times the planned size (forty 16-bit multipliers), and the core at
-  58.6% after the tree is above the 53% of the specification.
+- Timing at sign-off. Sign-off extracts more capacitance than the flow's wire model, so the
+  read-data registers of the spectrum banks and several detour buffers drive their long nets
+  too slowly (-1.914 ns in func at slow). The ECO round resizes and buffers against sign-off's
+  own parasitics, repairs hold in all three modes and moves the port pins to Metal5.
+- Port budgets. The SDC read budgets from the registers' mean clock arrival, which sign-off
+  rejects at pads. Pads are now timed against the clock pin, so input hold needs delay in the
+  chip, which the ECO inserts (the next full layout pass gets it from the tree repair).
+- The SRAM clock pins are clocked 1.8 ns ahead of the registers, since the tree builder balances
+  them as a tree of their own.
+- Utilization is 53.89% against 53%, because the detour buffers, global-route repair and diodes
+  came after the outline was frozen from run 11's tree.
+- The `rtl` check fails on registers that synthesis merged, which have no partner in the RTL;
+  the gate simulations pass. The cause is not proved.
+- Mutants in control logic: 13 of 20 caught against 14; six of the seven survivors change no
+  port in any run, and the seventh shifts pass lengths that the specification gives only
+  approximately.
+- The design is about three times the planned size (forty 16-bit multipliers).
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
@@ -67,7 +75,7 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 
 The RTL is frozen at commit 82896fa: from now on an RTL change needs a reason from a report, a
 review or a failing test. The measured areas after the clock tree of run 11 and the outline they
-give at 53% are listed in `runs/11_rtl_freeze.rst`; the next layout pass takes that outline.
+give at 53% are listed in `runs/11_rtl_freeze.rst`; run 13 took that outline (core 2,380 um, die 3,092 um).
 
 ## Tools
 
@@ -87,6 +95,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | `make unit` | Unit testbenches of the lane, the estimation and combining units, the infrastructure and the core |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching (`flow/Makefile.inc`) |
+| `make -f flow/Makefile.inc eco FLOW_VARIANT=run` | ECO round on a routed variant with the last sign-off run's parasitics, written as the variant `run_eco` (`flow/eco.tcl`) |
 | `make count UNIT=orx_mrc` | Cell count of one unit |
 
 CI (`.ci/run`) calls `make test`. `VARIANT=name` picks the flow variant for `make layout` and
