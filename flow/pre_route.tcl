@@ -1,25 +1,7 @@
 # ----------------------------------------------------------------------
 # pre_route.tcl  Port pins and SRAM diodes before global routing
 # ----------------------------------------------------------------------
-# place_io_terminals gives each signal port the pad cell's pin shape beside
-# the bond pad's, and the router takes one pin a port (DRT-0302), so only the
-# bond pad's pin, the largest, is kept.
-set block [ord::get_db_block]
-set removed 0
-foreach bterm [$block getBTerms] {
-  set pins [$bterm getBPins]
-  if {[llength $pins] < 2 || [$bterm getSigType] ne "SIGNAL"} continue
-  set sized {}
-  foreach pin $pins {
-    set box [$pin getBBox]
-    lappend sized [list [expr {double([$box dx]) * [$box dy]}] $pin]
-  }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $sized] 1 end] {
-    odb::dbBPin_destroy [lindex $entry 1]
-    incr removed
-  }
-}
-utl::report "Port pins: $removed pad cell pin shapes removed, bond pad pins kept"
+source $::env(ORX_ROOT)/flow/port_pins.tcl
 
 # The flow reads the layer adjustments only at the floorplan, so they are set
 # again here from the routing script.
@@ -27,6 +9,7 @@ source $::env(FASTROUTE_TCL)
 
 # Nothing is routed outside the pads: the empty margin of seal ring and bond
 # pads would otherwise serve as a track around the macro stacks (run 11).
+set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

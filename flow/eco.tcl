@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Timing repair round on the routed database
+# ----------------------------------------------------------------------
+# ORX_ECO_STEP repair: sign-off's parasitics at both corners and one mode's
+# SDC; cells are resized and buffered, and the wires of every net whose pins
+# changed are removed. One repair step runs for each mode, since a session
+# holds one SDC. ORX_ECO_STEP route: those nets are routed again.
+set_thread_count $::env(ORX_ECO_THREADS)
+set platform $::env(PLATFORM_DIR)
+set kit_copy $::env(ORX_KIT_COPY)
+set io_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+# Corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $io_libs/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $io_libs/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+read_db $::env(ORX_ECO_IN)
+set block [ord::get_db_block]
+
+if {$::env(ORX_ECO_STEP) eq "repair"} {
+  set ::clock_tree_built 1
+  source $::env(ORX_ECO_SDC)
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_tiehi sg13g2_tielo}
+  read_spef -corner slow $::env(ORX_ECO_SPEF)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ORX_ECO_SPEF)/fast_1p32V_m40C.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # Every instance as it stands, with the nets on its pins, since pin swaps
+  # change the nets alone
+  proc instance_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+  }
+
+  remove_fillers
+  if {$::env(ORX_ECO_SETUP)} {
+    repair_design -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -verbose
+  }
+  repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
+
+  # Only new and changed cells move in legalization
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+        [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of the nets whose pins changed
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::report "ECO repair: [dict size $touched] nets to route again"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+} else {
+  source $::env(ORX_ROOT)/flow/port_pins.tcl
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # Signal nets without wires are made known to the incremental router by
+  # reconnecting one of their pins
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+    if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr open
+  }
+  utl::report "ECO route: $open nets"
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1
+  if {[repair_antennas -iterations 3]} {
+    detailed_route -droute_end_iter 64 -verbose 1
+  }
+  check_antennas
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+}
+write_db $::env(ORX_ECO_OUT)
