@@ -122,3 +122,41 @@ SRAM clock pins (``check_skew``)       1.68 to 2.33 ns against a register mean o
 The clock tree builds the SRAM clock pins as a tree of their own, 1.8 ns ahead of the registers,
 so ``check_skew`` fails on them. The early clock lengthens the SRAM read paths' budget and shortens
 the paths into the SRAMs by the same amount.
+
+Sign-off
+--------
+
+A whole ``signoff run`` on the sealed GDS and final database of run 13 (ten jobs) passed lock,
+design, bench, coverage, gate simulation, size, equivalence, structure, crossings, placement,
+macros, grid, antenna, power, IR drop, corners, parasitics, constrained, exceptions and LVS
+(25 of 25, the kit's pad, filler and SRAM cells as black boxes). It failed these checks:
+
+=============  =====================================================================
+Check          Run 13
+=============  =====================================================================
+slack          setup -1.914 ns in func at slow, 565 endpoints, TNS -296.5 ns; hold
+               -0.076 ns in shift and capture at fast (sample FIFO write pointer);
+               recovery -0.855 ns in capture at slow (12 ``rst_core_n`` endpoints)
+electrical     179 slew and 113 capacitance misses at slow
+clocks         352 ps clock slew at four read-data registers; output registers
+               0.81 ns from the mean arrival
+sdc            pad budgets read from the registers' mean arrival, not the pin edge
+routing        65 signal ports on TopMetal2 over their bond pads
+rtl            526 registers and 769 SRAM inputs differ, 886 RTL registers merged
+mutants        13 of 20 control mutants (open)
+=============  =====================================================================
+
+The worst setup path starts at a spectrum bank's read-data register, a ``sg13g2_sdfrbpq_1``
+whose output, split by a detour buffer, carries 325 fF (1.69 ns, slew 2.04 ns):
+
+::
+
+  324.6258    2.0417    1.6907    5.6131 ^ u_core.u_spec3.rdata[44]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+  258.4397    0.4372    1.1035    6.7166 ^ detour_1090/X (sg13g2_buf_4)
+  ...
+  101.9774    1.3212    1.1150   12.5548 ^ _229534_/Y (sg13g2_xnor2_1)
+                                   0.0000 -1.9137   slack (VIOLATED)
+
+The flow's wire model gave these nets about half the capacitance that sign-off extracts at its
+maximum RC, so the repair after global routing left them small. The ECO round repairs against
+sign-off's own parasitics (run 15).

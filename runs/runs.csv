@@ -11,4 +11,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_lower_adjustments,5_1_grt,-0.147,-0.609,0.049,4283,,
 11_edge_channels,4_cts,0.001,0.000,0.049,3654,,
 12_ci_configuration,3_place,-1.02,-1.28,,,,2824707
-13_detour_repeaters,5_1_grt,-0.274,,0.050,0,,
+13_detour_repeaters,6_final,-1.914,-296.5,-0.076,0,0,3054800
+14_ci_trial,3_place,-0.249,-1.44,,,,2849228
