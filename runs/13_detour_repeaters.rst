@@ -155,7 +155,9 @@ whose output, split by a detour buffer, carries 325 fF (1.69 ns, slew 2.04 ns):
   258.4397    0.4372    1.1035    6.7166 ^ detour_1090/X (sg13g2_buf_4)
   ...
   101.9774    1.3212    1.1150   12.5548 ^ _229534_/Y (sg13g2_xnor2_1)
-                                   0.0000 -1.9137   slack (VIOLATED)
+
+  fail setup/func/slow_1p08V_125C: -1.9137 ns (at least 0), u_core.u_spec3.rdata[44]$_DFF_PN0_/Q
+  to u_core.u_search.square_real[7]$_DFF_PN0_/D; 565 of 19473 endpoints miss, by 296.5 ns in all
 
 The flow's wire model gave these nets about half the capacitance that sign-off extracts at its
 maximum RC, so the repair after global routing left them small. The ECO round repairs against
