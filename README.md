@@ -18,8 +18,9 @@ spine, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid and the p
 The design is **not signed off**. Run 13 (commits e16a38d to the run 13 record) took the frozen
 RTL through placement, clock tree, global routing with no overflow, detailed routing with no
 violation, seal ring and fill to a GDS, and a whole `signoff run` on it ended in
-**SIGNOFF FAIL**. An ECO round on the routed database (`make -f flow/Makefile.inc eco`) is the
-last stage; its own figures are given where it has been judged. Figures name the run that made
+**SIGNOFF FAIL**. A first ECO round on the routed database (run 15, `make -f flow/Makefile.inc eco`)
+cut the setup misses from 565 to 28 endpoints but left 315 nets unrouted, so run 13 stays the
+hand-off database (`VARIANT=run13`). Figures name the run that made
 them; the RTL is unchanged since commit 82896fa.
 
 | Target | Specification | Measured | Source |
@@ -33,12 +34,12 @@ them; the RTL is unchanged since commit 82896fa.
 | Final netlist against the RTL (`rtl`) | pass | fail: 526 of 9,285 registers and 769 macro inputs differ, 886 RTL registers without a partner | run 13 sign-off |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | -0.249 ns (TNS -1.44 ns) | run 13 |
 | Global routing | no overflow | 0 overflowed edges | run 13 |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations; `routing` fails only on the 65 port pins on TopMetal2 (moved to Metal5 in the ECO) | run 13, sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | -1.914 ns, 565 endpoints (func); -0.547 ns estimated after the ECO repair | run 13 sign-off; ECO log |
-| Hold, every mode, slow and fast | no negative slack | func clean; shift and capture -0.076 ns on the sample FIFO write pointer (6 endpoints) | run 13 sign-off |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations; `routing` fails only on the 65 port pins on TopMetal2 (on Metal5 in the flow and the ECO since) | run 13, sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | -1.914 ns, 565 endpoints (func); -0.879 ns, 28 endpoints after the ECO, with 315 nets unrouted | run 13 and run 15 sign-off |
+| Hold, every mode, slow and fast | no negative slack | func clean; shift and capture -0.076 ns on the sample FIFO write pointer (6 endpoints); -0.048 ns on one endpoint after the ECO | run 13 and run 15 sign-off |
 | Recovery, capture mode | no negative slack | -0.855 ns on 12 `rst_core_n` endpoints | run 13 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 179 slew and 113 capacitance misses at slow | run 13 sign-off |
-| Port budgets at pads | against the clock pin | failed with budgets from the registers' mean arrival; SDC now times pads against the pin | run 13 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 179 slew and 113 capacitance misses at slow; 63 and 83 after the ECO | run 13 and run 15 sign-off |
+| Port budgets at pads | against the clock pin | failed with budgets from the registers' mean arrival; pass with the SDC that times pads against the pin | run 13 and run 15 sign-off |
 | Clock slew and port-register skew | 150 ps, 0.5 ns | 352 ps at one SRAM read register; output registers 0.81 ns from the mean | run 13 sign-off |
 | Static IR drop at 1.25 x workload power | 2% per rail | VDD 0.66%, VSS 0.50% (workload 126.3 mW); sign-off at 1 x: 0.53% and 0.40% | `scripts/check_ir_em.py`, run 13 sign-off |
 | Current density at 1.25 x workload power | 70% of the LEF DC limit | largest 0.14 of that limit (TopMetal1) | `scripts/check_ir_em.py`, run 13 |
@@ -46,18 +47,20 @@ them; the RTL is unchanged since commit 82896fa.
 | Instances as placed | about 33,000 | 104,328 without fill and pad ring | run 13 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (and each self-test fails its broken input) | `make own-checks`, run 13 |
 | SRAM clock pins against the registers | within 0.5 ns | 1.68 to 2.33 ns against a register mean of 3.47 ns | `scripts/check_skew.tcl`, run 13 |
-| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%); DRC and LVS: see below | `flow/gds_finish.sh`, run 13 sign-off |
+| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%), two 800 um windows estimated under 25% (Metal2, Metal3); LVS pass (25 of 25); DRC: see below | `flow/gds_finish.sh`, run 13 sign-off |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
 - Timing at sign-off. Sign-off extracts more capacitance than the flow's wire model, so the
   read-data registers of the spectrum banks and several detour buffers drive their long nets
-  too slowly (-1.914 ns in func at slow). The ECO round resizes and buffers against sign-off's
-  own parasitics, repairs hold in all three modes and moves the port pins to Metal5.
-- Port budgets. The SDC read budgets from the registers' mean clock arrival, which sign-off
-  rejects at pads. Pads are now timed against the clock pin, so input hold needs delay in the
-  chip, which the ECO inserts (the next full layout pass gets it from the tree repair).
+  too slowly (-1.914 ns in func at slow). The ECO round (run 15) resized and buffered against
+  sign-off's parasitics and repaired hold in all three modes (-0.879 ns on 28 endpoints), but
+  its routing session left 315 of the split nets without wires and 16 Metal5 shorts; the cause
+  is not found. Recovery in capture mode (-0.855 ns) was not repaired.
+- Port budgets. Pads are now timed against the clock pin (sign-off rejected budgets read from
+  the registers' mean arrival), so input hold needs delay in the chip, which the ECO inserts
+  and the next full layout pass gets from the tree repair.
 - The SRAM clock pins are clocked 1.8 ns ahead of the registers, since the tree builder balances
   them as a tree of their own.
 - Utilization is 53.89% against 53%, because the detour buffers, global-route repair and diodes
