@@ -84,7 +84,7 @@ checks marked as not yet run have not been made on the design as built.
        decoded, and ``rst_core_n`` at four points of a run. ``scripts/bist_netlist.sh`` starts a
        run over the ring on a netlist and reads ``bist_done`` and ``bist_fail`` at the pads, once
        clean and once with a stuck bit in one macro's model, which must fail. It passes on the
-       RTL, the synthesized netlist and the placed database; the final netlist is not yet made.
+       RTL, the synthesized netlist, the placed database and the final netlist of run 13.
    * - R8
      - A count change from 16 to 4 at candidate 9 moved that candidate to +5%, outside the
        window, and after a core-only reset the core used defaults while the ring read back the
@@ -104,8 +104,8 @@ checks marked as not yet run have not been made on the design as built.
      - The port assertion of the testbench, active in every run, including the core reset and
        the first words after it. With propagated clocks (run 8) the hold check compared the
        launch with the ``out_clk`` edge of the same cycle (-1.69 ns); it now takes the edge one
-       core cycle before the launch, which the assertion covers. Sign-off timing of ``out_*`` in
-       func is not yet run.
+       core cycle before the launch, which the assertion covers. In run 13's sign-off run no
+       ``out_*`` setup or hold check failed in func at any corner.
    * - R10
      - At a 2,650 um die the pads left 15 um per side for the core ring, and with rings under
        5 um the drop was 21.8 to 22.8 mV against 19.2 mV.
@@ -113,11 +113,11 @@ checks marked as not yet run have not been made on the design as built.
      - Utilization over the whole core. The die is the larger of the core plus
        2 x (320 um + ring band) and the 2,640 um pad limit. Rings of about 10 um per net and a
        mesh of 10 um straps at 75 um pitch.
-     - Sign-off power grid and IR check fed only at the 12 core pad pins, and
-       ``scripts/check_ir_em.py`` on its current files for drop and current density at 1.25
-       times the workload power (self-test on doctored files passes); DRC of the ring against
-       the pads. None has run on the chip yet. The die is now about 2,978 um (section 9 of the
-       Hennebont-ORX Specification).
+     - Sign-off power grid and IR check fed only at the 12 core pad pins: 0.53% (VDD) and
+       0.40% (VSS) at the workload's 126 mW in run 13. ``scripts/check_ir_em.py`` on its
+       current files at 1.25 times: 0.66% and 0.50%, largest current density 0.14 of 70% of
+       the LEF limit (self-test on doctored files passes). The die is 3,092 um at the freeze
+       outline. DRC of the ring against the pads is in run 13's sign-off run.
    * - R11
      - The ``A_BIST_*`` inputs add another 1,400 inputs with the same hold needs at 118 MHz,
        about 3,000 more delay cells (9% of the area).
@@ -126,7 +126,8 @@ checks marked as not yet run have not been made on the design as built.
      - Minimum-delay reports after the clock tree of run 10 (placement parasitics): the worst
        ``A_BIST_*`` hold slack is +5.54 ns at slow and +4.41 ns at fast, and the worst
        functional input (``u_raw1`` ``A_DIN[18]``) +0.56 ns and +0.13 ns. The flow inserted 880
-       hold cells in run 10 (425 in run 9), against the budget of about 3,000.
+       hold cells in run 10 (425 in run 9), and 723 in run 13 (603 after the tree, 120 at
+       global routing), against the budget of about 3,000.
 
 A second review of the specified design found the four cases S1 to S4 listed below.
 
