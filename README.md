@@ -47,7 +47,7 @@ them; the RTL is unchanged since commit 82896fa.
 | Instances as placed | about 33,000 | 104,328 without fill and pad ring | run 13 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (and each self-test fails its broken input) | `make own-checks`, run 13 |
 | SRAM clock pins against the registers | within 0.5 ns | 1.68 to 2.33 ns against a register mean of 3.47 ns | `scripts/check_skew.tcl`, run 13 |
-| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%), two 800 um windows estimated under 25% (Metal2, Metal3); LVS pass (25 of 25); DRC: see below | `flow/gds_finish.sh`, run 13 sign-off |
+| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%), two 800 um windows estimated under 25% (Metal2, Metal3); LVS pass (25 of 25); DRC fails: 2,578 M2.b at the shared edge of the back-to-back SRAM rows, 1,011 Pad.fR from fill inside the pad cells, 516 NW.b1, 7 density windows | `flow/gds_finish.sh`, run 13 sign-off |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -61,6 +61,10 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - Port budgets. Pads are now timed against the clock pin (sign-off rejected budgets read from
   the registers' mean arrival), so input hold needs delay in the chip, which the ECO inserts
   and the next full layout pass gets from the tree repair.
+- DRC. Rows 3 and 4 of the SRAM stack abut, and their Metal2 comes 0.05 um apart at the shared
+  edge (M2.b); the rows need a gap. The fill step puts metal fill inside the pad cells to reach
+  the global Metal2 density, and some of it lies too near the bond pads (Pad.fR); it needs the
+  pad keep-out. NW.b1 along the east stack is not analysed.
 - The SRAM clock pins are clocked 1.8 ns ahead of the registers, since the tree builder balances
   them as a tree of their own.
 - Utilization is 53.89% against 53%, because the detour buffers, global-route repair and diodes
