@@ -95,7 +95,15 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
     if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    # A macro pin reconnected leaves the net unknown to the router (315 nets
+    # of run 15), so a cell pin is taken
     set iterm [lindex [$net getITerms] 0]
+    foreach candidate [$net getITerms] {
+      if {![[[$candidate getInst] getMaster] isBlock]} {
+        set iterm $candidate
+        break
+      }
+    }
     $iterm disconnect
     $iterm connect $net
     incr open
@@ -107,6 +115,7 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
     detailed_route -droute_end_iter 64 -verbose 1
   }
   check_antennas
+  remove_fillers
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
 }
