@@ -95,8 +95,8 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
     if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    # A macro pin reconnected leaves the net unknown to the router (315 nets
-    # of run 15), so a cell pin is taken
+    # A cell pin is taken where there is one (run 15 left 315 nets unrouted
+    # with SRAM pins reconnected, and as many with cell pins)
     set iterm [lindex [$net getITerms] 0]
     foreach candidate [$net getITerms] {
       if {![[[$candidate getInst] getMaster] isBlock]} {

@@ -126,7 +126,11 @@ the paths into the SRAMs by the same amount.
 Sign-off
 --------
 
-A whole ``signoff run`` on the sealed GDS and final database of run 13 (ten jobs) passed lock,
+A whole ``signoff run`` on the sealed GDS and final database of run 13 (ten jobs) judged every
+check but DRC: two of the kit's DRC decks were still running after more than two hours, and the
+finished ones report the markers listed in ``signoff/pending`` (2,578 M2.b at the shared edge of
+SRAM rows 3 and 4, 1,011 Pad.fR from fill inside the pad cells, 516 NW.b1, seven density
+windows). It passed lock,
 design, bench, coverage, gate simulation, size, equivalence, structure, crossings, placement,
 macros, grid, antenna, power, IR drop, corners, parasitics, constrained, exceptions and LVS
 (25 of 25, the kit's pad, filler and SRAM cells as black boxes). It failed these checks:

@@ -20,7 +20,8 @@ func, setup and slew   repair_design: 87 buffers, 4 resized (97 slew, 110 capaci
 shift, hold            -2.875 to +0.032 ns with 154 buffers (inputs against the clock pin)
 capture, hold          -2.479 to +0.032 ns with 11 buffers
 route                  65 ports moved to the pad cells' Metal5 pins; 3,691 nets routed again,
-                       16 Metal5 shorts left after 64 iterations; 0 antenna violations
+                       16 Metal5 shorts left after 64 iterations; 0 antenna violations;
+                       a second session: 0 violations
 =====================  ===========================================================================
 
 A first attempt stopped in detailed routing with ``DRT-0206 checkConnectivity error``: pin swaps
@@ -54,6 +55,8 @@ equiv, crossings, structure  pass              pass
 The 315 open nets are nets that the func step's slew repair split (``load_slew*`` and ``wire*``
 buffers at SRAM pins, for example ``net47391`` at ``u_spec1`` ``A_BM[21]``). They have no wire
 after the routing session, so the incremental router did not take them, and their timing above
-lacks their wires. The cause is not yet found. The 16 Metal5 shorts were not located.
+lacks their wires. A second routing session, which reconnected a cell pin of each such net in
+place of the SRAM pin, ended with 0 violations (the 16 shorts gone) and the same 315 nets
+without wires, so the cause lies elsewhere and is not yet found.
 
 Not done: DRC, LVS and the other checks on the ECO's GDS, and a second round.

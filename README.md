@@ -17,10 +17,11 @@ spine, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid and the p
 
 The design is **not signed off**. Run 13 (commits e16a38d to the run 13 record) took the frozen
 RTL through placement, clock tree, global routing with no overflow, detailed routing with no
-violation, seal ring and fill to a GDS, and a whole `signoff run` on it ended in
-**SIGNOFF FAIL**. A first ECO round on the routed database (run 15, `make -f flow/Makefile.inc eco`)
-cut the setup misses from 565 to 28 endpoints but left 315 nets unrouted, so run 13 stays the
-hand-off database (`VARIANT=run13`). Figures name the run that made
+violation, seal ring and fill to a GDS. A whole `signoff run` on it (`VARIANT=run13`) has judged
+every check but DRC, and fails; two of the kit's DRC decks were still running after two hours,
+and the finished ones report markers (below). A first ECO round on the routed database (run 15, `make -f flow/Makefile.inc eco`)
+cut the setup misses from 565 to 28 endpoints but left 315 nets unrouted in two routing
+attempts, so run 13 stays the hand-off database. Figures name the run that made
 them; the RTL is unchanged since commit 82896fa.
 
 | Target | Specification | Measured | Source |
@@ -56,8 +57,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   read-data registers of the spectrum banks and several detour buffers drive their long nets
   too slowly (-1.914 ns in func at slow). The ECO round (run 15) resized and buffered against
   sign-off's parasitics and repaired hold in all three modes (-0.879 ns on 28 endpoints), but
-  its routing session left 315 of the split nets without wires and 16 Metal5 shorts; the cause
-  is not found. Recovery in capture mode (-0.855 ns) was not repaired.
+  its routing left 315 of the nets that its slew repair split without wires, in two attempts;
+  the cause is not found. Recovery in capture mode (-0.855 ns) was not repaired.
 - Port budgets. Pads are now timed against the clock pin (sign-off rejected budgets read from
   the registers' mean arrival), so input hold needs delay in the chip, which the ECO inserts
   and the next full layout pass gets from the tree repair.
