@@ -61,6 +61,8 @@ export ORX_RING_BAND   = 35
 export ORX_PAD_SPAN    = 2640
 export ORX_KEEPOUT     = 0.15
 export ORX_MACRO_EDGE  = 40
+# One placement row between the back-to-back SRAM rows 3 and 4
+export ORX_PAIR_GAP_ROWS = 1
 
 export PRE_FLOORPLAN_TCL   = $(ORX_FLOW)/size.tcl
 export FOOTPRINT_TCL       = $(ORX_FLOW)/pads.tcl
@@ -69,6 +71,8 @@ export MACRO_PLACEMENT_TCL = $(ORX_FLOW)/macros.tcl
 export ORX_MACRO_HALO     = 20
 export MACRO_PLACE_HALO    = $(ORX_MACRO_HALO) $(ORX_MACRO_HALO)
 export PDN_TCL             = $(ORX_FLOW)/pdn.tcl
+# Layer parasitics fitted to sign-off's extraction (flow/set_rc.tcl)
+export LAYER_PARASITICS_FILE = $(ORX_FLOW)/set_rc.tcl
 export POST_PDN_TCL        = $(ORX_FLOW)/check_supply.tcl
 export MAKE_TRACKS         = $(ORX_FLOW)/tracks.tcl
 
@@ -81,6 +85,10 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 0.05
+# Slew and load are repaired with 10% to spare, since sign-off's extraction
+# is fitted, not matched, by flow/set_rc.tcl
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
 export POST_GLOBAL_PLACE_TCL = $(ORX_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(ORX_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
@@ -93,6 +101,7 @@ export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 # Port budgets follow the tree: the SDC is read again before the repair.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL       = $(ORX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL      = $(ORX_FLOW)/cts_repair.tcl
 
 # ----------------------------------------------------------------------

@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------
 # Port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the SDC is read again before any repair.
+# The SRAM clock pins join the register tree's leaves first
+# (flow/sram_clock.tcl).
+orx_attach_sram_clocks
 set ::clock_tree_built 1
 source $::env(ORX_SDC)
 set_propagated_clock [all_clocks]
@@ -10,6 +13,12 @@ estimate_parasitics -placement
 
 source $::env(ORX_ROOT)/flow/reset_tree.tcl
 source $::env(ORX_ROOT)/flow/detour.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# Slew and load of the detour halves and the reset trees, with the fitted
+# layer parasitics (flow/set_rc.tcl), ahead of timing repair
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 

@@ -30,7 +30,8 @@ set nets_per_micron 1.0
 set keepout_x1 [expr {$core_x0 + round($::env(ORX_KEEPOUT) * ($core_x1 - $core_x0))}]
 set keepout_y1 [expr {$core_y0 + round($::env(ORX_KEEPOUT) * ($core_y1 - $core_y0))}]
 
-# Stacks: macros of one column that touch
+# Stacks: macros of one column that touch or stand closer than their two
+# halos (rows 3 and 4 keep one placement row between them)
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -43,7 +44,7 @@ foreach box [lsort -integer -index 1 $boxes] {
   set joined 0
   for {set index 0} {$index < [llength $stacks]} {incr index} {
     lassign [lindex $stacks $index] sx0 sy0 sx1 sy1
-    if {$sx0 == $x0 && $sx1 == $x1 && abs($y0 - $sy1) < $dbu} {
+    if {$sx0 == $x0 && $sx1 == $x1 && $y0 >= $sy1 && $y0 - $sy1 < 2 * $halo} {
       lset stacks $index [list $sx0 $sy0 $sx1 $y1]
       set joined 1
       break
@@ -144,7 +145,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set gap_y [expr {$y0 + $halo + 2 * $row_height * ($slot % $span)}]
 
       set is_clock [expr {[$net getSigType] eq "CLOCK"}]
-      set master [[ord::get_db] findMaster [expr {$is_clock ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+      set master [[ord::get_db] findMaster [expr {$is_clock ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
       while {[$block findInst "detour_$index"] ne "NULL"} {
         incr index
       }

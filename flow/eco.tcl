@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 if {$::env(ORX_ECO_STEP) eq "repair"} {
   set ::clock_tree_built 1
   source $::env(ORX_ECO_SDC)
-  source $platform/setRC.tcl
+  source $::env(ORX_ROOT)/flow/set_rc.tcl
   set_propagated_clock [all_clocks]
   set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_tiehi sg13g2_tielo}
   read_spef -corner slow $::env(ORX_ECO_SPEF)/slow_1p08V_125C.spef

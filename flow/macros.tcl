@@ -49,14 +49,19 @@ set keepout_x [expr {$x0 + [snap [expr {$::env(ORX_KEEPOUT) * ($x1 - $x0)}] $sit
 set keepout_y [expr {$y0 + [snap [expr {$::env(ORX_KEEPOUT) * ($y1 - $y0)}] $row_height up]}]
 
 # Rows: row 1 against the north core edge, row 5 on the keep-out, rows 3 and 4
-# back to back, and three equal channels A, M and B
+# back to back with one placement row between them, and three equal channels
+# A, M and B. Abutted, the two macros' Metal2 stood 0.05 um apart and their
+# NWells of different nets closer than 1.8 um along the shared edge (M2.b and
+# NW.b1 in run 13's DRC), so the pair keeps a gap of one row; the halos close
+# it to cells.
+set pair_gap [expr {$::env(ORX_PAIR_GAP_ROWS) * $row_height}]
 set top    [expr {$y0 + [snap [expr {$y1 - $y0 - $macro_height}] $row_height down]}]
 set bottom $keepout_y
-set channel [expr {($top - $bottom - 4 * $macro_height) / 3}]
+set channel [expr {($top - $bottom - 4 * $macro_height - $pair_gap) / 3}]
 set row_y [list $top]
 lappend row_y [expr {$y0 + [snap [expr {$top - $y0 - $channel - $macro_height}] $row_height down]}]
 lappend row_y [expr {$y0 + [snap [expr {[lindex $row_y 1] - $y0 - $channel - $macro_height}] $row_height down]}]
-lappend row_y [expr {[lindex $row_y 2] - $macro_height}]
+lappend row_y [expr {[lindex $row_y 2] - $macro_height - $pair_gap}]
 lappend row_y $bottom
 
 # A routing channel between each macro and the core edge lets nets between
@@ -77,7 +82,7 @@ foreach {west east orient} $rows {
   }
   incr index
 }
-utl::report [format "Channels %.2f um, keep-out %.2f x %.2f um" $channel \
+utl::report [format "Channels %.2f um, pair gap %.2f um, keep-out %.2f x %.2f um" $channel $pair_gap \
   [expr {$keepout_x - $x0}] [expr {$keepout_y - $y0}]]
 
 # Halos as hard placement blockages

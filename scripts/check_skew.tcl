@@ -62,7 +62,7 @@ foreach file $files {
 foreach file $libs { read_liberty $file }
 read_db $odb
 if {$spef eq "placement"} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $root/flow/set_rc.tcl
   estimate_parasitics -placement
 } elseif {[catch {read_spef $spef} error]} {
   finish ERROR "SPEF not read: $error"
