@@ -90,22 +90,28 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   global_route -start_incremental
 
   # Signal nets without wires are made known to the incremental router by
-  # reconnecting one of their pins
+  # creating them anew inside its window, pins moved over: the router in a
+  # fresh session takes in no net that was left without wires in an earlier
+  # one (run 15 left 315 nets from the repair session without guides or
+  # wires, also with a pin reconnected; a probe on run 15's database then
+  # routed all 315 this way).
   set open 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
     if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    # A cell pin is taken where there is one (run 15 left 315 nets unrouted
-    # with SRAM pins reconnected, and as many with cell pins)
-    set iterm [lindex [$net getITerms] 0]
-    foreach candidate [$net getITerms] {
-      if {![[[$candidate getInst] getMaster] isBlock]} {
-        set iterm $candidate
-        break
-      }
+    if {[llength [$net getBTerms]]} {
+      utl::error FLW 990 "Port net [$net getName] has no wires after the repair."
     }
-    $iterm disconnect
-    $iterm connect $net
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set iterms [$net getITerms]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+    foreach iterm $iterms { $iterm connect $net }
     incr open
   }
   utl::report "ECO route: $open nets"
