@@ -22,8 +22,17 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
-# Setup and hold at both corners
+# Setup and hold at both corners, twice with the rebuffer chains taken out
+# in between (flow/rebuffer_chains.tcl)
+source $::env(ORX_ROOT)/flow/rebuffer_chains.tcl
 repair_timing_helper
+if {[orx_remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper
+  orx_remove_rebuffer_chains
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,26 +6,28 @@
 # mean of 3.47 ns (scripts/check_skew.tcl). Their clock pins are therefore
 # taken off the clock net before the tree is built (PRE_CTS_TCL) and hung on
 # the nearest leaf net of the register tree afterwards (flow/cts_repair.tcl),
-# so that they arrive with the registers.
+# so that they arrive with the registers. Both clock pins (A_CLK and
+# A_BIST_CLK) go to the same leaf.
 
 proc orx_detach_sram_clocks {} {
   set block [ord::get_db_block]
   set ::orx_sram_clocks {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm A_CLK]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 980 "SRAM [$inst getName] has no clock net."
+    foreach pin {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        utl::error FLW 980 "SRAM [$inst getName] has no net on $pin."
+      }
+      lappend ::orx_sram_clocks [$inst getName] $pin [$net getName]
+      $iterm disconnect
     }
-    lappend ::orx_sram_clocks [$inst getName] [$net getName]
-    $iterm disconnect
   }
-  if {[llength $::orx_sram_clocks] != 20} {
-    utl::error FLW 981 "Found [expr {[llength $::orx_sram_clocks] / 2}] of the ten SRAM clock pins."
+  if {[llength $::orx_sram_clocks] != 60} {
+    utl::error FLW 981 "Found [expr {[llength $::orx_sram_clocks] / 3}] of the twenty SRAM clock pins."
   }
-  utl::report "SRAM clock pins taken off their clock net before the tree: [expr {[llength $::orx_sram_clocks] / 2}]"
+  utl::report "SRAM clock pins taken off their clock net before the tree: [expr {[llength $::orx_sram_clocks] / 3}]"
 }
 
 proc orx_attach_sram_clocks {} {
@@ -36,7 +38,7 @@ proc orx_attach_sram_clocks {} {
   set dbu [$block getDbUnitsPerMicron]
 
   # Leaf nets of the tree: driven by a leaf buffer, with registers only as
-  # loads, and room for one more load under the fanout limit of 8
+  # loads, and room for both SRAM clock pins under the fanout limit of 8
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match "clkbuf_leaf_*" [$inst getName]]} continue
@@ -51,7 +53,7 @@ proc orx_attach_sram_clocks {} {
       incr loads
       if {![[[$iterm getInst] getMaster] isSequential]} { set registers 0 }
     }
-    if {!$registers || $loads >= 8} continue
+    if {!$registers || $loads > 6} continue
     lassign [$inst getLocation] x y
     lappend leaves [list $net $x $y $loads [$inst getName]]
   }
@@ -60,9 +62,14 @@ proc orx_attach_sram_clocks {} {
   }
 
   set used {}
-  foreach {name root} $::orx_sram_clocks {
+  set leaf_of {}
+  foreach {name pin root} $::orx_sram_clocks {
     set inst [$block findInst $name]
-    set iterm [$inst findITerm A_CLK]
+    set iterm [$inst findITerm $pin]
+    if {[dict exists $leaf_of $name]} {
+      $iterm connect [dict get $leaf_of $name]
+      continue
+    }
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -83,8 +90,9 @@ proc orx_attach_sram_clocks {} {
     }
     lassign $best net distance
     $iterm connect $net
+    dict set leaf_of $name $net
     lappend used [$net getName]
-    utl::report [format "SRAM clock %s on %s, %.1f um from its leaf buffer (was %s)" \
+    utl::report [format "SRAM clocks %s on %s, %.1f um from its leaf buffer (was %s)" \
       $name [$net getName] [expr {$distance / double($dbu)}] $root]
   }
 }
