@@ -70,7 +70,23 @@ foreach row [$block getRows] {
     }
     set both $kept
   }
+  # Cells that the legalizer already put across a stretch's end keep their
+  # place (seven hold cells at the keep-out's edge in run 16, each still on
+  # the rails over most of its width); the stretch stops at them.
+  set stretches {}
   foreach gap [gaps $both $x0 $x1] {
+    lassign $gap a b
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCore]} continue
+      set cell [$inst getBBox]
+      if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+      if {[$cell xMin] >= $b || [$cell xMax] <= $a} continue
+      lappend cells [list [$cell xMin] [$cell xMax]]
+    }
+    foreach piece [gaps [covered $cells $a $b] $a $b] { lappend stretches $piece }
+  }
+  foreach gap $stretches {
     lassign $gap a b
     odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]
     incr blocked
