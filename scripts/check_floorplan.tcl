@@ -39,6 +39,7 @@ foreach {name allowed} {MIN_ROUTING_LAYER {Metal1 Metal2} MAX_ROUTING_LAYER {Met
 set target [dict get $settings ORX_UTILIZATION]
 set keepout_share [dict get $settings ORX_KEEPOUT]
 set macro_edge [dict get $settings ORX_MACRO_EDGE]
+set pair_gap [expr {[dict get $settings ORX_PAIR_GAP_ROWS] * 3.78}]
 
 # ----------------------------------------------------------------------
 # Utilization over the whole core
@@ -252,7 +253,8 @@ if {[dict size $by_bank] != 10} {
   set line [format "row 5 bottom %.2f um, keep-out top %.2f um" $row5_bottom $keep_y1]
   if {$row5_bottom >= $keep_y1 - 0.01} { pass $line } else { fail $line }
   set gap [expr {[um [[[dict get $by_bank est0] getBBox] yMin]] - [um [[[dict get $by_bank raw2] getBBox] yMax]]}]
-  if {abs($gap) < 0.01} { pass "rows 3 and 4 back to back" } else { fail [format "rows 3 and 4 %.2f um apart" $gap] }
+  set line [format "rows 3 and 4 %.2f um apart (%.2f um set)" $gap $pair_gap]
+  if {abs($gap - $pair_gap) < 0.01} { pass $line } else { fail $line }
 
   # Each channel: the pin edges that face it bound one macro-free band
   foreach channel {A M B} {
