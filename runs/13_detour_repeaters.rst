@@ -166,3 +166,26 @@ whose output, split by a detour buffer, carries 325 fF (1.69 ns, slew 2.04 ns):
 The flow's wire model gave these nets about half the capacitance that sign-off extracts at its
 maximum RC, so the repair after global routing left them small. The ECO round repairs against
 sign-off's own parasitics (run 15).
+
+Whole sign-off run with DRC
+---------------------------
+
+A second whole ``signoff run`` on the same GDS and database (six jobs, ``--out
+build/signoff/run13full``) completed every check, DRC included, in 21,392 s; the two slow DRC
+decks (front-end rules and latch-up) took about six hours. It ends in ``SIGNOFF FAIL`` with 22
+checks passed. Against the first run, ``sdc`` now passes (pads timed against the clock pin), and
+DRC counts only the density windows:
+
+::
+
+  fail rule/M2Fil.h: 4 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+  800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 2000.00) ...
+  fail rule/M3Fil.h: 3 of '5.18. M3Fil.h: ...' at (1600.00, 1200.00) ...
+  note: not counted: 1011 markers inside black boxes, where a bond pad meets its I/O cell
+  SIGNOFF FAIL orx_chip (not signed off): 22 passed; failed: record; open: mutants, rtl,
+  routing, drc, slack, clocks, electrical
+
+The M2.b and NW.b1 markers lie inside the SRAM black boxes and are not counted. The seven windows
+cover the central spine between the macro columns (x 1,200 to 2,000 um), where the placed logic
+leaves little room for Metal2 and Metal3 fill. The ``record`` item failed because
+``runs/signoff.csv`` has no row yet: a run with ``--record`` writes it, and none was made.

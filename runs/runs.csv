@@ -14,3 +14,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 13_detour_repeaters,6_final,-1.914,-296.5,-0.076,0,0,3054800
 14_ci_trial,3_place,-0.249,-1.44,,,,2849228
 15_eco_round,6_final,-0.879,-5.27,-0.047,0,0,
+16_calibrated_parasitics,5_2_route,-2.106,-129.4,0.050,5,0,3099222

@@ -17,12 +17,18 @@ spine, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid and the p
 
 The design is **not signed off**. Run 13 (commits e16a38d to the run 13 record) took the frozen
 RTL through placement, clock tree, global routing with no overflow, detailed routing with no
-violation, seal ring and fill to a GDS. A whole `signoff run` on it (`VARIANT=run13`) has judged
-every check but DRC, and fails; two of the kit's DRC decks were still running after two hours,
-and the finished ones report markers (below). A first ECO round on the routed database (run 15, `make -f flow/Makefile.inc eco`)
-cut the setup misses from 565 to 28 endpoints but left 315 nets unrouted in two routing
-attempts, so run 13 stays the hand-off database. Figures name the run that made
-them; the RTL is unchanged since commit 82896fa.
+violation, seal ring and fill to a GDS. A whole `signoff run` on it (`VARIANT=run13`, out folder
+`build/signoff/run13full`) completed every check, DRC included (about six hours), and ends in
+`SIGNOFF FAIL`: 22 checks pass; slack, electrical, clocks, routing, rtl, drc and the control
+mutants stay open, and `record` fails for want of a `--record` run. A first ECO round on the
+routed database (run 15) cut the setup misses from 565 to 28 endpoints but left 315 nets
+unrouted; the ECO's routing step now creates such nets anew inside the incremental router's
+window, which routed all 315 in a probe. Run 16 (commit db81edf and later) took the fixes that
+sign-off called for (layer parasitics fitted to sign-off's extraction, SRAM clocks on the
+register tree, a gap between SRAM rows 3 and 4) to detailed routing with no violation, and
+stopped in the final report on one hold cell without a VDD rail (`runs/16_calibrated_parasitics.rst`).
+Run 13 stays the hand-off database. Figures name the run that made them; the RTL is unchanged
+since commit 82896fa.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,45 +42,48 @@ them; the RTL is unchanged since commit 82896fa.
 | Placed setup, slow corner | WNS no worse than -0.42 ns | -0.249 ns (TNS -1.44 ns) | run 13 |
 | Global routing | no overflow | 0 overflowed edges | run 13 |
 | Detailed routing, antennas | no violation | 0 violations, 0 antenna violations; `routing` fails only on the 65 port pins on TopMetal2 (on Metal5 in the flow and the ECO since) | run 13, sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | -1.914 ns, 565 endpoints (func); -0.879 ns, 28 endpoints after the ECO, with 315 nets unrouted | run 13 and run 15 sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | -1.914 ns, 565 endpoints (func); -0.879 ns, 28 endpoints after the ECO, with 315 nets unrouted; run 16 -2.106 ns on 259 endpoints after global-route repair (flow estimate, fitted layer model) | run 13 and run 15 sign-off, run 16 |
 | Hold, every mode, slow and fast | no negative slack | func clean; shift and capture -0.076 ns on the sample FIFO write pointer (6 endpoints); -0.048 ns on one endpoint after the ECO | run 13 and run 15 sign-off |
 | Recovery, capture mode | no negative slack | -0.855 ns on 12 `rst_core_n` endpoints | run 13 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 179 slew and 113 capacitance misses at slow; 63 and 83 after the ECO | run 13 and run 15 sign-off |
-| Port budgets at pads | against the clock pin | failed with budgets from the registers' mean arrival; pass with the SDC that times pads against the pin | run 13 and run 15 sign-off |
+| Port budgets at pads | against the clock pin | pass (34 of 34 items) | run 13 whole sign-off run |
 | Clock slew and port-register skew | 150 ps, 0.5 ns | 352 ps at one SRAM read register; output registers 0.81 ns from the mean | run 13 sign-off |
 | Static IR drop at 1.25 x workload power | 2% per rail | VDD 0.66%, VSS 0.50% (workload 126.3 mW); sign-off at 1 x: 0.53% and 0.40% | `scripts/check_ir_em.py`, run 13 sign-off |
 | Current density at 1.25 x workload power | 70% of the LEF DC limit | largest 0.14 of that limit (TopMetal1) | `scripts/check_ir_em.py`, run 13 |
 | Core utilization | 53% | 53.89% (cells 27.41%, macros 26.48%) | `scripts/check_utilization.tcl`, run 13 |
 | Instances as placed | about 33,000 | 104,328 without fill and pad ring | run 13 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (and each self-test fails its broken input) | `make own-checks`, run 13 |
-| SRAM clock pins against the registers | within 0.5 ns | 1.68 to 2.33 ns against a register mean of 3.47 ns | `scripts/check_skew.tcl`, run 13 |
-| Seal ring, fill, DRC, LVS | clean | seal ring and fill pass the global density (Metal2 44.2%), two 800 um windows estimated under 25% (Metal2, Metal3); LVS pass (25 of 25); DRC fails: 2,578 M2.b at the shared edge of the back-to-back SRAM rows, 1,011 Pad.fR from fill inside the pad cells, 516 NW.b1, 7 density windows | `flow/gds_finish.sh`, run 13 sign-off |
+| SRAM clock pins against the registers | within 0.5 ns | 1.68 to 2.33 ns against a register mean of 3.47 ns; from run 16 on hung on the register tree's leaves, not yet measured on a finished layout | `scripts/check_skew.tcl`, run 13 |
+| Seal ring, fill, DRC, LVS | clean | LVS pass (25 of 25); DRC fails on 7 density windows of 800 um over the central spine (M2Fil.h 4, M3Fil.h 3); not counted by sign-off: M2.b and NW.b1 inside the abutted SRAM rows (a one-row gap from run 16 on) and 1,011 Pad.fR on the kit's drawn metal where each pad cell meets its bond pad | `flow/gds_finish.sh`, run 13 whole sign-off run |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Timing at sign-off. Sign-off extracts more capacitance than the flow's wire model, so the
-  read-data registers of the spectrum banks and several detour buffers drive their long nets
-  too slowly (-1.914 ns in func at slow). The ECO round (run 15) resized and buffered against
-  sign-off's parasitics and repaired hold in all three modes (-0.879 ns on 28 endpoints), but
-  its routing left 315 of the nets that its slew repair split without wires, in two attempts;
-  the cause is not found. Recovery in capture mode (-0.855 ns) was not repaired.
-- Port budgets. Pads are now timed against the clock pin (sign-off rejected budgets read from
-  the registers' mean arrival), so input hold needs delay in the chip, which the ECO inserts
-  and the next full layout pass gets from the tree repair.
-- DRC. Rows 3 and 4 of the SRAM stack abut, and their Metal2 comes 0.05 um apart at the shared
-  edge (M2.b); the rows need a gap. The fill step puts metal fill inside the pad cells to reach
-  the global Metal2 density, and some of it lies too near the bond pads (Pad.fR); it needs the
-  pad keep-out. NW.b1 along the east stack is not analysed.
-- The SRAM clock pins are clocked 1.8 ns ahead of the registers, since the tree builder balances
-  them as a tree of their own.
+- Timing at sign-off. Sign-off extracts more capacitance than the platform's wire model (Metal5
+  0.227 against 0.086 fF/um), so the read-data registers of the spectrum banks and several detour
+  buffers drove their long nets too slowly in run 13 (-1.914 ns in func at slow). The flow now
+  carries layer figures fitted to sign-off's extraction (`flow/set_rc.tcl`, an estimate from one
+  run); with them run 16 reads -2.106 ns after global-route repair, and the search squarer's
+  paths from the spectrum read registers bind. Global-route parasitics read about 1.3 ns worse
+  than the placement model on the same database, and the cause was not traced.
+- DRC. Seven 800 um windows over the central spine stay under 25% Metal2 and Metal3 density.
+  Pad.fR is a recommended rule that the kit's pad cells break with their bond pads; sign-off
+  does not count it.
+- Run 16's final report stopped on a hold cell that global-route repair placed into the
+  rail-less row above the keep-out; rail-less rows are now blocked at the floorplan.
+- The SRAM clock pins were clocked 1.8 ns ahead of the registers in run 13; run 16 hangs them
+  on the register tree, not yet measured on a finished layout.
 - Utilization is 53.89% against 53%, because the detour buffers, global-route repair and diodes
   came after the outline was frozen from run 11's tree.
 - The `rtl` check fails on registers that synthesis merged, which have no partner in the RTL;
   the gate simulations pass. The cause is not proved.
-- Mutants in control logic: 13 of 20 caught against 14; six of the seven survivors change no
-  port in any run, and the seventh shifts pass lengths that the specification gives only
-  approximately.
+- Mutants in control logic: 13 of 20 caught against 14. Three survivors sit in lane 1's rewind
+  path, which no legal stimulus reaches (the lane is the first user of every spectrum bank, and
+  the banks refuse only in BIST after the lanes have drained); this unreachable logic is a
+  weakness of the lane. Three more change no port value, and the last (lane 0 clock-gate
+  linger) shifts pass lengths by up to 3 cycles, where the specification gives only the
+  workload's worst figures.
+- `runs/signoff.csv` has no row yet; the `record` item fails until a run with `--record`.
 - The design is about three times the planned size (forty 16-bit multipliers).
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
