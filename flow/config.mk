@@ -73,7 +73,7 @@ export MACRO_PLACE_HALO    = $(ORX_MACRO_HALO) $(ORX_MACRO_HALO)
 export PDN_TCL             = $(ORX_FLOW)/pdn.tcl
 # Layer parasitics fitted to sign-off's extraction (flow/set_rc.tcl)
 export LAYER_PARASITICS_FILE = $(ORX_FLOW)/set_rc.tcl
-export POST_PDN_TCL        = $(ORX_FLOW)/check_supply.tcl
+export POST_PDN_TCL        = $(ORX_FLOW)/post_pdn.tcl
 export MAKE_TRACKS         = $(ORX_FLOW)/tracks.tcl
 
 # ----------------------------------------------------------------------

@@ -74,5 +74,7 @@ What failed or went unchecked
 The final report stopped with ``PSM-0069``: ``hold49097``, a hold cell that global-route repair
 placed into the row above the keep-out in the west gap, where the grid has no VDD rail. The fill
 step had blocked that row only for fillers. Row stretches without both rails are now blocked at
-the floorplan (``flow/post_pdn.tcl``), after a placement trial; the next pass gets it. No GDS,
+the floorplan (``flow/post_pdn.tcl``). A placement trial with it (variant ``railtest``, six
+threads) blocked 124 stretches, placed at -0.209 ns (TNS -0.89 ns) and passed the floorplan check;
+the next pass gets it. No GDS,
 sign-off run or ECO round was made on run 16.
