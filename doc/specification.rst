@@ -224,8 +224,8 @@ Step                                     2 lanes, measured       1 lane, derived
 Resample, first element                  about 1,045             about 1,045
 FFT, one element                         9,279                   9,279
 Lane pass                                about 19,610            about 38,200
-Search pilot pass, one element           516                     516
-Search candidate, limit 21,000           20,699                  about 39,300
+Search pilot pass, one element           518                     518
+Search candidate, limit 21,000           20,703                  about 39,300
 LS pass                                  about 1,066             about 1,066
 MRC pass                                 about 2,135             about 2,135
 Data block, limit 24,000                 22,859                  about 41,400

@@ -307,11 +307,18 @@ module orx_search
   // ----------------------------------------------------------------------
   // Pilot pass, one bin per cycle for all elements in turn
   // ----------------------------------------------------------------------
-  // Step s reads bin s for s < 512. The bin's data is there at s+2, both
-  // parts are squared in the next cycle and accumulated in the one after.
-  // A pilot's L[m] is written to the estimate bank at step 4m+3. Two lanes
-  // finish their last transforms together, and their two passes in a row
-  // take as long as one pass at a bin every other cycle.
+  // Step s reads bin s for s < 512. The bin's data is there at s+2 and is
+  // registered as it comes from the element's bank (y_q), the pilot's L
+  // value or the plain bin is registered in the next cycle (pair_q), both
+  // parts are squared in the two cycles after and accumulated in the one
+  // after that. A pilot's L[m] is registered at step 4m+3 and written to the
+  // estimate bank at step 4m+4. Two lanes finish their last transforms
+  // together, and their two passes in a row take about as long as one pass
+  // at a bin every other cycle.
+  // The two registers after the bank (y_q, pair_q) split the read-data path,
+  // which held the element select, the slot select, the L value and the
+  // magnitude in one cycle (2.1 ns short at the slow corner after global
+  // routing in run 16).
   logic [3:0]         pending;
   logic               active;
   logic               finish;
@@ -322,10 +329,17 @@ module orx_search
   logic               data_pilot;
   logic [63:0]        word;
   logic [31:0]        y;
+  logic [31:0]        y_q;
+  logic               y_valid;
+  logic               y_pilot;
   logic [1:0]         pilot;
   logic [31:0]        l_value;
   logic [31:0]        pair;
+  logic [31:0]        pair_q;
+  logic               pair_valid;
+  logic               pair_pilot;
   logic [31:0]        l_q;
+  logic [6:0]         l_m;
   logic [15:0]        square_real;
   logic [15:0]        square_imag;
   logic               square_valid;
@@ -365,7 +379,7 @@ module orx_search
 
   assign data_valid = active && step >= 10'd2 && step < 10'd514;
   assign data_pilot = step[1:0] == 2'd2;
-  assign write_slot = active && step[1:0] == 2'd3 && step < 10'd512;
+  assign write_slot = active && step[1:0] == 2'd0 && step >= 10'd4 && step <= 10'd512;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -375,7 +389,7 @@ module orx_search
     for (int b = 0; b < 2; b++) begin
       est_req[b]   = write_slot && element[1] == b[0];
       est_we[b]    = 1'b1;
-      est_addr[b]  = {step[8:2], cand_c != 4'd0 && !best_sel[element], 1'b1};
+      est_addr[b]  = {l_m, cand_c != 4'd0 && !best_sel[element], 1'b1};
       est_wdata[b] = {l_q, l_q};
       est_wmask[b] = element[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
     end
@@ -396,14 +410,14 @@ module orx_search
 
   assign word    = spec_rdata[element];
   assign y       = slot_q ? word[63:32] : word[31:0];
-  assign l_value = ls_value(y, pilot);
-  assign pair    = data_pilot ? l_value : y;
+  assign l_value = ls_value(y_q, pilot);
+  assign pair    = y_pilot ? l_value : y_q;
 
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
     .restart(|take),
-    .advance(data_valid && data_pilot),
+    .advance(y_valid && y_pilot),
     .pilot  (pilot)
   );
 
@@ -416,7 +430,14 @@ module orx_search
       finish       <= 1'b0;
       element      <= '0;
       step         <= '0;
+      y_q          <= '0;
+      y_valid      <= 1'b0;
+      y_pilot      <= 1'b0;
+      pair_q       <= '0;
+      pair_valid   <= 1'b0;
+      pair_pilot   <= 1'b0;
       l_q          <= '0;
+      l_m          <= '0;
       square_real  <= '0;
       square_imag  <= '0;
       square_valid <= 1'b0;
@@ -439,20 +460,28 @@ module orx_search
         end
       end else if (active) begin
         step <= step + 10'd1;
-        if (step == 10'd515) begin
+        if (step == 10'd517) begin
           active <= 1'b0;
           finish <= 1'b1;
         end
       end
 
-      if (data_valid && data_pilot) begin
+      y_q          <= y;
+      y_valid      <= data_valid;
+      y_pilot      <= data_pilot;
+      pair_q       <= pair;
+      pair_valid   <= y_valid;
+      pair_pilot   <= y_pilot;
+
+      if (y_valid && y_pilot) begin
         l_q <= l_value;
+        l_m <= step[8:2];
       end
 
-      square_real  <= pair[31] ? 16'(-pair[31:16]) : pair[31:16];
-      square_imag  <= pair[15] ? 16'(-pair[15:0]) : pair[15:0];
-      square_valid <= data_valid;
-      square_pilot <= data_pilot;
+      square_real  <= pair_q[31] ? 16'(-pair_q[31:16]) : pair_q[31:16];
+      square_imag  <= pair_q[15] ? 16'(-pair_q[15:0]) : pair_q[15:0];
+      square_valid <= pair_valid;
+      square_pilot <= pair_pilot;
       real_out     <= square16(square_real);
       imag_out     <= square16(square_imag);
       out_valid    <= square_valid;

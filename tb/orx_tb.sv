@@ -1747,7 +1747,7 @@ module orx_tb;
           $sformatf("BIST during a search: overrun %b sop_abort %b fifo_overflow %b, expected the command alone to end the packet",
                     value[ST_OVERRUN], value[ST_SOP_ABORT], value[ST_OVERFLOW]));
 
-    // The run starts at once: the drain waits for at most one pilot pass of 516 cycles
+    // The run starts at once: the drain waits for at most one pilot pass of 518 cycles
     check(bist_cycles < BIST_RUN_CYCLES + 2000,
           $sformatf("BIST during a search done %0d cycles after the command, more than a run of %0d and a drain",
                     bist_cycles, BIST_RUN_CYCLES));

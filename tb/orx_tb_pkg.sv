@@ -16,7 +16,7 @@ package orx_tb_pkg;
   localparam int DRAIN_LINES     = 8;
 
   // Pass lengths of the workload run as the specification gives them
-  localparam int WORKLOAD_CANDIDATE_CYCLES = 20699;
+  localparam int WORKLOAD_CANDIDATE_CYCLES = 20703;
   localparam int WORKLOAD_BLOCK_CYCLES     = 22859;
 
   // Minimum reset lengths, ns

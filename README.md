@@ -33,7 +33,7 @@ since commit 82896fa.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,859 | `+test=workload` |
-| Search candidate, two lanes | at most 21,000 cycles | 20,699 | `+test=workload` |
+| Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | run 13 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass | run 13 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | run 13 sign-off |
