@@ -20,8 +20,13 @@ set_layer_rc -layer Metal4 -resistance 6.301E-04 -capacitance 1.880E-04
 set_layer_rc -layer Metal5 -resistance 5.392E-04 -capacitance 2.270E-04
 
 # Placement-stage estimates: signal nets mostly on Metal2 to Metal4, clock
-# nets on Metal3 and Metal4
-set_wire_rc -signal -resistance 7.6E-04 -capacitance 1.95E-04
+# nets on Metal3 and Metal4. The signal figures carry a factor of 1.20 over
+# the figures before (7.6E-04, 1.95E-04): on run 16's global routes, nets of 5 fF
+# and more had 1.20 times the wire capacitance of the Steiner estimate
+# (scripts/rc_fit/wire_ratio.tcl, then wire_ratio.py), so placement and tree
+# repair saw the long nets lighter than global routing did; after global
+# routing the same database read -2.10 ns against -0.84 ns.
+set_wire_rc -signal -resistance 9.1E-04 -capacitance 2.34E-04
 set_wire_rc -clock  -resistance 6.3E-04 -capacitance 1.94E-04
 
 set_layer_rc -via Via1 -resistance 20.0E-3
