@@ -52,16 +52,21 @@ FILL_DATATYPE = 22
 
 METAL_LARGE = [(2.0, 5.0, 1.2), (5.0, 2.0, 1.2)]
 METAL_SMALL = [(1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
-# Metal2 and Metal3 carry little routing in the open areas, so their large
-# boxes stand closer (Metal3's lowest window was at the limit in run 13)
-METAL_DENSE = [(2.0, 5.0, 0.6), (5.0, 2.0, 0.6)]
+# Metal2 and Metal3 carry little routing in the open areas, so their boxes
+# stand at the deck's filler space (M2Fil.b, M3Fil.b: 0.42 um), and 0.42 um
+# from drawn metal, the kit's own fill distance for these layers: run 13's
+# whole sign-off run counted 800 um windows over the central logic area at
+# 22.4% (Metal2) and 24.8% (Metal3); this fill gave 23.7% and 25.8% on the
+# same layout (estimate from 200 um tiles).
+METAL_DENSE = [(2.0, 5.0, 0.42), (5.0, 2.0, 0.42)]
+METAL_TIGHT = [(1.0, 2.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)]
 TOP_METAL   = [(10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 
 METALS = [
     # name        layer  drawn  trans  boxes (width, height, spacing in um)
     ("Metal1",        8,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
-    ("Metal2",       10,  0.50,  1.00, METAL_DENSE[::-1] + METAL_SMALL),
-    ("Metal3",       30,  0.50,  1.00, METAL_DENSE + METAL_SMALL),
+    ("Metal2",       10,  0.42,  1.00, METAL_DENSE[::-1] + METAL_TIGHT),
+    ("Metal3",       30,  0.42,  1.00, METAL_DENSE + METAL_TIGHT),
     ("Metal4",       50,  0.50,  1.00, METAL_LARGE[::-1] + METAL_SMALL),
     ("Metal5",       67,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
     ("TopMetal1",   126,  3.00,  4.90, TOP_METAL),
