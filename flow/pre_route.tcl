@@ -27,18 +27,3 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # Repair after the tree may have split nets across a macro stack again
 source $::env(ORX_ROOT)/flow/detour.tcl
 source $::env(ORX_ROOT)/flow/macro_antenna.tcl
-
-# The first global route allows congestion (GLOBAL_ROUTE_ARGS) and leaves
-# detailed routing to clear the last overflowed edges at the inner corners of
-# SRAM rows 3 and 4; the incremental routes after each repair are held to the
-# same rule, since the router otherwise stops on an edge that the first route
-# had already left overflowed (run 18: 25 edges, stopped after repair_design).
-if {[llength [info commands orx_global_route_strict]] == 0} {
-  rename global_route orx_global_route_strict
-  proc global_route {args} {
-    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
-    }
-    return [uplevel 1 [list orx_global_route_strict {*}$args]]
-  }
-}
