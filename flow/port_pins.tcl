@@ -4,8 +4,8 @@
 # place_io_terminals puts each port on TopMetal2, over the bond pad and the
 # pad cell's pin, and signals must stay on Metal5 and below, ports included
 # (run 13). Each signal port gets one pin on the Metal5 shape of its pad
-# cell's pin, and the bond pad leaves the signal net, since it joins the pad
-# cell by abutment in the layout.
+# cell's pin; the bond pad stays on the signal net (flow/bondpad_nets.tcl),
+# since it joins the pad cell's pin by abutment in the layout.
 set block [ord::get_db_block]
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 set moved 0
@@ -17,8 +17,6 @@ foreach bterm [$block getBTerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master isPad] && [[$iterm getMTerm] getName] eq "pad"} {
       set pad_pin $iterm
-    } elseif {[$master getType] eq "COVER"} {
-      $iterm disconnect
     }
   }
   if {$pad_pin eq "NULL"} {
@@ -44,3 +42,5 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::report "Port pins: $moved signal ports on their pad cells' Metal5 pins"
+source $::env(ORX_ROOT)/flow/bondpad_nets.tcl
+orx_connect_bondpads $block
