@@ -9,26 +9,23 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Routed chip](runs/routed.png)
 
-The routed chip of run 13 is shown above (Metal2 to TopMetal2): five rows of two SRAM macros
-40 um from the west and east core edges, the logic channels between them and the central
-spine, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid and the pad ring.
+The routed chip of run 17 is shown above (Metal2 to TopMetal2): five rows of two SRAM macros
+40 um from the west and east core edges (rows 3 and 4 one placement row apart), the logic
+channels between them and the central spine, the empty south-west keep-out, the TopMetal1 and
+TopMetal2 grid and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Run 13 (commits e16a38d to the run 13 record) took the frozen
-RTL through placement, clock tree, global routing with no overflow, detailed routing with no
-violation, seal ring and fill to a GDS. A whole `signoff run` on it (`VARIANT=run13`, out folder
-`build/signoff/run13full`) completed every check, DRC included (about six hours), and ends in
-`SIGNOFF FAIL`: 22 checks pass; slack, electrical, clocks, routing, rtl, drc and the control
-mutants stay open, and `record` fails for want of a `--record` run. A first ECO round on the
-routed database (run 15) cut the setup misses from 565 to 28 endpoints but left 315 nets
-unrouted; the ECO's routing step now creates such nets anew inside the incremental router's
-window, which routed all 315 in a probe. Run 16 (commit db81edf and later) took the fixes that
-sign-off called for (layer parasitics fitted to sign-off's extraction, SRAM clocks on the
-register tree, a gap between SRAM rows 3 and 4) to detailed routing with no violation, and
-stopped in the final report on one hold cell without a VDD rail (`runs/16_calibrated_parasitics.rst`).
-Run 13 stays the hand-off database. Figures name the run that made them; the RTL is unchanged
-since commit 82896fa.
+The design is **not signed off**. Run 17 (RTL of commit 4263904, flow of commit 244c03d, fill
+of commit f950640; `runs/17_search_pipeline.rst`) took the RTL with the pipelined search read
+path through placement, clock tree, global routing, detailed routing with no violation, seal
+ring and fill to a GDS. `signoff run` on it with every check but `drc`, `rtl` and `mutants`
+(`VARIANT=run17`, out folder `build/signoff/run17`, `--record`) ends as listed in the table;
+DRC was not run on run 17 (about six hours), so run 13's whole run of the previous layout is
+the last DRC result. Run 17 is the hand-off database from this commit on. Run 18 (the same RTL
+with the placement wire model scaled to global routing) stopped twice in global routing, on the
+overflowed edges at the inner corners of SRAM rows 3 and 4 that the incremental route after
+repair refuses; it wrote no database after the tree. Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
