@@ -15,3 +15,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 14_ci_trial,3_place,-0.249,-1.44,,,,2849228
 15_eco_round,6_final,-0.879,-5.27,-0.047,0,0,
 16_calibrated_parasitics,5_2_route,-2.106,-129.4,0.050,5,0,3099222
+17_search_pipeline,6_final,-0.988,-21.29,-0.050,26,0,3097203
+18_clock_layer_trial,5_1_grt,-1.415,-39.9,0.051,25,,
