@@ -96,7 +96,7 @@ corners, macros, constrained, exceptions, sdc, grid, power, gatesim, ir, goals).
 * routing and lvs: 65 shorts where each signal port's net meets its bond pad's pin, which
   ``flow/port_pins.tcl`` had taken off the net since run 16. ``flow/bondpad_nets.tcl`` joins
   them (``make -f flow/Makefile.inc bondpad-mend FLOW_VARIANT=run17`` writes run17b); on run17b
-  ``routing`` has no short left (``--only routing``).
+  ``routing`` has no short left (``--only routing``) and ``lvs`` passes 25 of 25 (``--only lvs``).
 * power 128.2 mW in the workload's search window; IR drop at 1.25 times that power 0.665% (VDD)
   and 0.511% (VSS), largest current density 0.556 of 70% of the LEF limit
   (``scripts/check_ir_em.py``).

@@ -22,7 +22,11 @@ path through placement, clock tree, global routing, detailed routing with no vio
 ring and fill to a GDS. `signoff run` on it with every check but `drc`, `rtl` and `mutants`
 (`VARIANT=run17`, out folder `build/signoff/run17`, `--record`) ends as listed in the table;
 DRC was not run on run 17 (about six hours), so run 13's whole run of the previous layout is
-the last DRC result. Run 17 is the hand-off database from this commit on. Run 18 (the same RTL
+the last DRC result. Sign-off found 65 shorts between port nets and their bond pads in
+run 17; the bond-pad stage (`flow/bondpad_nets.tcl`) mends its database as run17b, on which
+`routing` and `lvs` pass (`--only`, out folders `build/signoff/run17b_routing` and
+`run17b_lvs`). Run17b is the hand-off database from this commit on. A CI trial of commit
+7cd15b6 in a fresh clone with an empty HOME passed (`.ci/run`, about 30 minutes). Run 18 (the same RTL
 with the placement wire model scaled to global routing) stopped twice in global routing, on the
 overflowed edges at the inner corners of SRAM rows 3 and 4 that the incremental route after
 repair refuses; it wrote no database after the tree. Figures name the run that made them.
@@ -51,7 +55,7 @@ repair refuses; it wrote no database after the tree. Figures name the run that m
 | Instances as placed | about 33,000 | 106,207 without fill and pad ring | run 17 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass | `make own-checks VARIANT=run17`; the self-tests were last run on run 13 |
 | SRAM clock pins against the registers | within 0.5 ns | at most 0.494 ns from the register mean at slow, 0.415 at typical, 0.365 at fast | `scripts/check_skew.tcl`, run 17 |
-| Seal ring, fill, DRC, LVS | clean | LVS on run 17: 24 of 25, failing on the 65 bond-pad shorts that the bond-pad stage removes (run17b, LVS result below); DRC not run on run 17; run 13 failed on 7 density windows of 800 um over the central logic area (M2Fil.h 4, M3Fil.h 3), and the fill since then reaches 25.8% on Metal3 and 23.7% on Metal2 on run 13's layout (estimate) | run 17 sign-off, run 13 whole sign-off run |
+| Seal ring, fill, DRC, LVS | clean | LVS on run 17: 24 of 25, failing on the 65 bond-pad shorts; run17b 25 of 25; DRC not run on run 17; run 13 failed on 7 density windows of 800 um over the central logic area (M2Fil.h 4, M3Fil.h 3), and the fill since then reaches 25.8% on Metal3 and 23.7% on Metal2 on run 13's layout (estimate) | run 17 and run17b sign-off, run 13 whole sign-off run |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -77,7 +81,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   `u_raw3` read registers behind a detour buffer on their clock net) in run 17.
 - LVS of run 17 fails on 65 shorts between port nets and their bond pads, which the flow had
   taken off the nets; the bond-pad stage (`flow/bondpad_nets.tcl`, `make -f flow/Makefile.inc
-  bondpad-mend`) joins them, and `routing` passes on the result (run17b).
+  bondpad-mend`) joins them, and `routing` and `lvs` pass on the result (run17b). The flow
+  joins them itself from commit 673706d on.
 - DRC was not run on run 17. Run 13 had seven 800 um windows over the central logic area under
   25% Metal2 and Metal3 density; the fill now stands at the kit's minimum spacings, which lifts
   Metal3 over the limit but leaves Metal2 at 23.7% on run 13's layout (estimate). Pad.fR is a
