@@ -69,6 +69,10 @@ export FOOTPRINT_TCL       = $(ORX_FLOW)/pads.tcl
 export POST_FLOORPLAN_TCL  = $(ORX_FLOW)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(ORX_FLOW)/macros.tcl
 export ORX_MACRO_HALO     = 20
+# Wider keep-out on the pin edges and the spine side of the back-to-back
+# rows 3 and 4 (flow/halo.tcl)
+export ORX_STACK_HALO     = 40
+export ORX_STACK_BANKS    = est0 est1 raw2 spec2
 export MACRO_PLACE_HALO    = $(ORX_MACRO_HALO) $(ORX_MACRO_HALO)
 export PDN_TCL             = $(ORX_FLOW)/pdn.tcl
 # Layer parasitics fitted to sign-off's extraction (flow/set_rc.tcl)

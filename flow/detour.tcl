@@ -32,26 +32,31 @@ set keepout_y1 [expr {$core_y0 + round($::env(ORX_KEEPOUT) * ($core_y1 - $core_y
 
 # Stacks: macros of one column that touch or stand closer than their two
 # halos (rows 3 and 4 keep one placement row between them)
+source $::env(ORX_ROOT)/flow/halo.tcl
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
 }
 set stacks {}
+# Each stack keeps the widest halo of its macros on its west and east sides
+# (flow/halo.tcl)
 foreach box [lsort -integer -index 1 $boxes] {
-  lassign $box x0 y0 x1 y1
+  lassign $box x0 y0 x1 y1 inst
+  set west [expr {round([orx_macro_halo $inst west] * $dbu)}]
+  set east [expr {round([orx_macro_halo $inst east] * $dbu)}]
   set joined 0
   for {set index 0} {$index < [llength $stacks]} {incr index} {
-    lassign [lindex $stacks $index] sx0 sy0 sx1 sy1
+    lassign [lindex $stacks $index] sx0 sy0 sx1 sy1 swest seast
     if {$sx0 == $x0 && $sx1 == $x1 && $y0 >= $sy1 && $y0 - $sy1 < 2 * $halo} {
-      lset stacks $index [list $sx0 $sy0 $sx1 $y1]
+      lset stacks $index [list $sx0 $sy0 $sx1 $y1 [expr {max($swest, $west)}] [expr {max($seast, $east)}]]
       set joined 1
       break
     }
   }
   if {!$joined} {
-    lappend stacks $box
+    lappend stacks [list $x0 $y0 $x1 $y1 $west $east]
   }
 }
 
@@ -78,7 +83,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign [pin_point $driver] driver_x driver_y
 
     foreach stack $stacks {
-      lassign $stack x0 y0 x1 y1
+      lassign $stack x0 y0 x1 y1 halo_west halo_east
 
       # Pins over the stack's width on either side. Where both sides have
       # some, the router's tree runs straight across the stack, so the group
@@ -115,10 +120,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set best {}
       foreach side {west east} {
         if {$side eq "west"} {
-          set gap [expr {$x0 - $halo - $clearance}]
+          set gap [expr {$x0 - $halo_west - $clearance}]
           set width [expr {$x0 - $core_x0}]
         } else {
-          set gap [expr {$x1 + $halo + $clearance}]
+          set gap [expr {$x1 + $halo_east + $clearance}]
           set width [expr {$core_x1 - $x1}]
         }
         set gap [expr {max($core_x0 + $clearance, min($core_x1 - $clearance, $gap))}]

@@ -6,8 +6,10 @@
 # GDS then fails. One diode is placed beside each such pin.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-# Input diodes go just outside the macro's halo, beside the pin's column.
-set clearance [expr {25 * [$block getDbUnitsPerMicron]}]
+# Input diodes go 5 um outside the macro's halo on the pin's edge
+# (flow/halo.tcl), beside the pin's column.
+source $::env(ORX_ROOT)/flow/halo.tcl
+set dbu [$block getDbUnitsPerMicron]
 
 proc add_diode {block diode net x y} {
   set name "macro_diode_$::macro_diode_index"
@@ -29,9 +31,9 @@ foreach inst [$block getInsts] {
       lassign [$iterm getAvgXY] found x y
       set box [$inst getBBox]
       if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - $clearance}]
+        set y [expr {[$box yMin] - round(([orx_macro_halo $inst south] + 5) * $dbu)}]
       } else {
-        set y [expr {[$box yMax] + $clearance}]
+        set y [expr {[$box yMax] + round(([orx_macro_halo $inst north] + 5) * $dbu)}]
       }
       add_diode $block $diode $net $x $y
       continue

@@ -21,7 +21,6 @@ set x1 [expr {[$core xMax] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
 set row_height 3.78
 set site_width 0.48
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 proc snap {value step direction} {
   set steps [expr {$value / $step}]
@@ -85,13 +84,14 @@ foreach {west east orient} $rows {
 utl::report [format "Channels %.2f um, pair gap %.2f um, keep-out %.2f x %.2f um" $channel $pair_gap \
   [expr {$keepout_x - $x0}] [expr {$keepout_y - $y0}]]
 
-# Halos as hard placement blockages
+# Halos as hard placement blockages, side by side (flow/halo.tcl)
+source $::env(ORX_ROOT)/flow/halo.tcl
 foreach inst [dict values $sram_of] {
   set box [$inst getBBox]
-  set bx0 [expr {max($x0, [$box xMin] / double($dbu) - $halo_x)}]
-  set by0 [expr {max($y0, [$box yMin] / double($dbu) - $halo_y)}]
-  set bx1 [expr {min($x1, [$box xMax] / double($dbu) + $halo_x)}]
-  set by1 [expr {min($y1, [$box yMax] / double($dbu) + $halo_y)}]
+  set bx0 [expr {max($x0, [$box xMin] / double($dbu) - [orx_macro_halo $inst west])}]
+  set by0 [expr {max($y0, [$box yMin] / double($dbu) - [orx_macro_halo $inst south])}]
+  set bx1 [expr {min($x1, [$box xMax] / double($dbu) + [orx_macro_halo $inst east])}]
+  set by1 [expr {min($y1, [$box yMax] / double($dbu) + [orx_macro_halo $inst north])}]
   create_blockage -region [list $bx0 $by0 $bx1 $by1]
 }
 
