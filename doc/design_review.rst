@@ -202,3 +202,18 @@ flow runs with the specification.
        core edges, which leaves a routing channel at the outer end of every row.
      - Global routing of run 11, ``runs/10_macro_edge_channels.rst``; the floorplan check holds
        the 40 um gap.
+   * - Registers merged across the banks
+     - Flat synthesis merges equal registers of the ten ``orx_bank`` instances: the final netlist
+       of run17b has one ``u_raw0.neg_addr[8]`` for the BIST address bit 8 of all ten SRAMs, and
+       raw1's state, count and mode registers were merged into est0's. 886 RTL registers have
+       no partner, so ``rtl`` fails, and the merged registers drive SRAM pins across the die,
+       which breaks the SRAM input slew limit. Not fixed: the banks need registers that
+       synthesis keeps apart.
+     - ``signoff run --only rtl`` on run17b and run 19's sign-off run (``runs/19_stack_halo.rst``).
+   * - Inner corners of SRAM rows 3 and 4
+     - Global routing overflows in the cells that straddle the pin edges at the four corners
+       of the back-to-back rows that face the spine (26 edges in run 17, 43 in run 19). Macro
+       edges on the routing grid made it worse, a 40 um keep-out left it unchanged; detailed
+       routing clears them. Units that read banks above and below the rows are placed on both
+       sides of them, and their nets wrap those corners.
+     - Probe 19a and run 19, ``runs/19_stack_halo.rst``.

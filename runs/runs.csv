@@ -17,3 +17,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 16_calibrated_parasitics,5_2_route,-2.106,-129.4,0.050,5,0,3099222
 17_search_pipeline,6_final,-0.988,-21.29,-0.050,26,0,3097203
 18_clock_layer_trial,5_1_grt,-1.415,-39.9,0.051,25,,
+17eco_eco_round,6_final,-3.192,-145.1,,,0,
+19_stack_halo,6_final,-1.249,-76.54,-0.050,43,0,3116860

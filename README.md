@@ -16,20 +16,24 @@ TopMetal2 grid and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Run 17 (RTL of commit 4263904, flow of commit 244c03d, fill
-of commit f950640; `runs/17_search_pipeline.rst`) took the RTL with the pipelined search read
-path through placement, clock tree, global routing, detailed routing with no violation, seal
-ring and fill to a GDS. `signoff run` on it with every check but `drc`, `rtl` and `mutants`
-(`VARIANT=run17`, out folder `build/signoff/run17`, `--record`) ends as listed in the table;
-DRC was not run on run 17 (about six hours), so run 13's whole run of the previous layout is
-the last DRC result. Sign-off found 65 shorts between port nets and their bond pads in
-run 17; the bond-pad stage (`flow/bondpad_nets.tcl`) mends its database as run17b, on which
-`routing` and `lvs` pass (`--only`, out folders `build/signoff/run17b_routing` and
-`run17b_lvs`). Run17b is the hand-off database from this commit on. A CI trial of commit
-7cd15b6 in a fresh clone with an empty HOME passed (`.ci/run`, about 30 minutes). Run 18 (the same RTL
-with the placement wire model scaled to global routing) stopped twice in global routing, on the
-overflowed edges at the inner corners of SRAM rows 3 and 4 that the incremental route after
-repair refuses; it wrote no database after the tree. Figures name the run that made them.
+The design is **not signed off**. The hand-off database is still run17b: run 17 (RTL of commit
+4263904, flow of commit 244c03d, fill of commit f950640; `runs/17_search_pipeline.rst`) with
+the bond-pad stage, on which `routing` and `lvs` pass. `signoff run` on run 17 with every check
+but `drc`, `rtl` and `mutants` (`VARIANT=run17`, out folder `build/signoff/run17`) ends as the
+table lists; on run17b, `drc` (`--only drc`, `build/signoff/run17b_drc`) and `rtl` (`--only
+rtl`, `build/signoff/run17b_rtl`) were run on their own.
+
+Run 19 (commit f17d6e7, the flow as committed from then on; `runs/19_stack_halo.rst`) rebuilt
+the chip from the frozen RTL with the placement wire model of run 18 and a 40 um keep-out
+round the back-to-back SRAM rows, through detailed routing with no violation to a sealed,
+filled GDS. It shows that the committed flow runs to the end, but it signs off worse than run 17
+(setup -1.249 ns on 136 endpoints against -0.988 ns on 103), so it does not replace run17b.
+An ECO round on run 17's sign-off parasitics (run17eco) repaired the shift and capture hold and
+the capture removal, but its routing pass made setup worse (-3.192 ns) and its reset hold cells
+broke recovery; it is described in the same record and was not taken further. A CI trial of
+commit f17d6e7 in a fresh clone with an empty HOME passed (`.ci/run`, 39 minutes beside the
+sign-off run of run 19).
+Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,13 +41,13 @@ repair refuses; it wrote no database after the tree. Figures name the run that m
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | run 17 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass | run 17 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control | `make function` on commit 4263904 (the same survivors as run 13) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `make function` on commit 4263904 (the same survivors as run 13); CI trial |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | run 17 sign-off |
-| Final netlist against the RTL (`rtl`) | pass | fail: 526 of 9,285 registers and 769 macro inputs differ, 886 RTL registers without a partner; not run on run 17 | run 13 sign-off |
+| Final netlist against the RTL (`rtl`) | pass | fail: 526 of 9,360 registers and 769 macro inputs differ, 886 RTL registers without a partner; flat synthesis merged equal registers across the ten banks (one `u_raw0.neg_addr[8]` for all ten SRAMs) | run17b `--only rtl` (run 13 the same) |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | -0.168 ns | run 17 |
-| Global routing | no overflow | 26 overflowed edges at the inner corners of SRAM rows 3 and 4, cleared by detailed routing | run 17 |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations; `routing` counted 65 shorts of port nets with their bond pads in run 17 and none after the bond-pad stage (run17b) | run 17 and run17b sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | -0.988 ns on 103 endpoints (func; MRC product `prod6` and Farrow `coef_a3`); run 13 -1.914 ns on 565 | run 17 sign-off |
+| Global routing | no overflow | 26 overflowed edges (run 17), 43 (run 19), all at the four inner corners of SRAM rows 3 and 4; detailed routing cleared them in both | runs 17 and 19 |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17 and 19); `routing` counted 65 shorts of port nets with their bond pads in run 17, none after the bond-pad stage (run17b), and none in run 19, where the flow joins them itself | run 17, run17b and run 19 sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | -0.988 ns on 103 endpoints (func; MRC product `prod6` and Farrow `coef_a3`); run 19 -1.249 ns on 136 (LS accumulator `u_chest.c0_real`) | run 17 and run 19 sign-off |
 | Hold, every mode, slow and fast | no negative slack | func -0.050 ns on 15 endpoints at fast; shift and capture -3.559 ns on 421 to 483 endpoints from `smp_data` to the intake registers | run 17 sign-off |
 | Recovery and removal, capture mode | no negative slack | removal -2.524 ns on 7,203 of 8,226 `rst_core_n` endpoints at slow (run 13: -2.479 ns) | run 17 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 19 slew and 20 capacitance misses at slow (run 13: 179 and 113) | run 17 sign-off |
@@ -55,42 +59,47 @@ repair refuses; it wrote no database after the tree. Figures name the run that m
 | Instances as placed | about 33,000 | 106,207 without fill and pad ring | run 17 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass | `make own-checks VARIANT=run17`; the self-tests were last run on run 13 |
 | SRAM clock pins against the registers | within 0.5 ns | at most 0.494 ns from the register mean at slow, 0.415 at typical, 0.365 at fast | `scripts/check_skew.tcl`, run 17 |
-| Seal ring, fill, DRC, LVS | clean | LVS on run 17: 24 of 25, failing on the 65 bond-pad shorts; run17b 25 of 25; DRC not run on run 17; run 13 failed on 7 density windows of 800 um over the central logic area (M2Fil.h 4, M3Fil.h 3), and the fill since then reaches 25.8% on Metal3 and 23.7% on Metal2 on run 13's layout (estimate) | run 17 and run17b sign-off, run 13 whole sign-off run |
+| Seal ring, fill, DRC, LVS | clean | LVS: run17b 25 of 25; DRC of run17b: 3 windows of 800 um under 25% Metal2 over the central spine (23.79 to 24.05%), Metal3 density and the SRAM-row errors of run 13 gone, front, back and wells decks clean, two long extra decks not ended when this was written | run17b sign-off (`--only lvs`, `--only drc`) |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Setup at sign-off, -0.988 ns on 103 endpoints in run 17. The worst paths are the MRC's
-  17 x 16 multiply (`prod6`, 46 cells in one cycle) and the Farrow coefficient `coef_a3` behind
-  its phase select; synthesis maps logic for area (`ABC_AREA`), and a trial mapping for delay
-  added about 132,000 um2 of cells (synthesis figure, not placed). Two causes of the gap between
-  the placement model and global routing were found on run 16 (`runs/17_search_pipeline.rst`):
-  global routes carry 1.20 times the Steiner wire capacitance on nets of 5 fF and more, and the
-  clock tree's trunk nets beside the macro edges take staircase routes through the full Metal2
-  and Metal3 of the spine (0.47 ns of late launch on the worst path). The first is in the
-  placement model since commit 737075e (run 18); holding clock nets to Metal4 and Metal5 was
-  tried in run 18 and taken back, since global routing then stopped (below).
-- Global routing overflows at the inner corners of SRAM rows 3 and 4 (25 to 44 edges). Detailed
-  routing cleared them in runs 16 and 17, but ORFS's incremental route after repair refuses
-  them, which stopped run 18 twice (GRT-0116) and, with the incremental routes allowed
-  congestion, once more after antenna repair (EST-0005).
+- Setup at sign-off: -0.988 ns on 103 endpoints in run 17 (MRC `prod6`, a 17 x 16 multiply in
+  one cycle, and the Farrow `coef_a3`), -1.249 ns on 136 in run 19 (the LS accumulator
+  `u_chest.c0_real`, whose first-pair select comes from an 11-bit subtract and compare ahead of
+  a 40-bit add). Units that read banks above and below the central SRAM rows are placed on both
+  sides of them (run 19: 306 of the MRC's registers above est1, 531 below spec2), so their nets
+  wrap the stack's inner corners. Synthesis maps for area (`ABC_AREA`); a trial mapping for delay
+  added about 132,000 um2 of cells (synthesis figure, not placed).
+- Global routing overflows at the four inner corners of SRAM rows 3 and 4: 26 edges in run 17,
+  43 in run 19, in cells that straddle a macro's pin edge. Three fixes were tried and missed:
+  clock nets held to Metal4 and Metal5 (run 18), macro edges on the global-routing grid (probe
+  on run 18: worse, the pins then lie in cells of no capacity) and a 40 um keep-out round the
+  rows (run 19: unchanged). Detailed routing cleared them with no violation in runs 16, 17 and
+  19, and the flow goes on to it with them (`runs/19_stack_halo.rst`).
 - Hold in shift and capture (-3.559 ns, `smp_data` to the intake registers through the intake's
-  clock mux) and removal in capture (-2.524 ns from `rst_core_n`) stand since run 13's whole run;
-  the shift and capture constraints of these ports are to be worked over with their reasons.
-- Electrical (19 slew and 20 capacitance misses at slow) and clock slew (350.6 ps on three
-  `u_raw3` read registers behind a detour buffer on their clock net) in run 17.
-- LVS of run 17 fails on 65 shorts between port nets and their bond pads, which the flow had
-  taken off the nets; the bond-pad stage (`flow/bondpad_nets.tcl`, `make -f flow/Makefile.inc
-  bondpad-mend`) joins them, and `routing` and `lvs` pass on the result (run17b). The flow
-  joins them itself from commit 673706d on.
-- DRC was not run on run 17. Run 13 had seven 800 um windows over the central logic area under
-  25% Metal2 and Metal3 density; the fill now stands at the kit's minimum spacings, which lifts
-  Metal3 over the limit but leaves Metal2 at 23.7% on run 13's layout (estimate). Pad.fR is a
-  recommended rule that the kit's pad cells break with their bond pads; sign-off does not count it.
-- Utilization is 54.64% against 53%: the detour buffers, global-route repair and diodes came
-  after the outline was frozen from run 11's tree.
-- The `rtl` check (run 13) fails on registers that synthesis merged, which have no partner in
-  the RTL; the gate simulations pass. The cause is not proved. It was not run on run 17.
+  clock mux) and removal in capture (-2.524 ns from `rst_core_n`). The ECO stage repairs both
+  (run17eco), but its reset hold cells belong between the reset pad and the test bypass mux's
+  input only: on the pad's net they broke recovery in capture (-0.813 ns, falling-edge
+  registers at the half period) and the func reset bound (-0.422 ns).
+- The ECO stage's routing pass takes the wires off every net it touched, and the router then
+  took longer ways past the congested corners (`u_mrc.prod6[11]`: 0.141 pF before, 0.662 pF
+  after; setup -3.192 ns in run17eco).
+- Electrical: 19 slew and 20 capacitance misses at slow in run 17, 22 and 7 in run 19; the
+  SRAM input slews at every corner come from the merged bank registers below.
+- `rtl`: flat synthesis merges equal registers across the ten banks (the final netlist has one
+  `u_raw0.neg_addr[8]` for the BIST address bit 8 of all ten SRAMs), which leaves 886 RTL
+  registers without a partner and 526 registers and 769 SRAM inputs unmatched; the same merged
+  registers drive the pins of several macros across the die. Gate simulations pass.
+- Clocks: port-register skew 0.707 ns (run 17) and 1.061 ns (run 19) at the falling-edge head of
+  scan chain 0 (`u_raw3.neg_en`), whose clock carries the clock pad's slower fall; clock slew
+  350.6 ps (run 17) and 408.2 ps (run 19) at typical on a few registers behind long leaf nets.
+- DRC: three 800 um windows over the central spine under 25% Metal2 (run17b, 23.79 to 24.05%);
+  the Metal2 there is routing, which leaves few gaps of the 1.84 um that a fill box needs.
+  Pad.fR is a recommended rule that the kit's pad cells break with their bond pads; sign-off
+  does not count it.
+- Utilization is 54.64% against 53% (run 17): the detour buffers, global-route repair and
+  diodes came after the outline was frozen from run 11's tree.
 - Mutants in control logic: 13 of 20 caught against 14. Three survivors sit in lane 1's rewind
   path, which no legal stimulus reaches (the lane is the first user of every spectrum bank, and
   the banks refuse only in BIST after the lanes have drained); this unreachable logic is a
@@ -101,7 +110,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` holds the figures of run 17's sign-off run (`--record`).
+`runs/signoff.csv` holds the figures of run 19's sign-off run (`--record`); run 17's are in the
+history of that file (commit 7cd15b6).
 
 ## RTL freeze
 
