@@ -83,6 +83,19 @@ the wires off every touched net lets the router take new, longer ways past the c
 corners; and the reset's hold delay belongs between the pad and the test bypass mux's input
 only. Run17b stays the hand-off database.
 
+A probe of the capture step alone on run17b (an ``orx_delay_reset_bypass`` procedure in a
+working copy of ``flow/eco.tcl``, not committed) put delay cells in front of the reset loads
+that miss removal, behind the detour buffers, in steps of one ``sg13g2_dlygate4sd3_1``:
+``rst_smp_n`` (6 cells) and ``rst_ring_n`` (5 cells) met removal with over 20 ns of recovery
+left, but ``rst_core_n``, whose pad net feeds the two synchronizer stages, a gate of the sample
+domain's reset and the core's bypass mux, went from -2.524 ns removal and 3.325 ns recovery to
+-0.372 ns and 0.938 ns after 4 cells, where the probe stopped to keep 1 ns of recovery for the
+routed wires. In capture the core reset must reach its registers between about 4.3 ns (the
+clock tree's latency plus removal, rising-edge registers) and about 7.5 ns (half the period
+less the 16 ns input budget, falling-edge registers) after the clock edge at the pads, with
+the tree's own spread inside that window; and delay in front of the synchronizers also counts
+against the func bound of 8 ns. The change was not kept: it was neither routed nor signed off.
+
 Run 19
 ------
 
