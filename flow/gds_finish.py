@@ -62,6 +62,17 @@ METAL_DENSE = [(2.0, 5.0, 0.42), (5.0, 2.0, 0.42)]
 METAL_TIGHT = [(1.0, 2.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)]
 TOP_METAL   = [(10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 
+# In open areas the dense boxes alone reach about 76%, and an empty die came
+# to 62.7% on Metal2 and Metal3, over the global limit of 60% (the
+# self-test). A tile whose Metal2 or Metal3 would pass OPEN_TILE_LIMIT with
+# them is filled again with the large boxes at 1.2 um and the tight ones
+# after them.
+OPEN_TILE_LIMIT = 0.55
+OPEN_METAL = {
+    "Metal2": METAL_LARGE[::-1] + METAL_TIGHT,
+    "Metal3": METAL_LARGE + METAL_TIGHT,
+}
+
 METALS = [
     # name        layer  drawn  trans  boxes (width, height, spacing in um)
     ("Metal1",        8,  0.50,  1.00, METAL_LARGE + METAL_SMALL),
@@ -287,13 +298,18 @@ device_cell = pattern([
 ])
 device_space = DEVICE_PITCH - GATPOLY_SIZE
 
-metal_fills = []
-for name, number, drawn_space, trans_space, boxes in METALS:
+def metal_passes(number, boxes):
     passes = []
     for width, height, space in boxes:
         box = pya.Box(0, 0, um(width), um(height))
         passes.append((pattern([(number, box)]), box, space))
-    metal_fills.append((name, number, drawn_space, trans_space, passes))
+    return passes
+
+
+metal_fills = []
+for name, number, drawn_space, trans_space, boxes in METALS:
+    open_passes = metal_passes(number, OPEN_METAL[name]) if name in OPEN_METAL else None
+    metal_fills.append((name, number, drawn_space, trans_space, metal_passes(number, boxes), open_passes))
 
 
 def fill_margin(passes):
@@ -399,20 +415,32 @@ def finish_tile(row, column):
     added["GatPoly"] += filled
 
     # Metals
-    for name, number, drawn_space, trans_space, passes in metal_fills:
-        margin = fill_margin(passes)
-        area = pya.Region(tile.enlarged(margin, margin)) & die_inner
-        nearby = tile.enlarged(margin + obstacle_reach, margin + obstacle_reach)
-        drawn = recursive(layer_indexes(number), nearby, block_cells)
-        free = area - drawn.merged().sized(um(drawn_space)) - blocks.sized(um(max(drawn_space, BLOCK_MARGIN)))
-        free -= trans.sized(um(trans_space)) + recursive(no_metal_indexes, query, block_cells)
-        spacing = min(space for _, _, space in passes)
-        for cell, box, space in passes:
-            if free.is_empty():
-                break
-            free, filled = fill(placements, tile, free, cell, box, space, spacing)
-            added[name] += filled
+    for name, number, drawn_space, trans_space, passes, open_passes in metal_fills:
+        tile_fill, filled = fill_metal(tile, blocks, trans, query, number, drawn_space, trans_space, passes)
+        if open_passes and (before[name] + filled) > OPEN_TILE_LIMIT * tile.area():
+            tile_fill, filled = fill_metal(tile, blocks, trans, query, number, drawn_space, trans_space,
+                                           open_passes)
+        placements += tile_fill
+        added[name] += filled
     return before, added, placements
+
+
+def fill_metal(tile, blocks, trans, query, number, drawn_space, trans_space, passes):
+    placements = []
+    total = 0
+    margin = fill_margin(passes)
+    area = pya.Region(tile.enlarged(margin, margin)) & die_inner
+    nearby = tile.enlarged(margin + obstacle_reach, margin + obstacle_reach)
+    drawn = recursive(layer_indexes(number), nearby, block_cells)
+    free = area - drawn.merged().sized(um(drawn_space)) - blocks.sized(um(max(drawn_space, BLOCK_MARGIN)))
+    free -= trans.sized(um(trans_space)) + recursive(no_metal_indexes, query, block_cells)
+    spacing = min(space for _, _, space in passes)
+    for cell, box, space in passes:
+        if free.is_empty():
+            break
+        free, filled = fill(placements, tile, free, cell, box, space, spacing)
+        total += filled
+    return placements, total
 
 
 def finish_tiles(tiles):
