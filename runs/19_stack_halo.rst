@@ -165,6 +165,12 @@ utilization 54.99% (cells 28.51%, macros 26.48%) against 53%, a fail. ``make che
 VARIANT=run19`` passes at every corner (SRAM clock pins at most 0.278 ns from the register mean
 at slow); it groups the sample, output and ring port registers and the SRAM clock pins, not the
 scan-port heads, which is why sign-off's ``clocks`` finds ``u_raw3.neg_en`` and it does not.
+``make -k own-checks-bad VARIANT=run19 SIGNOFF_RUN=build/signoff/run19``: the scan flush, stitch,
+reset-check, IR, skew, utilization and floorplan self-tests each rejected their broken input;
+the fill's self-test failed (an empty die filled to 62.7% Metal2 and Metal3 against the global
+60%, since commit f950640). Commit 8744f2c fills such tiles with the open-area boxes; the
+self-test then passes, and on run 19's layout the lowest windows are unchanged (gds_finish
+estimate). Runs 17 and 19 were filled before that commit.
 
 Against run 17, run 19 is worse in setup (-1.249 against -0.988 ns) and in clock skew and
 slew, and better in capacitance (7 against 20 misses); the new worst path is in a unit that

@@ -57,7 +57,7 @@ Figures name the run that made them.
 | Current density at 1.25 x workload power | 70% of the LEF DC limit | largest 0.556 of that limit (a Metal1 rail) | `scripts/check_ir_em.py`, run 17 |
 | Core utilization | 53% | 54.64% (cells 28.16%, macros 26.48%) | `scripts/check_utilization.tcl`, run 17 |
 | Instances as placed | about 33,000 | 106,207 without fill and pad ring | run 17 |
-| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass | `make own-checks VARIANT=run17`; the self-tests were last run on run 13 |
+| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17 and 19) | `make own-checks VARIANT=run17`, `make scan-flush xcheck bist-netlist VARIANT=run19`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs, and the fill's own self-test, which had failed since commit f950640, passes from commit 8744f2c |
 | SRAM clock pins against the registers | within 0.5 ns | at most 0.494 ns from the register mean at slow, 0.415 at typical, 0.365 at fast | `scripts/check_skew.tcl`, run 17 |
 | Seal ring, fill, DRC, LVS | clean | LVS: run17b 25 of 25; DRC of run17b: 3 windows of 800 um under 25% Metal2 over the central spine (23.79 to 24.05%), Metal3 density and the SRAM-row errors of run 13 gone, front, back and wells decks clean, two long extra decks not ended when this was written | run17b sign-off (`--only lvs`, `--only drc`) |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
