@@ -21,9 +21,11 @@ The design is **not signed off**. The hand-off database is still run17b: run 17 
 the bond-pad stage, on which `routing` and `lvs` pass. `signoff run` on run 17 with every check
 but `drc`, `rtl` and `mutants` (`VARIANT=run17`, out folder `build/signoff/run17`) ends as the
 table lists; on run17b, `drc` (`--only drc`, `build/signoff/run17b_drc`) and `rtl` (`--only
-rtl`, `build/signoff/run17b_rtl`) were run on their own.
+rtl`, `build/signoff/run17b_rtl`) were run on their own; two of the DRC's decks, which took
+five to six hours in run 13, had not ended when these figures were written.
 
-Run 19 (commit f17d6e7, the flow as committed from then on; `runs/19_stack_halo.rst`) rebuilt
+Run 19 (flow of commit f17d6e7; only the fill changed after it, in commit 8744f2c;
+`runs/19_stack_halo.rst`) rebuilt
 the chip from the frozen RTL with the placement wire model of run 18 and a 40 um keep-out
 round the back-to-back SRAM rows, through detailed routing with no violation to a sealed,
 filled GDS. It shows that the committed flow runs to the end, but it signs off worse than run 17
