@@ -23,14 +23,29 @@ set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_ring_n}]
 source $orx_root/constraints/common.tcl
 
 # ----------------------------------------------------------------------
+# Tester timing set
+# ----------------------------------------------------------------------
+# The tester moves every input 16 ns after its clock edge at the pads (the
+# scan port budget of the architecture), within 2 ns of edge placement, so an
+# input holds until 14 ns after each edge. Runs up to run 19 took 0 ns as the
+# earliest change, as if an input could move with the tester's own clock edge,
+# and asked the sample port for 3.3 ns of hold delay against the 4 ns tree.
+set tester_in_max 16.0
+set tester_in_min 14.0
+
+# ----------------------------------------------------------------------
 # Scan port
 # ----------------------------------------------------------------------
-input_budget  core_clk 16.0 0.0 $scan_inputs
+# Chain 0 begins with the falling-edge flops, so its scan input is driven
+# from the falling edge, as in func.sdc.
+input_budget  core_clk $tester_in_max $tester_in_min [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -clock_fall -max $tester_in_max [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -clock_fall -min $tester_in_min [get_ports {scan_in[0]}]
 output_budget core_clk 16.0 0.0 $scan_outputs
 
 # ----------------------------------------------------------------------
-# Other ports at 40% of the shift clock
+# Other ports on the same timing set
 # ----------------------------------------------------------------------
 set functional_inputs [get_ports {smp_clk ring_clk smp_valid smp_sop smp_elem[*] smp_q smp_data[*] ring_in ring_update}]
-input_budget  core_clk 16.0 0.0 [concat $functional_inputs $reset_inputs $test_inputs]
+input_budget  core_clk $tester_in_max $tester_in_min [concat $functional_inputs $reset_inputs $test_inputs]
 output_budget core_clk 16.0 0.0 [concat $out_ports [get_ports {out_clk ring_out}] $bist_outputs]

@@ -48,6 +48,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8474
 export REMOVE_ABC_BUFFERS    = 1
 export DONT_USE_CELLS        = sg13g2_IOPad*
 export DONT_BUFFER_PORTS     = 1
+# Each SRAM bank is kept as its own block through synthesis, so that the
+# BIST registers of the ten banks, which load the same values, are not merged
+# into one register that drives the pins of all ten macros (run17b's rtl
+# check and its SRAM input slews); the netlist is flattened after synthesis
+# with the RTL's separator (flow/Makefile.inc).
+ORX_BANKS = raw0 raw1 raw2 raw3 spec0 spec1 spec2 spec3 est0 est1
+export SYNTH_KEEP_MODULES = $(foreach bank,$(ORX_BANKS),orx_bank$$orx_chip.u_core.u_$(bank))
 
 # ----------------------------------------------------------------------
 # Floorplan: size, pads, macros, keep-out, grid
@@ -88,7 +95,9 @@ export GPL_TIMING_DRIVEN    ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export TNS_END_PERCENT       = 100
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 0.05
+# 0.1 ns: run 19's sign-off found hold misses of 0.05 ns at fast on SRAM
+# data pins after the flow's former 0.05 ns margin
+export HOLD_SLACK_MARGIN     = 0.1
 # Slew and load are repaired with 10% to spare, since sign-off's extraction
 # is fitted, not matched, by flow/set_rc.tcl
 export SLEW_MARGIN           = 10

@@ -116,18 +116,79 @@ module orx_chest (
   logic [10:0] ls_step;
   logic [9:0]  ls_pilot;
   logic        ls_issue;
-  logic [10:0] real_step;
   logic        real_valid;
   logic        imag_valid;
   logic        pair_first;
   logic        pair_last;
   logic [1:0]  pair_elem;
 
+  // The step decodes are registered from the step's next value, so that the
+  // accumulator's select and enables and the pilot read's element select
+  // leave the step register through one flip-flop (run 19's sign-off: the
+  // decode of ls_step ahead of the 40-bit accumulate missed setup by 1.25 ns).
+  // Each *_q register equals its decode of ls_step in every cycle.
+  logic [10:0] ls_step_d;
+  logic [10:0] real_step_d;
+  logic [10:0] fire_step_d;
+  logic        real_window_q;
+  logic        imag_window_q;
+  logic        fire_window_q;
+  logic        pair_first_q;
+  logic        pair_last_q;
+  logic [1:0]  pair_elem_q;
+  logic [1:0]  fire_elem_q;
+  logic        step_row0_q;
+
+  always_comb begin
+    ls_step_d = ls_step;
+    if (ls_start) begin
+      ls_step_d = '0;
+    end else if (ls_busy && ls_step != 11'd1031) begin
+      ls_step_d = ls_step + 11'd1;
+    end
+  end
+
+  assign real_step_d = ls_step_d - 11'd5;
+  assign fire_step_d = ls_step_d - 11'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      // the decodes of ls_step = 0
+      real_window_q <= 1'b0;
+      imag_window_q <= 1'b0;
+      fire_window_q <= 1'b0;
+      pair_first_q  <= 1'b0;
+      pair_last_q   <= 1'b0;
+      pair_elem_q   <= 2'd3;
+      fire_elem_q   <= 2'd3;
+      step_row0_q   <= 1'b1;
+    end else begin
+      real_window_q <= ls_step_d >= 11'd5 && real_step_d < 11'd1024;
+      imag_window_q <= ls_step_d >= 11'd6 && real_step_d < 11'd1025;
+      fire_window_q <= ls_step_d >= 11'd2 && ls_step_d < 11'd1026;
+      pair_first_q  <= real_step_d[7:1] == 7'd0;
+      pair_last_q   <= real_step_d[7:1] == 7'd127;
+      pair_elem_q   <= 2'(real_step_d >> 8);
+      fire_elem_q   <= 2'(fire_step_d >> 8);
+      step_row0_q   <= ls_step_d[7:1] == 7'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   real_window_q == (ls_step >= 11'd5 && 11'(ls_step - 11'd5) < 11'd1024) &&
+                   imag_window_q == (ls_step >= 11'd6 && 11'(ls_step - 11'd5) < 11'd1025) &&
+                   fire_window_q == (ls_step >= 11'd2 && ls_step < 11'd1026) &&
+                   pair_first_q == (7'((ls_step - 11'd5) >> 1) == 7'd0) &&
+                   pair_last_q == (7'((ls_step - 11'd5) >> 1) == 7'd127) &&
+                   pair_elem_q == 2'((ls_step - 11'd5) >> 8) &&
+                   fire_elem_q == 2'((ls_step - 11'd2) >> 8) &&
+                   step_row0_q == (ls_step[7:1] == 7'd0))
+    else $error("orx_chest: registered step decode out of step with ls_step");
+
   assign ls_pilot   = ls_step[10:1];
   assign ls_issue   = ls_busy && !ls_step[10] && !ls_step[0];
-  assign real_step  = ls_step - 11'd5;
-  assign real_valid = ls_busy && ls_step[0] && ls_step >= 11'd5 && real_step < 11'd1024;
-  assign imag_valid = ls_busy && !ls_step[0] && ls_step >= 11'd6 && real_step < 11'd1025;
+  assign real_valid = ls_busy && ls_step[0] && real_window_q;
+  assign imag_valid = ls_busy && !ls_step[0] && imag_window_q;
 
   // ----------------------------------------------------------------------
   // Bank requests
@@ -244,22 +305,22 @@ module orx_chest (
     end
   end
 
-  assign pilot_fire = ls_busy && !ls_step[0] && ls_step >= 11'd2 && ls_step < 11'd1026;
-  assign fire_elem  = 2'((ls_step - 11'd2) >> 8);
+  assign pilot_fire = ls_busy && !ls_step[0] && fire_window_q;
+  assign fire_elem  = fire_elem_q;
   assign spec_word  = spec_rdata[fire_elem];
   assign est_word   = est_rdata[fire_elem[1]];
   assign y          = slot_q ? spec_word[63:32] : spec_word[31:0];
   assign h          = fire_elem[0] ? est_word[63:32] : est_word[31:0];
   assign l_value    = ls_value(y, pilot);
 
-  assign pair_elem  = 2'(real_step >> 8);
-  assign pair_first = real_step[7:1] == 7'd0;
-  assign pair_last  = real_step[7:1] == 7'd127;
+  assign pair_elem  = pair_elem_q;
+  assign pair_first = pair_first_q;
+  assign pair_last  = pair_last_q;
 
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
-    .restart(ls_start || (pilot_fire && ls_step[7:1] == 7'd0)),
+    .restart(ls_start || (pilot_fire && step_row0_q)),
     .advance(pilot_fire),
     .pilot  (pilot)
   );

@@ -124,6 +124,14 @@ module orx_search
   logic [31:0]  ratio_value;
   logic [41:0]  noise_q;
   logic         last_bit;
+  // The multiplier bits of 43691 in turn, so that the add in C_SIXTH does
+  // not wait for a bit select by count (run 19's sign-off: count to noise_q
+  // missed setup by 0.51 ns); in C_SIXTH, sixth_q[0] == SIXTH[count].
+  logic [15:0]  sixth_q;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   cand_state == C_SIXTH |-> sixth_q[0] == SIXTH[count])
+    else $error("orx_search: sixth_q out of step with count");
 
   logic [3:0][39:0] noise_best;
   logic [3:0]       finished;
@@ -177,7 +185,7 @@ module orx_search
       end
       C_SIXTH: begin
         operand_a = 43'(noise_q);
-        operand_b = SIXTH[count] ? 43'(work) : '0;
+        operand_b = sixth_q[0] ? 43'(work) : '0;
       end
       default: begin
       end
@@ -200,6 +208,7 @@ module orx_search
       multiplier   <= '0;
       count        <= '0;
       noise_q      <= '0;
+      sixth_q      <= '0;
     end else begin
       if (cand_state == C_RATIO || cand_state == C_STEP || cand_state == C_PHASE || cand_state == C_POS) begin
         if (multiplier[0]) begin
@@ -265,12 +274,14 @@ module orx_search
           if (count == 4'd3) begin
             count      <= '0;
             noise_q    <= '0;
+            sixth_q    <= SIXTH;
             cand_state <= C_SIXTH;
           end
         end
         C_SIXTH: begin
           noise_q <= sum[42:1];
           count   <= count + 4'd1;
+          sixth_q <= sixth_q >> 1;
           if (count == 4'd15) begin
             noise_q    <= 42'(sum[42:3]);
             cand_state <= C_IDLE;
