@@ -12,3 +12,11 @@ unset_case_analysis [get_ports scan_en]
 # the shift mode, where 24 ns of the 40 ns period are left after its 16 ns
 # input delay; the flow holds it to that bound, not to a core-clock crossing.
 set_max_delay 24.0 -from [get_ports scan_en]
+
+# Transitions in the flow are held to 1 ns at every corner, under the
+# library's 2.5 ns: after run 20's tree the worst setup path (u_mrc.c_rotated
+# to prod6, -1.411 ns) held a 2.13 ns transition on an o21ai_1 driving 142 fF
+# and 1.06 ns on an xnor2_1 driving 81 fF, 2.5 ns of its 9.5 ns, which no
+# repair took since neither broke a limit. Sign-off keeps the library's and
+# the SDC's own limits.
+set_max_transition 1.0 [current_design]

@@ -103,6 +103,21 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}]
 }
 
+# Metal2 fill strips: the 800 um windows over the central logic area held
+# 23.79 to 24.05% Metal2 in run17b's DRC (at least 25%), since fill keeps
+# 1 um from devices and the routing leaves few gaps of the 1.84 um a box
+# needs between the cells' pins. Strips without cells, each ORX_M2_STRIP_WIDTH
+# wide at the die's x positions ORX_M2_STRIP_X, from ORX_M2_STRIP_Y0 to
+# ORX_M2_STRIP_Y1, leave room for the dense boxes between the wires there.
+if {[info exists ::env(ORX_M2_STRIP_X)]} {
+  set strip_width $::env(ORX_M2_STRIP_WIDTH)
+  foreach strip_x $::env(ORX_M2_STRIP_X) {
+    set sx0 [expr {$strip_x - $strip_width / 2.0}]
+    create_blockage -region [list $sx0 $::env(ORX_M2_STRIP_Y0) [expr {$sx0 + $strip_width}] $::env(ORX_M2_STRIP_Y1)]
+    utl::report "Metal2 fill strip at x $sx0 um, $strip_width um wide"
+  }
+}
+
 # The stock step runs the macro placer after this file even on fixed macros,
 # and it stops on them (MPL-0065); the rows above are final.
 proc ::rtl_macro_placer {args} {
