@@ -11,10 +11,10 @@
 # capture.sdc, whose case analysis is also that of shift for these paths,
 # repairs hold alone, places the new cells and writes the database back.
 # A crossing keeps its bound of one core period in func (func.sdc), which a
-# few delay cells do not approach, and capture's setup has the 40 ns period,
-# so the margin is wide: 0.5 ns (a trial on run 20's tree at 0.1 ns added 45
-# cells and left -0.119 ns before repair at the placement estimate, against
-# -0.413 ns at sign-off on run 19).
+# few delay cells do not approach. The margin is the flow's 0.1 ns: it
+# applies to every hold path of the mode, and run 21's first try at 0.5 ns
+# put 15,631 delay cells on paths that met hold already; at 0.1 ns a trial on
+# run 20's tree added 45 cells, all on the crossings.
 #   ORX_TEST_HOLD_IN, ORX_TEST_HOLD_OUT: databases; ORX_TEST_HOLD_THREADS
 set_thread_count $::env(ORX_TEST_HOLD_THREADS)
 set platform $::env(PLATFORM_DIR)
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.5 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.1 -skip_buffer_removal -verbose
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
