@@ -22,18 +22,17 @@ set_case_analysis 0 [get_ports scan_en]
 source $orx_root/constraints/common.tcl
 
 # ----------------------------------------------------------------------
-# Tester timing set
+# Tester timing
 # ----------------------------------------------------------------------
-# The tester moves every input 16 ns after its clock edge at the pads (the
-# scan port budget of the architecture), within 2 ns of edge placement, so an
-# input holds until 14 ns after each edge. Runs up to run 19 took 0 ns as the
-# earliest change, as if an input could move with the tester's own clock edge:
-# a reset released at the edge then reached the flops 2.6 ns before the 4 ns
-# clock tree, and the sample port asked for 3.3 ns of hold delay.
+# Every input may move from the tester's clock edge at the pads (0 ns, as
+# sign-off's port limits ask) to 16 ns after it (the scan port budget of the
+# architecture). Run 21 took the earliest change at 14 ns, a tester timing
+# set, which sign-off's sdc check rejects (min at most 0); its shift and
+# capture hold and removal figures rest on that and do not count.
+set tester_in_max 16.0
+set tester_in_min 0.0
 # The resets are ordinary synchronous inputs here, with recovery and removal
 # timed against core_clk.
-set tester_in_max 16.0
-set tester_in_min 14.0
 set functional_inputs [get_ports {smp_clk ring_clk smp_valid smp_sop smp_elem[*] smp_q smp_data[*] ring_in ring_update}]
 input_budget  core_clk $tester_in_max $tester_in_min [concat $functional_inputs $reset_inputs $test_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
 # Chain 0 begins with the falling-edge flops, so its scan input is driven

@@ -23,15 +23,15 @@ set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_ring_n}]
 source $orx_root/constraints/common.tcl
 
 # ----------------------------------------------------------------------
-# Tester timing set
+# Tester timing
 # ----------------------------------------------------------------------
-# The tester moves every input 16 ns after its clock edge at the pads (the
-# scan port budget of the architecture), within 2 ns of edge placement, so an
-# input holds until 14 ns after each edge. Runs up to run 19 took 0 ns as the
-# earliest change, as if an input could move with the tester's own clock edge,
-# and asked the sample port for 3.3 ns of hold delay against the 4 ns tree.
+# Every input may move from the tester's clock edge at the pads (0 ns, as
+# sign-off's port limits ask) to 16 ns after it (the scan port budget of the
+# architecture). Run 21 took the earliest change at 14 ns, a tester timing
+# set, which sign-off's sdc check rejects (min at most 0); its shift and
+# capture hold and removal figures rest on that and do not count.
 set tester_in_max 16.0
-set tester_in_min 14.0
+set tester_in_min 0.0
 
 # ----------------------------------------------------------------------
 # Scan port

@@ -130,7 +130,7 @@ module orx_search
   logic [15:0]  sixth_q;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   cand_state == C_SIXTH |-> sixth_q[0] == SIXTH[count])
+                   cand_state != C_SIXTH || sixth_q[0] == SIXTH[count])
     else $error("orx_search: sixth_q out of step with count");
 
   logic [3:0][39:0] noise_best;
