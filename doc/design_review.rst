@@ -203,13 +203,40 @@ flow runs with the specification.
      - Global routing of run 11, ``runs/10_macro_edge_channels.rst``; the floorplan check holds
        the 40 um gap.
    * - Registers merged across the banks
-     - Flat synthesis merges equal registers of the ten ``orx_bank`` instances: the final netlist
-       of run17b has one ``u_raw0.neg_addr[8]`` for the BIST address bit 8 of all ten SRAMs, and
-       raw1's state, count and mode registers were merged into est0's. 886 RTL registers have
-       no partner, so ``rtl`` fails, and the merged registers drive SRAM pins across the die,
-       which breaks the SRAM input slew limit. Not fixed: the banks need registers that
-       synthesis keeps apart.
-     - ``signoff run --only rtl`` on run17b and run 19's sign-off run (``runs/19_stack_halo.rst``).
+     - Flat synthesis merged equal registers of the ten ``orx_bank`` instances (run17b: one
+       ``u_raw0.neg_addr[8]`` for the BIST address bit 8 of all ten SRAMs), so ``rtl`` failed
+       and the merged registers drove SRAM pins across the die. Fixed in synthesis from run 20:
+       each bank is kept as a block and flattened after synthesis with the RTL's names
+       (``flow/flatten_netlist.tcl``); the make target stops if a bank's own BIST address
+       register is missing. ``rtl`` still failed on run 20's netlist (420 registers, 688 macro
+       inputs) on registers that equal others inside one unit (the BIST pattern, the bank's
+       ready flag and state bit, three MRC registers), which synthesis merges and the check
+       leaves unproved. The RTL of commits bd47db4 and 3a87453 writes each of them once and
+       passes ``rtl`` on its synthesized and floorplanned netlist; no layout of it has been
+       signed off yet.
+     - ``signoff run --only rtl`` on run17b, on run 21 and on the probe of that RTL
+       (``runs/20_bank_blocks.rst``).
+   * - Test inputs against the tester's own clock edge
+     - The shift and capture SDCs let every input move from 0 ns after the tester's clock edge,
+       which asks the sample port for 3.3 ns of hold delay against the 4 ns tree and fails
+       removal by 2.6 ns in capture (run 19). A tester timing set (inputs held until 14 ns)
+       was tried in run 21 and withdrawn: sign-off's port limits ask for a minimum input
+       delay of at most 0. Not fixed: the sample port needs hold delay in the test modes
+       (the test-mode hold step can place it) and the core reset delay in front of the test
+       bypass mux only.
+     - Run 19's and run 21's sign-off (``runs/20_bank_blocks.rst``).
+   * - Crossings timed on one clock in the test modes
+     - In shift and capture the ring and sample domains run on core_clk behind their clock
+       muxes, and the crossings into the core, asynchronous in func, missed hold by 0.41 ns.
+       The flow repairs hold in capture after the tree in a session of its own
+       (``flow/test_hold.tcl``): 42 delay cells in run 21.
+     - Run 21 and its sign-off.
+   * - Metal2 density over the central logic area
+     - Three 800 um windows over the spine held 23.79 to 24.05% Metal2 (run17b), since fill
+       keeps 1 um from devices and the routing between the cells' pins leaves few gaps for a
+       box. Two cell-free strips, 14 um wide, run down the spine for fill in run 21; the
+       windows came to 23.83 to 24.35%. Not fixed.
+     - The density deck of run 21's DRC (``runs/20_bank_blocks.rst``).
    * - Inner corners of SRAM rows 3 and 4
      - Global routing overflows in the cells that straddle the pin edges at the four corners
        of the back-to-back rows that face the spine (26 edges in run 17, 43 in run 19). Macro

@@ -4,9 +4,10 @@
 # The flow times the functional mode only. In shift and capture the sample and
 # ring domains run on core_clk through their clock muxes, so the crossings
 # between them and the core, which func.sdc takes as asynchronous, are timed
-# on one clock, with the muxes' delay between the two trees (run 19's
-# sign-off with the tester timing set of commit 512043e: -0.413 ns at slow
-# from u_ring.update_toggle and u_ring.held into u_seq, in both modes).
+# on one clock, with the muxes' delay between the two trees (an STA probe on
+# run 19 with sign-off's parasitics: -0.413 ns at slow from u_ring.update_toggle
+# and u_ring.held into u_seq, in both modes), and the sample port's inputs
+# meet the intake registers behind the intake's clock mux (run 19: -3.3 ns).
 # This step reads the database after the tree in a session of its own with
 # capture.sdc, whose case analysis is also that of shift for these paths,
 # repairs hold alone, places the new cells and writes the database back.

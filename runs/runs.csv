@@ -19,3 +19,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 18_clock_layer_trial,5_1_grt,-1.415,-39.9,0.051,25,,
 17eco_eco_round,6_final,-3.192,-145.1,,,0,
 19_stack_halo,6_final,-1.249,-76.54,-0.050,43,0,3116860
+20_bank_blocks,4_cts,-1.411,-20.9,0.088,0,,
+21_test_hold,6_final,-1.234,-15.78,-0.248,0,0,3215235

@@ -22,86 +22,99 @@ the bond-pad stage, on which `routing` and `lvs` pass. `signoff run` on run 17 w
 but `drc`, `rtl` and `mutants` (`VARIANT=run17`, out folder `build/signoff/run17`) ends as the
 table lists; on run17b, `drc` (`--only drc`, `build/signoff/run17b_drc`) and `rtl` (`--only
 rtl`, `build/signoff/run17b_rtl`) were run on their own; two of the DRC's decks, which took
-five to six hours in run 13, had not ended when these figures were written.
+five to six hours in run 13, had not ended when those figures were written.
 
-Run 19 (flow of commit f17d6e7; only the fill changed after it, in commit 8744f2c;
-`runs/19_stack_halo.rst`) rebuilt
-the chip from the frozen RTL with the placement wire model of run 18 and a 40 um keep-out
-round the back-to-back SRAM rows, through detailed routing with no violation to a sealed,
-filled GDS. It shows that the committed flow runs to the end, but it signs off worse than run 17
-(setup -1.249 ns on 136 endpoints against -0.988 ns on 103), so it does not replace run17b.
-An ECO round on run 17's sign-off parasitics (run17eco) repaired the shift and capture hold and
-the capture removal, but its routing pass made setup worse (-3.192 ns) and its reset hold cells
-broke recovery; it is described in the same record and was not taken further. A CI trial of
-commit f17d6e7 in a fresh clone with an empty HOME passed (`.ci/run`, 39 minutes beside the
-sign-off run of run 19).
+Run 21 (commit c22d002; `runs/20_bank_blocks.rst`) is the latest chip: the RTL of commit
+512043e, whose LS step decodes and search multiplier bits are registered for run 19's worst
+setup paths; synthesis that keeps the ten SRAM banks apart and flattens them afterwards with
+the RTL's names; the test-mode hold step after the tree; two cell-free strips for Metal2 fill;
+transitions held to 1 ns in the flow. It ran from synthesis with no overflow at global routing
+and no violation in detailed routing to a sealed, filled GDS. `signoff run` on it with every
+check but `drc` and `mutants` (`VARIANT=run21`, `build/signoff/run21`, `--record`) gives
+RUN21_SUMMARY. It does not replace run17b: setup is -1.234 ns on 50 endpoints (run 17: -0.988
+ns on 103), func hold -0.248 ns on 3 (run 17: -0.050 ns), utilization 56.72%; its shift and
+capture figures rest on inputs that could not move before 14 ns after the tester's edge, which
+sign-off's sdc check rejects (min input delay at most 0; the SDCs are back at 0 from commit
+a0b19f0). Its slew misses fell from 22 to 7 and its capacitance misses from 7 to none at slow
+(run 19), since no merged register drives several macros any more.
+
+The RTL of HEAD is not run 21's: commits bd47db4 and 3a87453 write the BIST pattern as two bits
+and write once each register that equalled another (the bank's ready flag and state bit, three
+MRC registers). On that RTL's synthesized and floorplanned netlist the `rtl` check passes
+(a probe, `runs/20_bank_blocks.rst`); bench, coverage and mutants on it give run 21's results.
+No layout of it has been signed off.
+
+Run 20 (the RTL and synthesis of run 21, without its flow changes) stopped in the global-route
+repair, and run 19 (`runs/19_stack_halo.rst`) signed off worse than run 17 (setup -1.249 ns on
+136 endpoints); neither replaces run17b. A CI trial of commit f17d6e7 in a fresh clone with an
+empty HOME passed (`.ci/run`, 39 minutes); the commits of this README have not had one.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,859 | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | run 17 sign-off |
-| Coverage of the RTL | 90% of lines and branches | pass | run 17 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `make function` on commit 4263904 (the same survivors as run 13); CI trial |
-| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | run 17 sign-off |
-| Final netlist against the RTL (`rtl`) | pass | fail: 526 of 9,360 registers and 769 macro inputs differ, 886 RTL registers without a partner; flat synthesis merged equal registers across the ten banks (one `u_raw0.neg_addr[8]` for all ten SRAMs) | run17b `--only rtl` (run 13 the same) |
-| Placed setup, slow corner | WNS no worse than -0.42 ns | -0.168 ns | run 17 |
-| Global routing | no overflow | 26 overflowed edges (run 17), 43 (run 19), all at the four inner corners of SRAM rows 3 and 4; detailed routing cleared them in both | runs 17 and 19 |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17 and 19); `routing` counted 65 shorts of port nets with their bond pads in run 17, none after the bond-pad stage (run17b), and none in run 19, where the flow joins them itself | run 17, run17b and run 19 sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | -0.988 ns on 103 endpoints (func; MRC product `prod6` and Farrow `coef_a3`); run 19 -1.249 ns on 136 (LS accumulator `u_chest.c0_real`) | run 17 and run 19 sign-off |
-| Hold, every mode, slow and fast | no negative slack | func -0.050 ns on 15 endpoints at fast; shift and capture -3.559 ns on 421 to 483 endpoints from `smp_data` to the intake registers | run 17 sign-off |
-| Recovery and removal, capture mode | no negative slack | removal -2.524 ns on 7,203 of 8,226 `rst_core_n` endpoints at slow (run 13: -2.479 ns) | run 17 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 slew and 20 capacitance misses at slow (run 13: 179 and 113) | run 17 sign-off |
-| Port budgets at pads | against the clock pin | pass (34 of 34 items) | run 17 sign-off |
-| Clock slew and port-register skew | 150 ps, 0.5 ns | 350.6 ps at typical on three `u_raw3` read-data registers; `u_raw3.neg_en` 0.707 ns from the mean (1 of 26) | run 17 sign-off |
-| Static IR drop at 1.25 x workload power | 2% per rail | VDD 0.665%, VSS 0.511% (workload 128.2 mW) | `scripts/check_ir_em.py`, run 17 sign-off |
-| Current density at 1.25 x workload power | 70% of the LEF DC limit | largest 0.556 of that limit (a Metal1 rail) | `scripts/check_ir_em.py`, run 17 |
-| Core utilization | 53% | 54.64% (cells 28.16%, macros 26.48%) | `scripts/check_utilization.tcl`, run 17 |
-| Instances as placed | about 33,000 | 106,207 without fill and pad ring | run 17 |
-| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17 and 19) | `make own-checks VARIANT=run17`, `make scan-flush xcheck bist-netlist VARIANT=run19`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs, and the fill's own self-test, which had failed since commit f950640, passes from commit 8744f2c |
-| SRAM clock pins against the registers | within 0.5 ns | at most 0.494 ns from the register mean at slow, 0.415 at typical, 0.365 at fast | `scripts/check_skew.tcl`, run 17 |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17 and 21 sign-off |
+| Coverage of the RTL | 90% of lines and branches | pass | runs 17 and 21 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control, the same survivors on the RTL of commits 512043e and 3a87453; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `signoff run --only mutants` (`build/signoff/rtlchecks20`); CI trial |
+| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17 and 21 sign-off |
+| Final netlist against the RTL (`rtl`) | pass | run 21: fail, 423 of 8,851 registers and 688 macro inputs differ (run17b: 526 and 769); the banks' registers are no longer merged across banks, but registers that equal others inside a unit (the BIST pattern, the bank's ready flag, three MRC registers) are merged and left unproved; the RTL of commit 3a87453 writes them once, and its synthesized netlist passes (probe, 220 of 29,313 points on random runs) | run 21 sign-off; probe in `runs/20_bank_blocks.rst` |
+| Placed setup, slow corner | WNS no worse than -0.42 ns | run 17: -0.168 ns; run 21: -1.817 ns after the placement repair (flow estimate with the flow's 1 ns transition limit; -0.827 ns after the tree) | run 17; run 21 flow log |
+| Global routing | no overflow | 0 overflowed edges (runs 20 and 21); 26 in run 17 and 43 in run 19, at the four inner corners of SRAM rows 3 and 4 | runs 17, 19, 20 and 21 |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19 and 21); `routing` passes on run 21 and on run17b (after the bond-pad stage) | run 17, run17b, run 19 and run 21 sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | run 21: -1.234 ns on 50 endpoints (TNS -15.8 ns; LS product `u_chest.op_h1` to `product1`, then MRC `prod6` -0.369, `u_chest.init_iter` to est0's `A_DIN` -0.364); run 17: -0.988 ns on 103; run 19: -1.249 ns on 136 | runs 17, 19 and 21 sign-off |
+| Hold, every mode, slow and fast | no negative slack | run 21: func -0.248 ns on 3 endpoints at slow (`u_intake.write_sample` to raw1's `A_DIN`), 9 at fast; its shift and capture figures do not count (see Status); run 17: func -0.050 ns, shift and capture -3.559 ns on 421 to 483 endpoints from `smp_data` to the intake registers | runs 17 and 21 sign-off |
+| Recovery and removal, capture mode | no negative slack | removal -2.524 ns on 7,203 of 8,226 `rst_core_n` endpoints at slow (run 17); run 21's pass does not count (see Status) | run 17 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 21: 7 slew misses at slow (`pad_test_mode/p2c` 1.927 ns against 1.2, SRAM `A_BM` pins), 2 at typical, no capacitance miss; run 17: 19 slew and 20 capacitance misses | runs 17 and 21 sign-off |
+| Port budgets at pads | against the clock pin | run 21: `sdc` fails in shift and capture, min input delay 14 ns against at most 0 (SDCs back at 0 from commit a0b19f0); run 17: pass (34 of 34 items) | runs 17 and 21 sign-off |
+| Clock slew and port-register skew | 150 ps, 0.5 ns | run 21: 331.1 ps at typical on `u_seq.sticky_dropped` (6 pins); `u_raw3.neg_din[1]` 0.803 ns from the mean at slow, 1.303 ns in capture (limit 1.2); run 17: 350.6 ps, 0.707 ns | runs 17 and 21 sign-off |
+| Static IR drop at 1.25 x workload power | 2% per rail | run 21: VDD 0.708%, VSS 0.547%; run 17: 0.665%, 0.511% (workload 128.2 mW) | `scripts/check_ir_em.py`, runs 17 and 21 sign-off |
+| Current density at 1.25 x workload power | 70% of the LEF DC limit | run 21: largest 0.705 of that limit (a Metal1 rail); run 17: 0.556 | `scripts/check_ir_em.py`, runs 17 and 21 |
+| Core utilization | 53% | run 21: 56.72% (cells 30.24%, macros 26.48%); run 17: 54.64% | `scripts/check_utilization.tcl`, runs 17 and 21 |
+| Instances as placed | about 33,000 | 112,769 without fill and pad ring (run 21); 106,207 (run 17) | runs 17 and 21 |
+| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19 and 21; on run 21 the reset check ran with the search assertion of commit a0b19f0, since its RTL elaboration refused the earlier form) | `make scan-flush xcheck bist-netlist VARIANT=run21`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
+| SRAM clock pins against the registers | within 0.5 ns | run 21: 0.578 ns from the register mean at slow, 0.519 at typical, 0.476 at fast (fail); the output-port registers 0.689 ns at slow; run 17: 0.494 ns | `scripts/check_skew.tcl`, runs 17 and 21 |
 | Seal ring, fill, DRC, LVS | clean | LVS: run17b 25 of 25; DRC of run17b: 3 windows of 800 um under 25% Metal2 over the central spine (23.79 to 24.05%), Metal3 density and the SRAM-row errors of run 13 gone, front, back and wells decks clean, two long extra decks not ended when this was written | run17b sign-off (`--only lvs`, `--only drc`) |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Setup at sign-off: -0.988 ns on 103 endpoints in run 17 (MRC `prod6`, a 17 x 16 multiply in
-  one cycle, and the Farrow `coef_a3`), -1.249 ns on 136 in run 19 (the LS accumulator
-  `u_chest.c0_real`, whose first-pair select comes from an 11-bit subtract and compare ahead of
-  a 40-bit add). Units that read banks above and below the central SRAM rows are placed on both
-  sides of them (run 19: 306 of the MRC's registers above est1, 531 below spec2), so their nets
-  wrap the stack's inner corners. Synthesis maps for area (`ABC_AREA`); a trial mapping for delay
-  added about 132,000 um2 of cells (synthesis figure, not placed).
-- Global routing overflows at the four inner corners of SRAM rows 3 and 4: 26 edges in run 17,
-  43 in run 19, in cells that straddle a macro's pin edge. Three fixes were tried and missed:
-  clock nets held to Metal4 and Metal5 (run 18), macro edges on the global-routing grid (probe
-  on run 18: worse, the pins then lie in cells of no capacity) and a 40 um keep-out round the
-  rows (run 19: unchanged). Detailed routing cleared them with no violation in runs 16, 17 and
-  19, and the flow goes on to it with them (`runs/19_stack_halo.rst`).
-- Hold in shift and capture (-3.559 ns, `smp_data` to the intake registers through the intake's
-  clock mux) and removal in capture (-2.524 ns from `rst_core_n`). The ECO stage repairs both
-  (run17eco), but its reset hold cells belong between the reset pad and the test bypass mux's
-  input only: on the pad's net they broke recovery in capture (-0.813 ns, falling-edge
-  registers at the half period) and the func reset bound (-0.422 ns).
-- The ECO stage's routing pass takes the wires off every net it touched, and the router then
-  took longer ways past the congested corners (`u_mrc.prod6[11]`: 0.141 pF before, 0.662 pF
-  after; setup -3.192 ns in run17eco).
-- Electrical: 19 slew and 20 capacitance misses at slow in run 17, 22 and 7 in run 19; the
-  SRAM input slews at every corner come from the merged bank registers below.
-- `rtl`: flat synthesis merges equal registers across the ten banks (the final netlist has one
-  `u_raw0.neg_addr[8]` for the BIST address bit 8 of all ten SRAMs), which leaves 886 RTL
-  registers without a partner and 526 registers and 769 SRAM inputs unmatched; the same merged
-  registers drive the pins of several macros across the die. Gate simulations pass.
-- Clocks: port-register skew 0.707 ns (run 17) and 1.061 ns (run 19) at the falling-edge head of
-  scan chain 0 (`u_raw3.neg_en`), whose clock carries the clock pad's slower fall; clock slew
-  350.6 ps (run 17) and 408.2 ps (run 19) at typical on a few registers behind long leaf nets.
-- DRC: three 800 um windows over the central spine under 25% Metal2 (run17b, 23.79 to 24.05%);
-  the Metal2 there is routing, which leaves few gaps of the 1.84 um that a fill box needs.
-  Pad.fR is a recommended rule that the kit's pad cells break with their bond pads; sign-off
-  does not count it.
-- Utilization is 54.64% against 53% (run 17): the detour buffers, global-route repair and
-  diodes came after the outline was frozen from run 11's tree.
+- Setup at sign-off: run 21 -1.234 ns on 50 endpoints. Its worst paths are multiplies in one
+  cycle (the LS product `u_chest.op_h1` to `product1`, 16 x 16; the MRC's `prod6`, 17 x 16),
+  whose logic maps to about 5 ns at slow without wires (a Yosys and OpenSTA probe) and takes
+  8.8 ns placed: the units that read banks on both sides of the central SRAM rows are placed
+  round them. Run 20's tree showed 2.1 ns transitions inside the MRC product, which the flow now
+  limits to 1 ns; the MRC's worst fell from -1.411 ns after the tree (run 20) to -0.369 ns at
+  sign-off (run 21). Next: a pipeline stage after the LS products, or a place for these units
+  on one side of the stack.
+- Test-mode hold and removal with inputs that move from the tester's edge (min input delay 0,
+  which sign-off's port limits ask): run 17 and 19 missed hold on the sample port by up to
+  3.56 ns and capture removal from `rst_core_n` by 2.5 ns. The test-mode hold step
+  (`flow/test_hold.tcl`) repairs hold in capture after the tree (42 cells on the crossings in
+  run 21, whose SDC then still held the inputs to 14 ns); with the SDCs of commit a0b19f0 it
+  will also take the sample port. Removal needs delay between the reset pad and the test
+  bypass mux's input only (`runs/19_stack_halo.rst`); not yet in the flow.
+- Func hold: run 21 -0.248 ns on 3 endpoints at slow, `u_intake.write_sample` to raw1's SRAM
+  `A_DIN` (the flow's 0.1 ns margin on its own estimate).
+- Electrical: run 21 7 slew misses at slow (`pad_test_mode/p2c` 1.927 ns against 1.2: the
+  test-mode pad drives its loads across the die without a buffer at the pad; SRAM `A_BM` pins)
+  and 2 at typical.
+- `rtl`: fails on run 21 (423 registers, 688 macro inputs), passes on the RTL of HEAD in a probe.
+- Clocks: port-register skew 0.803 ns at slow at `u_raw3.neg_din[1]`, a falling-edge register
+  whose clock carries the clock pad's slower fall (run 21); clock slew 331.1 ps at typical on six
+  registers behind long leaf nets; the SRAM clock pins 0.578 ns from the register mean
+  (`scripts/check_skew.tcl`).
+- ECO: the stage's routing pass takes the wires off every net it touched, and the router took
+  longer ways past the congested corners in run17eco (`u_mrc.prod6[11]`: 0.141 pF before,
+  0.662 pF after); no ECO round ran on run 21.
+- DRC: three 800 um windows over the central spine under 25% Metal2 in run17b (23.79 to 24.05%);
+  run 21's cell-free strips (two, 14 um wide) raised the same windows only to 23.83 to 24.35%
+  (density deck of `--only drc` on run 21, `build/signoff/run21_drc`). Pad.fR is a recommended rule that the kit's pad cells break with their bond
+  pads; sign-off does not count it. The extra decks of the DRC run take five to six hours and had
+  not ended on run 21 when this was written.
+- Utilization is 56.72% against 53% (run 21; 54.64% in run 17): the outline was frozen from run
+  11's tree, and the bank registers kept apart (754 flip-flops), the flow's transition limit and
+  the hold cells came after it.
 - Mutants in control logic: 13 of 20 caught against 14. Three survivors sit in lane 1's rewind
   path, which no legal stimulus reaches (the lane is the first user of every spectrum bank, and
   the banks refuse only in BIST after the lanes have drained); this unreachable logic is a
@@ -112,17 +125,28 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` holds the figures of run 19's sign-off run (`--record`); run 17's are in the
-history of that file (commit 7cd15b6).
+`runs/signoff.csv` holds the figures of run 21's sign-off run (`--record`); run 19's and run
+17's are in the history of that file (commits 54ca026 and 7cd15b6).
 
 ## RTL freeze
 
 The RTL is frozen at commit 82896fa: from now on an RTL change needs a reason from a report, a
-review or a failing test. One change came after the freeze: commit 4263904 registers the
-search's read data after the element select and after the L value, for run 16's worst setup
-paths (-2.10 ns after global routing, `runs/17_search_pipeline.rst`); a pilot pass takes 518
-cycles instead of 516. The measured areas after the clock tree of run 11 and the outline they
-give at 53% are listed in `runs/11_rtl_freeze.rst`; run 13 took that outline (core 2,380 um, die 3,092 um).
+review or a failing test. Changes after the freeze:
+
+- Commit 4263904 registers the search's read data after the element select and after the L
+  value, for run 16's worst setup paths (-2.10 ns after global routing,
+  `runs/17_search_pipeline.rst`); a pilot pass takes 518 cycles instead of 516.
+- Commit 512043e registers the LS step decodes and gives the search's 43691 multiplier bits
+  from a shift register, for run 19's sign-off (-1.249 and -0.510 ns); each new register has an
+  assertion that ties it to the old decode (`runs/20_bank_blocks.rst`).
+- Commits bd47db4 and 3a87453 write the BIST pattern as two bits and write once each register
+  that equalled another, for the `rtl` check's report on run 20 (688 macro inputs and 420
+  registers not proved); cycle behaviour is unchanged.
+- Commit a0b19f0 writes the search's assertion without an implication, which the reset check's
+  RTL elaboration refused.
+
+The measured areas after the clock tree of run 11 and the outline they give at 53% are listed in
+`runs/11_rtl_freeze.rst`; run 13 took that outline (core 2,380 um, die 3,092 um).
 
 ## Tools
 
