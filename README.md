@@ -9,10 +9,11 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Routed chip](runs/routed.png)
 
-The routed chip of run 17 is shown above (Metal2 to TopMetal2): five rows of two SRAM macros
-40 um from the west and east core edges (rows 3 and 4 one placement row apart), the logic
-channels between them and the central spine, the empty south-west keep-out, the TopMetal1 and
-TopMetal2 grid and the pad ring.
+The routed, filled and sealed chip of run 21 is shown above (Metal2 to TopMetal2, rendered from
+its GDS by `flow/render_gds.py`): five rows of two SRAM macros 40 um from the west and east
+core edges (rows 3 and 4 one placement row apart), the logic channels between them and the
+central spine with its two cell-free strips for Metal2 fill, the empty south-west keep-out, the
+TopMetal1 and TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
