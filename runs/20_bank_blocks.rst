@@ -168,8 +168,15 @@ Sign-off of run 21
     OPEN  rtl          4 of 6 items passed
           fail registers: 423 of 8851 registers' next states differ from the RTL
           fail macros: 688 of 2840 macro inputs differ from the RTL
+    PASS  lvs          25 of 25 items passed, 4624 s
     PASS  routing, ir, power, grid, antenna, gatesim (22 of 22), equiv, crossings (12 of 12),
-          structure, size, placement, macros, corners, parasitics, constrained, exceptions
+          structure, size, placement, macros, corners, parasitics, constrained, exceptions,
+          lock, design, bench, coverage, goals
+    SIGNOFF FAIL orx_chip (not signed off): 22 passed; failed: sdc; open: rtl, slack, clocks,
+          electrical; not run: mutants, drc
+
+The recorded figures (``runs/signoff.csv``): power 140.01 mW over the workload's search window
+(run 19: 129.5 mW), 81,439 timed endpoints, 1,714,200 um2 of standard cells.
 
 Setup by group of paths (start to end, worst slack, endpoints): ``u_chest.op_h1`` to
 ``product1`` -1.234 ns (15), ``u_mrc.c_rotated`` to ``prod6`` -0.369 ns (8),

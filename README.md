@@ -32,7 +32,7 @@ the RTL's names; the test-mode hold step after the tree; two cell-free strips fo
 transitions held to 1 ns in the flow. It ran from synthesis with no overflow at global routing
 and no violation in detailed routing to a sealed, filled GDS. `signoff run` on it with every
 check but `drc` and `mutants` (`VARIANT=run21`, `build/signoff/run21`, `--record`) gives
-RUN21_SUMMARY. It does not replace run17b: setup is -1.234 ns on 50 endpoints (run 17: -0.988
+SIGNOFF FAIL: 22 checks pass (among them `routing`, `lvs` with 25 of 25 items, `ir`, `power` at 140.0 mW, `grid`, `antenna`, `gatesim`, `equiv` and `crossings`), `sdc` fails, and `slack`, `clocks`, `electrical` and `rtl` stay open. It does not replace run17b: setup is -1.234 ns on 50 endpoints (run 17: -0.988
 ns on 103), func hold -0.248 ns on 3 (run 17: -0.050 ns), utilization 56.72%; its shift and
 capture figures rest on inputs that could not move before 14 ns after the tester's edge, which
 sign-off's sdc check rejects (min input delay at most 0; the SDCs are back at 0 from commit
@@ -75,7 +75,7 @@ Figures name the run that made them.
 | Instances as placed | about 33,000 | 112,769 without fill and pad ring (run 21); 106,207 (run 17) | runs 17 and 21 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19 and 21; on run 21 the reset check ran with the search assertion of commit a0b19f0, since its RTL elaboration refused the earlier form) | `make scan-flush xcheck bist-netlist VARIANT=run21`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run 21: 0.578 ns from the register mean at slow, 0.519 at typical, 0.476 at fast (fail); the output-port registers 0.689 ns at slow; run 17: 0.494 ns | `scripts/check_skew.tcl`, runs 17 and 21 |
-| Seal ring, fill, DRC, LVS | clean | LVS: run17b 25 of 25; DRC of run17b: 3 windows of 800 um under 25% Metal2 over the central spine (23.79 to 24.05%), Metal3 density and the SRAM-row errors of run 13 gone, front, back and wells decks clean, two long extra decks not ended when this was written | run17b sign-off (`--only lvs`, `--only drc`) |
+| Seal ring, fill, DRC, LVS | clean | LVS: run 21 25 of 25 (run17b the same); DRC of run 21: the density deck finds 3 windows of 800 um under 25% Metal2 over the central spine (23.83 to 24.35%), the other decks had not ended when this was written; run17b: the same 3 windows (23.79 to 24.05%), front, back and wells decks and five of six extra decks clean | run 21 sign-off (`build/signoff/run21`, `build/signoff/run21_drc`); run17b (`--only lvs`, `--only drc`) |
 | Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
