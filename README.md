@@ -47,8 +47,12 @@ No layout of it has been signed off.
 
 Run 20 (the RTL and synthesis of run 21, without its flow changes) stopped in the global-route
 repair, and run 19 (`runs/19_stack_halo.rst`) signed off worse than run 17 (setup -1.249 ns on
-136 endpoints); neither replaces run17b. A CI trial of commit f17d6e7 in a fresh clone with an
-empty HOME passed (`.ci/run`, 39 minutes); the commits of this README have not had one.
+136 endpoints); neither replaces run17b. A CI trial of commit f17d6e7 in a fresh clone with an empty HOME passed (`.ci/run`, 39
+minutes). A CI trial of commit d4fd80e failed in the floorplan check's self-test: `make place`
+let the stock steps synthesize by themselves, so the bank blocks were not flattened
+(`u_core.u_raw0/u_sram`); every flow step depends on the project's synthesis target from
+commit 80a138e, and a new trial of that had not ended when this was written. Runs 20 and 21
+ran the synthesis target itself.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
