@@ -211,7 +211,7 @@ flow runs with the specification.
        register is missing. ``rtl`` still failed on run 20's netlist (420 registers, 688 macro
        inputs) on registers that equal others inside one unit (the BIST pattern, the bank's
        ready flag and state bit, three MRC registers), which synthesis merges and the check
-       leaves unproved. The RTL of commits bd47db4 and 3a87453 writes each of them once and
+       leaves unproved. The RTL of branch ``mbist-2bit`` writes each of them once and
        passes ``rtl`` on its synthesized and floorplanned netlist; no layout of it has been
        signed off yet.
      - ``signoff run --only rtl`` on run17b, on run 21 and on the probe of that RTL

@@ -208,8 +208,8 @@ against the 1.2% they lacked: the strips carry Metal2 routing like the cells aro
 fill keeps 1 um from the cells on both sides. Not enough; the density target stays missed
 after this first try.
 
-Probe: the RTL of commits bd47db4 and 3a87453
----------------------------------------------
+Probe: the RTL of branch ``mbist-2bit``
+--------------------------------------
 
 ``orx_mbist`` writes its pattern as two bits (``din = {odd, even}``, replicated at each SRAM's
 ``A_BIST_DIN``), its expected-data and read-valid pipelines start from ``din`` and ``ren``, each

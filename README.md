@@ -39,20 +39,26 @@ sign-off's sdc check rejects (min input delay at most 0; the SDCs are back at 0 
 a0b19f0). Its slew misses fell from 22 to 7 and its capacitance misses from 7 to none at slow
 (run 19), since no merged register drives several macros any more.
 
-The RTL of HEAD is not run 21's: commits bd47db4 and 3a87453 write the BIST pattern as two bits
-and write once each register that equalled another (the bank's ready flag and state bit, three
-MRC registers). On that RTL's synthesized and floorplanned netlist the `rtl` check passes
-(a probe, `runs/20_bank_blocks.rst`); bench, coverage and mutants on it give run 21's results.
-No layout of it has been signed off.
+The RTL of HEAD is run 21's, but for the form of one assertion (commit a0b19f0). Branch
+`mbist-2bit` (commits 342cedb and f96403c; branch `r22` has them on top of HEAD's flow) writes the BIST
+pattern as two bits and writes once each register that equalled another (the bank's ready flag
+and state bit, three MRC registers); on that RTL's synthesized and floorplanned netlist the
+`rtl` check passes (a probe, `runs/20_bank_blocks.rst`), and bench, coverage and mutants give
+run 21's results. It was on main from commit bd47db4 to 6577351 and was taken back: global
+placement of its netlist stops on an OpenROAD assertion (`std::vector<sta::Delay>::operator[]`,
+index out of range, in the timing-driven repair) in two runs, run 22 and a CI trial of commit
+b191fa9, while run 21's netlist places with the same flow.
 
 Run 20 (the RTL and synthesis of run 21, without its flow changes) stopped in the global-route
 repair, and run 19 (`runs/19_stack_halo.rst`) signed off worse than run 17 (setup -1.249 ns on
 136 endpoints); neither replaces run17b. A CI trial of commit f17d6e7 in a fresh clone with an empty HOME passed (`.ci/run`, 39
-minutes). A CI trial of commit d4fd80e failed in the floorplan check's self-test: `make place`
-let the stock steps synthesize by themselves, so the bank blocks were not flattened
-(`u_core.u_raw0/u_sram`); every flow step depends on the project's synthesis target from
-commit 80a138e, and a new trial of that had not ended when this was written. Runs 20 and 21
-ran the synthesis target itself.
+minutes). A CI trial of commit d4fd80e failed in the floorplan check's
+self-test: `make place` let the stock steps synthesize by themselves, so the bank blocks were
+not flattened (`u_core.u_raw0/u_sram`); every flow step depends on the project's synthesis
+target from commit 80a138e. A trial of commit b191fa9 flattened and then stopped in global
+placement on the OpenROAD assertion above, with the RTL of branch `mbist-2bit`; a trial of the
+commit that took that RTL back had not ended when this was written. Runs 20 and 21 ran the
+synthesis target itself.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
@@ -61,9 +67,9 @@ Figures name the run that made them.
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17 and 21 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass | runs 17 and 21 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control, the same survivors on the RTL of commits 512043e and 3a87453; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `signoff run --only mutants` (`build/signoff/rtlchecks20`); CI trial |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control, the same survivors on the RTL of commit 512043e and of branch `mbist-2bit`; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `signoff run --only mutants` (`build/signoff/rtlchecks20`); CI trial |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17 and 21 sign-off |
-| Final netlist against the RTL (`rtl`) | pass | run 21: fail, 423 of 8,851 registers and 688 macro inputs differ (run17b: 526 and 769); the banks' registers are no longer merged across banks, but registers that equal others inside a unit (the BIST pattern, the bank's ready flag, three MRC registers) are merged and left unproved; the RTL of commit 3a87453 writes them once, and its synthesized netlist passes (probe, 220 of 29,313 points on random runs) | run 21 sign-off; probe in `runs/20_bank_blocks.rst` |
+| Final netlist against the RTL (`rtl`) | pass | run 21: fail, 423 of 8,851 registers and 688 macro inputs differ (run17b: 526 and 769); the banks' registers are no longer merged across banks, but registers that equal others inside a unit (the BIST pattern, the bank's ready flag, three MRC registers) are merged and left unproved; the RTL of branch `mbist-2bit` writes them once, and its synthesized netlist passes (probe, 220 of 29,313 points on random runs) | run 21 sign-off; probe in `runs/20_bank_blocks.rst` |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 17: -0.168 ns; run 21: -1.817 ns after the placement repair (flow estimate with the flow's 1 ns transition limit; -0.827 ns after the tree) | run 17; run 21 flow log |
 | Global routing | no overflow | 0 overflowed edges (runs 20 and 21); 26 in run 17 and 43 in run 19, at the four inner corners of SRAM rows 3 and 4 | runs 17, 19, 20 and 21 |
 | Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19 and 21); `routing` passes on run 21 and on run17b (after the bond-pad stage) | run 17, run17b, run 19 and run 21 sign-off |
@@ -104,7 +110,9 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - Electrical: run 21 7 slew misses at slow (`pad_test_mode/p2c` 1.927 ns against 1.2: the
   test-mode pad drives its loads across the die without a buffer at the pad; SRAM `A_BM` pins)
   and 2 at typical.
-- `rtl`: fails on run 21 (423 registers, 688 macro inputs), passes on the RTL of HEAD in a probe.
+- `rtl`: fails on run 21 (423 registers, 688 macro inputs), passes in a probe on the RTL of
+  branch `mbist-2bit`, whose netlist stops OpenROAD's global placement on an assertion (see
+  Status).
 - Clocks: port-register skew 0.803 ns at slow at `u_raw3.neg_din[1]`, a falling-edge register
   whose clock carries the clock pad's slower fall (run 21); clock slew 331.1 ps at typical on six
   registers behind long leaf nets; the SRAM clock pins 0.578 ns from the register mean
@@ -144,7 +152,7 @@ review or a failing test. Changes after the freeze:
 - Commit 512043e registers the LS step decodes and gives the search's 43691 multiplier bits
   from a shift register, for run 19's sign-off (-1.249 and -0.510 ns); each new register has an
   assertion that ties it to the old decode (`runs/20_bank_blocks.rst`).
-- Commits bd47db4 and 3a87453 write the BIST pattern as two bits and write once each register
+- Branch `mbist-2bit` (not on main, see Status) writes the BIST pattern as two bits and writes once each register
   that equalled another, for the `rtl` check's report on run 20 (688 macro inputs and 420
   registers not proved); cycle behaviour is unchanged.
 - Commit a0b19f0 writes the search's assertion without an implication, which the reset check's
