@@ -56,8 +56,9 @@ minutes). A CI trial of commit d4fd80e failed in the floorplan check's
 self-test: `make place` let the stock steps synthesize by themselves, so the bank blocks were
 not flattened (`u_core.u_raw0/u_sram`); every flow step depends on the project's synthesis
 target from commit 80a138e. A trial of commit b191fa9 flattened and then stopped in global
-placement on the OpenROAD assertion above, with the RTL of branch `mbist-2bit`; a trial of the
-commit that took that RTL back had not ended when this was written. Runs 20 and 21 ran the
+placement on the OpenROAD assertion above, with the RTL of branch `mbist-2bit`; a trial of commit
+cd6637c, which took that RTL back, passed (`.ci/run` in a fresh clone with an empty HOME, about
+50 minutes beside other runs). Runs 20 and 21 ran the
 synthesis target itself.
 Figures name the run that made them.
 
