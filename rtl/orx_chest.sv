@@ -77,6 +77,48 @@ module orx_chest (
     return sum;
   endfunction
 
+  // Carry-save form of mul16: the same eight Booth partial products, sign
+  // extended to 33 bits, and their negation bits (one word, since the bits do
+  // not overlap), reduced by four levels of 3:2 compressors to a sum and a
+  // carry word whose sum modulo 2^33 is the product. The words are registered
+  // and added in the next stage, so that the carry-propagate add leaves the
+  // multiply cycle (run 21's worst setup path was op_h1 to product1, a whole
+  // multiply in one cycle, 8.4 ns of logic and wire at slow).
+  function automatic logic [65:0] csa33(input logic [32:0] x, input logic [32:0] y,
+                                        input logic [32:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [65:0] mul16_cs(input logic signed [15:0] a,
+                                           input logic signed [15:0] b);
+    logic [16:0]      digits;
+    logic [2:0]       d;
+    logic [16:0]      magnitude;
+    logic             negative;
+    logic [8:0][32:0] pp;
+    logic [65:0]      l1a, l1b, l1c, l2a, l2b, l3;
+    digits = {b, 1'b0};
+    pp[8]  = '0;
+    for (int i = 0; i < 8; i++) begin
+      d        = digits[2*i +: 3];
+      negative = d[2] & ~(d[1] & d[0]);
+      case (d)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[15], a};
+        3'b011, 3'b100:                 magnitude = {a, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      pp[i]        = 33'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
+      pp[8][2 * i] = negative;
+    end
+    l1a = csa33(pp[0], pp[1], pp[2]);
+    l1b = csa33(pp[3], pp[4], pp[5]);
+    l1c = csa33(pp[6], pp[7], pp[8]);
+    l2a = csa33(l1a[32:0], l1a[65:33], l1b[32:0]);
+    l2b = csa33(l1b[65:33], l1c[32:0], l1c[65:33]);
+    l3  = csa33(l2a[32:0], l2a[65:33], l2b[32:0]);
+    return csa33(l3[32:0], l3[65:33], l2b[65:33]);
+  endfunction
+
   // Every request of the pass is granted, the sequencer keeps the banks free
   assert property (@(posedge clk) ((spec_req & ~spec_gnt) == '0) && ((est_req & ~est_gnt) == '0))
     else $error("orx_chest: bank request refused");
@@ -281,7 +323,12 @@ module orx_chest (
   logic signed [15:0] op_h1;
   logic signed [15:0] op_h2;
   logic signed [31:0] product1;
-  logic signed [31:0] product2;
+  logic [65:0]        product1_cs;
+  logic [65:0]        product2_cs;
+  logic [65:0]        product1_cs_d;
+  logic [65:0]        product2_cs_d;
+  logic [32:0]        pair_x;
+  logic [32:0]        pair_y;
   logic signed [39:0] c0_real;
   logic signed [39:0] c0_imag;
   logic               element_ready;
@@ -325,7 +372,24 @@ module orx_chest (
     .pilot  (pilot)
   );
 
-  assign pair_value      = ls_step[0] ? 33'(product1) - 33'(product2) : 33'(product1) + 33'(product2);
+  // Products in carry-save form (mul16_cs): the pair is one sum of four words,
+  // the second product's words inverted with 2 added for the difference, all
+  // modulo 2^33, as the sign-extended products' sum or difference was before.
+  assign product1_cs_d = mul16_cs(op_l1, op_h1);
+  assign product2_cs_d = mul16_cs(op_l2, op_h2);
+  assign product1      = signed'(32'(product1_cs[32:0] + product1_cs[65:33]));
+  assign pair_x        = ls_step[0] ? ~product2_cs[32:0] : product2_cs[32:0];
+  assign pair_y        = ls_step[0] ? ~product2_cs[65:33] : product2_cs[65:33];
+  assign pair_value    = signed'(product1_cs[32:0] + product1_cs[65:33] + pair_x + pair_y +
+                                 (ls_step[0] ? 33'd2 : 33'd0));
+
+  // The carry-save words add up to the sign-extended product (mul16, the
+  // plain form)
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   33'(product1_cs_d[32:0] + product1_cs_d[65:33]) == 33'(mul16(op_l1, op_h1)) &&
+                   33'(product2_cs_d[32:0] + product2_cs_d[65:33]) == 33'(mul16(op_l2, op_h2)))
+    else $error("orx_chest: carry-save product differs from the product");
+
   assign accumulate_base = pair_first ? 40'sd0 : (ls_step[0] ? c0_real : c0_imag);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,8 +400,8 @@ module orx_chest (
       op_l2         <= '0;
       op_h1         <= '0;
       op_h2         <= '0;
-      product1      <= '0;
-      product2      <= '0;
+      product1_cs   <= '0;
+      product2_cs   <= '0;
       pair_q        <= '0;
       c0_real       <= '0;
       c0_imag       <= '0;
@@ -365,8 +429,8 @@ module orx_chest (
         op_l2 <= op_l1;
       end
 
-      product1 <= mul16(op_l1, op_h1);
-      product2 <= mul16(op_l2, op_h2);
+      product1_cs <= product1_cs_d;
+      product2_cs <= product2_cs_d;
       pair_q   <= pair_value;
 
       element_ready <= 1'b0;

@@ -104,6 +104,47 @@ module orx_mrc (
     return sum;
   endfunction
 
+  // Carry-save form of mul17x16 for prod6: the same Booth partial products,
+  // sign extended to 35 bits, and their negation bits reduced by four levels
+  // of 3:2 compressors to a sum and a carry word whose sum modulo 2^35 is the
+  // product, sign extended. Stage E adds both words into z_real, so the
+  // multiply cycle ends before the carry-propagate add (run 21: c_rotated to
+  // prod6 -0.369 ns at slow).
+  function automatic logic [69:0] csa35(input logic [34:0] x, input logic [34:0] y,
+                                        input logic [34:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [69:0] mul17x16_cs(input logic signed [16:0] a,
+                                              input logic signed [15:0] b);
+    logic [16:0]      digits;
+    logic [2:0]       d;
+    logic [17:0]      magnitude;
+    logic             negative;
+    logic [8:0][34:0] pp;
+    logic [69:0]      l1a, l1b, l1c, l2a, l2b, l3;
+    digits = {b, 1'b0};
+    pp[8]  = '0;
+    for (int i = 0; i < 8; i++) begin
+      d        = digits[2*i +: 3];
+      negative = d[2] & ~(d[1] & d[0]);
+      case (d)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[16], a};
+        3'b011, 3'b100:                 magnitude = {a, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      pp[i]        = 35'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
+      pp[8][2 * i] = negative;
+    end
+    l1a = csa35(pp[0], pp[1], pp[2]);
+    l1b = csa35(pp[3], pp[4], pp[5]);
+    l1c = csa35(pp[6], pp[7], pp[8]);
+    l2a = csa35(l1a[34:0], l1a[69:35], l1b[34:0]);
+    l2b = csa35(l1b[69:35], l1c[34:0], l1c[69:35]);
+    l3  = csa35(l2a[34:0], l2a[69:35], l2b[34:0]);
+    return csa35(l3[34:0], l3[69:35], l2b[69:35]);
+  endfunction
+
   function automatic logic signed [33:0] mul17x17(input logic signed [16:0] a,
                                                   input logic signed [16:0] b);
     logic [18:0] digits;
@@ -373,7 +414,8 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   logic signed [33:0] prod4;
   logic signed [33:0] prod5;
-  logic signed [32:0] prod6;
+  logic [69:0]        prod6_cs;
+  logic [69:0]        prod6_cs_d;
 
   // ----------------------------------------------------------------------
   // Stage E: combined value per bin, pilot noise
@@ -386,6 +428,12 @@ module orx_mrc (
 
   assign imag_base  = tag_q[4].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
   assign imag_total = imag_base + 44'(prod4) + 44'(prod5);
+
+  // prod6 in carry-save form; its words add up to the sign-extended product
+  assign prod6_cs_d = mul17x16_cs(c_z6, c_x6);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   35'(prod6_cs_d[34:0] + prod6_cs_d[69:35]) == 35'(mul17x16(c_z6, c_x6)))
+    else $error("orx_mrc: carry-save product differs from the product");
 
   // ----------------------------------------------------------------------
   // Refresh, four cycles after the bin's last element
@@ -446,7 +494,7 @@ module orx_mrc (
       c_rotated       <= '0;
       prod4           <= '0;
       prod5           <= '0;
-      prod6           <= '0;
+      prod6_cs        <= '0;
       z_real          <= '0;
       z_imag          <= '0;
       rotated_delay   <= '0;
@@ -514,11 +562,12 @@ module orx_mrc (
       // Stage D
       prod4 <= mul17x17(c_z4, c_x4);
       prod5 <= mul17x17(c_z5, c_x5);
-      prod6 <= mul17x16(c_z6, c_x6);
+      prod6_cs <= prod6_cs_d;
 
       // Stage E
       if (tag_q[4].valid && !tag_q[4].pilot) begin
-        z_real <= (first_e ? 35'sd0 : z_real) + 35'(prod4) + 35'(prod6);
+        z_real <= (first_e ? 35'sd0 : z_real) + 35'(prod4) + signed'(prod6_cs[34:0]) +
+                  signed'(prod6_cs[69:35]);
         z_imag <= 35'(imag_total);
       end
 
