@@ -20,3 +20,11 @@ set_max_delay 24.0 -from [get_ports scan_en]
 # repair took since neither broke a limit. Sign-off keeps the library's and
 # the SDC's own limits.
 set_max_transition 1.0 [current_design]
+
+# Hold at the SRAM inputs is repaired with 0.4 ns more than the flow's margin:
+# run 21's sign-off found u_intake.write_sample to raw1's A_DIN at -0.248 ns
+# at slow (3 endpoints; 9 at fast), after the flow's 0.1 ns margin, since the
+# routed clock reached the SRAM pins later than the tree's estimate (the
+# SRAM clock pins spread by 0.35 ns at slow, scripts/check_skew.tcl on run 21).
+# The flow's only; sign-off keeps the modes' 0.05 ns.
+set_clock_uncertainty -hold 0.45 [get_pins {*/A_CLK */A_BIST_CLK}]

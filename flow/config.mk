@@ -83,7 +83,7 @@ export ORX_STACK_BANKS    = est0 est1 raw2 spec2
 export MACRO_PLACE_HALO    = $(ORX_MACRO_HALO) $(ORX_MACRO_HALO)
 # Cell-free strips for Metal2 fill over the central logic area (flow/macros.tcl)
 export ORX_M2_STRIP_X      ?= 1400 1790
-export ORX_M2_STRIP_WIDTH  ?= 14
+export ORX_M2_STRIP_WIDTH  ?= 24
 export ORX_M2_STRIP_Y0     ?= 800
 export ORX_M2_STRIP_Y1     ?= 2400
 export PDN_TCL             = $(ORX_FLOW)/pdn.tcl

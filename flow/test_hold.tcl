@@ -43,6 +43,138 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# ----------------------------------------------------------------------
+# Reset delay in front of the test bypass
+# ----------------------------------------------------------------------
+# In shift and capture each domain's reset comes from its pad through the
+# synchronizer's bypass (orx_reset_sync: test_mode ? rst_n : stage[1]) and the
+# domain's reset tree, while the clock comes through the whole clock tree:
+# run 17's capture removal missed by -2.524 ns on 7,203 endpoints. The delay
+# goes on the bypass input alone, so that func, where the bypass is not
+# selected, keeps its reset timing; recovery in the test modes has a 40 ns
+# period. The bypass input is found from the synchronizer's second stage
+# (orx_bypass_input below). Delay cells are added until
+# the worst removal (min) slack through that input is 0.2 ns or better, at
+# most 24 a domain.
+set orx_delay_cell sg13g2_dlygate4sd3_1
+proc orx_bypass_slack {pin_name} {
+  set ends [find_timing_paths -path_delay min -through [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+              -group_path_count 1]
+  if {[llength $ends] == 0} {
+    utl::error ORX 902 "test_hold: no timed path through $pin_name"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+# The bypass input: the gates after the second stage (within six levels)
+# are searched for an input that leads back, through combinational cells
+# alone, to one of the domain's reset pads; the first such input is the
+# bypass, the pad's path into the test_mode ? rst_n : stage[1] selection.
+proc orx_from_pad {net pads depth} {
+  if {$depth > 6 || $net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[lsearch -exact $pads [$inst getName]] >= 0} { return 1 }
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [orx_from_pad [$input getNet] $pads [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+proc orx_bypass_input {second pads} {
+  set front [list $second]
+  for {set level 0} {$level < 6} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set gate [$load getInst]
+          if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+          foreach input [$gate getITerms] {
+            if {$input eq $load || ![$input isInputSignal]} continue
+            if {[orx_from_pad [$input getNet] $pads 0]} {
+              return [list $gate [[$input getMTerm] getName]]
+            }
+          }
+          lappend next $gate
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+set reset_cells 0
+foreach {sync pads} {
+  u_core.u_core_reset_sync {pad_rst_core_n}
+  u_core.u_ring_reset_sync {pad_rst_ring_n}
+  u_core.u_intake.u_smp_reset {pad_rst_smp_n pad_rst_core_n}
+} {
+  # the reader keeps the escaped name's brackets with a backslash
+  set second [$block findInst "$sync.stage\[1\]\$_DFF_PN0_"]
+  if {$second eq "NULL"} {
+    set second [$block findInst "$sync.stage\\\[1\\\]\$_DFF_PN0_"]
+  }
+  if {$second eq "NULL"} {
+    utl::error ORX 903 "test_hold: no second stage register in $sync"
+  }
+  set bypass [orx_bypass_input $second $pads]
+  if {$bypass eq {}} {
+    utl::error ORX 904 "test_hold: $sync: no bypass input found after [$second getName]"
+  }
+  lassign $bypass inst term
+  set pin "[$inst getName]/$term"
+  set slack [orx_bypass_slack $pin]
+  utl::report "Reset bypass $pin: removal slack [format %.3f $slack] ns before"
+  set count 0
+  while {$slack < 0.2} {
+    if {$count == 24} {
+      utl::error ORX 905 "test_hold: $sync still at [format %.3f $slack] ns after $count delay cells"
+    }
+    set loc [$inst getLocation]
+    set name "test_reset_delay_[string map {. _} $sync]_$count"
+    insert_buffer -buffer_cell $orx_delay_cell -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+      -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+    incr count
+    estimate_parasitics -placement
+    set slack [orx_bypass_slack $pin]
+  }
+  utl::report "Reset bypass $pin: $count delay cells, removal slack [format %.3f $slack] ns"
+  incr reset_cells $count
+}
+utl::report "Test-mode reset delay: $reset_cells cells"
+
+# ----------------------------------------------------------------------
+# Buffer at the test_mode pad
+# ----------------------------------------------------------------------
+# test_mode reaches the clock and reset muxes and the scan-out gates across
+# the die straight from the pad (run 21's sign-off: 1.927 ns of transition at
+# pad_test_mode/p2c at slow, against the pad's 1.2 ns). One strong buffer in
+# the core rows nearest the pad drives the net instead.
+set tm_iterm [[$block findInst pad_test_mode] findITerm p2c]
+set tm_net [$tm_iterm getNet]
+set tm_box [$tm_iterm getBBox]
+set core [$block getCoreArea]
+set tm_x [expr {min(max(([$tm_box xMin] + [$tm_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+set tm_y [expr {min(max(([$tm_box yMin] + [$tm_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+set tm_loads [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$tm_net getName]]] \
+                -filter "direction == input"]
+utl::report "test_mode pad net [$tm_net getName]: [llength $tm_loads] loads"
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $tm_loads \
+  -buffer_name test_mode_pad_buffer -net_name test_mode_buffered \
+  -location [list [ord::dbu_to_microns $tm_x] [ord::dbu_to_microns $tm_y]]
+# insert_buffer appends a number to the names given
+set tm_masters [lmap iterm [[$tm_iterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+if {[lsort $tm_masters] ne [lsort {sg13g2_IOPadIn sg13g2_buf_16}]} {
+  utl::error ORX 906 "test_hold: the test_mode pad does not drive its buffer alone ($tm_masters)"
+}
+estimate_parasitics -placement
+
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal -verbose
 estimate_parasitics -placement
