@@ -188,23 +188,23 @@ module orx_bank #(
 
   assign bist_active = (state == TEST) & mode_q;
 
-  // Falling-edge launch of the BIST pins for half a cycle of hold margin
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      neg_en   <= 1'b0;
-      neg_men  <= 1'b0;
-      neg_wen  <= 1'b0;
-      neg_ren  <= 1'b0;
-      neg_addr <= '0;
-      neg_din  <= '0;
-    end else begin
-      neg_en   <= bist_en_q;
-      neg_men  <= bist_men & bist_active;
-      neg_wen  <= bist_wen & bist_active;
-      neg_ren  <= bist_ren & bist_active;
-      neg_addr <= bist_addr;
-      neg_din  <= bist_din;
-    end
+  // Falling-edge launch of the BIST pins for half a cycle of hold margin.
+  // These registers have no reset of their own: they copy registers that
+  // the reset holds at their idle values, so the first falling edge under
+  // reset clears them, before the SRAM's first rising edge. In shift and
+  // capture a reset on them would be timed against the falling edge, half a
+  // period after the pads' latest change, while the reset delay in front of
+  // the test bypass (flow/test_hold.tcl) must make the reset arrive later
+  // than the rising edge's clock: on run 23's tree the 6 delay cells that
+  // took the core's removal from -1.964 to +0.290 ns left recovery at these
+  // registers at -0.54 ns (capture, slow).
+  always_ff @(negedge clk) begin
+    neg_en   <= bist_en_q;
+    neg_men  <= bist_men & bist_active;
+    neg_wen  <= bist_wen & bist_active;
+    neg_ren  <= bist_ren & bist_active;
+    neg_addr <= bist_addr;
+    neg_din  <= bist_din;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
