@@ -73,6 +73,15 @@ module orx_cordic (
 
   assign negative_y = y_n[22];
 
+  // Each rotation takes two cycles: the shifted parts and the direction are
+  // registered in the first, the adds use them in the second (run 23a: the
+  // shift by step, the 23-bit add and the state select in one cycle were the
+  // worst path after the tree, -0.814 ns, 8.1 ns from the clock pin).
+  logic               second_half;
+  logic signed [22:0] x_shift_q;
+  logic signed [22:0] y_shift_q;
+  logic               negative_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
@@ -84,6 +93,10 @@ module orx_cordic (
       angle   <= '0;
       busy    <= 1'b0;
       done    <= 1'b0;
+      second_half <= 1'b0;
+      x_shift_q   <= '0;
+      y_shift_q   <= '0;
+      negative_q  <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -111,9 +124,10 @@ module orx_cordic (
 
         // A zero vector only stays zero through the normalization
         FOLD: begin
-          step  <= '0;
-          angle <= '0;
-          state <= ROTATE;
+          step        <= '0;
+          angle       <= '0;
+          second_half <= 1'b0;
+          state       <= ROTATE;
           if (x_n == '0 && y_n == '0) begin
             state <= IDLE;
             busy  <= 1'b0;
@@ -126,14 +140,21 @@ module orx_cordic (
         end
 
         default: begin
-          x_q[22:0] <= x_n + (y_shift ^ {23{negative_y}}) + 23'(negative_y);
-          y_q[22:0] <= y_n + (x_shift ^ {23{!negative_y}}) + 23'(!negative_y);
-          angle     <= angle + (table_angle ^ {16{negative_y}}) + 16'(negative_y);
-          step <= step + 4'd1;
-          if (step == 4'd13) begin
-            state <= IDLE;
-            busy  <= 1'b0;
-            done  <= 1'b1;
+          second_half <= !second_half;
+          if (!second_half) begin
+            x_shift_q  <= x_shift;
+            y_shift_q  <= y_shift;
+            negative_q <= negative_y;
+          end else begin
+            x_q[22:0] <= x_n + (y_shift_q ^ {23{negative_q}}) + 23'(negative_q);
+            y_q[22:0] <= y_n + (x_shift_q ^ {23{!negative_q}}) + 23'(!negative_q);
+            angle     <= angle + (table_angle ^ {16{negative_q}}) + 16'(negative_q);
+            step <= step + 4'd1;
+            if (step == 4'd13) begin
+              state <= IDLE;
+              busy  <= 1'b0;
+              done  <= 1'b1;
+            end
           end
         end
       endcase
