@@ -19,6 +19,33 @@ if {[info commands ::orx_global_route] eq ""} {
   }
 }
 
+# After its antenna repair the stock step estimates parasitics from the global
+# route once more, and run 23a's step stopped there after 80 minutes (EST-0005,
+# 'Run global_route before estimating parasitics', with 24 overflowed edges
+# left and jumpers and diodes inserted) before it wrote its database. The
+# routes are then read again incrementally and the estimate repeated, and if
+# it is refused again the placement estimate stands in; the estimate feeds
+# only the step's own reports.
+if {[info commands ::orx_estimate_parasitics] eq ""} {
+  rename ::estimate_parasitics ::orx_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    if {![catch {uplevel 1 [list ::orx_estimate_parasitics {*}$args]} message options]} {
+      return $message
+    }
+    if {"-global_routing" ni $args || ![string match "*EST-0005*" $message]} {
+      return -options $options $message
+    }
+    utl::warn ORX 910 "estimate_parasitics -global_routing refused ($message): the global route is read again"
+    ::orx_global_route -start_incremental
+    ::orx_global_route -end_incremental -allow_congestion
+    if {![catch {uplevel 1 [list ::orx_estimate_parasitics {*}$args]} message options]} {
+      return $message
+    }
+    utl::warn ORX 911 "estimate_parasitics -global_routing refused again ($message): placement estimate for the step's reports"
+    uplevel 1 [list ::orx_estimate_parasitics -placement]
+  }
+}
+
 # The flow reads the layer adjustments only at the floorplan, so they are set
 # again here from the routing script.
 source $::env(FASTROUTE_TCL)
