@@ -23,18 +23,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup and hold at both corners, twice with the rebuffer chains taken out
-# in between (flow/rebuffer_chains.tcl). The last repair is a setup repair:
-# run 23a's tree took out 255 chain cells after the second repair and went
-# from -0.199 to -0.814 ns with no repair after it.
+# in between (flow/rebuffer_chains.tcl)
 source $::env(ORX_ROOT)/flow/rebuffer_chains.tcl
 repair_timing_helper
 if {[orx_remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing_helper
-  if {[orx_remove_rebuffer_chains]} {
-    estimate_parasitics -placement
-    repair_timing_helper
-  }
+  orx_remove_rebuffer_chains
+  estimate_parasitics -placement
+  repair_timing_helper -hold
 }
 detailed_placement
 check_placement -verbose
