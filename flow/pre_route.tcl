@@ -46,6 +46,14 @@ if {[info commands ::orx_estimate_parasitics] eq ""} {
   }
 }
 
+# Rebuffer chains left by the repairs after the tree are taken out before the
+# global route, whose repair then works from the route's parasitics: run 24's
+# tree database held a chain of 45 single-load buf_1 rebuffer cells (5.5 ns)
+# on its worst path, u_spec3.rdata to u_mrc.pilot_ls_q (-1.702 ns), and the
+# global-route repair removes no buffer (flow/rebuffer_chains.tcl).
+source $::env(ORX_ROOT)/flow/rebuffer_chains.tcl
+orx_remove_rebuffer_chains
+
 # The flow reads the layer adjustments only at the floorplan, so they are set
 # again here from the routing script.
 source $::env(FASTROUTE_TCL)
