@@ -23,7 +23,7 @@ module orx_bank #(
   input  logic                   bist_wen,
   input  logic                   bist_ren,
   input  logic [8:0]             bist_addr,
-  input  logic [63:0]            bist_din,
+  input  logic [1:0]             bist_din,
   output logic                   bist_rvalid
 );
 
@@ -60,7 +60,7 @@ module orx_bank #(
   logic        neg_wen;
   logic        neg_ren;
   logic [8:0]  neg_addr;
-  logic [63:0] neg_din;
+  logic [1:0]  neg_din;
   logic        bist_read_q;
 
   // Fixed priority grant
@@ -234,7 +234,7 @@ module orx_bank #(
     .A_BIST_WEN  (neg_wen),
     .A_BIST_REN  (neg_ren),
     .A_BIST_ADDR (neg_addr),
-    .A_BIST_DIN  (neg_din),
+    .A_BIST_DIN  ({32{neg_din}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 

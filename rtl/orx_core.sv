@@ -110,7 +110,7 @@ module orx_core
   logic                      bist_wen;
   logic                      bist_ren;
   logic [8:0]                bist_addr;
-  logic [63:0]               bist_din;
+  logic [1:0]                bist_din;
   logic [9:0][63:0]          bist_rdata;
   logic [9:0]                bist_rvalid;
 

@@ -16,7 +16,7 @@ module orx_mbist #(
   output logic                   wen,
   output logic                   ren,
   output logic [8:0]             addr,
-  output logic [63:0]            din,
+  output logic [1:0]             din,
   input  logic [BANKS-1:0][63:0] rdata,
   input  logic [BANKS-1:0]       rvalid,
 
@@ -50,9 +50,9 @@ module orx_mbist #(
   logic        last_element;
   logic        last_pass;
 
-  logic [1:0]  expect_valid;
-  logic [1:0]  expect_even;
-  logic [1:0]  expect_odd;
+  logic        expect_valid;
+  logic        expect_even;
+  logic        expect_odd;
   logic        check_valid;
   logic        check_even;
   logic        check_odd;
@@ -151,7 +151,7 @@ module orx_mbist #(
       wen  <= (state == RUN) & op_write;
       ren  <= (state == RUN) & ~op_write;
       addr <= op_addr;
-      din  <= {32{odd_value, even_value}};
+      din  <= {odd_value, even_value};
     end
   end
 
@@ -165,12 +165,12 @@ module orx_mbist #(
       check_even   <= 1'b0;
       check_odd    <= 1'b0;
     end else begin
-      expect_valid <= {expect_valid[0], (state == RUN) & ~op_write};
-      expect_even  <= {expect_even[0], even_value};
-      expect_odd   <= {expect_odd[0], odd_value};
-      check_valid  <= expect_valid[1];
-      check_even   <= expect_even[1];
-      check_odd    <= expect_odd[1];
+      expect_valid <= ren;
+      expect_even  <= din[0];
+      expect_odd   <= din[1];
+      check_valid  <= expect_valid;
+      check_even   <= expect_even;
+      check_odd    <= expect_odd;
     end
   end
 

@@ -31,7 +31,7 @@ module bank_check #(
   logic                   bist_wen;
   logic                   bist_ren;
   logic [8:0]             bist_addr;
-  logic [63:0]            bist_din;
+  logic [1:0]             bist_din;
   logic                   bist_rvalid;
 
   orx_bank #(
@@ -241,7 +241,7 @@ module bank_check #(
     bist_wen  = write;
     bist_ren  = ~write;
     bist_addr = address;
-    bist_din  = data;
+    bist_din  = data[1:0];
     @(posedge clk);
     #1;
     bist_men = 1'b0;

@@ -32,7 +32,7 @@ module tb_mbist;
   logic                   wen;
   logic                   ren;
   logic [8:0]             addr;
-  logic [63:0]            din;
+  logic [1:0]             din;
   logic [BANKS-1:0][63:0] rdata;
   logic [BANKS-1:0]       rvalid;
   logic                   done;
