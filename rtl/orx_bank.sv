@@ -163,12 +163,10 @@ module orx_bank #(
       mode_q     <= 1'b0;
       open_q     <= 1'b1;
       bist_en_q  <= 1'b0;
-      bist_ready <= 1'b0;
     end else begin
       state      <= state_next;
       mode_q     <= bist_mode;
       open_q     <= (state_next == FUNC) & ~mode_q;
-      bist_ready <= (state_next == TEST) | (state_next == LEAVE);
 
       if (state_next != state) begin
         count <= '0;
@@ -187,6 +185,8 @@ module orx_bank #(
   end
 
   assign bist_active = (state == TEST) & mode_q;
+  // The state register itself: TEST and LEAVE are the states with bit 1 set
+  assign bist_ready  = (state == TEST) | (state == LEAVE);
 
   // Falling-edge launch of the BIST pins for half a cycle of hold margin.
   // These registers have no reset of their own: they copy registers that

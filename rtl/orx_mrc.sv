@@ -452,6 +452,11 @@ module orx_mrc (
   logic               refresh_first;
 
   assign elem_r    = t[1:0] - 2'd1;
+  // pick_c selects element t+3 of the same half, so the late pick is pick_c
+  // turned by one element, and the first refresh of a bin is first_e
+  assign pick_late     = {pick_c[5:0], pick_c[7:6]};
+  assign refresh_first = first_e;
+  assign c_x6          = c_rotated[15:0];
   assign spec_late = pick_half(pick_late, spec_rdata);
   assign late_sum  = 17'(signed'(spec_late[31:16])) + 17'(signed'(spec_late[15:0]));
   assign late_diff = 17'(signed'(spec_late[15:0])) - 17'(signed'(spec_late[31:16]));
@@ -489,7 +494,6 @@ module orx_mrc (
       c_z4            <= '0;
       c_x5            <= '0;
       c_z5            <= '0;
-      c_x6            <= '0;
       c_z6            <= '0;
       c_rotated       <= '0;
       prod4           <= '0;
@@ -500,14 +504,12 @@ module orx_mrc (
       rotated_delay   <= '0;
       fresh_q         <= '0;
       spec_delay      <= '0;
-      refresh_first   <= 1'b0;
       first_e         <= 1'b0;
       decision_q      <= '0;
       refreshed       <= '0;
       refreshed_delay <= '0;
       slot_q          <= 1'b0;
       pick_c          <= '0;
-      pick_late       <= '0;
     end else begin
       tag_q <= {tag_q[11:0], stage_a_valid, t[3:2] == 2'd1};
 
@@ -519,7 +521,6 @@ module orx_mrc (
       // The spectrum selects are decoded a step ahead because they drive
       // every read data bit. Stage C1 takes element t+2, the refresh t-1.
       pick_c    <= pick_next(t[1:0] + 2'd3, slot_q);
-      pick_late <= pick_next(t[1:0], slot_q);
 
       // Stage A
       a_real          <= h_real;
@@ -545,7 +546,6 @@ module orx_mrc (
 
       // Stage C2
       c_rotated <= {rot_real_q, rot_imag_q};
-      c_x6      <= rot_imag_q;
       c_z6      <= y_sum_q;
       if (tag_q[2].pilot) begin
         c_x4 <= residual_real;
@@ -574,7 +574,6 @@ module orx_mrc (
       // Hold H' and Y until the bin's decision is known
       rotated_delay <= {rotated_delay[4:0], c_rotated};
       spec_delay    <= {spec_delay[2:0], late_sum, late_diff};
-      refresh_first <= t[1:0] == 2'd0;
       first_e       <= t[1:0] == 2'd0;
 
       if (elem_r == 2'd0) begin
