@@ -141,3 +141,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Decap cells break Metal1 spacing next to some cells, so only fillers.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FILLCELL_TCL = $(ORX_FLOW)/rail_blockage.tcl
+# Timing-driven global placement keeps its repairs only below an overflow of
+# 0.5, that is in its second timing iteration: with the branch's netlist the
+# run that kept both (run 22, and a CI trial) stopped on an OpenROAD assertion
+# in the second, and keeping neither (run 23b) placed at -3.2 ns.
+export GPL_KEEP_OVERFLOW ?= 0.5
