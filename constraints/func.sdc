@@ -72,8 +72,13 @@ output_budget core_clk $core_budget 0.0 $scan_outputs
 
 # Resets are asserted asynchronously and released through two-flop
 # synchronizers in each domain, so they have no input delay and only a bound
-# on their delay from the pad is kept.
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# on their delay from the pad to the registers' reset pins is kept. The bound
+# ends at those pins: the test bypass input of each synchronizer, which the
+# case analysis above cuts, is otherwise taken as an endpoint of its own, and
+# in run 24 the delay cells that the test modes need there (flow/test_hold.tcl)
+# read -2.771 ns against it at u_smp_reset's bypass (an STA probe of run 24's
+# tree database with the flow's SDC).
+set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs -to [all_registers -async_pins]
 # Hold of the asynchronous resets, see above.
 set_false_path -hold -from $reset_inputs
 
