@@ -145,6 +145,48 @@ module orx_mrc (
     return csa35(l3[34:0], l3[69:35], l2b[69:35]);
   endfunction
 
+  // Carry-save form of mul17x17 for prod4 and prod5: the same nine Booth
+  // partial products, sign extended to 44 bits, and their negation bits
+  // reduced by five levels of 3:2 compressors to a sum and a carry word whose
+  // sum modulo 2^44 is the product, sign extended. Stage E and the pilot noise
+  // add the words, so the multiply cycle ends before the carry-propagate add
+  // (run 24 after global routing: c_x4 to prod4 -0.999 ns, the worst path).
+  function automatic logic [87:0] csa44(input logic [43:0] x, input logic [43:0] y,
+                                        input logic [43:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [87:0] mul17x17_cs(input logic signed [16:0] a,
+                                              input logic signed [16:0] b);
+    logic [18:0]       digits;
+    logic [2:0]        d;
+    logic [17:0]       magnitude;
+    logic              negative;
+    logic [9:0][43:0]  pp;
+    logic [87:0]       l1a, l1b, l1c, l2a, l2b, l3, l4;
+    digits = {b[16], b, 1'b0};
+    pp[9]  = '0;
+    for (int i = 0; i < 9; i++) begin
+      d        = digits[2*i +: 3];
+      negative = d[2] & ~(d[1] & d[0]);
+      case (d)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[16], a};
+        3'b011, 3'b100:                 magnitude = {a, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      pp[i]        = 44'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
+      pp[9][2 * i] = negative;
+    end
+    l1a = csa44(pp[0], pp[1], pp[2]);
+    l1b = csa44(pp[3], pp[4], pp[5]);
+    l1c = csa44(pp[6], pp[7], pp[8]);
+    l2a = csa44(l1a[43:0], l1a[87:44], l1b[43:0]);
+    l2b = csa44(l1b[87:44], l1c[43:0], l1c[87:44]);
+    l3  = csa44(l2a[43:0], l2a[87:44], l2b[43:0]);
+    l4  = csa44(l3[43:0], l3[87:44], l2b[87:44]);
+    return csa44(l4[43:0], l4[87:44], pp[9]);
+  endfunction
+
   function automatic logic signed [33:0] mul17x17(input logic signed [16:0] a,
                                                   input logic signed [16:0] b);
     logic [18:0] digits;
@@ -412,8 +454,10 @@ module orx_mrc (
   // Stage D: combining products, Y conj(H') in three multiplies; squares
   // of the residual at pilots
   // ----------------------------------------------------------------------
-  logic signed [33:0] prod4;
-  logic signed [33:0] prod5;
+  logic [87:0]        prod4_cs;
+  logic [87:0]        prod5_cs;
+  logic [87:0]        prod4_cs_d;
+  logic [87:0]        prod5_cs_d;
   logic [69:0]        prod6_cs;
   logic [69:0]        prod6_cs_d;
 
@@ -427,7 +471,17 @@ module orx_mrc (
   logic signed [43:0] imag_total;
 
   assign imag_base  = tag_q[4].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
-  assign imag_total = imag_base + 44'(prod4) + 44'(prod5);
+  assign imag_total = imag_base + signed'(prod4_cs[43:0]) + signed'(prod4_cs[87:44]) +
+                      signed'(prod5_cs[43:0]) + signed'(prod5_cs[87:44]);
+
+  // prod4 and prod5 in carry-save form; their words add up to the
+  // sign-extended products
+  assign prod4_cs_d = mul17x17_cs(c_z4, c_x4);
+  assign prod5_cs_d = mul17x17_cs(c_z5, c_x5);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   44'(prod4_cs_d[43:0] + prod4_cs_d[87:44]) == 44'(mul17x17(c_z4, c_x4)) &&
+                   44'(prod5_cs_d[43:0] + prod5_cs_d[87:44]) == 44'(mul17x17(c_z5, c_x5)))
+    else $error("orx_mrc: carry-save product differs from the product (prod4, prod5)");
 
   // prod6 in carry-save form; its words add up to the sign-extended product
   assign prod6_cs_d = mul17x16_cs(c_z6, c_x6);
@@ -496,8 +550,8 @@ module orx_mrc (
       c_z5            <= '0;
       c_z6            <= '0;
       c_rotated       <= '0;
-      prod4           <= '0;
-      prod5           <= '0;
+      prod4_cs        <= '0;
+      prod5_cs        <= '0;
       prod6_cs        <= '0;
       z_real          <= '0;
       z_imag          <= '0;
@@ -560,13 +614,14 @@ module orx_mrc (
       end
 
       // Stage D
-      prod4 <= mul17x17(c_z4, c_x4);
-      prod5 <= mul17x17(c_z5, c_x5);
+      prod4_cs <= prod4_cs_d;
+      prod5_cs <= prod5_cs_d;
       prod6_cs <= prod6_cs_d;
 
       // Stage E
       if (tag_q[4].valid && !tag_q[4].pilot) begin
-        z_real <= (first_e ? 35'sd0 : z_real) + 35'(prod4) + signed'(prod6_cs[34:0]) +
+        z_real <= (first_e ? 35'sd0 : z_real) + signed'(prod4_cs[34:0]) +
+                  signed'(prod4_cs[78:44]) + signed'(prod6_cs[34:0]) +
                   signed'(prod6_cs[69:35]);
         z_imag <= 35'(imag_total);
       end
