@@ -211,20 +211,27 @@ flow runs with the specification.
        register is missing. ``rtl`` still failed on run 20's netlist (420 registers, 688 macro
        inputs) on registers that equal others inside one unit (the BIST pattern, the bank's
        ready flag and state bit, three MRC registers), which synthesis merges and the check
-       leaves unproved. The RTL of branch ``mbist-2bit`` writes each of them once and
-       passes ``rtl`` on its synthesized and floorplanned netlist; no layout of it has been
-       signed off yet.
+       leaves unproved. Commits 79784a0 and cb0990f write each of them once; on that RTL's
+       synthesized and floorplanned netlist ``rtl`` passed (probe). Its global placement
+       stopped on an OpenROAD assertion when both timing iterations kept their repairs (run
+       22), and placed at -3.2 ns when neither did (run 23b); with the second one kept
+       (``GPL_KEEP_OVERFLOW`` 0.5, probe 24m and a CI trial) it places. No layout of it has
+       been signed off yet.
      - ``signoff run --only rtl`` on run17b, on run 21 and on the probe of that RTL
-       (``runs/20_bank_blocks.rst``).
+       (``runs/20_bank_blocks.rst``); ``runs/23_carry_save.rst`` for the placements.
    * - Test inputs against the tester's own clock edge
      - The shift and capture SDCs let every input move from 0 ns after the tester's clock edge,
        which asks the sample port for 3.3 ns of hold delay against the 4 ns tree and fails
        removal by 2.6 ns in capture (run 19). A tester timing set (inputs held until 14 ns)
        was tried in run 21 and withdrawn: sign-off's port limits ask for a minimum input
-       delay of at most 0. Not fixed: the sample port needs hold delay in the test modes
-       (the test-mode hold step can place it) and the core reset delay in front of the test
-       bypass mux only.
-     - Run 19's and run 21's sign-off (``runs/20_bank_blocks.rst``).
+       delay of at most 0. From run 23a the test-mode step after the tree
+       (``flow/test_hold.tcl``) puts delay cells in front of each synchronizer's test bypass
+       until removal holds, and repairs hold in capture, the sample port included. With that
+       delay the banks' falling-edge BIST registers missed recovery (-0.54 ns, run 23a), so
+       they have no reset of their own from commit 5b6d58d (run 24). The hold repair also
+       puts delay on the raw reset nets to the synchronizers' own registers, which the func
+       bound of 8 ns limits: not settled.
+     - Run 24's sign-off (``runs/23_carry_save.rst``).
    * - Crossings timed on one clock in the test modes
      - In shift and capture the ring and sample domains run on core_clk behind their clock
        muxes, and the crossings into the core, asynchronous in func, missed hold by 0.41 ns.
@@ -235,8 +242,23 @@ flow runs with the specification.
      - Three 800 um windows over the spine held 23.79 to 24.05% Metal2 (run17b), since fill
        keeps 1 um from devices and the routing between the cells' pins leaves few gaps for a
        box. Two cell-free strips, 14 um wide, run down the spine for fill in run 21; the
-       windows came to 23.83 to 24.35%. Not fixed.
-     - The density deck of run 21's DRC (``runs/20_bank_blocks.rst``).
+       windows came to 23.83 to 24.35%, and an own count found vertical Metal2 wires in the
+       strips. From run 23a the strips are 24 um wide and carry a Metal2 routing obstruction
+       (``flow/post_pdn.tcl``).
+     - The density deck of run 21's DRC (``runs/20_bank_blocks.rst``) and of run 24's.
+   * - Multiplies and the CORDIC in one cycle
+     - Run 21's worst setup paths were whole multiplies with their carry-propagate add in one
+       cycle. The LS products and the MRC's ``prod6`` are registered in carry-save form (commit
+       d837b81, runs 23a and 24), ``prod4`` and ``prod5`` too (commit c3d390b), and each
+       CORDIC rotation takes two cycles (commit 6704560); an assertion ties each carry-save
+       pair to the plain product. The last two are in no layout yet.
+     - Bench, comb unit bench and its assertions; run 24's sign-off for the first.
+   * - Rebuffer chains and legalization after the tree
+     - The repairs after the tree string single-load ``buf_1`` rebuffer cells on long paths
+       (run 24: 45 in a row, 5.5 ns, on its worst path), and the last legalization moved cells
+       by up to 389 um. The chains are taken out again before the global route
+       (``flow/pre_route.tcl``, run 24: 98 cells).
+     - Run 24's global route and sign-off.
    * - Inner corners of SRAM rows 3 and 4
      - Global routing overflows in the cells that straddle the pin edges at the four corners
        of the back-to-back rows that face the spine (26 edges in run 17, 43 in run 19). Macro

@@ -21,3 +21,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 19_stack_halo,6_final,-1.249,-76.54,-0.050,43,0,3116860
 20_bank_blocks,4_cts,-1.411,-20.9,0.088,0,,
 21_test_hold,6_final,-1.234,-15.78,-0.248,0,0,3215235
+23a_carry_save,5_1_grt,-1.646,-77.2,,24,,
+23b_mbist_keep0,3_place,-3.203,-1392.7,,,,
+24_reset_delay,5_1_grt,-0.999,-39.6,0.100,4,,

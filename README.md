@@ -64,11 +64,11 @@ Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Data block throughput, two lanes | at most 24,000 cycles | 22,859 | `+test=workload` |
+| Data block throughput, two lanes | at most 24,000 cycles | 22,874 on HEAD's RTL (22,859 before the two-cycle CORDIC of commit 6704560) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17 and 21 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass | runs 17 and 21 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30; 13 of 20 in control, the same survivors on the RTL of commit 512043e and of branch `mbist-2bit`; 12 of 20 in a CI trial of commit f17d6e7 on a loaded machine, where the proof that mutant 92 is equivalent did not conclude | `signoff run --only mutants` (`build/signoff/rtlchecks20`); CI trial |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (commit c3d390b, and the CI trials of commits d7c379d and c3d390b); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run --only mutants` (`build/signoff/func_c3d390b`); CI trials |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17 and 21 sign-off |
 | Final netlist against the RTL (`rtl`) | pass | run 21: fail, 423 of 8,851 registers and 688 macro inputs differ (run17b: 526 and 769); the banks' registers are no longer merged across banks, but registers that equal others inside a unit (the BIST pattern, the bank's ready flag, three MRC registers) are merged and left unproved; the RTL of branch `mbist-2bit` writes them once, and its synthesized netlist passes (probe, 220 of 29,313 points on random runs) | run 21 sign-off; probe in `runs/20_bank_blocks.rst` |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 17: -0.168 ns; run 21: -1.817 ns after the placement repair (flow estimate with the flow's 1 ns transition limit; -0.827 ns after the tree) | run 17; run 21 flow log |
@@ -87,7 +87,7 @@ Figures name the run that made them.
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19 and 21; on run 21 the reset check ran with the search assertion of commit a0b19f0, since its RTL elaboration refused the earlier form) | `make scan-flush xcheck bist-netlist VARIANT=run21`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run 21: 0.578 ns from the register mean at slow, 0.519 at typical, 0.476 at fast (fail); the output-port registers 0.689 ns at slow; run 17: 0.494 ns | `scripts/check_skew.tcl`, runs 17 and 21 |
 | Seal ring, fill, DRC, LVS | clean | LVS: run 21 25 of 25 (run17b the same); DRC of run 21: the density deck finds 3 windows of 800 um under 25% Metal2 over the central spine (23.83 to 24.35%), the other decks had not ended when this was written; run17b: the same 3 windows (23.79 to 24.05%), front, back and wells decks and five of six extra decks clean | run 21 sign-off (`build/signoff/run21`, `build/signoff/run21_drc`); run17b (`--only lvs`, `--only drc`) |
-| Testbench run time | under 40 s for all runs | about 31 to 37 s | `signoff run --only bench` |
+| Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
@@ -153,11 +153,20 @@ review or a failing test. Changes after the freeze:
 - Commit 512043e registers the LS step decodes and gives the search's 43691 multiplier bits
   from a shift register, for run 19's sign-off (-1.249 and -0.510 ns); each new register has an
   assertion that ties it to the old decode (`runs/20_bank_blocks.rst`).
-- Branch `mbist-2bit` (not on main, see Status) writes the BIST pattern as two bits and writes once each register
-  that equalled another, for the `rtl` check's report on run 20 (688 macro inputs and 420
-  registers not proved); cycle behaviour is unchanged.
 - Commit a0b19f0 writes the search's assertion without an implication, which the reset check's
   RTL elaboration refused.
+- Commit d837b81 registers the LS products and the MRC's `prod6` in carry-save form, for run
+  21's sign-off (`u_chest.op_h1` to `product1` -1.234 ns, `prod6` -0.369 ns); each has an
+  assertion that ties the words to the plain product (`runs/23_carry_save.rst`).
+- Commit 5b6d58d takes the asynchronous reset off the banks' falling-edge BIST registers, for
+  capture recovery once the test bypass has its reset delay (run 23a's tree, -0.54 ns).
+- Commit 6704560 makes each CORDIC rotation two cycles, for run 23a's worst path after the tree
+  (-0.814 ns); the workload's block pass takes 22,874 cycles instead of 22,859.
+- Commits 79784a0 and cb0990f (from branch `mbist-2bit`) write the BIST pattern as two bits and
+  write once each register that equalled another, for the `rtl` check's report on run 20 (688
+  macro inputs and 420 registers not proved); cycle behaviour is unchanged.
+- Commit c3d390b registers the MRC's `prod4` and `prod5` in carry-save form, for run 24's
+  global-route repair (`c_x4` to `prod4` -0.999 ns).
 
 The measured areas after the clock tree of run 11 and the outline they give at 53% are listed in
 `runs/11_rtl_freeze.rst`; run 13 took that outline (core 2,380 um, die 3,092 um).
