@@ -165,3 +165,68 @@ test-mode hold repair put on the raw reset net.
 The stock step's last parasitics estimate was refused again (EST-0005) after the antenna
 repair, with 4 overflowed edges; ``flow/pre_route.tcl`` read the route again incrementally and
 the estimate then passed.
+
+=========================================  ==========================================
+Stage (continued)                          Figure
+=========================================  ==========================================
+Detailed routing                           50,654 violations after the first pass, 0 after
+                                           the last; 0 antenna violations after one more
+                                           repair round
+Final database                             3,251,862 um2 of cells and macros (the flow's
+                                           count; run 21: 3,215,235)
+GDS finish                                 lowest 800 um window estimated at 25.63%
+                                           Metal2 (run 21: 23.87%; limit 25%)
+=========================================  ==========================================
+
+Sign-off of run 24
+~~~~~~~~~~~~~~~~~~
+
+``signoff run`` with every check but ``drc``, ``lvs`` and ``mutants`` (``--record``, out folder
+``build/signoff/run24``, run in run 24's checkout); ``drc`` and ``lvs`` each on their own
+(``build/signoff/run24_drc``, ``build/signoff/run24_lvs``), not ended when this was written.
+The tool's lines, shortened::
+
+    OPEN  slack        48 of 57 items passed
+          fail setup/func/slow_1p08V_125C: -1.8135 ns, u_core.u_chest.u_cordic.step[0] to
+               u_core.u_chest.u_cordic.y_q[21]; 119 of 21318 endpoints miss, by 45.05 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.027503 ns, scan_in[1] to
+               u_core.g_lane[1].u_lane.u_fft.mul_y2[6]/SCD; 1 of 21245 endpoints miss
+          fail hold/shift and capture/fast_1p32V_m40C: -0.20937 ns, scan_in[2] to
+               u_core.u_ring.u_status_sync.stage[30]/SCD; 27 endpoints miss
+          fail removal/capture/slow_1p08V_125C: -1.0287 ns, rst_core_n to
+               u_core.u_core_reset_sync.stage[1]/RESET_B; 2 of 8302 endpoints miss
+    OPEN  electrical   22 of 28 items passed
+          fail slew/func/slow_1p08V_125C: 10 pins over; worst u_core.u_raw0.u_sram/A_BM[29]
+               0.75 ns (at most 0.5952)
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer64147/X 304.5 fF
+               (at most 300)
+    OPEN  clocks       16 of 21 items passed
+          fail port_skew/func/slow_1p08V_125C/core_clk: 0.77423 ns (at most 0.5),
+               u_core.u_raw3.neg_din[2]$_DFF_N_/CLK at 4.453, mean 3.679; 1 of 25 over
+          fail slew/func/typ_1p20V_25C: 218.24 ps (at most 150),
+               u_core.g_lane[0].u_lane.done$_DFF_PN0_/CLK; 5 of 9586 pins over
+    FAIL  sdc          34 of 35 items passed
+          fail pending/*: nothing fails under the pending row orx_chip:sdc: remove the row
+    OPEN  rtl          4 of 6 items passed
+          fail registers: 553 of 8949 registers' next states differ from the RTL
+          fail macros: 688 of 2840 macro inputs differ from the RTL
+    PASS  lock, design, size, bench (16 of 16), structure, placement, crossings (12 of 12),
+          equiv, antenna, coverage, grid, macros, parasitics, corners, gatesim (22 of 22),
+          power, constrained, exceptions, ir, routing, goals
+    SIGNOFF FAIL orx_chip (not signed off): 21 passed; failed: sdc; open: rtl, slack, clocks,
+          electrical; not run: mutants, drc, lvs
+
+The recorded figures (``runs/signoff.csv``): power 142.24 mW over the workload's search window
+(run 21: 140.01), 80,629 timed endpoints, 1,750,840 um2 of standard cells, 164,510 cells in
+the synthesized netlist. The sdc row of ``signoff/pending`` is removed on main: the port
+items it held for run 21's tester timing set all pass.
+
+Against run 21: the sample port's hold in shift and capture is met, capture removal misses on
+2 endpoints instead of 7,203 (run 17), func hold at the SRAM data inputs and the test_mode
+pad's transition are met, and the capacitance miss is one rebuffer cell. The setup miss is
+the CORDIC's rotation (HEAD: two cycles), then the MRC's 17 x 17 multiplies (HEAD: carry-save)
+and long reads from the spectrum banks into the MRC. The two removal misses are the core
+synchronizer's own registers, which take the raw pad reset in every mode; the delay in front
+of the bypass does not reach them, and the raw net cannot take the delay without breaking the
+func bound of 8 ns at slow (the sample synchronizer, where the hold repair of the test modes
+put delay on that net, read -0.06 ns against it in an STA probe; sign-off passed it).

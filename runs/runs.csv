@@ -23,4 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 21_test_hold,6_final,-1.234,-15.78,-0.248,0,0,3215235
 23a_carry_save,5_1_grt,-1.646,-77.2,,24,,
 23b_mbist_keep0,3_place,-3.203,-1392.7,,,,
-24_reset_delay,5_1_grt,-0.999,-39.6,0.100,4,,
+24_reset_delay,6_final,-1.814,-45.05,-0.209,4,0,3251862

@@ -9,77 +9,83 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Routed chip](runs/routed.png)
 
-The routed, filled and sealed chip of run 21 is shown above (Metal2 to TopMetal2, rendered from
+The routed, filled and sealed chip of run 24 is shown above (Metal2 to TopMetal2, rendered from
 its GDS by `flow/render_gds.py`): five rows of two SRAM macros 40 um from the west and east
 core edges (rows 3 and 4 one placement row apart), the logic channels between them and the
-central spine with its two cell-free strips for Metal2 fill, the empty south-west keep-out, the
-TopMetal1 and TopMetal2 grid, the pad ring and the seal ring.
+central spine with its two cell-free 24 um strips for Metal2 fill, the empty south-west
+keep-out, the TopMetal1 and TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
 The design is **not signed off**. The hand-off database is still run17b: run 17 (RTL of commit
 4263904, flow of commit 244c03d, fill of commit f950640; `runs/17_search_pipeline.rst`) with
-the bond-pad stage, on which `routing` and `lvs` pass. `signoff run` on run 17 with every check
-but `drc`, `rtl` and `mutants` (`VARIANT=run17`, out folder `build/signoff/run17`) ends as the
-table lists; on run17b, `drc` (`--only drc`, `build/signoff/run17b_drc`) and `rtl` (`--only
-rtl`, `build/signoff/run17b_rtl`) were run on their own; two of the DRC's decks, which took
-five to six hours in run 13, had not ended when those figures were written.
+the bond-pad stage, on which `routing` and `lvs` pass.
 
-Run 21 (commit c22d002; `runs/20_bank_blocks.rst`) is the latest chip: the RTL of commit
-512043e, whose LS step decodes and search multiplier bits are registered for run 19's worst
-setup paths; synthesis that keeps the ten SRAM banks apart and flattens them afterwards with
-the RTL's names; the test-mode hold step after the tree; two cell-free strips for Metal2 fill;
-transitions held to 1 ns in the flow. It ran from synthesis with no overflow at global routing
-and no violation in detailed routing to a sealed, filled GDS. `signoff run` on it with every
-check but `drc` and `mutants` (`VARIANT=run21`, `build/signoff/run21`, `--record`) gives
-SIGNOFF FAIL: 22 checks pass (among them `routing`, `lvs` with 25 of 25 items, `ir`, `power` at 140.0 mW, `grid`, `antenna`, `gatesim`, `equiv` and `crossings`), `sdc` fails, and `slack`, `clocks`, `electrical` and `rtl` stay open. It does not replace run17b: setup is -1.234 ns on 50 endpoints (run 17: -0.988
-ns on 103), func hold -0.248 ns on 3 (run 17: -0.050 ns), utilization 56.72%; its shift and
-capture figures rest on inputs that could not move before 14 ns after the tester's edge, which
-sign-off's sdc check rejects (min input delay at most 0; the SDCs are back at 0 from commit
-a0b19f0). Its slew misses fell from 22 to 7 and its capacitance misses from 7 to none at slow
-(run 19), since no merged register drives several macros any more.
+Run 24 (commit bc56e28 with the global-route hook of commit 8531dd9 and the func SDC of commit
+670ddfd; `runs/23_carry_save.rst`) is the latest chip: the LS products and the MRC's `prod6` in
+carry-save form, the banks' falling-edge BIST registers without reset, reset delay cells in
+front of each test bypass and a buffer at the test_mode pad (the test-mode step after the
+tree), 0.45 ns of SRAM hold margin in the flow, 24 um Metal2 strips with a Metal2 obstruction,
+and rebuffer chains taken out before the global route. It placed at -0.504 ns (run 21:
+-1.817), its global route left 4 overflowed edges and its repair -0.999 ns on 124 endpoints
+(`u_mrc.prod4`), and detailed routing ended with 0 violations and 0 antenna violations.
+`signoff run` on it with every check but `drc`, `lvs` and `mutants` (`VARIANT=run24`,
+`build/signoff/run24`, `--record`) gives SIGNOFF FAIL: 21 checks pass (among them `routing`,
+`antenna`, `ir`, `power` at 142.2 mW, `grid`, `gatesim` 22 of 22, `equiv`, `crossings` and
+`sdc`'s 34 port items), `sdc` fails only on its pending row, which had nothing left to hold
+(removed from HEAD), and `slack`, `clocks`, `electrical` and `rtl` stay open. Against run 21:
+the test-mode hold and removal misses of the sample port and of 7,200 reset endpoints are gone
+(removal misses on the core synchronizer's own 2 registers), func hold at the SRAM data inputs
+and the test_mode pad's transition are met, and setup is -1.8135 ns on 119 endpoints, the
+CORDIC rotation that HEAD makes two-cycle. `drc` and `lvs` run on their own
+(`build/signoff/run24_drc`, `build/signoff/run24_lvs`) and had not ended when this was written;
+the GDS finish estimated the lowest 800 um window at 25.63% Metal2 (run 21: 23.87%, limit 25%).
 
-The RTL of HEAD is run 21's, but for the form of one assertion (commit a0b19f0). Branch
-`mbist-2bit` (commits 342cedb and f96403c; branch `r22` has them on top of HEAD's flow) writes the BIST
-pattern as two bits and writes once each register that equalled another (the bank's ready flag
-and state bit, three MRC registers); on that RTL's synthesized and floorplanned netlist the
-`rtl` check passes (a probe, `runs/20_bank_blocks.rst`), and bench, coverage and mutants give
-run 21's results. It was on main from commit bd47db4 to 6577351 and was taken back: global
-placement of its netlist stops on an OpenROAD assertion (`std::vector<sta::Delay>::operator[]`,
-index out of range, in the timing-driven repair) in two runs, run 22 and a CI trial of commit
-b191fa9, while run 21's netlist places with the same flow.
+Run 23a (commit c1be0d2) placed at +0.021 ns but stopped at the end of its global-route step
+after 80 minutes: OpenROAD refused the step's last parasitics estimate after its antenna
+repair (EST-0005), before the database was written; `flow/pre_route.tcl` now reads the route
+again in that case, which run 24 needed too. Run 23b (run 23a with the two-bit BIST RTL and
+the timing-driven placement keeping none of its repairs) placed at -3.203 ns and was stopped.
 
-Run 20 (the RTL and synthesis of run 21, without its flow changes) stopped in the global-route
-repair, and run 19 (`runs/19_stack_halo.rst`) signed off worse than run 17 (setup -1.249 ns on
-136 endpoints); neither replaces run17b. A CI trial of commit f17d6e7 in a fresh clone with an empty HOME passed (`.ci/run`, 39
-minutes). A CI trial of commit d4fd80e failed in the floorplan check's
-self-test: `make place` let the stock steps synthesize by themselves, so the bank blocks were
-not flattened (`u_core.u_raw0/u_sram`); every flow step depends on the project's synthesis
-target from commit 80a138e. A trial of commit b191fa9 flattened and then stopped in global
-placement on the OpenROAD assertion above, with the RTL of branch `mbist-2bit`; a trial of commit
-cd6637c, which took that RTL back, passed (`.ci/run` in a fresh clone with an empty HOME, about
-50 minutes beside other runs). Runs 20 and 21 ran the
-synthesis target itself.
+HEAD is ahead of run 24, in no layout yet:
+
+- the CORDIC's rotation takes two cycles (commit 6704560), for run 23a's worst path after the
+  tree (-0.814 ns); the workload's block pass is 22,874 cycles;
+- the MRC's `prod4` and `prod5` are registered in carry-save form (commit c3d390b), for run
+  24's worst path after the global-route repair;
+- the two-bit BIST pattern and the registers written once (commits 79784a0 and cb0990f, from
+  branch `mbist-2bit`), for the `rtl` check; their netlist places with `GPL_KEEP_OVERFLOW` 0.5
+  (commit d7c379d: the timing-driven placement keeps its repairs in its second iteration
+  only), where keeping both stopped OpenROAD on an assertion (run 22) and keeping neither
+  placed at -3.2 ns (run 23b); probe 24m and the CI trials placed it;
+- the last repair after the tree is a hold repair again (commit b3521a5): run 24's setup
+  repair there strung 45 single-load rebuffer cells on its worst path.
+
+On HEAD's RTL (commit c3d390b, `--only lock,design,bench,coverage,mutants`,
+`build/signoff/func_c3d390b`) bench 16 of 16, coverage and mutants (26 of 30, 14 of 20 in
+control) pass. CI trials in fresh clones with an empty HOME passed on commit d7c379d (60
+minutes) and on commit c3d390b (55 minutes), both beside two flow runs; the later commits
+change records and documents only.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,874 on HEAD's RTL (22,859 before the two-cycle CORDIC of commit 6704560) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17 and 21 sign-off |
-| Coverage of the RTL | 90% of lines and branches | pass | runs 17 and 21 sign-off |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17, 21 and 24 sign-off |
+| Coverage of the RTL | 90% of lines and branches | pass | runs 17, 21 and 24 sign-off; HEAD's RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (commit c3d390b, and the CI trials of commits d7c379d and c3d390b); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run --only mutants` (`build/signoff/func_c3d390b`); CI trials |
-| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17 and 21 sign-off |
-| Final netlist against the RTL (`rtl`) | pass | run 21: fail, 423 of 8,851 registers and 688 macro inputs differ (run17b: 526 and 769); the banks' registers are no longer merged across banks, but registers that equal others inside a unit (the BIST pattern, the bank's ready flag, three MRC registers) are merged and left unproved; the RTL of branch `mbist-2bit` writes them once, and its synthesized netlist passes (probe, 220 of 29,313 points on random runs) | run 21 sign-off; probe in `runs/20_bank_blocks.rst` |
-| Placed setup, slow corner | WNS no worse than -0.42 ns | run 17: -0.168 ns; run 21: -1.817 ns after the placement repair (flow estimate with the flow's 1 ns transition limit; -0.827 ns after the tree) | run 17; run 21 flow log |
-| Global routing | no overflow | 0 overflowed edges (runs 20 and 21); 26 in run 17 and 43 in run 19, at the four inner corners of SRAM rows 3 and 4 | runs 17, 19, 20 and 21 |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19 and 21); `routing` passes on run 21 and on run17b (after the bond-pad stage) | run 17, run17b, run 19 and run 21 sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | run 21: -1.234 ns on 50 endpoints (TNS -15.8 ns; LS product `u_chest.op_h1` to `product1`, then MRC `prod6` -0.369, `u_chest.init_iter` to est0's `A_DIN` -0.364); run 17: -0.988 ns on 103; run 19: -1.249 ns on 136 | runs 17, 19 and 21 sign-off |
-| Hold, every mode, slow and fast | no negative slack | run 21: func -0.248 ns on 3 endpoints at slow (`u_intake.write_sample` to raw1's `A_DIN`), 9 at fast; its shift and capture figures do not count (see Status); run 17: func -0.050 ns, shift and capture -3.559 ns on 421 to 483 endpoints from `smp_data` to the intake registers | runs 17 and 21 sign-off |
-| Recovery and removal, capture mode | no negative slack | removal -2.524 ns on 7,203 of 8,226 `rst_core_n` endpoints at slow (run 17); run 21's pass does not count (see Status) | run 17 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 21: 7 slew misses at slow (`pad_test_mode/p2c` 1.927 ns against 1.2, SRAM `A_BM` pins), 2 at typical, no capacitance miss; run 17: 19 slew and 20 capacitance misses | runs 17 and 21 sign-off |
-| Port budgets at pads | against the clock pin | run 21: `sdc` fails in shift and capture, min input delay 14 ns against at most 0 (SDCs back at 0 from commit a0b19f0); run 17: pass (34 of 34 items) | runs 17 and 21 sign-off |
-| Clock slew and port-register skew | 150 ps, 0.5 ns | run 21: 331.1 ps at typical on `u_seq.sticky_dropped` (6 pins); `u_raw3.neg_din[1]` 0.803 ns from the mean at slow, 1.303 ns in capture (limit 1.2); run 17: 350.6 ps, 0.707 ns | runs 17 and 21 sign-off |
+| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21 and 24 sign-off |
+| Final netlist against the RTL (`rtl`) | pass | run 24: fail, 553 of 8,949 registers and 688 macro inputs differ (run 21: 423 and 688); registers that equal others inside a unit are merged and left unproved; HEAD's RTL writes them once (commits 79784a0 and cb0990f), and that RTL's synthesized netlist passed (probe, `runs/20_bank_blocks.rst`) but has no layout yet | runs 21 and 24 sign-off |
+| Placed setup, slow corner | WNS no worse than -0.42 ns | run 24: -0.504 ns after the placement repair (run 23a: +0.021 ns; run 21: -1.817 ns; flow estimates with the flow's 1 ns transition limit) | runs 21, 23a and 24 flow logs |
+| Global routing | no overflow | run 24: 4 overflowed edges (none on Metal2); run 23a: 24, next to the east Metal2 strip; runs 20 and 21: 0 | runs 20, 21, 23a and 24 |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19, 21 and 24); `routing` and `antenna` pass on run 24 | runs 17, 19, 21 and 24 sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | run 24: -1.8135 ns on 119 endpoints (TNS -45.05 ns; the CORDIC's rotation `u_cordic.step` to `y_q`, two-cycle from commit 6704560); run 21: -1.234 ns on 50; run 17: -0.988 ns on 103 | runs 17, 21 and 24 sign-off |
+| Hold, every mode, slow and fast | no negative slack | run 24: func -0.0275 ns on 1 endpoint at fast (`scan_in[1]` to a scan data pin), shift and capture -0.209 ns on 27 at fast (`scan_in[2]` to `u_ring.u_status_sync.stage[30]`); the sample port and the SRAM data inputs meet hold; run 21: func -0.248 ns at raw1's `A_DIN`; run 17: shift and capture -3.559 ns from `smp_data` | runs 17, 21 and 24 sign-off |
+| Recovery and removal, capture mode | no negative slack | run 24: removal -1.0287 ns at slow on 2 of 8,302 endpoints, the core reset synchronizer's own registers; recovery met; run 17: removal -2.524 ns on 7,203 of 8,226 | runs 17 and 24 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 24: 10 slew misses at slow, all SRAM `A_BM` pins (worst 0.75 ns against 0.5952), 1 capacitance miss (304.5 fF against 300); the test_mode pad's transition is met; run 21: 7 slew misses (`pad_test_mode/p2c` 1.927 ns against 1.2) | runs 21 and 24 sign-off |
+| Port budgets at pads | against the clock pin | run 24: pass (34 of 34 items, the test modes at a minimum input delay of 0); run 21: fail with the withdrawn tester timing set | runs 21 and 24 sign-off |
+| Clock slew and port-register skew | 150 ps, 0.5 ns | run 24: 218.2 ps at typical on 5 pins (`u_lane.done`); `u_raw3.neg_din[2]` 0.774 ns from the mean at slow (1 of 25 port registers); run 21: 331.1 ps, 0.803 ns | runs 21 and 24 sign-off |
 | Static IR drop at 1.25 x workload power | 2% per rail | run 21: VDD 0.708%, VSS 0.547%; run 17: 0.665%, 0.511% (workload 128.2 mW) | `scripts/check_ir_em.py`, runs 17 and 21 sign-off |
 | Current density at 1.25 x workload power | 70% of the LEF DC limit | run 21: largest 0.705 of that limit (a Metal1 rail); run 17: 0.556 | `scripts/check_ir_em.py`, runs 17 and 21 |
 | Core utilization | 53% | run 21: 56.72% (cells 30.24%, macros 26.48%); run 17: 54.64% | `scripts/check_utilization.tcl`, runs 17 and 21 |
@@ -91,56 +97,35 @@ Figures name the run that made them.
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Setup at sign-off: run 21 -1.234 ns on 50 endpoints. Its worst paths are multiplies in one
-  cycle (the LS product `u_chest.op_h1` to `product1`, 16 x 16; the MRC's `prod6`, 17 x 16),
-  whose logic maps to about 5 ns at slow without wires (a Yosys and OpenSTA probe) and takes
-  8.8 ns placed: the units that read banks on both sides of the central SRAM rows are placed
-  round them. Run 20's tree showed 2.1 ns transitions inside the MRC product, which the flow now
-  limits to 1 ns; the MRC's worst fell from -1.411 ns after the tree (run 20) to -0.369 ns at
-  sign-off (run 21). Next: a pipeline stage after the LS products, or a place for these units
-  on one side of the stack.
-- Test-mode hold and removal with inputs that move from the tester's edge (min input delay 0,
-  which sign-off's port limits ask): run 17 and 19 missed hold on the sample port by up to
-  3.56 ns and capture removal from `rst_core_n` by 2.5 ns. The test-mode hold step
-  (`flow/test_hold.tcl`) repairs hold in capture after the tree (42 cells on the crossings in
-  run 21, whose SDC then still held the inputs to 14 ns); with the SDCs of commit a0b19f0 it
-  will also take the sample port. Removal needs delay between the reset pad and the test
-  bypass mux's input only (`runs/19_stack_halo.rst`); not yet in the flow.
-- Func hold: run 21 -0.248 ns on 3 endpoints at slow, `u_intake.write_sample` to raw1's SRAM
-  `A_DIN` (the flow's 0.1 ns margin on its own estimate).
-- Electrical: run 21 7 slew misses at slow (`pad_test_mode/p2c` 1.927 ns against 1.2: the
-  test-mode pad drives its loads across the die without a buffer at the pad; SRAM `A_BM` pins)
-  and 2 at typical.
-- `rtl`: fails on run 21 (423 registers, 688 macro inputs), passes in a probe on the RTL of
-  branch `mbist-2bit`, whose netlist stops OpenROAD's global placement on an assertion (see
-  Status).
-- Clocks: port-register skew 0.803 ns at slow at `u_raw3.neg_din[1]`, a falling-edge register
-  whose clock carries the clock pad's slower fall (run 21); clock slew 331.1 ps at typical on six
-  registers behind long leaf nets; the SRAM clock pins 0.578 ns from the register mean
-  (`scripts/check_skew.tcl`).
-- ECO: the stage's routing pass takes the wires off every net it touched, and the router took
-  longer ways past the congested corners in run17eco (`u_mrc.prod6[11]`: 0.141 pF before,
-  0.662 pF after); no ECO round ran on run 21.
-- DRC: three 800 um windows over the central spine under 25% Metal2 in run17b (23.79 to 24.05%);
-  run 21's cell-free strips (two, 14 um wide) raised the same windows only to 23.83 to 24.35%
-  (density deck of `--only drc` on run 21, `build/signoff/run21_drc`). Pad.fR is a recommended rule that the kit's pad cells break with their bond
-  pads; sign-off does not count it. The extra decks of the DRC run take five to six hours and had
-  not ended on run 21 when this was written.
-- Utilization is 56.72% against 53% (run 21; 54.64% in run 17): the outline was frozen from run
-  11's tree, and the bank registers kept apart (754 flip-flops), the flow's transition limit and
-  the hold cells came after it.
-- Mutants in control logic: 13 of 20 caught against 14. Three survivors sit in lane 1's rewind
-  path, which no legal stimulus reaches (the lane is the first user of every spectrum bank, and
-  the banks refuse only in BIST after the lanes have drained); this unreachable logic is a
-  weakness of the lane. Three more change no port value, and the last (lane 0 clock-gate
-  linger) shifts pass lengths by up to 3 cycles, where the specification gives only the
-  workload's worst figures.
+- Setup at sign-off: run 24 -1.8135 ns on 119 endpoints, the CORDIC's rotation in one cycle;
+  after it the MRC's 17 x 17 multiplies (`prod4`, -0.999 ns at the global-route repair) and
+  long reads from the spectrum banks to the MRC. HEAD has the CORDIC in two cycles and `prod4`
+  and `prod5` in carry-save form, in no layout yet.
+- Removal in capture at the core reset synchronizer's own 2 registers (-1.0287 ns at slow),
+  which take the raw pad reset; the hold repair of the test modes put delay on the raw reset
+  net to the sample synchronizer, which the func bound of 8 ns then reads at -0.06 ns (an STA
+  probe). Scan input hold in shift and capture: -0.209 ns at fast on 27 endpoints.
+- Electrical: 10 slew misses on SRAM `A_BM` pins and 1 capacitance miss (run 24).
+- `rtl`: fails on run 24 (553 registers, 688 macro inputs); HEAD's RTL passed in a probe.
+- Clocks: port-register skew 0.774 ns at `u_raw3.neg_din[2]`, a falling-edge register whose
+  clock carries the clock pad's slower fall; clock slew 218.2 ps on five pins behind long leaf
+  nets (run 24).
+- DRC: run 24's decks had not ended when this was written; run 21 missed Metal2 density in
+  three 800 um windows (23.83 to 24.35%).
+- Utilization is over 53% (run 21: 56.72%): the outline was frozen from run 11's tree, and the
+  bank registers kept apart, the flow's transition limit, hold and test-mode cells came after
+  it.
+- Mutant survivors, listed as weaknesses of the bench: lane 1's rewind path (three mutants),
+  which no legal stimulus reaches; two that change no port value while every lane access is
+  granted; raw1's state without reset; and a lost carry in the MRC's `prod6` compressor that
+  changes 1 product in 4,608 in the comb unit bench (which catches it) and none in the chip
+  bench's runs.
 - The design is about three times the planned size (forty 16-bit multipliers).
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` holds the figures of run 21's sign-off run (`--record`); run 19's and run
-17's are in the history of that file (commits 54ca026 and 7cd15b6).
+`runs/signoff.csv` holds the figures of run 24's sign-off run (`--record`); run 21's, run 19's and
+run 17's are in the history of that file (commits d4fd80e, 08b1ba1 and 7cd15b6).
 
 ## RTL freeze
 
