@@ -86,12 +86,12 @@ Figures name the run that made them.
 | Slew, capacitance, fanout | Liberty and SDC limits | run 24: 10 slew misses at slow, all SRAM `A_BM` pins (worst 0.75 ns against 0.5952), 1 capacitance miss (304.5 fF against 300); the test_mode pad's transition is met; run 21: 7 slew misses (`pad_test_mode/p2c` 1.927 ns against 1.2) | runs 21 and 24 sign-off |
 | Port budgets at pads | against the clock pin | run 24: pass (34 of 34 items, the test modes at a minimum input delay of 0); run 21: fail with the withdrawn tester timing set | runs 21 and 24 sign-off |
 | Clock slew and port-register skew | 150 ps, 0.5 ns | run 24: 218.2 ps at typical on 5 pins (`u_lane.done`); `u_raw3.neg_din[2]` 0.774 ns from the mean at slow (1 of 25 port registers); run 21: 331.1 ps, 0.803 ns | runs 21 and 24 sign-off |
-| Static IR drop at 1.25 x workload power | 2% per rail | run 21: VDD 0.708%, VSS 0.547%; run 17: 0.665%, 0.511% (workload 128.2 mW) | `scripts/check_ir_em.py`, runs 17 and 21 sign-off |
-| Current density at 1.25 x workload power | 70% of the LEF DC limit | run 21: largest 0.705 of that limit (a Metal1 rail); run 17: 0.556 | `scripts/check_ir_em.py`, runs 17 and 21 |
-| Core utilization | 53% | run 21: 56.72% (cells 30.24%, macros 26.48%); run 17: 54.64% | `scripts/check_utilization.tcl`, runs 17 and 21 |
-| Instances as placed | about 33,000 | 112,769 without fill and pad ring (run 21); 106,207 (run 17) | runs 17 and 21 |
-| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19 and 21; on run 21 the reset check ran with the search assertion of commit a0b19f0, since its RTL elaboration refused the earlier form) | `make scan-flush xcheck bist-netlist VARIANT=run21`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
-| SRAM clock pins against the registers | within 0.5 ns | run 21: 0.578 ns from the register mean at slow, 0.519 at typical, 0.476 at fast (fail); the output-port registers 0.689 ns at slow; run 17: 0.494 ns | `scripts/check_skew.tcl`, runs 17 and 21 |
+| Static IR drop at 1.25 x workload power | 2% per rail | run 24: VDD 0.690%, VSS 0.541%; run 21: 0.708%, 0.547% | `scripts/check_ir_em.py`, runs 21 and 24 sign-off |
+| Current density at 1.25 x workload power | 70% of the LEF DC limit | run 24: largest 0.657 of that limit (a Metal1 rail); run 21: 0.705 | `scripts/check_ir_em.py`, runs 21 and 24 |
+| Core utilization | 53% | run 24: 57.37% (cells 30.89%, macros 26.48%; fail); run 21: 56.72% | `scripts/check_utilization.tcl`, runs 21 and 24 |
+| Instances as placed | about 33,000 | 114,988 without fill and pad ring (run 24: 114,978 cells and 10 macros); 112,769 (run 21) | runs 21 and 24 |
+| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21 and 24; run 24: 1,450 shift cycles, 1,024 output bits) | `make scan-flush xcheck bist-netlist VARIANT=run24`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
+| SRAM clock pins against the registers | within 0.5 ns | run 24 at slow: the SRAM clock pins 0.736 ns from the register mean, the output-port registers 0.742 ns (fail); run 21: 0.578 and 0.689 ns | `scripts/check_skew.tcl`, runs 21 and 24 |
 | Seal ring, fill, DRC, LVS | clean | LVS: run 21 25 of 25 (run17b the same); DRC of run 21: the density deck finds 3 windows of 800 um under 25% Metal2 over the central spine (23.83 to 24.35%), the other decks had not ended when this was written; run17b: the same 3 windows (23.79 to 24.05%), front, back and wells decks and five of six extra decks clean | run 21 sign-off (`build/signoff/run21`, `build/signoff/run21_drc`); run17b (`--only lvs`, `--only drc`) |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
