@@ -244,8 +244,9 @@ flow runs with the specification.
        box. Two cell-free strips, 14 um wide, run down the spine for fill in run 21; the
        windows came to 23.83 to 24.35%, and an own count found vertical Metal2 wires in the
        strips. From run 23a the strips are 24 um wide and carry a Metal2 routing obstruction
-       (``flow/post_pdn.tcl``).
-     - The density deck of run 21's DRC (``runs/20_bank_blocks.rst``) and of run 24's.
+       (``flow/post_pdn.tcl``); run 24's density deck finds no window under its limits.
+     - The density deck of run 21's DRC (``runs/20_bank_blocks.rst``) and of run 24's
+       (``runs/23_carry_save.rst``).
    * - Multiplies and the CORDIC in one cycle
      - Run 21's worst setup paths were whole multiplies with their carry-propagate add in one
        cycle. The LS products and the MRC's ``prod6`` are registered in carry-save form (commit

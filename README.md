@@ -38,8 +38,9 @@ the test-mode hold and removal misses of the sample port and of 7,200 reset endp
 (removal misses on the core synchronizer's own 2 registers), func hold at the SRAM data inputs
 and the test_mode pad's transition are met, and setup is -1.8135 ns on 119 endpoints, the
 CORDIC rotation that HEAD makes two-cycle. `drc` and `lvs` run on their own
-(`build/signoff/run24_drc`, `build/signoff/run24_lvs`) and had not ended when this was written;
-the GDS finish estimated the lowest 800 um window at 25.63% Metal2 (run 21: 23.87%, limit 25%).
+(`build/signoff/run24_drc`, `build/signoff/run24_lvs`): the density deck finds no window under
+its limits (run 21: three 800 um windows under 25% Metal2); the other decks and LVS had not
+ended when this was written.
 
 Run 23a (commit c1be0d2) placed at +0.021 ns but stopped at the end of its global-route step
 after 80 minutes: OpenROAD refused the step's last parasitics estimate after its antenna
@@ -92,7 +93,7 @@ Figures name the run that made them.
 | Instances as placed | about 33,000 | 114,988 without fill and pad ring (run 24: 114,978 cells and 10 macros); 112,769 (run 21) | runs 21 and 24 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21 and 24; run 24: 1,450 shift cycles, 1,024 output bits) | `make scan-flush xcheck bist-netlist VARIANT=run24`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run 24 at slow: the SRAM clock pins 0.736 ns from the register mean, the output-port registers 0.742 ns (fail); run 21: 0.578 and 0.689 ns | `scripts/check_skew.tcl`, runs 21 and 24 |
-| Seal ring, fill, DRC, LVS | clean | LVS: run 21 25 of 25 (run17b the same); DRC of run 21: the density deck finds 3 windows of 800 um under 25% Metal2 over the central spine (23.83 to 24.35%), the other decks had not ended when this was written; run17b: the same 3 windows (23.79 to 24.05%), front, back and wells decks and five of six extra decks clean | run 21 sign-off (`build/signoff/run21`, `build/signoff/run21_drc`); run17b (`--only lvs`, `--only drc`) |
+| Seal ring, fill, DRC, LVS | clean | DRC of run 24 (`--only drc`, `build/signoff/run24_drc`): the density deck finds no window under or over its limits (Metal2 40.34% of the die; run 21: 3 windows of 800 um under 25% Metal2, 23.83 to 24.35%); the other decks and LVS of run 24 had not ended when this was written; LVS of run 21: 25 of 25 | run 21 and run 24 sign-off (`build/signoff/run21`, `build/signoff/run24_drc`, `build/signoff/run24_lvs`) |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -110,8 +111,9 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - Clocks: port-register skew 0.774 ns at `u_raw3.neg_din[2]`, a falling-edge register whose
   clock carries the clock pad's slower fall; clock slew 218.2 ps on five pins behind long leaf
   nets (run 24).
-- DRC: run 24's decks had not ended when this was written; run 21 missed Metal2 density in
-  three 800 um windows (23.83 to 24.35%).
+- DRC: run 24's density deck is clean (the 24 um strips with their Metal2 obstruction; run 21
+  missed three 800 um windows at 23.83 to 24.35%); its other decks, and its LVS, had not ended
+  when this was written.
 - Utilization is over 53% (run 21: 56.72%): the outline was frozen from run 11's tree, and the
   bank registers kept apart, the flow's transition limit, hold and test-mode cells came after
   it.
