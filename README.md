@@ -33,11 +33,12 @@ and rebuffer chains taken out before the global route. It placed at -0.504 ns (r
 `build/signoff/run24`, `--record`) gives SIGNOFF FAIL: 21 checks pass (among them `routing`,
 `antenna`, `ir`, `power` at 142.2 mW, `grid`, `gatesim` 22 of 22, `equiv`, `crossings` and
 `sdc`'s 34 port items), `sdc` fails only on its pending row, which had nothing left to hold
-(removed from HEAD), and `slack`, `clocks`, `electrical` and `rtl` stay open. Against run 21:
-the test-mode hold and removal misses of the sample port and of 7,200 reset endpoints are gone
-(removal misses on the core synchronizer's own 2 registers), func hold at the SRAM data inputs
-and the test_mode pad's transition are met, and setup is -1.8135 ns on 119 endpoints, the
-CORDIC rotation that HEAD makes two-cycle. `drc` and `lvs` run on their own
+(removed from HEAD), and `slack`, `clocks`, `electrical` and `rtl` stay open. The sample
+port's hold in shift and capture and capture removal at 7,200 reset endpoints, which run 17
+missed, now pass (removal misses only at the core synchronizer's own 2 registers); func hold at
+the SRAM data inputs and the test_mode pad's transition, which run 21 missed, are met; setup is
+-1.8135 ns on 119 endpoints (run 21: -1.234 ns on 50), the CORDIC rotation that HEAD makes
+two-cycle. `drc` and `lvs` run on their own
 (`build/signoff/run24_drc`, `build/signoff/run24_lvs`): the density deck finds no window under
 its limits (run 21: three 800 um windows under 25% Metal2); the other decks and LVS had not
 ended when this was written.
