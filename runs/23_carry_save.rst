@@ -183,9 +183,9 @@ Sign-off of run 24
 
 ``signoff run`` with every check but ``drc``, ``lvs`` and ``mutants`` (``--record``, out folder
 ``build/signoff/run24``, run in run 24's checkout); ``drc`` and ``lvs`` each on their own
-(``build/signoff/run24_drc``, ``build/signoff/run24_lvs``). The DRC's density deck ended with no
-violation (Metal2 40.34% of the die; run 21: three 800 um windows under 25%); its other decks
-and LVS had not ended when this was written.
+(``build/signoff/run24_drc``, ``build/signoff/run24_lvs``). LVS passes 25 of 25 items (2,390 s). The
+DRC's density deck ended with no violation (Metal2 40.34% of the die; run 21: three 800 um
+windows under 25%); its other decks had not ended when this was written.
 The tool's lines, shortened::
 
     OPEN  slack        48 of 57 items passed

@@ -39,9 +39,9 @@ missed, now pass (removal misses only at the core synchronizer's own 2 registers
 the SRAM data inputs and the test_mode pad's transition, which run 21 missed, are met; setup is
 -1.8135 ns on 119 endpoints (run 21: -1.234 ns on 50), the CORDIC rotation that HEAD makes
 two-cycle. `drc` and `lvs` run on their own
-(`build/signoff/run24_drc`, `build/signoff/run24_lvs`): the density deck finds no window under
-its limits (run 21: three 800 um windows under 25% Metal2); the other decks and LVS had not
-ended when this was written.
+(`build/signoff/run24_drc`, `build/signoff/run24_lvs`): LVS passes 25 of 25 items, and the
+density deck finds no window under its limits (run 21: three 800 um windows under 25% Metal2);
+the DRC's other decks had not ended when this was written.
 
 Run 23a (commit c1be0d2) placed at +0.021 ns but stopped at the end of its global-route step
 after 80 minutes: OpenROAD refused the step's last parasitics estimate after its antenna
@@ -94,7 +94,7 @@ Figures name the run that made them.
 | Instances as placed | about 33,000 | 114,988 without fill and pad ring (run 24: 114,978 cells and 10 macros); 112,769 (run 21) | runs 21 and 24 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21 and 24; run 24: 1,450 shift cycles, 1,024 output bits) | `make scan-flush xcheck bist-netlist VARIANT=run24`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run 24 at slow: the SRAM clock pins 0.736 ns from the register mean, the output-port registers 0.742 ns (fail); run 21: 0.578 and 0.689 ns | `scripts/check_skew.tcl`, runs 21 and 24 |
-| Seal ring, fill, DRC, LVS | clean | DRC of run 24 (`--only drc`, `build/signoff/run24_drc`): the density deck finds no window under or over its limits (Metal2 40.34% of the die; run 21: 3 windows of 800 um under 25% Metal2, 23.83 to 24.35%); the other decks and LVS of run 24 had not ended when this was written; LVS of run 21: 25 of 25 | run 21 and run 24 sign-off (`build/signoff/run21`, `build/signoff/run24_drc`, `build/signoff/run24_lvs`) |
+| Seal ring, fill, DRC, LVS | clean | LVS of run 24: 25 of 25 (`--only lvs`, `build/signoff/run24_lvs`; run 21 the same); DRC of run 24 (`--only drc`, `build/signoff/run24_drc`): the density deck finds no window under or over its limits (Metal2 40.34% of the die; run 21: 3 windows of 800 um under 25% Metal2, 23.83 to 24.35%); the other decks had not ended when this was written | run 21 and run 24 sign-off |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -113,8 +113,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   clock carries the clock pad's slower fall; clock slew 218.2 ps on five pins behind long leaf
   nets (run 24).
 - DRC: run 24's density deck is clean (the 24 um strips with their Metal2 obstruction; run 21
-  missed three 800 um windows at 23.83 to 24.35%); its other decks, and its LVS, had not ended
-  when this was written.
+  missed three 800 um windows at 23.83 to 24.35%), and its LVS passes; its other decks had not
+  ended when this was written.
 - Utilization is over 53% (run 21: 56.72%): the outline was frozen from run 11's tree, and the
   bank registers kept apart, the flow's transition limit, hold and test-mode cells came after
   it.
