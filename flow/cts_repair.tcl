@@ -17,8 +17,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Slew and load of the detour halves and the reset trees, with the fitted
-# layer parasitics (flow/set_rc.tcl), ahead of timing repair
+# layer parasitics (flow/set_rc.tcl), and the SRAM inputs' drivers
+# (flow/sram_drivers.tcl), ahead of timing repair
 repair_design_helper
+source $::env(ORX_ROOT)/flow/sram_drivers.tcl
+orx_size_sram_drivers
 detailed_placement
 estimate_parasitics -placement
 

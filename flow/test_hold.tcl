@@ -150,6 +150,70 @@ foreach {sync pads} {
 utl::report "Test-mode reset delay: $reset_cells cells"
 
 # ----------------------------------------------------------------------
+# Reset delay in front of the synchronizers' own registers
+# ----------------------------------------------------------------------
+# Each synchronizer's own stage registers take their domain's raw pad reset
+# (asynchronous assertion), so in capture their removal is timed from the pad
+# against the whole clock tree. In run 24 the hold repair below put that
+# delay on the pad's own net, which rst_core_n shares with the sample
+# domain's synchronizer (reset by rst_core_n and rst_smp_n): there the func
+# bound of 8 ns from the reset pads (func.sdc) was then missed (-0.06 ns at
+# slow on u_smp_reset.stage[0], an STA probe on run 24's database after this
+# step), the global route's repair sped those cells up again (hold63721 from
+# dlygate4sd3_1 to buf_1, hold63614 to buf_4), and sign-off found capture
+# removal at -1.029 ns on u_core_reset_sync.stage[0] and [1]. The delay goes
+# here on the stage registers' reset pins alone, up to a removal slack of
+# 0.2 ns, so that the repair below finds nothing left on the pads' nets.
+proc orx_stage_slack {pins} {
+  set ends [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+  if {[llength $ends] == 0} {
+    utl::error ORX 907 "test_hold: no timed removal path to [get_full_name [lindex $pins 0]]"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set stage_cells 0
+foreach sync {u_core.u_core_reset_sync u_core.u_ring_reset_sync u_core.u_intake.u_smp_reset} {
+  # the stage registers' reset pins, grouped by the net that drives them
+  set by_net {}
+  foreach inst [$block getInsts] {
+    if {[string first "$sync.stage" [$inst getName]] != 0} continue
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend by_net [[$iterm getNet] getName] $inst
+  }
+  if {[dict size $by_net] == 0} {
+    utl::error ORX 908 "test_hold: no stage register with a reset pin in $sync"
+  }
+  set group 0
+  dict for {net insts} $by_net {
+    set pins [get_pins [lmap inst $insts {string map {[ \\[ ] \\]} "[$inst getName]/RESET_B"}]]
+    if {[llength $pins] != [llength $insts]} {
+      utl::error ORX 910 "test_hold: $sync: [llength $pins] of [llength $insts] stage reset pins found"
+    }
+    set slack [orx_stage_slack $pins]
+    utl::report "Stage reset $sync ([llength $insts] pins on $net): removal slack [format %.3f $slack] ns before"
+    set count 0
+    while {$slack < 0.2} {
+      if {$count == 24} {
+        utl::error ORX 909 "test_hold: $sync stage still at [format %.3f $slack] ns after $count delay cells"
+      }
+      set loc [[lindex $insts 0] getLocation]
+      set name "test_stage_delay_[string map {. _} $sync]_${group}_$count"
+      insert_buffer -buffer_cell $orx_delay_cell -load_pins $pins \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]]]
+      incr count
+      estimate_parasitics -placement
+      set slack [orx_stage_slack $pins]
+    }
+    utl::report "Stage reset $sync: $count delay cells, removal slack [format %.3f $slack] ns"
+    incr stage_cells $count
+    incr group
+  }
+}
+utl::report "Synchronizer stage reset delay: $stage_cells cells"
+
+# ----------------------------------------------------------------------
 # Buffer at the test_mode pad
 # ----------------------------------------------------------------------
 # test_mode reaches the clock and reset muxes and the scan-out gates across
@@ -195,4 +259,19 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# The reset delay cells and the test_mode buffer are kept as placed here: the
+# later repairs time func alone, where these paths have room, and would size
+# them down again.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(test_reset_delay_|test_stage_delay_|test_mode_pad_buffer)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != $reset_cells + $stage_cells + 1} {
+  utl::error ORX 911 "test_hold: $kept cells marked dont_touch, [expr {$reset_cells + $stage_cells + 1}] expected"
+}
+utl::report "Test-mode reset and test_mode cells marked dont_touch: $kept"
 write_db $::env(ORX_TEST_HOLD_OUT)
