@@ -186,7 +186,16 @@ foreach sync {u_core.u_core_reset_sync u_core.u_ring_reset_sync u_core.u_intake.
   }
   set group 0
   dict for {net insts} $by_net {
-    set pins [get_pins [lmap inst $insts {string map {[ \\[ ] \\]} "[$inst getName]/RESET_B"}]]
+    # one get_pins a pin: the database keeps the escaped names' backslashes,
+    # which get_pins reads as escapes only in a single pattern (a list of
+    # them is quoted again and matches nothing); a name without them gets
+    # them added
+    set pins {}
+    foreach inst $insts {
+      set n [$inst getName]
+      if {[string first "\\\[" $n] < 0} { set n [string map {[ \\[ ] \\]} $n] }
+      lappend pins {*}[get_pins "$n/RESET_B"]
+    }
     if {[llength $pins] != [llength $insts]} {
       utl::error ORX 910 "test_hold: $sync: [llength $pins] of [llength $insts] stage reset pins found"
     }
