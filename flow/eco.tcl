@@ -24,6 +24,9 @@ set block [ord::get_db_block]
 if {$::env(ORX_ECO_STEP) eq "repair"} {
   set ::clock_tree_built 1
   source $::env(ORX_ECO_SDC)
+  if {[file tail $::env(ORX_ECO_SDC)] in {shift.sdc capture.sdc}} {
+    source $::env(ORX_ROOT)/flow/scan_in_budget.tcl
+  }
   source $::env(ORX_ROOT)/flow/set_rc.tcl
   set_propagated_clock [all_clocks]
   set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_tiehi sg13g2_tielo}
