@@ -126,6 +126,12 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   check_antennas
   remove_fillers
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  # global_connect passes over dont_touch cells (flow/supply_mend.tcl)
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { lappend kept $inst; $inst setDoNotTouch 0 }
+  }
   global_connect
+  foreach inst $kept { $inst setDoNotTouch 1 }
 }
 write_db $::env(ORX_ECO_OUT)

@@ -272,7 +272,10 @@ check_placement -verbose
 
 # The reset delay cells and the test_mode buffer are kept as placed here: the
 # later repairs time func alone, where these paths have room, and would size
-# them down again.
+# them down again. global_connect passes over dont_touch cells (runs 25u and
+# 25v left their 62 supply pins on no net), so the supply pins are joined
+# first.
+global_connect
 set kept 0
 foreach inst [$block getInsts] {
   if {[regexp {^(test_reset_delay_|test_stage_delay_|test_mode_pad_buffer)} [$inst getName]]} {
