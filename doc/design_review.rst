@@ -116,8 +116,9 @@ checks marked as not yet run have not been made on the design as built.
      - Sign-off power grid and IR check fed only at the 12 core pad pins: 0.53% (VDD) and
        0.40% (VSS) at the workload's 126 mW in run 13. ``scripts/check_ir_em.py`` on its
        current files at 1.25 times: 0.66% and 0.50%, largest current density 0.14 of 70% of
-       the LEF limit (self-test on doctored files passes). The die is 3,092 um at the freeze
-       outline. DRC of the ring against the pads is in run 13's sign-off run.
+       the LEF limit (self-test on doctored files passes). The die was 3,092 um at the freeze
+       outline and is 3,194 um at run 25v's (core 2,480 um). DRC of the ring against the pads
+       is in run 13's sign-off run.
    * - R11
      - The ``A_BIST_*`` inputs add another 1,400 inputs with the same hold needs at 118 MHz,
        about 3,000 more delay cells (9% of the area).
@@ -215,10 +216,12 @@ flow runs with the specification.
        synthesized and floorplanned netlist ``rtl`` passed (probe). Its global placement
        stopped on an OpenROAD assertion when both timing iterations kept their repairs (run
        22), and placed at -3.2 ns when neither did (run 23b); with the second one kept
-       (``GPL_KEEP_OVERFLOW`` 0.5, probe 24m and a CI trial) it places. No layout of it has
-       been signed off yet.
-     - ``signoff run --only rtl`` on run17b, on run 21 and on the probe of that RTL
-       (``runs/20_bank_blocks.rst``); ``runs/23_carry_save.rst`` for the placements.
+       (``GPL_KEEP_OVERFLOW`` 0.5, probe 24m and a CI trial) it places. On run 25u's routed
+       layout of it every ``rtl`` item passes (2,840 of 2,840 macro inputs, 8,860 of 9,086
+       registers' next states proved; 0 differences in 64 random runs).
+     - ``signoff run --only rtl`` on run17b, on run 21, on the probe of that RTL
+       (``runs/20_bank_blocks.rst``) and on run 25u (``runs/25_outline.rst``);
+       ``runs/23_carry_save.rst`` for the placements.
    * - Test inputs against the tester's own clock edge
      - The shift and capture SDCs let every input move from 0 ns after the tester's clock edge,
        which asks the sample port for 3.3 ns of hold delay against the 4 ns tree and fails
@@ -228,10 +231,17 @@ flow runs with the specification.
        (``flow/test_hold.tcl``) puts delay cells in front of each synchronizer's test bypass
        until removal holds, and repairs hold in capture, the sample port included. With that
        delay the banks' falling-edge BIST registers missed recovery (-0.54 ns, run 23a), so
-       they have no reset of their own from commit 5b6d58d (run 24). The hold repair also
-       puts delay on the raw reset nets to the synchronizers' own registers, which the func
-       bound of 8 ns limits: not settled.
-     - Run 24's sign-off (``runs/23_carry_save.rst``).
+       they have no reset of their own from commit 5b6d58d (run 24). The hold repair then put
+       delay on the raw reset net that the core and sample synchronizers share, the func bound
+       of 8 ns was missed there, and the global route's repair sized the cells down (run 24:
+       -1.029 ns of removal). From commit 9d60732 the step puts the delay on each
+       synchronizer's own stage registers' reset pins and keeps its reset cells with
+       ``dont_touch``: capture removal met in run 25u (+0.823 ns at slow, +0.042 at fast).
+       The scan inputs' hold asks for delay that func's scan-input budget limits; the hold
+       repairs of the test modes carry func's bound by chain head (``flow/scan_in_budget.tcl``,
+       commit 56124c0), which is in no layout yet (run 25u: -0.702 ns of shift hold at fast).
+     - Run 24's sign-off (``runs/23_carry_save.rst``); run 25u's and the ECO trial on it
+       (``runs/25_outline.rst``).
    * - Crossings timed on one clock in the test modes
      - In shift and capture the ring and sample domains run on core_clk behind their clock
        muxes, and the crossings into the core, asynchronous in func, missed hold by 0.41 ns.
@@ -252,8 +262,10 @@ flow runs with the specification.
        cycle. The LS products and the MRC's ``prod6`` are registered in carry-save form (commit
        d837b81, runs 23a and 24), ``prod4`` and ``prod5`` too (commit c3d390b), and each
        CORDIC rotation takes two cycles (commit 6704560); an assertion ties each carry-save
-       pair to the plain product. The last two are in no layout yet.
-     - Bench, comb unit bench and its assertions; run 24's sign-off for the first.
+       pair to the plain product. Run 25u, with all of them, misses setup by 0.4415 ns on 47
+       endpoints (run 24: 1.8135 on 119), at an SRAM read into the BIST compare, est1's SRAM
+       inputs and lane 1's 32-bit position accumulator.
+     - Bench, comb unit bench and its assertions; run 24's and run 25u's sign-off.
    * - Rebuffer chains and legalization after the tree
      - The repairs after the tree string single-load ``buf_1`` rebuffer cells on long paths
        (run 24: 45 in a row, 5.5 ns, on its worst path), and the last legalization moved cells
@@ -267,3 +279,19 @@ flow runs with the specification.
        routing clears them. Units that read banks above and below the rows are placed on both
        sides of them, and their nets wrap those corners.
      - Probe 19a and run 19, ``runs/19_stack_halo.rst``.
+   * - Outline from run 11's tree
+     - The core side of 2,380 um came from run 11's area after the tree; the cells grew after
+       it (the banks kept apart, the flow's transition limit, hold, test-mode and antenna
+       cells, the carry-save registers), and utilization reached 57.37% in run 24 against 53%.
+       The cells grow by about 1.18 times from placement to the final database (run 24), so
+       the outline is taken from the placed area of HEAD's RTL at that growth: a core side of
+       2,480 um (run 25v). A side of 2,466 um from the synthesized area (run 25u) ended at
+       53.78%, above the band of 52.5 to 53.5%.
+     - ``scripts/check_utilization.tcl`` on runs 24, 25u and 25v (``runs/25_outline.rst``).
+   * - Supply pins of cells kept with ``dont_touch``
+     - OpenROAD's ``global_connect`` passes over dont_touch instances: the 31 reset delay
+       cells and the test_mode buffer that the test-mode step kept were left with their 62
+       supply pins on no net (run 25u), which ``grid`` failed and ``ir`` could not count. The
+       step joins them before marking them (commit f127be6); runs 25u and 25v are mended by
+       ``supply-mend`` into ``run25us`` and ``run25vs``.
+     - ``--only grid,ir`` on run25us (``runs/25_outline.rst``).

@@ -60,9 +60,13 @@ export SYNTH_KEEP_MODULES = $(foreach bank,$(ORX_BANKS),orx_bank$$orx_chip.u_cor
 # Floorplan: size, pads, macros, keep-out, grid
 # ----------------------------------------------------------------------
 # The core side came from the netlist's area at 53% (flow/size.tcl) and was
-# fixed at RTL freeze from run 11's measured area.
+# fixed at RTL freeze from run 11's measured area (2,380 um). Run 24 ended at
+# 57.37%; the side is now taken from the placed cell area of the current RTL
+# (1,501,000 um2, run 25) at run 24's growth of 1.178 times from placement to
+# the final database, with the macros' 1,501,024 um2 (runs/25_outline.rst):
+# 52.92% after the global route of run 25v.
 export ORX_UTILIZATION = 0.53
-export ORX_CORE_SIDE  ?= 2380
+export ORX_CORE_SIDE  ?= 2480
 export ORX_PAD_DEPTH   = 320
 export ORX_RING_BAND   = 35
 export ORX_PAD_SPAN    = 2640
@@ -82,10 +86,11 @@ export ORX_STACK_HALO     = 40
 export ORX_STACK_BANKS    = est0 est1 raw2 spec2
 export MACRO_PLACE_HALO    = $(ORX_MACRO_HALO) $(ORX_MACRO_HALO)
 # Cell-free strips for Metal2 fill over the central logic area (flow/macros.tcl)
-export ORX_M2_STRIP_X      ?= 1400 1790
+# (strip centres; moved with the core's centre from the 2,380 um outline)
+export ORX_M2_STRIP_X      ?= 1451.04 1841.28
 export ORX_M2_STRIP_WIDTH  ?= 24
-export ORX_M2_STRIP_Y0     ?= 800
-export ORX_M2_STRIP_Y1     ?= 2400
+export ORX_M2_STRIP_Y0     ?= 851
+export ORX_M2_STRIP_Y1     ?= 2451
 export PDN_TCL             = $(ORX_FLOW)/pdn.tcl
 # Layer parasitics fitted to sign-off's extraction (flow/set_rc.tcl)
 export LAYER_PARASITICS_FILE = $(ORX_FLOW)/set_rc.tcl

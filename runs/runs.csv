@@ -24,3 +24,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 23a_carry_save,5_1_grt,-1.646,-77.2,,24,,
 23b_mbist_keep0,3_place,-3.203,-1392.7,,,,
 24_reset_delay,6_final,-1.814,-45.05,-0.209,4,0,3251862
+25_stage_reset,4_cts,-0.833,-5.03,0.073,,,
+25u_outline_2466,6_final,-0.441,-6.594,-0.749,0,0,3273729
