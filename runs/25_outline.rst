@@ -195,3 +195,62 @@ the others; its shift step on the same database met every shift hold endpoint (+
 emulated func slack +1.021 ns). The ECO's route step was stopped with its repairs unrouted:
 run 25v's detailed routing had been killed by the kernel's out-of-memory handler at 23:25,
 with run 25u's ECO, sign-off, LVS and DRC beside it, and was started again alone.
+
+Run 25v: routing
+----------------
+
+Detailed routing of run 25v was killed by the kernel's out-of-memory handler at 23:25, 70
+minutes in (second optimization iteration, 14.4 GB), with run 25u's detailed routing (17.7
+GB), its sign-off, DRC and LVS beside it on the 47 GB machine. It was started again from the
+saved global-route database alone (8 threads, 23:52): 0 violations after 22 iterations; the
+router's antenna check then found 51 violations, the flow's repair put 115 diodes, a second
+pass found 1 more (1 diode), and the route ended with 0 violations and 0 antenna violations at
+about 01:05. Utilization after the global route: 52.92% (run 25u: 53.76% there, 53.78%
+final).
+
+Run 25vs: sign-off
+------------------
+
+``make -f flow/Makefile.inc supply-mend`` joined run 25v's 52 open supply pins (26 kept
+cells) into ``run25vs``. ``signoff run`` with every check but ``drc``, ``lvs`` and ``mutants``
+(``VARIANT=run25vs``, ``build/signoff/run25vs``, ``--record``) gives SIGNOFF FAIL with 22 checks
+passing; ``rtl`` fails only on its pending row (every item passes: 2,840 of 2,840 macro
+inputs, 8,868 of 9,088 registers' next states proved, clocks and resets of 9,059 registers, 0
+differences in 64 random runs); ``slack``, ``clocks`` and ``electrical`` stay open.
+
+=====================================  ===========================================================
+Check                                  Run 25vs
+=====================================  ===========================================================
+Setup, func, slow                      -0.6687 ns on 15 of 20,308 endpoints, TNS -2.854 ns: SRAM
+                                       reads into the banks' ``rdata`` registers (spec2's
+                                       ``A_DOUT[23]``: 6.84 ns from ``A_CLK``, which arrives at
+                                       4.035 ns against the register's 2.993), then lane 1's
+                                       Farrow ``product_1`` -0.174
+Hold, func                             met at every corner
+Hold, shift and capture                -0.1336 ns at fast on 36 and 38 endpoints (the reported
+                                       worst paths from ``smp_data`` and ``ring_update``), -0.016
+                                       at typical on 3 and 4; no scan-input path among them
+Removal, capture                       met
+Slew, slow                             39 pins, all SRAM inputs (worst spec3's
+                                       ``A_BIST_DIN[55]`` 0.9157 ns against 0.5952); 8 at typical
+Capacitance, slow                      spec1's ``A_DOUT[12]`` 65.88 fF against 64
+Port-register skew, slow               0.777 ns at ``u_raw3.neg_addr[7]`` (1 of 26)
+Clock slew, typical                    299.9 ps on 4 pins (``u_lane.done``)
+Power                                  137.57 mW
+Grid, IR, routing, antenna             pass
+=====================================  ===========================================================
+
+Own checks (``make scan-flush xcheck bist-netlist`` and ``make -k check-layout`` on
+``run25vs``): scan flush (1,387 shift cycles, 1,024 output bits), four-state reset check, BIST
+(and its run with a stuck cell, which fails as it must), IR drop (VDD 0.851%, VSS 0.575% at 1.25
+times the workload), current density (largest 0.850 of 70% of the LEF limit, a Metal1 rail at
+the east core edge), clock skew at slow, typical and fast, and utilization (52.93%: cells
+28.56%, macros 24.37%) pass. Excerpts: ``runs/25_excerpts.txt``; layout picture:
+``runs/routed.png``.
+
+Next, from these reports: the SRAM clock pins on earlier leaves (or the ``rdata`` registers on
+later ones) for the read paths; an ECO round on ``run25vs`` with its sign-off parasitics (the
+slews, the sample port's test-mode hold, the setup paths' buffering); the BIST clock gate's
+branch against the bank registers; lane 1's position accumulator; the port-register skew of the
+banks' falling-edge registers; and ``repair_clock_nets`` with a wire bound on the lanes' gated
+trees.

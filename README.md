@@ -9,11 +9,12 @@ LLRs per data subcarrier. The core runs at 118 MHz; the chip is one flat level, 
 
 ![Routed chip](runs/routed.png)
 
-The routed, filled and sealed chip of run 24 is shown above (Metal2 to TopMetal2, rendered from
-its GDS by `flow/render_gds.py`): five rows of two SRAM macros 40 um from the west and east
-core edges (rows 3 and 4 one placement row apart), the logic channels between them and the
-central spine with its two cell-free 24 um strips for Metal2 fill, the empty south-west
-keep-out, the TopMetal1 and TopMetal2 grid, the pad ring and the seal ring.
+The routed, filled and sealed chip of run 25v is shown above (Metal2 to TopMetal2, rendered from
+its GDS by `flow/render_gds.py`): a 2,480 um core in a 3,194 um die, five rows of two SRAM
+macros 40 um from the west and east core edges (rows 3 and 4 one placement row apart), the
+logic channels between them and the central spine with its two cell-free 24 um strips for
+Metal2 fill, the empty south-west keep-out, the TopMetal1 and TopMetal2 grid, the pad ring and
+the seal ring.
 
 ## Status
 
@@ -21,114 +22,120 @@ The design is **not signed off**. The hand-off database is still run17b: run 17 
 4263904, flow of commit 244c03d, fill of commit f950640; `runs/17_search_pipeline.rst`) with
 the bond-pad stage, on which `routing` and `lvs` pass.
 
-Run 24 (commit bc56e28 with the global-route hook of commit 8531dd9 and the func SDC of commit
-670ddfd; `runs/23_carry_save.rst`) is the latest chip: the LS products and the MRC's `prod6` in
-carry-save form, the banks' falling-edge BIST registers without reset, reset delay cells in
-front of each test bypass and a buffer at the test_mode pad (the test-mode step after the
-tree), 0.45 ns of SRAM hold margin in the flow, 24 um Metal2 strips with a Metal2 obstruction,
-and rebuffer chains taken out before the global route. It placed at -0.504 ns (run 21:
--1.817), its global route left 4 overflowed edges and its repair -0.999 ns on 124 endpoints
-(`u_mrc.prod4`), and detailed routing ended with 0 violations and 0 antenna violations.
-`signoff run` on it with every check but `drc`, `lvs` and `mutants` (`VARIANT=run24`,
-`build/signoff/run24`, `--record`) gives SIGNOFF FAIL: 21 checks pass (among them `routing`,
-`antenna`, `ir`, `power` at 142.2 mW, `grid`, `gatesim` 22 of 22, `equiv`, `crossings` and
-`sdc`'s 34 port items), `sdc` fails only on its pending row, which had nothing left to hold
-(removed from HEAD), and `slack`, `clocks`, `electrical` and `rtl` stay open. The sample
-port's hold in shift and capture and capture removal at 7,200 reset endpoints, which run 17
-missed, now pass (removal misses only at the core synchronizer's own 2 registers); func hold at
-the SRAM data inputs and the test_mode pad's transition, which run 21 missed, are met; setup is
--1.8135 ns on 119 endpoints (run 21: -1.234 ns on 50), the CORDIC rotation that HEAD makes
-two-cycle. `drc` and `lvs` run on their own
-(`build/signoff/run24_drc`, `build/signoff/run24_lvs`): LVS passes 25 of 25 items, and the
-density deck finds no window under its limits (run 21: three 800 um windows under 25% Metal2);
-the DRC's other decks had not ended when this was written.
+Runs 25u and 25v (`runs/25_outline.rst`) are the first layouts of HEAD's RTL: the CORDIC
+rotation in two cycles, the MRC's `prod4` and `prod5` in carry-save form, and the two-bit BIST
+pattern with each register written once. Their flow adds, over run 24, reset delay cells on
+each synchronizer's own stage registers with the test-mode reset cells kept `dont_touch`,
+`buf_4` drivers at the SRAM inputs after the tree, and (run 25v) the scan inputs' func bound in
+the test-mode hold repair. Both take a new outline at 53%, computed from the measured areas:
+run 25u a core side of 2,466 um from the synthesized area, run 25v 2,480 um (die 3,194 um) from
+the placed area at run 24's growth after placement, now the flow's outline (commit 3ad7be2).
 
-Run 23a (commit c1be0d2) placed at +0.021 ns but stopped at the end of its global-route step
-after 80 minutes: OpenROAD refused the step's last parasitics estimate after its antenna
-repair (EST-0005), before the database was written; `flow/pre_route.tcl` now reads the route
-again in that case, which run 24 needed too. Run 23b (run 23a with the two-bit BIST RTL and
-the timing-driven placement keeping none of its repairs) placed at -3.203 ns and was stopped.
+Run 25u (commit 6dd2c69, core side 2,466 um) routed with 0 violations and 0 antenna
+violations. `signoff run` with every check but `drc`, `lvs` and `mutants` (`VARIANT=run25u`,
+`build/signoff/run25u`) gives SIGNOFF FAIL with 20 checks passing. Setup misses by 0.4415 ns on
+47 endpoints (run 24: 1.8135 ns on 119); capture removal is met (run 24: -1.0287 ns); every
+`rtl` item passes (the check fails only on its pending row, now removed); hold misses in shift
+and capture at the intake head of `scan_in[3]` (-0.702 ns at fast, 59 endpoints) and by 0.027
+ns in func; 49 SRAM input pins miss their slew limit; the port-register skew is 0.737 ns;
+`grid` and `ir` failed on the 62 supply pins that `global_connect` had left off the kept cells
+(mended into `run25us`, on which `--only grid,ir` passes; commit f127be6 fixes the flow); its
+utilization of 53.78% is just above the band of 52.5 to 53.5%. The own checks: scan flush,
+four-state reset check, BIST and the clock skew at the port registers and SRAM clock pins pass
+(run 24 failed the skew), utilization fails.
 
-HEAD is ahead of run 24, in no layout yet:
+An ECO trial on `run25us` with run 25u's sign-off parasitics (`make -f flow/Makefile.inc eco`)
+repaired 41 slew misses and took setup from -0.441 to -0.076 ns and every func hold endpoint
+to +0.030 ns in its own timing; with the scan-input bound by chain head (commit 56124c0) its
+shift step met every shift hold endpoint (+0.036 ns). Its route step was stopped unrouted, to
+make room for run 25v.
 
-- the CORDIC's rotation takes two cycles (commit 6704560), for run 23a's worst path after the
-  tree (-0.814 ns); the workload's block pass is 22,874 cycles;
-- the MRC's `prod4` and `prod5` are registered in carry-save form (commit c3d390b), for run
-  24's worst path after the global-route repair;
-- the two-bit BIST pattern and the registers written once (commits 79784a0 and cb0990f, from
-  branch `mbist-2bit`), for the `rtl` check; their netlist places with `GPL_KEEP_OVERFLOW` 0.5
-  (commit d7c379d: the timing-driven placement keeps its repairs in its second iteration
-  only), where keeping both stopped OpenROAD on an assertion (run 22) and keeping neither
-  placed at -3.2 ns (run 23b); probe 24m and the CI trials placed it;
-- the last repair after the tree is a hold repair again (commit b3521a5): run 24's setup
-  repair there strung 45 single-load rebuffer cells on its worst path.
+Run 25v (commit c9382a2, core side 2,480 um, die 3,194 um) is the latest chip. Its detailed
+routing was killed once by the kernel's out-of-memory handler beside run 25u's jobs and ran
+again alone from the saved global route: 0 violations and 0 antenna violations after 116
+antenna diodes. Its supply pins were joined by `supply-mend` (52 pins, variant `run25vs`).
+`signoff run` on `run25vs` with every check but `drc`, `lvs` and `mutants`
+(`build/signoff/run25vs`, `--record`) gives SIGNOFF FAIL with **22 checks passing**, among
+them `grid`, `ir`, `power` (137.57 mW), `routing`, `antenna`, `gatesim` 22 of 22, `equiv`,
+`crossings` and `sdc`; `rtl` fails only on its pending row (every item passes: 2,840 of 2,840
+macro inputs, 8,868 of 9,088 registers' next states proved, 0 differences in 64 random runs;
+the row is removed from HEAD), and `slack`, `clocks` and `electrical` stay open. Setup misses
+by 0.6687 ns on 15 endpoints (TNS -2.854 ns), all but one of them SRAM reads into the banks'
+`rdata` registers, whose SRAM clock pin arrives 1.04 ns after the register's; func hold is
+met; shift and capture hold miss by 0.134 ns at fast on 36 and 38 endpoints (the reported
+worst paths start at `smp_data` and `ring_update`, none at a scan input, where run 25u missed
+by 0.702 ns); capture removal is met. Utilization is **52.93%** (pass; run
+24: 57.37%). An ECO round on `run25vs` with its sign-off parasitics was running when this was
+written; LVS and the DRC decks run on their own (`build/signoff/run25vs_lvs`,
+`build/signoff/run25vs_drc`).
 
-On HEAD's RTL (commit c3d390b, `--only lock,design,bench,coverage,mutants`,
-`build/signoff/func_c3d390b`) bench 16 of 16, coverage and mutants (26 of 30, 14 of 20 in
-control) pass. CI trials in fresh clones with an empty HOME passed on commit d7c379d (60
-minutes) and on commit c3d390b (55 minutes), both beside two flow runs; the later commits
-change records and documents only.
+CI trials in fresh clones with an empty HOME passed on commit 9d60732 (49 minutes, beside two
+flow runs) and on commit 3ad7be2, the new outline (50 minutes; bench 16 of 16, coverage and mutants pass on HEAD's RTL in both); the other commits of this round change the flow after placement, the records
+and the documents, which `make test` does not run.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,874 on HEAD's RTL (22,859 before the two-cycle CORDIC of commit 6704560) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17, 21 and 24 sign-off |
-| Coverage of the RTL | 90% of lines and branches | pass | runs 17, 21 and 24 sign-off; HEAD's RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (commit c3d390b, and the CI trials of commits d7c379d and c3d390b); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run --only mutants` (`build/signoff/func_c3d390b`); CI trials |
-| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21 and 24 sign-off |
-| Final netlist against the RTL (`rtl`) | pass | run 24: fail, 553 of 8,949 registers and 688 macro inputs differ (run 21: 423 and 688); registers that equal others inside a unit are merged and left unproved; HEAD's RTL writes them once (commits 79784a0 and cb0990f), and that RTL's synthesized netlist passed (probe, `runs/20_bank_blocks.rst`) but has no layout yet | runs 21 and 24 sign-off |
-| Placed setup, slow corner | WNS no worse than -0.42 ns | run 24: -0.504 ns after the placement repair (run 23a: +0.021 ns; run 21: -1.817 ns; flow estimates with the flow's 1 ns transition limit) | runs 21, 23a and 24 flow logs |
-| Global routing | no overflow | run 24: 4 overflowed edges (none on Metal2); run 23a: 24, next to the east Metal2 strip; runs 20 and 21: 0 | runs 20, 21, 23a and 24 |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19, 21 and 24); `routing` and `antenna` pass on run 24 | runs 17, 19, 21 and 24 sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | run 24: -1.8135 ns on 119 endpoints (TNS -45.05 ns; the CORDIC's rotation `u_cordic.step` to `y_q`, two-cycle from commit 6704560); run 21: -1.234 ns on 50; run 17: -0.988 ns on 103 | runs 17, 21 and 24 sign-off |
-| Hold, every mode, slow and fast | no negative slack | run 24: func -0.0275 ns on 1 endpoint at fast (`scan_in[1]` to a scan data pin), shift and capture -0.209 ns on 27 at fast (`scan_in[2]` to `u_ring.u_status_sync.stage[30]`); the sample port and the SRAM data inputs meet hold; run 21: func -0.248 ns at raw1's `A_DIN`; run 17: shift and capture -3.559 ns from `smp_data` | runs 17, 21 and 24 sign-off |
-| Recovery and removal, capture mode | no negative slack | run 24: removal -1.0287 ns at slow on 2 of 8,302 endpoints, the core reset synchronizer's own registers; recovery met; run 17: removal -2.524 ns on 7,203 of 8,226 | runs 17 and 24 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 24: 10 slew misses at slow, all SRAM `A_BM` pins (worst 0.75 ns against 0.5952), 1 capacitance miss (304.5 fF against 300); the test_mode pad's transition is met; run 21: 7 slew misses (`pad_test_mode/p2c` 1.927 ns against 1.2) | runs 21 and 24 sign-off |
-| Port budgets at pads | against the clock pin | run 24: pass (34 of 34 items, the test modes at a minimum input delay of 0); run 21: fail with the withdrawn tester timing set | runs 21 and 24 sign-off |
-| Clock slew and port-register skew | 150 ps, 0.5 ns | run 24: 218.2 ps at typical on 5 pins (`u_lane.done`); `u_raw3.neg_din[2]` 0.774 ns from the mean at slow (1 of 25 port registers); run 21: 331.1 ps, 0.803 ns | runs 21 and 24 sign-off |
-| Static IR drop at 1.25 x workload power | 2% per rail | run 24: VDD 0.690%, VSS 0.541%; run 21: 0.708%, 0.547% | `scripts/check_ir_em.py`, runs 21 and 24 sign-off |
-| Current density at 1.25 x workload power | 70% of the LEF DC limit | run 24: largest 0.657 of that limit (a Metal1 rail); run 21: 0.705 | `scripts/check_ir_em.py`, runs 21 and 24 |
-| Core utilization | 53% | run 24: 57.37% (cells 30.89%, macros 26.48%; fail); run 21: 56.72% | `scripts/check_utilization.tcl`, runs 21 and 24 |
-| Instances as placed | about 33,000 | 114,988 without fill and pad ring (run 24: 114,978 cells and 10 macros); 112,769 (run 21) | runs 21 and 24 |
-| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21 and 24; run 24: 1,450 shift cycles, 1,024 output bits) | `make scan-flush xcheck bist-netlist VARIANT=run24`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
-| SRAM clock pins against the registers | within 0.5 ns | run 24 at slow: the SRAM clock pins 0.736 ns from the register mean, the output-port registers 0.742 ns (fail); run 21: 0.578 and 0.689 ns | `scripts/check_skew.tcl`, runs 21 and 24 |
-| Seal ring, fill, DRC, LVS | clean | LVS of run 24: 25 of 25 (`--only lvs`, `build/signoff/run24_lvs`; run 21 the same); DRC of run 24 (`--only drc`, `build/signoff/run24_drc`): the density deck finds no window under or over its limits (Metal2 40.34% of the die; run 21: 3 windows of 800 um under 25% Metal2, 23.83 to 24.35%); the other decks had not ended when this was written | run 21 and run 24 sign-off |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17, 21, 24, 25u and 25vs sign-off |
+| Coverage of the RTL | 90% of lines and branches | pass (97.8% of lines, 96.4% of branches on HEAD's RTL) | runs 25u and 25vs sign-off; CI trials |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (commit c3d390b, and the CI trials of commits d7c379d, c3d390b, 9d60732 and 3ad7be2); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run --only mutants` (`build/signoff/func_c3d390b`); CI trials |
+| Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21, 24, 25u and 25vs sign-off |
+| Final netlist against the RTL (`rtl`) | pass | runs 25u and 25vs: every item passes (25vs: 2,840 of 2,840 macro inputs, 8,868 of 9,088 registers' next states proved, clocks and resets of 9,059 registers, 0 differences in 64 random runs); the check failed only on its pending row, removed from HEAD; run 24: 553 registers and 688 macro inputs not proved, before HEAD's RTL wrote each register once | runs 24, 25u and 25vs sign-off |
+| Placed setup, slow corner | WNS no worse than -0.42 ns | run 25v: -0.271 ns after the placement repair; run 25u: -0.087; run 24: -0.504 (flow estimates with the flow's 1 ns transition limit) | runs 24, 25u and 25v flow logs |
+| Global routing | no overflow | runs 25u and 25v: 0 overflowed edges; run 24: 4 | runs 24, 25u and 25v |
+| Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 17, 19, 21, 24, 25u and 25v); `routing` and `antenna` pass on runs 25u and 25vs | runs 24, 25u and 25vs sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | run 25vs: -0.6687 ns on 15 endpoints (TNS -2.854 ns; SRAM reads into the banks' `rdata` registers, 6.84 ns from the SRAM clock pin); run 25u: -0.4415 ns on 47 (TNS -6.594); run 24: -1.8135 ns on 119 | runs 24, 25u and 25vs sign-off |
+| Hold, every mode, slow and fast | no negative slack | run 25vs: func met; shift and capture -0.1336 ns at fast on 36 and 38 endpoints (`smp_data` to the intake's `g_entry` registers) and -0.016 ns at typical on 3 and 4; run 25u: func -0.027 ns on 2, shift and capture -0.702 ns on 59 and 60 (the intake head of `scan_in[3]`); run 24: -0.209 ns on 27 | runs 24, 25u and 25vs sign-off |
+| Recovery and removal, capture mode | no negative slack | met in runs 25u and 25vs (25u: removal +0.823 ns at slow, +0.042 at fast); run 24: removal -1.0287 ns on 2 endpoints, the core synchronizer's own registers | runs 24, 25u and 25vs sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 25vs: 39 slew misses at slow, all SRAM inputs (worst spec3's `A_BIST_DIN[55]` 0.9157 ns against 0.5952), 8 at typical, 1 capacitance miss (spec1's `A_DOUT[12]` 65.88 fF against 64); run 25u: 49 slew misses; run 24: 10 | runs 24, 25u and 25vs sign-off |
+| Port budgets at pads | against the clock pin | pass (34 of 34 items) in runs 24, 25u and 25vs | runs 24, 25u and 25vs sign-off |
+| Clock slew and port-register skew | 150 ps, 0.5 ns | run 25vs: 299.9 ps at typical on 4 pins (`u_lane.done`); `u_raw3.neg_addr[7]` 0.777 ns from the mean at slow (1 of 26 port registers); run 25u: 350.2 ps, 0.737 ns; run 24: 218.2 ps, 0.774 ns | runs 24, 25u and 25vs sign-off |
+| Static IR drop at 1.25 x workload power | 2% per rail | run 25vs: VDD 0.851%, VSS 0.575%; run 24: 0.690%, 0.541% | `scripts/check_ir_em.py`, runs 24 and 25vs |
+| Current density at 1.25 x workload power | 70% of the LEF DC limit | run 25vs: largest 0.850 of that limit (a Metal1 rail at the east core edge); run 24: 0.657 | `scripts/check_ir_em.py`, runs 24 and 25vs |
+| Core utilization | 53% (52.5 to 53.5%) | run 25vs: 52.93% (cells 28.56%, macros 24.37%; pass); run 25u: 53.78% (fail); run 24: 57.37% (fail) | `scripts/check_utilization.tcl`, runs 24, 25u and 25vs |
+| Instances as placed | about 33,000 | 118,178 placed cells with the 10 macros (run 25vs, sign-off's count); 114,988 without fill and pad ring (run 24) | runs 24 and 25vs |
+| Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u and 25vs; run 25vs: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run25vs`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
+| SRAM clock pins against the registers | within 0.5 ns | runs 25u and 25vs: pass at slow, typical and fast; run 24 at slow: 0.736 and 0.742 ns (fail) | `scripts/check_skew.tcl`, runs 24, 25u and 25vs |
+| Seal ring, fill, DRC, LVS | clean | LVS of run 24: 25 of 25 (`--only lvs`); DRC density deck: no window outside its limits on runs 24 and 25u; the front, back, wells and extra decks have not ended on a run of this round (on run17b the front, back and wells decks and five of six extra decks were clean); LVS and DRC of run 25vs were running when this was written | runs 24, 25u and 25vs |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Setup at sign-off: run 24 -1.8135 ns on 119 endpoints, the CORDIC's rotation in one cycle;
-  after it the MRC's 17 x 17 multiplies (`prod4`, -0.999 ns at the global-route repair) and
-  long reads from the spectrum banks to the MRC. HEAD has the CORDIC in two cycles and `prod4`
-  and `prod5` in carry-save form, in no layout yet.
-- Removal in capture at the core reset synchronizer's own 2 registers (-1.0287 ns at slow),
-  which take the raw pad reset; the hold repair of the test modes put delay on the raw reset
-  net to the sample synchronizer, which the func bound of 8 ns then reads at -0.06 ns (an STA
-  probe). Scan input hold in shift and capture: -0.209 ns at fast on 27 endpoints.
-- Electrical: 10 slew misses on SRAM `A_BM` pins and 1 capacitance miss (run 24).
-- `rtl`: fails on run 24 (553 registers, 688 macro inputs); HEAD's RTL passed in a probe.
-- Clocks: port-register skew 0.774 ns at `u_raw3.neg_din[2]`, a falling-edge register whose
-  clock carries the clock pad's slower fall; clock slew 218.2 ps on five pins behind long leaf
-  nets (run 24).
-- DRC: run 24's density deck is clean (the 24 um strips with their Metal2 obstruction; run 21
-  missed three 800 um windows at 23.83 to 24.35%), and its LVS passes; its other decks had not
-  ended when this was written.
-- Utilization is over 53% (run 21: 56.72%): the outline was frozen from run 11's tree, and the
-  bank registers kept apart, the flow's transition limit, hold and test-mode cells came after
-  it.
+- Setup at sign-off: run 25vs -0.6687 ns on 15 endpoints, SRAM reads into the banks' `rdata`
+  registers: the SRAM's clock-to-output takes 6.84 ns at slow, and the SRAM clock pins hang on
+  register-tree leaves that arrive up to 1.04 ns after the `rdata` registers' own. In run 25u
+  the BIST compare into `u_mbist.fail` (-0.4415 ns; the BIST clock gate's branch arrives 1.65
+  ns before the bank registers' leaves) and lane 1's 32-bit position accumulator (-0.38 ns,
+  mapped as a ripple carry) came first. An ECO round with sign-off's parasitics took run 25u
+  from -0.441 to -0.076 ns in its own timing (unrouted); the round on run 25vs was running.
+- Hold in shift and capture at the sample port: -0.1336 ns at fast on 36 and 38 endpoints
+  (run 25vs); the ECO's test-mode steps take them.
+- Electrical: 39 slew misses at SRAM inputs and 1 capacitance miss (run 25vs), from `buf_1`
+  drivers that the global route's repair inserts after the swap of `flow/sram_drivers.tcl`;
+  the ECO's `repair_design` with sign-off's parasitics repaired 41 of run 25u's.
+- Clocks: port-register skew 0.777 ns at `u_raw3.neg_addr[7]`, a falling-edge register whose
+  clock carries the clock pad's slower fall; clock slew 299.9 ps on four pins hung on a
+  non-leaf net of a lane's gated clock tree (run 25vs).
+- DRC: the density deck is clean on runs 24 and 25u; the front, back, wells and extra decks
+  have not ended on a run of this round (the extra decks take hours). LVS of run 25vs was
+  running.
 - Mutant survivors, listed as weaknesses of the bench: lane 1's rewind path (three mutants),
   which no legal stimulus reaches; two that change no port value while every lane access is
   granted; raw1's state without reset; and a lost carry in the MRC's `prod6` compressor that
   changes 1 product in 4,608 in the comb unit bench (which catches it) and none in the chip
   bench's runs.
+- A chain head behind a test clock mux (a synchronizer stage in the ring or sample domain)
+  leaves almost no window between func's crossing bound and shift hold; stitching with
+  core-domain heads only is not written.
 - The design is about three times the planned size (forty 16-bit multipliers).
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` holds the figures of run 24's sign-off run (`--record`); run 21's, run 19's and
-run 17's are in the history of that file (commits d4fd80e, 08b1ba1 and 7cd15b6).
+`runs/signoff.csv` holds the figures of run 25vs's sign-off run (`--record`); run 24's, run 21's,
+run 19's and run 17's are in the history of that file (commits f6705da, d4fd80e, 08b1ba1 and
+7cd15b6).
 
 ## RTL freeze
 
@@ -156,8 +163,12 @@ review or a failing test. Changes after the freeze:
 - Commit c3d390b registers the MRC's `prod4` and `prod5` in carry-save form, for run 24's
   global-route repair (`c_x4` to `prod4` -0.999 ns).
 
-The measured areas after the clock tree of run 11 and the outline they give at 53% are listed in
-`runs/11_rtl_freeze.rst`; run 13 took that outline (core 2,380 um, die 3,092 um).
+The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
+`runs/11_rtl_freeze.rst`; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and
+run 24 ended at 57.37%. The outline now comes from the placed cell area of HEAD's RTL
+(1,501,000 um2, run 25) at run 24's growth of 1.178 times from placement to the final database,
+with the macros' 1,501,024 um2: core 2,480 um, die 3,194 um (commit 3ad7be2; run 25vs: 52.93%,
+cells 1,759,086 um2). The measured areas and both outlines tried are in `runs/25_outline.rst`.
 
 ## Tools
 
@@ -178,6 +189,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching (`flow/Makefile.inc`) |
 | `make -f flow/Makefile.inc eco FLOW_VARIANT=run` | ECO round on a routed variant with the last sign-off run's parasitics, written as the variant `run_eco` (`flow/eco.tcl`) |
+| `make -f flow/Makefile.inc supply-mend FLOW_VARIANT=run` | Joins the supply pins of the cells kept with `dont_touch` on a finished variant from before commit f127be6, written as the variant `runs` (`flow/supply_mend.tcl`) |
 | `make count UNIT=orx_mrc` | Cell count of one unit |
 
 CI (`.ci/run`) calls `make test`. `VARIANT=name` picks the flow variant for `make layout` and
