@@ -238,6 +238,8 @@ Port-register skew, slow               0.777 ns at ``u_raw3.neg_addr[7]`` (1 of 
 Clock slew, typical                    299.9 ps on 4 pins (``u_lane.done``)
 Power                                  137.57 mW
 Grid, IR, routing, antenna             pass
+DRC density deck                       1 window: M3Fil.h, Metal3 under 25% in the 800 um window
+                                       (1200, 1200) to (2000, 2000) um (run 25u: none)
 =====================================  ===========================================================
 
 Own checks (``make scan-flush xcheck bist-netlist`` and ``make -k check-layout`` on
