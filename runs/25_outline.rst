@@ -250,6 +250,10 @@ the east core edge), clock skew at slow, typical and fast, and utilization (52.9
 28.56%, macros 24.37%) pass. Excerpts: ``runs/25_excerpts.txt``; layout picture:
 ``runs/routed.png``.
 
+The GDS finish estimated the lowest 800 um Metal3 window at 25.09% from its tiles (run 25u:
+25.24%), against the deck's 25%: the estimate leaves no margin there, and the deck read one
+window of run 25v under the limit.
+
 Next, from these reports: the SRAM clock pins on earlier leaves (or the ``rdata`` registers on
 later ones) for the read paths; an ECO round on ``run25vs`` with its sign-off parasitics (the
 slews, the sample port's test-mode hold, the setup paths' buffering); the BIST clock gate's
