@@ -260,3 +260,39 @@ slews, the sample port's test-mode hold, the setup paths' buffering); the BIST c
 branch against the bank registers; lane 1's position accumulator; the port-register skew of the
 banks' falling-edge registers; and ``repair_clock_nets`` with a wire bound on the lanes' gated
 trees.
+
+LVS of run 25vs and the ECO round on it
+---------------------------------------
+
+LVS of run 25vs (``--only lvs``, ``build/signoff/run25vs_lvs``) passes 25 of 25 items (40
+minutes).
+
+``make -f flow/Makefile.inc eco`` on ``run25vs`` with its sign-off parasitics (6 threads,
+commit 56124c0's ECO with the scan-input bound by chain head), written as ``run25vs_eco`` and
+sealed by ``make gds``. Repair steps in their own timing: func 21 slew misses (48 buffers),
+setup -0.669 ns unchanged on the SRAM read paths (TNS -3.4 to -2.6 ns), hold on 96 endpoints
+to +0.031 ns; shift hold -0.134 ns on 62 endpoints to +0.032 ns; capture 3 cells. The route
+step ended with 0 violations. ``signoff run`` on it (every check but ``drc``, ``lvs`` and
+``mutants``, ``build/signoff/run25vs_eco``): SIGNOFF FAIL with 21 checks passing.
+
+=====================================  ===========================================================
+Check                                  run25vs_eco (run25vs in brackets)
+=====================================  ===========================================================
+Hold, every mode and corner            met (shift and capture -0.1336 ns on 36 and 38)
+Setup, func, slow                      -0.6645 ns on 24 endpoints, TNS -4.288 ns (-0.6687 on 15,
+                                       TNS -2.854)
+SRAM input slews                       met (39 pins)
+Slew, slow                             9 pins, 2.864 ns against the library's 2.507 at
+                                       ``ANTENNA_137/A`` and ``place66190/A``
+Capacitance                            3 pins at slow, ``fanout79124/X`` 430.8 fF against 300 and
+                                       est1's ``A_DOUT[23]`` 68 fF against 64
+Antenna                                1 net over (``net72315`` on Metal2 at ``place72315/A``,
+                                       ratio 203.82 against 200); run25vs: pass
+Clocks                                 as run25vs (0.775 ns port-register skew, 298.1 ps)
+=====================================  ===========================================================
+
+The round takes the test-mode hold and the SRAM input slews, and trades them for one antenna
+net, a new overloaded ECO buffer and a long net on an antenna diode; it does not reach the SRAM
+read paths, whose slack lies in the SRAM's clock-to-output and the clock arrival at its pin.
+``run25vs`` stays the better database for hand-off; the round's repairs need a second pass
+(repair_design on the new nets, the ECO route's antenna repair) before they can stand.

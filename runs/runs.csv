@@ -27,3 +27,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 25_stage_reset,4_cts,-0.833,-5.03,0.073,,,
 25u_outline_2466,6_final,-0.441,-6.594,-0.749,0,0,3273729
 25vs_outline_2480,6_final,-0.669,-2.854,-0.134,0,0,3260110
+25vs_eco_round,6_final,-0.664,-4.288,,,0,

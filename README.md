@@ -18,9 +18,10 @@ the seal ring.
 
 ## Status
 
-The design is **not signed off**. The hand-off database is still run17b: run 17 (RTL of commit
-4263904, flow of commit 244c03d, fill of commit f950640; `runs/17_search_pipeline.rst`) with
-the bond-pad stage, on which `routing` and `lvs` pass.
+The design is **not signed off**. The hand-off database is now `run25vs` (run 25v of commit
+c9382a2 with its supply pins joined, `runs/25_outline.rst`): 22 sign-off checks pass on it,
+LVS passes 25 of 25, and every own check passes; its open sign-off items are below. Run17b,
+the earlier hand-off, missed setup by 0.988 ns and capture removal on 7,203 endpoints.
 
 Runs 25u and 25v (`runs/25_outline.rst`) are the first layouts of HEAD's RTL: the CORDIC
 rotation in two cycles, the MRC's `prod4` and `prod5` in carry-save form, and the two-bit BIST
@@ -65,9 +66,11 @@ by 0.6687 ns on 15 endpoints (TNS -2.854 ns), all but one of them SRAM reads int
 met; shift and capture hold miss by 0.134 ns at fast on 36 and 38 endpoints (the reported
 worst paths start at `smp_data` and `ring_update`, none at a scan input, where run 25u missed
 by 0.702 ns); capture removal is met. Utilization is **52.93%** (pass; run
-24: 57.37%). An ECO round on `run25vs` with its sign-off parasitics was running when this was
-written; LVS and the DRC decks run on their own (`build/signoff/run25vs_lvs`,
-`build/signoff/run25vs_drc`).
+24: 57.37%). LVS passes 25 of 25 (`--only lvs`, `build/signoff/run25vs_lvs`). An ECO round on
+`run25vs` with its sign-off parasitics (`run25vs_eco`, `build/signoff/run25vs_eco`) met hold in
+every mode and the SRAM input slews, but left setup at -0.6645 ns on 24 endpoints and broke one
+antenna rule (ratio 203.8 against 200), a capacitance and a slew limit on its own new cells:
+21 checks pass there, so `run25vs` stays the hand-off.
 
 CI trials in fresh clones with an empty HOME passed on commit 9d60732 (49 minutes, beside two
 flow runs) and on commit 3ad7be2, the new outline (50 minutes; bench 16 of 16, coverage and mutants pass on HEAD's RTL in both); the other commits of this round change the flow after placement, the records
@@ -98,7 +101,7 @@ Figures name the run that made them.
 | Instances as placed | about 33,000 | 118,178 placed cells with the 10 macros (run 25vs, sign-off's count); 114,988 without fill and pad ring (run 24) | runs 24 and 25vs |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u and 25vs; run 25vs: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run25vs`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | runs 25u and 25vs: pass at slow, typical and fast; run 24 at slow: 0.736 and 0.742 ns (fail) | `scripts/check_skew.tcl`, runs 24, 25u and 25vs |
-| Seal ring, fill, DRC, LVS | clean | LVS of run 24: 25 of 25 (`--only lvs`); DRC density deck: no window outside its limits on runs 24 and 25u, one Metal3 window under 25% (M3Fil.h) on run 25vs; the front, back, wells and extra decks have not ended on a run of this round (on run17b the front, back and wells decks and five of six extra decks were clean); LVS and DRC of run 25vs were running when this was written | runs 24, 25u and 25vs |
+| Seal ring, fill, DRC, LVS | clean | LVS of runs 24 and 25vs: 25 of 25 (`--only lvs`); DRC density deck: no window outside its limits on runs 24 and 25u, one Metal3 window under 25% (M3Fil.h) on run 25vs; the front, back, wells and extra decks have not ended on a run of this round (on run17b the front, back and wells decks and five of six extra decks were clean); the DRC of run 25vs was running when this was written | runs 24, 25u and 25vs |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -109,9 +112,11 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   the BIST compare into `u_mbist.fail` (-0.4415 ns; the BIST clock gate's branch arrives 1.65
   ns before the bank registers' leaves) and lane 1's 32-bit position accumulator (-0.38 ns,
   mapped as a ripple carry) came first. An ECO round with sign-off's parasitics took run 25u
-  from -0.441 to -0.076 ns in its own timing (unrouted); the round on run 25vs was running.
+  from -0.441 to -0.076 ns in its own timing (unrouted); on run 25vs it left the SRAM read
+  paths at -0.6645 ns, which sizing does not reach.
 - Hold in shift and capture at the sample port: -0.1336 ns at fast on 36 and 38 endpoints
-  (run 25vs); the ECO's test-mode steps take them.
+  (run 25vs); the ECO round met them, with an antenna, a capacitance and a slew miss on its
+  own new cells (`run25vs_eco`).
 - Electrical: 39 slew misses at SRAM inputs and 1 capacitance miss (run 25vs), from `buf_1`
   drivers that the global route's repair inserts after the swap of `flow/sram_drivers.tcl`;
   the ECO's `repair_design` with sign-off's parasitics repaired 41 of run 25u's.
@@ -121,7 +126,7 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - DRC: run 25vs's density deck finds one 800 um window with Metal3 under 25% (M3Fil.h, the
   centre of the spine, (1200, 1200) to (2000, 2000) um); it was clean on runs 24 and 25u. The
   front, back, wells and extra decks have not ended on a run of this round (the extra decks
-  take hours). LVS of run 25vs was running.
+  take hours). LVS of run 25vs passes 25 of 25.
 - Mutant survivors, listed as weaknesses of the bench: lane 1's rewind path (three mutants),
   which no legal stimulus reaches; two that change no port value while every lane access is
   granted; raw1's state without reset; and a lost carry in the MRC's `prod6` compressor that
