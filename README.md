@@ -61,8 +61,9 @@ them `grid`, `ir`, `power` (137.57 mW), `routing`, `antenna`, `gatesim` 22 of 22
 `crossings` and `sdc`; `rtl` fails only on its pending row (every item passes: 2,840 of 2,840
 macro inputs, 8,868 of 9,088 registers' next states proved, 0 differences in 64 random runs;
 the row is removed from HEAD), and `slack`, `clocks` and `electrical` stay open. Setup misses
-by 0.6687 ns on 15 endpoints (TNS -2.854 ns), all but one of them SRAM reads into the banks'
-`rdata` registers, whose SRAM clock pin arrives 1.04 ns after the register's; func hold is
+by 0.6687 ns on 15 endpoints (TNS -2.854 ns), led by SRAM reads into the banks' `rdata`
+registers (-0.6687 to -0.1851 ns; spec2's SRAM clock pin arrives 1.04 ns after its register's),
+then lane 1's Farrow product (-0.1744 ns); func hold is
 met; shift and capture hold miss by 0.134 ns at fast on 36 and 38 endpoints (the reported
 worst paths start at `smp_data` and `ring_update`, none at a scan input, where run 25u missed
 by 0.702 ns); capture removal is met. Utilization is **52.93%** (pass; run
@@ -73,8 +74,10 @@ antenna rule (ratio 203.8 against 200), a capacitance and a slew limit on its ow
 21 checks pass there, so `run25vs` stays the hand-off.
 
 CI trials in fresh clones with an empty HOME passed on commit 9d60732 (49 minutes, beside two
-flow runs) and on commit 3ad7be2, the new outline (50 minutes; bench 16 of 16, coverage and mutants pass on HEAD's RTL in both); the other commits of this round change the flow after placement, the records
-and the documents, which `make test` does not run.
+flow runs) and on commit 3ad7be2, the new outline (50 minutes; bench 16 of 16, coverage and
+mutants pass on HEAD's RTL in both). The later commits change the flow after placement, which
+`make test` does not run, the pending rows (`signoff run --only lock,design` passes on HEAD),
+the records and the documents.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
