@@ -243,8 +243,8 @@ DRC density deck                       1 window: M3Fil.h, Metal3 under 25% in th
 DRC front, wells decks                 clean
 DRC back deck                          710 items besides the recommended Pad.fR: M3Fil.a2 340
                                        (fill cut at x = 1600 um), M2Fil.a2 321 (fill at x 2797 to
-                                       2803 um), TV1.a 24, TV1.b 20, M5.b 5 (x 2799 to 2801 um, by
-                                       the east core edge); run17b: Pad.fR alone
+                                       2803 um), TV1.a 24, TV1.b 20, M5.b 5 (x 2799 to 2801 um, at
+                                       the east SRAM macros' east edge, x 2796.2 um); run17b: Pad.fR alone
 =====================================  ===========================================================
 
 Own checks (``make scan-flush xcheck bist-netlist`` and ``make -k check-layout`` on

@@ -104,7 +104,7 @@ Figures name the run that made them.
 | Instances as placed | about 33,000 | 118,178 placed cells with the 10 macros (run 25vs, sign-off's count); 114,988 without fill and pad ring (run 24) | runs 24 and 25vs |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u and 25vs; run 25vs: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run25vs`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | runs 25u and 25vs: pass at slow, typical and fast; run 24 at slow: 0.736 and 0.742 ns (fail) | `scripts/check_skew.tcl`, runs 24, 25u and 25vs |
-| Seal ring, fill, DRC, LVS | clean | LVS of runs 24 and 25vs: 25 of 25 (`--only lvs`); DRC of run 25vs: front and wells clean, back 710 items (fill slivers at x 1600 and 2800 um, TopVia1 and Metal5 by the east core edge), density one Metal3 window under 25%; runs 24 and 25u: density clean; extra decks not ended (on run17b the front, back and wells decks and five of six extra decks were clean); the DRC of run 25vs was running when this was written | runs 24, 25u and 25vs |
+| Seal ring, fill, DRC, LVS | clean | LVS of runs 24 and 25vs: 25 of 25 (`--only lvs`); DRC of run 25vs: front and wells clean, back 710 items (fill slivers at x 1600 and 2800 um, TopVia1 and Metal5 at the east SRAM macros' edge), density one Metal3 window under 25%; runs 24 and 25u: density clean; extra decks not ended (on run17b the front, back and wells decks and five of six extra decks were clean); the DRC of run 25vs was running when this was written | runs 24, 25u and 25vs |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -128,7 +128,7 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   non-leaf net of a lane's gated clock tree (run 25vs).
 - DRC of run 25vs: the front and wells decks are clean; the back deck finds 710 items besides
   the recommended `Pad.fR` ones: fill boxes cut at x = 1600 um (M3Fil.a2, 340) and by x = 2800
-  um (M2Fil.a2, 321), and TopVia1 and Metal5 shapes at x 2799 to 2801 um by the east core edge
+  um (M2Fil.a2, 321), and TopVia1 and Metal5 shapes at x 2799 to 2801 um by the east SRAM macros' east edge
   (TV1.a 24, TV1.b 20, M5.b 5), all new with the 3,194 um die (run17b's back deck had `Pad.fR`
   alone); the density deck finds one 800 um window with Metal3 under 25% (M3Fil.h, (1200,
   1200) to (2000, 2000) um), clean on runs 24 and 25u; the extra decks take hours and had not
