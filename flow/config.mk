@@ -134,6 +134,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Nets across the macro stacks are split at a gap beside them
 # (flow/detour.tcl), which left 15 overflowed edges at the stacks' corners in a

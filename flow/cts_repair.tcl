@@ -3,13 +3,24 @@
 # ----------------------------------------------------------------------
 # Port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the SDC is read again before any repair.
-# The SRAM clock pins join the register tree's leaves first
-# (flow/sram_clock.tcl).
-orx_attach_sram_clocks
+# The SRAM clock pins then join nets of the register tree chosen by their
+# arrival (flow/sram_clock.tcl).
 set ::clock_tree_built 1
 source $::env(ORX_SDC)
 set_propagated_clock [all_clocks]
+# Registers far from a buffer between the tree's levels go to a leaf
+# (flow/clock_sinks.tcl), before the SRAMs take their nets by arrival
+source $::env(ORX_ROOT)/flow/clock_sinks.tcl
+orx_rehome_far_sinks
 estimate_parasitics -placement
+orx_attach_sram_clocks
+estimate_parasitics -placement
+# Falling-edge registers' clock inverters nearer the register mean
+# (flow/clock_inverters.tcl)
+source $::env(ORX_ROOT)/flow/clock_inverters.tcl
+if {[orx_rehang_clock_inverters]} {
+  estimate_parasitics -placement
+}
 
 source $::env(ORX_ROOT)/flow/reset_tree.tcl
 source $::env(ORX_ROOT)/flow/detour.tcl

@@ -59,7 +59,12 @@ METAL_SMALL = [(1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
 # 22.4% (Metal2) and 24.8% (Metal3); this fill gave 23.7% and 25.8% on the
 # same layout (estimate from 200 um tiles).
 METAL_DENSE = [(2.0, 5.0, 0.42), (5.0, 2.0, 0.42)]
-METAL_TIGHT = [(1.0, 2.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)]
+# Bars of 1 x 5 um go first among the tight boxes: in the channels between
+# wires they cover what a row of 1 x 2 um boxes leaves in its gaps (run
+# 25vs's density deck found one 800 um Metal3 window over the central logic
+# at 24.998% against 25%, where this script estimated 25.09%).
+METAL_TIGHT = [(1.0, 5.0, 0.42), (5.0, 1.0, 0.42),
+               (1.0, 2.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)]
 TOP_METAL   = [(10.0, 5.0, 3.0), (5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 
 # In open areas the dense boxes alone reach about 76%, and an empty die came
@@ -483,17 +488,84 @@ if len(results) != len(tiles):
 
 before = {entry[0]: [[0] * columns for _ in range(rows)] for entry in DENSITY}
 added = {entry[0]: [[0] * columns for _ in range(rows)] for entry in DENSITY}
-counts = {}
+results.sort(key=lambda result: (result[0], result[1]))
 for row, column, tile_before, tile_added, placements in results:
     for name in tile_before:
         before[name][row][column] = tile_before[name]
         added[name][row][column] = tile_added[name]
+
+# ----------------------------------------------------------------------
+# Seams between tiles
+# ----------------------------------------------------------------------
+# Neighbouring tiles agree on the boxes along their common edge only when
+# both fill with the same passes. A tile filled with the open passes
+# (OPEN_TILE_LIMIT) beside one filled densely places other boxes there, and
+# the two sets overlap or come closer than the filler space: run 25vs's back
+# deck found boxes of two tiles merged into polygons wider than 5 um along
+# the seams at x = 1600 um (M3Fil.a2, 340) and x = 2800 um (M2Fil.a2, 321).
+# A box that comes closer than its layer's filler space to a box of a tile
+# that precedes it (west, south-west, south or south-east) is dropped.
+NAME_OF = {number: name for name, number, _, _, _, _ in DENSITY}
+SPACE_OF = {}
+for name, number, drawn_space, trans_space, passes, open_passes in metal_fills:
+    SPACE_OF[number] = min(space for _, _, space in passes + (open_passes or []))
+kept = {}
+for row, column, _, _, placements in results:
+    boxes = {}
     for cell_index, x, y in placements:
-        for index, number, box in patterns[cell_index]:
+        shapes = patterns[cell_index]
+        if len(shapes) == 1 and shapes[0][1] in SPACE_OF:
+            _, number, box = shapes[0]
+            boxes.setdefault(number, []).append(box.moved(x, y))
+    kept[(row, column)] = (placements, boxes)
+
+dropped = {}
+for row, column, _, _, _ in results:
+    placements, boxes = kept[(row, column)]
+    earlier = [(row, column - 1), (row - 1, column - 1), (row - 1, column), (row - 1, column + 1)]
+    earlier = [tile for tile in earlier if tile in kept]
+    for number, own in boxes.items():
+        reach = pya.Region()
+        for tile in earlier:
+            for box in kept[tile][1].get(number, []):
+                reach.insert(box)
+        if reach.is_empty():
+            continue
+        grown = pya.Region()
+        grown.merged_semantics = False
+        clearance = um(SPACE_OF[number]) - 1
+        for box in own:
+            grown.insert(box.enlarged(clearance, clearance))
+        close = set()
+        for polygon in grown.interacting(reach).each():
+            corner = polygon.bbox().enlarged(-clearance, -clearance)
+            close.add((corner.left, corner.bottom, corner.right, corner.top))
+        if not close:
+            continue
+        keep = [box for box in own if (box.left, box.bottom, box.right, box.top) not in close]
+        area = sum(box.area() for box in own) - sum(box.area() for box in keep)
+        added[NAME_OF[number]][row][column] -= area
+        dropped[number] = dropped.get(number, 0) + len(own) - len(keep)
+        boxes[number] = keep
+
+counts = {}
+for row, column, _, _, _ in results:
+    placements, boxes = kept[(row, column)]
+    for cell_index, x, y in placements:
+        shapes = patterns[cell_index]
+        if len(shapes) == 1 and shapes[0][1] in SPACE_OF:
+            continue
+        for index, number, box in shapes:
             top.shapes(index).insert(box.moved(x, y))
             counts[number] = counts.get(number, 0) + 1
+    for number, own in boxes.items():
+        index = layout.layer(number, FILL_DATATYPE)
+        for box in own:
+            top.shapes(index).insert(box)
+        counts[number] = counts.get(number, 0) + len(own)
 for number in sorted(counts):
-    log("%d fill boxes on %d/%d" % (counts[number], number, FILL_DATATYPE))
+    log("%d fill boxes on %d/%d, %d dropped at tile seams"
+        % (counts[number], number, FILL_DATATYPE, dropped.get(number, 0)))
 
 # ----------------------------------------------------------------------
 # Density report

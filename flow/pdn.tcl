@@ -20,8 +20,52 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The TopMetal1 straps' offset keeps every strap clear of the SRAM macros'
+# west and east edges (orx_tm1_offset): in run 25v a VSS strap straddled the
+# east macros' east edge at x = 2,796.2 um, where the macro grid's Metal5 strap
+# ran out to the strap and met the stacked vias of the rows' Metal1 rails
+# beside the macro (M5.b, TV1.a and TV1.b in the DRC back deck).
+proc orx_tm1_offset {width pitch spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+  if {![llength $edges]} {
+    utl::error ORX 930 "pdn: no macro placed before the grid"
+  }
+  # VSS and VDD straps alternate every half pitch; the offset is the first
+  # strap's centre from the core's west edge, scanned in 0.1 um steps
+  set half [expr {$pitch / 2.0}]
+  set best_offset {}
+  set best_clearance -1
+  for {set step 0} {$step < int($half * 10)} {incr step} {
+    set offset [expr {$width / 2.0 + 0.5 + $step / 10.0}]
+    set clearance 1e9
+    foreach edge $edges {
+      set phase [expr {fmod($edge - $x0 - $offset + 1000 * $half, $half)}]
+      set distance [expr {min($phase, $half - $phase) - $width / 2.0}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+    if {$clearance > $best_clearance} {
+      set best_clearance $clearance
+      set best_offset $offset
+    }
+  }
+  if {$best_clearance < 2.0} {
+    utl::error ORX 931 [format "pdn: no TopMetal1 offset keeps the straps 2 um off the macro edges (best %.2f um)" $best_clearance]
+  }
+  utl::report [format "TopMetal1 strap offset %.1f um: %.2f um clear of %d macro edges" \
+    $best_offset $best_clearance [llength $edges]]
+  return $best_offset
+}
+set tm1_offset [orx_tm1_offset 10.0 75.6 27.8]
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -spacing 27.8 \
-  -offset 20.0 -extend_to_core_ring
+  -offset $tm1_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -spacing 27.8 \
   -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -159,10 +159,11 @@ proc latency {pin_name} {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
   if {$rise eq "" || $fall eq ""} { return [list "" 0] }
+  # The clock object gives its edges in seconds, arrivals come in ns
   if {$fall < $rise} {
-    set edge [$clock time fall]
+    set edge [expr {[$clock time fall] * 1e9}]
   } else {
-    set edge [$clock time rise]
+    set edge [expr {[$clock time rise] * 1e9}]
   }
   return [list [get_name $clock] [expr {$rise - $edge}]]
 }
