@@ -57,6 +57,13 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   }
   repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
 
+  # The new nets have no extracted parasitics, so the repairs saw them without
+  # wires: the round on run25vs left an ECO buffer at 430.8 fF against 300 fF
+  # and a 2.864 ns slew behind it. Slew and load are repaired on the placement
+  # estimate, with 20% to spare.
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+
   # Only new and changed cells move in legalization
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
@@ -120,7 +127,8 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   utl::report "ECO route: $open nets"
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1
-  if {[repair_antennas -iterations 3]} {
+  # 10% to spare: the round on run25vs left one net at 203.8 against 200
+  if {[repair_antennas -iterations 3 -ratio_margin 10]} {
     detailed_route -droute_end_iter 64 -verbose 1
   }
   check_antennas

@@ -1,18 +1,24 @@
 # ----------------------------------------------------------------------
-# post_grt.tcl  SRAM input drivers after the global route's repairs
+# post_grt.tcl  Electrical repair with margin after the global route
 # ----------------------------------------------------------------------
-# The repairs after the global route buffer long wires again, and run 25vs's
-# sign-off found 39 slew misses at SRAM inputs at the slow corner (worst
-# u_spec3's A_BIST_DIN[55] at 0.916 ns against the macro's 0.595 ns), each
-# behind an sg13g2_buf_1 that those repairs had put in after the swap of
-# flow/sram_drivers.tcl. The swap is made again here, and the moved cells are
-# legalized and their nets routed again.
+# Run 25vs's sign-off found, at the slow corner, 39 slew misses at SRAM
+# inputs (worst u_spec3's A_BIST_DIN[55] at 0.916 ns against the macro's
+# 0.595 ns), each behind an sg13g2_buf_1 that the repairs after the global
+# route had put in after the swap of flow/sram_drivers.tcl, and one SRAM
+# output over its load (u_spec1's A_DOUT[12], 65.88 fF against 64 fF), which
+# the flow's estimate had under its 10% margin. Slew and load are repaired
+# once more with 20% to spare on the global route's parasitics, the SRAM
+# input drivers are swapped again, and the moved cells are legalized and
+# their nets routed again.
 source $::env(ORX_ROOT)/flow/sram_drivers.tcl
-if {[orx_size_sram_drivers]} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram_drivers.rpt
-  estimate_parasitics -global_routing
-  check_placement -verbose
-}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+orx_size_sram_drivers
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
