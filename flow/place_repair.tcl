@@ -4,6 +4,10 @@
 # Slew repair leaves each reset as a buffer chain whose recovery check fails by
 # about a nanosecond (run 12), so the balanced trees are built here as well as
 # after the clock tree.
+# The SRAMs' read registers go next to the macros' output pins first
+# (flow/sram_outputs.tcl).
+source $::env(ORX_ROOT)/flow/sram_outputs.tcl
+orx_place_sram_outputs
 source $::env(ORX_ROOT)/flow/reset_tree.tcl
 estimate_parasitics -placement
 
