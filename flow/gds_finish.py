@@ -303,11 +303,26 @@ device_cell = pattern([
 ])
 device_space = DEVICE_PITCH - GATPOLY_SIZE
 
+# Boxes 1 um across stand on a grid of 1.42 um from the die's corner, so a
+# channel between two wires takes one only where a grid line falls inside
+# it: in run 26's central logic Metal3 carried 18 to 23% drawn and the fill
+# added 4 to 6%, and the lowest 800 um window came to 24.83%. Those boxes are
+# tried again on the grid moved by a quarter, a half and three quarters of
+# its pitch across their narrow side, on the 5 nm grid.
+PHASES = 4
+
+
 def metal_passes(number, boxes):
     passes = []
     for width, height, space in boxes:
         box = pya.Box(0, 0, um(width), um(height))
-        passes.append((pattern([(number, box)]), box, space))
+        cell = pattern([(number, box)])
+        passes.append((cell, box, space, (0, 0)))
+        if min(width, height) <= 1.0:
+            for phase in range(1, PHASES):
+                dx = 0 if width > height else um(0.005 * round((width + space) * phase / PHASES / 0.005))
+                dy = 0 if height > width else um(0.005 * round((height + space) * phase / PHASES / 0.005))
+                passes.append((cell, box, space, (dx, dy)))
     return passes
 
 
@@ -320,10 +335,10 @@ for name, number, drawn_space, trans_space, boxes in METALS:
 def fill_margin(passes):
     # How far a missing box at a tile's outer edge can move the boxes of
     # later passes, one box and spacing for each pass
-    return um(1.0) + sum(max(box.width(), box.height()) + um(space) for _, box, space in passes)
+    return um(1.0) + sum(max(box.width(), box.height()) + um(space) for _, box, space, _ in passes)
 
 
-def fill(placements, owner, region, cell, box, space, spacing):
+def fill(placements, owner, region, cell, box, space, spacing, shift=(0, 0)):
     # One origin for every pass keeps the boxes on the 5 nm grid. Polygons
     # that take no box at all are returned apart from the remaining parts.
     remaining = pya.Region()
@@ -332,7 +347,7 @@ def fill(placements, owner, region, cell, box, space, spacing):
     scratch.fill_region(region, cell.cell_index(), box,
                         pya.Vector(box.width() + um(space), 0),
                         pya.Vector(0, box.height() + um(space)),
-                        pya.Point(die.left, die.bottom),
+                        pya.Point(die.left + shift[0], die.bottom + shift[1]),
                         remaining, pya.Vector(um(spacing), um(spacing)), untouched)
     count = 0
     for instance in scratch.each_inst():
@@ -390,7 +405,7 @@ rows = (die.height() + step - 1) // step
 trans_indexes = layer_indexes(TRANS_LAYER)
 no_metal_indexes = layer_indexes(*NO_METAL_FILL)
 no_device_indexes = layer_indexes(ACTIV_LAYER, (NO_FILL_DATATYPE,)) + layer_indexes(GATPOLY_LAYER, (NO_FILL_DATATYPE,))
-device_overlap = fill_margin([(device_cell, device_box, device_space)])
+device_overlap = fill_margin([(device_cell, device_box, device_space, (0, 0))])
 overlap = max([device_overlap] + [fill_margin(entry[4]) for entry in metal_fills])
 obstacle_reach = um(10.0)
 
@@ -439,11 +454,11 @@ def fill_metal(tile, blocks, trans, query, number, drawn_space, trans_space, pas
     drawn = recursive(layer_indexes(number), nearby, block_cells)
     free = area - drawn.merged().sized(um(drawn_space)) - blocks.sized(um(max(drawn_space, BLOCK_MARGIN)))
     free -= trans.sized(um(trans_space)) + recursive(no_metal_indexes, query, block_cells)
-    spacing = min(space for _, _, space in passes)
-    for cell, box, space in passes:
+    spacing = min(space for _, _, space, _ in passes)
+    for cell, box, space, shift in passes:
         if free.is_empty():
             break
-        free, filled = fill(placements, tile, free, cell, box, space, spacing)
+        free, filled = fill(placements, tile, free, cell, box, space, spacing, shift)
         total += filled
     return placements, total
 
@@ -508,7 +523,7 @@ for row, column, tile_before, tile_added, placements in results:
 NAME_OF = {number: name for name, number, _, _, _, _ in DENSITY}
 SPACE_OF = {}
 for name, number, drawn_space, trans_space, passes, open_passes in metal_fills:
-    SPACE_OF[number] = min(space for _, _, space in passes + (open_passes or []))
+    SPACE_OF[number] = min(space for _, _, space, _ in passes + (open_passes or []))
 kept = {}
 for row, column, _, _, placements in results:
     boxes = {}
