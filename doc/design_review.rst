@@ -295,3 +295,36 @@ flow runs with the specification.
        step joins them before marking them (commit f127be6); runs 25u and 25v are mended by
        ``supply-mend`` into ``run25us`` and ``run25vs``.
      - ``--only grid,ir`` on run25us (``runs/25_outline.rst``).
+   * - TopMetal1 straps across SRAM macro edges
+     - With the 3,194 um die a VSS TopMetal1 strap straddled the east macros' east edge: the
+       macro grid's Metal5 strap ran out to it and met the stacked vias of the rows' Metal1
+       rails beside the macro (run 25vs's back deck: TV1.a 24, TV1.b 20, M5.b 5). The strap
+       offset is now chosen from the placed macros so that every strap stands clear of their
+       west and east edges (``flow/pdn.tcl``; run 26: 3.88 um).
+     - Odb probe of run 26's floorplan (no TopVia1 array narrower than 9 um; run25vs: 128);
+       DRC back deck of run 26 (``runs/26_clock_taps.rst``).
+   * - Fill at the tile seams and in the central logic
+     - Fill tiles that use different passes placed different boxes along their common edge
+       (run 25vs: M3Fil.a2 340, M2Fil.a2 321), and 1 um boxes on one fixed grid missed most
+       channels between Metal3 wires (lowest Metal3 window 24.998% in run 25vs, 24.83% by the
+       estimate in run 26). Boxes too close to an earlier tile's are dropped, and the 1 um boxes
+       are tried on the grid moved by quarters of its pitch (``flow/gds_finish.py``).
+     - Fill probe on run25vs's and run 26's GDS (no merged or too close fill box); the
+       estimate on run 26's GDS (Metal3 window low 27.13%); DRC density deck of run 26.
+   * - SRAM clock pins, far clock sinks and falling-edge clock inverters
+     - Hung on the nearest leaf, an SRAM clock pin arrived up to 1.04 ns after the registers
+       that take its reads (run 25vs, -0.669 ns); registers on nets between the tree's levels
+       lay up to 937 um from their buffer (clock slew 299.9 ps); the inverters of
+       falling-edge registers added their delay to a leaf's (port-register skew 0.777 ns).
+       The SRAMs take the tree net nearest a target arrival, far registers move to a leaf,
+       and late inverters to an earlier net (``flow/sram_clock.tcl``,
+       ``flow/clock_sinks.tcl``, ``flow/clock_inverters.tcl``).
+     - Run 26's sign-off (``runs/26_clock_taps.rst``): ``clocks`` still open (port skew 0.507
+       ns, lane 0's ``done`` at 494.9 ps, not moved).
+   * - SRAM read registers far from the macros
+     - An SRAM read leaves about 1.06 ns of the period for the wire from ``A_DOUT`` to the
+       ``rdata`` register, which global placement put by its readers (run 25vs: four buffers
+       and a detour, -0.669 ns). The registers go next to the pins before the setup repair
+       after placement (``flow/sram_outputs.tcl``).
+     - Probe on run 26's tree (every read +0.330 ns or better); run 27
+       (``runs/26_clock_taps.rst``).

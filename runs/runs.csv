@@ -28,3 +28,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 25u_outline_2466,6_final,-0.441,-6.594,-0.749,0,0,3273729
 25vs_outline_2480,6_final,-0.669,-2.854,-0.134,0,0,3260110
 25vs_eco_round,6_final,-0.664,-4.288,,,0,
+26_clock_taps,6_final,-0.644,-13.59,-0.334,8,0,3277548
+26_eco_round,6_final,-0.322,-4.247,,,0,
