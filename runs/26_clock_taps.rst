@@ -175,3 +175,34 @@ threads), then ``make gds`` with the fill of commit ca25fc8 (Metal3 window low 2
   against 0.5952 at slow), behind buffers of the estimate-based repair, which the SRAM driver
   swap of ``flow/sram_drivers.tcl`` does not follow in the ECO. 22 checks pass (run 26: 23), so run 26
   stays the hand-off.
+
+Run 27: SRAM read registers at their pins
+-----------------------------------------
+
+Commit 23e1ee8's flow (``flow/sram_outputs.tcl`` in ``flow/place_repair.tcl``) at 8 threads,
+started from run 26's global placement (its ``3_3_place_gp.odb`` and the stages before it,
+copied with their times, so that make took them as done); the route waited for run 26's to
+end, and ``make gds`` used commit ca25fc8's fill.
+
+* Placement: 640 registers and 338 buffers moved next to the ``A_DOUT`` pins; -0.311 ns after
+  the placement repair (run 26: -0.376 ns).
+* Tree: 74 far registers, 55 moved; 150 clock inverters, 120 moved; -0.141 ns, TNS -0.579 ns
+  (run 26: -0.209 ns, -2.167 ns).
+* Global route: 0 overflowed edges. Setup repair from -1.063 ns on 407 endpoints to -0.464 ns
+  on 68 (run 26: -1.681 ns on 744 to -0.785 ns on 136); hold -0.088 ns after its repair;
+  ``flow/post_grt.tcl``: 244 slew and 1 capacitance violations at 20%, 274 SRAM drivers
+  swapped; -0.492 ns and -0.213 ns of hold after it.
+* Detailed route: 0 violations; 4 antenna nets repaired with 4 diodes, 0 left. ``gds_finish``:
+  lowest Metal3 window 27.23% by the estimate.
+
+Sign-off of run 27 (``build/signoff/run27``, every check but ``drc``, ``lvs`` and ``mutants``):
+SIGNOFF PARTIAL with **23 checks passing** and none failed. Setup -0.371 ns on 28 of 20,308
+endpoints (TNS -3.361 ns), led by u_chest's ``init_busy`` to est1's ``A_DIN[2]``; no SRAM read
+among the reported paths (run 26: -0.644 ns on 86). Func hold met; shift and capture hold
+-0.036 ns at fast on one endpoint (``smp_data[0]`` to the intake's ``g_word[1].word[0]``).
+``electrical``: one SRAM input slew, raw2's ``A_BM[63]`` (0.6443 ns against 0.5952 at slow).
+``clocks``: port-register skew 0.571 ns at lane 1's Farrow ``fetch_offset[2]``, clock slew
+453.7 ps at lane 0's ``done``; the BIST registers' skew in shift and capture is met. ``ir``
+0.575% and 0.449%, ``power`` 137.4 mW. ``make check-layout``: IR, current density, skew and
+utilization (53.18%, cells 28.81%) pass. DRC, LVS, scan flush, reset check and BIST have not
+run on run 27, so run 26 stays the hand-off.

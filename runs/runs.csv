@@ -30,3 +30,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 25vs_eco_round,6_final,-0.664,-4.288,,,0,
 26_clock_taps,6_final,-0.644,-13.59,-0.334,8,0,3277548
 26_eco_round,6_final,-0.322,-4.247,,,0,
+27_sram_outputs,6_final,-0.371,-3.361,-0.036,0,0,3275284

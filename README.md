@@ -31,8 +31,9 @@ falling-edge registers' clock inverters moved nearer the register mean
 (`flow/clock_inverters.tcl`), and slew and load repaired again with 20% to spare after the
 global route, with the SRAM input drivers swapped again (`flow/post_grt.tcl`). It routed with 0
 violations and 0 antenna violations. `signoff run` with every check but `drc`, `lvs` and
-`mutants` (`build/signoff/run26`, `--record`) gives SIGNOFF FAIL with **23 checks passing**: all
-of `electrical` passes now (run 25vs: 39 SRAM-input slews, 1 SRAM output load), and `rtl`,
+`mutants` (`build/signoff/run26`, `--record`) gives SIGNOFF FAIL with **23 checks passing**: every
+item of `electrical` passes now (run 25vs: 39 SRAM-input slews, 1 SRAM output load; the check
+failed only on its pending row, removed from HEAD), and `rtl`,
 `antenna`, `routing`, `grid`, `ir`, `power` (137.4 mW) and `gatesim` 22 of 22 pass. Setup misses
 by 0.644 ns on 86 endpoints (lane 0's FFT count to spec0's `A_ADDR[0]`; the SRAM reads are no
 longer the worst); hold misses on one scan path in every mode (u_spec2's `rdata[9]` to
@@ -54,9 +55,24 @@ to `rdata[2]`), but its slew and load repair on the placement estimate put drive
 SRAM `A_BM` pins (0.6336 ns against 0.5952) and left one antenna net (ratio 253.2 against 200):
 22 checks pass there (run 26: 23), so `run26` stays the hand-off.
 
-RUN27PARA
+Run 27 (commit 23e1ee8's flow, variant `run27`, from run 26's global placement) moves the 640
+SRAM read registers next to their macros' `A_DOUT` pins before the setup repair after placement
+(`flow/sram_outputs.tcl`). It routed with 0 overflowed edges, 0 violations and 0 antenna
+violations, and `signoff run` with every check but `drc`, `lvs` and `mutants`
+(`build/signoff/run27`) gives SIGNOFF PARTIAL with 23 checks passing and none failed: setup
+-0.371 ns on 28 endpoints (TNS -3.361 ns; u_chest's `init_busy` to est1's `A_DIN[2]`; no SRAM
+read among the reported paths), func hold met, shift and capture hold -0.036 ns at fast on one
+endpoint (`smp_data[0]`), the BIST registers' test-mode skew met; open are one SRAM input slew
+(raw2's `A_BM[63]`, 0.6443 ns against 0.5952 at slow), a port-register skew of 0.571 ns (lane 1's
+Farrow `fetch_offset[2]`) and the clock slew at lane 0's `done` (453.7 ps). Its IR, current-density, skew
+and utilization checks pass (53.18%); its DRC, LVS, scan flush, reset check and BIST have not
+run, so `run26` stays the hand-off; run 27 is the base for the next ECO round.
 
-CIPARA
+CI trials in fresh clones with an empty HOME passed on commit 615b79b (48 minutes, beside run
+26's global route) and on commit ca25fc8, the last change to the code that `make test` runs
+(52 minutes, beside run 27's detailed route and two sign-off runs; bench 16 of 16, coverage and
+mutants pass, the placed database's early sign-off and the floorplan check pass with
+`flow/sram_outputs.tcl` in the placement). The later commits change the records and documents.
 Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
@@ -71,7 +87,7 @@ Figures name the run that made them.
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 27: -0.311 ns after the placement repair; run 26: -0.376; run 25v: -0.271; run 24: -0.504 (flow estimates) | runs 24, 25v, 26 and 27 flow logs |
 | Global routing | no overflow | run 27: 0 overflowed edges; run 26: 8 (Metal3 7, Metal5 1, all at est1's inner corner by the spine; detailed routing cleared them); runs 25u and 25v: 0 | runs 25v, 26 and 27 |
 | Detailed routing, antennas | no violation | 0 violations, 0 antenna violations (runs 24, 25u, 25v, 26 and 27); `routing` and `antenna` pass on runs 25vs and 26; the ECO round on run 26 left one antenna net (253.2 against 200) | runs 25vs, 26 and 26_eco sign-off |
-| Setup, slow corner, sign-off parasitics | no negative slack | run 26: -0.644 ns on 86 endpoints (TNS -13.59 ns; lane 0's FFT count to spec0's `A_ADDR[0]`); the ECO round on run 26: -0.322 ns on 45 (TNS -4.247 ns; raw1's `A_DOUT[2]` to `rdata[2]`); RUN27SETUP; run 25vs: -0.6687 ns on 15 (SRAM reads); run 24: -1.8135 ns on 119 | runs 24, 25vs, 26, 26_eco and 27 sign-off |
+| Setup, slow corner, sign-off parasitics | no negative slack | run 26: -0.644 ns on 86 endpoints (TNS -13.59 ns; lane 0's FFT count to spec0's `A_ADDR[0]`); the ECO round on run 26: -0.322 ns on 45 (TNS -4.247 ns; raw1's `A_DOUT[2]` to `rdata[2]`); run 27: -0.371 ns on 28 (TNS -3.361 ns; u_chest's `init_busy` to est1's `A_DIN[2]`); run 25vs: -0.6687 ns on 15 (SRAM reads); run 24: -1.8135 ns on 119 | runs 24, 25vs, 26, 26_eco and 27 sign-off |
 | Hold, every mode, slow and fast | no negative slack | run 26: one scan path in every mode, u_spec2's `rdata[9]` to `rdata[13]/SCD` (-0.334 ns at fast), at most 4 endpoints; the sample port's shift and capture hold is met; the ECO round on run 26 met hold in every mode and corner; run 25vs: shift and capture -0.1336 ns at fast on 36 and 38 endpoints (`smp_data`); run 24: -0.209 ns on 27 | runs 24, 25vs, 26 and 26_eco sign-off |
 | Recovery and removal, capture mode | no negative slack | met in runs 25u, 25vs and 26; run 24: removal -1.0287 ns on 2 endpoints, the core synchronizer's own registers | runs 24, 25u, 25vs and 26 sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass on run 26 (every item; `flow/post_grt.tcl`); the ECO round on run 26 left 2 SRAM `A_BM` slews (0.6336 ns against 0.5952); run 25vs: 39 slew misses at slow, all SRAM inputs, 1 capacitance miss; run 24: 10 | runs 24, 25vs, 26 and 26_eco sign-off |
@@ -92,7 +108,8 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
   `A_ADDR[0]`, then the channel estimator's `product1_cs` to `cfo[95]`). The ECO round took it
   to -0.322 ns on 45, where the SRAM reads lead again: the SRAM's clock-to-output takes 6.84 ns
   at slow and leaves about 1.06 ns for the wire to the `rdata` register, which global placement
-  puts by its readers. Run 27 places those registers at the SRAM pins (`flow/sram_outputs.tcl`).
+  puts by its readers. Run 27 places those registers at the SRAM pins (`flow/sram_outputs.tcl`):
+  -0.371 ns on 28 endpoints, none of them an SRAM read among the reported paths.
 - Hold: one scan path in every mode on run 26, u_spec2's `rdata[9]` to `rdata[13]/SCD`
   (-0.334 ns at fast): the capture register's leaf sits behind a buffer that
   `flow/detour.tcl` put on the clock tree's net round the macro stack, which the placement
