@@ -1,5 +1,5 @@
-Grid straps, fill seams, SRAM clock taps and clock sinks: run 26
-==============================================================
+Grid straps, fill seams, SRAM clock taps and clock sinks: runs 26 and 27
+========================================================================
 
 Run 25vs (``runs/25_outline.rst``) left setup at the SRAM reads, shift and capture hold at the
 sample port, 39 SRAM-input slews and one SRAM output load, two clock items, and 710 new items
