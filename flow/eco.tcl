@@ -52,6 +52,13 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
 
   remove_fillers
   if {$::env(ORX_ECO_SETUP)} {
+    # Clock pins named by sign-off's check 'clocks' (flow/clock_eco.tcl);
+    # their supply pins join in the route step's global_connect
+    source $::env(ORX_ROOT)/flow/clock_eco.tcl
+    orx_clock_eco $::env(ORX_ECO_CLOCK)
+    # SRAM inputs whose slew on sign-off's wires is near the macro's limit
+    source $::env(ORX_ROOT)/flow/sram_drivers.tcl
+    orx_buffer_sram_inputs
     repair_design -verbose
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -verbose
   }
@@ -63,6 +70,11 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   # estimate, with 20% to spare.
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20 -verbose
+  # That repair buffered SRAM inputs with sg13g2_buf_1 (run26_eco: A_BM
+  # slews of two macros over the macro's limit at sign-off); drives 1 and 2
+  # at SRAM inputs become drive 4, as after the global route
+  source $::env(ORX_ROOT)/flow/sram_drivers.tcl
+  orx_size_sram_drivers
 
   # Only new and changed cells move in legalization
   foreach inst [$block getInsts] {
@@ -127,10 +139,20 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   utl::report "ECO route: $open nets"
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1
-  # 10% to spare: the round on run25vs left one net at 203.8 against 200
-  if {[repair_antennas -iterations 3 -ratio_margin 10]} {
+  # 10% to spare: the round on run25vs left one net at 203.8 against 200.
+  # On a detailed route the repair takes one iteration (GRT-0121), and the
+  # route after it can break a rule again (run26_eco: one net at 253 against
+  # 200 after 16 diodes and the second route), so repair and route alternate
+  # until no violation is left, at most three times.
+  set antenna_rounds 0
+  while {[repair_antennas -iterations 1 -ratio_margin 10]} {
+    if {[incr antenna_rounds] > 3} {
+      utl::warn FLW 991 "ECO route: antenna violations left after three repair rounds (check_antennas below lists them)."
+      break
+    }
     detailed_route -droute_end_iter 64 -verbose 1
   }
+  utl::report "ECO route: $antenna_rounds antenna repair rounds"
   check_antennas
   remove_fillers
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
