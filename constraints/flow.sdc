@@ -28,3 +28,10 @@ set_max_transition 1.0 [current_design]
 # SRAM clock pins spread by 0.35 ns at slow, scripts/check_skew.tcl on run 21).
 # The flow's only; sign-off keeps the modes' 0.05 ns.
 set_clock_uncertainty -hold 0.45 [get_pins {*/A_CLK */A_BIST_CLK}]
+# An uncertainty set on a pin replaces the clock's at that pin for both
+# checks, so the setup value of constraints/common.tcl is set there again:
+# with the hold value alone, the flow and the ECO round timed every SRAM
+# input with no setup uncertainty, 0.25 ns better than sign-off (run 27:
+# u_chest init_busy to est1's A_DIN[2] at -0.121 ns in a session on this
+# SDC and sign-off's parasitics, -0.371 ns in sign-off).
+set_clock_uncertainty -setup 0.25 [get_pins {*/A_CLK */A_BIST_CLK}]

@@ -109,6 +109,17 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
 } else {
   source $::env(ORX_ROOT)/flow/port_pins.tcl
   source $::env(FASTROUTE_TCL)
+  # The capacity that flow/fastroute.tcl holds back for the first route is
+  # given to the ECO's few thousand nets: with it held back, the incremental
+  # route sent est1's SRAM inputs round the macro's corner (run27_eco:
+  # A_DIN[33] from 0.107 to 0.397 pF, slews of 1.3 to 1.5 ns at slow). A
+  # probe of this step on run27_eco's repaired database gave net54829's guides
+  # a span of 1,058 um with these adjustments and 317 um with the lower ones,
+  # and all 2,925 nets' spans 547,531 and 535,709 um.
+  set_global_routing_layer_adjustment Metal2 0.1
+  set_global_routing_layer_adjustment Metal3 0.1
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
 
   # Signal nets without wires are made known to the incremental router by
@@ -143,16 +154,21 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   # On a detailed route the repair takes one iteration (GRT-0121), and the
   # route after it can break a rule again (run26_eco: one net at 253 against
   # 200 after 16 diodes and the second route), so repair and route alternate
-  # until no violation is left, at most three times.
+  # while check_antennas counts a violation, three times at most. The
+  # repair's own return value is no count: in run27_eco it stayed true after
+  # the repair found no violation, and one route more was run.
   set antenna_rounds 0
-  while {[repair_antennas -iterations 1 -ratio_margin 10]} {
-    if {[incr antenna_rounds] > 3} {
-      utl::warn FLW 991 "ECO route: antenna violations left after three repair rounds (check_antennas below lists them)."
+  repair_antennas -iterations 1 -ratio_margin 10
+  detailed_route -droute_end_iter 64 -verbose 1
+  while {[check_antennas]} {
+    if {[incr antenna_rounds] >= 3} {
+      utl::warn FLW 991 "ECO route: antenna violations left after three repair rounds."
       break
     }
+    repair_antennas -iterations 1 -ratio_margin 10
     detailed_route -droute_end_iter 64 -verbose 1
   }
-  utl::report "ECO route: $antenna_rounds antenna repair rounds"
+  utl::report "ECO route: [expr {$antenna_rounds + 1}] antenna repair rounds"
   check_antennas
   remove_fillers
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}

@@ -27,6 +27,9 @@ def main():
         if item.get("status") != "fail":
             continue
         name, text = item["name"], item.get("text", "")
+        if name.startswith("pending/"):
+            # A pending row under which nothing fails any more names no pin
+            continue
         if name.startswith("port_skew/"):
             m = re.search(r"\), (\S+) at ([-0-9.]+), mean ([-0-9.]+);", text)
             if not m:
