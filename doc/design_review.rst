@@ -320,7 +320,9 @@ flow runs with the specification.
        and late inverters to an earlier net (``flow/sram_clock.tcl``,
        ``flow/clock_sinks.tcl``, ``flow/clock_inverters.tcl``).
      - Run 26's sign-off (``runs/26_clock_taps.rst``): ``clocks`` still open (port skew 0.507
-       ns, lane 0's ``done`` at 494.9 ps, not moved).
+       ns, lane 0's ``done`` at 494.9 ps, not moved). The ECO stage takes the pins that
+       sign-off still names (``flow/clock_eco.tcl``): ``clocks`` passes every item on
+       run27_eco and run27_eco2 (``runs/27_eco_rounds.rst``).
    * - SRAM read registers far from the macros
      - An SRAM read leaves about 1.06 ns of the period for the wire from ``A_DOUT`` to the
        ``rdata`` register, which global placement put by its readers (run 25vs: four buffers
@@ -328,3 +330,20 @@ flow runs with the specification.
        after placement (``flow/sram_outputs.tcl``).
      - Probe on run 26's tree (every read +0.330 ns or better); run 27
        (``runs/26_clock_taps.rst``).
+   * - Setup uncertainty at the SRAM clock pins in the flow
+     - The flow's SDC put the flow's own hold margin on the SRAM clock pins as a pin
+       uncertainty, which replaces the clock's for setup too: the flow and the ECO timed every
+       path into an SRAM with no setup uncertainty, 0.25 ns better than sign-off, and the SRAM
+       inputs led sign-off's setup misses (run 27: -0.371 ns at est1's ``A_DIN[2]``, -0.121
+       ns on the flow SDC). The setup value is set on those pins too (commit 56951c2); no full
+       layout has run with it yet.
+     - STA probe on run 27's database and sign-off parasitics; ECO rounds run27_eco and
+       run27_eco2 (``runs/27_eco_rounds.rst``).
+   * - ECO reroutes round the SRAM pin edges
+     - With the flow's global-route adjustments the ECO's incremental route sent nets to est1's
+       north-edge pins 600 um round the macro's corner (run27_eco: ``A_DIN[33]`` from 0.107 to
+       0.397 pF, four SRAM-input slews up to 1.525 ns). The ECO route takes lower adjustments
+       (``flow/eco.tcl``), and an SRAM input over 85% of its slew limit on sign-off's
+       parasitics gets a buffer of its own (``flow/sram_drivers.tcl``).
+     - Probe of the route step (guide span 1,058 against 317 um); run27_eco2's sign-off:
+       ``electrical`` passes every item (``runs/27_eco_rounds.rst``).

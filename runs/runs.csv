@@ -31,3 +31,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 26_clock_taps,6_final,-0.644,-13.59,-0.334,8,0,3277548
 26_eco_round,6_final,-0.322,-4.247,,,0,
 27_sram_outputs,6_final,-0.371,-3.361,-0.036,0,0,3275284
+27_eco_round,6_final,-0.242,-1.686,0.033,,0,3277374
+27_eco2_round,6_final,-0.151,-0.736,0.033,,0,3277510
