@@ -110,3 +110,16 @@ cells in the channel estimator. The five reported paths end at ``op_l1`` bits, f
 from ``rdata[32]`` and one from the output port's ``out_data[14]``. The round's own timing
 read +0.051 ns after its repair, where sign-off read -0.151 ns: its new and rerouted nets
 carry no extracted wires in its session.
+
+Third round: run27_eco3 (not kept)
+----------------------------------
+
+The same stage on run27_eco2 with its sign-off parasitics (``ECO_VARIANT=run27_eco3``, 8
+threads), run beside the whole sign-off run of run27_eco2: two est1 inputs buffered (``A_BM[8]``
+0.538 ns, ``A_BM[17]`` 0.508 ns), setup repair from -0.151 to +0.014 ns in its own timing (1
+resized, 12 pin swaps), 2 hold buffers, 361 nets routed again with 0 violations and no antenna
+violation. Sign-off without ``drc``, ``lvs`` and ``mutants`` (``build/signoff/run27_eco3``): 25
+checks pass, but setup reads -0.239 ns on 16 endpoints (TNS -1.572 ns) on the same path, whose
+data arrival grew from 11.484 to 11.578 ns; no net grew by more than 0.025 pF. The round's view
+of its own changes, with no extracted wires on the nets it touches, no longer predicts the
+result at this size of miss, so run27_eco2 stays the hand-off.

@@ -33,3 +33,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 27_sram_outputs,6_final,-0.371,-3.361,-0.036,0,0,3275284
 27_eco_round,6_final,-0.242,-1.686,0.033,,0,3277374
 27_eco2_round,6_final,-0.151,-0.736,0.033,,0,3277510
+27_eco3_round,6_final,-0.239,-1.572,0.033,,0,3277581

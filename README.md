@@ -53,7 +53,10 @@ and no full layout has run with it yet.
 
 The first round (`run27_eco`, `build/signoff/run27_eco`): setup -0.242 ns on 20, hold met,
 `clocks` met, 4 SRAM-input slews and 1 load (the detour above). The second (`run27_eco2`,
-`build/signoff/run27_eco2` and the whole run): the figures above. Run 26 (`build/signoff/run26`),
+`build/signoff/run27_eco2` and the whole run): the figures above. A third round
+(`run27_eco3`, `build/signoff/run27_eco3`, every check but `drc`, `lvs` and `mutants`) read
++0.014 ns in its own timing and -0.239 ns on 16 endpoints at sign-off, on the same path, and is
+not kept. Run 26 (`build/signoff/run26`),
 the earlier hand-off, and run 27 before its rounds are described in `runs/26_clock_taps.rst`.
 
 The database is rebuilt from committed files by the flow of commit 23e1ee8 (`make layout gds
