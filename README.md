@@ -179,7 +179,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | `make unit` | Unit testbenches of the lane, the estimation and combining units, the infrastructure and the core |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching (`flow/Makefile.inc`) |
-| `make -f flow/Makefile.inc eco FLOW_VARIANT=run` | ECO round on a routed variant with the last sign-off run's parasitics, written as the variant `run_eco` (`flow/eco.tcl`) |
+| `make -f flow/Makefile.inc eco FLOW_VARIANT=run ECO_SPEF=build/signoff/NAME/parasitics` | ECO round on a routed variant with a sign-off run's parasitics and the clock pins its report names (`ECO_REPORT`, by default the `report.json` beside the parasitics), written as the variant `run_eco` or `ECO_VARIANT` (`flow/eco.tcl`, `flow/clock_eco.tcl`); `make gds VARIANT=run_eco` then writes its sealed, filled GDS |
 | `make -f flow/Makefile.inc supply-mend FLOW_VARIANT=run` | Joins the supply pins of the cells kept with `dont_touch` on a finished variant from before commit f127be6, written as the variant `runs` (`flow/supply_mend.tcl`) |
 | `make count UNIT=orx_mrc` | Cell count of one unit |
 
