@@ -22,10 +22,12 @@ The design is **not signed off**. The hand-off database is now `run27_eco2`: run
 23e1ee8's flow on HEAD's RTL) after two ECO rounds on its own sign-off parasitics (the ECO
 stage of commits d09b510 and 56951c2, `runs/27_eco_rounds.rst`). A whole `signoff run` on it
 (`build/signoff/run27_eco2_full`, `--record`, every check in every mode and corner on the
-routed, filled and sealed GDS) has every check but `drc` done; of `drc`, two of the kit's extra
-decks were still running when this was written, and its other decks are clean (front, wells,
-density, four extra decks; the back deck holds only the recommended `Pad.fR` markers on the
-kit's pad metal, 1,011 of them).
+routed, filled and sealed GDS) has every check but `drc` done; of `drc`, one of the kit's six
+extra decks (181 rules, single-threaded in KLayout) was still running after 2 h 45 min when this
+was written, and every other deck is clean: front, wells, density, five extra decks (the
+longest of them ended after 2 h 17 min with no marker), and the back deck holds only the kit's
+`Pad.fR` markers between its bond pads and I/O cells, 1,011 of them, which sign-off notes and
+does not count.
 
 - Open: setup misses by 0.151 ns on 12 of 20,308 endpoints at slow (TNS -0.736 ns), spec3's
   `rdata[32]` to u_chest's `op_l1[14]`, an SRAM read carried across the die by six `buf_16`
@@ -95,7 +97,7 @@ commits change the records and documents. Figures name the run that made them.
 | Instances as placed | about 33,000 | 119,298 standard cells and 10 macros without fill (run27_eco2, sign-off's placement figure; run 26: 119,195); 81,168 cells with buffers and ties aside (sign-off's `size`) | runs 26 and 27_eco2 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u, 25vs, 26 and 27_eco2; run27_eco2: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run27_eco2`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run27_eco2: pass at slow, typical and fast (slow: 3.325 to 4.005 ns against a register mean of 3.704 ns); runs 25u, 25vs and 26: pass | `scripts/check_skew.tcl`, runs 25vs, 26 and 27_eco2 |
-| Seal ring, fill, DRC, LVS | clean | LVS 25 of 25 on run27_eco2 (whole run), runs 25vs and 26; DRC of run27_eco2's GDS (whole run, fill of commit ca25fc8): front, wells and density decks and four of the six extra decks clean, back deck only the recommended `Pad.fR` markers (1,011); two extra decks still running when this was written; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
+| Seal ring, fill, DRC, LVS | clean | LVS 25 of 25 on run27_eco2 (whole run), runs 25vs and 26; DRC of run27_eco2's GDS (whole run, fill of commit ca25fc8): front, wells and density decks and five of the six extra decks clean, back deck only the `Pad.fR` markers that sign-off does not count (1,011); one extra deck still running when this was written; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
