@@ -126,9 +126,10 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` holds the figures of run27_eco2's whole sign-off run (`--record`); run 26's,
-run 25vs's, run 24's, run 21's, run 19's and run 17's are in the history of that file (commits
-f23e53f, e6c8520, f6705da, d4fd80e, 08b1ba1 and 7cd15b6).
+`runs/signoff.csv` still holds the figures of run 26's sign-off run (`--record`); the whole run
+of run27_eco2 (`--record`) writes it once its `drc` ends. Run 25vs's, run 24's, run 21's, run
+19's and run 17's are in the history of that file (commits e6c8520, f6705da, d4fd80e, 08b1ba1
+and 7cd15b6).
 
 ## RTL freeze
 
