@@ -128,15 +128,15 @@ Whole sign-off run of run27_eco2
 --------------------------------
 
 ``signoff run signoff/orx_chip.toml -D variant=run27_eco2 --record`` with no ``--only``
-(``build/signoff/run27_eco2_full``, 6 jobs, from 12:19), alone on the machine but for the CI
-trial of commit 56951c2, the own netlist checks and the third ECO round. Every check but
-``drc`` ended: ``slack`` open on its pending row (the figures of ``build/signoff/run27_eco2``),
-all the others pass, among them ``lvs`` 25 of 25, ``mutants`` 2 of 2, ``rtl`` 7 of 7,
-``gatesim`` 22 of 22, ``electrical``, ``clocks``, ``ir``, ``routing`` and ``antenna``. Of
-``drc``: front, wells and density decks with no marker; the back deck only ``Pad.fR`` (1,011
-markers between the kit's bond pads and I/O cells, which sign-off notes and does not count);
-the extra decks 1, 2, 3 and 5 with no marker after 15 to 23 minutes each, deck 4 with no marker after
-2 h 17 min, deck 0 (181 rules) still running after 2 h 45 min when this was written. An earlier
-start of this run on run27_eco was ended by the kernel's out-of-memory handler (its own process
-at 14 GB, beside run27_eco2's sign-off and route), so the whole run is best given the machine
-alone.
+(``build/signoff/run27_eco2_full``, 6 jobs, 12:19 to 15:34), beside the CI trial of commit
+56951c2, the own netlist checks and the third ECO round: **SIGNOFF OPEN with 28 checks
+passing**; ``slack`` is open on its pending row (the figures of ``build/signoff/run27_eco2``) and
+nothing fails. Among the passes: ``drc`` 3 of 3 items (863 KLayout rules of the kit's main,
+extra and density decks, 11,707 s; the back deck's 1,011 ``Pad.fR`` markers between the kit's
+bond pads and I/O cells are noted and not counted; the extra decks 1, 2, 3 and 5 took 15 to 23
+minutes each, deck 4 2 h 17 min and deck 0, with 181 rules, about 3 h, all with no marker), ``lvs`` 25 of
+25, ``mutants`` (26 of 30, 14 of 20 in control), ``rtl`` 7 of 7, ``gatesim`` 22 of 22,
+``electrical``, ``clocks``, ``ir``, ``routing`` and ``antenna``. ``runs/signoff.csv`` holds its
+figures. An earlier start of this run on run27_eco was ended by the kernel's out-of-memory
+handler (its own process at 14 GB, beside run27_eco2's sign-off and route), so the whole run is
+best given the machine alone.

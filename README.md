@@ -22,12 +22,11 @@ The design is **not signed off**. The hand-off database is now `run27_eco2`: run
 23e1ee8's flow on HEAD's RTL) after two ECO rounds on its own sign-off parasitics (the ECO
 stage of commits d09b510 and 56951c2, `runs/27_eco_rounds.rst`). A whole `signoff run` on it
 (`build/signoff/run27_eco2_full`, `--record`, every check in every mode and corner on the
-routed, filled and sealed GDS) has every check but `drc` done; of `drc`, one of the kit's six
-extra decks (181 rules, single-threaded in KLayout) was still running after 2 h 45 min when this
-was written, and every other deck is clean: front, wells, density, five extra decks (the
-longest of them ended after 2 h 17 min with no marker), and the back deck holds only the kit's
-`Pad.fR` markers between its bond pads and I/O cells, 1,011 of them, which sign-off notes and
-does not count.
+routed, filled and sealed GDS) gives **SIGNOFF OPEN with 28 checks passing**: the only open
+check is `slack`, which stands on its pending row; nothing fails. `drc` passes (3 of 3 items,
+863 KLayout rules of the kit's main, extra and density decks, 3 h 15 min; the 1,011 `Pad.fR`
+markers where the kit's bond pads meet their I/O cells are noted and not counted), and so do
+`lvs` (25 of 25) and `mutants` (26 of 30, 14 of 20 in control).
 
 - Open: setup misses by 0.151 ns on 12 of 20,308 endpoints at slow (TNS -0.736 ns), spec3's
   `rdata[32]` to u_chest's `op_l1[14]`, an SRAM read carried across the die by six `buf_16`
@@ -36,7 +35,7 @@ does not count.
   `clocks` (port-register skew, clock slew, tree); `lvs` 25 of 25; `rtl`, `equiv`,
   `crossings`, `gatesim` 22 of 22, `antenna`, `routing`, `grid`, `ir` (VDD 0.576%, VSS 0.449%
   of the 1.6% limit), `power` (137.4 mW), `sdc`, `constrained` and the rest listed in the table
-  below. `mutants` passes (2 of 2 items) on HEAD's RTL.
+  below.
 - Own checks on run27_eco2 (`make check-layout`): IR 0.719% (VDD) and 0.561% (VSS) at 1.25
   times the workload, current density within 70% of the LEF limit, skew at the port registers
   and SRAM clock pins at slow, typical and fast, utilization 53.21% (cells 28.84%, macros
@@ -79,7 +78,7 @@ commits change the records and documents. Figures name the run that made them.
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17, 21, 24, 25u, 25vs, 26 and 27_eco2 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass (97.8% of lines, 96.4% of branches on HEAD's RTL) | runs 25u and 25vs sign-off; CI trials |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (commit c3d390b, and the CI trials of commits d7c379d, c3d390b, 9d60732, 3ad7be2 and 56951c2); `mutants` passes in the whole sign-off run on run27_eco2; 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run` (`build/signoff/run27_eco2_full`, `build/signoff/func_c3d390b`); CI trials |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (the whole sign-off run on run27_eco2, commit c3d390b, and the CI trials of commits d7c379d, c3d390b, 9d60732, 3ad7be2 and 56951c2); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run` (`build/signoff/run27_eco2_full`, `build/signoff/func_c3d390b`); CI trials |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21, 24, 25u, 25vs and 26 sign-off |
 | Final netlist against the RTL (`rtl`) | pass | pass on run27_eco2 and run 26 (22 of 22 outputs, 8,860 of 9,086 registers' next states proved, clocks, edges and resets of 9,038 registers, 2,840 of 2,840 macro inputs, 64 random runs); runs 25u and 25vs: every item passed, the check failed only on its pending row; run 24: 553 registers and 688 macro inputs not proved, before HEAD's RTL wrote each register once | runs 24, 25u, 25vs, 26 and 27_eco2 sign-off |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 27: -0.311 ns after the placement repair; run 26: -0.376; run 25v: -0.271; run 24: -0.504 (flow estimates) | runs 24, 25v, 26 and 27 flow logs |
@@ -97,7 +96,7 @@ commits change the records and documents. Figures name the run that made them.
 | Instances as placed | about 33,000 | 119,298 standard cells and 10 macros without fill (run27_eco2, sign-off's placement figure; run 26: 119,195); 81,168 cells with buffers and ties aside (sign-off's `size`) | runs 26 and 27_eco2 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u, 25vs, 26 and 27_eco2; run27_eco2: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run27_eco2`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run27_eco2: pass at slow, typical and fast (slow: 3.325 to 4.005 ns against a register mean of 3.704 ns); runs 25u, 25vs and 26: pass | `scripts/check_skew.tcl`, runs 25vs, 26 and 27_eco2 |
-| Seal ring, fill, DRC, LVS | clean | LVS 25 of 25 on run27_eco2 (whole run), runs 25vs and 26; DRC of run27_eco2's GDS (whole run, fill of commit ca25fc8): front, wells and density decks and five of the six extra decks clean, back deck only the `Pad.fR` markers that sign-off does not count (1,011); one extra deck still running when this was written; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
+| Seal ring, fill, DRC, LVS | clean | pass on run27_eco2 (whole run): LVS 25 of 25, DRC 3 of 3 items (863 rules of the main, extra and density decks with the fill of commit ca25fc8; 1,011 `Pad.fR` markers between the kit's bond pads and I/O cells noted and not counted); LVS of runs 25vs and 26: 25 of 25; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
 | Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
@@ -126,10 +125,9 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 - The resampling ratio is not refined after the search (second-review case 1), in the reference
   model only (`python3 model/findings.py --refine`).
 
-`runs/signoff.csv` still holds the figures of run 26's sign-off run (`--record`); the whole run
-of run27_eco2 (`--record`) writes it once its `drc` ends. Run 25vs's, run 24's, run 21's, run
-19's and run 17's are in the history of that file (commits e6c8520, f6705da, d4fd80e, 08b1ba1
-and 7cd15b6).
+`runs/signoff.csv` holds the figures of run27_eco2's whole sign-off run (`--record`); run 26's,
+run 25vs's, run 24's, run 21's, run 19's and run 17's are in the history of that file (commits
+f23e53f, e6c8520, f6705da, d4fd80e, 08b1ba1 and 7cd15b6).
 
 ## RTL freeze
 
