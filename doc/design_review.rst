@@ -310,7 +310,9 @@ flow runs with the specification.
        estimate in run 26). Boxes too close to an earlier tile's are dropped, and the 1 um boxes
        are tried on the grid moved by quarters of its pitch (``flow/gds_finish.py``).
      - Fill probe on run25vs's and run 26's GDS (no merged or too close fill box); the
-       estimate on run 26's GDS (Metal3 window low 27.13%); DRC density deck of run 26.
+       estimate on run 26's GDS (Metal3 window low 27.13%); DRC density deck of run 26; the
+       whole sign-off run of run27_eco2, whose ``drc`` passes with this fill
+       (``runs/27_eco_rounds.rst``).
    * - SRAM clock pins, far clock sinks and falling-edge clock inverters
      - Hung on the nearest leaf, an SRAM clock pin arrived up to 1.04 ns after the registers
        that take its reads (run 25vs, -0.669 ns); registers on nets between the tree's levels
