@@ -132,3 +132,10 @@ max    = 24000
 [[goal]]
 figure = "bench_candidate_cycles"
 max    = 21000
+
+# ----------------------------------------------------------------------
+# Outline at RTL freeze: 53% core utilization
+# ----------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 10202000              # 3,194 um square die around a 2,480 um core
