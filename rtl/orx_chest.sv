@@ -339,6 +339,17 @@ module orx_chest (
   logic signed [32:0] pair_value;
   logic signed [32:0] pair_q;
 
+  logic [31:0]        y_late;
+  logic [31:0]        h_late;
+  logic               fire_late;
+  logic               row0_late;
+  logic               real_late;
+  logic               imag_late;
+  logic               odd_late;
+  logic               first_late;
+  logic               last_late;
+  logic [1:0]         elem_late;
+
   // Local copy of the slot pointer, loaded at the pass start
   // The sequencer's slot register fans out to every spec reader; a copy here
   // keeps its buffer tree out of the read-data paths.
@@ -358,17 +369,50 @@ module orx_chest (
   assign est_word   = est_rdata[fire_elem[1]];
   assign y          = slot_q ? spec_word[63:32] : spec_word[31:0];
   assign h          = fire_elem[0] ? est_word[63:32] : est_word[31:0];
-  assign l_value    = ls_value(y, pilot);
 
-  assign pair_elem  = pair_elem_q;
-  assign pair_first = pair_first_q;
-  assign pair_last  = pair_last_q;
+  // Read data registered at the reader
+  // The spectrum banks lie across the die from the estimator, so the selected
+  // pilot and estimate words get a cycle of their own before the LS value and
+  // the multipliers (run27_eco2's sign-off: spec3's read data through six
+  // buffers and 35 cells to op_l1, -0.151 ns). The step decodes stay as they
+  // were and every control of the products follows one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_late     <= '0;
+      h_late     <= '0;
+      fire_late  <= 1'b0;
+      row0_late  <= 1'b0;
+      real_late  <= 1'b0;
+      imag_late  <= 1'b0;
+      odd_late   <= 1'b0;
+      first_late <= 1'b0;
+      last_late  <= 1'b0;
+      elem_late  <= '0;
+    end else begin
+      y_late     <= y;
+      h_late     <= h;
+      fire_late  <= pilot_fire;
+      row0_late  <= step_row0_q;
+      real_late  <= real_valid;
+      imag_late  <= imag_valid;
+      odd_late   <= ls_step[0];
+      first_late <= pair_first_q;
+      last_late  <= pair_last_q;
+      elem_late  <= pair_elem_q;
+    end
+  end
+
+  assign l_value    = ls_value(y_late, pilot);
+
+  assign pair_elem  = elem_late;
+  assign pair_first = first_late;
+  assign pair_last  = last_late;
 
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
-    .restart(ls_start || (pilot_fire && step_row0_q)),
-    .advance(pilot_fire),
+    .restart(ls_start || (fire_late && row0_late)),
+    .advance(fire_late),
     .pilot  (pilot)
   );
 
@@ -378,10 +422,10 @@ module orx_chest (
   assign product1_cs_d = mul16_cs(op_l1, op_h1);
   assign product2_cs_d = mul16_cs(op_l2, op_h2);
   assign product1      = signed'(32'(product1_cs[32:0] + product1_cs[65:33]));
-  assign pair_x        = ls_step[0] ? ~product2_cs[32:0] : product2_cs[32:0];
-  assign pair_y        = ls_step[0] ? ~product2_cs[65:33] : product2_cs[65:33];
+  assign pair_x        = odd_late ? ~product2_cs[32:0] : product2_cs[32:0];
+  assign pair_y        = odd_late ? ~product2_cs[65:33] : product2_cs[65:33];
   assign pair_value    = signed'(product1_cs[32:0] + product1_cs[65:33] + pair_x + pair_y +
-                                 (ls_step[0] ? 33'd2 : 33'd0));
+                                 (odd_late ? 33'd2 : 33'd0));
 
   // The carry-save words add up to the sign-extended product (mul16, the
   // plain form)
@@ -390,7 +434,7 @@ module orx_chest (
                    33'(product2_cs_d[32:0] + product2_cs_d[65:33]) == 33'(mul16(op_l2, op_h2)))
     else $error("orx_chest: carry-save product differs from the product");
 
-  assign accumulate_base = pair_first ? 40'sd0 : (ls_step[0] ? c0_real : c0_imag);
+  assign accumulate_base = pair_first ? 40'sd0 : (odd_late ? c0_real : c0_imag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,11 +460,11 @@ module orx_chest (
       end
 
       // L conj(H): Lr Hr + Li Hi first, Li Hr - Lr Hi after a swap
-      if (pilot_fire) begin
+      if (fire_late) begin
         op_l1 <= signed'(l_value[31:16]);
         op_l2 <= signed'(l_value[15:0]);
-        op_h1 <= signed'(h[31:16]);
-        op_h2 <= signed'(h[15:0]);
+        op_h1 <= signed'(h_late[31:16]);
+        op_h2 <= signed'(h_late[15:0]);
       end else if (cfo_phase) begin
         op_l1 <= signed'(phi[cfo_count[1:0]]);
         op_h1 <= 16'sd6523;
@@ -434,10 +478,10 @@ module orx_chest (
       pair_q   <= pair_value;
 
       element_ready <= 1'b0;
-      if (real_valid) begin
+      if (real_late) begin
         c0_real <= accumulate_base + 40'(pair_q);
       end
-      if (imag_valid) begin
+      if (imag_late) begin
         c0_imag <= accumulate_base + 40'(pair_q);
         if (pair_last) begin
           element_ready <= 1'b1;
