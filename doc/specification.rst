@@ -68,7 +68,8 @@ FFT engine           orx_fft                    In-place 512-point radix-2 trans
 Doppler search       orx_search                 Steps 1 to 16 candidate ratios over the preamble and keeps, per
                                                 element, the candidate with the most pilot energy.
 Channel estimation   orx_chest                  Initial estimate from the kept pilots, then the common pilot
-                                                phase and the residual CFO of every data block.
+                                                phase, the residual CFO, the pilot phase slope and the ratio
+                                                correction of every data block.
 MRC combiner         orx_mrc                    Combines the four elements, refreshes the estimates from
                                                 decisions, estimates the noise and produces the LLRs.
 Output port          orx_outport                Eight-word FIFO, ``out_clk`` divider and output registers.
@@ -770,22 +771,27 @@ The initial estimate interpolates the kept pilots linearly. With L[m] read from 
     H[4m + j] = L[m] + (((L[m+1] - L[m]) * j) >>> 2)
 
 H[4m + j] is written to ``est`` (e >> 1), half (e & 1), word 4m + j. L[0] is kept in a register
-because the pass overwrites it at m = 0 and needs it at m = 127. cfo[e] is set to 0.
+because the pass overwrites it at m = 0 and needs it at m = 127. cfo[e] and corr[e] are set to 0,
+and the band shift of section 13.9 is set from the best candidate's pilot energy::
+
+    sh[e] = max(0, bitlen(Ebest[e]) - 15)
 
 13.8 Data block start
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each element's lane pass of data block b uses ``r_best`` and ``step_e = cstep_best[e] + cfo[e]``
-and starts at::
+Each element's lane pass of data block b uses the ratio ``r_e = r_best[e] + corr[e]`` (wrapping,
+32 bits) and the step ``step_e = cstep_best[e] + cfo[e]``, with corr[e] and cfo[e] as left by the
+LS pass of block b - 1 (section 13.9), and starts at::
 
-    b = 1:  pos = (s0 << 22) + 766 * r_best[e]
+    b = 1:  pos = (s0 << 22) + 766 * r_e
             th  = 766 * step_e
-    b > 1:  pos = pos_end + 131 * r_best[e]
+    b > 1:  pos = pos_end + 131 * r_e
             th  = th_end + 131 * step_e
 
-pos_end and th_end are the accumulators after the 512 outputs of the previous block, that is
-pos_start + 512 r and th_start + 512 step of that block. The products by 123, 131 and 766 are
-formed by shifts and adds on registered values, outside the accumulator loops.
+corr[e] is 0 in block 1, so r_e is r_best[e] there. pos_end and th_end are the accumulators after
+the 512 outputs of the previous block, that is pos_start + 512 r and th_start + 512 step with
+that block's own ratio and step. The products by 123, 131 and 766 are formed by shifts and adds on
+registered values, outside the accumulator loops.
 
 13.9 Common phase and CFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -817,18 +823,59 @@ C0 = 0 gives phi = 0. The residual CFO is a phase step per sample, wrapping at 3
 phase change from the preamble's kept estimates over 643 samples, which is unambiguous within
 +/-74.6 Hz. Later blocks track the change with a loop gain of 1/4.
 
+The same pass measures the phase slope of each element's pilots across the subcarriers. A ratio
+error makes the FFT window slip against the signal by d samples per block, which turns subcarrier
+k by 2 pi k d / 512 against the stored estimate, so the outer subcarriers fail first. The
+products of C0 are also summed over eight bands of 16 pilots, j = 0 .. 7, and each band sum is
+scaled by the element's band shift sh[e]::
+
+    Qr[m] = Lr*Hr + Li*Hi,  Qi[m] = Li*Hr - Lr*Hi             (the terms of C0)
+    Br[j] = sat16((sum over m = 16j .. 16j+15 of Qr[m]) >>> sh[e])
+    Bi[j] = sat16((sum over m = 16j .. 16j+15 of Qi[m]) >>> sh[e])
+    C1r   = sum over j in {1, 2, 3, 5, 6, 7} of (Br[j]*Br[j-1] + Bi[j]*Bi[j-1])     (signed, 35 bits)
+    C1i   = sum over j in {1, 2, 3, 5, 6, 7} of (Bi[j]*Br[j-1] - Br[j]*Bi[j-1])
+    slope[e] = angle16(C1r, C1i)
+
+Band 4 starts at k = 256, the most negative frequency, and is therefore not paired with band 3.
+slope[e] is the phase turn over 64 subcarriers (2^16 per cycle). The band shift for the next
+block is then taken from this block's correlation::
+
+    sh[e] = max(0, bitlen(max(|C0r|, |C0i|)) - 15)
+
+which keeps each band sum near 2^12, clear of saturation. The ratio correction follows with a
+loop gain of 1/2::
+
+    corr[e] = corr[e] - ((slope[e] * 6523 + 2^13) >>> 14)      (wrapping, 32 bits)
+
+A slip of d samples per block gives slope = 8192 d, and 6523/2^13 is 2^22 x 512 / (643 x 2^22),
+so the full correction would be d/643 of the ratio (Q10.22). The fixed point is reached when
+|slope| <= 1, that is within about 0.4 LSB of Q10.22 per block. In the reference model, with the
+Doppler halfway between candidates 7 and 8 of 16 (a = 0, 0.067% from both), the ratio error falls
+from 2,799 LSB to under 350 LSB within three blocks and to about 80 LSB by block 12, and the
+window stays within 1.14 samples of the ideal. The bit errors over 12 blocks, three seeds and
+25 dB SNR fall from 9,832 to 41 of 27,648, all of them in block 1, before the first correction
+applies. Each element's refinement starts from its own best candidate and never resets during a
+packet.
+
 13.10 MRC, refresh, noise and LLRs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The MRC pass of block b visits k = 0 .. 511 and, for each k, e = 0 .. 3. With Y = ``spec`` e
 word k, H = the estimate of element e at k and phi[e] taken as unsigned 16-bit, the estimate is
-first turned by the common phase (H' = H exp(+j*2*pi*phi/2^16))::
+first turned by the common phase and by the pilot phase slope (H' = H exp(+j*2*pi*(phi +
+slope ks/64)/2^16)). Each element keeps a 22-bit rotation accumulator A[e], with 2^22 for one
+cycle, and ks = k for k < 256 and k - 512 for k >= 256 is the signed subcarrier::
 
-    p   = ((phi[e] + 64) >> 7) mod 512,  C = c(p),  S = s(p)
+    A   = (phi[e] * 2^6 + slope[e] * ks) mod 2^22
+    p   = ((A + 2^12) >> 13) mod 512,  C = c(p),  S = s(p)
     H'r = sat16((Hr*C - Hi*S) >>> 15)
     H'i = sat16((Hi*C + Hr*S) >>> 15)
     zr  = sum over e of (H'r*Yr + H'i*Yi)         (signed, 36 bits)
     zi  = sum over e of (H'r*Yi - H'i*Yr)
+
+A[e] is stepped by slope[e] from one subcarrier to the next and is loaded again at k = 0 and
+k = 256. With slope[e] = 0, p is ((phi[e] + 64) >> 7) mod 512. The estimate written back is the
+turned one, so the next block's slope is measured against an estimate without this block's slope.
 
 The decision is d = (zr >= 0 ? +1 : -1) + j(zi >= 0 ? +1 : -1) at a data subcarrier and
 d = P[k/4] at a pilot. The estimate is refreshed with the forgetting shift f =
