@@ -59,10 +59,10 @@ SEALED_GDS  := $(RESULTS)/6_final_sealed.gds
 SIGNOFF_RUN := $(BUILD)/signoff/orx_chip
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: layout gds check-gds-finish signoff signoff-run own-checks own-checks-bad handoff \
+.PHONY: layout gds check-gds-finish signoff eco-rounds signoff-run own-checks own-checks-bad handoff \
   scan-flush scan-flush-bad stitch-bad xcheck xcheck-bad bist-netlist \
   check-layout check-layout-bad check-ir-em check-ir-em-bad check-skew check-skew-bad \
-  check-utilization check-utilization-bad
+  check-utilization check-utilization-bad unit-count
 
 # Detailed routing takes most of the run, so it gets more threads. Results
 # repeat exactly only at the same counts.
@@ -78,7 +78,24 @@ gds:
 check-gds-finish:
 	bash flow/gds_finish.sh --self-test
 
-signoff: layout gds signoff-run own-checks own-checks-bad handoff
+# ECO rounds: each takes the parasitics and failed clock items of a timing run
+# of sign-off on the variant before it, and the last round is the hand-off
+ECO_ROUNDS ?= 2
+FINAL_VARIANT := $(VARIANT)$(if $(filter 1,$(ECO_ROUNDS)),_eco)$(if $(filter 2,$(ECO_ROUNDS)),_eco2)
+
+signoff: layout gds eco-rounds
+	$(MAKE) signoff-run own-checks own-checks-bad handoff VARIANT=$(FINAL_VARIANT)
+
+eco-rounds:
+	from=$(VARIANT); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  to=$(VARIANT)_eco$$([ $$round -gt 1 ] && echo $$round); \
+	  signoff run $(CONFIG) -D variant=$$from --only timing --out $(BUILD)/signoff/$${from}_timing -j $(THREADS) || exit 1; \
+	  $(MAKE) -f flow/Makefile.inc eco FLOW_VARIANT=$$from ECO_VARIANT=$$to \
+	    ECO_SPEF=$(CURDIR)/$(BUILD)/signoff/$${from}_timing/parasitics || exit 1; \
+	  $(MAKE) gds VARIANT=$$to || exit 1; \
+	  from=$$to; \
+	done
 
 signoff-run:
 	signoff run $(CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_RUN) -j $(THREADS)
@@ -130,6 +147,9 @@ check-skew:
 
 check-skew-bad:
 	ORX_CORNER=$(CORNER) ORX_ODB=$(FINAL_ODB) ORX_SELFTEST=1 $(OPENROAD) scripts/check_skew.tcl
+
+unit-count:
+	ORX_DB=$(FINAL_ODB) $(OPENROAD) scripts/unit_count.tcl
 
 check-utilization:
 	ORX_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_utilization.tcl
