@@ -13,7 +13,7 @@ the four channels and combines them by maximum-ratio combining (MRC) into two 8-
 log-likelihood ratios (LLRs) per data subcarrier.
 
 The chip is built in IHP SG13G2 as one flat level, ``orx_chip``, made of the core ``orx_core``
-and a ring of 85 pads. It holds ten 512 x 64 single-port SRAM macros and about 82,600 standard
+and a ring of 85 pads. It holds ten 512 x 64 single-port SRAM macros and about 119,000 standard
 cells as placed (section 9). The core clock runs at 118 MHz (8.474 ns).
 
 The OFDM parameters are listed below.
@@ -453,37 +453,70 @@ Supply pads are named by net, side and index (``pad_vdd_n0``, ``pad_vss_e1``, ``
 ------------
 
 Utilization is the area of the standard cells (without fill and decap) and the macros over the
-whole core, and it is 53%. The macros take 10 x 784.48 x 191.34 = 1,501,000 um2. The cell figures
-of the design as built are listed below, against the original sizing.
+whole core, and it is 53%. The macros take 10 x 784.48 x 191.34 = 1,501,000 um2.
 
-====================================================  ==============  ==================
-Netlist                                               Cells           Cell area, um2
-====================================================  ==============  ==================
-Original sizing (target)                              33,000          530,000
-Synthesized, Booth multipliers                        about 66,000    not measured
-Placed, flow run 3, without synthesis buffers         about 82,600    about 1,100,000
-Placed, flow run 3, with 8,143 scan flops                             about 1,218,000
-====================================================  ==============  ==================
+The original sizing planned about 33,000 instances and 530,000 um2 of cells. The design as built
+is about three times that size at two FFT lanes, which the throughput of section 4 needs. The
+cells of each unit are listed below. The logic column comes from a synthesis of the unit alone
+(``make count UNIT=...``, typical library, without scan or buffering), the registers are counted
+in the placed database of run27_eco2 (``make unit-count``), and the multipliers are counted in
+the RTL.
 
-The synthesized count is taken from Yosys before scan insertion and buffering. The measured design
-is about twice the original target, which it misses. The datapath holds
-about forty 16-bit multipliers: the Farrow interpolator, FFT and derotator of each lane, the
-search squarers, the LS pass, the estimate rotation, the combining and the LLR scaling. With the
-scan flops the core area is (1,501,000 + 1,218,000) / 0.53 = 5,130,000 um2, a square of about
-2,266 um. The outline will be fixed from the area at RTL freeze.
+==================  ===========  ===========  ==================================================
+Unit                Logic cells  Registers    Multipliers
+==================  ===========  ===========  ==================================================
+Lane (each of 2)    15,074       1,416        5: three in the Farrow interpolator (up to 21 x
+                                              17 bits), two in the FFT, shared with the derotator
+MRC                 16,370       1,601        7: three for the rotation, three for combining in
+                                              carry-save form, one for the LLR scale
+Channel estimation  7,207        772          2, in carry-save form
+Doppler search      6,146        1,103        2 squarers and one shift-and-add multiplier
+Sequencer           4,687        877          none
+Intake              1,280        498          none
+Bank (each of 10)   283          36 to 64     none
+Memory BIST         675          43           none
+Register ring       403          246          none
+Output port         391          165          none
+==================  ===========  ===========  ==================================================
 
-The die is the larger of two sizes. The first is the core plus twice the depth from the die edge
-to the core, that is 320 um of seal ring, bond pad and 180 um pad cell plus about 36 um of core
-ring band, which gives 2,266 + 2 x 356 = 2,978 um. The second is the 2,640 um that the east side
-needs for its 25 pads of 80 um, its two 180 um corner cells and the fillers that keep its supply
-pads apart. The die is therefore about 2,978 um square (flow run 3 in
-``runs/03_current_rtl.rst``).
+The placed database of run27_eco2 holds 119,298 standard cells without fill and pads, and
+1,776,000 um2 of cell area, as listed below.
+
+======================  ==========  ==============
+Cells                   Count       Area, um2
+======================  ==========  ==============
+Logic                   73,181      682,700
+Registers (scan)        9,081       577,100
+Clock gates             23          700
+Buffers                 29,235      443,500
+Hold delay cells        2,545       41,600
+Tie cells               1,331       9,700
+Antenna diodes          3,902       21,200
+Total                   119,298     1,776,500
+======================  ==========  ==============
+
+The original sizing was low for three reasons. The registers alone, at about 64 um2 each once
+every flop is a scan flop with a reset, take more area than the whole plan. The 21 multipliers
+are Booth trees, several of them in carry-save form so that each product ends within one
+8.474 ns cycle at the slow corner, and each costs about 1,000 to 1,500 cells. The flow then adds
+about 37,000 cells of its own (buffers on the long nets of a 2,480 um core, hold delay cells, tie
+cells and antenna diodes), more than the planned instance count. The design is neither padded
+nor cut to reach the planned size.
+
+The outline was fixed at RTL freeze from the measured area. The placed cell area of run 25
+(1,501,000 um2), grown by the factor of 1.178 that run 24 showed from placement to the final
+database, and the macros' 1,501,000 um2 at 53% give a core of 2,480 um square. The die is the
+larger of two sizes. The first is the core plus twice the depth from the die edge to the core,
+that is 320 um of seal ring, bond pad and 180 um pad cell plus about 37 um of core ring band,
+which gives 2,480 + 2 x 357 = 3,194 um. The second is the 2,640 um that the east side needs for
+its 25 pads of 80 um, its two 180 um corner cells and the fillers that keep its supply pads
+apart. The die is therefore 3,194 um square (10,201,600 um2).
 
 9.1 Macro rows
 ~~~~~~~~~~~~~~
 
 The macros stand in five rows of two, one 40 um from the west edge of the core and one 40 um from
-the east edge. This leaves a central spine of about 2,266 - 2 x (784.48 + 40) = 617 um (612 um as placed). Pin edges face
+the east edge. This leaves a central spine of 2,480 - 2 x (784.48 + 40) = 831 um. Pin edges face
 logic channels, and every bank that a lane uses faces that lane's channel, so no bus crosses a
 macro. The 40 um routing channels at the outer ends of the rows carry the nets that pass a macro
 stack near the core edge, and the nets of the pads that face a macro. The rows are listed from
@@ -501,12 +534,12 @@ Row    West, east          Orientation  Pins face    Channel served
 =====  ==================  ===========  ===========  ===================================================
 
 The rows take 5 x 191.34 = 957 um of the core height. The strip below row 5 is at least as tall
-as the keep-out (340 um), which leaves about 969 um for channels A, M and B and the north margin.
+as the keep-out (372 um), which leaves about 1,151 um for channels A, M and B and the north margin.
 
 9.2 Keep-out and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south-west corner of the core, 15% of each side (340 x 340 um), holds no cells, macros or
+The south-west corner of the core, 15% of each side (372 x 372 um), holds no cells, macros or
 straps. It is kept for the process monitor and ESD clamp of the previous die. The strip below
 row 5 holds the intake beside the keep-out, near the west pads, and the ring and BIST controller
 near the south pads. The clock enters from the north pad and is distributed from the centre of

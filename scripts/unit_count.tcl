@@ -40,6 +40,9 @@ set classes {register logic clock_gate buffer hold tie antenna}
 foreach inst [[ord::get_db_block] getInsts] {
   set class [cell_class [$inst getMaster]]
   if {$class in {fill pad macro}} { incr total($class); continue }
+  set master [$inst getMaster]
+  set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area($class) [expr {[info exists area($class)] ? $area($class) + $size : $size}]
   set unit [cell_unit [string map {\\ {}} [$inst getName]]]
   incr count($unit,$class)
   incr units($unit)
@@ -61,4 +64,7 @@ set row {}
 set sum 0
 foreach class $classes { lappend row $column($class); incr sum $column($class) }
 puts [format "%-18s %8d %8d %8d %8d %8d %8d %8d %8d" total $sum {*}$row]
+puts -nonewline [format "%-18s %8.0f" "area, um2" [expr {[::tcl::mathop::+ {*}[lmap class $classes { set area($class) }]]}]]
+foreach class $classes { puts -nonewline [format " %8.0f" $area($class)] }
+puts ""
 foreach class {macro pad fill} { puts "$class [expr {[info exists total($class)] ? $total($class) : 0}]" }
