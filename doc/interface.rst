@@ -114,7 +114,8 @@ The host must respect the following rules.
   one-lane build allows at most 12 candidates (``search_count_m1`` up to 11).
 * Data blocks follow each other without gaps. At 96 kS/s the window never overruns during data
   blocks, because a block is processed in less than 24,000 core cycles (22,875 measured), about
-  20 sample periods. A host that sends faster must stay within 1,023 samples of the base. The
+  20 sample periods, and the ratio refinement keeps the elements' windows within 323 samples of
+  each other over 256 blocks (Hennebont-ORX Specification, section 2.2). A host that sends faster must stay within 1,023 samples of the base. The
   stream may pause at any time, and the passes wait for their samples.
 * The next ``smp_sop`` must come at least 24,000 core cycles (20 sample periods at 96 kS/s)
   after the last sample of a packet, or about 42,000 core cycles (35 sample periods) in a
@@ -401,14 +402,10 @@ The limitations of the design as built are listed below.
 
    * - Limitation
      - Effect
-   * - Resampling ratio not refined after the search
-     - Each element keeps the ratio of its best candidate for the whole packet, so a Doppler
-       between two candidates leaves a ratio error of up to half the candidate spacing (0.067%
-       with 16 candidates). The FFT window then slips by up to 0.43 samples per block, which turns
-       subcarrier k by 2 pi k slip / 512 against the stored estimate, so the outer subcarriers
-       fail first. With the Doppler halfway between two of 16 candidates, the reference model
-       loses 9,832 of 27,648 bits (36%) over 12 blocks and three seeds at 25 dB SNR. The matching
-       carrier residual (up to about 32 Hz at 48 kHz) lies within the CFO range and is tracked.
-       A refinement of the ratio from the pilot phase slope across the subcarriers has been shown
-       in the model only, where it brings the same case to 41 bit errors. The chip does not have
-       it.
+   * - Ratio refinement needs a fine search
+     - Each element's resampling ratio is refined every data block from the pilot phase slope
+       (Hennebont-ORX Specification, section 13.9). The refinement pulls in a residual of up to
+       about half a sample a block, which a search of 12 or more candidates leaves. Halfway
+       between two of 8 candidates the reference model loses 3,054 of 27,648 bits over 12
+       blocks at 25 dB SNR (41 with 16 candidates, 9,832 without refinement). The correction
+       is clamped at 0.195% of the ratio.

@@ -131,6 +131,9 @@ Initial estimate, data blocks   Block 1's keep index, then each lane's own keep 
 ==============================  ================================================================
 
 The 32-sample margin covers a lane that steps its accumulators back after a lost spectrum write.
+A block reads up to sample keep + 515, so the window holds elements whose keep indices lie up to
+1,023 - 515 - 32 = 476 samples apart. The ratio refinement keeps them within 323 samples over
+256 blocks (section 13.9).
 The lanes see a write index held at their keep index until the write index, counted from the
 base, is past keep (section 13.3). A pass that starts before its first sample has arrived
 therefore waits for it.
@@ -844,10 +847,10 @@ computed by CORDIC::
     for i = 0 .. 13:                                 (simultaneous update)
       if Y >= 0:  X, Y, A = X + (Y >>> i), Y - (X >>> i), A + AT[i]
       else:       X, Y, A = X - (Y >>> i), Y + (X >>> i), A - AT[i]
-    phi = A mod 2^16, read as signed
+    angle16 = A mod 2^16, read as signed
     AT[i] = floor(atan(2^-i) * 65536 / (2*pi) + 0.5)
 
-C0 = 0 gives phi = 0. The residual CFO is a phase step per sample, wrapping at 32 bits::
+angle16(0, 0) is 0, for the common phase and for the slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
 
     b = 1:  cfo[e] = (phi[e] * 6523) >>> 6
     b > 1:  cfo[e] = cfo[e] + ((phi[e] * 6523) >>> 8)
@@ -878,17 +881,27 @@ block is then taken from this block's correlation::
 which keeps each band sum near 2^12, clear of saturation. The ratio correction follows with a
 loop gain of 1/2::
 
-    corr[e] = corr[e] - ((slope[e] * 6523 + 2^13) >>> 14)      (wrapping, 32 bits)
+    corr[e] = clamp(corr[e] - ((slope[e] * 6523 + 2^13) >>> 14), -8192, 8191)      (14 bits)
 
-A slip of d samples per block gives slope = 8192 d, and 6523/2^13 is 2^22 x 512 / (643 x 2^22),
-so the full correction would be d/643 of the ratio (Q10.22). The fixed point is reached when
-|slope| <= 1, that is within about 0.4 LSB of Q10.22 per block. In the reference model, with the
-Doppler halfway between candidates 7 and 8 of 16 (a = 0, 0.067% from both), the ratio error falls
-from 2,799 LSB to under 350 LSB within three blocks and to about 80 LSB by block 12, and the
-window stays within 1.14 samples of the ideal. The bit errors over 12 blocks, three seeds and
-25 dB SNR fall from 9,832 to 41 of 27,648, all of them in block 1, before the first correction
-applies. Each element's refinement starts from its own best candidate and never resets during a
-packet.
+A slip of d samples per block gives slope = 8192 d, and 6523/2^13 is close to 512/643, so the
+full correction would be d/643 of the ratio (Q10.22). One slope unit is 0.8 LSB of the ratio, and
+the correction holds while |slope| <= 1. corr[e] is held in 14 bits and sign-extended when it is
+added to r_best[e]. The clamp at 8,192 LSB (0.195% of the ratio, 1.26 samples a block) stops an
+element that carries no signal, whose slope is noise, from walking its ratio away. Two elements
+then drift apart by at most 1.26 samples a block, 323 samples over 256 blocks, which the window
+allows (section 2.2).
+
+The loop pulls in a slip of up to about half a sample a block. C0 sums the pilots over the whole
+band, so its magnitude falls as the pilots turn across the band and vanishes near one sample a
+block. That limits the refinement to the residual left by a search of 12 or more candidates
+(half their spacing is at most 0.083% of the ratio, 0.54 samples a block). In the reference model,
+with the Doppler halfway between candidates 7 and 8 of 16 (a = 0, 0.067% from both), the ratio
+error falls from 2,799 LSB to about 300 LSB by block 3 and then stays within about 350 LSB at
+25 dB SNR (about 600 LSB at 10 dB and -20 dB), and the window stays within 1.14 samples of the
+ideal. The bit errors over 12 blocks, three seeds and 25 dB SNR fall from 9,832 to 41 of 27,648,
+all of them in block 1, before the first correction applies. Halfway between candidates of 12,
+10 and 8, the refined receiver loses 289, 1,724 and 3,054 of the same 27,648 bits. Each element's
+refinement starts from its own best candidate at the initial estimate.
 
 13.10 MRC, refresh, noise and LLRs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ ATAN = [int(math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5)) for 
 SLOPE_BAND = 16
 SLOPE_BITS = 15
 RATIO_GAIN = 1
+CORRECTION_LIMIT = 8192
 PILOT_BINS = np.arange(0, 512, 4)
 SIGNED_BINS = np.where(np.arange(512) < 256, np.arange(512), np.arange(512) - 512).astype(np.int64)
 DATA_BINS = np.array([k for k in range(512) if k % 4], dtype=np.int64)
@@ -148,8 +149,8 @@ def ratio_update(correction, slope, first, band=SLOPE_BAND, gain=RATIO_GAIN):
     shift = 9 + band.bit_length() - 1 + gain
     change = (slope * 6523 + (1 << (shift - 1))) >> shift
     if first:
-        return (-change) & MASK32
-    return (signed32(correction) - change) & MASK32
+        return min(max(-change, -CORRECTION_LIMIT), CORRECTION_LIMIT - 1) & MASK32
+    return min(max(signed32(correction) - change, -CORRECTION_LIMIT), CORRECTION_LIMIT - 1) & MASK32
 
 
 def cfo_update(cfo, phi, first):
