@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// orx_chest.sv  Initial estimate, common phase and CFO per element
+// orx_chest.sv  Initial estimate, phase, slope, CFO and ratio correction
 // ----------------------------------------------------------------------
 module orx_chest (
   input  logic                   clk,
@@ -10,10 +10,13 @@ module orx_chest (
   input  logic                   first_block,
   input  logic                   slot,
   input  logic [3:0]             best_sel,
+  input  logic [3:0][4:0]        best_shift,
   output logic                   init_done,
   output logic                   ls_done,
   output logic [3:0][15:0]       phi,
+  output logic [3:0][15:0]       slope,
   output logic [3:0][31:0]       cfo,
+  output logic [3:0][13:0]       corr,
 
   output logic [3:0]             spec_req,
   output logic [3:0][8:0]        spec_addr,
@@ -152,85 +155,124 @@ module orx_chest (
   assign delta_imag = 17'(signed'(high[15:0])) - 17'(signed'(init_l[15:0]));
 
   // ----------------------------------------------------------------------
-  // LS pass, element-major, one pilot every other cycle
+  // LS pass, element-major, one slot every other cycle
   // ----------------------------------------------------------------------
-  logic        ls_busy;
-  logic [10:0] ls_step;
-  logic [9:0]  ls_pilot;
-  logic        ls_issue;
-  logic        real_valid;
-  logic        imag_valid;
-  logic        pair_first;
-  logic        pair_last;
-  logic [1:0]  pair_elem;
+  // Each element runs eight bands of 16 pilot slots. Slot 16 of band j is a
+  // band slot: it reads no bank and multiplies B[j-1] conj(B[j-2]), because
+  // band j's own sum is scaled only after that slot has loaded its operands.
+  // Pair (6, 7) therefore falls in the next element's band 0, and for
+  // element 3 in a tail of one idle and one band slot. Bands 1 and 5 and
+  // element 0's band 0 have no pair and no band slot.
+  logic       ls_busy;
+  logic       ls_half;
+  logic       ls_feed;
+  logic       ls_tail;
+  logic [1:0] ls_elem;
+  logic [2:0] ls_band;
+  logic [4:0] ls_slot;
+  logic [6:0] ls_pilot;
+  logic       slot_pilot;
+  logic       slot_band;
+  logic       band_paired;
+  logic       band_end;
+  logic       ls_issue;
 
-  // The step decodes are registered from the step's next value, so that the
-  // accumulator's select and enables and the pilot read's element select
-  // leave the step register through one flip-flop (run 19's sign-off: the
-  // decode of ls_step ahead of the 40-bit accumulate missed setup by 1.25 ns).
-  // Each *_q register equals its decode of ls_step in every cycle.
-  logic [10:0] ls_step_d;
-  logic [10:0] real_step_d;
-  logic [10:0] fire_step_d;
-  logic        real_window_q;
-  logic        imag_window_q;
-  logic        fire_window_q;
-  logic        pair_first_q;
-  logic        pair_last_q;
-  logic [1:0]  pair_elem_q;
-  logic [1:0]  fire_elem_q;
-  logic        step_row0_q;
+  assign ls_pilot    = {ls_band, ls_slot[3:0]};
+  assign slot_pilot  = ls_feed && !ls_tail && !ls_slot[4];
+  assign slot_band   = ls_feed && ls_slot[4];
+  assign band_paired = ls_tail || (ls_band != 3'd1 && ls_band != 3'd5 && (ls_band != 3'd0 || ls_elem != 2'd0));
+  assign band_end    = ls_slot[4] || (ls_slot == 5'd15 && !band_paired);
+  assign ls_issue    = slot_pilot && !ls_half;
 
+  // Slot tags, taken at issue and moved on once per slot: the fire stage
+  // holds them two cycles after issue, the sum stage six
+  typedef struct packed {
+    logic       pilot;
+    logic       band;
+    logic [1:0] elem;
+    logic       first;
+    logic       last;
+    logic       band_first;
+    logic       band_last;
+  } slot_tag_t;
+
+  slot_tag_t issue_tag;
+  slot_tag_t fire_tag;
+  slot_tag_t middle_tag;
+  slot_tag_t sum_tag;
+
+  // A band slot's element and flags are those of its band pair
   always_comb begin
-    ls_step_d = ls_step;
-    if (ls_start) begin
-      ls_step_d = '0;
-    end else if (ls_busy && ls_step != 11'd1031) begin
-      ls_step_d = ls_step + 11'd1;
-    end
+    issue_tag.pilot      = slot_pilot;
+    issue_tag.band       = slot_band;
+    issue_tag.elem       = (slot_band && ls_band == 3'd0) ? ls_elem - 2'd1 : ls_elem;
+    issue_tag.first      = slot_band ? ls_band == 3'd2 : ls_pilot == 7'd0;
+    issue_tag.last       = slot_band ? ls_band == 3'd0 : ls_pilot == 7'd127;
+    issue_tag.band_first = ls_slot[3:0] == 4'd0;
+    issue_tag.band_last  = ls_slot[3:0] == 4'd15;
   end
-
-  assign real_step_d = ls_step_d - 11'd5;
-  assign fire_step_d = ls_step_d - 11'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      // the decodes of ls_step = 0
-      real_window_q <= 1'b0;
-      imag_window_q <= 1'b0;
-      fire_window_q <= 1'b0;
-      pair_first_q  <= 1'b0;
-      pair_last_q   <= 1'b0;
-      pair_elem_q   <= 2'd3;
-      fire_elem_q   <= 2'd3;
-      step_row0_q   <= 1'b1;
+      ls_busy    <= 1'b0;
+      ls_half    <= 1'b0;
+      ls_feed    <= 1'b0;
+      ls_tail    <= 1'b0;
+      ls_elem    <= '0;
+      ls_band    <= '0;
+      ls_slot    <= '0;
+      fire_tag   <= '0;
+      middle_tag <= '0;
+      sum_tag    <= '0;
     end else begin
-      real_window_q <= ls_step_d >= 11'd5 && real_step_d < 11'd1024;
-      imag_window_q <= ls_step_d >= 11'd6 && real_step_d < 11'd1025;
-      fire_window_q <= ls_step_d >= 11'd2 && ls_step_d < 11'd1026;
-      pair_first_q  <= real_step_d[7:1] == 7'd0;
-      pair_last_q   <= real_step_d[7:1] == 7'd127;
-      pair_elem_q   <= 2'(real_step_d >> 8);
-      fire_elem_q   <= 2'(fire_step_d >> 8);
-      step_row0_q   <= ls_step_d[7:1] == 7'd0;
+      if (ls_start) begin
+        ls_busy <= 1'b1;
+        ls_half <= 1'b0;
+        ls_feed <= 1'b1;
+        ls_tail <= 1'b0;
+        ls_elem <= '0;
+        ls_band <= '0;
+        ls_slot <= '0;
+      end else if (ls_busy) begin
+        ls_half <= !ls_half;
+        if (ls_half) begin
+          fire_tag   <= issue_tag;
+          middle_tag <= fire_tag;
+          sum_tag    <= middle_tag;
+        end
+
+        // Next slot
+        if (ls_feed && ls_half) begin
+          if (!band_end) begin
+            ls_slot <= ls_slot + 5'd1;
+          end else if (ls_tail) begin
+            ls_feed <= 1'b0;
+          end else begin
+            ls_slot <= '0;
+            ls_band <= ls_band + 3'd1;
+            if (ls_band == 3'd7) begin
+              ls_elem <= ls_elem + 2'd1;
+              if (ls_elem == 2'd3) begin
+                ls_tail <= 1'b1;
+                ls_slot <= 5'd15;
+              end
+            end
+          end
+        end
+        if (ls_done) begin
+          ls_busy <= 1'b0;
+        end
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   real_window_q == (ls_step >= 11'd5 && 11'(ls_step - 11'd5) < 11'd1024) &&
-                   imag_window_q == (ls_step >= 11'd6 && 11'(ls_step - 11'd5) < 11'd1025) &&
-                   fire_window_q == (ls_step >= 11'd2 && ls_step < 11'd1026) &&
-                   pair_first_q == (7'((ls_step - 11'd5) >> 1) == 7'd0) &&
-                   pair_last_q == (7'((ls_step - 11'd5) >> 1) == 7'd127) &&
-                   pair_elem_q == 2'((ls_step - 11'd5) >> 8) &&
-                   fire_elem_q == 2'((ls_step - 11'd2) >> 8) &&
-                   step_row0_q == (ls_step[7:1] == 7'd0))
-    else $error("orx_chest: registered step decode out of step with ls_step");
-
-  assign ls_pilot   = ls_step[10:1];
-  assign ls_issue   = ls_busy && !ls_step[10] && !ls_step[0];
-  assign real_valid = ls_busy && ls_step[0] && real_window_q;
-  assign imag_valid = ls_busy && !ls_step[0] && imag_window_q;
+                   (ls_busy && !ls_half && $past(ls_busy, 2)) |-> fire_tag == $past(issue_tag, 2))
+    else $error("orx_chest: fire stage tag out of step with its slot");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (ls_busy && !ls_half && $past(ls_busy, 6)) |->
+                   middle_tag == $past(issue_tag, 4) && sum_tag == $past(issue_tag, 6))
+    else $error("orx_chest: sum stage tag out of step with its slot");
 
   // ----------------------------------------------------------------------
   // Bank requests
@@ -243,20 +285,20 @@ module orx_chest (
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      spec_req[e]  = ls_issue && ls_pilot[8:7] == 2'(e);
-      spec_addr[e] = {ls_pilot[6:0], 2'd0};
+      spec_req[e]  = ls_issue && ls_elem == 2'(e);
+      spec_addr[e] = {ls_pilot, 2'd0};
     end
     for (int b = 0; b < 2; b++) begin
       est_req[b]   = 1'b0;
       est_we[b]    = init_write;
-      est_addr[b]  = {ls_pilot[6:0], 2'd0};
+      est_addr[b]  = {ls_pilot, 2'd0};
       est_wdata[b] = {2{acc_real[17:2], acc_imag[17:2]}};
       est_wmask[b] = init_elem[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
       if (init_busy) begin
         est_req[b]  = (init_read || init_write) && init_elem[1] == b[0];
         est_addr[b] = init_write ? {init_pilot, 2'(init_phase - 3'd3)} : {init_pilot, best_sel[init_elem], 1'b1};
       end else if (ls_issue) begin
-        est_req[b] = ls_pilot[8] == b[0];
+        est_req[b] = ls_elem[1] == b[0];
       end
     end
   end
@@ -304,14 +346,16 @@ module orx_chest (
     end
   end
 
+
   // ----------------------------------------------------------------------
-  // Pilot correlation, two multipliers over two cycles per pilot
+  // Pilot correlation, two multipliers over two cycles per slot
   // ----------------------------------------------------------------------
   // Pilot data is valid two cycles after its read, the real pair of products
   // two cycles later and the imaginary pair in the cycle after. Each pair is
   // summed into a register before it is accumulated.
   logic [1:0]         pilot;
   logic               pilot_fire;
+  logic               band_fire;
   logic [1:0]         fire_elem;
   logic [63:0]        spec_word;
   logic [63:0]        est_word;
@@ -334,21 +378,21 @@ module orx_chest (
   logic               element_ready;
   logic [1:0]         element_index;
   logic               cfo_phase;
-  logic [2:0]         cfo_count;
+  logic [3:0]         cfo_count;
   logic signed [39:0] accumulate_base;
   logic signed [32:0] pair_value;
   logic signed [32:0] pair_q;
+  logic               real_late;
+  logic               imag_late;
+  logic               pair_first;
+  logic               pair_last;
+  logic [1:0]         pair_elem;
 
   logic [31:0]        y_late;
   logic [31:0]        h_late;
   logic               fire_late;
-  logic               row0_late;
-  logic               real_late;
-  logic               imag_late;
+  logic               band_late;
   logic               odd_late;
-  logic               first_late;
-  logic               last_late;
-  logic [1:0]         elem_late;
 
   // Local copy of the slot pointer, loaded at the pass start
   // The sequencer's slot register fans out to every spec reader; a copy here
@@ -363,8 +407,9 @@ module orx_chest (
     end
   end
 
-  assign pilot_fire = ls_busy && !ls_step[0] && fire_window_q;
-  assign fire_elem  = fire_elem_q;
+  assign pilot_fire = fire_tag.pilot && !ls_half;
+  assign band_fire  = fire_tag.band && !ls_half;
+  assign fire_elem  = fire_tag.elem;
   assign spec_word  = spec_rdata[fire_elem];
   assign est_word   = est_rdata[fire_elem[1]];
   assign y          = slot_q ? spec_word[63:32] : spec_word[31:0];
@@ -374,44 +419,37 @@ module orx_chest (
   // The spectrum banks lie across the die from the estimator, so the selected
   // pilot and estimate words get a cycle of their own before the LS value and
   // the multipliers (run27_eco2's sign-off: spec3's read data through six
-  // buffers and 35 cells to op_l1, -0.151 ns). The step decodes stay as they
-  // were and every control of the products follows one cycle later.
+  // buffers and 35 cells to op_l1, -0.151 ns). Every control of the products
+  // follows one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_late     <= '0;
-      h_late     <= '0;
-      fire_late  <= 1'b0;
-      row0_late  <= 1'b0;
-      real_late  <= 1'b0;
-      imag_late  <= 1'b0;
-      odd_late   <= 1'b0;
-      first_late <= 1'b0;
-      last_late  <= 1'b0;
-      elem_late  <= '0;
+      y_late    <= '0;
+      h_late    <= '0;
+      fire_late <= 1'b0;
+      band_late <= 1'b0;
+      odd_late  <= 1'b0;
     end else begin
-      y_late     <= y;
-      h_late     <= h;
-      fire_late  <= pilot_fire;
-      row0_late  <= step_row0_q;
-      real_late  <= real_valid;
-      imag_late  <= imag_valid;
-      odd_late   <= ls_step[0];
-      first_late <= pair_first_q;
-      last_late  <= pair_last_q;
-      elem_late  <= pair_elem_q;
+      y_late    <= y;
+      h_late    <= h;
+      fire_late <= pilot_fire;
+      band_late <= band_fire;
+      odd_late  <= ls_half;
     end
   end
 
-  assign l_value    = ls_value(y_late, pilot);
+  assign l_value = ls_value(y_late, pilot);
 
-  assign pair_elem  = elem_late;
-  assign pair_first = first_late;
-  assign pair_last  = last_late;
+  // Products of a slot add up six cycles after its issue
+  assign real_late  = sum_tag.pilot && !ls_half;
+  assign imag_late  = sum_tag.pilot && ls_half;
+  assign pair_elem  = sum_tag.elem;
+  assign pair_first = sum_tag.first;
+  assign pair_last  = sum_tag.last;
 
   orx_pilot_rom u_pilot (
     .clk    (clk),
     .rst_n  (rst_n),
-    .restart(ls_start || (fire_late && row0_late)),
+    .restart(ls_start || (fire_late && fire_tag.last)),
     .advance(fire_late),
     .pilot  (pilot)
   );
@@ -436,10 +474,88 @@ module orx_chest (
 
   assign accumulate_base = pair_first ? 40'sd0 : (odd_late ? c0_real : c0_imag);
 
+  // ----------------------------------------------------------------------
+  // Band sums and their neighbour correlation
+  // ----------------------------------------------------------------------
+  logic [3:0][4:0]    band_shift;
+  logic signed [36:0] band_real;
+  logic signed [36:0] band_imag;
+  logic signed [36:0] band_base;
+  logic signed [36:0] band_total;
+  logic               band_ready;
+  logic [4:0]         band_scale;
+  logic [31:0]        band_now;
+  logic [31:0]        band_prev;
+  logic signed [34:0] c1_real;
+  logic signed [34:0] c1_imag;
+  logic signed [34:0] c1_base;
+  logic signed [34:0] c1_total;
+  logic               c1_real_late;
+  logic               c1_imag_late;
+  logic               slope_pending;
+  logic [1:0]         slope_elem;
+
+  // sat16(sum >>> shift)
+  function automatic logic [15:0] band_value(input logic signed [36:0] sum, input logic [4:0] shift);
+    logic signed [36:0] scaled;
+    scaled = sum >>> shift;
+    if (scaled > 37'sd32767) begin
+      return 16'h7FFF;
+    end else if (scaled < -37'sd32768) begin
+      return 16'h8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  assign band_base    = sum_tag.band_first ? 37'sd0 : (odd_late ? band_real : band_imag);
+  assign band_total   = band_base + 37'(pair_q);
+  assign c1_real_late = sum_tag.band && !ls_half;
+  assign c1_imag_late = sum_tag.band && ls_half;
+  assign c1_base      = pair_first ? 35'sd0 : (odd_late ? c1_real : c1_imag);
+  assign c1_total     = c1_base + 35'(pair_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ls_busy       <= 1'b0;
-      ls_step       <= '0;
+      band_real  <= '0;
+      band_imag  <= '0;
+      band_ready <= 1'b0;
+      band_scale <= '0;
+      band_now   <= '0;
+      band_prev  <= '0;
+      c1_real    <= '0;
+      c1_imag    <= '0;
+    end else begin
+      if (real_late) begin
+        band_real <= band_total;
+      end
+      if (imag_late) begin
+        band_imag <= band_total;
+      end
+
+      // Scaled once the band's last imaginary pair is in
+      band_ready <= imag_late && sum_tag.band_last;
+      if (imag_late && sum_tag.band_last) begin
+        band_scale <= band_shift[pair_elem];
+      end
+      if (band_ready) begin
+        band_prev <= band_now;
+        band_now  <= {band_value(band_real, band_scale), band_value(band_imag, band_scale)};
+      end
+
+      if (c1_real_late) begin
+        c1_real <= c1_total;
+      end
+      if (c1_imag_late) begin
+        c1_imag <= c1_total;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Operands and accumulation
+  // ----------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_l1         <= '0;
       op_l2         <= '0;
       op_h1         <= '0;
@@ -452,21 +568,20 @@ module orx_chest (
       element_ready <= 1'b0;
       element_index <= '0;
     end else begin
-      if (ls_start) begin
-        ls_busy <= 1'b1;
-        ls_step <= '0;
-      end else if (ls_busy && ls_step != 11'd1031) begin
-        ls_step <= ls_step + 11'd1;
-      end
-
-      // L conj(H): Lr Hr + Li Hi first, Li Hr - Lr Hi after a swap
+      // L conj(H): Lr Hr + Li Hi first, Li Hr - Lr Hi after a swap. A band
+      // slot takes B[j] conj(B[j-1]) the same way.
       if (fire_late) begin
         op_l1 <= signed'(l_value[31:16]);
         op_l2 <= signed'(l_value[15:0]);
         op_h1 <= signed'(h_late[31:16]);
         op_h2 <= signed'(h_late[15:0]);
+      end else if (band_late) begin
+        op_l1 <= signed'(band_now[31:16]);
+        op_l2 <= signed'(band_now[15:0]);
+        op_h1 <= signed'(band_prev[31:16]);
+        op_h2 <= signed'(band_prev[15:0]);
       end else if (cfo_phase) begin
-        op_l1 <= signed'(phi[cfo_count[1:0]]);
+        op_l1 <= signed'(cfo_count[2] ? slope[cfo_count[1:0]] : phi[cfo_count[1:0]]);
         op_h1 <= 16'sd6523;
       end else begin
         op_l1 <= op_l2;
@@ -475,7 +590,7 @@ module orx_chest (
 
       product1_cs <= product1_cs_d;
       product2_cs <= product2_cs_d;
-      pair_q   <= pair_value;
+      pair_q      <= pair_value;
 
       element_ready <= 1'b0;
       if (real_late) begin
@@ -488,67 +603,129 @@ module orx_chest (
           element_index <= pair_elem;
         end
       end
-
-      if (ls_done) begin
-        ls_busy <= 1'b0;
-      end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Angle per element, then the CFO update of all four
+  // Angles per element, then the CFO and correction updates of all four
   // ----------------------------------------------------------------------
+  // The common phase runs the CORDIC as soon as C0 is complete, since the
+  // next element's pilots overwrite it two cycles later. The slope waits for
+  // an idle CORDIC in its own accumulator, which the next element only
+  // restarts about a hundred cycles later.
   logic [15:0]        angle;
-  logic [1:0]         cordic_elem;
+  logic [4:0]         cordic_scale;
   logic               cordic_busy;
   logic               cordic_done;
+  logic               cordic_start;
+  logic               slope_start;
+  logic signed [39:0] cordic_x;
+  logic signed [39:0] cordic_y;
+  logic               run_slope;
+  logic [1:0]         run_elem;
+  logic [1:0]         update_elem;
   logic signed [31:0] cfo_value;
+  logic signed [31:0] rounded;
+  logic signed [17:0] change;
+  logic signed [18:0] corr_sum;
+  logic [13:0]        corr_value;
+
+  assign slope_start  = slope_pending && !cordic_busy && !element_ready;
+  assign cordic_start = element_ready || slope_start;
+  assign cordic_x     = element_ready ? c0_real : 40'(c1_real);
+  assign cordic_y     = element_ready ? c0_imag : 40'(c1_imag);
 
   orx_cordic u_cordic (
     .clk  (clk),
     .rst_n(rst_n),
-    .start(element_ready),
-    .x    (c0_real),
-    .y    (c0_imag),
+    .start(cordic_start),
+    .x    (cordic_x),
+    .y    (cordic_y),
     .busy (cordic_busy),
     .done (cordic_done),
-    .angle(angle)
+    .angle(angle),
+    .scale(cordic_scale)
   );
 
-  // Operand load at count n, product at n+1, update of element n-2 at n+2
-  assign cfo_value = first_block ? product1 >>> 6 : signed'(cfo[cfo_count[1:0] - 2'd2]) + (product1 >>> 8);
+  assert property (@(posedge clk) disable iff (!rst_n) element_ready |-> !cordic_busy)
+    else $error("orx_chest: common phase found the CORDIC busy");
+
+  // Operand load at count n, product at n+1, update at n+2: the CFO of
+  // element n-2 for n = 2 to 5, its correction for n = 6 to 9
+  assign update_elem = 2'(cfo_count - 4'd2);
+  assign cfo_value   = first_block ? product1 >>> 6 : signed'(cfo[update_elem]) + (product1 >>> 8);
+  assign rounded     = signed'(32'(product1_cs[32:0] + product1_cs[65:33] + 33'd8192));
+  assign change      = 18'(rounded >>> 14);
+  assign corr_sum    = 19'(signed'(corr[update_elem])) - 19'(change);
+  assign corr_value  = corr_sum > 19'sd8191 ? 14'h1FFF : (corr_sum < -19'sd8192 ? 14'h2000 : corr_sum[13:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phi         <= '0;
-      cfo         <= '0;
-      cordic_elem <= '0;
-      cfo_phase   <= 1'b0;
-      cfo_count   <= '0;
-      ls_done     <= 1'b0;
+      phi           <= '0;
+      slope         <= '0;
+      cfo           <= '0;
+      corr          <= '0;
+      band_shift    <= '0;
+      slope_pending <= 1'b0;
+      slope_elem    <= '0;
+      run_slope     <= 1'b0;
+      run_elem      <= '0;
+      cfo_phase     <= 1'b0;
+      cfo_count     <= '0;
+      ls_done       <= 1'b0;
     end else begin
       ls_done <= 1'b0;
-      if (element_ready) begin
-        cordic_elem <= element_index;
+
+      // Refinement state of a new packet
+      if (init_start) begin
+        corr       <= '0;
+        band_shift <= best_shift;
       end
+
+      if (c1_imag_late && pair_last) begin
+        slope_pending <= 1'b1;
+        slope_elem    <= pair_elem;
+      end else if (slope_start) begin
+        slope_pending <= 1'b0;
+      end
+
+      if (element_ready) begin
+        run_slope <= 1'b0;
+        run_elem  <= element_index;
+      end else if (slope_start) begin
+        run_slope <= 1'b1;
+        run_elem  <= slope_elem;
+      end
+
+      // The next block's band shift comes with the common phase
       if (cordic_done) begin
-        phi[cordic_elem] <= angle;
-        if (cordic_elem == 2'd3) begin
+        if (run_slope) begin
+          slope[run_elem] <= angle;
+        end else begin
+          phi[run_elem]        <= angle;
+          band_shift[run_elem] <= cordic_scale;
+        end
+        if (run_slope && run_elem == 2'd3) begin
           cfo_phase <= 1'b1;
           cfo_count <= '0;
         end
       end
+
       if (cfo_phase) begin
-        cfo_count <= cfo_count + 3'd1;
-        if (cfo_count >= 3'd2) begin
-          cfo[cfo_count[1:0] - 2'd2] <= cfo_value;
+        cfo_count <= cfo_count + 4'd1;
+        if (cfo_count >= 4'd2 && cfo_count <= 4'd5) begin
+          cfo[update_elem] <= cfo_value;
         end
-        if (cfo_count == 3'd5) begin
+        if (cfo_count >= 4'd6) begin
+          corr[update_elem] <= corr_value;
+        end
+        if (cfo_count == 4'd9) begin
           cfo_phase <= 1'b0;
           ls_done   <= 1'b1;
         end
       end
     end
   end
+
 
 endmodule

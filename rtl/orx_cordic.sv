@@ -9,7 +9,8 @@ module orx_cordic (
   input  logic signed [39:0] y,
   output logic               busy,
   output logic               done,
-  output logic [15:0]        angle
+  output logic [15:0]        angle,
+  output logic [4:0]         scale
 );
 
   typedef enum logic [1:0] {
@@ -25,6 +26,7 @@ module orx_cordic (
   logic               x_exact;
   logic               y_exact;
   logic [3:0]         step;
+  logic [4:0]         shifts;
   logic [15:0]        table_angle;
 
   // atan(2^-i) in 2^16 per turn
@@ -73,6 +75,23 @@ module orx_cordic (
 
   assign negative_y = y_n[22];
 
+  // Input scale, max(0, bitlen(max(|x|, |y|)) - 15)
+  // After j > 0 normalization shifts the input had exactly 20 + j bits,
+  // otherwise the unshifted pair below 2^20 is decoded.
+  function automatic logic [19:0] magnitude(input logic signed [22:0] value);
+    return value[22] ? 20'(-value) : value[19:0];
+  endfunction
+
+  logic [19:0] low_bits;
+  logic [4:0]  low_scale;
+
+  assign low_bits  = magnitude(x_n) | magnitude(y_n);
+  assign low_scale = low_bits[19] ? 5'd5 :
+                     low_bits[18] ? 5'd4 :
+                     low_bits[17] ? 5'd3 :
+                     low_bits[16] ? 5'd2 :
+                     low_bits[15] ? 5'd1 : 5'd0;
+
   // Each rotation takes two cycles: the shifted parts and the direction are
   // registered in the first, the adds use them in the second (run 23a: the
   // shift by step, the 23-bit add and the state select in one cycle were the
@@ -90,7 +109,9 @@ module orx_cordic (
       x_exact <= 1'b0;
       y_exact <= 1'b0;
       step    <= '0;
+      shifts  <= '0;
       angle   <= '0;
+      scale   <= '0;
       busy    <= 1'b0;
       done    <= 1'b0;
       second_half <= 1'b0;
@@ -106,6 +127,7 @@ module orx_cordic (
             y_q     <= y;
             x_exact <= 1'b1;
             y_exact <= 1'b1;
+            shifts  <= '0;
             busy    <= 1'b1;
             state   <= NORMALIZE;
           end
@@ -117,6 +139,7 @@ module orx_cordic (
             y_q     <= y_q >>> 1;
             x_exact <= x_exact && !x_q[0];
             y_exact <= y_exact && !y_q[0];
+            shifts  <= shifts + 5'd1;
           end else begin
             state <= FOLD;
           end
@@ -127,6 +150,7 @@ module orx_cordic (
           step        <= '0;
           angle       <= '0;
           second_half <= 1'b0;
+          scale       <= shifts != '0 ? shifts + 5'd5 : low_scale;
           state       <= ROTATE;
           if (x_n == '0 && y_n == '0) begin
             state <= IDLE;

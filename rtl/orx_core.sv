@@ -164,6 +164,7 @@ module orx_core
   logic [3:0][31:0]          best_ratio;
   logic [3:0][31:0]          best_step;
   logic [3:0]                best_sel;
+  logic [3:0][4:0]           best_shift;
   logic [43:0]               noise_first;
 
   logic                      init_start;
@@ -172,7 +173,9 @@ module orx_core
   logic                      init_done;
   logic                      ls_done;
   logic [3:0][15:0]          phi;
+  logic [3:0][15:0]          slope;
   logic [3:0][31:0]          cfo;
+  logic [3:0][13:0]          corr;
 
   logic                      mrc_start;
   logic                      mrc_done;
@@ -240,6 +243,7 @@ module orx_core
     .init_done       (init_done),
     .ls_done         (ls_done),
     .cfo             (cfo),
+    .corr            (corr),
     .mrc_start       (mrc_start),
     .mrc_done        (mrc_done),
     .mrc_words_enable(mrc_words_enable),
@@ -452,6 +456,7 @@ module orx_core
     .best_ratio   (best_ratio),
     .best_step    (best_step),
     .best_sel     (best_sel),
+    .best_shift   (best_shift),
     .noise_first  (noise_first),
     .spec_req     (search_spec_req),
     .spec_addr    (search_spec_addr),
@@ -489,10 +494,13 @@ module orx_core
     .first_block(first_block),
     .slot       (slot),
     .best_sel   (best_sel),
+    .best_shift (best_shift),
     .init_done  (init_done),
     .ls_done    (ls_done),
     .phi        (phi),
+    .slope      (slope),
     .cfo        (cfo),
+    .corr       (corr),
     .spec_req   (chest_spec_req),
     .spec_addr  (chest_spec_addr),
     .spec_gnt   (chest_spec_gnt),
@@ -529,6 +537,7 @@ module orx_core
     .start       (mrc_start),
     .slot        (slot),
     .phi         (phi),
+    .slope       (slope),
     .llr_gain    (llr_gain),
     .forget_shift(forget_shift),
     .first_block (first_block),

@@ -8,6 +8,7 @@ module orx_mrc (
   input  logic                   start,
   input  logic                   slot,
   input  logic [3:0][15:0]       phi,
+  input  logic [3:0][15:0]       slope,
   input  logic [7:0]             llr_gain,
   input  logic [2:0]             forget_shift,
   input  logic                   first_block,
@@ -350,24 +351,64 @@ module orx_mrc (
   logic [63:0]        est_word;
   logic signed [15:0] h_real;
   logic signed [15:0] h_imag;
-  logic [15:0]        phi_rounded;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
 
-  assign elem_a      = t[1:0];
-  assign est_word    = est_rdata[elem_a[1]];
-  assign h_real      = signed'(elem_a[0] ? est_word[63:48] : est_word[31:16]);
-  assign h_imag      = signed'(elem_a[0] ? est_word[47:32] : est_word[15:0]);
-  assign phi_rounded = phi[elem_a + 2'd1] + 16'd64;
+  assign elem_a   = t[1:0];
+  assign est_word = est_rdata[elem_a[1]];
+  assign h_real   = signed'(elem_a[0] ? est_word[63:48] : est_word[31:16]);
+  assign h_imag   = signed'(elem_a[0] ? est_word[47:32] : est_word[15:0]);
 
-  // The table index is registered a cycle ahead of its element
-  logic [8:0] angle;
+  // Rotation accumulators
+  // The table index is registered a cycle ahead of its element, at
+  // t = 4k + e + 3. A[e] = phi * 2^6 + slope * ks steps by slope[e] there
+  // through one shared adder, and at bin 255 it is loaded with
+  // phi * 2^6 - slope * 2^8 for k = 256.
+  logic [3:0][21:0] rotation;
+  logic [1:0]       rotation_elem;
+  logic [21:0]      rotation_now;
+  logic [21:0]      rotation_a;
+  logic [21:0]      rotation_b;
+  logic [21:0]      rotation_sum;
+  logic             rotation_window_q;
+  logic             rotation_wrap_q;
+  logic [8:0]       angle;
+
+  assign rotation_elem = t[1:0] + 2'd1;
+  assign rotation_now  = rotation[rotation_elem];
+  assign rotation_a    = rotation_wrap_q ? {phi[rotation_elem], 6'd0} : rotation_now;
+  assign rotation_b    = rotation_wrap_q ? ~{slope[rotation_elem][13:0], 8'd0} : 22'(signed'(slope[rotation_elem]));
+  assign rotation_sum  = rotation_a + rotation_b + 22'(rotation_wrap_q);
+
+  // Window and wrap decoded from t a cycle early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_window_q <= 1'b0;
+      rotation_wrap_q   <= 1'b0;
+    end else begin
+      rotation_window_q <= running && t >= 12'd2 && t <= 12'd2049;
+      rotation_wrap_q   <= running && t >= 12'd1022 && t <= 12'd1025;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   rotation_window_q == (running && t >= 12'd3 && t <= 12'd2050) &&
+                   rotation_wrap_q == (running && t >= 12'd1023 && t <= 12'd1026))
+    else $error("orx_mrc: registered rotation decode out of step with t");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      angle <= '0;
+      rotation <= '0;
+      angle    <= '0;
     end else begin
-      angle <= phi_rounded[15:7];
+      if (start) begin
+        for (int e = 0; e < 4; e++) begin
+          rotation[e] <= {phi[e], 6'd0};
+        end
+      end else if (rotation_window_q) begin
+        rotation[rotation_elem] <= rotation_sum;
+      end
+      angle <= rotation_now[21:13] + 9'(rotation_now[12]);
     end
   end
 

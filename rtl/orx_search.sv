@@ -30,6 +30,7 @@ module orx_search
   output logic [3:0][31:0]       best_ratio,
   output logic [3:0][31:0]       best_step,
   output logic [3:0]             best_sel,
+  output logic [3:0][4:0]        best_shift,
   output logic [43:0]            noise_first,
 
   output logic [3:0]             spec_req,
@@ -368,6 +369,7 @@ module orx_search
   logic               write_slot;
 
   logic [3:0][38:0]   energy_best;
+  logic [4:0]         energy_shift;
   logic [3:0][22:0]   best_ratio_q;
   logic [3:0][27:0]   best_step_q;
 
@@ -511,6 +513,18 @@ module orx_search
     end
   end
 
+  // Band shift of the initial estimate, max(0, bitlen(E) - 15)
+  function automatic logic [4:0] shift_of(input logic [38:0] value);
+    for (int b = 38; b >= 15; b--) begin
+      if (value[b]) begin
+        return 5'(b - 14);
+      end
+    end
+    return 5'd0;
+  endfunction
+
+  assign energy_shift = shift_of(energy);
+
   // Ties keep the earlier candidate
   assign energy_held = energy_best[element];
   assign better      = cand_c == 4'd0 || energy > energy_held;
@@ -533,6 +547,7 @@ module orx_search
       finished     <= '0;
       pilots_done  <= '0;
       energy_best  <= '0;
+      best_shift   <= '0;
       noise_best   <= '0;
       best_idx     <= '0;
       best_ratio_q <= '0;
@@ -550,6 +565,7 @@ module orx_search
 
         if (done_now[e] && better) begin
           energy_best[e]  <= energy;
+          best_shift[e]   <= energy_shift;
           noise_best[e]   <= noise;
           best_idx[e]     <= cand_c;
           best_ratio_q[e] <= ratio_q;
@@ -559,6 +575,12 @@ module orx_search
       end
     end
   end
+
+  // The shift is registered beside its energy
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   best_shift[0] == shift_of(energy_best[0]) && best_shift[1] == shift_of(energy_best[1]) &&
+                   best_shift[2] == shift_of(energy_best[2]) && best_shift[3] == shift_of(energy_best[3]))
+    else $error("orx_search: band shift out of step with the best energy");
 
   logic noise_busy;
 

@@ -67,6 +67,7 @@ module orx_seq
   input  logic                     init_done,
   input  logic                     ls_done,
   input  logic [3:0][31:0]         cfo,
+  input  logic [3:0][13:0]         corr,
 
   // Combining
   output logic                     mrc_start,
@@ -594,8 +595,8 @@ module orx_seq
   // ----------------------------------------------------------------------
   // One shared adder fills the lane operand registers. For a candidate it
   // copies the search's values to all elements in three steps. For a block
-  // it works through the elements in six steps each: step = cstep + cfo,
-  // th = 766 step, pos = (s0 << 22) + 766 r, with
+  // it works through the elements in seven steps each: step = cstep + cfo,
+  // th = 766 step, r = r_best + corr, pos = (s0 << 22) + 766 r, with
   // 766 x = (x << 9) + (x << 8) - (x << 1).
   //
   // Each step takes three cycles: operand select, low half, high half. The
@@ -604,6 +605,7 @@ module orx_seq
   logic [3:0][31:0] step_r;
   logic [3:0][31:0] phase_r;
   logic [3:0][31:0] pos_r;
+  logic [3:0][22:0] ratio_r;
   logic [31:0]      acc;
   logic [1:0]       prep_elem;
   logic [2:0]       prep_step;
@@ -616,6 +618,7 @@ module orx_seq
   logic [31:0]      prep_ratio;
   logic [31:0]      prep_cstep;
   logic [31:0]      prep_cfo;
+  logic [31:0]      prep_corr;
   logic [31:0]      prep_stepval;
   logic             loading;
   logic             preparing;
@@ -623,11 +626,13 @@ module orx_seq
   assign loading   = (state == S_CAND_LOAD);
   assign preparing = (state == S_PREP) || loading;
 
-  assign prep_ratio   = best_ratio[prep_elem];
+  assign prep_ratio   = {9'd0, ratio_r[prep_elem]};
   assign prep_cstep   = best_step[prep_elem];
-  // The first block of a packet runs on the search's carrier step alone,
-  // whatever CFO the estimator still shows from the previous packet.
+  // The first block of a packet runs on the search's carrier step and ratio
+  // alone, whatever CFO and correction the estimator still shows from the
+  // previous packet.
   assign prep_cfo     = first_block ? 32'd0 : cfo[prep_elem];
+  assign prep_corr    = first_block ? 32'd0 : 32'(signed'(corr[prep_elem]));
   assign prep_stepval = step_r[prep_elem];
 
   always_comb begin
@@ -655,10 +660,14 @@ module orx_seq
           add_sub = 1'b1;
         end
         3'd3: begin
+          add_a = best_ratio[prep_elem];
+          add_b = prep_corr;
+        end
+        3'd4: begin
           add_a = prep_ratio << 9;
           add_b = prep_ratio << 8;
         end
-        3'd4: begin
+        3'd5: begin
           add_b   = prep_ratio << 1;
           add_sub = 1'b1;
         end
@@ -673,6 +682,7 @@ module orx_seq
   logic [3:0] write_step;
   logic [3:0] write_phase;
   logic [3:0] write_pos;
+  logic [3:0] write_ratio;
   logic [3:0] elem_select;
 
   always_comb begin
@@ -705,9 +715,11 @@ module orx_seq
       write_step  <= 4'd0;
       write_phase <= 4'd0;
       write_pos   <= 4'd0;
+      write_ratio <= 4'd0;
       step_r      <= '0;
       phase_r     <= '0;
       pos_r       <= '0;
+      ratio_r     <= '0;
     end else begin
       prep_done <= 1'b0;
       if (!preparing || prep_done) begin
@@ -722,12 +734,14 @@ module orx_seq
           write_pos   <= {4{prep_step == 3'd0}};
           write_phase <= {4{prep_step == 3'd1}};
           write_step  <= {4{prep_step == 3'd2}};
+          write_ratio <= 4'd0;
           prep_last   <= (prep_step == 3'd2);
         end else begin
           write_step  <= (prep_step == 3'd0) ? elem_select : 4'd0;
           write_phase <= (prep_step == 3'd2) ? elem_select : 4'd0;
-          write_pos   <= (prep_step == 3'd5) ? elem_select : 4'd0;
-          prep_last   <= (prep_step == 3'd5) && (prep_elem == 2'd3);
+          write_ratio <= (prep_step == 3'd3) ? elem_select : 4'd0;
+          write_pos   <= (prep_step == 3'd6) ? elem_select : 4'd0;
+          prep_last   <= (prep_step == 3'd6) && (prep_elem == 2'd3);
         end
         prep_stage <= 2'd1;
       end else if (prep_stage == 2'd1) begin
@@ -745,10 +759,13 @@ module orx_seq
           if (write_pos[e]) begin
             pos_r[e] <= add_sum;
           end
+          if (write_ratio[e]) begin
+            ratio_r[e] <= add_sum[22:0];
+          end
         end
         prep_stage <= 2'd0;
         prep_done  <= prep_last;
-        if (!loading && prep_step == 3'd5) begin
+        if (!loading && prep_step == 3'd6) begin
           prep_step <= 3'd0;
           prep_elem <= prep_elem + 2'd1;
         end else begin
@@ -758,10 +775,16 @@ module orx_seq
     end
   end
 
+  // A ratio within 0.99 to 1.01 and a correction below 2^13 never leave
+  // 23 bits
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (prep_stage == 2'd2 && write_ratio != 4'd0) |-> add_sum[31:23] == '0)
+    else $error("orx_seq: block ratio out of range");
+
   // Lane operands
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      lane_ratio[e] = searching ? cand_ratio : best_ratio[e];
+      lane_ratio[e] = searching ? cand_ratio : {9'd0, ratio_r[e]};
     end
   end
 

@@ -7,14 +7,50 @@ import os
 import random
 import sys
 
+# two threads at most on the shared machine
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "2")
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 import comb  # noqa: E402
 import numpy as np  # noqa: E402
+import receiver  # noqa: E402
+from channel import Channel, Packet, packet_span, quantize  # noqa: E402
 from fixed import PILOTS  # noqa: E402
 
 MASK32 = 0xFFFFFFFF
 FULL_SEARCH_SEEDS = (18,)
+MAX_BLOCKS = 16
+
+
+def matched_doppler(count_m1, c):
+    # Doppler factor whose ratio is exactly candidate c
+    return (1 << 22) / comb.candidate_ratio(count_m1, c) - 1
+
+
+def halfway_doppler(count_m1, c):
+    # Doppler factor halfway between candidates c and c + 1
+    ratio = (comb.candidate_ratio(count_m1, c) + comb.candidate_ratio(count_m1, c + 1)) / 2
+    return (1 << 22) / ratio - 1
+
+
+# Cases from the refined receiver: settings, channel and element faults per seed
+RECEIVER_CASES = {
+    11: dict(text="16 candidates, Doppler halfway between 7 and 8",
+             count_m1=15, gain=16, forget=2, blocks=10, channel=dict(doppler=halfway_doppler(15, 7))),
+    12: dict(text="12 candidates, Doppler halfway between 5 and 6, SNR 15 dB, level -20 dB",
+             count_m1=11, gain=77, forget=1, blocks=6,
+             channel=dict(doppler=halfway_doppler(11, 5), snr_db=15.0, level_db=-20.0)),
+    13: dict(text="4 candidates, Doppler -0.6 %, residual CFO 20 Hz",
+             count_m1=3, gain=4, forget=3, blocks=5, channel=dict(doppler=-0.006, cfo_hz=20.0)),
+    14: dict(text="One candidate, ratio 1.0005, element 2 silent",
+             count_m1=0, gain=16, forget=0, blocks=4, silent=2, channel=dict(doppler=1 / 1.0005 - 1)),
+    15: dict(text="16 candidates on candidate 3, element 3 noise alone",
+             count_m1=15, gain=1, forget=7, blocks=12, noise=3, channel=dict(doppler=matched_doppler(15, 3))),
+    16: dict(text="16 candidates, Doppler +0.43 %, SNR 8 dB",
+             count_m1=15, gain=255, forget=2, blocks=3, channel=dict(doppler=0.0043, snr_db=8.0)),
+}
 
 
 def word32(pair):
@@ -48,9 +84,65 @@ def channel_spectrum(rng, level, angle):
     return list(zip(re.tolist(), im.tolist()))
 
 
-def generate(out, seed, lanes):
-    os.makedirs(out, exist_ok=True)
+def receiver_case(seed, lanes):
+    # spectra of every lane pass of one packet through Receiver(refine=True)
+    case = RECEIVER_CASES[seed]
     rng = np.random.default_rng(seed)
+    blocks = case["blocks"]
+    lead = int(rng.integers(1, 1000))
+    settings = receiver.settings_word(count_m1=case["count_m1"], carrier_ratio=2048, llr_gain=case["gain"],
+                                      forget_shift=case["forget"], data_blocks=blocks)
+    packet = Packet(blocks, 700 + seed)
+    channel = Channel(seed=seed, **dict(dict(snr_db=25.0), **case["channel"]))
+    samples = channel.receive_words(packet, packet_span(packet, channel.doppler, 64))
+    if "silent" in case:
+        samples[case["silent"]] = 0
+    if "noise" in case:
+        sigma = 5000.0 * 10 ** (-channel.snr_db / 20) / np.sqrt(2)
+        samples[case["noise"]] = quantize(sigma * (rng.standard_normal(samples.shape[1])
+                                                   + 1j * rng.standard_normal(samples.shape[1])))
+    # an element on another candidate's ratio runs past the packet's end
+    samples = np.concatenate([np.zeros((4, lead, 2), dtype=np.int64), samples,
+                              np.zeros((4, 256, 2), dtype=np.int64)], axis=1)
+
+    spectra = []
+    lane_pass = receiver.lane_pass
+
+    def recorded(*args):
+        result = lane_pass(*args)
+        spectra.append(result[0])
+        return result
+
+    receiver.lane_pass = recorded
+    try:
+        model_rx = receiver.Receiver(settings, refine=True)
+        model_rx.feed_words(samples, [lead])
+    finally:
+        receiver.lane_pass = lane_pass
+    result = model_rx.packets[0]
+    candidates = case["count_m1"] + 1
+    if result["blocks"] != blocks or len(spectra) != 4 * (candidates + blocks):
+        raise RuntimeError("receiver case %d did not finish its packet" % seed)
+
+    config = {
+        "seed": seed,
+        "lanes": lanes,
+        "count_m1": case["count_m1"],
+        "carrier_ratio": 2048,
+        "s0": lead,
+        "gain": case["gain"],
+        "forget": case["forget"],
+        "blocks": blocks,
+        "gap_lo": 200,
+        "gap_hi": 1600,
+        "text": case["text"],
+    }
+    search = [spectra[4 * c:4 * c + 4] for c in range(candidates)]
+    data = [spectra[4 * (candidates + b):4 * (candidates + b) + 4] for b in range(blocks)]
+    return config, search, data, model_rx
+
+
+def synthetic_case(seed, lanes, rng):
     pyrng = random.Random(seed)
     count_m1 = pyrng.choice([0, 2, 3, 5])
     gain = pyrng.choice([1, 16, 77, 255, pyrng.randrange(1, 256)])
@@ -86,6 +178,19 @@ def generate(out, seed, lanes):
                          for e in range(4)])
         else:
             data.append([random_spectrum(rng, float(rng.uniform(500, 20000))) for e in range(4)])
+    return config, search, data
+
+
+def generate(out, seed, lanes):
+    os.makedirs(out, exist_ok=True)
+    rng = np.random.default_rng(seed)
+    model_rx = None
+    if seed in RECEIVER_CASES:
+        config, search, data, model_rx = receiver_case(seed, lanes)
+    else:
+        config, search, data = synthetic_case(seed, lanes, rng)
+    candidates = config["count_m1"] + 1
+    blocks = config["blocks"]
 
     est_fill = [[int(rng.integers(0, 1 << 63)) | (int(rng.integers(0, 2)) << 63) for k in range(512)]
                 for i in range(2)]
@@ -115,6 +220,8 @@ def generate(out, seed, lanes):
                           "gap_lo", "gap_hi"]) + "\n")
 
     expected = model(config, search, data, est_fill)
+    if model_rx is not None:
+        agree(expected, model_rx)
     with open(os.path.join(out, "expected.json"), "w") as f:
         json.dump({"config": config, "expected": expected}, f)
 
@@ -154,6 +261,7 @@ def model(config, search, data, est_fill):
     exp["best_ratio"] = [b[3] for b in best]
     exp["best_step"] = [b[4] for b in best]
     exp["best_sel"] = sel
+    exp["best_shift"] = [comb.normalize_shift(b[1]) for b in best]
     exp["noise_first"] = comb.noise_first([b[2] for b in best])
     exp["est_search"] = est_dump(est)
 
@@ -168,29 +276,62 @@ def model(config, search, data, est_fill):
             est[i][k] = word32(h[2 * i][k]) | (word32(h[2 * i + 1][k]) << 32)
     exp["est_init"] = est_dump(est)
 
-    # Data blocks
+    # Data blocks with the ratio refinement
     cfo = [0] * 4
+    corr = [0] * 4
+    shift = list(exp["best_shift"])
     noise = exp["noise_first"]
     exp["blocks"] = []
     for b in range(config["blocks"]):
         first = b == 0
         phi = []
+        slope = []
         for e in range(4):
             c0r, c0i = comb.correlate_pilots(data[b][e], h[e])
+            c1r, c1i = comb.correlate_slope(data[b][e], h[e], shift[e])
             phi.append(comb.angle16(c0r, c0i))
+            slope.append(comb.angle16(c1r, c1i))
+            shift[e] = comb.normalize_shift(max(abs(c0r), abs(c0i)))
             cfo[e] = comb.cfo_update(cfo[e], phi[e], first)
-        words, h, noise = comb.mrc_block(data[b], h, phi, config["gain"], config["forget"], noise)
+            corr[e] = comb.ratio_update(corr[e], slope[e], first)
+        words, h, noise = comb.mrc_block(data[b], h, phi, config["gain"], config["forget"], noise, slope)
         for i in range(2):
             for k in range(512):
                 est[i][k] = word32(h[2 * i][k]) | (word32(h[2 * i + 1][k]) << 32)
         exp["blocks"].append({
             "phi": [p & 0xFFFF for p in phi],
+            "slope": [p & 0xFFFF for p in slope],
+            "shift": list(shift),
             "cfo": list(cfo),
+            "corr": [c & 0x3FFF for c in corr],
+            "ratio": [(r + comb.signed32(c)) & MASK32 for r, c in zip(exp["best_ratio"], corr)],
             "words": words,
             "noise": noise,
             "est": est_dump(est),
         })
     return exp
+
+
+def agree(exp, model_rx):
+    # the case arithmetic must be the refined receiver's own
+    packet = model_rx.packets[0]
+    blocks = exp["blocks"]
+    problems = []
+    if exp["best_idx"] != packet["best"]:
+        problems.append("best candidates %s against %s" % (exp["best_idx"], packet["best"]))
+    for b, block in enumerate(blocks):
+        if block["phi"] != [p & 0xFFFF for p in packet["phi"][b]]:
+            problems.append("block %d phi" % b)
+        if block["slope"] != [p & 0xFFFF for p in packet["slope"][b]]:
+            problems.append("block %d slope" % b)
+        if block["cfo"] != [c & MASK32 for c in packet["cfo"][b]]:
+            problems.append("block %d cfo" % b)
+        if block["words"] != model_rx.blocks[b]:
+            problems.append("block %d words" % b)
+        if b + 1 < len(blocks) and block["ratio"] != packet["ratios"][b + 1]:
+            problems.append("block %d ratio" % b)
+    if problems:
+        raise RuntimeError("case model and receiver differ: " + ", ".join(problems))
 
 
 def parse_dump(path):
@@ -205,7 +346,7 @@ def parse_dump(path):
             got["cand"].append([int(x, 16) for x in f[2:6]])
         elif key == "energy":
             got["energy"].append([int(f[1]), int(f[2]), int(f[3], 16), int(f[4], 16)])
-        elif key in ("best_idx", "best_ratio", "best_step", "best_sel"):
+        elif key in ("best_idx", "best_ratio", "best_step", "best_sel", "best_shift", "init_shift"):
             got[key] = [int(x, 16) for x in f[1:5]]
         elif key == "noise_first":
             got[key] = int(f[1], 16)
@@ -217,8 +358,8 @@ def parse_dump(path):
             got["blocks"].append(block)
         elif key == "phi":
             block["phi"] = [int(x, 16) for x in f[1:5]]
-        elif key == "cfo":
-            block["cfo"] = [int(x, 16) for x in f[1:5]]
+        elif key in ("cfo", "slope", "corr", "shift"):
+            block[key] = [int(x, 16) for x in f[1:5]]
         elif key == "word":
             block["words"].append((int(f[1]), int(f[2], 16)))
         elif key == "noise":
@@ -245,8 +386,9 @@ def check(out):
     for c, (g, x) in enumerate(zip(got["cand"], exp["cand"])):
         same("candidate %d (pos, phase, ratio, step)" % c, g, x)
     same("energy records", sorted(got["energy"]), sorted(exp["energy"]))
-    for key in ("best_idx", "best_ratio", "best_step", "best_sel", "noise_first"):
+    for key in ("best_idx", "best_ratio", "best_step", "best_sel", "best_shift", "noise_first"):
         same(key, got.get(key), exp[key])
+    same("band shift at the initial estimate", got.get("init_shift"), exp["best_shift"])
     for name, want in (("search", exp["est_search"]), ("init", exp["est_init"])):
         have = got["est"].get(name)
         if have is None:
@@ -262,7 +404,10 @@ def check(out):
     data_bins = [k for k in range(512) if k % 4]
     for b, (g, x) in enumerate(zip(got["blocks"], exp["blocks"])):
         same("block %d phi" % b, g.get("phi"), x["phi"])
+        same("block %d slope" % b, g.get("slope"), x["slope"])
+        same("block %d band shift" % b, g.get("shift"), x["shift"])
         same("block %d cfo" % b, g.get("cfo"), x["cfo"])
+        same("block %d corr" % b, g.get("corr"), x["corr"])
         same("block %d noise" % b, g.get("noise"), x["noise"])
         want_words = list(zip([1 if k == 1 else 0 for k in data_bins], x["words"]))
         if g["words"] != want_words:
@@ -286,10 +431,10 @@ def check(out):
 
 
 def cordic_vectors(out, seed):
-    # powers of two at every normalization step, both signs, plus random values
+    # powers of two at every normalization step and band shift, both signs, plus random values
     rng = random.Random(seed)
     edges = [0, 1, -1]
-    for k in range(17, 40):
+    for k in range(13, 40):
         edges += [1 << k, -(1 << k), (1 << k) - 1, -(1 << k) + 1, -(1 << k) - 1]
     edges = [v for v in edges if -(1 << 39) <= v < (1 << 39)]
     pairs = [(a, b) for a in edges for b in (0, 1, -1, 1 << 20, -(1 << 20), -(1 << 38), (1 << 39) - 1)]
@@ -303,7 +448,7 @@ def cordic_vectors(out, seed):
             f.write("%010x%010x\n" % (a & ((1 << 40) - 1), b & ((1 << 40) - 1)))
     with open(os.path.join(out, "cordic_expected.txt"), "w") as f:
         for a, b in pairs:
-            f.write("%04x\n" % (comb.angle16(a, b) & 0xFFFF))
+            f.write("%04x:%02x\n" % (comb.angle16(a, b) & 0xFFFF, comb.normalize_shift(max(abs(a), abs(b)))))
     return len(pairs)
 
 

@@ -60,30 +60,49 @@ for run in $RUNS; do
   fi
 done
 
-# The checker must reject a dump with one LLR word changed
+# The checker must reject a dump with one LLR word, slope, correction or
+# band shift changed
 first="$BUILD/case_l2_s11"
 if [ -f "$first/dump.txt" ]; then
-  bad="$BUILD/case_bad"
-  mkdir -p "$bad"
-  cp "$first"/expected.json "$bad"/
-  python3 - "$first/dump.txt" "$bad/dump.txt" <<'PY'
+  for key in word slope corr shift; do
+    bad="$BUILD/case_bad_$key"
+    mkdir -p "$bad"
+    cp "$first"/expected.json "$bad"/
+    python3 - "$first/dump.txt" "$bad/dump.txt" "$key" <<'PY'
 import sys
 lines = open(sys.argv[1]).read().splitlines()
+key = sys.argv[3]
 for n, line in enumerate(lines):
-    if line.startswith("word "):
-        key, start, value = line.split()
-        lines[n] = "word %s %04x" % (start, int(value, 16) ^ 1)
+    fields = line.split()
+    if fields and fields[0] == key:
+        value = int(fields[-1], 16) ^ 1
+        lines[n] = " ".join(fields[:-1] + ["%x" % value])
         break
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
-  if python3 tests/unit/comb/comb_case.py check "$bad" > "$bad/check.log" 2>&1; then
-    echo "checker accepted a corrupted dump"
-    failed=1
-  else
-    echo "checker rejects a corrupted dump as it should"
-  fi
+    if python3 tests/unit/comb/comb_case.py check "$bad" > "$bad/check.log" 2>&1; then
+      echo "checker accepted a dump with one $key changed"
+      failed=1
+    else
+      echo "checker rejects a dump with one $key changed as it should"
+    fi
+  done
 else
   failed=1
+fi
+
+# The angle check must reject one changed scale
+if [ -f "$cordic/cordic_out.txt" ]; then
+  bad="$BUILD/cordic_bad"
+  mkdir -p "$bad"
+  cp "$cordic/cordic_expected.txt" "$bad"/
+  sed '1s/:\(..\)$/:ff/' "$cordic/cordic_out.txt" > "$bad/cordic_out.txt"
+  if python3 tests/unit/comb/comb_case.py cordic_check "$bad" > "$bad/check.log" 2>&1; then
+    echo "angle check accepted a changed scale"
+    failed=1
+  else
+    echo "angle check rejects a changed scale as it should"
+  fi
 fi
 
 # Every bank request must be granted: a refused one must trip the assertions

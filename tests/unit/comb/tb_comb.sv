@@ -46,6 +46,7 @@ module tb_comb;
   logic [3:0][31:0]      best_ratio;
   logic [3:0][31:0]      best_step;
   logic [3:0]            best_sel;
+  logic [3:0][4:0]       best_shift;
   logic [43:0]           noise_first;
 
   logic                  init_start = 1'b0;
@@ -54,7 +55,9 @@ module tb_comb;
   logic                  init_done;
   logic                  ls_done;
   logic [3:0][15:0]      phi;
+  logic [3:0][15:0]      slope;
   logic [3:0][31:0]      cfo;
+  logic [3:0][13:0]      corr;
 
   logic                  mrc_start = 1'b0;
   logic                  mrc_done;
@@ -98,6 +101,7 @@ module tb_comb;
     .best_ratio   (best_ratio),
     .best_step    (best_step),
     .best_sel     (best_sel),
+    .best_shift   (best_shift),
     .noise_first  (noise_first),
     .spec_req     (spec_req[0]),
     .spec_addr    (spec_addr[0]),
@@ -120,10 +124,13 @@ module tb_comb;
     .first_block(first_block),
     .slot       (slot),
     .best_sel   (best_sel),
+    .best_shift (best_shift),
     .init_done  (init_done),
     .ls_done    (ls_done),
     .phi        (phi),
+    .slope      (slope),
     .cfo        (cfo),
+    .corr       (corr),
     .spec_req   (spec_req[1]),
     .spec_addr  (spec_addr[1]),
     .spec_gnt   (spec_gnt[1]),
@@ -145,6 +152,7 @@ module tb_comb;
     .start       (mrc_start),
     .slot        (slot),
     .phi         (phi),
+    .slope       (slope),
     .llr_gain    (8'(gain)),
     .forget_shift(3'(forget)),
     .first_block (first_block),
@@ -240,7 +248,7 @@ module tb_comb;
   // Stimulus memories
   // ----------------------------------------------------------------------
   logic [31:0] search_words [16 * 2048];
-  logic [31:0] data_words [8 * 2048];
+  logic [31:0] data_words [16 * 2048];
   logic [63:0] est_fill [1024];
   logic [31:0] spec_fill [512];
   int          out_file;
@@ -370,6 +378,7 @@ module tb_comb;
     $fdisplay(out_file, "best_ratio %x %x %x %x", best_ratio[0], best_ratio[1], best_ratio[2], best_ratio[3]);
     $fdisplay(out_file, "best_step %x %x %x %x", best_step[0], best_step[1], best_step[2], best_step[3]);
     $fdisplay(out_file, "best_sel %x %x %x %x", best_sel[0], best_sel[1], best_sel[2], best_sel[3]);
+    $fdisplay(out_file, "best_shift %x %x %x %x", best_shift[0], best_shift[1], best_shift[2], best_shift[3]);
     $fdisplay(out_file, "noise_first %x", noise_first);
     dump_est("search");
 
@@ -381,6 +390,8 @@ module tb_comb;
       init_start <= 1'b0;
     while (!init_done) @(posedge clk);
     $fdisplay(out_file, "cycles init %0d", cycle - t0);
+    $fdisplay(out_file, "init_shift %x %x %x %x", u_chest.band_shift[0], u_chest.band_shift[1],
+              u_chest.band_shift[2], u_chest.band_shift[3]);
     dump_est("init");
 
     // Data blocks
@@ -398,7 +409,11 @@ module tb_comb;
       $fdisplay(out_file, "cycles ls %0d", cycle - t0);
       @(posedge clk);
       $fdisplay(out_file, "phi %x %x %x %x", phi[0], phi[1], phi[2], phi[3]);
+      $fdisplay(out_file, "slope %x %x %x %x", slope[0], slope[1], slope[2], slope[3]);
+      $fdisplay(out_file, "shift %x %x %x %x", u_chest.band_shift[0], u_chest.band_shift[1],
+                u_chest.band_shift[2], u_chest.band_shift[3]);
       $fdisplay(out_file, "cfo %x %x %x %x", cfo[0], cfo[1], cfo[2], cfo[3]);
+      $fdisplay(out_file, "corr %x %x %x %x", corr[0], corr[1], corr[2], corr[3]);
       t0 = cycle;
       @(posedge clk);
       mrc_start <= 1'b1;

@@ -12,6 +12,7 @@ module tb_cordic;
   logic               busy;
   logic               done;
   logic [15:0]        angle;
+  logic [4:0]         scale;
 
   always #4 clk = ~clk;
 
@@ -23,7 +24,8 @@ module tb_cordic;
     .y    (y),
     .busy (busy),
     .done (done),
-    .angle(angle)
+    .angle(angle),
+    .scale(scale)
   );
 
   logic [79:0] vectors [4096];
@@ -47,7 +49,7 @@ module tb_cordic;
       start <= 1'b0;
       @(posedge clk);
       while (!done) @(posedge clk);
-      $fdisplay(out_file, "%04x", angle);
+      $fdisplay(out_file, "%04x:%02x", angle, scale);
     end
     $fclose(out_file);
     $finish;
