@@ -267,11 +267,11 @@ module orx_chest (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (ls_busy && !ls_half && $past(ls_busy, 2)) |-> fire_tag == $past(issue_tag, 2))
+                   !(ls_busy && !ls_half && $past(ls_busy, 2)) || fire_tag == $past(issue_tag, 2))
     else $error("orx_chest: fire stage tag out of step with its slot");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (ls_busy && !ls_half && $past(ls_busy, 6)) |->
-                   middle_tag == $past(issue_tag, 4) && sum_tag == $past(issue_tag, 6))
+                   !(ls_busy && !ls_half && $past(ls_busy, 6)) ||
+                   (middle_tag == $past(issue_tag, 4) && sum_tag == $past(issue_tag, 6)))
     else $error("orx_chest: sum stage tag out of step with its slot");
 
   // ----------------------------------------------------------------------
@@ -647,7 +647,7 @@ module orx_chest (
     .scale(cordic_scale)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) element_ready |-> !cordic_busy)
+  assert property (@(posedge clk) disable iff (!rst_n) !(element_ready && cordic_busy))
     else $error("orx_chest: common phase found the CORDIC busy");
 
   // Operand load at count n, product at n+1, update at n+2: the CFO of

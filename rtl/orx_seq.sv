@@ -778,7 +778,7 @@ module orx_seq
   // A ratio within 0.99 to 1.01 and a correction below 2^13 never leave
   // 23 bits
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (prep_stage == 2'd2 && write_ratio != 4'd0) |-> add_sum[31:23] == '0)
+                   !(prep_stage == 2'd2 && write_ratio != 4'd0) || add_sum[31:23] == '0)
     else $error("orx_seq: block ratio out of range");
 
   // Lane operands
