@@ -173,32 +173,90 @@ module orx_farrow (
   // ----------------------------------------------------------------------
   // Multiply and add stages alternate. The coefficient has no bits below
   // 2^16, so (t mu >>> 16) + a keeps only the top bits of the product.
+
+  // Carry-save t mu for the second and third products, which missed setup as
+  // a whole multiply in one cycle (run 28's placement: mu_delay to product_2,
+  // -0.949 ns). The Booth rows of the 21-bit t and the 16-bit mu (zero above)
+  // are reduced by 3:2 compressors to a sum and a carry word modulo 2^38. The
+  // register keeps bits 36:16 of both words and the carry out of their low 16
+  // bits, and the add stage after it takes the carry-propagate add.
+  function automatic logic [75:0] csa38(input logic [37:0] x, input logic [37:0] y,
+                                        input logic [37:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [75:0] mul21_cs(input logic signed [20:0] a, input logic [15:0] b);
+    logic [17:0]      digits;
+    logic [2:0]       d;
+    logic [21:0]      magnitude;
+    logic             negative;
+    logic [9:0][37:0] pp;
+    logic [75:0]      l1a, l1b, l1c, l2a, l2b, l3, l4;
+    digits = {1'b0, b, 1'b0};
+    pp[9]  = '0;
+    for (int i = 0; i < 9; i++) begin
+      d        = digits[2*i +: 3];
+      negative = d[2] & ~(d[1] & d[0]);
+      case (d)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[20], a};
+        3'b011, 3'b100:                 magnitude = {a, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      pp[i]        = 38'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
+      pp[9][2 * i] = negative;
+    end
+    l1a = csa38(pp[0], pp[1], pp[2]);
+    l1b = csa38(pp[3], pp[4], pp[5]);
+    l1c = csa38(pp[6], pp[7], pp[8]);
+    l2a = csa38(l1a[37:0], l1a[75:38], l1b[37:0]);
+    l2b = csa38(l1b[75:38], l1c[37:0], l1c[75:38]);
+    l3  = csa38(l2a[37:0], l2a[75:38], l2b[37:0]);
+    l4  = csa38(l3[37:0], l3[75:38], l2b[75:38]);
+    return csa38(l4[37:0], l4[75:38], pp[9]);
+  endfunction
+
+  // Bits 36:16 of both words and the carry out of their low bits
+  function automatic logic [42:0] product_top(input logic [75:0] words);
+    logic [16:0] low;
+    low = 17'(words[15:0]) + 17'(words[53:38]);
+    return {words[74:54], words[36:16], low[16]};
+  endfunction
+
+  function automatic logic signed [20:0] product_sum(input logic [42:0] top);
+    return signed'(21'(top[42:22] + top[21:1] + 21'(top[0])));
+  endfunction
   logic signed [19:0] coef_a2;
   logic signed [18:0] product_1;
   logic signed [20:0] horner_t2;
-  logic signed [20:0] product_2;
+  logic [42:0]        product_2;
   logic signed [20:0] horner_t1;
-  logic signed [20:0] product_3;
+  logic [42:0]        product_3;
   logic signed [35:0] full_1;
-  logic signed [37:0] full_2;
-  logic signed [37:0] full_3;
+  logic [75:0]        full_2;
+  logic [75:0]        full_3;
   logic [3:0][15:0]   mu_delay;
   logic [2:0][16:0]   a1_delay;
   logic [4:0][15:0]   x0_delay;
   logic [5:0]         valid;
 
   assign full_1 = coef_a3 * $signed({1'b0, mu_a});
-  assign full_2 = horner_t2 * $signed({1'b0, mu_delay[1]});
-  assign full_3 = horner_t1 * $signed({1'b0, mu_delay[3]});
+  assign full_2 = mul21_cs(horner_t2, mu_delay[1]);
+  assign full_3 = mul21_cs(horner_t1, mu_delay[3]);
+
+  // The carry-save words add up to the product's bits 36:16
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   product_sum(product_top(full_2)) == 21'((38'(horner_t2) * 38'({1'b0, mu_delay[1]})) >>> 16) &&
+                   product_sum(product_top(full_3)) == 21'((38'(horner_t1) * 38'({1'b0, mu_delay[3]})) >>> 16))
+    else $error("orx_farrow: carry-save product differs from the product");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_a2 <= 20'sd0;
       product_1 <= 19'sd0;
       horner_t2 <= 21'sd0;
-      product_2 <= 21'sd0;
+      product_2 <= '0;
       horner_t1 <= 21'sd0;
-      product_3 <= 21'sd0;
+      product_3 <= '0;
       mu_delay <= '0;
       a1_delay <= '0;
       x0_delay <= '0;
@@ -207,9 +265,9 @@ module orx_farrow (
       coef_a2 <= 20'(coef_sum) - 20'(coef_a3);
       product_1 <= full_1[34:16];
       horner_t2 <= 21'(product_1) + 21'(coef_a2);
-      product_2 <= full_2[36:16];
-      horner_t1 <= product_2 + 21'(signed'(a1_delay[2]));
-      product_3 <= full_3[36:16];
+      product_2 <= product_top(full_2);
+      horner_t1 <= product_sum(product_2) + 21'(signed'(a1_delay[2]));
+      product_3 <= product_top(full_3);
       mu_delay <= {mu_delay[2:0], mu_a};
       a1_delay <= {a1_delay[1:0], coef_a1};
       x0_delay <= {x0_delay[3:0], coef_x0};
@@ -227,7 +285,7 @@ module orx_farrow (
   logic signed [21:0] horner_t0;
   logic signed [20:0] halved;
 
-  assign horner_t0 = 22'(product_3) + (22'(signed'(x0_delay[4])) <<< 1);
+  assign horner_t0 = 22'(product_sum(product_3)) + (22'(signed'(x0_delay[4])) <<< 1);
   assign halved = horner_t0[21:1];
   assign y = (halved > 21'sd32767) ? 16'sd32767 : (halved < -21'sd32768) ? -16'sd32768 : 16'(halved);
 
