@@ -52,6 +52,11 @@ foreach inst $macros {
 }
 
 # Slack at the slow corner
+# The stock detailed placement step loads the platform's layer parasitics
+# over the fitted ones, so they are loaded again before the slack is read
+# (run 28: -0.231 ns on the platform's, -0.949 ns on the fitted figures).
+source $::env(ORX_ROOT)/flow/set_rc.tcl
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 utl::report "Placement checks: constraints complete, [llength $macros] macros legal"
