@@ -230,9 +230,9 @@ FFT, one element                         9,279                   9,279
 Lane pass                                about 19,610            about 38,200
 Search pilot pass, one element           518                     518
 Search candidate, limit 21,000           20,703                  about 39,300
-LS pass                                  about 1,066             about 1,066
+LS pass                                  about 1,160             about 1,160
 MRC pass                                 about 2,135             about 2,135
-Data block, limit 24,000                 22,875                  about 41,400
+Data block, limit 24,000                 22,967                  about 41,500
 16-candidate search                      331,200 (2.8 ms)        629,000 (5.3 ms)
 =======================================  ======================  ======================
 
@@ -240,7 +240,8 @@ A candidate is the lane pass and the pilot pass of the last element, plus about 
 candidate set-up and hand-over. A block is the lane, LS and MRC passes, plus about 40 cycles of
 hand-over. The LS pass registers its pilot and estimate words at the estimator before the LS
 value is formed, because the spectrum banks lie across the die from it, and this adds one cycle
-to the pass and to the block. Neither figure counts cycles in which a lane waits for a sample. A block lasts
+to the pass. The band products and the slope's CORDIC run of the ratio refinement (section 13.9)
+add about 90 cycles to the LS pass and to the block. Neither figure counts cycles in which a lane waits for a sample. A block lasts
 643 / 96 kS/s = 6.698 ms, or 790,400 core cycles, so a 16-candidate search fits in one block at
 either lane count.
 
