@@ -146,11 +146,16 @@ A second review of the specified design found the four cases S1 to S4 listed bel
        0.067% off and the FFT window drifts 0.43 samples per block for the whole packet. Halfway
        between two candidates the model loses 9,832 of 27,648 bits (36%) over 12 blocks.
      - High
-     - Open, listed as a known limitation in the Hennebont-ORX Interface, section 7. A refinement
-       from the pilot phase slope (``Receiver(refine=True)``) brings the case to 41 bit errors
-       in the model. The RTL does not have it.
-     - model/findings.py, and ``python3 model/findings.py --refine``. Results in
-       runs/model_findings.txt.
+     - Fixed. Every data block measures each element's pilot phase slope across the
+       subcarriers, removes it from the estimate in the MRC and corrects that element's ratio
+       with a loop gain of 1/2 (Hennebont-ORX Specification, section 13.9). The model's
+       halfway case falls to 41 bit errors, all in block 1. The change had a review of its own
+       before its RTL, listed below as T1 to T7.
+     - Comb unit bench (refined cases halfway between candidates 7 and 8 of 16 over 10 blocks
+       and of 12 candidates, compared word by word with phi, slope, correction and band shift
+       every block); chip bench cases ``doppler4`` (halfway between candidates 2 and 3 of 4)
+       and ``edge`` (16 candidates, 0.4 of a spacing inside 1.01), word by word;
+       ``python3 model/findings.py --refine`` in runs/model_findings.txt.
    * - S2
      - A ring update that lands at a packet start could be sampled while the held settings
        changed, so the packet could run with a mix of old and new fields.
@@ -174,6 +179,80 @@ A second review of the specified design found the four cases S1 to S4 listed bel
        ring's reset state reaches the core two synchronizer stages ahead of the toggles, so a
        ring reset only sets a new toggle baseline and a copy of the default settings.
      - ``+test=bist``, ``+test=ring``
+
+The ratio refinement was reviewed before its RTL was written, by working concrete cases through
+the specification and the reference model: off-grid Doppler at both ends of the range, long
+packets, packet starts, ring updates and resets during refinement, weak and missing signals.
+The cases T1 to T7 are listed below. Packet starts, ring updates and each reset alone were worked
+from the specification's text and showed no state of the refinement that outlives its packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The correction had no bound. An element that carries only noise (a failed hydrophone)
+       walks its ratio by up to 13,046 LSB a block, reaches 1.4% within 100 blocks, and the
+       element windows spread past the 476 samples that the window allows at block 67, so the
+       packet ends with ``overrun``.
+     - High
+     - The correction is clamped to -8,192 .. 8,191 LSB (0.195%, 1.26 samples a block) and held
+       in 14 bits, so the windows spread by at most 323 samples in 256 blocks. A gate that holds
+       the correction while the slope is incoherent was not taken, since the clamp alone keeps
+       the window and the gate needs the band sums' squares.
+     - Comb unit bench case with element 3 carrying noise alone over 12 blocks, which reaches
+       the clamp, compared word by word; chip bench case ``doppler4``, whose corrections reach
+       the clamp.
+   * - T2
+     - The band shift and the common phase come from C0, which cancels as the pilots turn across
+       the band, near one sample of slip a block. The loop then pulls in only about half a
+       sample a block: halfway between candidates of 8, 10 and 12 the model loses 3,265, 1,704
+       and 272 of 27,648 bits.
+     - Medium
+     - Stated as the pull-in, with the candidate count it needs (12 or more), in the
+       specification (section 13.9) and as a limitation in the interface. Taking the shift from
+       the largest band sum and the phase from the band sums turned back by the slope would
+       widen it, at eight more rotations an element, and was not taken.
+     - ``python3 model/findings.py --refine counts`` in runs/model_findings.txt.
+   * - T3
+     - angle16(0, 0) was defined for C0 only. An element whose samples are all zero gives
+       C1 = 0, and the CORDIC as written returns 18,181 for it, which would move the correction
+       by 7,238 LSB a block.
+     - Medium
+     - angle16(0, 0) = 0 for every use, the slope included.
+     - Comb unit bench case with element 2 silent (slope, correction and band shift stay 0).
+   * - T4
+     - The interface still listed the ratio as not refined, and its statement that the window
+       never overruns during data blocks no longer held for an unbounded correction.
+     - Medium
+     - The interface gives the refinement's pull-in as a limitation and the window bound that
+       the clamp gives.
+     - The documents.
+   * - T5
+     - The stated settling (about 80 LSB by block 12) and the dead zone (0.4 LSB) did not match
+       the model: the ratio error settles to a noise floor of about 350 LSB at 25 dB, and one
+       slope unit is 0.8 LSB.
+     - Low
+     - The specification gives the model's figures.
+     - ``python3 model/findings.py --refine halfway`` in runs/model_findings.txt.
+   * - T6
+     - The model has no overrun rule, so it keeps decoding from overwritten samples where the
+       chip ends the packet.
+     - Low
+     - Open. With the clamp the windows stay within 323 of the 476 samples in every legal
+       packet, so no refined case that the model decodes can overrun.
+     - None.
+   * - T7
+     - Bands 7 and 0 are neighbours at k = 0 and are not paired, which leaves about 17% of the
+       slope's averaging unused.
+     - Low
+     - Not taken: the six pairs are what the model's figures and the benches use.
+     - None.
 
 The design as built leaves the items below open. They were found by comparing the RTL and the
 flow runs with the specification.

@@ -901,7 +901,7 @@ error falls from 2,799 LSB to about 300 LSB by block 3 and then stays within abo
 25 dB SNR (about 600 LSB at 10 dB and -20 dB), and the window stays within 1.14 samples of the
 ideal. The bit errors over 12 blocks, three seeds and 25 dB SNR fall from 9,832 to 41 of 27,648,
 all of them in block 1, before the first correction applies. Halfway between candidates of 12,
-10 and 8, the refined receiver loses 289, 1,724 and 3,054 of the same 27,648 bits. Each element's
+10 and 8, the refined receiver loses 272, 1,704 and 3,265 of the same 27,648 bits. Each element's
 refinement starts from its own best candidate at the initial estimate.
 
 13.10 MRC, refresh, noise and LLRs

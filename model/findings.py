@@ -287,6 +287,19 @@ def refine_cases(seeds, blocks=12):
     print()
 
 
+def refine_counts(seeds, blocks=12):
+    print(f"Ratio refinement against the candidate count: a = 0 halfway between the two middle candidates, {blocks} "
+          f"blocks ({768 * len(seeds) * blocks} bits per row), {len(seeds)} seeds, SNR 25 dB, forget_shift 2")
+    print(f"    {'candidates':>10}{'errors off':>12}{'errors on':>11}{'ratio err on':>14}{'|slip| on':>11}")
+    for count in (8, 10, 12, 16):
+        off = refined_collect(seeds, blocks, 0.0, refine=False, count=count)
+        on = refined_collect(seeds, blocks, 0.0, refine=True, count=count)
+        half = blocks // 2
+        print(f"    {count:>10}{int(off[0].sum()):>12}{int(on[0].sum()):>11}{on[2][half:].max():>14.0f}"
+              f"{on[3].max():>11.2f}")
+    print()
+
+
 def refine_long(seeds, blocks=40, group=5):
     print(f"Ratio refinement, long packet: {blocks} blocks, a = 0 with 16 candidates (halfway), SNR 25 dB, "
           f"forget_shift 2, {len(seeds)} seeds")
@@ -335,6 +348,7 @@ def main():
         "halfway": lambda: refine_halfway(range(1, 4)),
         "cases": lambda: refine_cases(range(1, 4)),
         "long": lambda: refine_long(range(1, 4)),
+        "counts": lambda: refine_counts(range(1, 4)),
         "variants": lambda: refine_variants(range(1, 4)),
     }
     arguments = sys.argv[1:]
