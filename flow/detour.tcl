@@ -158,10 +158,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set buffer [odb::dbInst_create $block $master $name]
       set far_net [odb::dbNet_create $block ${name}_net]
       $far_net setSigType [$net getSigType]
+      # The test-mode reset delay cells are kept with dont_touch, which also
+      # refuses a new input net (ODB-0370, run 28); the mark is lifted for the
+      # move and set again.
       foreach point $far {
         set iterm [lindex $point 0]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $far_net
+        $inst setDoNotTouch $kept
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $far_net
