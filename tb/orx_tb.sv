@@ -105,6 +105,10 @@ module orx_tb;
   endtask
 
   task automatic finish_run();
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (bits_judged[slot] > 0)
+        $display("%s: case %s, %0d of %0d bits in error against the transmitted bits", test_name, case_name[slot],
+                 bit_errors[slot], bits_judged[slot]);
     if (failures == 0) begin
       $display("%s: %0d checks, no failure", test_name, checks);
       $display("BENCH PASS");
@@ -183,13 +187,21 @@ module orx_tb;
   localparam int MAX_PACKETS  = 8;
   localparam logic [127:0] STIM_EMPTY = {4{32'hdead_beef}};
 
+  localparam logic [3:0] BITS_EMPTY = 4'hf;
+  localparam int         GUARD_LINES = 64;
+
   logic [127:0] stim_mem   [SLOTS * STIM_LINES];
   logic [15:0]  expect_mem [SLOTS * EXPECT_WORDS];
+  logic [3:0]   bits_mem   [SLOTS * EXPECT_WORDS];
   logic [31:0]  packet_mem [SLOTS * 2 * MAX_PACKETS];
   logic [15:0]  best_mem   [SLOTS * MAX_PACKETS];
   logic [39:0]  settings_mem [SLOTS];
 
+  string        case_root     = "tests/cases";
   string        case_name     [SLOTS];
+  bit           case_bits     [SLOTS];
+  int           bit_errors    [SLOTS];
+  int           bits_judged   [SLOTS];
   int           case_lines    [SLOTS];
   int           case_packets  [SLOTS];
   int           packet_sop    [SLOTS][MAX_PACKETS];
@@ -206,7 +218,7 @@ module orx_tb;
   endfunction
 
   task automatic load_case(input int slot, input string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {case_root, "/", name, "/"};
     logic [39:0] settings_file [1];
     int words;
 
@@ -214,6 +226,8 @@ module orx_tb;
       stim_mem[slot * STIM_LINES + line] = STIM_EMPTY;
     for (int index = 0; index < 2 * MAX_PACKETS; index++)
       packet_mem[slot * 2 * MAX_PACKETS + index] = 32'hffff_ffff;
+    for (int word = 0; word < EXPECT_WORDS; word++)
+      bits_mem[slot * EXPECT_WORDS + word] = BITS_EMPTY;
     settings_file[0] = 40'hff_ffff_ffff;
 
     $readmemh({folder, "settings.hex"}, settings_file);
@@ -221,6 +235,7 @@ module orx_tb;
     $readmemh({folder, "expect.hex"}, expect_mem, slot * EXPECT_WORDS);
     $readmemh({folder, "packets.txt"}, packet_mem, slot * 2 * MAX_PACKETS);
     $readmemh({folder, "best.hex"}, best_mem, slot * MAX_PACKETS);
+    $readmemh({folder, "bits.hex"}, bits_mem, slot * EXPECT_WORDS);
 
     case_name[slot]    = name;
     settings_mem[slot] = settings_file[0];
@@ -243,7 +258,14 @@ module orx_tb;
       packet_lines[slot][packet] = (packet + 1 < case_packets[slot] ? packet_sop[slot][packet + 1] : case_lines[slot])
                                    - packet_sop[slot][packet];
 
-    if (settings_file[0] === 40'hff_ffff_ffff || case_lines[slot] == 0 || case_packets[slot] == 0 || words > EXPECT_WORDS) begin
+    case_bits[slot]   = 1'b1;
+    bit_errors[slot]  = 0;
+    bits_judged[slot] = 0;
+    for (int word = 0; word < words && case_bits[slot]; word++)
+      case_bits[slot] = bits_mem[slot * EXPECT_WORDS + word] <= 4'd3;
+
+    if (settings_file[0] === 40'hff_ffff_ffff || case_lines[slot] == 0 || case_packets[slot] == 0 || words > EXPECT_WORDS
+        || !case_bits[slot]) begin
       fail($sformatf("case %s: files missing or unreadable", name));
       finish_run();
     end
@@ -549,6 +571,7 @@ module orx_tb;
   localparam int EXPECT_QUEUE = 256;
 
   int     expect_base  [EXPECT_QUEUE];
+  int     expect_slot  [EXPECT_QUEUE];
   bit     expect_cut   [EXPECT_QUEUE];
   string  expect_label [EXPECT_QUEUE];
   int     expect_head  = 0;
@@ -558,8 +581,10 @@ module orx_tb;
   bit     block_ignored  = 1'b0;
   bit     block_cut_ok   = 1'b0;
   int     block_base     = 0;
+  int     block_slot     = 0;
   int     block_count    = 0;
   int     block_errors   = 0;
+  int     block_bits     = 0;
   string  block_label    = "";
   longint ignore_until   = 0;
   int     blocks_seen    = 0;
@@ -578,6 +603,7 @@ module orx_tb;
 
   task automatic expect_block(input int base, input bit cut_ok, input string label);
     expect_base[expect_tail % EXPECT_QUEUE]  = base;
+    expect_slot[expect_tail % EXPECT_QUEUE]  = base / EXPECT_WORDS;
     expect_cut[expect_tail % EXPECT_QUEUE]   = cut_ok;
     expect_label[expect_tail % EXPECT_QUEUE] = label;
     expect_tail++;
@@ -589,16 +615,32 @@ module orx_tb;
 
   int cut_words = 0;
 
+  // Hard decisions of a judged block against the transmitted bits: a negative LLR means bit 1
+  task automatic block_bits_seen();
+    string cut = "";
+    if (!block_active || block_ignored || !case_bits[block_slot])
+      return;
+    bit_errors[block_slot]  += block_bits;
+    bits_judged[block_slot] += 2 * block_count;
+    if (block_count < WORDS_PER_BLOCK)
+      cut = " (block cut)";
+    note($sformatf("%s: %0d of %0d bits in error against the transmitted bits%s", block_label, block_bits,
+                   2 * block_count, cut));
+  endtask
+
   task automatic word_seen(input logic start, input logic [15:0] data);
     words_seen++;
     last_word_ns = $realtime;
     if (start) begin
       cut_words = block_count;
+      if (block_count < WORDS_PER_BLOCK)
+        block_bits_seen();
       if (block_active && !block_ignored && block_count < WORDS_PER_BLOCK && !block_cut_ok)
         fail($sformatf("%s ended after %0d words", block_label, block_count));
       block_active  = 1'b1;
       block_count   = 0;
       block_errors  = 0;
+      block_bits    = 0;
       last_start_ns = $realtime;
       blocks_seen++;
       if (cycle < ignore_until) begin
@@ -610,6 +652,7 @@ module orx_tb;
       end else begin
         block_ignored = 1'b0;
         block_base    = expect_base[expect_head % EXPECT_QUEUE];
+        block_slot    = expect_slot[expect_head % EXPECT_QUEUE];
         block_cut_ok  = expect_cut[expect_head % EXPECT_QUEUE];
         block_label   = expect_label[expect_head % EXPECT_QUEUE];
         expect_head++;
@@ -625,6 +668,10 @@ module orx_tb;
       fail($sformatf("%s: word %0d beyond the block", block_label, block_count));
     end else begin
       checks++;
+      if (case_bits[block_slot]) begin
+        logic [3:0] sent = bits_mem[block_base + block_count];
+        block_bits += int'(data[15] != sent[1]) + int'(data[7] != sent[0]);
+      end
       if (data !== expect_mem[block_base + block_count]) begin
         block_errors++;
         if (block_errors <= 4)
@@ -635,6 +682,8 @@ module orx_tb;
     block_count++;
     if (block_count == WORDS_PER_BLOCK && block_errors > 4)
       fail($sformatf("%s: %0d of 384 words differ", block_label, block_errors));
+    if (block_count == WORDS_PER_BLOCK)
+      block_bits_seen();
   endtask
 
   int port_trace = 0;
@@ -763,9 +812,11 @@ module orx_tb;
     end
   endtask
 
-  // One packet of a case, paced by the host rules
+  // One packet of a case, paced by the host rules. With a block count, the samples stop after the
+  // preamble and that many blocks, plus the case's guard, at the lowest ratio of 0.99.
   task automatic send_packet(input int slot, input int packet, input int blocks = -1);
-    int lines      = packet_lines[slot][packet];
+    int needed     = (blocks + 1) * BLOCK_SAMPLES * 102 / 100 + GUARD_LINES;
+    int lines      = blocks < 0 || needed > packet_lines[slot][packet] ? packet_lines[slot][packet] : needed;
     int candidates = search_count(host_settings);
     int first      = lines < BLOCK_SAMPLES + SEARCH_EXTRA ? lines : BLOCK_SAMPLES + SEARCH_EXTRA;
     int falls      = search_falls;
@@ -782,7 +833,7 @@ module orx_tb;
   task automatic run_packet(input int slot, input int packet);
     int blocks = data_blocks(host_settings);
     expect_packet(slot, packet, blocks, 1'b0);
-    send_packet(slot, packet);
+    send_packet(slot, packet, blocks);
     wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000,
                  $sformatf("%s packet %0d", case_name[slot], packet));
   endtask
@@ -830,6 +881,8 @@ module orx_tb;
     real value;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0193);
     if ($value$plusargs("period_ns=%f", value))
@@ -1012,6 +1065,7 @@ module orx_tb;
     packet_lines[slot][0]  = packet_lines[like][0];
     packet_expect[slot][0] = slot * EXPECT_WORDS;
     best_mem[slot * MAX_PACKETS] = 16'h0000;
+    case_bits[slot]        = 1'b0;
     for (int line = 0; line < STIM_LINES; line++)
       stim_mem[slot * STIM_LINES + line] = line < case_lines[slot] ? '0 : STIM_EMPTY;
     for (int word = 0; word < EXPECT_WORDS; word++)
@@ -1019,19 +1073,33 @@ module orx_tb;
   endtask
 
   task automatic test_search();
+    int rises;
     load_case(0, "search1");
     load_case(1, "doppler4");
     load_case(2, "short");
     zero_case(3, 2);
-    deadline_ns = 5.0e6;
+    deadline_ns = 7.0e6;
     reset_all();
     ring_poll = 1'b1;
     run_case(0);
-    run_case(1);
+    check_sticky_clear("after search1");
+
+    // Programmed settings survive a core reset: doppler4 goes in before rst_core_n and not again
+    note("doppler4 programmed, rst_core_n alone, then the doppler4 packet");
+    program_settings(settings_mem[1]);
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(200);
+    rises = search_rises;
+    run_packet(1, 0);
+    check_best(1, 0);
+    check(search_rises > rises && (search_last_ns - search_first_ns) / core_period < 8.0 * CANDIDATE_LIMIT,
+          $sformatf("search after rst_core_n took %0.0f cycles, more than eight candidates",
+                    (search_last_ns - search_first_ns) / core_period));
+
     note("all-zero packet");
     run_case(3);
     check_idle("after the all-zero packet");
-    check_sticky_clear("after search1, doppler4 and the all-zero packet");
+    check_sticky_clear("after doppler4 and the all-zero packet");
   endtask
 
   task automatic test_channel();
@@ -1416,39 +1484,62 @@ module orx_tb;
     real         preamble_ns;
 
     load_case(0, "short");
-    load_case(1, "doppler4");
     load_case(2, "search1");
-    deadline_ns = 10.0e6;
+    load_case(3, "edge");
+    deadline_ns = 12.0e6;
     reset_all();
 
-    // Defaults: no update before the packet start, so the core runs on the reset values
-    note("defaults after rst_ring_n: packet start without any ring update");
-    ignore_outputs();
+    // Defaults: no update before the packet start, so the core runs on the reset values. The edge
+    // case is built with the default settings, so its words show them all. Updates during its
+    // search and inside its first block must leave the packet under way alone.
+    note({"defaults after rst_ring_n: edge packet without any ring update before its start, then updates during ",
+          "its search (short settings, three blocks) and inside its first block (search1 settings, one block)"});
+    judge_outputs();
+    host_settings = SETTINGS_DEFAULT;
+    check(settings_mem[3] === SETTINGS_DEFAULT,
+          $sformatf("edge case settings %010h, the defaults are %010h", settings_mem[3], SETTINGS_DEFAULT));
+    blocks   = data_blocks(host_settings);
     rises    = search_rises;
     start_ns = $realtime;
+    expect_packet(3, 0, blocks, 1'b0);
     fork
-      begin
-        push_sample(stim_mem[0], 1'b1);
-        for (int line = 1; line < BLOCK_SAMPLES + SEARCH_EXTRA; line++)
-          push_sample(stim_mem[line], 1'b0);
-        port_drain();
-      end
+      send_packet(3, 0);
       begin
         wait_cycles(200);
-        host_settings = SETTINGS_DEFAULT;
-        ring_poll     = 1'b1;
+        ring_poll = 1'b1;
+      end
+
+      // Six candidate budgets counted from the end of the preamble, which holds every sample
+      // that the search reads
+      begin
+        preamble_ns = start_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
+        wait_cycles(longint'((preamble_ns - $realtime) / core_period) + 6 * CANDIDATE_LIMIT);
+        read_status(value);
+        check(value[ST_SEARCH] === 1'b1 && search_rises > rises,
+              "default search of 16 candidates ended before six candidate budgets");
+      end
+
+      begin
+        int block_start = block_rises;
+        while (!(search_rises > rises))
+          @(posedge core_clk);
+        wait_cycles(CANDIDATE_LIMIT + random_range(0, 10000));
+        host_settings = {8'd3, settings_mem[0][31:0]};
+        while (!(block_rises > block_start))
+          @(posedge core_clk);
+        wait_cycles(random_range(100, 5000));
+        host_settings = {8'd1, settings_mem[2][31:0]};
       end
     join
+    wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000, "edge packet on the defaults");
+    check_best(3, 0);
 
-    // Six candidate budgets counted from the end of the preamble, which holds every sample
-    // that the search reads
-    preamble_ns = start_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period;
-    wait_cycles(longint'((preamble_ns - $realtime) / core_period) + 6 * CANDIDATE_LIMIT);
-    read_status(value);
-    check(value[ST_SEARCH] === 1'b1 && search_rises > rises,
-          "default search of 16 candidates ended before six candidate budgets");
-    core_reset_pulse(CORE_RESET_NS);
-    wait_cycles(100);
+    // A fifth block would start right after the fourth one's MRC pass and then wait for samples
+    wait_cycles(2000);
+    check_idle($sformatf("after the edge packet with updates (%0d blocks)", blocks));
+    note("search1 packet on the settings written during the edge packet");
+    judge_outputs();
+    run_packet(2, 0);
 
     // Write and read back
     note("settings write and read back");
@@ -1459,45 +1550,6 @@ module orx_tb;
     patterns[4] = {random_next(), random_next()} & 40'hff_efff_ffff;
     for (int index = 0; index < 5; index++)
       program_settings(patterns[index]);
-
-    // Updates during the search and in a block leave the packet under way alone
-    note("ring updates during a search and inside a block (doppler4 packet, short then search1 settings)");
-    program_settings(settings_mem[1]);
-    judge_outputs();
-    rises = search_rises;
-    fork
-      run_packet(1, 0);
-      begin
-        int block_start = block_rises;
-        while (!(search_rises > rises))
-          @(posedge core_clk);
-        wait_cycles(CANDIDATE_LIMIT + random_range(0, 10000));
-        host_settings = {8'd3, settings_mem[0][31:0]};
-        while (!(block_rises > block_start))
-          @(posedge core_clk);
-        wait_cycles(random_range(100, 5000));
-        host_settings = settings_mem[2];
-      end
-    join
-
-    // A second block would start right after the first one's MRC pass and then wait for samples
-    wait_cycles(2000);
-    check_idle("after the doppler4 packet with updates (one block)");
-    note("search1 packet on the settings written during doppler4");
-    judge_outputs();
-    run_packet(2, 0);
-
-    // Programmed settings survive a core reset
-    note("doppler4 programmed, rst_core_n alone, then a doppler4 packet");
-    program_settings(settings_mem[1]);
-    core_reset_pulse(CORE_RESET_NS);
-    wait_cycles(200);
-    rises = search_rises;
-    run_packet(1, 0);
-    check_best(1, 0);
-    check(search_rises > rises && (search_last_ns - search_first_ns) / core_period < 8.0 * CANDIDATE_LIMIT,
-          $sformatf("search after rst_core_n took %0.0f cycles, more than eight candidates",
-                    (search_last_ns - search_first_ns) / core_period));
 
     capture_mode_check(settings_mem[0]);
   endtask
@@ -1941,10 +1993,11 @@ module orx_tb;
       end
     join
 
-    // Window overrun: the whole packet at the port rate during a four-candidate search
+    // Window overrun: doppler4 at the port rate during its four-candidate search. Sample
+    // s0 + 1,023 arrives about 39,000 cycles in, long before the search can end.
     note("window overrun: doppler4 sent without the search pause");
     program_settings(settings_mem[1]);
-    send_lines(1, 0, 0, packet_lines[1][0], 1'b0);
+    send_lines(1, 0, 0, BLOCK_SAMPLES + 400, 1'b0);
     port_drain();
     wait_cycles(2000);
     read_status(value);

@@ -3,7 +3,8 @@
 # run.sh  Builds the chip testbench in Verilator and runs it
 # ----------------------------------------------------------------------
 # Usage: tests/bench/run.sh [run filter]   e.g. tests/bench/run.sh test=reset
-# BENCH_RTL and BENCH_BUILD point the build at another RTL copy (self-tests)
+# BENCH_RTL and BENCH_BUILD point the build at another RTL copy (self-tests),
+# BENCH_CASES the runs at another case folder
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,6 +13,8 @@ rtl_dir=${BENCH_RTL:-rtl}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 filter=${1:-}
 period=8.474
+cases=()
+[ -n "${BENCH_CASES:-}" ] && cases=("+cases=$BENCH_CASES")
 
 # Bench runs, one plusargs entry each (the sign-off tool appends +period_ns)
 runs=(
@@ -64,7 +67,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/Vorx_tb" $run "+period_ns=$period" > "$log" 2>&1
+  timeout 600 "$build/obj/Vorx_tb" $run "${cases[@]}" "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
