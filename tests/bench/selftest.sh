@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 # Each trial copies rtl/ to the build area, breaks one rule there, and runs
 # one bench run on it. The trial passes when that run fails with the
-# expected message. rtl/ itself is never touched.
+# expected message. rtl/ itself is never touched. BENCH_CASES, when set,
+# passes another case folder on to the runs.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -74,6 +75,22 @@ text = path.read_text()
 old = "localparam logic [10:0] STAGE_END = 11'"'"'d1030;"
 assert old in text
 path.write_text(text.replace(old, "localparam logic [10:0] STAGE_END = 11'"'"'d1031;"))
+'
+
+# Lost carry in the combiner's prod6 carry-save tree: bit 32 of partial product 7 is dropped from
+# the x & y term of the compressor that takes partial products 6, 7 and 8. The short case's DC
+# offset puts estimates of about -20,000 beside DC, where both partial products are negative.
+# The tree's own assertion goes too, as the mutants check reads the RTL without assertions.
+trial prod6_lost_carry "test=reset,seed=1" "short packet 0 block 1 word" '
+import pathlib, re
+path = pathlib.Path("orx_mrc.sv")
+text = path.read_text()
+old = "    l1c = csa35(pp[6], pp[7], pp[8]);\n"
+assert old in text
+text = text.replace(old, old + "    l1c[68] = (pp[6][32] | pp[7][32]) & pp[8][32];\n")
+check = re.compile(r"  assert property[^;]*prod6_cs_d[^;]*\$error\([^;]*;\n")
+assert len(check.findall(text)) == 1
+path.write_text(check.sub("", text))
 '
 
 echo "$passed passed, $failed failed"
