@@ -180,18 +180,24 @@ module orx_farrow (
   // are reduced by 3:2 compressors to a sum and a carry word modulo 2^38. The
   // register keeps bits 36:16 of both words and the carry out of their low 16
   // bits, and the add stage after it takes the carry-propagate add.
-  function automatic logic [75:0] csa38(input logic [37:0] x, input logic [37:0] y,
-                                        input logic [37:0] z);
-    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  function automatic logic [37:0] csa_sum(input logic [37:0] x, input logic [37:0] y,
+                                          input logic [37:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [37:0] csa_carry(input logic [37:0] x, input logic [37:0] y,
+                                            input logic [37:0] z);
+    return (x & y | x & z | y & z) << 1;
   endfunction
 
   function automatic logic [75:0] mul21_cs(input logic signed [20:0] a, input logic [15:0] b);
-    logic [17:0]      digits;
-    logic [2:0]       d;
-    logic [21:0]      magnitude;
-    logic             negative;
-    logic [9:0][37:0] pp;
-    logic [75:0]      l1a, l1b, l1c, l2a, l2b, l3, l4;
+    logic [17:0] digits;
+    logic [2:0]  d;
+    logic [21:0] magnitude;
+    logic        negative;
+    logic [37:0] pp [10];
+    logic [37:0] s1a, c1a, s1b, c1b, s1c, c1c;
+    logic [37:0] s2a, c2a, s2b, c2b, s3, c3, s4, c4;
     digits = {1'b0, b, 1'b0};
     pp[9]  = '0;
     for (int i = 0; i < 9; i++) begin
@@ -205,14 +211,21 @@ module orx_farrow (
       pp[i]        = 38'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
       pp[9][2 * i] = negative;
     end
-    l1a = csa38(pp[0], pp[1], pp[2]);
-    l1b = csa38(pp[3], pp[4], pp[5]);
-    l1c = csa38(pp[6], pp[7], pp[8]);
-    l2a = csa38(l1a[37:0], l1a[75:38], l1b[37:0]);
-    l2b = csa38(l1b[75:38], l1c[37:0], l1c[75:38]);
-    l3  = csa38(l2a[37:0], l2a[75:38], l2b[37:0]);
-    l4  = csa38(l3[37:0], l3[75:38], l2b[75:38]);
-    return csa38(l4[37:0], l4[75:38], pp[9]);
+    s1a = csa_sum(pp[0], pp[1], pp[2]);
+    c1a = csa_carry(pp[0], pp[1], pp[2]);
+    s1b = csa_sum(pp[3], pp[4], pp[5]);
+    c1b = csa_carry(pp[3], pp[4], pp[5]);
+    s1c = csa_sum(pp[6], pp[7], pp[8]);
+    c1c = csa_carry(pp[6], pp[7], pp[8]);
+    s2a = csa_sum(s1a, c1a, s1b);
+    c2a = csa_carry(s1a, c1a, s1b);
+    s2b = csa_sum(c1b, s1c, c1c);
+    c2b = csa_carry(c1b, s1c, c1c);
+    s3  = csa_sum(s2a, c2a, s2b);
+    c3  = csa_carry(s2a, c2a, s2b);
+    s4  = csa_sum(s3, c3, c2b);
+    c4  = csa_carry(s3, c3, c2b);
+    return {csa_carry(s4, c4, pp[9]), csa_sum(s4, c4, pp[9])};
   endfunction
 
   // Bits 36:16 of both words and the carry out of their low bits
