@@ -34,3 +34,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 27_eco_round,6_final,-0.242,-1.686,0.033,,0,3277374
 27_eco2_round,6_final,-0.151,-0.736,0.033,,0,3277510
 27_eco3_round,6_final,-0.239,-1.572,0.033,,0,3277581
+28_read_transport,3_place,-0.949,-11.74,,,,
+28_read_transport,4_cts,-0.232,-3.53,0.092,,,
+28_read_transport,5_1_grt,-0.300,-11.9,,0,,
