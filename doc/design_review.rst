@@ -183,7 +183,7 @@ A second review of the specified design found the four cases S1 to S4 listed bel
 The ratio refinement was reviewed before its RTL was written, by working concrete cases through
 the specification and the reference model: off-grid Doppler at both ends of the range, long
 packets, packet starts, ring updates and resets during refinement, weak and missing signals.
-The cases T1 to T7 are listed below. Packet starts, ring updates and each reset alone were worked
+The cases T1 to T7 are listed below, with T8, which the chip bench found later. Packet starts, ring updates and each reset alone were worked
 from the specification's text and showed no state of the refinement that outlives its packet.
 
 .. list-table::
@@ -253,6 +253,15 @@ from the specification's text and showed no state of the refinement that outlive
      - Low
      - Not taken: the six pairs are what the model's figures and the benches use.
      - None.
+   * - T8
+     - Found by the chip bench after the review. A DC offset on the samples lands on the pilot
+       at k = 0 and weighs band 0's sum, which skews the slope of that block. With an offset of
+       (27000, -27000) on every element (the ``short`` case) the refined receiver makes 91 bit
+       errors in its block against 10 unrefined, in the model and in the RTL alike.
+     - Medium
+     - Open, listed as a weakness. Leaving k = 0 out of band 0's sum would remove it. Offsets
+       of the size that an acoustic front end leaves were not measured.
+     - ``+test=reset`` and the other runs of the ``short`` case, word by word against the model.
 
 The design as built leaves the items below open. They were found by comparing the RTL and the
 flow runs with the specification.
