@@ -93,7 +93,7 @@ commits change the records and documents. Figures name the run that made them.
 | Static IR drop at 1.25 x workload power | 2% per rail | run27_eco2: VDD 0.719%, VSS 0.561%; run 26: 0.716%, 0.565%; run 25vs: 0.851%, 0.575% | `scripts/check_ir_em.py`, runs 25vs, 26 and 27_eco2 |
 | Current density at 1.25 x workload power | 70% of the LEF DC limit | run27_eco2: largest 0.860 of that limit (a Metal1 rail at the east core edge); run 26: 0.840; run 25vs: 0.850 | `scripts/check_ir_em.py`, runs 25vs, 26 and 27_eco2 |
 | Core utilization | 53% (52.5 to 53.5%) | run27_eco2: 53.21% (cells 28.84%, macros 24.37%; pass); run 26: 53.21%; run 25vs: 52.93%; run 24: 57.37% (fail) | `scripts/check_utilization.tcl`, runs 24, 25vs, 26 and 27_eco2 |
-| Instances as placed | about 33,000 | 119,298 standard cells and 10 macros without fill (run27_eco2, sign-off's placement figure; run 26: 119,195); 81,168 cells with buffers and ties aside (sign-off's `size`) | runs 26 and 27_eco2 |
+| Instances as placed | about 33,000 (the original sizing; corrected in specification section 9 to about 119,000 from the measured units) | 119,298 standard cells and 10 macros without fill (run27_eco2: 73,181 logic, 9,081 registers, 29,235 buffers, 2,545 hold cells, 1,331 ties, 3,902 antenna diodes, 23 clock gates; `make unit-count`); 81,168 cells with buffers and ties aside (sign-off's `size`) | runs 26 and 27_eco2 |
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u, 25vs, 26 and 27_eco2; run27_eco2: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run27_eco2`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run27_eco2: pass at slow, typical and fast (slow: 3.325 to 4.005 ns against a register mean of 3.704 ns); runs 25u, 25vs and 26: pass | `scripts/check_skew.tcl`, runs 25vs, 26 and 27_eco2 |
 | Seal ring, fill, DRC, LVS | clean | pass on run27_eco2 (whole run): LVS 25 of 25, DRC 3 of 3 items (863 rules of the main, extra and density decks with the fill of commit ca25fc8; 1,011 `Pad.fR` markers between the kit's bond pads and I/O cells noted and not counted); LVS of runs 25vs and 26: 25 of 25; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
@@ -154,6 +154,16 @@ review or a failing test. Changes after the freeze:
   macro inputs and 420 registers not proved); cycle behaviour is unchanged.
 - Commit c3d390b registers the MRC's `prod4` and `prod5` in carry-save form, for run 24's
   global-route repair (`c_x4` to `prod4` -0.999 ns).
+- Commit e7f0181 registers the LS pass's pilot and estimate words at the estimator, for
+  run27_eco2's sign-off (spec3's read data across the die into `op_l1`, -0.151 ns); the block
+  takes one cycle more (`runs/28_read_transport.rst`).
+- Commits b55d271 and bf1fb22 add the ratio refinement (second-review case 1, a functional
+  fault): the LS pass measures each element's pilot phase slope, the MRC removes it from the
+  estimate and the element's ratio is corrected every block (specification section 13.9,
+  reviewed before the RTL as cases T1 to T8 of `doc/design_review.rst`). The LS pass grows by
+  about 90 cycles and the block takes 22,967.
+- Commits e86227d and 6b96e4e register the Farrow's second and third Horner products in
+  carry-save form, for run 28's placement (`mu_delay` to `product_2`, -0.949 ns).
 
 The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
 `runs/11_rtl_freeze.rst`; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and
@@ -173,7 +183,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: lock, design, bench, coverage and mutants in `signoff`, the flow through global placement, the early sign-off of the placed database, and the floorplan check with its self-test |
-| `make signoff` | Layout to GDS (`make layout`, `make gds`), the whole `signoff` run, the project's own checks and their self-tests, and the hand-off views |
+| `make signoff` | Layout to GDS (`make layout`, `make gds`), the ECO rounds (`ECO_ROUNDS`, 2 by default: a timing run of `signoff` on each variant, its ECO round and GDS), the whole `signoff` run on the last round, the project's own checks and their self-tests, and the hand-off views |
 | `make own-checks` | Scan flush, four-state reset check and BIST on the final netlist; IR drop and current density, clock skew and utilization |
 | `make own-checks-bad` | The self-tests of those checks, each on a broken input that must fail |
 | `make bench` | All testbench runs in Verilator (`tests/bench/run.sh`) |
@@ -183,6 +193,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | `make -f flow/Makefile.inc eco FLOW_VARIANT=run ECO_SPEF=build/signoff/NAME/parasitics` | ECO round on a routed variant with a sign-off run's parasitics and the clock pins its report names (`ECO_REPORT`, by default the `report.json` beside the parasitics), written as the variant `run_eco` or `ECO_VARIANT` (`flow/eco.tcl`, `flow/clock_eco.tcl`); `make gds VARIANT=run_eco` then writes its sealed, filled GDS |
 | `make -f flow/Makefile.inc supply-mend FLOW_VARIANT=run` | Joins the supply pins of the cells kept with `dont_touch` on a finished variant from before commit f127be6, written as the variant `runs` (`flow/supply_mend.tcl`) |
 | `make count UNIT=orx_mrc` | Cell count of one unit |
+| `make unit-count VARIANT=name` | Placed cells of each unit by class (registers, logic, buffers, hold cells, ties, antenna diodes) |
 
 CI (`.ci/run`) calls `make test`. `VARIANT=name` picks the flow variant for `make layout` and
 `make signoff`.
