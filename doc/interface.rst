@@ -276,7 +276,10 @@ progress is ignored. A ring reset never starts a run.
 A run ends any packet in progress (section 6) and holds the intake, so samples are dropped and
 ``dropped`` is set. It clears ``bist_done`` and ``bist_fail``, tests all ten memories, and then
 sets ``bist_done``, with ``bist_fail`` if a fault was found. The intake is then released, and
-decoding resumes at the next ``smp_sop``.
+decoding resumes at the next ``smp_sop``. With the chip idle, ``bist_done`` rises 10,287 to
+10,290 core cycles after the ring update that carries the command. This covers the command's
+synchronizer, the 16-cycle wait, the banks' entry into BIST mode and their exit from it, and the
+march of 10,265 cycles (Hennebont-ORX Specification, section 12.2).
 
 ---------------
 5 Output port

@@ -1832,6 +1832,10 @@ module orx_tb;
       note($sformatf("BIST command %0d with the chip idle", run + 1));
       request_bist();
       wait_bist_done($sformatf("idle BIST command %0d", run + 1), took);
+      note($sformatf("idle BIST command %0d done %0d core cycles after the update", run + 1, took));
+      check(took >= BIST_IDLE_CYCLES - 2 && took <= BIST_IDLE_CYCLES + 1,
+            $sformatf("idle BIST command %0d: bist_done %0d core cycles after the update, expected %0d to %0d",
+                      run + 1, took, BIST_IDLE_CYCLES - 2, BIST_IDLE_CYCLES + 1));
       check(bist_done_rises == rises + 1, $sformatf("idle BIST command %0d: %0d runs", run + 1, bist_done_rises - rises));
       check(run == 0 || bist_done_falls == falls + 1,
             $sformatf("idle BIST command %0d: bist_done did not clear at the start", run + 1));

@@ -9,11 +9,12 @@ package orx_tb_pkg;
   localparam int ELEMENTS        = 4;
 
   // Host pacing, core cycles
-  localparam int CANDIDATE_LIMIT = 21000;
-  localparam int BLOCK_LIMIT     = 24000;
-  localparam int SEARCH_EXTRA    = 360;
-  localparam int BIST_RUN_CYCLES = 10265;
-  localparam int DRAIN_LINES     = 8;
+  localparam int CANDIDATE_LIMIT  = 21000;
+  localparam int BLOCK_LIMIT      = 24000;
+  localparam int SEARCH_EXTRA     = 360;
+  localparam int BIST_RUN_CYCLES  = 10265;
+  localparam int BIST_IDLE_CYCLES = 10289;
+  localparam int DRAIN_LINES      = 8;
 
   // Pass lengths of the workload run as the specification gives them
   localparam int WORKLOAD_CANDIDATE_CYCLES = 20703;

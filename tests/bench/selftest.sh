@@ -93,5 +93,15 @@ assert len(check.findall(text)) == 1
 path.write_text(check.sub("", text))
 '
 
+# BIST reports done before the banks have left BIST mode
+trial bist_done_early test=bist "bist_done [0-9]* core cycles after the update, expected" '
+import pathlib
+path = pathlib.Path("orx_mbist.sv")
+text = path.read_text()
+old = "          if (!(|bist_ready)) begin"
+assert old in text
+path.write_text(text.replace(old, "          if (1'"'"'b1) begin"))
+'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
