@@ -113,7 +113,7 @@ The host must respect the following rules.
   16-candidate search with two lanes ends at about sample s0 + 900, so any count is allowed. A
   one-lane build allows at most 12 candidates (``search_count_m1`` up to 11).
 * Data blocks follow each other without gaps. At 96 kS/s the window never overruns during data
-  blocks, because a block is processed in less than 24,000 core cycles (22,967 measured), about
+  blocks, because a block is processed in less than 24,000 core cycles (22,965 measured), about
   20 sample periods, and the ratio refinement keeps the elements' windows within 323 samples of
   each other over 256 blocks (Hennebont-ORX Specification, section 2.2). A host that sends faster must stay within 1,023 samples of the base. The
   stream may pause at any time, and the passes wait for their samples.

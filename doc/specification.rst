@@ -232,7 +232,7 @@ Search pilot pass, one element           518                     518
 Search candidate, limit 21,000           20,703                  about 39,300
 LS pass                                  about 1,160             about 1,160
 MRC pass                                 about 2,135             about 2,135
-Data block, limit 24,000                 22,967                  about 41,500
+Data block, limit 24,000                 22,965                  about 41,500
 16-candidate search                      331,200 (2.8 ms)        629,000 (5.3 ms)
 =======================================  ======================  ======================
 

@@ -626,6 +626,7 @@ module orx_chest (
   logic [1:0]         update_elem;
   logic signed [31:0] cfo_value;
   logic signed [31:0] rounded;
+  logic signed [31:0] product_word;
   logic signed [17:0] change;
   logic signed [18:0] corr_sum;
   logic [13:0]        corr_value;
@@ -650,12 +651,14 @@ module orx_chest (
   assert property (@(posedge clk) disable iff (!rst_n) !(element_ready && cordic_busy))
     else $error("orx_chest: common phase found the CORDIC busy");
 
-  // Operand load at count n, product at n+1, update at n+2: the CFO of
-  // element n-2 for n = 2 to 5, its correction for n = 6 to 9
-  assign update_elem = 2'(cfo_count - 4'd2);
-  assign cfo_value   = first_block ? product1 >>> 6 : signed'(cfo[update_elem]) + (product1 >>> 8);
+  // Operand load at count n, product at n+1, its sum and the rounded change
+  // registered at n+2, update at n+3: the CFO of element n-3 for n = 3 to 6,
+  // its correction for n = 7 to 10. The sum has a cycle of its own, since the
+  // carry-propagate add, the rounding, the subtraction and the clamp missed
+  // setup in one (run 29's placement: product1_cs to corr, -0.848 ns).
+  assign update_elem = 2'(cfo_count - 4'd3);
   assign rounded     = signed'(32'(product1_cs[32:0] + product1_cs[65:33] + 33'd8192));
-  assign change      = 18'(rounded >>> 14);
+  assign cfo_value   = first_block ? product_word >>> 6 : signed'(cfo[update_elem]) + (product_word >>> 8);
   assign corr_sum    = 19'(signed'(corr[update_elem])) - 19'(change);
   assign corr_value  = corr_sum > 19'sd8191 ? 14'h1FFF : (corr_sum < -19'sd8192 ? 14'h2000 : corr_sum[13:0]);
 
@@ -672,9 +675,13 @@ module orx_chest (
       run_elem      <= '0;
       cfo_phase     <= 1'b0;
       cfo_count     <= '0;
+      product_word  <= '0;
+      change        <= '0;
       ls_done       <= 1'b0;
     end else begin
-      ls_done <= 1'b0;
+      ls_done      <= 1'b0;
+      product_word <= product1;
+      change       <= 18'(rounded >>> 14);
 
       // Refinement state of a new packet
       if (init_start) begin
@@ -713,13 +720,13 @@ module orx_chest (
 
       if (cfo_phase) begin
         cfo_count <= cfo_count + 4'd1;
-        if (cfo_count >= 4'd2 && cfo_count <= 4'd5) begin
+        if (cfo_count >= 4'd3 && cfo_count <= 4'd6) begin
           cfo[update_elem] <= cfo_value;
         end
-        if (cfo_count >= 4'd6) begin
+        if (cfo_count >= 4'd7) begin
           corr[update_elem] <= corr_value;
         end
-        if (cfo_count == 4'd9) begin
+        if (cfo_count == 4'd10) begin
           cfo_phase <= 1'b0;
           ls_done   <= 1'b1;
         end

@@ -174,9 +174,10 @@ module orx_farrow (
   // Multiply and add stages alternate. The coefficient has no bits below
   // 2^16, so (t mu >>> 16) + a keeps only the top bits of the product.
 
-  // Carry-save t mu for the second and third products, which missed setup as
-  // a whole multiply in one cycle (run 28's placement: mu_delay to product_2,
-  // -0.949 ns). The Booth rows of the 21-bit t and the 16-bit mu (zero above)
+  // Carry-save t mu for the three products, which missed setup as a whole
+  // multiply in one cycle (run 28's placement: mu_delay to product_2, -0.949
+  // ns; run 29's: mu_a to product_1, -1.083 ns). a3 is sign-extended to 21
+  // bits, and its product fits in 35. The Booth rows of the 21-bit t and the 16-bit mu (zero above)
   // are reduced by 3:2 compressors to a sum and a carry word modulo 2^38. The
   // register keeps bits 36:16 of both words and the carry out of their low 16
   // bits, and the add stage after it takes the carry-propagate add.
@@ -239,12 +240,12 @@ module orx_farrow (
     return signed'(21'(top[42:22] + top[21:1] + 21'(top[0])));
   endfunction
   logic signed [19:0] coef_a2;
-  logic signed [18:0] product_1;
+  logic [42:0]        product_1;
   logic signed [20:0] horner_t2;
   logic [42:0]        product_2;
   logic signed [20:0] horner_t1;
   logic [42:0]        product_3;
-  logic signed [35:0] full_1;
+  logic [75:0]        full_1;
   logic [75:0]        full_2;
   logic [75:0]        full_3;
   logic [3:0][15:0]   mu_delay;
@@ -252,12 +253,13 @@ module orx_farrow (
   logic [4:0][15:0]   x0_delay;
   logic [5:0]         valid;
 
-  assign full_1 = coef_a3 * $signed({1'b0, mu_a});
+  assign full_1 = mul21_cs(21'(coef_a3), mu_a);
   assign full_2 = mul21_cs(horner_t2, mu_delay[1]);
   assign full_3 = mul21_cs(horner_t1, mu_delay[3]);
 
   // The carry-save words add up to the product's bits 36:16
   assert property (@(posedge clk) disable iff (!rst_n)
+                   product_sum(product_top(full_1)) == 21'((38'(coef_a3) * 38'({1'b0, mu_a})) >>> 16) &&
                    product_sum(product_top(full_2)) == 21'((38'(horner_t2) * 38'({1'b0, mu_delay[1]})) >>> 16) &&
                    product_sum(product_top(full_3)) == 21'((38'(horner_t1) * 38'({1'b0, mu_delay[3]})) >>> 16))
     else $error("orx_farrow: carry-save product differs from the product");
@@ -265,7 +267,7 @@ module orx_farrow (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_a2 <= 20'sd0;
-      product_1 <= 19'sd0;
+      product_1 <= '0;
       horner_t2 <= 21'sd0;
       product_2 <= '0;
       horner_t1 <= 21'sd0;
@@ -276,8 +278,8 @@ module orx_farrow (
       valid <= 6'd0;
     end else begin
       coef_a2 <= 20'(coef_sum) - 20'(coef_a3);
-      product_1 <= full_1[34:16];
-      horner_t2 <= 21'(product_1) + 21'(coef_a2);
+      product_1 <= product_top(full_1);
+      horner_t2 <= product_sum(product_1) + 21'(coef_a2);
       product_2 <= product_top(full_2);
       horner_t1 <= product_sum(product_2) + 21'(signed'(a1_delay[2]));
       product_3 <= product_top(full_3);

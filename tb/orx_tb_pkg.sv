@@ -18,7 +18,7 @@ package orx_tb_pkg;
 
   // Pass lengths of the workload run as the specification gives them
   localparam int WORKLOAD_CANDIDATE_CYCLES = 20703;
-  localparam int WORKLOAD_BLOCK_CYCLES     = 22967;
+  localparam int WORKLOAD_BLOCK_CYCLES     = 22965;
 
   // Minimum reset lengths, ns
   localparam real CORE_RESET_NS = 160.0;
