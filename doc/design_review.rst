@@ -429,6 +429,32 @@ flow runs with the specification.
        layout has run with it yet.
      - STA probe on run 27's database and sign-off parasitics; ECO rounds run27_eco and
        run27_eco2 (``runs/27_eco_rounds.rst``).
+   * - Spectrum reads across the die into the LS pass
+     - The LS pass took spec3's read word across the die (six ``buf_16``, about 1.8 ns) and
+       formed the LS value from it in the same cycle, 35 cells before ``op_l1``: run27_eco2's
+       sign-off missed setup there by 0.151 ns on 12 endpoints, and the ECO rounds only moved
+       the path. The selected pilot and estimate words are now registered at the estimator
+       (commit e7f0181). The MRC's six-bank reads end in registers with 0.86 ns or more to
+       spare, and the est-bank inputs were left to the flow's repair once its SDC carried
+       their setup uncertainty.
+     - STA probe of run27_eco2 on its sign-off parasitics; run 28 to global routing, where
+       the reads are off the failing paths (``runs/28_read_transport.rst``).
+   * - Multiplies in one cycle, after the freeze
+     - The Farrow's Horner products were whole 21 by 17 bit multiplies with their
+       carry-propagate add in one cycle (run 28's placement: -0.949 ns on the fitted
+       parasitics), and the refinement's correction took the CFO product's add, its rounding,
+       a subtraction and a clamp in one (run 29's placement: -0.848 ns). The Farrow's products
+       are registered in carry-save form, and the CFO phase registers the product's sum
+       before its updates (commits e86227d, 6b96e4e and 186547c), each with an assertion or
+       the unit bench's per-block comparison.
+     - Lane and comb unit benches, chip bench; run 30's placement.
+   * - Placement slack on the platform's parasitics
+     - The stock detailed placement step loads the platform's layer parasitics over the fitted
+       ones, so the slack that the flow printed after placement was read on figures that put
+       long Metal5 nets at less than half their load (run 28: -0.231 ns printed, -0.949 ns on
+       the fitted figures). The placement check loads the fitted ones again (commit 5b92bca).
+       The placed figures of runs 24 to 27 in the README were read the old way.
+     - Run 30's placement log.
    * - ECO reroutes round the SRAM pin edges
      - With the flow's global-route adjustments the ECO's incremental route sent nets to est1's
        north-edge pins 600 um round the macro's corner (run27_eco: ``A_DIN[33]`` from 0.107 to
