@@ -381,6 +381,11 @@ module orx_chest (
   logic [3:0]         cfo_count;
   logic signed [39:0] accumulate_base;
   logic signed [32:0] pair_value;
+  // The four words are compressed to two before the one carry-propagate add,
+  // which synthesis otherwise shared with product1's and put in series with
+  // it (run 30's placement: product1_cs to pair_q, -0.799 ns)
+  logic [65:0]        pair_words;
+  logic [65:0]        pair_words2;
   logic signed [32:0] pair_q;
   logic               real_late;
   logic               imag_late;
@@ -462,8 +467,9 @@ module orx_chest (
   assign product1      = signed'(32'(product1_cs[32:0] + product1_cs[65:33]));
   assign pair_x        = odd_late ? ~product2_cs[32:0] : product2_cs[32:0];
   assign pair_y        = odd_late ? ~product2_cs[65:33] : product2_cs[65:33];
-  assign pair_value    = signed'(product1_cs[32:0] + product1_cs[65:33] + pair_x + pair_y +
-                                 (odd_late ? 33'd2 : 33'd0));
+  assign pair_words    = csa33(product1_cs[32:0], product1_cs[65:33], pair_x);
+  assign pair_words2   = csa33(pair_words[32:0], pair_words[65:33], pair_y);
+  assign pair_value    = signed'(pair_words2[32:0] + pair_words2[65:33] + (odd_late ? 33'd2 : 33'd0));
 
   // The carry-save words add up to the sign-extended product (mul16, the
   // plain form)

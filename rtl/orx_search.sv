@@ -129,10 +129,19 @@ module orx_search
   // not wait for a bit select by count (run 19's sign-off: count to noise_q
   // missed setup by 0.51 ns); in C_SIXTH, sixth_q[0] == SIXTH[count].
   logic [15:0]  sixth_q;
+  // The best noise sum that C_SUM adds next, registered so that the shared
+  // adder does not wait for a word select by count (run 30's placement:
+  // count to work, -1.325 ns)
+  logic [39:0]  sum_operand;
+  logic [39:0]  noise_first_best;
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    cand_state != C_SIXTH || sixth_q[0] == SIXTH[count])
     else $error("orx_search: sixth_q out of step with count");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   cand_state != C_SUM || sum_operand == noise_best[count[1:0]])
+    else $error("orx_search: sum_operand out of step with count");
 
   logic [3:0][39:0] noise_best;
   logic [3:0]       finished;
@@ -182,7 +191,7 @@ module orx_search
         subtract  = 1'b1;
       end
       C_SUM: begin
-        operand_b = 43'(noise_best[count[1:0]]);
+        operand_b = 43'(sum_operand);
       end
       C_SIXTH: begin
         operand_a = 43'(noise_q);
@@ -210,7 +219,9 @@ module orx_search
       count        <= '0;
       noise_q      <= '0;
       sixth_q      <= '0;
+      sum_operand  <= '0;
     end else begin
+      sum_operand <= noise_best[count[1:0] + 2'd1];
       if (cand_state == C_RATIO || cand_state == C_STEP || cand_state == C_PHASE || cand_state == C_POS) begin
         if (multiplier[0]) begin
           work <= sum[41:0];
@@ -293,9 +304,10 @@ module orx_search
       endcase
 
       if (noise_start) begin
-        work       <= '0;
-        count      <= '0;
-        cand_state <= C_SUM;
+        work        <= '0;
+        count       <= '0;
+        sum_operand <= noise_first_best;
+        cand_state  <= C_SUM;
       end
 
       // A start always restarts the computation
@@ -539,6 +551,10 @@ module orx_search
   end
 
   // The first-block noise follows the last candidate's four passes
+  // Element 0's best noise sum as it stands after this cycle, for the first
+  // add of C_SUM when the last pilot pass ends in the cycle of noise_start
+  assign noise_first_best = (done_now[0] && better) ? noise : noise_best[0];
+
   assign noise_start = cand_c == count_m1 && (finished | done_now) == 4'hF && finished != 4'hF;
 
   always_ff @(posedge clk or negedge rst_n) begin
