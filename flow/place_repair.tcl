@@ -14,4 +14,13 @@ estimate_parasitics -placement
 # The stock place step only repairs slew and load. Setup repair here, before
 # legalization, sizes and buffers the high-fanout selects and long channel
 # wires that placement alone leaves slow.
+# It can leave chains of single-load rebuffer cells on a side path (run 30:
+# 285 cells, one chain of about 60 on the search's count to multiplicand,
+# -6.1 ns), which are taken out before a second pass.
+source $::env(ORX_ROOT)/flow/rebuffer_chains.tcl
 repair_timing_helper -setup -skip_last_gasp -max_passes 3
+if {[orx_remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_last_gasp -max_passes 3
+  orx_remove_rebuffer_chains
+}

@@ -81,7 +81,19 @@ module orx_lane #(
 
   // Each accumulator is a single add of registered operands. The ratio and
   // step registers are negated for the length of a rewind, so no control
-  // signal reaches the adder.
+  // signal reaches the adder. The upper halves are added with either carry
+  // and picked by the lower half's, since the area-mapped 32-bit ripple add
+  // missed setup (run 30 after the tree: ratio_reg to position_reg, -0.915
+  // ns).
+  function automatic logic [31:0] add32(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    logic [15:0] high_0;
+    logic [15:0] high_1;
+    low    = 17'(a[15:0]) + 17'(b[15:0]);
+    high_0 = a[31:16] + b[31:16];
+    high_1 = a[31:16] + b[31:16] + 16'd1;
+    return {low[16] ? high_1 : high_0, low[15:0]};
+  endfunction
   for (genvar e = 0; e < 4; e++) begin : g_element
     if (e >= ELEM_LO && e <= ELEM_HI) begin : g_served
       logic [31:0] ratio_reg;
@@ -91,8 +103,8 @@ module orx_lane #(
       logic [31:0] position_sum;
       logic [31:0] phase_sum;
 
-      assign position_sum = position_reg + ratio_reg;
-      assign phase_sum = phase_reg + step_reg;
+      assign position_sum = add32(position_reg, ratio_reg);
+      assign phase_sum = add32(phase_reg, step_reg);
 
       assign position_step[e] = adding || (res_elem == 2'(e) && (farrow_issue || rewinding));
       assign phase_step[e] = adding || (res_elem == 2'(e) && (derotator_step || rewinding));
