@@ -37,3 +37,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 28_read_transport,3_place,-0.949,-11.74,,,,
 28_read_transport,4_cts,-0.232,-3.53,0.092,,,
 28_read_transport,5_1_grt,-0.300,-11.9,,0,,
+29_refinement,3_place,-1.091,-44.39,,,,3097173
+30_refinement,3_place,-1.325,-32.53,,,,3103660
+30_refinement,4_cts,-0.915,-27.26,0.075,,,
