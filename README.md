@@ -18,67 +18,56 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The design is **not signed off**. The hand-off database is now `run27_eco2`: run 27 (commit
-23e1ee8's flow on HEAD's RTL) after two ECO rounds on its own sign-off parasitics (the ECO
-stage of commits d09b510 and 56951c2, `runs/27_eco_rounds.rst`). A whole `signoff run` on it
-(`build/signoff/run27_eco2_full`, `--record`, every check in every mode and corner on the
-routed, filled and sealed GDS) gives **SIGNOFF OPEN with 28 checks passing**: the only open
-check is `slack`, which stands on its pending row; nothing fails. `drc` passes (3 of 3 items,
-863 KLayout rules of the kit's main, extra and density decks, 3 h 15 min; the 1,011 `Pad.fR`
-markers where the kit's bond pads meet their I/O cells are noted and not counted), and so do
-`lvs` (25 of 25) and `mutants` (26 of 30, 14 of 20 in control).
+The design is **not signed off**. Since the last whole sign-off run the RTL has changed at its
+cause, so no routed database of HEAD's RTL exists yet.
 
-- Open: setup misses by 0.151 ns on 12 of 20,308 endpoints at slow (TNS -0.736 ns), spec3's
-  `rdata[32]` to u_chest's `op_l1[14]`, an SRAM read carried across the die by six `buf_16`
-  into a chain of 35 cells (run 27: -0.371 ns on 28; run 26: -0.644 ns on 86).
-- Met: hold in every mode and corner (+0.033 ns at fast); every item of `electrical` and
-  `clocks` (port-register skew, clock slew, tree); `lvs` 25 of 25; `rtl`, `equiv`,
-  `crossings`, `gatesim` 22 of 22, `antenna`, `routing`, `grid`, `ir` (VDD 0.576%, VSS 0.449%
-  of the 1.6% limit), `power` (137.4 mW), `sdc`, `constrained` and the rest listed in the table
-  below.
-- Own checks on run27_eco2 (`make check-layout`): IR 0.719% (VDD) and 0.561% (VSS) at 1.25
-  times the workload, current density within 70% of the LEF limit, skew at the port registers
-  and SRAM clock pins at slow, typical and fast, utilization 53.21% (cells 28.84%, macros
-  24.37%): all pass. On its final netlist the scan flush (1,387
-  shift cycles, 1,024 output bits), the four-state reset check and BIST (it fails as it must
-  with a stuck cell) pass (`make scan-flush xcheck bist-netlist VARIANT=run27_eco2`).
+- RTL: HEAD adds the ratio refinement from the pilot phase slope (specification section 13.9),
+  which closes the second review's functional fault (halfway between two of 16 candidates the
+  model lost 36% of the bits; it now loses 41 of 27,648, all in the first block). The change was
+  reviewed before its RTL (cases T1 to T8 in `doc/design_review.rst`; the correction is clamped,
+  the pull-in needs 12 or more candidates, and a large DC offset skews the slope, which is
+  open). HEAD also registers the LS pass's read data at the estimator, the cause of
+  run27_eco2's setup miss, and puts the Farrow's products, the CFO phase sum, the LS pair and
+  the search's noise operand into forms that fit one cycle, each for a path named in runs 28 to
+  30 (`runs/28_read_transport.rst`, `runs/30_refinement_layout.rst`). A data block takes 22,965
+  cycles (limit 24,000), a candidate 20,703 (limit 21,000).
+- Function on commit 186547c (`signoff run --only lock,design,bench,coverage,mutants`,
+  `build/signoff/func_186547c`): bench 16 of 16, coverage 97.99% of lines and 96.89% of
+  branches, mutants 27 of 30 and 14 of 20 in control (at the 70% bar); the survivors are listed
+  below with the reason that no legal stimulus reaches them. The chip bench passes on HEAD.
+- Layout: run 31 (commit 58ed3bc, HEAD's RTL and flow) was started from synthesis and had not
+  ended when this was written. Runs 28 to 30 were judged at placement and after the tree and
+  stopped, each for the fixes that the next one carries. The placement check read the
+  platform's layer parasitics until commit 5b92bca, so the placed figures of runs 24 to 27 in
+  the table below are optimistic.
+- Utilization: the refinement and the timing fixes add about 97,000 um2 at placement (run 29
+  against run 27), which points to about 55% in the fixed 2,480 um core against the band of
+  52.5 to 53.5%. No final database has measured it yet.
 
-The ECO stage now takes the clock pins that sign-off's `clocks` check names
-(`flow/clock_eco.tcl`), buffers each SRAM input over 85% of its slew limit on sign-off's
-parasitics, swaps drive-1 and drive-2 SRAM drivers after its own estimate-based repair, routes
-its nets with lower global-route adjustments (the flow's sent est1's inputs round the macro's
-corner in the first round: four slews up to 1.525 ns) and alternates antenna repair with the
-route. The flow's SDC set only a hold uncertainty on the SRAM clock pins, which left their setup
-paths without the 0.25 ns of setup uncertainty in the flow and the ECO; commit 56951c2 sets it,
-and no full layout has run with it yet.
+The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL before
+these changes (commit 56951c2's flow and ECO stage, `runs/27_eco_rounds.rst`): **SIGNOFF OPEN
+with 28 checks passing**, `slack` open on its pending row (setup -0.151 ns on 12 of 20,308
+endpoints, the spectrum read that commit e7f0181 now registers), hold met in every mode and
+corner, `drc` 3 of 3 (863 rules of the main, extra and density decks), `lvs` 25 of 25, `ir`
+0.576% and 0.449%, `power` 137.4 mW. Its own checks pass (IR 0.719% and 0.561% at 1.25 times
+the workload, current density within 70% of the LEF limit, skew, utilization 53.21%, scan
+flush, reset check and BIST on its final netlist). The picture above and the routed figures in
+the table are of that database and its RTL, and it is rebuilt by the flow of commit 23e1ee8 and
+two ECO rounds of commit 56951c2's stage (`runs/27_eco_rounds.rst`).
 
-The first round (`run27_eco`, `build/signoff/run27_eco`): setup -0.242 ns on 20, hold met,
-`clocks` met, 4 SRAM-input slews and 1 load (the detour above). The second (`run27_eco2`,
-`build/signoff/run27_eco2` and the whole run): the figures above. A third round
-(`run27_eco3`, `build/signoff/run27_eco3`, every check but `drc`, `lvs` and `mutants`) read
-+0.014 ns in its own timing and -0.239 ns on 16 endpoints at sign-off, on the same path, and is
-not kept. Run 26 (`build/signoff/run26`),
-the earlier hand-off, and run 27 before its rounds are described in `runs/26_clock_taps.rst`.
+`make signoff` now runs the ECO rounds itself (`ECO_ROUNDS`, two by default, each from a
+timing run of `signoff` on the variant before it) before the whole run on the last round.
 
-The database is rebuilt from committed files by the flow of commit 23e1ee8 (`make layout gds
-VARIANT=run27`; run 27 took run 26's global placement, which that flow makes alike), a sign-off
-run, and two ECO rounds of commit 56951c2's stage (`make -f flow/Makefile.inc eco
-FLOW_VARIANT=run27 ECO_SPEF=build/signoff/run27/parasitics`, `make gds VARIANT=run27_eco`, a
-sign-off run, the same with `FLOW_VARIANT=run27_eco ECO_VARIANT=run27_eco2`); the first round
-here ran with commit d09b510's route step (the flow's global-route adjustments).
-
-A CI trial in a fresh clone with an empty HOME passed on commit 56951c2, the last change to the
-code that `make test` runs (51 minutes, beside the whole sign-off run; bench 16 of 16, coverage
-and mutants pass, the placed database's early sign-off and the floorplan check pass). The later
-commits change the records and documents. Figures name the run that made them.
+A CI trial in a fresh clone with an empty HOME passed on commit 56951c2 (51 minutes); the
+trial on commit 186547c is described below. Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Data block throughput, two lanes | at most 24,000 cycles | 22,874 on HEAD's RTL (22,859 before the two-cycle CORDIC of commit 6704560) | `+test=workload` |
+| Data block throughput, two lanes | at most 24,000 cycles | 22,965 on HEAD's RTL with the ratio refinement (22,874 on run27_eco2's RTL) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on RTL; gate simulation 22 of 22 on the synthesized and final netlists | runs 17, 21, 24, 25u, 25vs, 26 and 27_eco2 sign-off |
-| Coverage of the RTL | 90% of lines and branches | pass (97.8% of lines, 96.4% of branches on HEAD's RTL) | runs 25u and 25vs sign-off; CI trials |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass on HEAD's RTL: 26 of 30 and 14 of 20 in control (the whole sign-off run on run27_eco2, commit c3d390b, and the CI trials of commits d7c379d, c3d390b, 9d60732, 3ad7be2 and 56951c2); 13 of 20 in control on the RTL of runs 21 to 24, where mutant 103 (lane 0 clock-gate linger) survived | `signoff run` (`build/signoff/run27_eco2_full`, `build/signoff/func_c3d390b`); CI trials |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on the RTL of commit 186547c; gate simulation 22 of 22 on run27_eco2's synthesized and final netlists (not yet run on HEAD's RTL) | `build/signoff/func_186547c`; runs 17 to 27_eco2 sign-off |
+| Coverage of the RTL | 90% of lines and branches | pass on commit 186547c (97.99% of lines, 96.89% of branches) | `build/signoff/func_186547c`; CI trials |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass on commit 186547c: 27 of 30 and 14 of 20 in control; on commit db339d9, before the BIST run-length check, 13 of 20 (fail); run27_eco2's RTL: 26 of 30 and 14 of 20 | `build/signoff/func_186547c`, `build/signoff/func_db339d9`, `build/signoff/run27_eco2_full`; CI trials |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21, 24, 25u, 25vs and 26 sign-off |
 | Final netlist against the RTL (`rtl`) | pass | pass on run27_eco2 and run 26 (22 of 22 outputs, 8,860 of 9,086 registers' next states proved, clocks, edges and resets of 9,038 registers, 2,840 of 2,840 macro inputs, 64 random runs); runs 25u and 25vs: every item passed, the check failed only on its pending row; run 24: 553 registers and 688 macro inputs not proved, before HEAD's RTL wrote each register once | runs 24, 25u, 25vs, 26 and 27_eco2 sign-off |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 27: -0.311 ns after the placement repair; run 26: -0.376; run 25v: -0.271; run 24: -0.504 (flow estimates) | runs 24, 25v, 26 and 27 flow logs |
@@ -101,29 +90,33 @@ commits change the records and documents. Figures name the run that made them.
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
-- Setup at sign-off: run27_eco2 -0.151 ns on 12 endpoints; the five reported paths end at
-  u_chest's `op_l1` bits, four from spec3's `rdata[32]`: the read register sits at the SRAM pins
-  (`flow/sram_outputs.tcl`), six `buf_16` carry the bit across the die (about 1.8 ns) to a chain
-  of 35 cells in the channel estimator. The ECO's own timing read +0.051 ns after its repair, since its new and rerouted
-  nets have no extracted wires until the next sign-off run. The flow's SDC fix for the SRAM
-  setup uncertainty (commit 56951c2) has not been through a full layout.
+- Setup on a routed database of HEAD's RTL: not yet measured (run 31 under way). The last
+  figure is run27_eco2's -0.151 ns on 12 endpoints, on the spectrum read that HEAD registers.
+- Utilization of HEAD's RTL in the fixed outline: about 55% expected from placement (above).
 - The ECO stage's targets come from the report of the sign-off run before it, which names only
   the worst pin of each failed clock item.
 - `scripts/check_skew.tcl` takes as port registers the first and last registers on paths from
   and to the ports named `out_*`, `smp_*` and `ring_*` (19 core-clock registers); sign-off's
   `clocks` counts 26 core-clock port registers and failed run 27 at lane 1's Farrow
   `fetch_offset[2]` (0.571 ns), which the own check passed.
-- Mutant survivors, listed as weaknesses of the bench: lane 1's rewind path (three mutants),
-  which no legal stimulus reaches; two that change no port value while every lane access is
-  granted; raw1's state without reset; and a lost carry in the MRC's `prod6` compressor that
-  changes 1 product in 4,608 in the comb unit bench (which catches it) and none in the chip
-  bench's runs.
+- Mutant survivors on commit 186547c, each with the reason that no legal stimulus makes it
+  change a port value: lane 0's and lane 1's rewind path (four mutants; a lane's spectrum writes
+  are refused only in BIST mode, which the sequencer enters after every lane has drained),
+  the BIST `pass` register without reset (loaded at every run start before it is used), the
+  output FIFO's entry 4 written on every push (a word always leaves its entry before the next
+  push), the FFT's `a_held` inverted (the a read is always granted the cycle after the b read),
+  raw1's state without reset (the bank withholds grants until the intake could use it), and
+  lane 1's clock-enable linger inverted (it only lengthens the lane's clock by a cycle). The
+  MRC's `prod6` lost carry is now caught by the chip bench (the `short` case's DC offset), and
+  BIST's early done by the run-length check of `+test=bist`.
 - A chain head behind a test clock mux (a synchronizer stage in the ring or sample domain)
   leaves almost no window between func's crossing bound and shift hold; stitching with
   core-domain heads only is not written.
-- The design is about three times the planned size (forty 16-bit multipliers).
-- The resampling ratio is not refined after the search (second-review case 1), in the reference
-  model only (`python3 model/findings.py --refine`).
+- The design is about three times the original 33,000-instance sizing; the specification's
+  section 9 now gives the measured size by unit (21 Booth multipliers, 9,081 registers, about
+  37,000 cells that the flow adds).
+- The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
+  slope (review cases T2 and T8); the model has no overrun rule (T6).
 
 `runs/signoff.csv` holds the figures of run27_eco2's whole sign-off run (`--record`); run 26's,
 run 25vs's, run 24's, run 21's, run 19's and run 17's are in the history of that file (commits
