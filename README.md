@@ -58,8 +58,10 @@ two ECO rounds of commit 56951c2's stage (`runs/27_eco_rounds.rst`).
 `make signoff` now runs the ECO rounds itself (`ECO_ROUNDS`, two by default, each from a
 timing run of `signoff` on the variant before it) before the whole run on the last round.
 
-A CI trial in a fresh clone with an empty HOME passed on commit 56951c2 (51 minutes); the
-trial on commit 186547c is described below. Figures name the run that made them.
+CI trials in a fresh clone with an empty HOME passed on commit 56951c2 (51 minutes) and on
+commit 186547c (53 minutes beside run 31: bench 16 of 16, coverage and mutants pass, the placed
+database's early sign-off and the floorplan check pass, 50.4% placed utilization). Figures name
+the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
