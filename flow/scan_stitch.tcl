@@ -225,11 +225,11 @@ for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
   while {$first > 0 && [info exists later_stage([lindex $ordered $first 0])]} { incr first -1 }
   set last [expr {$cut - 1}]
   while {[info exists next_stage([lindex $ordered $last 0])]} { incr last }
-  set block   [lrange $ordered $first $last]
+  set stages  [lrange $ordered $first $last]
   set filler  [lrange $ordered [expr {$last + 1}] [expr {$last + $cut - $first}]]
-  set ordered [concat [lrange $ordered 0 [expr {$first - 1}]] $filler $block \
+  set ordered [concat [lrange $ordered 0 [expr {$first - 1}]] $filler $stages \
     [lrange $ordered [expr {$last + $cut - $first + 1}] end]]
-  utl::report "Scan cut $chain: synchronizer [lindex $block 0 0] moved behind the cut"
+  utl::report "Scan cut $chain: synchronizer [lindex $stages 0 0] moved behind the cut"
 }
 set path $ordered
 
