@@ -212,36 +212,44 @@ if {[llength $ordered] != $flop_count} {
 # ----------------------------------------------------------------------
 # Eight chains cut from the path
 # ----------------------------------------------------------------------
-# A cut inside a synchronizer moves it whole behind the cut, and the flops
-# that followed it take its place ahead of the cut.
+# A cut that falls inside a synchronizer moves on to the end of it, so that
+# every synchronizer stays whole in one chain. Moving the synchronizer behind
+# the cut instead could land the cut inside the next one (run 31: FLW-0961).
 set quotient  [expr {$flop_count / $chain_count}]
 set remainder [expr {$flop_count % $chain_count}]
+set cuts {0}
 set cut 0
 for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
   incr cut [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
-  set before [lindex $ordered [expr {$cut - 1}] 0]
-  if {![info exists next_stage($before)]} continue
-  set first [expr {$cut - 1}]
-  while {$first > 0 && [info exists later_stage([lindex $ordered $first 0])]} { incr first -1 }
-  set last [expr {$cut - 1}]
-  while {[info exists next_stage([lindex $ordered $last 0])]} { incr last }
-  set stages  [lrange $ordered $first $last]
-  set filler  [lrange $ordered [expr {$last + 1}] [expr {$last + $cut - $first}]]
-  set ordered [concat [lrange $ordered 0 [expr {$first - 1}]] $filler $stages \
-    [lrange $ordered [expr {$last + $cut - $first + 1}] end]]
-  utl::report "Scan cut $chain: synchronizer [lindex $stages 0 0] moved behind the cut"
+  set position [expr {max($cut, [lindex $cuts end] + 1)}]
+  while {$position < $flop_count && [info exists next_stage([lindex $ordered [expr {$position - 1}] 0])]} {
+    incr position
+  }
+  if {$position != $cut} {
+    utl::report "Scan cut $chain: moved by [expr {$position - $cut}] to the end of synchronizer [lindex $ordered [expr {$position - 1}] 0]"
+  }
+  lappend cuts $position
 }
+lappend cuts $flop_count
 set path $ordered
 
-set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set size [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
-  set chains($chain) [lmap point [lrange $path $start [expr {$start + $size - 1}]] { lindex $point 0 }]
-  incr start $size
+  set first [lindex $cuts $chain]
+  set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
+  if {$last < $first} {
+    utl::error FLW 962 "Chain $chain is empty after the cuts were moved."
+  }
+  set chains($chain) [lmap point [lrange $path $first $last] { lindex $point 0 }]
 }
 
 # A chain must not end on a synchronizer's first stage, so the nearest flop
-# before such a tail on the same clock net moves to the end.
+# before such a tail on the same clock net moves to the end. A synchronizer
+# stage never moves, since its neighbours in the chain are fixed.
+array set in_synchronizer {}
+foreach {stage next} [array get sync_next] {
+  set in_synchronizer($stage) 1
+  set in_synchronizer($next) 1
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order $chains($chain)
   set tail [lindex $order end]
@@ -249,7 +257,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set moved ""
   for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
     set name [lindex $order $index]
-    if {![info exists first_stage($name)] && $clock_of($name) eq $clock_of($tail)} {
+    if {![info exists first_stage($name)] && ![info exists in_synchronizer($name)] && $clock_of($name) eq $clock_of($tail)} {
       set moved $index
       break
     }
@@ -257,7 +265,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$moved eq ""} {
     for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
       set name [lindex $order $index]
-      if {![info exists first_stage($name)] && $inverted($clock_of($name)) == $inverted($clock_of($tail))} {
+      if {![info exists first_stage($name)] && ![info exists in_synchronizer($name)] &&
+          $inverted($clock_of($name)) == $inverted($clock_of($tail))} {
         set moved $index
         break
       }
