@@ -455,6 +455,14 @@ flow runs with the specification.
        the fitted figures). The placement check loads the fitted ones again (commit 5b92bca).
        The placed figures of runs 24 to 27 in the README were read the old way.
      - Run 30's placement log.
+   * - Scan chain cuts inside synchronizers
+     - When a cut between two of the eight chains fell inside a synchronizer, the stitch moved
+       the synchronizer behind the cut, and the flops moved ahead of it could put the cut
+       inside the next synchronizer, whose first stage then ended a chain (run 31 and a CI
+       trial, FLW-0961). A cut now moves on to the end of the synchronizer it falls in, and no
+       synchronizer stage is moved by the chain-tail rule (commit 33f16bc).
+     - The stitch's own walk (FLW-0961 and FLW-0957) on run 31's placement; the stitch
+       self-tests (``make stitch-bad``).
    * - ECO reroutes round the SRAM pin edges
      - With the flow's global-route adjustments the ECO's incremental route sent nets to est1's
        north-edge pins 600 um round the macro's corner (run27_eco: ``A_DIN[33]`` from 0.107 to

@@ -66,6 +66,18 @@ to the final database this gives about 55% utilization in the 2,480 um core, abo
 52.5 to 53.5%, and the die is fixed by the locked outline. This is not yet measured on a final
 database.
 
+Run 31
+------
+
+Run 31 stopped twice in the scan stitching after global placement, on the first placement whose
+chain cut fell inside a synchronizer (``u_overflow_sync``). The stitch then moved the
+synchronizer behind the cut, but kept the moved stages in a variable that held the database
+block (commit f7da2de fixed the name), and the flops moved ahead of it put the cut inside the
+next synchronizer (``u_wr_sync``), so chain 5 ended on its first stage and the tail rule put
+``u_ready_sync.q`` behind it (FLW-0961, in run 31 and in the CI trial of f7da2de). From commit
+33f16bc a cut that falls inside a synchronizer moves on to its end, and the tail rule moves no
+synchronizer stage. Run 31 was started a third time on that commit.
+
 Not done
 --------
 
