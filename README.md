@@ -160,6 +160,12 @@ review or a failing test. Changes after the freeze:
   about 90 cycles and the block takes 22,967.
 - Commits e86227d and 6b96e4e register the Farrow's second and third Horner products in
   carry-save form, for run 28's placement (`mu_delay` to `product_2`, -0.949 ns).
+- Commit 186547c registers the CFO phase's product sum before its updates and puts the Farrow's
+  first product in carry-save form, for run 29's placement (-0.848 and -1.083 ns); the block
+  takes 22,965 cycles.
+- Commit aa5d4c9 registers the search's noise operand a cycle ahead and compresses the LS
+  pair before its add, and commit 58ed3bc adds the lane accumulators' upper halves with both
+  carries, for run 30 (-1.325, -0.799 and -0.915 ns; `runs/30_refinement_layout.rst`).
 
 The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
 `runs/11_rtl_freeze.rst`; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and
