@@ -31,10 +31,11 @@ cause, so no routed database of HEAD's RTL exists yet.
   the search's noise operand into forms that fit one cycle, each for a path named in runs 28 to
   30 (`runs/28_read_transport.rst`, `runs/30_refinement_layout.rst`). A data block takes 22,965
   cycles (limit 24,000), a candidate 20,703 (limit 21,000).
-- Function on commit 186547c (`signoff run --only lock,design,bench,coverage,mutants`,
-  `build/signoff/func_186547c`): bench 16 of 16, coverage 97.99% of lines and 96.89% of
+- Function on HEAD's RTL (the CI trial of commit 33f16bc, `signoff run --only
+  lock,design,bench,coverage,mutants`): bench 16 of 16, coverage 98.00% of lines and 96.89% of
   branches, mutants 27 of 30 and 14 of 20 in control (at the 70% bar); the survivors are listed
-  below with the reason that no legal stimulus reaches them. The chip bench passes on HEAD.
+  below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
+  figures (`build/signoff/func_186547c`).
 - Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 33f16bc) was
   started from synthesis and had not ended when this was written; its first two starts stopped
   in the scan stitching (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
@@ -69,8 +70,8 @@ the run that made them.
 | Data block throughput, two lanes | at most 24,000 cycles | 22,965 on HEAD's RTL with the ratio refinement (22,874 on run27_eco2's RTL) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 16 of 16 on the RTL of commit 186547c; gate simulation 22 of 22 on run27_eco2's synthesized and final netlists (not yet run on HEAD's RTL) | `build/signoff/func_186547c`; runs 17 to 27_eco2 sign-off |
-| Coverage of the RTL | 90% of lines and branches | pass on commit 186547c (97.99% of lines, 96.89% of branches) | `build/signoff/func_186547c`; CI trials |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass on commit 186547c: 27 of 30 and 14 of 20 in control; on commit db339d9, before the BIST run-length check, 13 of 20 (fail); run27_eco2's RTL: 26 of 30 and 14 of 20 | `build/signoff/func_186547c`, `build/signoff/func_db339d9`, `build/signoff/run27_eco2_full`; CI trials |
+| Coverage of the RTL | 90% of lines and branches | pass on HEAD's RTL (98.00% of lines, 96.89% of branches; commit 186547c: 97.99% and 96.89%) | CI trial of 33f16bc; `build/signoff/func_186547c` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass on HEAD's RTL and on commit 186547c: 27 of 30 and 14 of 20 in control; on commit db339d9, before the BIST run-length check, 13 of 20 (fail); run27_eco2's RTL: 26 of 30 and 14 of 20 | `build/signoff/func_186547c`, `build/signoff/func_db339d9`, `build/signoff/run27_eco2_full`; CI trials |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21, 24, 25u, 25vs and 26 sign-off |
 | Final netlist against the RTL (`rtl`) | pass | pass on run27_eco2 and run 26 (22 of 22 outputs, 8,860 of 9,086 registers' next states proved, clocks, edges and resets of 9,038 registers, 2,840 of 2,840 macro inputs, 64 random runs); runs 25u and 25vs: every item passed, the check failed only on its pending row; run 24: 553 registers and 688 macro inputs not proved, before HEAD's RTL wrote each register once | runs 24, 25u, 25vs, 26 and 27_eco2 sign-off |
 | Placed setup, slow corner | WNS no worse than -0.42 ns | run 27: -0.311 ns after the placement repair; run 26: -0.376; run 25v: -0.271; run 24: -0.504 (flow estimates) | runs 24, 25v, 26 and 27 flow logs |
