@@ -69,7 +69,7 @@ the run that made them.
 |---|---|---|---|
 | Data block throughput, two lanes | at most 24,000 cycles | 22,965 on HEAD's RTL with the ratio refinement (22,874 on run27_eco2's RTL) | `+test=workload` |
 | Search candidate, two lanes | at most 21,000 cycles | 20,703 | `+test=workload` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 on the RTL of commit 186547c; gate simulation 22 of 22 on run27_eco2's synthesized and final netlists (not yet run on HEAD's RTL) | `build/signoff/func_186547c`; runs 17 to 27_eco2 sign-off |
+| Testbench on RTL and netlists | every run passes | 16 of 16 on HEAD's RTL (CI trial of 33f16bc) and on commit 186547c; gate simulation 22 of 22 on run27_eco2's synthesized and final netlists (not yet run on HEAD's RTL) | `build/signoff/func_186547c`; runs 17 to 27_eco2 sign-off |
 | Coverage of the RTL | 90% of lines and branches | pass on HEAD's RTL (98.00% of lines, 96.89% of branches; commit 186547c: 97.99% and 96.89%) | CI trial of 33f16bc; `build/signoff/func_186547c` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on HEAD's RTL and on commit 186547c: 27 of 30 and 14 of 20 in control; on commit db339d9, before the BIST run-length check, 13 of 20 (fail); run27_eco2's RTL: 26 of 30 and 14 of 20 | `build/signoff/func_186547c`, `build/signoff/func_db339d9`, `build/signoff/run27_eco2_full`; CI trials |
 | Equivalence, structure, crossings, size | pass | pass (crossings 12 of 12) | runs 17, 21, 24, 25u, 25vs and 26 sign-off |
@@ -90,7 +90,7 @@ the run that made them.
 | Scan flush, four-state reset check, BIST | pass on the final netlist | pass, pass, pass (runs 17, 19, 21, 24, 25u, 25vs, 26 and 27_eco2; run27_eco2: 1,387 shift cycles, 1,024 output bits; BIST fails as it must with a stuck cell) | `make scan-flush xcheck bist-netlist VARIANT=run27_eco2`; the self-tests (`make own-checks-bad VARIANT=run19`) all rejected their broken inputs |
 | SRAM clock pins against the registers | within 0.5 ns | run27_eco2: pass at slow, typical and fast (slow: 3.325 to 4.005 ns against a register mean of 3.704 ns); runs 25u, 25vs and 26: pass | `scripts/check_skew.tcl`, runs 25vs, 26 and 27_eco2 |
 | Seal ring, fill, DRC, LVS | clean | pass on run27_eco2 (whole run): LVS 25 of 25, DRC 3 of 3 items (863 rules of the main, extra and density decks with the fill of commit ca25fc8; 1,011 `Pad.fR` markers between the kit's bond pads and I/O cells noted and not counted); LVS of runs 25vs and 26: 25 of 25; run 26: density one Metal3 window at 24.806% with the fill before commit ca25fc8, extra deck ended by the out-of-memory handler | runs 25vs, 26 and 27_eco2; `runs/27_eco_rounds.rst` |
-| Testbench run time | under 40 s for all runs | 35 to 40 s in sign-off's bench check in the CI trials of HEAD's RTL; 71 and 92 s in sign-off runs beside two flows, and 42.7 s once in `tests/bench/run.sh` on that loaded machine | `signoff run --only bench`; CI trials |
+| Testbench run time | under 40 s for all runs | 30 s in sign-off's bench check in the CI trial of HEAD's RTL (33f16bc), 32 s in that of 186547c; `tests/bench/run.sh` printed 40.0 s of runs at a load of 9 after the Farrow's rows became 38-bit words (45.5 s before) | CI trials; `tests/bench/run.sh` |
 
 Open items, each also in `signoff/pending` or the review table (`doc/design_review.rst`):
 
