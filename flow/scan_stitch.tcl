@@ -212,34 +212,45 @@ if {[llength $ordered] != $flop_count} {
 # ----------------------------------------------------------------------
 # Eight chains cut from the path
 # ----------------------------------------------------------------------
-# A cut that falls inside a synchronizer moves on to the end of it, so that
-# every synchronizer stays whole in one chain. Moving the synchronizer behind
-# the cut instead could land the cut inside the next one (run 31: FLW-0961).
+# A cut that falls inside a synchronizer keeps the chain lengths: as many
+# flops as the synchronizer has stages ahead of the cut are taken from behind
+# it and put in front of it, skipping other synchronizers' stages, so that
+# the whole synchronizer starts the next chain. Moving the synchronizer with
+# the flops behind it unsorted could put the cut inside the next synchronizer
+# (run 31: FLW-0961).
 set quotient  [expr {$flop_count / $chain_count}]
 set remainder [expr {$flop_count % $chain_count}]
-set cuts {0}
 set cut 0
 for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
   incr cut [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
-  set position [expr {max($cut, [lindex $cuts end] + 1)}]
-  while {$position < $flop_count && [info exists next_stage([lindex $ordered [expr {$position - 1}] 0])]} {
-    incr position
+  if {![info exists next_stage([lindex $ordered [expr {$cut - 1}] 0])]} continue
+  set first [expr {$cut - 1}]
+  while {$first > 0 && [info exists later_stage([lindex $ordered $first 0])]} { incr first -1 }
+  set needed [expr {$cut - $first}]
+  set taken {}
+  for {set index $cut} {$index < $flop_count && [llength $taken] < $needed} {incr index} {
+    set name [lindex $ordered $index 0]
+    if {![info exists next_stage($name)] && ![info exists later_stage($name)]} {
+      lappend taken $index
+    }
   }
-  if {$position != $cut} {
-    utl::report "Scan cut $chain: moved by [expr {$position - $cut}] to the end of synchronizer [lindex $ordered [expr {$position - 1}] 0]"
+  if {[llength $taken] < $needed} {
+    utl::error FLW 962 "No flops behind synchronizer [lindex $ordered $first 0] to fill chain $chain."
   }
-  lappend cuts $position
+  set filler [lmap index $taken { lindex $ordered $index }]
+  foreach index [lreverse $taken] {
+    set ordered [lreplace $ordered $index $index]
+  }
+  set ordered [linsert $ordered $first {*}$filler]
+  utl::report "Scan cut $chain: synchronizer [lindex $ordered $cut 0] starts the next chain"
 }
-lappend cuts $flop_count
 set path $ordered
 
+set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [lindex $cuts $chain]
-  set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
-  if {$last < $first} {
-    utl::error FLW 962 "Chain $chain is empty after the cuts were moved."
-  }
-  set chains($chain) [lmap point [lrange $path $first $last] { lindex $point 0 }]
+  set size [expr {$quotient + ($chain < $remainder ? 1 : 0)}]
+  set chains($chain) [lmap point [lrange $path $start [expr {$start + $size - 1}]] { lindex $point 0 }]
+  incr start $size
 }
 
 # A chain must not end on a synchronizer's first stage, so the nearest flop
