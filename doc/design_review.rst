@@ -459,8 +459,10 @@ flow runs with the specification.
      - When a cut between two of the eight chains fell inside a synchronizer, the stitch moved
        the synchronizer behind the cut, and the flops moved ahead of it could put the cut
        inside the next synchronizer, whose first stage then ended a chain (run 31 and a CI
-       trial, FLW-0961). A cut now moves on to the end of the synchronizer it falls in, and no
-       synchronizer stage is moved by the chain-tail rule (commit 33f16bc).
+       trial, FLW-0961). The flops that the synchronizer has ahead of the cut are now replaced
+       by as many flops from behind it, other synchronizers' stages skipped, so the chains keep
+       their one-flop balance, and no synchronizer stage is moved by the chain-tail rule
+       (commit 6d6628c).
      - The stitch's own walk (FLW-0961 and FLW-0957) on run 31's placement; the stitch
        self-tests (``make stitch-bad``).
    * - ECO reroutes round the SRAM pin edges

@@ -74,9 +74,13 @@ chain cut fell inside a synchronizer (``u_overflow_sync``). The stitch then move
 synchronizer behind the cut, but kept the moved stages in a variable that held the database
 block (commit f7da2de fixed the name), and the flops moved ahead of it put the cut inside the
 next synchronizer (``u_wr_sync``), so chain 5 ended on its first stage and the tail rule put
-``u_ready_sync.q`` behind it (FLW-0961, in run 31 and in the CI trial of f7da2de). From commit
-33f16bc a cut that falls inside a synchronizer moves on to its end, and the tail rule moves no
-synchronizer stage. Run 31 was started a third time on that commit.
+``u_ready_sync.q`` behind it (FLW-0961, in run 31 and in the CI trial of f7da2de). Commit
+33f16bc moved such a cut on to the synchronizer's end, which left the chains 1,239 to 1,241
+flops long against the one-flop balance of specification section 12.1 (FLW-0958, run 31's third
+start). From commit 6d6628c the flops that the synchronizer had ahead of the cut are replaced
+by as many flops from behind it, other synchronizers' stages skipped, so the chains keep their
+lengths and the synchronizer starts the next chain whole; the tail rule moves no synchronizer
+stage. Run 31 was started a fourth time on that commit.
 
 Not done
 --------

@@ -36,9 +36,9 @@ cause, so no routed database of HEAD's RTL exists yet.
   branches, mutants 27 of 30 and 14 of 20 in control (at the 70% bar); the survivors are listed
   below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
   figures (`build/signoff/func_186547c`).
-- Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 33f16bc) was
-  started from synthesis and had not ended when this was written; its first two starts stopped
-  in the scan stitching (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
+- Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 6d6628c) was
+  started from synthesis and had not ended when this was written; its first three starts
+  stopped in the scan stitching after global placement (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
   stopped, each for the fixes that the next one carries. The placement check read the
   platform's layer parasitics until commit 5b92bca, so the placed figures of runs 24 to 27 in
   the table below are optimistic.
