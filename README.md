@@ -31,8 +31,8 @@ cause, so no routed database of HEAD's RTL exists yet.
   the search's noise operand into forms that fit one cycle, each for a path named in runs 28 to
   30 (`runs/28_read_transport.rst`, `runs/30_refinement_layout.rst`). A data block takes 22,965
   cycles (limit 24,000), a candidate 20,703 (limit 21,000).
-- Function on HEAD's RTL (the CI trial of commit 33f16bc, `signoff run --only
-  lock,design,bench,coverage,mutants`): bench 16 of 16, coverage 98.00% of lines and 96.89% of
+- Function on HEAD's RTL (the function part of a CI trial of commit 33f16bc, whose flow part
+  was stopped for the stitching fix; `signoff run --only lock,design,bench,coverage,mutants`): bench 16 of 16, coverage 98.00% of lines and 96.89% of
   branches, mutants 27 of 30 and 14 of 20 in control (at the 70% bar); the survivors are listed
   below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
   figures (`build/signoff/func_186547c`).
