@@ -80,7 +80,8 @@ flops long against the one-flop balance of specification section 12.1 (FLW-0958,
 start). From commit 6d6628c the flops that the synchronizer had ahead of the cut are replaced
 by as many flops from behind it, other synchronizers' stages skipped, so the chains keep their
 lengths and the synchronizer starts the next chain whole; the tail rule moves no synchronizer
-stage. Run 31 was started a fourth time on that commit.
+stage. Run 31 was started a fourth time on that commit, and its stitch gave eight chains of
+1,240 and 1,241 flops, with ``u_overflow_sync`` starting chain 6.
 
 Not done
 --------

@@ -37,8 +37,10 @@ cause, so no routed database of HEAD's RTL exists yet.
   below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
   figures (`build/signoff/func_186547c`).
 - Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 6d6628c) was
-  started from synthesis and had not ended when this was written; its first three starts
-  stopped in the scan stitching after global placement (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
+  started from synthesis and was in its placement repair when this was written; its first
+  three starts stopped in the scan stitching after global placement, and the fourth stitched
+  eight chains of 1,240 and 1,241 flops with the cut inside `u_overflow_sync` handled
+  (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
   stopped, each for the fixes that the next one carries. The placement check read the
   platform's layer parasitics until commit 5b92bca, so the placed figures of runs 24 to 27 in
   the table below are optimistic.
