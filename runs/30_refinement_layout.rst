@@ -81,7 +81,11 @@ start). From commit 6d6628c the flops that the synchronizer had ahead of the cut
 by as many flops from behind it, other synchronizers' stages skipped, so the chains keep their
 lengths and the synchronizer starts the next chain whole; the tail rule moves no synchronizer
 stage. Run 31 was started a fourth time on that commit, and its stitch gave eight chains of
-1,240 and 1,241 flops, with ``u_overflow_sync`` starting chain 6.
+1,240 and 1,241 flops, with ``u_overflow_sync`` starting chain 6. It placed at -1.555 ns
+(TNS -18.56 ns): the placement repair took out 160 rebuffer chain cells, the search, LS pair
+and position paths no longer appear, and the MRC's one-cycle LLR multiply (``llr_operand`` to
+``llr_product``, -1.555 ns on 10 endpoints) and noise sum (``first_e`` to ``noise``, -0.656
+ns) lead.
 
 Not done
 --------

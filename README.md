@@ -37,10 +37,13 @@ cause, so no routed database of HEAD's RTL exists yet.
   below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
   figures (`build/signoff/func_186547c`).
 - Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 6d6628c) was
-  started from synthesis and was in its placement repair when this was written; its first
+  started from synthesis and was in its clock tree step when this was written; its first
   three starts stopped in the scan stitching after global placement, and the fourth stitched
   eight chains of 1,240 and 1,241 flops with the cut inside `u_overflow_sync` handled
-  (`runs/30_refinement_layout.rst`). Runs 28 to 30 were judged at placement and after the tree and
+  (`runs/30_refinement_layout.rst`). It placed at -1.555 ns (TNS -18.56 ns, on the fitted
+  parasitics) against the bar of -0.1 ns: the search, LS pair and position paths of run 30 are
+  gone, and the MRC's one-cycle LLR multiply (`llr_operand` to `llr_product`, -1.555 ns) and
+  its noise sum (`first_e` to `noise`, -0.656 ns) now lead. Runs 28 to 30 were judged at placement and after the tree and
   stopped, each for the fixes that the next one carries. The placement check read the
   platform's layer parasitics until commit 5b92bca, so the placed figures of runs 24 to 27 in
   the table below are optimistic.
@@ -62,9 +65,10 @@ two ECO rounds of commit 56951c2's stage (`runs/27_eco_rounds.rst`).
 `make signoff` now runs the ECO rounds itself (`ECO_ROUNDS`, two by default, each from a
 timing run of `signoff` on the variant before it) before the whole run on the last round.
 
-CI trials in a fresh clone with an empty HOME passed on commit 56951c2 (51 minutes) and on
-commit 186547c (53 minutes beside run 31: bench 16 of 16, coverage and mutants pass, the placed
-database's early sign-off and the floorplan check pass, 50.4% placed utilization). Figures name
+CI trials in a fresh clone with an empty HOME passed on commit 186547c (53 minutes) and on
+commit 6d6628c, the last change to the code that `make test` runs (52 minutes beside run 31:
+bench 16 of 16, coverage and mutants pass, the placed database's early sign-off and the
+floorplan check pass, 50.6% placed utilization). Figures name
 the run that made them.
 
 | Target | Specification | Measured | Source |
