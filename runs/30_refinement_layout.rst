@@ -85,7 +85,7 @@ stage. Run 31 was started a fourth time on that commit, and its stitch gave eigh
 (TNS -18.56 ns): the placement repair took out 160 rebuffer chain cells, the search, LS pair
 and position paths no longer appear, and the MRC's one-cycle LLR multiply (``llr_operand`` to
 ``llr_product``, -1.555 ns on 10 endpoints) and noise sum (``first_e`` to ``noise``, -0.656
-ns) lead.
+ns) lead. After the tree it read -0.669 ns (TNS -8.13 ns, hold +0.098 ns).
 
 Not done
 --------

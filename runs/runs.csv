@@ -41,3 +41,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 30_refinement,3_place,-1.325,-32.53,,,,3103660
 30_refinement,4_cts,-0.915,-27.26,0.075,,,
 31_refinement,3_place,-1.555,-18.56,,,,
+31_refinement,4_cts,-0.669,-8.134,0.098,,,

@@ -37,13 +37,14 @@ cause, so no routed database of HEAD's RTL exists yet.
   below with the reason that no legal stimulus reaches them. Commit 186547c gave the same
   figures (`build/signoff/func_186547c`).
 - Layout: run 31 (HEAD's RTL, commit 58ed3bc, with the scan stitching of commit 6d6628c) was
-  started from synthesis and was in its clock tree step when this was written; its first
+  started from synthesis and was in its global route step when this was written; its first
   three starts stopped in the scan stitching after global placement, and the fourth stitched
   eight chains of 1,240 and 1,241 flops with the cut inside `u_overflow_sync` handled
   (`runs/30_refinement_layout.rst`). It placed at -1.555 ns (TNS -18.56 ns, on the fitted
   parasitics) against the bar of -0.1 ns: the search, LS pair and position paths of run 30 are
   gone, and the MRC's one-cycle LLR multiply (`llr_operand` to `llr_product`, -1.555 ns) and
-  its noise sum (`first_e` to `noise`, -0.656 ns) now lead. Runs 28 to 30 were judged at placement and after the tree and
+  its noise sum (`first_e` to `noise`, -0.656 ns) now lead. After the tree it read -0.669 ns
+  (TNS -8.13 ns, hold +0.098 ns; run 30: -0.915 ns, TNS -27.26 ns). Runs 28 to 30 were judged at placement and after the tree and
   stopped, each for the fixes that the next one carries. The placement check read the
   platform's layer parasitics until commit 5b92bca, so the placed figures of runs 24 to 27 in
   the table below are optimistic.
