@@ -191,13 +191,28 @@ module orx_mbist #(
     assign mismatch[b] = (rvalid[b] ^ check_valid) | (check_valid & (even_bad | odd_bad));
   end
 
+  // Each bank's compare is registered before the fail flag, since the
+  // compare trees and the fail flag sit across the die from the far banks
+  // (run 31 after the tree: raw3's rdata to fail -0.568 ns). The last read's
+  // compare reaches the flag in the drain, four cycles before the sequencer
+  // leaves BIST mode.
+  logic [BANKS-1:0] mismatch_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= '0;
+    end else begin
+      mismatch_q <= mismatch;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (state == IDLE && start) begin
       fail <= 1'b0;
     end else if (state != IDLE) begin
-      fail <= fail | (|mismatch);
+      fail <= fail | (|mismatch_q);
     end
   end
 

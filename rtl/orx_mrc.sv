@@ -211,6 +211,44 @@ module orx_mrc (
     return sum;
   endfunction
 
+  // Carry-save form of mul17x18 for the LLR multiply: the same nine Booth
+  // partial products, sign extended to 35 bits, and their negation bits
+  // reduced by five levels of 3:2 compressors to a sum and a carry word whose
+  // sum modulo 2^35 is the product, sign extended. The LLR accumulate adds
+  // the words, so the multiply cycle ends before the carry-propagate add
+  // (run 31 after the tree: llr_operand to llr_product -0.669 ns, the worst
+  // path).
+  function automatic logic [69:0] mul17x18_cs(input logic signed [16:0] a,
+                                              input logic signed [17:0] b);
+    logic [18:0]       digits;
+    logic [2:0]        d;
+    logic [17:0]       magnitude;
+    logic              negative;
+    logic [9:0][34:0]  pp;
+    logic [69:0]       l1a, l1b, l1c, l2a, l2b, l3, l4;
+    digits = {b, 1'b0};
+    pp[9]  = '0;
+    for (int i = 0; i < 9; i++) begin
+      d        = digits[2*i +: 3];
+      negative = d[2] & ~(d[1] & d[0]);
+      case (d)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {a[16], a};
+        3'b011, 3'b100:                 magnitude = {a, 1'b0};
+        default:                        magnitude = '0;
+      endcase
+      pp[i]        = 35'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
+      pp[9][2 * i] = negative;
+    end
+    l1a = csa35(pp[0], pp[1], pp[2]);
+    l1b = csa35(pp[3], pp[4], pp[5]);
+    l1c = csa35(pp[6], pp[7], pp[8]);
+    l2a = csa35(l1a[34:0], l1a[69:35], l1b[34:0]);
+    l2b = csa35(l1b[69:35], l1c[34:0], l1c[69:35]);
+    l3  = csa35(l2a[34:0], l2a[69:35], l2b[34:0]);
+    l4  = csa35(l3[34:0], l3[69:35], l2b[69:35]);
+    return csa35(l4[34:0], l4[69:35], pp[9]);
+  endfunction
+
   function automatic logic signed [34:0] mul17x18(input logic signed [16:0] a,
                                                   input logic signed [17:0] b);
     logic [18:0] digits;
@@ -511,9 +549,37 @@ module orx_mrc (
   logic signed [43:0] imag_base;
   logic signed [43:0] imag_total;
 
+  logic [87:0]        imag_l1;
+  logic [87:0]        imag_l2;
+  logic [87:0]        imag_l3;
+  logic signed [34:0] real_base;
+  logic [69:0]        real_l1;
+  logic [69:0]        real_l2;
+  logic [69:0]        real_l3;
+  logic signed [34:0] real_total;
+
+  // The five terms of each sum are reduced by three levels of 3:2
+  // compressors before one carry-propagate add (run 31 at placement:
+  // first_e to noise -0.656 ns through the chained adds)
   assign imag_base  = tag_q[4].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
-  assign imag_total = imag_base + signed'(prod4_cs[43:0]) + signed'(prod4_cs[87:44]) +
-                      signed'(prod5_cs[43:0]) + signed'(prod5_cs[87:44]);
+  assign imag_l1    = csa44(imag_base, prod4_cs[43:0], prod4_cs[87:44]);
+  assign imag_l2    = csa44(imag_l1[43:0], imag_l1[87:44], prod5_cs[43:0]);
+  assign imag_l3    = csa44(imag_l2[43:0], imag_l2[87:44], prod5_cs[87:44]);
+  assign imag_total = signed'(imag_l3[43:0] + imag_l3[87:44]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   imag_total == 44'(imag_base + prod4_cs[43:0] + prod4_cs[87:44] +
+                                     prod5_cs[43:0] + prod5_cs[87:44]))
+    else $error("orx_mrc: compressed imaginary sum differs from the sum");
+
+  assign real_base  = first_e ? 35'sd0 : z_real;
+  assign real_l1    = csa35(real_base, prod4_cs[34:0], prod4_cs[78:44]);
+  assign real_l2    = csa35(real_l1[34:0], real_l1[69:35], prod6_cs[34:0]);
+  assign real_l3    = csa35(real_l2[34:0], real_l2[69:35], prod6_cs[69:35]);
+  assign real_total = signed'(real_l3[34:0] + real_l3[69:35]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   real_total == 35'(real_base + prod4_cs[34:0] + prod4_cs[78:44] +
+                                     prod6_cs[34:0] + prod6_cs[69:35]))
+    else $error("orx_mrc: compressed real sum differs from the sum");
 
   // prod4 and prod5 in carry-save form; their words add up to the
   // sign-extended products
@@ -661,9 +727,7 @@ module orx_mrc (
 
       // Stage E
       if (tag_q[4].valid && !tag_q[4].pilot) begin
-        z_real <= (first_e ? 35'sd0 : z_real) + signed'(prod4_cs[34:0]) +
-                  signed'(prod4_cs[78:44]) + signed'(prod6_cs[34:0]) +
-                  signed'(prod6_cs[69:35]);
+        z_real <= real_total;
         z_imag <= 35'(imag_total);
       end
 
@@ -687,6 +751,7 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   logic signed [17:0] llr_operand;
   logic signed [16:0] llr_scale;
+  logic [69:0]        llr_product_cs;
   logic signed [34:0] llr_product;
   logic signed [50:0] llr_full;
   logic signed [17:0] hold_real;
@@ -697,6 +762,13 @@ module orx_mrc (
   logic [1:0]         word_flags;
   logic               first_word;
   logic [1:0]         llr_phase;
+
+  // The product register holds the carry-save words; their sum modulo 2^35
+  // is the product
+  assign llr_product = signed'(llr_product_cs[34:0] + llr_product_cs[69:35]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   llr_product == $past(mul17x18(llr_scale, llr_operand)))
+    else $error("orx_mrc: carry-save LLR product differs from the product");
 
   assign llr_phase = t[1:0] - 2'd1;
   assign llr_scale = state == M_GAIN ? 17'(llr_gain) : 17'(gain_mantissa);
@@ -788,7 +860,7 @@ module orx_mrc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_operand <= '0;
-      llr_product <= '0;
+      llr_product_cs <= '0;
       llr_full    <= '0;
       hold_real   <= '0;
       hold_imag   <= '0;
@@ -801,7 +873,7 @@ module orx_mrc (
     end else begin
       word_valid  <= 1'b0;
       word_start  <= 1'b0;
-      llr_product <= mul17x18(llr_scale, llr_operand);
+      llr_product_cs <= mul17x18_cs(llr_scale, llr_operand);
 
       if (start) begin
         first_word <= 1'b1;
