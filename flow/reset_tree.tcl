@@ -5,7 +5,9 @@
 # daisy chain of small buffers, eight nanoseconds deep across the core, which
 # no recovery check meets. Such chains are removed and each of these nets gets
 # a tree of its own, grouped by place with at most eight loads a buffer,
-# before timing repair.
+# before timing repair. Groups are split at multiples of eight, so that only
+# one group of a level is short: halving by count left leaves of 4.9 loads on
+# average (run 31: 3,931 leaf buf_4, 56,600 um2, on two trees).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -81,10 +83,10 @@ foreach {root_name pins} $roots {
       set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
       set sorted [lsort -real -index [expr {$wide ? 2 : 3}] $group]
-      set half [expr {[llength $sorted] / 2}]
+      set half [expr {(([llength $sorted] + 7) / 8 / 2) * 8}]
       lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
-    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : ($level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]]
+    set master [[ord::get_db] findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3)}]]]
     set index 0
     foreach group $done {
       set name "reset_tree_${tree_count}_${level}_$index"
