@@ -181,3 +181,14 @@ handoff:
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff.tcl || exit 1; done
+
+# ----------------------------------------------------------------------
+# Pad list and its check against the pad plan
+# ----------------------------------------------------------------------
+PADCHK := $(BUILD)/padchk
+
+.PHONY: pad-list
+
+pad-list:
+	ORX_ODB=$(FINAL_ODB) ORX_RUN=$(VARIANT) ORX_CSV=$(HANDOFF)/pad_list.csv ORX_RST=doc/pad_list.rst \
+	  $(OPENROAD) scripts/pad_list.tcl
