@@ -187,8 +187,11 @@ handoff:
 # ----------------------------------------------------------------------
 PADCHK := $(BUILD)/padchk
 
-.PHONY: pad-list
+.PHONY: pad-list check-pads
 
 pad-list:
 	ORX_ODB=$(FINAL_ODB) ORX_RUN=$(VARIANT) ORX_CSV=$(HANDOFF)/pad_list.csv ORX_RST=doc/pad_list.rst \
 	  $(OPENROAD) scripts/pad_list.tcl
+
+check-pads:
+	ORX_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_pads.tcl
