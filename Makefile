@@ -187,7 +187,7 @@ handoff:
 # ----------------------------------------------------------------------
 PADCHK := $(BUILD)/padchk
 
-.PHONY: pad-list check-pads
+.PHONY: pad-list check-pads check-pads-bad
 
 pad-list:
 	ORX_ODB=$(FINAL_ODB) ORX_RUN=$(VARIANT) ORX_CSV=$(HANDOFF)/pad_list.csv ORX_RST=doc/pad_list.rst \
@@ -195,3 +195,23 @@ pad-list:
 
 check-pads:
 	ORX_ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_pads.tcl
+
+# Each broken input must fail, and for its own reason
+check-pads-bad:
+	mkdir -p $(PADCHK)
+	ORX_ODB=$(FINAL_ODB) ORX_OUT=$(PADCHK) $(OPENROAD) tests/pads/break_pads.tcl
+	sed 's/^Side    Pads /Side    Count/' doc/specification.rst > $(PADCHK)/unparsed.rst
+	sed 's/^\(sg13g2_IOPadOut30mA *\)out_clk$$/\1out_valid/' doc/specification.rst > $(PADCHK)/out_valid.rst
+	! ORX_ODB=$(PADCHK)/swapped.odb $(OPENROAD) scripts/check_pads.tcl > $(PADCHK)/swapped.log
+	grep '^FAIL  north side: .*missing rst_core_n, foreign scan_en' $(PADCHK)/swapped.log
+	! ORX_ODB=$(PADCHK)/supply.odb $(OPENROAD) scripts/check_pads.tcl > $(PADCHK)/supply.log
+	grep '^FAIL  north side: .*VDD 1 of 2, VSS 3 of 2' $(PADCHK)/supply.log
+	! ORX_ODB=$(PADCHK)/ring.odb $(OPENROAD) scripts/check_pads.tcl > $(PADCHK)/ring.log
+	grep '^FAIL  VSS straps from the ring.s west side north of the keep-out: 0' $(PADCHK)/ring.log
+	! ORX_ODB=$(FINAL_ODB) ORX_SPEC=$(PADCHK)/unparsed.rst $(OPENROAD) scripts/check_pads.tcl > $(PADCHK)/unparsed.log
+	grep '^FAIL  check_pads stopped: no pad table' $(PADCHK)/unparsed.log
+	! ORX_ODB=$(FINAL_ODB) ORX_SPEC=$(PADCHK)/out_valid.rst $(OPENROAD) scripts/check_pads.tcl > $(PADCHK)/out_valid.log
+	grep '^FAIL  pad_out_clk .*cell sg13g2_IOPadOut30mA, none in the plan' $(PADCHK)/out_valid.log
+	rm -f $(PADCHK)/*.odb
+	@echo "check_pads rejects swapped pads, a supply pad on another net, a ring cut short at the keep-out,"
+	@echo "an unread pad table and a cell table that the layout does not meet"
