@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_ir_em.py  Supply drop and current density at 1.25x power
+# check_ir_em.py  Supply drop, current density and pad currents
 # ----------------------------------------------------------------------
 import argparse
 import csv
 import glob
+import json
 import math
 import os
 import re
@@ -173,7 +174,7 @@ def read_def(path, nets, layer_order):
     for net in nets:
         if not wiring[net]:
             raise CheckError(f"{path}: no special wiring of {net}")
-    return vias, components, pins, wiring, uses
+    return dbu, vias, components, pins, wiring, uses
 
 
 def parse_def_via(path, number, tokens, dbu):
@@ -387,12 +388,133 @@ def pad_limit_note(master, io_files):
     return None
 
 
+# ----------------------------------------------------------------------
+# Drop analysis inputs, run name and expected pads
+# ----------------------------------------------------------------------
+def tcl_words(path, name, text):
+    """The quoted words of one Tcl list; anything else in it is an error."""
+    words = re.findall(r'"((?:[^"\\]|\\.)*)"', text)
+    rest = re.sub(r'"((?:[^"\\]|\\.)*)"', "", text)
+    if rest.replace("[list", "").replace("]", "").strip():
+        raise CheckError(f"{path}: ::so::{name} not read near {rest.strip()[:40]!r}")
+    return [re.sub(r"\\(.)", r"\1", word) for word in words]
+
+
+def read_solver_inputs(run, net):
+    """Supply volts, power of each instance and feed boxes of one net's drop analysis."""
+    path = os.path.join(run, "ir", f"{net}.tcl")
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"set ::so::(volts|watts|sources) (.*)$", line.rstrip("\n"))
+            if match:
+                settings[match.group(1)] = match.group(2)
+    for name in ("volts", "watts", "sources"):
+        if name not in settings:
+            raise CheckError(f"{path}: no ::so::{name} setting")
+
+    volts = tcl_words(path, "volts", settings["volts"])
+    if len(volts) != 1:
+        raise CheckError(f"{path}: ::so::volts is not one value")
+    volts = number_field(path, "::so::volts", volts[0])
+
+    words = tcl_words(path, "watts", settings["watts"])
+    if not words or len(words) % 2:
+        raise CheckError(f"{path}: ::so::watts is not a list of instance and power pairs")
+    watts = {}
+    for name, value in zip(words[::2], words[1::2]):
+        watts[name] = number_field(path, f"::so::watts {name}", value)
+
+    text = settings["sources"]
+    pattern = r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]'
+    sources = [(layer, tuple(int(v) for v in box)) for layer, *box in re.findall(pattern, text)]
+    rest = re.sub(pattern, "", text)
+    if not sources or re.sub(r"\s+", "", rest) != "[list]":
+        raise CheckError(f"{path}: ::so::sources not read near {rest.strip()[:40]!r}")
+    return volts, watts, sources
+
+
+def read_solver_power(run, net):
+    """Total power of the drop analysis's report, with half a unit of its last digit."""
+    path = os.path.join(run, "ir", f"{net}.log")
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    with open(path, errors="replace") as handle:
+        found = re.findall(r"^Total power\s*:\s*(\S+)\s+W\s*$", handle.read(), re.M)
+    if not found:
+        raise CheckError(f"{path}: no 'Total power' line")
+    values = set(found)
+    if len(values) != 1:
+        raise CheckError(f"{path}: 'Total power' lines disagree: {', '.join(sorted(values))}")
+    text = found[0]
+    match = re.fullmatch(r"(\d+)\.(\d+)e([+-]\d+)", text)
+    if not match:
+        raise CheckError(f"{path}: 'Total power' not read: {text!r}")
+    return float(text), 0.5 * 10 ** (int(match.group(3)) - len(match.group(2)))
+
+
+def read_variant(run):
+    """The flow variant whose final database the sign-off run judged."""
+    path = os.path.join(run, "report.json")
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    try:
+        with open(path) as handle:
+            inputs = json.load(handle)["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: inputs not read ({error})")
+    variants = {match.group(1) for match in (re.search(r"/orx_chip/([^/]+)/6_final\.odb$", name) for name in inputs)
+                if match}
+    if len(variants) != 1:
+        raise CheckError(f"{path}: {len(variants)} final databases among the inputs, expected one")
+    return variants.pop()
+
+
+def expected_pads(path, rails):
+    """Core supply pad names by rail, from the pad table of the specification."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    rulers = [i for i, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    for first, second, third in zip(rulers, rulers[1:], rulers[2:]):
+        header = lines[first + 1].split()
+        if second != first + 2 or header[:1] != ["Side"] or header[-1:] != ["Supplies"]:
+            continue
+        starts = [m.start() for m in re.finditer(r"=+", lines[first])]
+        supplies, side = {}, None
+        for line in lines[second + 1:third]:
+            if line[:starts[1]].strip():
+                side = line[:starts[1]].strip()
+            elif side is None:
+                raise CheckError(f"{path}: pad table row without a side: {line!r}")
+            supplies[side] = supplies.get(side, "") + " " + line[starts[-1]:]
+        pads = {rail: [] for rail in rails}
+        for side, text in supplies.items():
+            for count, rail in re.findall(r"(\d+)\s+(\w+)", text):
+                if rail in pads:
+                    pads[rail] += [f"pad_{rail.lower()}_{side[0].lower()}{i}" for i in range(int(count))]
+        empty = [rail for rail in rails if not pads[rail]]
+        if empty:
+            raise CheckError(f"{path}: the pad table names no {' '.join(empty)} pads")
+        return pads
+    raise CheckError(f"{path}: no pad table with Side and Supplies columns")
+
+
 def check(options):
     failures = []
     scale = options.scale
     tech_layers, layer_order, tech_vias = read_tech_lef(options.tech_lef)
     position = {name: i for i, name in enumerate(layer_order)}
     macros = read_macro_sizes(options.lef)
+    variant = read_variant(options.run)
+    if options.variant and options.variant != variant:
+        raise CheckError(f"{options.run} judged {variant}, not {options.variant}")
+    pad_names = expected_pads(options.spec, options.rails)
+    print(f"sign-off run of {variant} in {options.run}")
+    results = {"variant": variant, "drop": {}, "wires": {}, "cuts": {}, "pads": {}, "rails": {}, "pad_notes": []}
 
     current_files = sorted(glob.glob(os.path.join(options.run, "ir", "*.current.csv")))
     nets = [os.path.basename(p)[:-len(".current.csv")] for p in current_files]
@@ -405,7 +527,7 @@ def check(options):
         print(f"note  {' '.join(others)} not core rails, not judged")
     nets = list(options.rails)
 
-    def_vias, components, pins, wiring, uses = read_def(options.def_file, nets, layer_order)
+    dbu, def_vias, components, pins, wiring, uses = read_def(options.def_file, nets, layer_order)
     all_vias = dict(def_vias)
     for name, via in tech_vias.items():
         if len(via["layers"]) == 3:
@@ -431,6 +553,26 @@ def check(options):
 
     for net in nets:
         print(f"\n--- {net} ({uses.get(net, 'use unknown')}) ---")
+        analysis_volts, watts, solver_sources = read_solver_inputs(options.run, net)
+        if abs(analysis_volts - options.supply) > 1e-9:
+            raise CheckError(f"{options.run}/ir/{net}.tcl: analysis at {analysis_volts} V, not {options.supply} V")
+        logged, resolution = read_solver_power(options.run, net)
+        load = sum(watts.values())
+        if abs(load - logged) > resolution:
+            raise CheckError(f"{options.run}/ir/{net}: instance power {load:.6g} W against the report's {logged:g} W")
+        loaded = {name.replace("\\", "") for name, value in watts.items() if value > 0}
+        feed_boxes = [(layer, tuple(v / dbu for v in box)) for layer, box in solver_sources]
+
+        used = {shape[1] for shape in wiring[net] if shape[0] == "wire"}
+        for shape in wiring[net]:
+            if shape[0] == "via":
+                if shape[1] not in all_vias:
+                    raise CheckError(f"{options.def_file}: via {shape[1]} of {net} is defined nowhere")
+                used.add(all_vias[shape[1]]["cut"])
+        for layer in sorted(used | {layer for layer, _ in pins.get(net, [])}, key=lambda l: position.get(l, -1)):
+            if layer not in tech_layers or tech_layers[layer]["limit"] is None:
+                raise CheckError(f"{options.tech_lef}: no DCCURRENTDENSITY for {layer}, which {net} uses")
+
         wires, vias = Index(), Index()
         for shape in wiring[net]:
             if shape[0] == "wire":
@@ -462,19 +604,24 @@ def check(options):
         ground = uses[net] == "GROUND"
         for number, row in read_rows(path, VOLTAGE_COLUMNS):
             volts = number_field(path, number, row[5])
-            number_field(path, number, row[3])
-            number_field(path, number, row[4])
+            px = number_field(path, number, row[3])
+            py = number_field(path, number, row[4])
             count += 1
+            # A pad's current is what leaves its feed box, so no load may sit inside one
+            if row[0].replace("\\", "") in loaded and any(inside(box, px, py) for _, box in feed_boxes):
+                raise CheckError(f"{path}:{number}: load pin {row[0]}/{row[1]} inside a feed box")
             if not ground and volts > options.supply + 1e-6:
                 raise CheckError(f"{path}:{number}: {volts} V above the {options.supply} V supply")
             drop = volts if ground else options.supply - volts
             if worst is None or drop > worst:
                 worst, where = drop, f"{row[0]}/{row[1]} ({row[3]}, {row[4]}) on {row[2]}"
+                worst_pin = (f"{row[0]}/{row[1]}", px, py, row[2])
         if count == 0:
             raise CheckError(f"{path}: no pin rows")
         limit = options.supply * options.drop_pct / 100
         line = (f"drop {net}: {1e3 * worst:.2f} mV at workload, {1e3 * worst * scale:.2f} mV at x{scale:g} "
                 f"({100 * worst * scale / options.supply:.3f}%, limit {1e3 * limit:.1f} mV) at {where}, {count} pins")
+        results["drop"][net] = (worst, limit, worst_pin)
         if worst * scale <= limit:
             print(f"ok    {line}")
         else:
@@ -484,9 +631,7 @@ def check(options):
         # Current density
         path = os.path.join(options.run, "ir", f"{net}.current.csv")
         worst_wire, via_current, inner, unexplained = {}, {}, {}, []
-        sources = {}
-        top_pin_layer = max((layer for layer, _ in net_pins), key=lambda l: position.get(l, -1), default=None)
-        source_boxes = [rect for layer, rect in net_pins if layer == top_pin_layer]
+        feed = [0.0] * len(feed_boxes)
         rows = 0
         for number, row in read_rows(path, CURRENT_COLUMNS):
             rows += 1
@@ -496,13 +641,13 @@ def check(options):
             x0, y0, x1, y1 = (number_field(path, number, row[i]) for i in (1, 2, 4, 5))
             amps = abs(number_field(path, number, row[6])) * scale
 
-            # Feed current of each pin shape on the top layer
-            if source_boxes:
-                in0 = [i for i, r in enumerate(source_boxes) if layer0 == top_pin_layer and inside(r, x0, y0)]
-                in1 = [i for i, r in enumerate(source_boxes) if layer1 == top_pin_layer and inside(r, x1, y1)]
-                if bool(in0) != bool(in1):
-                    box = (in0 or in1)[0]
-                    sources[box] = sources.get(box, 0.0) + amps
+            # Feed of each pad: segments leaving its box, on any layer
+            in0 = next((i for i, (_, box) in enumerate(feed_boxes) if inside(box, x0, y0)), None)
+            in1 = next((i for i, (_, box) in enumerate(feed_boxes) if inside(box, x1, y1)), None)
+            if in0 != in1:
+                for box in (in0, in1):
+                    if box is not None:
+                        feed[box] += amps
 
             if layer0 == layer1:
                 # Width across the segment of the narrowest shape that holds it, or
@@ -607,9 +752,13 @@ def check(options):
             print(f"{cut:<10} {f'({vx:.2f}, {vy:.2f}) {name}':<44} {1e3 * amps:>10.4f} {cuts:>9d} {per_cut:>8.4f} {limit:>8.3f} {ratio:>6.3f} {status}")
             if ratio > 1:
                 failures.append(f"current density {net} {cut}")
-        if not worst_wire or not via_current:
-            print(f"FAIL  {net}: no wire or no via of the supply wiring found in the segments")
-            failures.append(f"matching {net}")
+        results["wires"][net] = {layer: worst_wire[layer] + (limit_share * tech_layers[layer]["limit"],)
+                                 for layer in worst_wire}
+        results["cuts"][net] = {cut: worst_cut[cut] + (limit_share * tech_layers[cut]["limit"],)
+                                for cut in worst_cut}
+        unmatched = sorted(used - set(worst_wire) - set(worst_cut), key=position.get)
+        if unmatched:
+            raise CheckError(f"{net}: no segment of the analysis on its {' '.join(unmatched)} wiring")
         for kind, (count, amps, owner) in sorted(inner.items()):
             print(f"note  {count} segments in pins of {kind} cells (the cell's own metal, not judged), "
                   f"largest {1e3 * amps:.4f} mA in {owner}")
@@ -620,132 +769,426 @@ def check(options):
             failures.append(f"unexplained segments {net}")
 
         # Supply pads
-        if not source_boxes:
-            print(f"FAIL  {net}: no pin shapes to feed from")
-            failures.append(f"pins {net}")
-            continue
-        pads = Index()
+        # The analysis writes no current for its sources, and segment currents
+        # carry no sign. A pad's current is therefore the sum over the segments
+        # with one node inside its feed box and one outside, on every layer:
+        # the bond pad's lower metal is held at the supply too, and 30% of the
+        # current left on Metal2 to TopMetal1 in run27_eco2. The sum over the
+        # pads must match the instance power given to the analysis.
+        pad_cells = []
         for name, master, x, y, orient in components:
             if macros[master]["class"].startswith("PAD POWER"):
                 width, height = macros[master]["size"]
                 if orient in ("E", "W", "FE", "FW"):
                     width, height = height, width
-                pads.add("pad", (x, y, x + width, y + height), (name, master))
+                pad_cells.append(((x, y, x + width, y + height), name, master))
         by_pad = {}
-        for box_index, rect in enumerate(source_boxes):
-            cx, cy = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
-            best = None
-            for rect_pad, item in {i for k, v in pads.bins.items() for i in v}:
-                dx = max(rect_pad[0] - cx, 0, cx - rect_pad[2])
-                dy = max(rect_pad[1] - cy, 0, cy - rect_pad[3])
-                distance = math.hypot(dx, dy)
-                if distance <= options.pad_reach and (best is None or distance < best[0]):
-                    best = (distance, item)
-            key = best[1] if best else (f"pin shape ({cx:.1f}, {cy:.1f})", None)
-            by_pad[key] = by_pad.get(key, 0.0) + sources.get(box_index, 0.0)
-        total = sum(by_pad.values())
-        print(f"feed over {len(source_boxes)} pin shapes on {top_pin_layer}, {1e3 * total:.3f} mA at x{scale:g}")
-        if total <= 0:
-            print(f"FAIL  {net}: no current found at its pin shapes")
-            failures.append(f"feed {net}")
+        for (layer, box), amps in zip(feed_boxes, feed):
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            reach = sorted((math.hypot(max(rect[0] - cx, 0, cx - rect[2]), max(rect[1] - cy, 0, cy - rect[3])), name, master)
+                           for rect, name, master in pad_cells)
+            reach = [item for item in reach if item[0] <= options.pad_reach]
+            place = f"feed box ({cx:.1f}, {cy:.1f}) on {layer}"
+            if not reach:
+                raise CheckError(f"{net}: {place} lies on no supply pad")
+            if len(reach) > 1 and reach[1][0] - reach[0][0] < 1.0:
+                raise CheckError(f"{net}: {place} is as near to {reach[0][1]} as to {reach[1][1]}")
+            name, master = reach[0][1:]
+            if name not in pad_names[net]:
+                raise CheckError(f"{net}: {place} is on {name}, which is not a {net} pad of the specification")
+            if name in by_pad:
+                raise CheckError(f"{net}: two feed boxes on {name}")
+            if amps <= 0:
+                raise CheckError(f"{net}: no segment current leaves {name}'s {place}")
+            by_pad[name] = (amps / scale, master, (cx, cy))
+        missing = [name for name in pad_names[net] if name not in by_pad]
+        if missing:
+            raise CheckError(f"{net}: the analysis feeds no current through {' '.join(missing)}")
+
+        total = load / options.supply
+        fed = sum(amps for amps, _, _ in by_pad.values())
+        largest = max(by_pad, key=lambda name: by_pad[name][0])
+        smallest = min(by_pad, key=lambda name: by_pad[name][0])
+        even = total / len(by_pad)
+        difference = 100 * (fed - total) / total
+        print(f"{'pad':<14} {'workload mA':>11} {'x1.25 mA':>9} {'share':>6}")
+        for name in pad_names[net]:
+            amps = by_pad[name][0]
+            print(f"{name:<14} {1e3 * amps:>11.3f} {1e3 * amps * scale:>9.3f} {100 * amps / fed:>5.1f}%")
+        line = (f"pad sum {net}: {1e3 * fed:.3f} mA against {1e3 * total:.3f} mA "
+                f"({1e3 * load:.3f} mW of instance power over {options.supply:g} V), {difference:+.3f}%, "
+                f"limit {options.pad_sum_pct:g}%")
+        if abs(difference) <= options.pad_sum_pct:
+            print(f"ok    {line}")
+        else:
+            print(f"FAIL  {line}")
+            failures.append(f"pad sum {net}")
+        print(f"spread {net}: {1e3 * by_pad[largest][0]:.3f} mA at {largest} to {1e3 * by_pad[smallest][0]:.3f} mA "
+              f"at {smallest}, largest {by_pad[largest][0] / even:.2f} times the even share of {1e3 * even:.3f} mA")
+        results["pads"][net] = by_pad
+        results["rails"][net] = {"load": load, "total": total, "fed": fed, "difference": difference,
+                                 "largest": largest, "smallest": smallest, "even": even}
+
         io_files = (sorted(glob.glob(os.path.join(options.io_ref, "lef", "*.lef")))
                     + sorted(glob.glob(os.path.join(options.io_ref, "lib", "*.lib"))))
-        checked = {}
-        for (pad, master), amps in sorted(by_pad.items()):
-            if master is None:
-                print(f"      {pad:<24} {1e3 * amps:>9.3f} mA, not on a pad")
-                continue
-            if master not in checked:
-                if not io_files:
-                    raise CheckError(f"no pad views in {options.io_ref}")
-                checked[master] = pad_limit_note(master, io_files)
-            note = checked[master]
+        if not io_files:
+            raise CheckError(f"no pad views in {options.io_ref}")
+        for master in sorted({master for _, master, _ in by_pad.values()}):
+            note = pad_limit_note(master, io_files)
             if note:
-                print(f"FAIL  {pad:<24} {1e3 * amps:>9.3f} mA, the kit gives a figure this check does not read: {note}")
+                print(f"FAIL  {master}: the kit gives a figure this check does not read: {note}")
                 failures.append(f"pad limit {master}")
+                results["pad_notes"].append(f"{master} ({note})")
             else:
-                print(f"      {pad:<24} {1e3 * amps:>9.3f} mA ({master}, the kit's views give no current limit)")
+                print(f"note  {master}: the kit's views give no current limit, pad currents not judged")
 
+    if options.rst:
+        write_rst(options, results)
+    if options.csv:
+        write_csv(options, results)
     if failures:
         print(f"FAIL check_ir_em: {len(failures)} failures: {', '.join(failures)}")
         return 1
-    print("PASS check_ir_em: drop and current density within limits at x%g" % scale)
+    print("PASS check_ir_em: drop, current density and pad sums within limits at x%g" % scale)
     return 0
+
+
+# ----------------------------------------------------------------------
+# Power-integrity tables
+# ----------------------------------------------------------------------
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    ruler = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [ruler, line(header), ruler] + [line(row) for row in rows] + [ruler]
+
+
+def verdict(ratio):
+    return "pass" if ratio <= 1 else "FAIL"
+
+
+def layer_rows(options, results):
+    """Per layer, the worst wire or via over both rails, lowest layer first."""
+    tech_layers, layer_order, _ = read_tech_lef(options.tech_lef)
+    rows = []
+    for layer in layer_order:
+        candidates = []
+        for net in options.rails:
+            if layer in results["wires"][net]:
+                ratio, density, amps, width, (ax, ay, bx, by), limit = results["wires"][net][layer]
+                candidates.append((ratio, net, f"({ax:.2f}, {ay:.2f}) to ({bx:.2f}, {by:.2f})", amps,
+                                   f"{width:.3f} um", width, "um", density, limit, "mA/um", ""))
+            if layer in results["cuts"][net]:
+                ratio, per_cut, amps, cuts, name, vx, vy, limit = results["cuts"][net][layer]
+                candidates.append((ratio, net, f"({vx:.2f}, {vy:.2f})", amps,
+                                   f"{cuts} cuts", cuts, "cuts", per_cut, limit, "mA/cut", name))
+        if candidates:
+            rows.append((layer,) + max(candidates))
+    return rows
+
+
+def write_rst(options, results):
+    variant, scale = results["variant"], options.scale
+    rails = options.rails
+    load = results["rails"][rails[0]]["load"]
+    text = [f".. Generated by scripts/check_ir_em.py from the sign-off run of {variant}",
+            f".. (make power-integrity VARIANT={variant}). Edit the script, not this file.",
+            "",
+            f"The figures below come from the static drop analysis of the sign-off run of {variant}.",
+            f"Its instances draw {1e3 * load:.3f} mW at the workload (the pads' own power is left out),",
+            f"which is {1e3 * load / options.supply:.3f} mA from each core rail at {options.supply:g} V. "
+            f"The analysis feeds each rail",
+            f"at the bond pads of its core supply pads, and its currents are scaled by {scale:g} to reach",
+            f"{scale:g} times the workload power.",
+            "",
+            f"The worst static drop of each rail is listed below against {options.drop_pct:g}% of the "
+            f"{options.supply:g} V supply.",
+            ""]
+    rows = []
+    for net in rails:
+        worst, limit, (pin, x, y, layer) = results["drop"][net]
+        rows.append((net, pin, f"({x:.2f}, {y:.2f}) {layer}", f"{1e3 * worst:.2f}", f"{1e3 * worst * scale:.2f}",
+                     f"{100 * worst * scale / options.supply:.3f}", f"{1e3 * limit:.1f}",
+                     verdict(worst * scale / limit)))
+    text += rst_table(("Rail", "Worst pin", "Location (um)", "Workload (mV)", f"{scale:g} x (mV)",
+                       f"{scale:g} x (%)", "Limit (mV)", "Result"), rows)
+
+    text += ["",
+             "Every supply wire segment and via of the analysis is matched to the rail's special wiring.",
+             "A wire's current density is its current over the width of the narrowest shape that holds",
+             "it, and a via's is its current over its number of cuts, because the SG13G2 Process",
+             "Specification (section 2.15) gives the via limits in mA per via. Segments inside the pins",
+             "of cells, macros and pads are the cells' own metal and are not judged. The worst element",
+             f"of each metal and via layer over both rails is listed below at {scale:g} times the workload",
+             f"power against {100 * options.share:.0f}% of the technology LEF's DCCURRENTDENSITY value.",
+             ""]
+    rows = []
+    for layer, ratio, net, place, amps, size, _, _, density, limit, unit, _ in layer_rows(options, results):
+        rows.append((layer, net, place, f"{1e3 * amps:.4f}", size, f"{density:.4f} {unit}",
+                     f"{limit:.3f} {unit}", f"{ratio:.3f}", verdict(ratio)))
+    text += rst_table(("Layer", "Rail", "Location (um)", "Current (mA)", "Width or cuts", "Density",
+                       f"{100 * options.share:.0f}% limit", "Ratio", "Result"), rows)
+
+    text += ["",
+             "The current of a core supply pad is the sum of the segment currents that leave its bond",
+             "pad, on every layer. Each pad is listed below with its share of the rail.",
+             ""]
+    rows = []
+    for net in rails:
+        fed = results["rails"][net]["fed"]
+        for name, (amps, _, _) in results["pads"][net].items():
+            rows.append((name, net, f"{1e3 * amps:.2f}", f"{1e3 * amps * scale:.2f}", f"{100 * amps / fed:.1f}"))
+    rows.sort(key=lambda row: (rails.index(row[1]), row[0]))
+    text += rst_table(("Pad", "Rail", "Workload (mA)", f"{scale:g} x (mA)", "Share (%)"), rows)
+
+    text += ["",
+             "The sum over each rail's pads is compared below at the workload power with the rail's total",
+             f"current, the instance power over the supply voltage, within {options.pad_sum_pct:g}%. "
+             "The spread is the",
+             "largest pad current less the smallest, and the even share is the rail's total over its",
+             "pads."]
+    if results["pad_notes"]:
+        text += ["The kit's views give a current figure that is not read for "
+                 + " and ".join(results["pad_notes"]) + "."]
+    else:
+        text += ["The kit's views of the core supply pads give no current limit, so the pad currents",
+                 "are not judged."]
+    text += [""]
+    rows = []
+    for net in rails:
+        rail, pads = results["rails"][net], results["pads"][net]
+        largest, smallest = pads[rail["largest"]][0], pads[rail["smallest"]][0]
+        rows.append((net, f"{1e3 * rail['fed']:.2f}", f"{1e3 * rail['total']:.2f}", f"{rail['difference']:+.3f}",
+                     f"{1e3 * largest:.2f} ({rail['largest']})", f"{1e3 * smallest:.2f} ({rail['smallest']})",
+                     f"{1e3 * (largest - smallest):.2f}", f"{largest / rail['even']:.2f}",
+                     verdict(abs(rail["difference"]) / options.pad_sum_pct)))
+    text += rst_table(("Rail", "Sum of pads (mA)", "Rail total (mA)", "Difference (%)", "Largest (mA)",
+                       "Smallest (mA)", "Spread (mA)", "Largest over even share", "Result"), rows)
+
+    os.makedirs(os.path.dirname(os.path.abspath(options.rst)), exist_ok=True)
+    with open(options.rst, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print(f"wrote {options.rst}")
+
+
+def write_csv(options, results):
+    scale = options.scale
+    rows = []
+    for net in options.rails:
+        worst, limit, (pin, x, y, layer) = results["drop"][net]
+        rows.append(("drop", net, pin, f"({x:.4f}, {y:.4f}) {layer}", "", "", "",
+                     f"{1e3 * worst * scale:.4f}", "mV", f"{1e3 * limit:.4f}", f"{worst * scale / limit:.4f}",
+                     verdict(worst * scale / limit)))
+    for net in options.rails:
+        entries = [(layer,) + entry for layer, entry in results["wires"][net].items()]
+        entries += [(cut,) + entry for cut, entry in results["cuts"][net].items()]
+        for layer, ratio, value, amps, size, place, *rest in entries:
+            if isinstance(place, tuple):
+                location, unit, size_unit = "({:.4f}, {:.4f}) to ({:.4f}, {:.4f})".format(*place), "mA/um", "um"
+                size, limit = f"{size:.3f}", rest[0]
+            else:
+                vx, vy, limit = rest
+                location, unit, size_unit = f"({vx:.4f}, {vy:.4f}) {place}", "mA/cut", "cuts"
+            rows.append(("density", net, layer, location, f"{1e3 * amps:.5f}", size, size_unit,
+                         f"{value:.5f}", unit, f"{limit:.4f}", f"{ratio:.4f}", verdict(ratio)))
+    for net in options.rails:
+        rail = results["rails"][net]
+        for name, (amps, master, (cx, cy)) in sorted(results["pads"][net].items()):
+            rows.append(("pad", net, name, f"({cx:.2f}, {cy:.2f}) {master}", f"{1e3 * amps * scale:.4f}", "", "",
+                         f"{1e3 * amps:.4f}", "mA", "", f"{amps / rail['fed']:.4f}", ""))
+        rows.append(("pad sum", net, "sum of pads", "", f"{1e3 * rail['fed'] * scale:.4f}", "", "",
+                     f"{1e3 * rail['fed']:.4f}", "mA", f"{1e3 * rail['total']:.4f}", f"{rail['fed'] / rail['total']:.5f}",
+                     verdict(abs(rail["difference"]) / options.pad_sum_pct)))
+        pads = results["pads"][net]
+        spread = pads[rail["largest"]][0] - pads[rail["smallest"]][0]
+        rows.append(("pad spread", net, f"{rail['largest']} less {rail['smallest']}", "",
+                     f"{1e3 * spread * scale:.4f}", "", "", f"{1e3 * spread:.4f}", "mA", f"{1e3 * rail['even']:.4f}",
+                     f"{pads[rail['largest']][0] / rail['even']:.4f}", ""))
+    os.makedirs(os.path.dirname(os.path.abspath(options.csv)), exist_ok=True)
+    with open(options.csv, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(("table", "rail", "item", "location", f"current_x{scale:g}_ma", "size", "size_unit",
+                         "value", "unit", "limit", "ratio", "result"))
+        writer.writerows(rows)
+    print(f"wrote {options.csv}")
 
 
 # ----------------------------------------------------------------------
 # Self-test on doctored copies
 # ----------------------------------------------------------------------
 def selftest(options, argv):
-    work = options.work
-    base = os.path.join(work, "base")
+    work = os.path.abspath(options.work)
+    run = os.path.abspath(options.run)
+    rail = options.rails[0]
+    _, _, sources = read_solver_inputs(options.run, rail)
+    dbu = None
+    for _, tokens in def_statements(options.def_file):
+        if tokens[:1] == ["UNITS"]:
+            dbu = float(tokens[3])
+            break
+    if dbu is None:
+        raise CheckError(f"{options.def_file}: no UNITS line")
+    boxes = [tuple(v / dbu for v in box) for _, box in sources]
 
+    # Unchanged files are links into the run, so an edit must replace the
+    # link by a file of its own and never write through it
     def copy_run(name):
         target = os.path.join(work, name)
         shutil.rmtree(target, ignore_errors=True)
         os.makedirs(os.path.join(target, "ir"))
-        for path in glob.glob(os.path.join(options.run, "ir", "*.csv")):
-            shutil.copy(path, os.path.join(target, "ir"))
+        for path in glob.glob(os.path.join(run, "ir", "*")):
+            os.symlink(path, os.path.join(target, "ir", os.path.basename(path)))
+        os.symlink(os.path.join(run, "report.json"), os.path.join(target, "report.json"))
         return target
 
     def edit(path, change):
         with open(path) as handle:
             lines = handle.read().splitlines()
+        lines = change(lines)
+        os.unlink(path)
         with open(path, "w") as handle:
-            handle.write("\n".join(change(lines)) + "\n")
+            handle.write("\n".join(lines) + "\n")
 
-    rail = options.rails[0]
+    def leaves(fields, box):
+        ends = [inside(box, float(fields[1]), float(fields[2])), inside(box, float(fields[4]), float(fields[5]))]
+        return ends[0] != ends[1]
+
+    def scaled(pick):
+        def change(lines):
+            for index in range(1, len(lines)):
+                fields = lines[index].split(",")
+                if pick(fields):
+                    fields[6] = "%.4e" % (float(fields[6]) * 1000)
+                    lines[index] = ",".join(fields)
+            return lines
+        return change
+
+    currents = os.path.join("ir", f"{rail}.current.csv")
+    voltages = os.path.join("ir", f"{rail}.voltage.csv")
+    settings = os.path.join("ir", f"{rail}.tcl")
     cases = []
 
-    target = copy_run("hot_segment")
-    def hotter(lines):
-        # Every wire segment, since the largest may lie in a pad's own metal,
-        # which is not judged
-        for index in range(1, len(lines)):
-            fields = lines[index].split(",")
-            if fields[0] == fields[3]:
-                fields[6] = "%.4e" % (float(fields[6]) * 1000)
-                lines[index] = ",".join(fields)
-        return lines
-    edit(os.path.join(target, "ir", f"{rail}.current.csv"), hotter)
-    cases.append(("wire currents x1000", target))
+    def case(name, label, expected, document, change=None, extra=()):
+        target = copy_run(name)
+        if change:
+            change(target)
+        cases.append((label, target, expected, document, list(extra)))
 
-    target = copy_run("deep_drop")
+    case("control", "untouched copy", "PASS", True)
+
+    # Current density and drop
+    case("hot_segment", "wire currents x1000", "current density", True,
+         lambda t: edit(os.path.join(t, currents), scaled(lambda f: f[0] == f[3])))
+    case("hot_via", "via currents x1000", f"current density {rail} Via1", True,
+         lambda t: edit(os.path.join(t, currents), scaled(lambda f: f[0] != f[3])))
+    case("no_top_via", "TopVia2 segments removed", "TopVia2 wiring", False,
+         lambda t: edit(os.path.join(t, currents), lambda lines: [
+             line for line in lines if sorted(line.split(",")[0:4:3]) != ["TopMetal1", "TopMetal2"]]))
+
     def dropped(lines):
         fields = lines[1].split(",")
         fields[5] = "%.6f" % (float(fields[5]) - 0.05 if float(fields[5]) > 0.5 else float(fields[5]) + 0.05)
         lines[1] = ",".join(fields)
         return lines
-    edit(os.path.join(target, "ir", f"{rail}.voltage.csv"), dropped)
-    cases.append(("pin 50 mV low", target))
+    case("deep_drop", "pin 50 mV low", f"drop {rail}", True, lambda t: edit(os.path.join(t, voltages), dropped))
 
-    target = copy_run("garbled")
-    edit(os.path.join(target, "ir", f"{rail}.current.csv"), lambda lines: lines[:5] + ["Metal1,1.0,2.0,Metal1,x"] + lines[5:])
-    cases.append(("unparsed line", target))
+    # Pad currents
+    case("pad_rows_removed", "rows leaving one pad removed", "no segment current leaves", False,
+         lambda t: edit(os.path.join(t, currents), lambda lines: lines[:1] + [
+             line for line in lines[1:] if not leaves(line.split(","), boxes[1])]))
+    case("pad_short", "TopMetal2 rows leaving one pad removed", f"pad sum {rail}", True,
+         lambda t: edit(os.path.join(t, currents), lambda lines: lines[:1] + [
+             line for line in lines[1:]
+             if not (line.startswith("TopMetal2,") and leaves(line.split(","), boxes[1]))]))
 
-    target = copy_run("renamed_column")
-    edit(os.path.join(target, "ir", f"{rail}.voltage.csv"), lambda lines: [lines[0].replace("Voltage", "Volts")] + lines[1:])
-    cases.append(("renamed column", target))
+    def one_source_less(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("set ::so::sources "):
+                entries = re.findall(r'\[list "\w+" \[list[^\]]*\]\]', line)
+                lines[index] = line.replace(" " + entries[2], "", 1)
+        return lines
+    case("pad_missing", "one pad's feed box missing", "feeds no current through", False,
+         lambda t: edit(os.path.join(t, settings), one_source_less))
+    def second_west_pad(target):
+        path = os.path.join(target, "specification.rst")
+        shutil.copy(options.spec, path)
+        edit(path, lambda lines: [line.replace("  1 VDD, 1 VSS", "  2 VDD, 1 VSS") if line.startswith("West ")
+                                  else line for line in lines])
+    case("extra_pad", "specification with a second west VDD pad", "feeds no current through pad_vdd_w1", False,
+         second_west_pad, ["--spec", os.path.join(work, "extra_pad", "specification.rst")])
 
-    target = copy_run("missing_rail")
-    for path in glob.glob(os.path.join(target, "ir", f"{options.rails[-1]}.*")):
-        os.remove(path)
-    cases.append((f"no {options.rails[-1]} files", target))
+    def load_inside(lines):
+        fields = lines[1].split(",")
+        box = boxes[0]
+        fields[3], fields[4] = "%.4f" % ((box[0] + box[2]) / 2), "%.4f" % ((box[1] + box[3]) / 2)
+        return lines + [",".join(fields)]
+    case("load_in_pad", "load pin inside a feed box", "inside a feed box", False,
+         lambda t: edit(os.path.join(t, voltages), load_inside))
 
-    rejected = 0
-    for label, target in cases:
-        command = [sys.executable, os.path.abspath(__file__), "--run", target, "--def", options.def_file] + argv
-        result = subprocess.run(command, capture_output=True, text=True)
-        last = (result.stdout.strip().splitlines() or [""])[-1]
-        if result.returncode != 0 and last.startswith("FAIL"):
-            rejected += 1
-            print(f"ok    {label}: {last[:110]}")
+    # Unreadable inputs
+    case("garbled", "unparsed current line", "not a number", False,
+         lambda t: edit(os.path.join(t, currents), lambda lines: lines[:5] + ["Metal1,1.0,2.0,Metal1,3.0,4.0,x"] + lines[5:]))
+    case("renamed_column", "renamed column", "columns", False,
+         lambda t: edit(os.path.join(t, voltages), lambda lines: [lines[0].replace("Voltage", "Volts")] + lines[1:]))
+    case("garbled_power", "instance power not a number", "not a number", False,
+         lambda t: edit(os.path.join(t, settings), lambda lines: [
+             re.sub(r'(set ::so::watts \[list "[^"]*" )"[^"]*"', r'\1"4.35e-11W"', line) for line in lines]))
+    case("garbled_sources", "feed box list not read", "::so::sources not read", False,
+         lambda t: edit(os.path.join(t, settings), lambda lines: [
+             line.replace('[list "TopMetal2"', "[list TopMetal2", 1) if line.startswith("set ::so::sources") else line
+             for line in lines]))
+    case("power_mismatch", "report's total power 15% high", "against the report's", False,
+         lambda t: edit(os.path.join(t, "ir", f"{rail}.log"), lambda lines: [
+             re.sub(r"^(Total power\s*:\s*)\S+", r"\g<1>1.52e-01", line) for line in lines]))
+    case("missing_rail", f"no {options.rails[-1]} files", "no ir files", False,
+         lambda t: [os.remove(path) for path in glob.glob(os.path.join(t, "ir", f"{options.rails[-1]}.*"))])
+    case("other_variant", "run of another variant", "not base", False, None, ["--variant", "base"])
+
+    # Two at a time: each case reads the whole DEF and both rails
+    running, finished = [], []
+    pending = list(cases)
+    while pending or running:
+        while pending and len(running) < 2:
+            label, target, expected, document, extra = pending.pop(0)
+            command = [sys.executable, os.path.abspath(__file__), "--run", target, "--def", options.def_file,
+                       "--rst", os.path.join(target, "power_integrity.rst"),
+                       "--csv", os.path.join(target, "power_integrity.csv")] + argv + extra
+            output = open(os.path.join(target, "output.txt"), "w")
+            running.append((subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, text=True),
+                            output, label, target, expected, document))
+        process, output, *rest = running.pop(0)
+        process.wait()
+        output.close()
+        finished.append((process.returncode,) + tuple(rest))
+
+    good = 0
+    for code, label, target, expected, document in finished:
+        with open(os.path.join(target, "output.txt")) as handle:
+            lines = handle.read().strip().splitlines() or [""]
+        last = lines[-1]
+        written = os.path.isfile(os.path.join(target, "power_integrity.rst"))
+        if expected == "PASS":
+            right = code == 0 and last.startswith("PASS")
         else:
-            print(f"FAIL  {label} passed: {last[:110]}")
-    if rejected == len(cases):
-        print(f"PASS check_ir_em selftest: {rejected} of {len(cases)} doctored inputs rejected")
+            right = code != 0 and last.startswith("FAIL") and expected in last
+        if written != document:
+            right = False
+            last = f"tables {'written' if written else 'not written'}; {last}"
+        elif written and expected != "PASS":
+            with open(os.path.join(target, "power_integrity.rst")) as handle:
+                if "FAIL" not in handle.read():
+                    right, last = False, f"tables show no FAIL; {last}"
+        print(f"{'ok   ' if right else 'FAIL '} {label}: {last[:120]}")
+        good += right
+        if right:
+            for path in glob.glob(os.path.join(target, "ir", "*")):
+                os.remove(path)
+    if good == len(cases):
+        print(f"PASS check_ir_em selftest: the untouched copy passed and {good - 1} doctored inputs were rejected")
         return 0
-    print(f"FAIL check_ir_em selftest: {rejected} of {len(cases)} doctored inputs rejected")
+    print(f"FAIL check_ir_em selftest: {len(cases) - good} of {len(cases)} cases went wrong")
     return 1
 
 
@@ -761,7 +1204,12 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--drop-pct", type=float, default=2.0)
     parser.add_argument("--share", type=float, default=0.70)
-    parser.add_argument("--pad-reach", type=float, default=100.0, help="um from a pin shape to its pad cell")
+    parser.add_argument("--pad-reach", type=float, default=100.0, help="um from a feed box to its pad cell")
+    parser.add_argument("--pad-sum-pct", type=float, default=0.5, help="pads' sum against the rail's total")
+    parser.add_argument("--spec", default="doc/specification.rst", help="specification with the pad table")
+    parser.add_argument("--variant", help="flow variant that the sign-off run must have judged")
+    parser.add_argument("--rst", help="write the tables as reStructuredText")
+    parser.add_argument("--csv", help="write the tables as CSV")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--work", default="build/layoutchk/selftest_ir")
     options = parser.parse_args()
@@ -772,7 +1220,7 @@ def main():
 
     if options.selftest:
         passed = []
-        skip = {"--run", "--def", "--work"}
+        skip = {"--run", "--def", "--work", "--rst", "--csv", "--spec", "--variant"}
         argv = sys.argv[1:]
         index = 0
         while index < len(argv):
