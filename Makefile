@@ -181,3 +181,15 @@ handoff:
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff.tcl || exit 1; done
+
+# ----------------------------------------------------------------------
+# Power-integrity tables
+# ----------------------------------------------------------------------
+# The sign-off run must have judged VARIANT's final database. Its self-tests
+# run in check-ir-em-bad.
+.PHONY: power-integrity
+
+power-integrity:
+	mkdir -p $(LAYOUTCHK)
+	python3 scripts/check_ir_em.py --run $(SIGNOFF_RUN) --variant $(VARIANT) \
+	  --rst doc/power_integrity.rst --csv $(LAYOUTCHK)/power_integrity.csv
