@@ -215,3 +215,15 @@ check-pads-bad:
 	rm -f $(PADCHK)/*.odb
 	@echo "check_pads rejects swapped pads, a supply pad on another net, a ring cut short at the keep-out,"
 	@echo "an unread pad table and a cell table that the layout does not meet"
+
+# ----------------------------------------------------------------------
+# Power-integrity tables
+# ----------------------------------------------------------------------
+# The sign-off run must have judged VARIANT's final database. Its self-tests
+# run in check-ir-em-bad.
+.PHONY: power-integrity
+
+power-integrity:
+	mkdir -p $(LAYOUTCHK)
+	python3 scripts/check_ir_em.py --run $(SIGNOFF_RUN) --variant $(VARIANT) \
+	  --rst doc/power_integrity.rst --csv $(LAYOUTCHK)/power_integrity.csv
