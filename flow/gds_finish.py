@@ -31,6 +31,7 @@ seal_enabled = argument("seal", "1") != "0"
 fill_enabled = argument("fill", "1") != "0"
 tile_um = float(argument("tile", "200"))
 threads = max(1, int(argument("threads", "1")))
+keepout_text = argument("keepout")
 
 started = time.time()
 
@@ -221,6 +222,19 @@ if seal_enabled:
 else:
     die_inner = die_region.sized(-um(1.0))
 seal_keepout = top_region(*EDGE_SEAL).sized(um(SEAL_CLEARANCE))
+
+# The south-west keep-out gets no fill on any layer, so that the process
+# monitor and ESD clamp can be placed there without taking fill out
+if keepout_text is not None:
+    try:
+        keepout_box = pya.Box(*[um(float(value)) for value in keepout_text.split(",")])
+    except (TypeError, ValueError):
+        fail("keep-out %r is not x0,y0,x1,y1 in um" % keepout_text)
+    if keepout_box.empty() or not die.contains(keepout_box.p1) or not die.contains(keepout_box.p2):
+        fail("keep-out %r does not lie inside the die" % keepout_text)
+    die_inner -= pya.Region(keepout_box)
+    log("no fill in the keep-out %.3f x %.3f um at (%.3f, %.3f)"
+        % (keepout_box.width() * dbu, keepout_box.height() * dbu, keepout_box.left * dbu, keepout_box.bottom * dbu))
 
 # ----------------------------------------------------------------------
 # Placed cells and blocks

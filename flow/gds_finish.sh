@@ -64,4 +64,16 @@ if [ ! -f "$INPUT" ]; then
   echo "gds_finish: no $INPUT"
   exit 1
 fi
-finish -rd input="$INPUT" -rd output="$OUTPUT" -rd threads="$THREADS" "${@:3}"
+# Keep-out from the obstructions of the database beside the GDS
+DATABASE=${ORX_DATABASE:-$(dirname "$INPUT")/6_final.odb}
+if [ ! -f "$DATABASE" ]; then
+  echo "gds_finish: no $DATABASE to read the keep-out from"
+  exit 1
+fi
+KEEPOUT=$(ORX_ODB=$DATABASE openroad -no_init -no_splash -exit "$ROOT/flow/keepout.tcl" 2>&1 | awk '/^KEEPOUT /{print $2}')
+if [ "$(echo "$KEEPOUT" | grep -c .)" != 1 ]; then
+  echo "gds_finish: no single keep-out obstruction at the core's south-west corner of $DATABASE"
+  exit 1
+fi
+
+finish -rd input="$INPUT" -rd output="$OUTPUT" -rd threads="$THREADS" -rd keepout="$KEEPOUT" "${@:3}"
