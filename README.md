@@ -133,55 +133,6 @@ Open items, each also in `signoff/pending` or the review table (`doc/design_revi
 run 25vs's, run 24's, run 21's, run 19's and run 17's are in the history of that file (commits
 f23e53f, e6c8520, f6705da, d4fd80e, 08b1ba1 and 7cd15b6).
 
-## RTL freeze
-
-The RTL is frozen at commit 82896fa: from now on an RTL change needs a reason from a report, a
-review or a failing test. Changes after the freeze:
-
-- Commit 4263904 registers the search's read data after the element select and after the L
-  value, for run 16's worst setup paths (-2.10 ns after global routing,
-  `runs/17_search_pipeline.rst`); a pilot pass takes 518 cycles instead of 516.
-- Commit 512043e registers the LS step decodes and gives the search's 43691 multiplier bits
-  from a shift register, for run 19's sign-off (-1.249 and -0.510 ns); each new register has an
-  assertion that ties it to the old decode (`runs/20_bank_blocks.rst`).
-- Commit a0b19f0 writes the search's assertion without an implication, which the reset check's
-  RTL elaboration refused.
-- Commit d837b81 registers the LS products and the MRC's `prod6` in carry-save form, for run
-  21's sign-off (`u_chest.op_h1` to `product1` -1.234 ns, `prod6` -0.369 ns); each has an
-  assertion that ties the words to the plain product (`runs/23_carry_save.rst`).
-- Commit 5b6d58d takes the asynchronous reset off the banks' falling-edge BIST registers, for
-  capture recovery once the test bypass has its reset delay (run 23a's tree, -0.54 ns).
-- Commit 6704560 makes each CORDIC rotation two cycles, for run 23a's worst path after the tree
-  (-0.814 ns); the workload's block pass takes 22,874 cycles instead of 22,859.
-- Commits 79784a0 and cb0990f (from branch `mbist-2bit`) write the BIST pattern as two bits and
-  write once each register that equalled another, for the `rtl` check's report on run 20 (688
-  macro inputs and 420 registers not proved); cycle behaviour is unchanged.
-- Commit c3d390b registers the MRC's `prod4` and `prod5` in carry-save form, for run 24's
-  global-route repair (`c_x4` to `prod4` -0.999 ns).
-- Commit e7f0181 registers the LS pass's pilot and estimate words at the estimator, for
-  run27_eco2's sign-off (spec3's read data across the die into `op_l1`, -0.151 ns); the block
-  takes one cycle more (`runs/28_read_transport.rst`).
-- Commits b55d271 and bf1fb22 add the ratio refinement (second-review case 1, a functional
-  fault): the LS pass measures each element's pilot phase slope, the MRC removes it from the
-  estimate and the element's ratio is corrected every block (specification section 13.9,
-  reviewed before the RTL as cases T1 to T8 of `doc/design_review.rst`). The LS pass grows by
-  about 90 cycles and the block takes 22,967.
-- Commits e86227d and 6b96e4e register the Farrow's second and third Horner products in
-  carry-save form, for run 28's placement (`mu_delay` to `product_2`, -0.949 ns).
-- Commit 186547c registers the CFO phase's product sum before its updates and puts the Farrow's
-  first product in carry-save form, for run 29's placement (-0.848 and -1.083 ns); the block
-  takes 22,965 cycles.
-- Commit aa5d4c9 registers the search's noise operand a cycle ahead and compresses the LS
-  pair before its add, and commit 58ed3bc adds the lane accumulators' upper halves with both
-  carries, for run 30 (-1.325, -0.799 and -0.915 ns; `runs/30_refinement_layout.rst`).
-
-The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
-`runs/11_rtl_freeze.rst`; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and
-run 24 ended at 57.37%. The outline now comes from the placed cell area of HEAD's RTL
-(1,501,000 um2, run 25) at run 24's growth of 1.178 times from placement to the final database,
-with the macros' 1,501,024 um2: core 2,480 um, die 3,194 um (commit 3ad7be2; run 25vs: 52.93%,
-cells 1,759,086 um2). The measured areas and both outlines tried are in `runs/25_outline.rst`.
-
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off: only its `SIGNOFF PASS`
