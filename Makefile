@@ -173,11 +173,22 @@ check-utilization-bad:
 # ----------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ----------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift capture
+HANDOFF_RUN      = ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) -threads 2
 
-handoff:
-	mkdir -p $(HANDOFF)
+handoff: $(SRAM_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(SEALED_GDS) $(HANDOFF)/orx_chip.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl $(HANDOFF)/
-	for corner in slow typ fast; do \
-	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff.tcl || exit 1; done
+	$(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	  ORX_MODE=$$mode $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  ORX_CORNER=$$corner $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; done
+	ls -l $(HANDOFF)
+
