@@ -171,13 +171,17 @@ check-utilization-bad:
 	@echo "check_utilization rejects a missed band, a missing figure and an unplaced cell"
 
 # ----------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their check
 # ----------------------------------------------------------------------
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift capture
 HANDOFF_RUN      = ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) -threads 2
+HANDOFF_CHECK    = ORX_CORNERS="$(HANDOFF_CORNERS)" ORX_MODES="$(HANDOFF_MODES)" \
+                   ORX_WORK=$(HANDOFF_WORK) bash scripts/check_handoff.sh
+
+.PHONY: check-handoff check-handoff-bad
 
 handoff: $(SRAM_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -192,3 +196,8 @@ handoff: $(SRAM_VIEWS)
 	    { tail -20 $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; done
 	ls -l $(HANDOFF)
 
+check-handoff:
+	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_ODB)
+
+check-handoff-bad:
+	$(HANDOFF_CHECK) --self-test $(HANDOFF) $(FINAL_ODB)
