@@ -84,7 +84,8 @@ ECO_ROUNDS ?= 2
 FINAL_VARIANT := $(VARIANT)$(if $(filter 1,$(ECO_ROUNDS)),_eco)$(if $(filter 2,$(ECO_ROUNDS)),_eco2)
 
 signoff: layout gds eco-rounds
-	$(MAKE) signoff-run own-checks own-checks-bad handoff VARIANT=$(FINAL_VARIANT)
+	$(MAKE) signoff-run own-checks own-checks-bad handoff check-handoff check-handoff-bad \
+	  pad-list power-integrity VARIANT=$(FINAL_VARIANT)
 
 eco-rounds:
 	from=$(VARIANT); \
@@ -100,8 +101,9 @@ eco-rounds:
 signoff-run:
 	signoff run $(CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_RUN) -j $(THREADS)
 
-own-checks: scan-flush xcheck bist-netlist check-layout
-own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad check-gds-finish
+own-checks: scan-flush xcheck bist-netlist check-layout check-pads
+own-checks-bad: scan-flush-bad stitch-bad xcheck-bad check-layout-bad check-floorplan-bad check-gds-finish \
+  check-pads-bad
 
 # ----------------------------------------------------------------------
 # Netlist simulations on the final database
@@ -171,16 +173,36 @@ check-utilization-bad:
 	@echo "check_utilization rejects a missed band, a missing figure and an unplaced cell"
 
 # ----------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, and their check
 # ----------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift capture
+HANDOFF_RUN      = ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) -threads 2
+HANDOFF_CHECK    = ORX_CORNERS="$(HANDOFF_CORNERS)" ORX_MODES="$(HANDOFF_MODES)" \
+                   ORX_WORK=$(HANDOFF_WORK) bash scripts/check_handoff.sh
 
-handoff:
-	mkdir -p $(HANDOFF)
+.PHONY: check-handoff check-handoff-bad
+
+handoff: $(SRAM_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(SEALED_GDS) $(HANDOFF)/orx_chip.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.tcl $(HANDOFF)/
-	for corner in slow typ fast; do \
-	  ORX_CORNER=$$corner ORX_ODB=$(FINAL_ODB) ORX_HANDOFF=$(HANDOFF) $(OPENROAD) scripts/handoff.tcl || exit 1; done
+	$(HANDOFF_RUN) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	  ORX_MODE=$$mode $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  ORX_CORNER=$$corner $(HANDOFF_RUN) scripts/handoff.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; done
+	ls -l $(HANDOFF)
+
+check-handoff:
+	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_ODB)
+
+check-handoff-bad:
+	$(HANDOFF_CHECK) --self-test $(HANDOFF) $(FINAL_ODB)
 
 # ----------------------------------------------------------------------
 # Pad list and its check against the pad plan
