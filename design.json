@@ -2,6 +2,7 @@
   "top": "orx_chip",
   "files": [
     "rtl/orx_pkg.sv",
+    "rtl/orx_adder.sv",
     "rtl/orx_bank.sv",
     "rtl/orx_chest.sv",
     "rtl/orx_chip.sv",

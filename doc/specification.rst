@@ -471,8 +471,8 @@ Unit                Logic cells  Registers    Multipliers
 ==================  ===========  ===========  ==================================================
 Lane (each of 2)    15,074       1,416        5: three in the Farrow interpolator (up to 21 x
                                               17 bits), two in the FFT, shared with the derotator
-MRC                 16,370       1,601        7: three for the rotation, three for combining and
-                                              one for the LLR scale in carry-save form
+MRC                 16,370       1,601        7 in carry-save form: three for the rotation,
+                                              three for combining, one for the LLR scale
 Channel estimation  7,207        772          2, in carry-save form
 Doppler search      6,146        1,103        2 squarers and one shift-and-add multiplier
 Sequencer           4,687        877          none

@@ -81,33 +81,7 @@ module orx_lane #(
 
   // Each accumulator is a single add of registered operands. The ratio and
   // step registers are negated for the length of a rewind, so no control
-  // signal reaches the adder. Each byte is added with either carry and
-  // picked by the carry of the bytes below, since the area-mapped ripple
-  // adds missed setup (run 30 after the tree: ratio_reg to position_reg,
-  // -0.915 ns, with 32-bit ripple; run 31 after the tree: ratio_reg to
-  // position_reg -0.387 ns with 16-bit halves, and the ratio's negation,
-  // a 32-bit ripple increment, -0.586 ns).
-  function automatic logic [31:0] add32(input logic [31:0] a, input logic [31:0] b,
-                                        input logic carry_in);
-    logic [8:0]  byte_0;
-    logic [8:0]  byte_1;
-    logic [31:0] sum;
-    logic        carry;
-    carry = carry_in;
-    for (int i = 0; i < 4; i++) begin
-      byte_0 = 9'(a[8*i +: 8]) + 9'(b[8*i +: 8]);
-      byte_1 = 9'(a[8*i +: 8]) + 9'(b[8*i +: 8]) + 9'd1;
-      sum[8*i +: 8] = carry ? byte_1[7:0] : byte_0[7:0];
-      carry = carry ? byte_1[8] : byte_0[8];
-    end
-    return sum;
-  endfunction
-
-  // Two's complement negation through the same carry-select form
-  function automatic logic [31:0] negate32(input logic [31:0] a);
-    return add32(~a, 32'd0, 1'b1);
-  endfunction
-
+  // signal reaches the adder.
   for (genvar e = 0; e < 4; e++) begin : g_element
     if (e >= ELEM_LO && e <= ELEM_HI) begin : g_served
       logic [31:0] ratio_reg;
@@ -116,9 +90,36 @@ module orx_lane #(
       logic [31:0] phase_reg;
       logic [31:0] position_sum;
       logic [31:0] phase_sum;
+      logic [31:0] ratio_negated;
+      logic [31:0] step_negated;
 
-      assign position_sum = add32(position_reg, ratio_reg, 1'b0);
-      assign phase_sum = add32(phase_reg, step_reg, 1'b0);
+      orx_adder #(.WIDTH(32)) u_position_add (
+        .a       (position_reg),
+        .b       (ratio_reg),
+        .carry_in(1'b0),
+        .sum     (position_sum)
+      );
+
+      orx_adder #(.WIDTH(32)) u_phase_add (
+        .a       (phase_reg),
+        .b       (step_reg),
+        .carry_in(1'b0),
+        .sum     (phase_sum)
+      );
+
+      orx_adder #(.WIDTH(32)) u_ratio_negate (
+        .a       (~ratio_reg),
+        .b       (32'd0),
+        .carry_in(1'b1),
+        .sum     (ratio_negated)
+      );
+
+      orx_adder #(.WIDTH(32)) u_step_negate (
+        .a       (~step_reg),
+        .b       (32'd0),
+        .carry_in(1'b1),
+        .sum     (step_negated)
+      );
 
       assign position_step[e] = adding || (res_elem == 2'(e) && (farrow_issue || rewinding));
       assign phase_step[e] = adding || (res_elem == 2'(e) && (derotator_step || rewinding));
@@ -131,8 +132,8 @@ module orx_lane #(
           ratio_reg <= ratio[e];
           step_reg <= step[e];
         end else if (rewind_toggle) begin
-          ratio_reg <= negate32(ratio_reg);
-          step_reg <= negate32(step_reg);
+          ratio_reg <= ratio_negated;
+          step_reg <= step_negated;
         end
       end
 

@@ -466,9 +466,12 @@ module orx_mrc (
   // ----------------------------------------------------------------------
   // Stage B: rotation products, H' = H (C + jS) in three multiplies
   // ----------------------------------------------------------------------
-  logic signed [32:0] rot1;
-  logic signed [32:0] rot2;
-  logic signed [32:0] rot3;
+  // The products are held in carry-save form; stage C1 adds the words
+  // (run 32 at placement: a_cos to rot1 -1.128 ns through the
+  // carry-propagate add)
+  logic [69:0]        rot1_cs;
+  logic [69:0]        rot2_cs;
+  logic [69:0]        rot3_cs;
 
   // ----------------------------------------------------------------------
   // Stage C1: rotated estimate, Y sums and pilot LS estimate
@@ -492,8 +495,35 @@ module orx_mrc (
   assign spec_c         = pick_half(pick_c, spec_rdata);
   assign y_real         = signed'(spec_c[31:16]);
   assign y_imag         = signed'(spec_c[15:0]);
-  assign rot_real_sum   = 34'(rot1) - 34'(rot3);
-  assign rot_imag_sum   = 34'(rot1) + 34'(rot2);
+  // rot1 - rot3 adds both inverted words of rot3 and 2, which go into the
+  // free low bits of the carry words
+  logic [69:0]        real_c1;
+  logic [69:0]        real_c2;
+  logic [69:0]        imag_c1;
+  logic [69:0]        imag_c2;
+
+  assign real_c1        = csa35(rot1_cs[34:0], rot1_cs[69:35], ~rot3_cs[34:0]);
+  assign real_c2        = csa35(real_c1[34:0], real_c1[69:35] | 35'd1, ~rot3_cs[69:35]);
+  orx_adder #(.WIDTH(34)) u_rot_real_add (
+    .a       (real_c2[33:0]),
+    .b       (real_c2[68:35] | 34'd1),
+    .carry_in(1'b0),
+    .sum     (rot_real_sum)
+  );
+
+  assign imag_c1        = csa35(rot1_cs[34:0], rot1_cs[69:35], rot2_cs[34:0]);
+  assign imag_c2        = csa35(imag_c1[34:0], imag_c1[69:35], rot2_cs[69:35]);
+  orx_adder #(.WIDTH(34)) u_rot_imag_add (
+    .a       (imag_c2[33:0]),
+    .b       (imag_c2[68:35]),
+    .carry_in(1'b0),
+    .sum     (rot_imag_sum)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   rot_real_sum == 34'($past(mul17x16(a_sum, a_cos)) - $past(mul17x16(a_cos_plus_sin, a_imag))) &&
+                   rot_imag_sum == 34'($past(mul17x16(a_sum, a_cos)) + $past(mul17x16(a_sin_minus_cos, a_real))))
+    else $error("orx_mrc: rotation sums from the carry-save products differ from the products");
   assign y_sum          = 18'(y_real) + 18'(y_imag);
   assign y_diff         = 18'(y_imag) - 18'(y_real);
   assign y_sum_negated  = -18'(y_real) - 18'(y_imag);
@@ -560,22 +590,36 @@ module orx_mrc (
 
   // The five terms of each sum are reduced by three levels of 3:2
   // compressors before one carry-propagate add (run 31 at placement:
-  // first_e to noise -0.656 ns through the chained adds)
+  // first_e to noise -0.656 ns through the chained adds). The selected base
+  // enters at the last level, since its select fans out to every bit (run 32
+  // at placement: first_e to z_real -0.519 ns).
   assign imag_base  = tag_q[4].pilot ? signed'(noise) : (first_e ? 44'sd0 : 44'(z_imag));
-  assign imag_l1    = csa44(imag_base, prod4_cs[43:0], prod4_cs[87:44]);
-  assign imag_l2    = csa44(imag_l1[43:0], imag_l1[87:44], prod5_cs[43:0]);
-  assign imag_l3    = csa44(imag_l2[43:0], imag_l2[87:44], prod5_cs[87:44]);
-  assign imag_total = signed'(imag_l3[43:0] + imag_l3[87:44]);
+  assign imag_l1    = csa44(prod4_cs[43:0], prod4_cs[87:44], prod5_cs[43:0]);
+  assign imag_l2    = csa44(imag_l1[43:0], imag_l1[87:44], prod5_cs[87:44]);
+  assign imag_l3    = csa44(imag_l2[43:0], imag_l2[87:44], imag_base);
+  orx_adder #(.WIDTH(44)) u_imag_add (
+    .a       (imag_l3[43:0]),
+    .b       (imag_l3[87:44]),
+    .carry_in(1'b0),
+    .sum     (imag_total)
+  );
+
   assert property (@(posedge clk) disable iff (!rst_n)
                    imag_total == 44'(imag_base + prod4_cs[43:0] + prod4_cs[87:44] +
                                      prod5_cs[43:0] + prod5_cs[87:44]))
     else $error("orx_mrc: compressed imaginary sum differs from the sum");
 
   assign real_base  = first_e ? 35'sd0 : z_real;
-  assign real_l1    = csa35(real_base, prod4_cs[34:0], prod4_cs[78:44]);
-  assign real_l2    = csa35(real_l1[34:0], real_l1[69:35], prod6_cs[34:0]);
-  assign real_l3    = csa35(real_l2[34:0], real_l2[69:35], prod6_cs[69:35]);
-  assign real_total = signed'(real_l3[34:0] + real_l3[69:35]);
+  assign real_l1    = csa35(prod4_cs[34:0], prod4_cs[78:44], prod6_cs[34:0]);
+  assign real_l2    = csa35(real_l1[34:0], real_l1[69:35], prod6_cs[69:35]);
+  assign real_l3    = csa35(real_l2[34:0], real_l2[69:35], real_base);
+  orx_adder #(.WIDTH(35)) u_real_add (
+    .a       (real_l3[34:0]),
+    .b       (real_l3[69:35]),
+    .carry_in(1'b0),
+    .sum     (real_total)
+  );
+
   assert property (@(posedge clk) disable iff (!rst_n)
                    real_total == 35'(real_base + prod4_cs[34:0] + prod4_cs[78:44] +
                                      prod6_cs[34:0] + prod6_cs[69:35]))
@@ -642,9 +686,9 @@ module orx_mrc (
       a_cos           <= '0;
       a_sin_minus_cos <= '0;
       a_cos_plus_sin  <= '0;
-      rot1            <= '0;
-      rot2            <= '0;
-      rot3            <= '0;
+      rot1_cs         <= '0;
+      rot2_cs         <= '0;
+      rot3_cs         <= '0;
       rot_real_q      <= '0;
       rot_imag_q      <= '0;
       y_real_q        <= '0;
@@ -692,9 +736,9 @@ module orx_mrc (
       a_cos_plus_sin  <= 17'(cosine) + 17'(sine);
 
       // Stage B
-      rot1 <= mul17x16(a_sum, a_cos);
-      rot2 <= mul17x16(a_sin_minus_cos, a_real);
-      rot3 <= mul17x16(a_cos_plus_sin, a_imag);
+      rot1_cs <= mul17x16_cs(a_sum, a_cos);
+      rot2_cs <= mul17x16_cs(a_sin_minus_cos, a_real);
+      rot3_cs <= mul17x16_cs(a_cos_plus_sin, a_imag);
 
       // Stage C1
       rot_real_q <= sat16(19'(rot_real_sum >>> 15));

@@ -8,7 +8,7 @@ BUILD=build/comb
 mkdir -p "$BUILD"
 
 RTL="rtl/orx_pkg.sv rtl/orx_sincos.sv rtl/orx_pilot_rom.sv rtl/orx_reciprocal.sv rtl/orx_cordic.sv
-     rtl/orx_search.sv rtl/orx_chest.sv rtl/orx_mrc.sv"
+     rtl/orx_search.sv rtl/orx_chest.sv rtl/orx_adder.sv rtl/orx_mrc.sv"
 
 # Lane count and case seed
 RUNS="2:11 2:12 1:13 3:14 4:15 4:16 2:17 2:18"

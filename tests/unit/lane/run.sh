@@ -7,7 +7,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/lane}
 PASSES=${PASSES:-12}
 SEED=${SEED:-1}
-RTL="$ROOT/rtl/orx_sincos.sv $ROOT/rtl/orx_farrow.sv $ROOT/rtl/orx_derotator.sv $ROOT/rtl/orx_fft.sv $ROOT/rtl/orx_lane.sv"
+RTL="$ROOT/rtl/orx_adder.sv $ROOT/rtl/orx_sincos.sv $ROOT/rtl/orx_farrow.sv $ROOT/rtl/orx_derotator.sv $ROOT/rtl/orx_fft.sv $ROOT/rtl/orx_lane.sv"
 status=0
 
 # Lane configurations: two elements per lane, and one lane for all four
