@@ -79,9 +79,8 @@ module orx_lane #(
 
   assign rewind_toggle = rewind_begin || rewind_end;
 
-  // Each accumulator is a single add of registered operands. The ratio and
-  // step registers are negated for the length of a rewind, so no control
-  // signal reaches the adder.
+  // Each accumulator is a single add of registered operands. A rewind
+  // subtracts the ratio and the step, by their inverse and a carry in.
   for (genvar e = 0; e < 4; e++) begin : g_element
     if (e >= ELEM_LO && e <= ELEM_HI) begin : g_served
       logic [31:0] ratio_reg;
@@ -90,35 +89,20 @@ module orx_lane #(
       logic [31:0] phase_reg;
       logic [31:0] position_sum;
       logic [31:0] phase_sum;
-      logic [31:0] ratio_negated;
-      logic [31:0] step_negated;
+      logic        reverse;
 
       orx_adder #(.WIDTH(32)) u_position_add (
         .a       (position_reg),
-        .b       (ratio_reg),
-        .carry_in(1'b0),
+        .b       (ratio_reg ^ {32{reverse}}),
+        .carry_in(reverse),
         .sum     (position_sum)
       );
 
       orx_adder #(.WIDTH(32)) u_phase_add (
         .a       (phase_reg),
-        .b       (step_reg),
-        .carry_in(1'b0),
+        .b       (step_reg ^ {32{reverse}}),
+        .carry_in(reverse),
         .sum     (phase_sum)
-      );
-
-      orx_adder #(.WIDTH(32)) u_ratio_negate (
-        .a       (~ratio_reg),
-        .b       (32'd0),
-        .carry_in(1'b1),
-        .sum     (ratio_negated)
-      );
-
-      orx_adder #(.WIDTH(32)) u_step_negate (
-        .a       (~step_reg),
-        .b       (32'd0),
-        .carry_in(1'b1),
-        .sum     (step_negated)
       );
 
       assign position_step[e] = adding || (res_elem == 2'(e) && (farrow_issue || rewinding));
@@ -128,12 +112,13 @@ module orx_lane #(
         if (!rst_n) begin
           ratio_reg <= 32'd0;
           step_reg <= 32'd0;
+          reverse <= 1'b0;
         end else if (begin_pass) begin
           ratio_reg <= ratio[e];
           step_reg <= step[e];
+          reverse <= 1'b0;
         end else if (rewind_toggle) begin
-          ratio_reg <= ratio_negated;
-          step_reg <= step_negated;
+          reverse <= ~reverse;
         end
       end
 
