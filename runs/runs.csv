@@ -42,3 +42,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 30_refinement,4_cts,-0.915,-27.26,0.075,,,
 31_refinement,3_place,-1.555,-18.56,,,,
 31_refinement,4_cts,-0.669,-8.134,0.098,,,
+32_carry_save_llr,3_place,-1.128,-7.429,,,,3069520
+32_carry_save_llr,4_cts,-0.444,-4.543,0.100,,,
+32_carry_save_llr,5_1_grt,-0.963,,-0.059,0,,
+33_adder_blocks,3_place,0.007,0.000,,,,3060537
