@@ -79,7 +79,9 @@ check-gds-finish:
 	bash flow/gds_finish.sh --self-test
 
 # ECO rounds: each takes the parasitics and failed clock items of a timing run
-# of sign-off on the variant before it, and the last round is the hand-off
+# of sign-off on the variant before it, and the last round is the hand-off.
+# That run fails (exit 1) while violations remain, which is what the round is
+# for; a run that cannot judge (exit 2) stops the rounds.
 ECO_ROUNDS ?= 2
 FINAL_VARIANT := $(VARIANT)$(if $(filter 1,$(ECO_ROUNDS)),_eco)$(if $(filter 2,$(ECO_ROUNDS)),_eco2)
 
@@ -91,7 +93,8 @@ eco-rounds:
 	from=$(VARIANT); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  to=$(VARIANT)_eco$$([ $$round -gt 1 ] && echo $$round); \
-	  signoff run $(CONFIG) -D variant=$$from --only timing --out $(BUILD)/signoff/$${from}_timing -j $(THREADS) || exit 1; \
+	  signoff run $(CONFIG) -D variant=$$from --only timing --out $(BUILD)/signoff/$${from}_timing -j $(THREADS); \
+	  [ $$? -le 1 ] || exit 1; \
 	  $(MAKE) -f flow/Makefile.inc eco FLOW_VARIANT=$$from ECO_VARIANT=$$to \
 	    ECO_SPEF=$(CURDIR)/$(BUILD)/signoff/$${from}_timing/parasitics || exit 1; \
 	  $(MAKE) gds VARIANT=$$to || exit 1; \
