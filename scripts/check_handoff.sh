@@ -30,6 +30,10 @@ command -v openroad >/dev/null || fail "openroad is not installed"
 rm -rf "$work"
 mkdir -p "$work"
 
+# Keep-out of the database, which the GDS must leave empty
+keepout=$(ORX_ODB=$odb openroad -no_init -no_splash -exit "$root/flow/keepout.tcl" 2>&1 | awk '/^KEEPOUT /{print $2}')
+[[ $(grep -c . <<<"$keepout") == 1 ]] || fail "no single keep-out found in $odb"
+
 # ----------------------------------------------------------------------
 # One view in a session of its own
 # ----------------------------------------------------------------------
@@ -43,7 +47,7 @@ check() {
   log=$work/$(basename "$file").$view.log
   if [[ $view == gds ]]; then
     timeout $time_limit "$PYTHON_EXE" "$root/scripts/check_handoff_gds.py" "$file" "$handoff/orx_chip.lef" \
-      >"$log" 2>&1
+      "$keepout" >"$log" 2>&1
   else
     env ORX_VIEW="$view" ORX_FILE="$file" ORX_ODB="$odb" "$@" \
       timeout $time_limit openroad -no_init -no_splash -exit -threads 2 "$root/scripts/check_handoff.tcl" \
@@ -156,6 +160,19 @@ top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 3194000, 3000000))
 layout.write(sys.argv[1])
 EOF
 
+"$PYTHON_EXE" - "$handoff/orx_chip.gds" "$bad/keepout_shape.gds" "$keepout" <<'EOF' ||
+import sys
+import klayout.db as db
+source, target, keepout = sys.argv[1:4]
+layout = db.Layout()
+layout.read(source)
+x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
+box = db.DBox((x0 + x1) / 2, (y0 + y1) / 2, (x0 + x1) / 2 + 2, (y0 + y1) / 2 + 2)
+layout.top_cell().shapes(layout.layer(8, 0)).insert(box)
+layout.write(target)
+EOF
+  fail "cannot write the GDS with a shape in the keep-out"
+
 # Each case: view, broken file, text that its FAIL line must hold, settings
 cases=(
   "lef|$bad/orx_chip.lef|pins and chip ports differ: missing smp_q"
@@ -167,6 +184,7 @@ cases=(
   "sdc|$bad/no_smp_clk_func.sdc|smp_clk|ORX_NETLIST=$netlist ORX_MODE=func"
   "sdc|$bad/sourcing_func.sdc|sources a file|ORX_NETLIST=$netlist ORX_MODE=func"
   "gds|$bad/orx_chip.gds|bounding box"
+  "gds|$bad/keepout_shape.gds|shapes in the keep-out"
 )
 
 missed=0

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# check_handoff_gds.py  Top cell and extent of the hand-off GDS
+# check_handoff_gds.py  Top cell, extent and keep-out of the hand-off GDS
 # ----------------------------------------------------------------------
 import re
 import sys
@@ -12,7 +12,7 @@ def verdict(status, message):
     sys.exit(0 if status == "PASS" else 1)
 
 
-gds, lef = sys.argv[1:3]
+gds, lef, keepout_text = sys.argv[1:4]
 
 # ----------------------------------------------------------------------
 # Macro of the abstract
@@ -49,4 +49,29 @@ found = (box.left, box.bottom, box.right, box.top)
 wanted = (0.0, 0.0, width, height)
 if any(abs(a - b) > layout.dbu / 2 for a, b in zip(found, wanted)):
     verdict("FAIL", f"bounding box {found} um, the abstract's {wanted} um")
-verdict("PASS", f"top cell {name}, bounding box {width:g} x {height:g} um as the abstract")
+
+# ----------------------------------------------------------------------
+# South-west keep-out: no shape on any layer
+# ----------------------------------------------------------------------
+try:
+    keepout = db.DBox(*[float(value) for value in keepout_text.split(",")])
+except (TypeError, ValueError):
+    verdict("FAIL", f"keep-out {keepout_text!r} is not x0,y0,x1,y1 in um")
+if keepout.empty() or keepout.width() < 100 or keepout.height() < 100:
+    verdict("FAIL", f"keep-out {keepout_text} is not an area")
+# The die outline (prBoundary) and the seal ring's outline span the whole die
+OUTLINES = {(189, 4), (39, 4)}
+area = db.Region(keepout.to_itype(layout.dbu))
+top = layout.top_cell()
+intruders = []
+for layer in layout.layer_indexes():
+    info = layout.get_info(layer)
+    if (info.layer, info.datatype) in OUTLINES:
+        continue
+    inside = db.Region(top.begin_shapes_rec_overlapping(layer, keepout)) & area
+    if not inside.is_empty():
+        intruders.append(f"{info.layer}/{info.datatype} ({inside.area() * layout.dbu ** 2:.1f} um2)")
+if intruders:
+    verdict("FAIL", f"shapes in the keep-out {keepout_text} on {len(intruders)} layers: {', '.join(intruders[:6])}")
+verdict("PASS", f"top cell {name}, bounding box {width:g} x {height:g} um as the abstract, "
+        f"keep-out {keepout.width():.2f} x {keepout.height():.2f} um empty")
