@@ -145,8 +145,11 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 |---|---|
 | `make test` | The CI test: lock, design, bench, coverage and mutants in `signoff`, the flow through global placement, the early sign-off of the placed database, and the floorplan check with its self-test |
 | `make signoff` | Layout to GDS (`make layout`, `make gds`), the ECO rounds (`ECO_ROUNDS`, 2 by default: a timing run of `signoff` on each variant, its ECO round and GDS), the whole `signoff` run on the last round, the project's own checks and their self-tests, and the hand-off views |
-| `make own-checks` | Scan flush, four-state reset check and BIST on the final netlist; IR drop and current density, clock skew and utilization |
-| `make own-checks-bad` | The self-tests of those checks, each on a broken input that must fail |
+| `make own-checks` | Scan flush, four-state reset check and BIST on the final netlist; IR drop and current density, clock skew, utilization and the pad check |
+| `make handoff`, `make check-handoff` | Hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) in `build/handoff`, and their check against the database |
+| `make pad-list`, `make check-pads` | The pad list of the final database (`doc/pad_list.rst`, `build/handoff/pad_list.csv`) and its check against the specification's pad plan |
+| `make power-integrity` | IR drop, current density and supply pad currents of the final sign-off run (`doc/power_integrity.rst`) |
+| `make own-checks-bad`, `make check-handoff-bad` | The self-tests of those checks, each on a broken input that must fail |
 | `make bench` | All testbench runs in Verilator (`tests/bench/run.sh`) |
 | `make unit` | Unit testbenches of the lane, the estimation and combining units, the infrastructure and the core |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
@@ -173,5 +176,5 @@ CI (`.ci/run`) calls `make test`. `VARIANT=name` picks the flow variant for `mak
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: pads, floorplan, macros, keep-out, grid, scan, trees, routing, GDS finish |
 | `scripts/` | Floorplan, utilization, skew, IR and current-density checks, netlist simulations, hand-off views |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface and design review |
-| `runs/` | Run table, run records and the layout picture |
+| `doc/` | Specification, interface, design review and the integration notes (with the generated pad list, power-integrity tables and hand-off views) |
+| `runs/` | Run table, run records (`runs/rtl_changes.rst`, `runs/target_history.md` and one record per deciding run) and the layout picture |
