@@ -473,3 +473,33 @@ flow runs with the specification.
        parasitics gets a buffer of its own (``flow/sram_drivers.tcl``).
      - Probe of the route step (guide span 1,058 against 317 um); run27_eco2's sign-off:
        ``electrical`` passes every item (``runs/27_eco_rounds.rst``).
+   * - Adds relaxed to ripple carries in the flat core
+     - ABC maps the flat core against its own longest path, since the flow's scripts carry no
+       delay target, so every shorter cone is mapped for area and each carry-propagate add
+       became a ripple carry 30 to 40 cells deep; carry-select bytes written in the RTL were
+       folded back the same way (run 32 after the tree: lane accumulators -0.355 ns, MRC
+       ``z_real`` -0.444 ns). The lane and MRC adds are ``orx_adder`` instances kept as blocks
+       through synthesis and flattened afterwards (commits 11e6d94 and c2da263), and the MRC's
+       rotation products are held in carry-save form.
+     - The synth step's count of kept adder blocks (it fails unless all 12 are kept); run 33's
+       placement (+0.007 ns); the rotation-sum assertion, seen to fire on a copy with one
+       correction bit dropped.
+   * - Reset and scan-enable trees half filled
+     - Halving groups by count left the trees' leaves at 4.9 loads on average, 72,500 um2 in
+       run 31. Groups are split at multiples of eight and each level's buffer is one size
+       smaller (commit 18bc27d).
+     - Run 31's placed database with the trees rebuilt (recovery +1.046 ns, no new slew or load
+       violation); utilization after the tree 54.24% (run 31) against 53.56% (run 32). Run 32's
+       timing run read capture removal at -0.079 ns on 9 endpoints at fast, open for the ECO
+       rounds.
+   * - Fill in the keep-out
+     - The GDS finish step filled the south-west keep-out like any free area (run27_eco2's
+       sealed GDS: fill on nine layers), which the process monitor and ESD clamp cannot share.
+       The step reads the keep-out from the database and leaves it empty (commit d55ad49).
+     - The hand-off GDS check fails on any shape in the keep-out (``make check-handoff``; its
+       self-test adds one), and fails on run27_eco2's GDS.
+   * - ECO rounds stopped by their own input
+     - ``make eco-rounds`` stopped when the timing run before a round gave SIGNOFF FAIL (exit 1),
+       which is the normal input of a round (run 32). Only a run that cannot judge (exit 2) stops
+       the rounds now.
+     - Run 32's ECO round, started by ``make eco-rounds``.
