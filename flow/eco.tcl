@@ -128,6 +128,13 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
   # one (run 15 left 315 nets from the repair session without guides or
   # wires, also with a pin reconnected; a probe on run 15's database then
   # routed all 315 this way).
+  # The test-mode reset delay cells are kept with dont_touch, which bars
+  # their pins from being moved over (ODB-0370 in run32_eco, on a net whose
+  # driver the capture round had resized)
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { lappend kept $inst; $inst setDoNotTouch 0 }
+  }
   set open 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
@@ -147,6 +154,7 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
     foreach iterm $iterms { $iterm connect $net }
     incr open
   }
+  foreach inst $kept { $inst setDoNotTouch 1 }
   utl::report "ECO route: $open nets"
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1
