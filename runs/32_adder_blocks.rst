@@ -82,3 +82,49 @@ After the tree WNS, ns     -0.669      -0.444
 Utilization after tree     54.24%      53.56%
 Global route overflow      not run     0
 =========================  ==========  ==========  ==========
+
+Run 33 after the tree and in global routing
+-------------------------------------------
+
+After the tree run 33 read -0.349 ns (TNS -1.52 ns, hold +0.094 ns). The worst path is the
+search's squarer into ``imag_out[30]`` (``square_imag`` to ``imag_out``, a sum of partial
+products still mapped with a ripple carry, with 0.41 ns of clock skew against it), followed by
+SRAM data inputs (spec0's ``A_DIN[1]`` -0.121 ns, est1's ``A_DIN[41]`` -0.164 ns): their select
+nets were buffered by the placement repair as chains of seven ``buf_1``, and the hold repair's
+delay cells sit behind the select's last gate. Utilization after the tree is 53.52%.
+
+Global routing ended with 128 overflowed edges (Metal2 35, Metal3 34, Metal4 8, Metal5 51, at
+most 13 on one edge), 47 of the 55 reported regions between x 1,900 and 2,020 um and y 2,130
+and 2,260 um, that is along spec1's west edge in the spine, below its north-facing pins, where
+the detour nets of the spine meet the bank's own wires. Run 32, whose placement differed only
+by the adds and the rotation products, had none. The route was continued under the flow's
+``-allow_congestion``, since most regions overflow by one track; the repair after it fought a
+shift-mode hold miss at raw2's ``rdata[34]`` scan input (-0.751 ns) for over 3,000 iterations.
+
+Run 32: timing run and ECO round
+--------------------------------
+
+Run 32 routed with no violation. ``make eco-rounds VARIANT=run32 ECO_ROUNDS=1`` ran the timing
+group of sign-off on it (``build/signoff/run32_timing``):
+
+=====================================  ======================================================
+Item                                   Result
+=====================================  ======================================================
+Setup, func, slow                      -1.065 ns on 62 of 22,142 endpoints, lane 0's
+                                       ``ratio_reg`` negation
+Hold, func, fast                       -0.018 ns on 1 endpoint (a scan lockup)
+Hold, shift and capture                -0.839 ns (slow) to -0.700 ns (fast) on 22 to 56
+                                       endpoints, ``smp_data[1]`` into the sample FIFO
+Removal, capture, fast                 -0.079 ns on 9 endpoints from ``rst_core_n``
+Clock slew, typical                    217.9 ps against 150 on 18 of 9,998 pins (lane 1's
+                                       Farrow ``product_1``)
+Electrical, SDC, constrained, corners  pass
+=====================================  ======================================================
+
+The run ends SIGNOFF FAIL (exit 1) while any item fails, and ``make eco-rounds`` took that as
+a stop, so the round never began; commit 37045d4 lets a failing run feed its round and stops
+only on a run that cannot judge. The round's repair steps then ran (func: -1.065 to -0.484 ns
+on the estimated wires, 2,301 nets to route again; shift: hold -0.839 to +0.101 ns), and its
+route step stopped with ODB-0370 on a test-mode reset delay cell, which is kept with
+``dont_touch``, when the nets that the repair had left without wires were created anew. The
+route step now lifts ``dont_touch`` for that loop, as the detour step does.
