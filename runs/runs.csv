@@ -46,3 +46,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 32_carry_save_llr,4_cts,-0.444,-4.543,0.100,,,
 32_carry_save_llr,5_1_grt,-0.963,,-0.059,0,,
 33_adder_blocks,3_place,0.007,0.000,,,,3060537
+33_adder_blocks,4_cts,-0.349,-1.521,0.094,,,
+33_adder_blocks,5_1_grt,,,,128,,
+32_carry_save_llr,5_2_route,,,,,0,
+32_carry_save_llr,signoff_timing,-1.065,-20.43,-0.839,,,
