@@ -36,6 +36,11 @@ lane ratio's negation, which run 33's RTL removes), shift and capture hold -0.83
 slew 217.9 ps on 18 pins; its ECO round found two faults in `make eco-rounds` and the ECO
 route, both fixed (`doc/design_review.rst`).
 
+CI trials in a fresh clone with an empty HOME passed on commit d58216e (63 minutes, beside the
+layout runs: lock, design, bench, coverage and mutants in `signoff`, placement, the early
+sign-off of the placed database and the floorplan check with its self-test) and on commit
+d55ad49 (64 minutes).
+
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
 - Setup, hold and every check after routing on the final RTL: run 33's ECO rounds and the whole
@@ -49,6 +54,9 @@ Open items (each in `signoff/pending` or `doc/design_review.rst`):
   `runs/target_history.md`; the chip bench catches 27 of 30 and 14 of 20 in control.
 - The ECO stage's targets come from the sign-off report before it, which names only the worst
   pin of each failed clock item.
+- Run 32's ECO route (`run32_eco`) left 33,301 routing violations after its first pass and 9,067
+  after its fourth, far above run27_eco's 1,307 for a similar count of nets, and had not
+  converged when this was written; the cause is not yet known.
 
 ## Targets
 
