@@ -198,9 +198,9 @@ def _mrc(spectra, h, phi, gain, forget_shift, noise, slope=None, band=SLOPE_BAND
         c = COS9[p]
         s = SIN9[p]
 
-    # derotated estimate
-    hr = sat16_np((hh[:, :, 0] * c - hh[:, :, 1] * s) >> 15)
-    hi = sat16_np((hh[:, :, 1] * c + hh[:, :, 0] * s) >> 15)
+    # derotated estimate, rounded
+    hr = sat16_np((hh[:, :, 0] * c - hh[:, :, 1] * s + (1 << 14)) >> 15)
+    hi = sat16_np((hh[:, :, 1] * c + hh[:, :, 0] * s + (1 << 14)) >> 15)
 
     # combine
     zr = (hr * y[:, :, 0] + hi * y[:, :, 1]).sum(axis=0)
@@ -218,8 +218,9 @@ def _mrc(spectra, h, phi, gain, forget_shift, noise, slope=None, band=SLOPE_BAND
     if forget_shift == 0:
         gr, gi = nr, ni
     else:
-        gr = sat16_np(hr + ((nr - hr) >> forget_shift))
-        gi = sat16_np(hi + ((ni - hi) >> forget_shift))
+        half = 1 << (forget_shift - 1)
+        gr = sat16_np(hr + ((nr - hr + half) >> forget_shift))
+        gi = sat16_np(hi + ((ni - hi + half) >> forget_shift))
     h_next = np.stack([gr, gi], axis=2)
 
     # noise from pilot residuals

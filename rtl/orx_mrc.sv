@@ -73,12 +73,17 @@ module orx_mrc (
     return {half_sat(same ? sum : diff, decision[0]), half_sat(same ? diff : sum, decision[1])};
   endfunction
 
-  // H' + (N - H') / 2^f stays between H' and N, so it needs no saturation
+  // H' + (N - H') / 2^f rounded to nearest stays between H' and N, so it
+  // needs no saturation. Rounding is bit f-1 of the difference as a carry in.
   function automatic logic [15:0] forget(input logic [15:0] old_value, input logic [15:0] fresh,
                                          input logic [2:0] f);
     logic signed [16:0] delta;
-    delta = 17'(signed'(fresh)) - 17'(signed'(old_value));
-    return 16'(17'(signed'(old_value)) + (delta >>> f));
+    logic signed [16:0] step;
+    logic               round_up;
+    delta    = 17'(signed'(fresh)) - 17'(signed'(old_value));
+    step     = delta >>> f;
+    round_up = (f != 3'd0) && delta[5'(f) - 5'd1];
+    return 16'(17'(old_value) + step + 17'(round_up));
   endfunction
 
   // Radix-4 Booth products, b recoded, rows summed by the synthesis adder tree
@@ -117,7 +122,8 @@ module orx_mrc (
   endfunction
 
   function automatic logic [69:0] mul17x16_cs(input logic signed [16:0] a,
-                                              input logic signed [15:0] b);
+                                              input logic signed [15:0] b,
+                                              input logic        round_half);
     logic [16:0]      digits;
     logic [2:0]       d;
     logic [17:0]      magnitude;
@@ -137,6 +143,9 @@ module orx_mrc (
       pp[i]        = 35'(signed'(negative ? ~magnitude : magnitude)) << (2 * i);
       pp[8][2 * i] = negative;
     end
+    // 2^13 in the negation row's free bit 13: two such products summed give
+    // the rotation its rounding constant of 2^14
+    pp[8][13] = round_half;
     l1a = csa35(pp[0], pp[1], pp[2]);
     l1b = csa35(pp[3], pp[4], pp[5]);
     l1c = csa35(pp[6], pp[7], pp[8]);
@@ -461,7 +470,7 @@ module orx_mrc (
   logic signed [16:0] a_sum;
   logic signed [15:0] a_cos;
   logic signed [16:0] a_sin_minus_cos;
-  logic signed [16:0] a_cos_plus_sin;
+  logic signed [16:0] a_cos_plus_sin_negated;
 
   // ----------------------------------------------------------------------
   // Stage B: rotation products, H' = H (C + jS) in three multiplies
@@ -495,18 +504,16 @@ module orx_mrc (
   assign spec_c         = pick_half(pick_c, spec_rdata);
   assign y_real         = signed'(spec_c[31:16]);
   assign y_imag         = signed'(spec_c[15:0]);
-  // rot1 - rot3 adds both inverted words of rot3 and 2, which go into the
-  // free low bits of the carry words
   logic [69:0]        real_c1;
   logic [69:0]        real_c2;
   logic [69:0]        imag_c1;
   logic [69:0]        imag_c2;
 
-  assign real_c1        = csa35(rot1_cs[34:0], rot1_cs[69:35], ~rot3_cs[34:0]);
-  assign real_c2        = csa35(real_c1[34:0], real_c1[69:35] | 35'd1, ~rot3_cs[69:35]);
+  assign real_c1        = csa35(rot1_cs[34:0], rot1_cs[69:35], rot3_cs[34:0]);
+  assign real_c2        = csa35(real_c1[34:0], real_c1[69:35], rot3_cs[69:35]);
   orx_adder #(.WIDTH(34)) u_rot_real_add (
     .a       (real_c2[33:0]),
-    .b       (real_c2[68:35] | 34'd1),
+    .b       (real_c2[68:35]),
     .carry_in(1'b0),
     .sum     (rot_real_sum)
   );
@@ -521,8 +528,8 @@ module orx_mrc (
   );
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   rot_real_sum == 34'($past(mul17x16(a_sum, a_cos)) - $past(mul17x16(a_cos_plus_sin, a_imag))) &&
-                   rot_imag_sum == 34'($past(mul17x16(a_sum, a_cos)) + $past(mul17x16(a_sin_minus_cos, a_real))))
+                   $past(rst_n) |-> rot_real_sum == 34'($past(mul17x16(a_sum, a_cos)) + $past(mul17x16(a_cos_plus_sin_negated, a_imag)) + 34'sd16384) &&
+                   rot_imag_sum == 34'($past(mul17x16(a_sum, a_cos)) + $past(mul17x16(a_sin_minus_cos, a_real)) + 34'sd16384))
     else $error("orx_mrc: rotation sums from the carry-save products differ from the products");
   assign y_sum          = 18'(y_real) + 18'(y_imag);
   assign y_diff         = 18'(y_imag) - 18'(y_real);
@@ -635,7 +642,7 @@ module orx_mrc (
     else $error("orx_mrc: carry-save product differs from the product (prod4, prod5)");
 
   // prod6 in carry-save form; its words add up to the sign-extended product
-  assign prod6_cs_d = mul17x16_cs(c_z6, c_x6);
+  assign prod6_cs_d = mul17x16_cs(c_z6, c_x6, 1'b0);
   assert property (@(posedge clk) disable iff (!rst_n)
                    35'(prod6_cs_d[34:0] + prod6_cs_d[69:35]) == 35'(mul17x16(c_z6, c_x6)))
     else $error("orx_mrc: carry-save product differs from the product");
@@ -685,7 +692,7 @@ module orx_mrc (
       a_sum           <= '0;
       a_cos           <= '0;
       a_sin_minus_cos <= '0;
-      a_cos_plus_sin  <= '0;
+      a_cos_plus_sin_negated <= '0;
       rot1_cs         <= '0;
       rot2_cs         <= '0;
       rot3_cs         <= '0;
@@ -733,14 +740,14 @@ module orx_mrc (
       a_sum           <= 17'(h_real) + 17'(h_imag);
       a_cos           <= cosine;
       a_sin_minus_cos <= 17'(sine) - 17'(cosine);
-      a_cos_plus_sin  <= 17'(cosine) + 17'(sine);
+      a_cos_plus_sin_negated <= -17'(cosine) - 17'(sine);
 
       // Stage B
-      rot1_cs <= mul17x16_cs(a_sum, a_cos);
-      rot2_cs <= mul17x16_cs(a_sin_minus_cos, a_real);
-      rot3_cs <= mul17x16_cs(a_cos_plus_sin, a_imag);
+      rot1_cs <= mul17x16_cs(a_sum, a_cos, 1'b1);
+      rot2_cs <= mul17x16_cs(a_sin_minus_cos, a_real, 1'b1);
+      rot3_cs <= mul17x16_cs(a_cos_plus_sin_negated, a_imag, 1'b1);
 
-      // Stage C1
+      // Stage C1, the sums carrying the rounding constant 2^14
       rot_real_q <= sat16(19'(rot_real_sum >>> 15));
       rot_imag_q <= sat16(19'(rot_imag_sum >>> 15));
       y_real_q   <= y_real;

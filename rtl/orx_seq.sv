@@ -137,6 +137,12 @@ module orx_seq
 
   assign booting = (boot_count != 3'd0);
 
+  // A ring reset clears held without the toggle handshake and is seen here
+  // up to three cycles late, so a copy is used only once the recheck is
+  // over; the ring reset branch loads the defaults and ends the recheck.
+  logic copy_settled;
+  assign copy_settled = (recheck == 3'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       boot_count    <= 3'd4;
@@ -153,6 +159,8 @@ module orx_seq
       end else if (ring_in_reset) begin
         update_seen <= update_sync;
         boot_copy   <= 1'b1;
+        recheck     <= 3'd0;
+        pending     <= SETTINGS_DEFAULT;
       end else if (recheck != 3'd0) begin
         recheck <= recheck - 3'd1;
       end else if (boot_copy || update_sync != update_seen) begin
@@ -212,8 +220,7 @@ module orx_seq
     S_MRC,
     S_DRAIN,
     S_BIST_WAIT,
-    S_BIST_RUN,
-    S_BIST_EXIT
+    S_BIST_RUN
   } state_t;
 
   state_t state;
@@ -247,7 +254,7 @@ module orx_seq
   assign lanes_finished = &lane_finished;
   assign any_wait       = |lane_wait;
   assign quiet          = !(|lane_busy) && !pilots_busy && !chest_run && !mrc_run && !cand_wait;
-  assign packet_begin   = (state == S_START);
+  assign packet_begin   = (state == S_START) && copy_settled;
   assign bist_taken     = (state == S_BIST_RUN) && bist_start;
   assign bist_busy      = drain_bist;
 
@@ -361,12 +368,14 @@ module orx_seq
           end
 
           S_START: begin
-            slot        <= ~slot;
-            cand_idx    <= 4'd0;
-            searching   <= 1'b1;
-            sop_pending <= 1'b0;
-            state       <= S_CAND;
-            cand_start  <= 1'b1;
+            if (copy_settled) begin
+              slot        <= ~slot;
+              cand_idx    <= 4'd0;
+              searching   <= 1'b1;
+              sop_pending <= 1'b0;
+              state       <= S_CAND;
+              cand_start  <= 1'b1;
+            end
           end
 
           S_CAND: begin
@@ -491,16 +500,9 @@ module orx_seq
             end
           end
 
+          // The banks have left BIST mode when done is set
           S_BIST_RUN: begin
             if (!bist_start && bist_cleared && bist_done) begin
-              state      <= S_BIST_EXIT;
-              wait_count <= 4'd0;
-            end
-          end
-
-          S_BIST_EXIT: begin
-            wait_count <= wait_count + 4'd1;
-            if (wait_count == 4'd15) begin
               state       <= S_IDLE;
               intake_hold <= 1'b0;
               drain_bist  <= 1'b0;
@@ -588,7 +590,7 @@ module orx_seq
     end
   end
 
-  assign bist_clock_en = (state == S_BIST_WAIT) || (state == S_BIST_RUN) || (state == S_BIST_EXIT);
+  assign bist_clock_en = (state == S_BIST_WAIT) || (state == S_BIST_RUN);
 
   // ----------------------------------------------------------------------
   // Block start positions
@@ -815,7 +817,7 @@ module orx_seq
 
   assign base_restart = (state == S_IDLE) || in_packet || (state == S_DRAIN && !drain_bist);
   assign base_track   = (state == S_IDLE) || (state == S_DRAIN && !sop_pending) ||
-                        (state == S_BIST_WAIT) || (state == S_BIST_RUN) || (state == S_BIST_EXIT);
+                        (state == S_BIST_WAIT) || (state == S_BIST_RUN);
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
