@@ -16,8 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 # The ring sits in the band between the pads and the core and is joined to
 # the twelve core supply pads. The straps stop at the keep-out's obstructions.
+# The rails of the strap-free net in the 40 um channels beside the macro
+# columns are fed from the ring alone and carry the macros' edge current, so
+# the ring is 12 um wide for the cuts of its Metal1 stacks (run27_eco2: 0.2645
+# mA on 24 cuts, 1.09 of 70% of the Via1 to Via3 limit).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 3.0 \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # The TopMetal1 straps' offset keeps every strap clear of the SRAM macros'
@@ -76,9 +80,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------
 # Metal5 straps cross the macro's Metal4 VDD!, VDDARRAY! and VSS! stripes
 # and rise to the TopMetal1 straps. VDD! is short below y = 38.8 um and
-# VDDARRAY! starts at 45.5 um, so VDD straps fall in both parts.
+# VDDARRAY! starts at 45.5 um, so VDD straps fall in both parts. The straps
+# are 5 um wide for the cuts of the Via4 arrays on the macros' outer stripes
+# (run27_eco2: 0.5257 mA on 36 cuts under 3 um straps, 1.44 of 70% of the limit).
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 24.0 -spacing 9.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 5.0 -pitch 24.0 -spacing 9.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
