@@ -207,6 +207,7 @@ def parse_def_via(path, number, tokens, dbu):
         def metal(ex, ey, ox, oy):
             return (cuts[0] - ex + ox, cuts[1] - ey + oy, cuts[2] + ex + ox, cuts[3] + ey + oy)
         return {"bottom": bottom, "cut": cut, "top": top, "cuts": rows * cols,
+                "cut_area": rows * cols * cut_x * cut_y,
                 "cutbox": cuts,
                 "rects": {bottom: [metal(enclosure[0], enclosure[1], offset[0], offset[1])],
                           top: [metal(enclosure[2], enclosure[3], offset[2], offset[3])]}}
@@ -228,6 +229,7 @@ def via_from_rects(path, number, name, rects):
     cut = layers[1]
     boxes = rects[cut]
     return {"bottom": layers[0], "cut": cut, "top": layers[2], "cuts": len(boxes),
+            "cut_area": sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes),
             "cutbox": (min(b[0] for b in boxes), min(b[1] for b in boxes),
                        max(b[2] for b in boxes), max(b[3] for b in boxes)),
             "rects": {layers[0]: rects[layers[0]], layers[2]: rects[layers[2]]}}
@@ -548,7 +550,7 @@ def check(options):
     print(f"{'layer':<10} {'limit':>14}")
     for name in layer_order:
         if tech_layers[name]["limit"] is not None:
-            unit = "mA/cut" if tech_layers[name]["type"] == "CUT" else "mA/um"
+            unit = "mA/um2" if tech_layers[name]["type"] == "CUT" else "mA/um"
             print(f"{name:<10} {tech_layers[name]['limit']:>8g} {unit}")
 
     for net in nets:
@@ -737,19 +739,22 @@ def check(options):
             print(f"{layer:<10} {place:<44} {1e3 * amps:>10.4f} {width:>9.3f} {density:>8.4f} {limit:>8.3f} {ratio:>6.3f} {status}")
             if ratio > 1:
                 failures.append(f"current density {net} {layer}")
+        # A cut layer's DCCURRENTDENSITY is in mA per um2 of cut (LEF reference)
         worst_cut = {}
         for (name, vx, vy), amps in via_current.items():
             via = all_vias[name]
-            per_cut = 1e3 * amps / via["cuts"]
-            ratio = per_cut / (limit_share * tech_layers[via["cut"]]["limit"])
+            if via["cut_area"] <= 0:
+                raise CheckError(f"via {name}: no cut area")
+            density = 1e3 * amps / via["cut_area"]
+            ratio = density / (limit_share * tech_layers[via["cut"]]["limit"])
             if via["cut"] not in worst_cut or ratio > worst_cut[via["cut"]][0]:
-                worst_cut[via["cut"]] = (ratio, per_cut, amps, via["cuts"], name, vx, vy)
-        print(f"{'cut':<10} {'worst via at (um)':<44} {'I x1.25 mA':>10} {'cuts':>9} {'mA/cut':>8} {'70% lim':>8} {'ratio':>6}")
+                worst_cut[via["cut"]] = (ratio, density, amps, via["cuts"], via["cut_area"], name, vx, vy)
+        print(f"{'cut':<10} {'worst via at (um)':<44} {'I x1.25 mA':>10} {'cuts':>5} {'um2':>7} {'mA/um2':>8} {'70% lim':>8} {'ratio':>6}")
         for cut in sorted(worst_cut, key=position.get):
-            ratio, per_cut, amps, cuts, name, vx, vy = worst_cut[cut]
+            ratio, density, amps, cuts, area, name, vx, vy = worst_cut[cut]
             limit = limit_share * tech_layers[cut]["limit"]
             status = "ok  " if ratio <= 1 else "FAIL"
-            print(f"{cut:<10} {f'({vx:.2f}, {vy:.2f}) {name}':<44} {1e3 * amps:>10.4f} {cuts:>9d} {per_cut:>8.4f} {limit:>8.3f} {ratio:>6.3f} {status}")
+            print(f"{cut:<10} {f'({vx:.2f}, {vy:.2f}) {name}':<44} {1e3 * amps:>10.4f} {cuts:>5d} {area:>7.3f} {density:>8.4f} {limit:>8.3f} {ratio:>6.3f} {status}")
             if ratio > 1:
                 failures.append(f"current density {net} {cut}")
         results["wires"][net] = {layer: worst_wire[layer] + (limit_share * tech_layers[layer]["limit"],)
@@ -881,9 +886,9 @@ def layer_rows(options, results):
                 candidates.append((ratio, net, f"({ax:.2f}, {ay:.2f}) to ({bx:.2f}, {by:.2f})", amps,
                                    f"{width:.3f} um", width, "um", density, limit, "mA/um", ""))
             if layer in results["cuts"][net]:
-                ratio, per_cut, amps, cuts, name, vx, vy, limit = results["cuts"][net][layer]
+                ratio, density, amps, cuts, area, name, vx, vy, limit = results["cuts"][net][layer]
                 candidates.append((ratio, net, f"({vx:.2f}, {vy:.2f})", amps,
-                                   f"{cuts} cuts", cuts, "cuts", per_cut, limit, "mA/cut", name))
+                                   f"{cuts} cuts, {area:.3f} um2", cuts, "cuts", density, limit, "mA/um2", name))
         if candidates:
             rows.append((layer,) + max(candidates))
     return rows
@@ -918,8 +923,8 @@ def write_rst(options, results):
     text += ["",
              "Every supply wire segment and via of the analysis is matched to the rail's special wiring.",
              "A wire's current density is its current over the width of the narrowest shape that holds",
-             "it, and a via's is its current over its number of cuts, because the SG13G2 Process",
-             "Specification (section 2.15) gives the via limits in mA per via. Segments inside the pins",
+             "it, and a via's is its current over the area of its cuts, since the LEF format gives a cut",
+             "layer's DCCURRENTDENSITY in mA per um2 of cut. Segments inside the pins",
              "of cells, macros and pads are the cells' own metal and are not judged. The worst element",
              f"of each metal and via layer over both rails is listed below at {scale:g} times the workload",
              f"power against {100 * options.share:.0f}% of the technology LEF's DCCURRENTDENSITY value.",
@@ -928,7 +933,7 @@ def write_rst(options, results):
     for layer, ratio, net, place, amps, size, _, _, density, limit, unit, _ in layer_rows(options, results):
         rows.append((layer, net, place, f"{1e3 * amps:.4f}", size, f"{density:.4f} {unit}",
                      f"{limit:.3f} {unit}", f"{ratio:.3f}", verdict(ratio)))
-    text += rst_table(("Layer", "Rail", "Location (um)", "Current (mA)", "Width or cuts", "Density",
+    text += rst_table(("Layer", "Rail", "Location (um)", "Current (mA)", "Width or cut area", "Density",
                        f"{100 * options.share:.0f}% limit", "Ratio", "Result"), rows)
 
     text += ["",
@@ -982,17 +987,14 @@ def write_csv(options, results):
                      f"{1e3 * worst * scale:.4f}", "mV", f"{1e3 * limit:.4f}", f"{worst * scale / limit:.4f}",
                      verdict(worst * scale / limit)))
     for net in options.rails:
-        entries = [(layer,) + entry for layer, entry in results["wires"][net].items()]
-        entries += [(cut,) + entry for cut, entry in results["cuts"][net].items()]
-        for layer, ratio, value, amps, size, place, *rest in entries:
-            if isinstance(place, tuple):
-                location, unit, size_unit = "({:.4f}, {:.4f}) to ({:.4f}, {:.4f})".format(*place), "mA/um", "um"
-                size, limit = f"{size:.3f}", rest[0]
-            else:
-                vx, vy, limit = rest
-                location, unit, size_unit = f"({vx:.4f}, {vy:.4f}) {place}", "mA/cut", "cuts"
-            rows.append(("density", net, layer, location, f"{1e3 * amps:.5f}", size, size_unit,
-                         f"{value:.5f}", unit, f"{limit:.4f}", f"{ratio:.4f}", verdict(ratio)))
+        for layer, (ratio, value, amps, size, place, limit) in results["wires"][net].items():
+            location = "({:.4f}, {:.4f}) to ({:.4f}, {:.4f})".format(*place)
+            rows.append(("density", net, layer, location, f"{1e3 * amps:.5f}", f"{size:.3f}", "um",
+                         f"{value:.5f}", "mA/um", f"{limit:.4f}", f"{ratio:.4f}", verdict(ratio)))
+        for layer, (ratio, value, amps, cuts, area, name, vx, vy, limit) in results["cuts"][net].items():
+            location = f"({vx:.4f}, {vy:.4f}) {name}"
+            rows.append(("density", net, layer, location, f"{1e3 * amps:.5f}", f"{area:.4f}", f"um2 ({cuts} cuts)",
+                         f"{value:.5f}", "mA/um2", f"{limit:.4f}", f"{ratio:.4f}", verdict(ratio)))
     for net in options.rails:
         rail = results["rails"][net]
         for name, (amps, master, (cx, cy)) in sorted(results["pads"][net].items()):
@@ -1055,12 +1057,12 @@ def selftest(options, argv):
         ends = [inside(box, float(fields[1]), float(fields[2])), inside(box, float(fields[4]), float(fields[5]))]
         return ends[0] != ends[1]
 
-    def scaled(pick):
+    def scaled(pick, factor=1000):
         def change(lines):
             for index in range(1, len(lines)):
                 fields = lines[index].split(",")
                 if pick(fields):
-                    fields[6] = "%.4e" % (float(fields[6]) * 1000)
+                    fields[6] = "%.4e" % (float(fields[6]) * factor)
                     lines[index] = ",".join(fields)
             return lines
         return change
@@ -1083,6 +1085,10 @@ def selftest(options, argv):
          lambda t: edit(os.path.join(t, currents), scaled(lambda f: f[0] == f[3])))
     case("hot_via", "via currents x1000", f"current density {rail} Via1", True,
          lambda t: edit(os.path.join(t, currents), scaled(lambda f: f[0] != f[3])))
+    # Three times the via currents stay under 70% of the limit read per cut
+    # (at most 0.16 of it in run27_eco2), but not per um2 of cut
+    case("via_per_area", "via currents x3", f"current density {rail} Via", True,
+         lambda t: edit(os.path.join(t, currents), scaled(lambda f: f[0] != f[3], 3)))
     case("no_top_via", "TopVia2 segments removed", "TopVia2 wiring", False,
          lambda t: edit(os.path.join(t, currents), lambda lines: [
              line for line in lines if sorted(line.split(",")[0:4:3]) != ["TopMetal1", "TopMetal2"]]))
