@@ -85,6 +85,6 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # (run27_eco2: 0.5257 mA on 36 cuts under 3 um straps, 1.44 of 70% of the limit).
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 5.0 -pitch 24.0 -spacing 9.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 5.0 -pitch 24.0 -spacing 7.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
