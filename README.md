@@ -76,7 +76,7 @@ Each figure names its run and the commit that built it.
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
 | Static IR drop at 1.25 x workload | 2% per rail | VDD 0.719%, VSS 0.561% | run27_eco2, 56951c2 |
-| Current density at 1.25 x workload | 70% of the LEF limit | 0.860 of that limit (Metal1) | run27_eco2, 56951c2 |
+| Current density at 1.25 x workload | 70% of the LEF limit | wires 0.860 of that limit (Metal1); vias read per um2 of cut: Via1 to Via3 1.09, Via4 1.44 (fail) | run27_eco2, 56951c2 |
 | Core utilization | 53% (52.5 to 53.5%) | 53.21% | run27_eco2, 56951c2 |
 | Instances as placed | about 33,000 planned, corrected to about 119,000 (specification section 9) | 119,298 cells and 10 macros | run27_eco2, 56951c2 |
 | Netlist scan flush, reset check, BIST | pass | pass | run27_eco2, 56951c2 |
