@@ -72,8 +72,9 @@ is a signed 16-bit two's complement value, the I part of element ``smp_elem`` wh
 
 For each element an I word is followed by its Q word, and the Q word completes the sample
 {I, Q}. The chip keeps the last I word of each element, so a second I word replaces the first.
-A Q word with no I word of its element since that element's last sample is dropped. Words of
-different elements may interleave.
+``smp_sop`` is kept with the I word, so a second I word of element 0 replaces its ``smp_sop``
+too. A Q word with no I word of its element since that element's last sample is dropped. Words
+of different elements may interleave.
 
 Every sample instant carries one sample of each of the four elements, because the four windows
 are kept aligned by count. The usual order is I0, Q0, I1, Q1, I2, Q2, I3, Q3.
@@ -83,8 +84,9 @@ are kept aligned by count. The usual order is I0, Q0, I1, Q1, I2, Q2, I3, Q3.
 
 ``smp_sop`` = 1 on the I word of element 0 marks the first sample of a packet, which is the
 first sample of the preamble's cyclic prefix. ``smp_sop`` is ignored on every other word. When
-that sample reaches the core, the write indices of all four elements are aligned to element 0's
-(s0), so element 0 must come first in the sop instant.
+that sample, completed by its Q word, reaches the core, the write indices of all four elements
+are aligned to element 0's (s0), so the Q word of element 0 must come before the Q word of every
+other element in the sop instant.
 
 The FFT window starts 123 samples into each block, 8 samples before the cyclic prefix ends. The
 sop may therefore be up to 8 samples late, or early by as much of the prefix as the channel's
@@ -94,6 +96,7 @@ delay spread leaves free.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``smp_clk`` has a period of 40 ns or more, and the port takes at most one word per rising edge.
+``smp_clk`` may stop between words.
 The nominal rate is 96 kS/s per element, that is 8 words every 10.42 us.
 
 Each element has a circular window of 1,024 samples. While a packet runs, the window has a base:
@@ -190,6 +193,9 @@ chained from ``ring_out`` to ``ring_in``, and ``ring_update`` is shared, so the 
   The shift register then captures sr <= {status[55:0], held[39:0]}, with the new held value.
   A host can thus write settings and read them back in one access.
 
+``ring_clk`` may stop between ring accesses. An update captures the status as it stood two
+``ring_clk`` edges before it.
+
 The frame is listed below.
 
 =========  ========================================  ==========================================
@@ -262,8 +268,8 @@ Bits     Name                Meaning
 ``candidate_cycles`` counts from a candidate's start to the end of its last pilot pass, and
 ``block_cycles`` from a data block's lane start to the end of its MRC pass. Both leave out the
 cycles in which any lane waits for a sample not yet written, and a candidate or block cut short
-by a packet end is not counted. ``candidate_cycles`` restarts with every search and
-``block_cycles`` with every packet.
+by a packet end is not counted. ``candidate_cycles`` is cleared at every packet start, and
+``block_cycles`` when the first data block of a packet starts.
 
 4.5 BIST command
 ~~~~~~~~~~~~~~~~
@@ -305,8 +311,8 @@ block gives 384 words, one per data subcarrier in increasing order (k = 1, 2, 3,
 be separated by edges with ``out_valid`` = 0, and the port has no backpressure, so the board
 must take every word. With ``out_valid`` = 0, ``out_start`` and ``out_data`` are 0.
 
-A block's last word leaves within about 24,000 core cycles (203 us) of the block's last sample at
-two lanes. A block cut short by the end of a packet has fewer than 384 words, because the words
+A block's last word leaves within 24,000 core cycles (203 us) of the block's last sample at two
+lanes. A block cut short by the end of a packet has fewer than 384 words, because the words
 that its MRC pass produces after the packet end are held back. The next block starts with
 ``out_start`` as usual.
 
@@ -367,6 +373,9 @@ below.
      - The run starts at once, with the intake held the same way.
    * - BIST command during a run
      - Ignored.
+   * - BIST command during the drain after a packet end
+     - The run follows the drain. A sop that was pending from the drain starts no packet. It
+       clears ``candidate_cycles`` and shows ``search_busy`` for one core cycle.
    * - ``smp_sop`` during a run
      - Dropped with its sample (``dropped`` is set). The first sop after the run starts a packet.
    * - ``smp_sop`` inside a packet, during a search or a data block
@@ -388,7 +397,8 @@ below.
    * - ``rst_ring_n`` alone
      - The ring returns to its defaults and ignores shifts and updates. The packet in progress
        keeps its settings, and the status is unchanged. The core copies the defaults for the
-       next packet. No BIST run starts (section 4.5).
+       next packet. No BIST run starts (section 4.5). A ring reset that begins within 4 core
+       cycles after the update edge of a BIST command may cancel it.
 
 The effect of each reset inside the chip, the minimum reset lengths and the first transfer that
 each port accepts after a reset are given in the Hennebont-ORX Specification, section 6.
@@ -412,3 +422,12 @@ The limitations of the design as built are listed below.
        between two of 8 candidates the reference model loses 3,265 of 27,648 bits over 12
        blocks at 25 dB SNR (41 with 16 candidates, 9,832 without refinement). The correction
        is clamped at 0.195% of the ratio.
+   * - Decoding under Doppler
+     - The bit-error figures of these documents hold for a Doppler of a = 0, where the refined
+       ratio returns close to 1.0 and the interpolator works near whole samples. At any other
+       ratio the cubic interpolator cannot pass the subcarriers near +/-fs/2 of a band that is
+       full to the Nyquist limit, and the Doppler moves part of that band past +/-fs/2. The
+       outermost subcarriers (\|ks\| >= 224) therefore lose bits at any SNR. In the reference
+       model with ratio refinement (16 candidates, three channels of four taps, blocks 2 to 6) a
+       block loses about 8 to 15 of its 768 bits on average and up to 23 at a from -0.9% to
+       +0.9%, the same at 25 and 60 dB SNR, and 83% to 99% of them lie at \|ks\| >= 224.

@@ -335,6 +335,31 @@ def refine_variants(seeds, blocks=12):
     print()
 
 
+def refine_doppler(seeds, blocks=6):
+    print(f"Ratio refinement under Doppler: 16 candidates, {blocks} blocks, forget_shift 2, {len(seeds)} seeds; "
+          "bit errors per block of 768, blocks 2 to " + str(blocks) + ", worst and mean over seeds")
+    print(f"    {'a':>7}{'SNR':>7}{'block 1':>9}{'worst':>7}{'mean':>7}{'at |ks|>=224':>14}")
+    outer = np.abs(FREQUENCY[DATA_BINS]) >= 224
+    for snr in (25.0, 60.0):
+        for doppler in (-0.009, -0.006, -0.003, -0.001, 0.0, 0.001, 0.003, 0.006, 0.009):
+            first = []
+            later = []
+            edge = 0
+            for seed in seeds:
+                packet = Packet(blocks, 1000 + seed)
+                channel = Channel(seed, doppler=doppler, snr_db=snr)
+                settings = settings_word(count_m1=15, llr_gain=1, data_blocks=blocks)
+                _, wrong = block_llrs(run(packet, channel, settings, refine=True), packet)
+                per_bin = wrong.sum(axis=2)
+                first.append(int(per_bin[0].sum()))
+                later.extend(per_bin[1:].sum(axis=1).tolist())
+                edge += int(per_bin[1:, outer].sum())
+            share = edge / max(1, sum(later))
+            print(f"    {100 * doppler:>+6.1f}%{snr:>4.0f} dB{max(first):>9}{max(later):>7}{np.mean(later):>7.1f}"
+                  f"{100 * share:>13.0f}%")
+    print()
+
+
 def main():
     sections = {
         "r1": lambda: finding_r1(range(1, 11)),
@@ -350,6 +375,7 @@ def main():
         "long": lambda: refine_long(range(1, 4)),
         "counts": lambda: refine_counts(range(1, 4)),
         "variants": lambda: refine_variants(range(1, 4)),
+        "doppler": lambda: refine_doppler(range(1, 4)),
     }
     arguments = sys.argv[1:]
     command = "python3 model/findings.py " + " ".join(arguments)
