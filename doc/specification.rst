@@ -220,7 +220,7 @@ to the lane pass.
 The pass lengths below were measured in the ``+test=workload`` run of the chip testbench (two
 lanes, 16 candidates, two data blocks per packet). The candidate and block figures are the
 ``candidate_cycles`` and ``block_cycles`` status fields. The one-lane figures are derived from the
-two-lane passes and were not run.
+two-lane passes and were not run. Three and four lanes meet the two-lane limits.
 
 =======================================  ======================  ======================
 Step                                     2 lanes, measured       1 lane, derived
@@ -290,7 +290,7 @@ check.
 * Sample FIFO (depth 8, Gray pointers). The write pointer reaches the core through four flops,
   the write side's reset state through two, and the read pointer reaches the write side through
   two.
-* Ring to core. The update and BIST toggles pass through two-flop synchronizers, and the held
+* Ring to core. The update and BIST toggles pass through three-flop synchronizers, and the held
   settings are read only after a toggle change has been seen.
 * Core to ring. Each status bit passes through a two-flop synchronizer on ``ring_clk``.
 * The ``bist_done`` and ``bist_fail`` pads and the reset inputs.
@@ -301,10 +301,11 @@ check.
 
 Each domain has its own active-low reset pad: ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n``.
 A reset is asserted asynchronously and released through ``orx_reset_sync`` (two flops) in its
-own domain. Every flop has a reset, except that the data pipeline registers of the banks may go
-without one. They are refilled within three core cycles. In shift and capture the synchronizers
-are bypassed, and each reset acts directly from its pad under the tester's control. No port
-accepts a transfer while the logic behind it is in reset.
+own domain. Every flop has a reset, except that the data pipeline registers of the banks, the
+sample FIFO entries and the intake's I-word registers go without one. Each of them is written
+before it is read, and the bank registers are refilled within three core cycles. In shift and
+capture the synchronizers are bypassed, and each reset acts directly from its pad under the
+tester's control. No port accepts a transfer while the logic behind it is in reset.
 
 6.1 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,8 +375,8 @@ rst_smp_n       Write side's reset state into the core (2 flops + 1 cycle)    15
 rst_core_n      Cleared read pointer through the write side's                 145.4 ns      160 ns
                 synchronizer, 3 x 40 ns. Bank pipeline registers without
                 reset refilled, 3 x 8.474 ns.
-rst_ring_n      Cleared toggles into the core (2 flops + 1 cycle) and the     33.9 ns       400 ns (4 ring_clk
-                settings copy that they start (1 cycle), 4 x 8.474 ns.                      periods)
+rst_ring_n      Cleared toggles into the core (3 flops + 1 cycle) and the     42.4 ns       400 ns (4 ring_clk
+                settings copy that they start (1 cycle), 5 x 8.474 ns.                      periods)
 ==============  ===========================================================  ============  ==================
 
 The ring's minimum is set at four of its own clock periods, the same rule as the sample port, so
@@ -851,7 +852,8 @@ computed by CORDIC::
     angle16 = A mod 2^16, read as signed
     AT[i] = floor(atan(2^-i) * 65536 / (2*pi) + 0.5)
 
-angle16(0, 0) is 0, for the common phase and for the slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
+For X = Y = 0 the CORDIC is not run, and angle16(0, 0) is 0, for the common phase and for the
+slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
 
     b = 1:  cfo[e] = (phi[e] * 6523) >>> 6
     b > 1:  cfo[e] = cfo[e] + ((phi[e] * 6523) >>> 8)
@@ -886,7 +888,7 @@ loop gain of 1/2::
 
 A slip of d samples per block gives slope = 8192 d, and 6523/2^13 is close to 512/643, so the
 full correction would be d/643 of the ratio (Q10.22). One slope unit is 0.8 LSB of the ratio, and
-the correction holds while |slope| <= 1. corr[e] is held in 14 bits and sign-extended when it is
+the correction holds while \|slope\| <= 1. corr[e] is held in 14 bits and sign-extended when it is
 added to r_best[e]. The clamp at 8,192 LSB (0.195% of the ratio, 1.26 samples a block) stops an
 element that carries no signal, whose slope is noise, from walking its ratio away. Two elements
 then drift apart by at most 1.26 samples a block, 323 samples over 256 blocks, which the window
