@@ -85,7 +85,7 @@ reason = "sample FIFO pointers in Gray code, one bit changing per step, through 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_intake.u_fifo.g_entry[*].data"]
-reason = "FIFO words are read only behind the synchronized write pointer, so each word is stable for two sample periods before it is read"
+reason = "the entry and the write pointer are written at the same smp_clk edge, and the four-flop pointer chain lets the core read the word at about the fifth core edge after it (about 34 ns, less than one 40 ns sample period). The crossing is safe because that delay is far longer than the 8 ns bound on the entry paths"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,7 +95,7 @@ reason = "ring update and BIST command toggles, each through a three-flop synchr
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_ring.held"]
-reason = "held settings are copied by the core only after the synchronized update toggle has changed and been checked again four cycles later"
+reason = "the core copies held into its pending settings at the first sight of a change of the three-flop synchronized update toggle, and copies again if the toggle has changed at the check four cycles later. A packet start takes the pending settings only once that check is over. rst_ring_n clears held asynchronously, without the toggle, and its own flag crosses in two flops and reaches the core within three core cycles, inside that window. The core then loads the defaults into the pending settings and ends the check, so no packet runs with a copy that the ring reset may have been clearing"
 
 [[crossing]]
 scheme = "synchroniser"
