@@ -230,12 +230,16 @@ The held settings in the ring are the only copy that the host sees. The core nev
 directly. It copies them into a pending copy at every change of the update toggle that it sees
 through its synchronizer, and it compares the toggle again four core cycles after each copy and
 copies again if the toggle changed meanwhile. The settings in use take the pending copy at every
-packet start, and a packet keeps them to its end. After a core reset the core makes the copy
-once, the same way.
+packet start, and a packet keeps them to its end. A packet start waits for the end of the check
+that follows a copy, and so takes at most five core cycles. After a core reset the core makes
+the copy once, the same way.
 
-A ring reset is seen by the core ahead of the cleared toggles. The core takes the cleared
-toggles as a new baseline and copies the default settings when the ring leaves reset, so the
-settings read back and the settings used from the next packet start agree.
+A ring reset is seen by the core within three core cycles, ahead of the cleared toggles. The core
+takes the cleared toggles as a new baseline and loads the defaults into the pending copy, and it
+copies the held settings, by then the defaults, once more when the ring leaves reset. A packet
+that starts while the ring is in reset therefore runs with the defaults, and a packet that
+starts before the core has seen the reset runs with the settings copied before it. The settings
+read back and the settings used from the next packet start agree.
 
 A copy completes within 8 core cycles of the update edge. If an update edge and a packet start
 fall within 8 core cycles of each other the order is free, and the packet runs with either the
@@ -276,16 +280,19 @@ by a packet end is not counted. ``candidate_cycles`` is cleared at every packet 
 
 Memory BIST is started by a one-shot command. Every update with bit 28 = 1 requests exactly one
 run, at once. Bit 28 is not held and reads back 0, so later updates do not repeat the command. A
-packet start or a core reset never starts a run, and a command that arrives while a run is in
-progress is ignored. A ring reset never starts a run.
+packet start or a core reset never starts a run, and a command that arrives after a taken
+command and before ``bist_done`` rises at the end of its run is ignored. A ring reset never
+starts a run.
 
 A run ends any packet in progress (section 6) and holds the intake, so samples are dropped and
 ``dropped`` is set. It clears ``bist_done`` and ``bist_fail``, tests all ten memories, and then
-sets ``bist_done``, with ``bist_fail`` if a fault was found. The intake is then released, and
-decoding resumes at the next ``smp_sop``. With the chip idle, ``bist_done`` rises 10,287 to
-10,290 core cycles after the ring update that carries the command. This covers the command's
-synchronizer, the 16-cycle wait, the banks' entry into BIST mode and their exit from it, and the
-march of 10,265 cycles (Hennebont-ORX Specification, section 12.2).
+sets ``bist_done``, with ``bist_fail`` if a fault was found. From the core cycle after
+``bist_done`` rises the intake is released and commands are taken again, so decoding resumes at
+the next ``smp_sop`` and the next command starts exactly one run. With the chip idle,
+``bist_done`` rises 10,287 to 10,290 core cycles after the ring update that carries the command.
+This covers the command's synchronizer, the 16-cycle wait, the banks' entry into BIST mode and
+their exit from it, and the march of 10,265 cycles (Hennebont-ORX Specification, section 12.2).
+A command that follows a run clears ``bist_done`` and sets it again after the same time.
 
 ---------------
 5 Output port
@@ -372,12 +379,14 @@ below.
    * - BIST command while idle
      - The run starts at once, with the intake held the same way.
    * - BIST command during a run
-     - Ignored.
+     - Ignored until ``bist_done`` rises. A command from the next core cycle on starts exactly one
+       new run.
    * - BIST command during the drain after a packet end
      - The run follows the drain. A sop that was pending from the drain starts no packet. It
        clears ``candidate_cycles`` and shows ``search_busy`` for one core cycle.
    * - ``smp_sop`` during a run
-     - Dropped with its sample (``dropped`` is set). The first sop after the run starts a packet.
+     - Dropped with its sample (``dropped`` is set). The first sop that reaches the core from the
+       cycle after ``bist_done`` rises starts a packet.
    * - ``smp_sop`` inside a packet, during a search or a data block
      - The packet ends, ``sop_abort`` is set, and a new packet starts with this sop.
    * - Sample FIFO full
@@ -396,9 +405,9 @@ below.
        ``smp_sop``.
    * - ``rst_ring_n`` alone
      - The ring returns to its defaults and ignores shifts and updates. The packet in progress
-       keeps its settings, and the status is unchanged. The core copies the defaults for the
-       next packet. No BIST run starts (section 4.5). A ring reset that begins within 4 core
-       cycles after the update edge of a BIST command may cancel it.
+       keeps its settings, and the status is unchanged. The core loads the defaults for the
+       next packet (section 4.3). No BIST run starts (section 4.5). A ring reset that begins
+       within 4 core cycles after the update edge of a BIST command may cancel it.
 
 The effect of each reset inside the chip, the minimum reset lengths and the first transfer that
 each port accepts after a reset are given in the Hennebont-ORX Specification, section 6.

@@ -335,10 +335,12 @@ rst_ring_n      Clears the shift register (``ring_out`` at 0) and both toggles a
 ==============  ====================================================================================
 
 The ring's reset state crosses into the core through a two-stage synchronizer, and the two
-toggles through three stages, so the core sees the reset before the cleared toggles. While the
-ring is in reset the core takes the toggles as a new baseline, so a ring reset never starts a
-BIST run. When the ring leaves reset the core copies the default settings, which then apply from
-the next packet start.
+toggles through three stages, so the core sees the reset within three core cycles and before the
+cleared toggles. While the ring is in reset the core takes the toggles as a new baseline, so a
+ring reset never starts a BIST run, and it loads the defaults into its pending settings. A packet
+that starts while the ring is in reset runs with the defaults. A packet that starts before the
+core has seen the reset runs with the settings copied before it. When the ring leaves reset the
+core copies the held settings once more, and they are then the defaults.
 
 6.2 Sample FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -375,8 +377,8 @@ rst_smp_n       Write side's reset state into the core (2 flops + 1 cycle)    15
 rst_core_n      Cleared read pointer through the write side's                 145.4 ns      160 ns
                 synchronizer, 3 x 40 ns. Bank pipeline registers without
                 reset refilled, 3 x 8.474 ns.
-rst_ring_n      Cleared toggles into the core (3 flops + 1 cycle) and the     42.4 ns       400 ns (4 ring_clk
-                settings copy that they start (1 cycle), 5 x 8.474 ns.                      periods)
+rst_ring_n      Cleared toggles into the core (3 flops + 1 cycle), where      42.4 ns       400 ns (4 ring_clk
+                they are taken as the new baseline (1 cycle), 5 x 8.474 ns.                 periods)
 ==============  ===========================================================  ============  ==================
 
 The ring's minimum is set at four of its own clock periods, the same rule as the sample port, so
@@ -650,9 +652,12 @@ their BIST ports at 118 MHz. The sequencer first ends any packet and holds the i
 mode as described in section 3. The march runs twice, first with a solid background and then with
 a checkerboard (bit j of word a is inverted when j + a is odd), and takes 10,265 cycles. At the
 end ``bist_done`` is set, and ``bist_fail`` is set if any read differed from its expected value.
-Both are cleared when a run starts and by the core reset. The intake is released 16 cycles after
-the run ends. A command during a run is ignored. A run is simulated on the final
-netlist.
+Both are cleared when a run starts and by the core reset. ``orx_mbist`` sets ``bist_done`` only
+after every bank's ``bist_ready`` has fallen, so the banks are out of BIST mode by then, and in the
+next cycle the sequencer returns to idle and releases the intake and the command path. The next
+command and the next sop are therefore taken from the cycle after ``bist_done`` rises. A command
+that arrives between a taken command and the rise of ``bist_done`` that ends its run is ignored.
+A run is simulated on the final netlist.
 
 ------------------------------
 13 Fixed-point datapath
@@ -860,7 +865,9 @@ slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
 
 6523/64 is 2^16/643, which turns one block's phase into a per-sample step. Block 1 measures the
 phase change from the preamble's kept estimates over 643 samples, which is unambiguous within
-+/-74.6 Hz. Later blocks track the change with a loop gain of 1/4.
++/-74.6 Hz. Later blocks track the change with a loop gain of 1/4. The floor of the increment
+leaves no drift, because phi is measured afresh every block against the turned estimate and the
+loop corrects it.
 
 The same pass measures the phase slope of each element's pilots across the subcarriers. A ratio
 error makes the FFT window slip against the signal by d samples per block, which turns subcarrier
@@ -917,8 +924,8 @@ cycle, and ks = k for k < 256 and k - 512 for k >= 256 is the signed subcarrier:
 
     A   = (phi[e] * 2^6 + slope[e] * ks) mod 2^22
     p   = ((A + 2^12) >> 13) mod 512,  C = c(p),  S = s(p)
-    H'r = sat16((Hr*C - Hi*S) >>> 15)
-    H'i = sat16((Hi*C + Hr*S) >>> 15)
+    H'r = sat16((Hr*C - Hi*S + 2^14) >>> 15)
+    H'i = sat16((Hi*C + Hr*S + 2^14) >>> 15)
     zr  = sum over e of (H'r*Yr + H'i*Yi)         (signed, 36 bits)
     zi  = sum over e of (H'r*Yi - H'i*Yr)
 
@@ -931,8 +938,10 @@ d = P[k/4] at a pilot. The estimate is refreshed with the forgetting shift f =
 ``forget_shift`` (lambda = 1 - 2^-f), per component, and written back to the estimate bank::
 
     Nw     = LS(Y, d)
-    H_next = Nw                                  if f = 0
-    H_next = sat16(H' + ((Nw - H') >>> f))       if f > 0
+    H_next = Nw                                            if f = 0
+    H_next = sat16(H' + ((Nw - H' + 2^(f-1)) >>> f))       if f > 0
+
+The turn and the refresh round to nearest, so the estimate carries no bias from block to block.
 
 The noise sum for the next block runs over the 128 pilots and the four elements::
 
