@@ -72,8 +72,9 @@ is a signed 16-bit two's complement value, the I part of element ``smp_elem`` wh
 
 For each element an I word is followed by its Q word, and the Q word completes the sample
 {I, Q}. The chip keeps the last I word of each element, so a second I word replaces the first.
-A Q word with no I word of its element since that element's last sample is dropped. Words of
-different elements may interleave.
+``smp_sop`` is kept with the I word, so a second I word of element 0 replaces its ``smp_sop``
+too. A Q word with no I word of its element since that element's last sample is dropped. Words
+of different elements may interleave.
 
 Every sample instant carries one sample of each of the four elements, because the four windows
 are kept aligned by count. The usual order is I0, Q0, I1, Q1, I2, Q2, I3, Q3.
@@ -83,8 +84,9 @@ are kept aligned by count. The usual order is I0, Q0, I1, Q1, I2, Q2, I3, Q3.
 
 ``smp_sop`` = 1 on the I word of element 0 marks the first sample of a packet, which is the
 first sample of the preamble's cyclic prefix. ``smp_sop`` is ignored on every other word. When
-that sample reaches the core, the write indices of all four elements are aligned to element 0's
-(s0), so element 0 must come first in the sop instant.
+that sample, completed by its Q word, reaches the core, the write indices of all four elements
+are aligned to element 0's (s0), so the Q word of element 0 must come before the Q word of every
+other element in the sop instant.
 
 The FFT window starts 123 samples into each block, 8 samples before the cyclic prefix ends. The
 sop may therefore be up to 8 samples late, or early by as much of the prefix as the channel's
@@ -94,6 +96,7 @@ delay spread leaves free.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``smp_clk`` has a period of 40 ns or more, and the port takes at most one word per rising edge.
+``smp_clk`` may stop between words.
 The nominal rate is 96 kS/s per element, that is 8 words every 10.42 us.
 
 Each element has a circular window of 1,024 samples. While a packet runs, the window has a base:
@@ -190,6 +193,9 @@ chained from ``ring_out`` to ``ring_in``, and ``ring_update`` is shared, so the 
   The shift register then captures sr <= {status[55:0], held[39:0]}, with the new held value.
   A host can thus write settings and read them back in one access.
 
+``ring_clk`` may stop between ring accesses. An update captures the status as it stood two
+``ring_clk`` edges before it.
+
 The frame is listed below.
 
 =========  ========================================  ==========================================
@@ -224,12 +230,16 @@ The held settings in the ring are the only copy that the host sees. The core nev
 directly. It copies them into a pending copy at every change of the update toggle that it sees
 through its synchronizer, and it compares the toggle again four core cycles after each copy and
 copies again if the toggle changed meanwhile. The settings in use take the pending copy at every
-packet start, and a packet keeps them to its end. After a core reset the core makes the copy
-once, the same way.
+packet start, and a packet keeps them to its end. A packet start waits for the end of the check
+that follows a copy, and so takes at most five core cycles. After a core reset the core makes
+the copy once, the same way.
 
-A ring reset is seen by the core ahead of the cleared toggles. The core takes the cleared
-toggles as a new baseline and copies the default settings when the ring leaves reset, so the
-settings read back and the settings used from the next packet start agree.
+A ring reset is seen by the core within three core cycles, ahead of the cleared toggles. The core
+takes the cleared toggles as a new baseline and loads the defaults into the pending copy, and it
+copies the held settings, by then the defaults, once more when the ring leaves reset. A packet
+that starts while the ring is in reset therefore runs with the defaults, and a packet that
+starts before the core has seen the reset runs with the settings copied before it. The settings
+read back and the settings used from the next packet start agree.
 
 A copy completes within 8 core cycles of the update edge. If an update edge and a packet start
 fall within 8 core cycles of each other the order is free, and the packet runs with either the
@@ -262,24 +272,27 @@ Bits     Name                Meaning
 ``candidate_cycles`` counts from a candidate's start to the end of its last pilot pass, and
 ``block_cycles`` from a data block's lane start to the end of its MRC pass. Both leave out the
 cycles in which any lane waits for a sample not yet written, and a candidate or block cut short
-by a packet end is not counted. ``candidate_cycles`` restarts with every search and
-``block_cycles`` with every packet.
+by a packet end is not counted. ``candidate_cycles`` is cleared at every packet start, and
+``block_cycles`` when the first data block of a packet starts.
 
 4.5 BIST command
 ~~~~~~~~~~~~~~~~
 
 Memory BIST is started by a one-shot command. Every update with bit 28 = 1 requests exactly one
 run, at once. Bit 28 is not held and reads back 0, so later updates do not repeat the command. A
-packet start or a core reset never starts a run, and a command that arrives while a run is in
-progress is ignored. A ring reset never starts a run.
+packet start or a core reset never starts a run, and a command that arrives after a taken
+command and before ``bist_done`` rises at the end of its run is ignored. A ring reset never
+starts a run.
 
 A run ends any packet in progress (section 6) and holds the intake, so samples are dropped and
 ``dropped`` is set. It clears ``bist_done`` and ``bist_fail``, tests all ten memories, and then
-sets ``bist_done``, with ``bist_fail`` if a fault was found. The intake is then released, and
-decoding resumes at the next ``smp_sop``. With the chip idle, ``bist_done`` rises 10,287 to
-10,290 core cycles after the ring update that carries the command. This covers the command's
-synchronizer, the 16-cycle wait, the banks' entry into BIST mode and their exit from it, and the
-march of 10,265 cycles (Hennebont-ORX Specification, section 12.2).
+sets ``bist_done``, with ``bist_fail`` if a fault was found. From the core cycle after
+``bist_done`` rises the intake is released and commands are taken again, so decoding resumes at
+the next ``smp_sop`` and the next command starts exactly one run. With the chip idle,
+``bist_done`` rises 10,287 to 10,290 core cycles after the ring update that carries the command.
+This covers the command's synchronizer, the 16-cycle wait, the banks' entry into BIST mode and
+their exit from it, and the march of 10,265 cycles (Hennebont-ORX Specification, section 12.2).
+A command that follows a run clears ``bist_done`` and sets it again after the same time.
 
 ---------------
 5 Output port
@@ -305,8 +318,8 @@ block gives 384 words, one per data subcarrier in increasing order (k = 1, 2, 3,
 be separated by edges with ``out_valid`` = 0, and the port has no backpressure, so the board
 must take every word. With ``out_valid`` = 0, ``out_start`` and ``out_data`` are 0.
 
-A block's last word leaves within about 24,000 core cycles (203 us) of the block's last sample at
-two lanes. A block cut short by the end of a packet has fewer than 384 words, because the words
+A block's last word leaves within 24,000 core cycles (203 us) of the block's last sample at two
+lanes. A block cut short by the end of a packet has fewer than 384 words, because the words
 that its MRC pass produces after the packet end are held back. The next block starts with
 ``out_start`` as usual.
 
@@ -366,9 +379,14 @@ below.
    * - BIST command while idle
      - The run starts at once, with the intake held the same way.
    * - BIST command during a run
-     - Ignored.
+     - Ignored until ``bist_done`` rises. A command from the next core cycle on starts exactly one
+       new run.
+   * - BIST command during the drain after a packet end
+     - The run follows the drain. A sop that was pending from the drain starts no packet. It
+       clears ``candidate_cycles`` and shows ``search_busy`` for one core cycle.
    * - ``smp_sop`` during a run
-     - Dropped with its sample (``dropped`` is set). The first sop after the run starts a packet.
+     - Dropped with its sample (``dropped`` is set). The first sop that reaches the core from the
+       cycle after ``bist_done`` rises starts a packet.
    * - ``smp_sop`` inside a packet, during a search or a data block
      - The packet ends, ``sop_abort`` is set, and a new packet starts with this sop.
    * - Sample FIFO full
@@ -387,8 +405,9 @@ below.
        ``smp_sop``.
    * - ``rst_ring_n`` alone
      - The ring returns to its defaults and ignores shifts and updates. The packet in progress
-       keeps its settings, and the status is unchanged. The core copies the defaults for the
-       next packet. No BIST run starts (section 4.5).
+       keeps its settings, and the status is unchanged. The core loads the defaults for the
+       next packet (section 4.3). No BIST run starts (section 4.5). A ring reset that begins
+       within 4 core cycles after the update edge of a BIST command may cancel it.
 
 The effect of each reset inside the chip, the minimum reset lengths and the first transfer that
 each port accepts after a reset are given in the Hennebont-ORX Specification, section 6.
@@ -412,3 +431,12 @@ The limitations of the design as built are listed below.
        between two of 8 candidates the reference model loses 3,265 of 27,648 bits over 12
        blocks at 25 dB SNR (41 with 16 candidates, 9,832 without refinement). The correction
        is clamped at 0.195% of the ratio.
+   * - Decoding under Doppler
+     - The bit-error figures of these documents hold for a Doppler of a = 0, where the refined
+       ratio returns close to 1.0 and the interpolator works near whole samples. At any other
+       ratio the cubic interpolator cannot pass the subcarriers near +/-fs/2 of a band that is
+       full to the Nyquist limit, and the Doppler moves part of that band past +/-fs/2. The
+       outermost subcarriers (\|ks\| >= 224) therefore lose bits at any SNR. In the reference
+       model with ratio refinement (16 candidates, three channels of four taps, blocks 2 to 6) a
+       block loses about 8 to 15 of its 768 bits on average and up to 23 at a from -0.9% to
+       +0.9%, the same at 25 and 60 dB SNR, and 83% to 99% of them lie at \|ks\| >= 224.

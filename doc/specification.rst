@@ -220,7 +220,7 @@ to the lane pass.
 The pass lengths below were measured in the ``+test=workload`` run of the chip testbench (two
 lanes, 16 candidates, two data blocks per packet). The candidate and block figures are the
 ``candidate_cycles`` and ``block_cycles`` status fields. The one-lane figures are derived from the
-two-lane passes and were not run.
+two-lane passes and were not run. Three and four lanes meet the two-lane limits.
 
 =======================================  ======================  ======================
 Step                                     2 lanes, measured       1 lane, derived
@@ -290,7 +290,7 @@ check.
 * Sample FIFO (depth 8, Gray pointers). The write pointer reaches the core through four flops,
   the write side's reset state through two, and the read pointer reaches the write side through
   two.
-* Ring to core. The update and BIST toggles pass through two-flop synchronizers, and the held
+* Ring to core. The update and BIST toggles pass through three-flop synchronizers, and the held
   settings are read only after a toggle change has been seen.
 * Core to ring. Each status bit passes through a two-flop synchronizer on ``ring_clk``.
 * The ``bist_done`` and ``bist_fail`` pads and the reset inputs.
@@ -301,10 +301,11 @@ check.
 
 Each domain has its own active-low reset pad: ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n``.
 A reset is asserted asynchronously and released through ``orx_reset_sync`` (two flops) in its
-own domain. Every flop has a reset, except that the data pipeline registers of the banks may go
-without one. They are refilled within three core cycles. In shift and capture the synchronizers
-are bypassed, and each reset acts directly from its pad under the tester's control. No port
-accepts a transfer while the logic behind it is in reset.
+own domain. Every flop has a reset, except that the data pipeline registers of the banks, the
+sample FIFO entries and the intake's I-word registers go without one. Each of them is written
+before it is read, and the bank registers are refilled within three core cycles. In shift and
+capture the synchronizers are bypassed, and each reset acts directly from its pad under the
+tester's control. No port accepts a transfer while the logic behind it is in reset.
 
 6.1 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,10 +335,12 @@ rst_ring_n      Clears the shift register (``ring_out`` at 0) and both toggles a
 ==============  ====================================================================================
 
 The ring's reset state crosses into the core through a two-stage synchronizer, and the two
-toggles through three stages, so the core sees the reset before the cleared toggles. While the
-ring is in reset the core takes the toggles as a new baseline, so a ring reset never starts a
-BIST run. When the ring leaves reset the core copies the default settings, which then apply from
-the next packet start.
+toggles through three stages, so the core sees the reset within three core cycles and before the
+cleared toggles. While the ring is in reset the core takes the toggles as a new baseline, so a
+ring reset never starts a BIST run, and it loads the defaults into its pending settings. A packet
+that starts while the ring is in reset runs with the defaults. A packet that starts before the
+core has seen the reset runs with the settings copied before it. When the ring leaves reset the
+core copies the held settings once more, and they are then the defaults.
 
 6.2 Sample FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -374,8 +377,8 @@ rst_smp_n       Write side's reset state into the core (2 flops + 1 cycle)    15
 rst_core_n      Cleared read pointer through the write side's                 145.4 ns      160 ns
                 synchronizer, 3 x 40 ns. Bank pipeline registers without
                 reset refilled, 3 x 8.474 ns.
-rst_ring_n      Cleared toggles into the core (2 flops + 1 cycle) and the     33.9 ns       400 ns (4 ring_clk
-                settings copy that they start (1 cycle), 4 x 8.474 ns.                      periods)
+rst_ring_n      Cleared toggles into the core (3 flops + 1 cycle), where      42.4 ns       400 ns (4 ring_clk
+                they are taken as the new baseline (1 cycle), 5 x 8.474 ns.                 periods)
 ==============  ===========================================================  ============  ==================
 
 The ring's minimum is set at four of its own clock periods, the same rule as the sample port, so
@@ -649,9 +652,12 @@ their BIST ports at 118 MHz. The sequencer first ends any packet and holds the i
 mode as described in section 3. The march runs twice, first with a solid background and then with
 a checkerboard (bit j of word a is inverted when j + a is odd), and takes 10,265 cycles. At the
 end ``bist_done`` is set, and ``bist_fail`` is set if any read differed from its expected value.
-Both are cleared when a run starts and by the core reset. The intake is released 16 cycles after
-the run ends. A command during a run is ignored. A run is simulated on the final
-netlist.
+Both are cleared when a run starts and by the core reset. ``orx_mbist`` sets ``bist_done`` only
+after every bank's ``bist_ready`` has fallen, so the banks are out of BIST mode by then, and in the
+next cycle the sequencer returns to idle and releases the intake and the command path. The next
+command and the next sop are therefore taken from the cycle after ``bist_done`` rises. A command
+that arrives between a taken command and the rise of ``bist_done`` that ends its run is ignored.
+A run is simulated on the final netlist.
 
 ------------------------------
 13 Fixed-point datapath
@@ -851,14 +857,17 @@ computed by CORDIC::
     angle16 = A mod 2^16, read as signed
     AT[i] = floor(atan(2^-i) * 65536 / (2*pi) + 0.5)
 
-angle16(0, 0) is 0, for the common phase and for the slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
+For X = Y = 0 the CORDIC is not run, and angle16(0, 0) is 0, for the common phase and for the
+slope below. The residual CFO is a phase step per sample, wrapping at 32 bits::
 
     b = 1:  cfo[e] = (phi[e] * 6523) >>> 6
     b > 1:  cfo[e] = cfo[e] + ((phi[e] * 6523) >>> 8)
 
 6523/64 is 2^16/643, which turns one block's phase into a per-sample step. Block 1 measures the
 phase change from the preamble's kept estimates over 643 samples, which is unambiguous within
-+/-74.6 Hz. Later blocks track the change with a loop gain of 1/4.
++/-74.6 Hz. Later blocks track the change with a loop gain of 1/4. The floor of the increment
+leaves no drift, because phi is measured afresh every block against the turned estimate and the
+loop corrects it.
 
 The same pass measures the phase slope of each element's pilots across the subcarriers. A ratio
 error makes the FFT window slip against the signal by d samples per block, which turns subcarrier
@@ -886,7 +895,7 @@ loop gain of 1/2::
 
 A slip of d samples per block gives slope = 8192 d, and 6523/2^13 is close to 512/643, so the
 full correction would be d/643 of the ratio (Q10.22). One slope unit is 0.8 LSB of the ratio, and
-the correction holds while |slope| <= 1. corr[e] is held in 14 bits and sign-extended when it is
+the correction holds while \|slope\| <= 1. corr[e] is held in 14 bits and sign-extended when it is
 added to r_best[e]. The clamp at 8,192 LSB (0.195% of the ratio, 1.26 samples a block) stops an
 element that carries no signal, whose slope is noise, from walking its ratio away. Two elements
 then drift apart by at most 1.26 samples a block, 323 samples over 256 blocks, which the window
@@ -915,8 +924,8 @@ cycle, and ks = k for k < 256 and k - 512 for k >= 256 is the signed subcarrier:
 
     A   = (phi[e] * 2^6 + slope[e] * ks) mod 2^22
     p   = ((A + 2^12) >> 13) mod 512,  C = c(p),  S = s(p)
-    H'r = sat16((Hr*C - Hi*S) >>> 15)
-    H'i = sat16((Hi*C + Hr*S) >>> 15)
+    H'r = sat16((Hr*C - Hi*S + 2^14) >>> 15)
+    H'i = sat16((Hi*C + Hr*S + 2^14) >>> 15)
     zr  = sum over e of (H'r*Yr + H'i*Yi)         (signed, 36 bits)
     zi  = sum over e of (H'r*Yi - H'i*Yr)
 
@@ -929,8 +938,10 @@ d = P[k/4] at a pilot. The estimate is refreshed with the forgetting shift f =
 ``forget_shift`` (lambda = 1 - 2^-f), per component, and written back to the estimate bank::
 
     Nw     = LS(Y, d)
-    H_next = Nw                                  if f = 0
-    H_next = sat16(H' + ((Nw - H') >>> f))       if f > 0
+    H_next = Nw                                            if f = 0
+    H_next = sat16(H' + ((Nw - H' + 2^(f-1)) >>> f))       if f > 0
+
+The turn and the refresh round to nearest, so the estimate carries no bias from block to block.
 
 The noise sum for the next block runs over the 128 pilots and the four elements::
 
