@@ -144,7 +144,7 @@ A second review of the specified design found the four cases S1 to S4 listed bel
    * - S1
      - A Doppler between two candidates is never refined, so with 16 candidates the ratio can be
        0.067% off and the FFT window drifts 0.43 samples per block for the whole packet. Halfway
-       between two candidates the model loses 9,832 of 27,648 bits (36%) over 12 blocks.
+       between two candidates the model loses 9,826 of 27,648 bits (36%) over 12 blocks.
      - High
      - Fixed. Every data block measures each element's pilot phase slope across the
        subcarriers, removes it from the estimate in the MRC and corrects that element's ratio
@@ -211,8 +211,8 @@ from the specification's text and showed no state of the refinement that outlive
    * - T2
      - The band shift and the common phase come from C0, which cancels as the pilots turn across
        the band, near one sample of slip a block. The loop then pulls in only about half a
-       sample a block: halfway between candidates of 8, 10 and 12 the model loses 3,265, 1,704
-       and 272 of 27,648 bits.
+       sample a block: halfway between candidates of 8, 10 and 12 the model loses 3,257, 1,708
+       and 274 of 27,648 bits.
      - Medium
      - Stated as the pull-in, with the candidate count it needs (12 or more), in the
        specification (section 13.9) and as a limitation in the interface. Taking the shift from

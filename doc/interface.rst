@@ -428,8 +428,8 @@ The limitations of the design as built are listed below.
      - Each element's resampling ratio is refined every data block from the pilot phase slope
        (Hennebont-ORX Specification, section 13.9). The refinement pulls in a residual of up to
        about half a sample a block, which a search of 12 or more candidates leaves. Halfway
-       between two of 8 candidates the reference model loses 3,265 of 27,648 bits over 12
-       blocks at 25 dB SNR (41 with 16 candidates, 9,832 without refinement). The correction
+       between two of 8 candidates the reference model loses 3,257 of 27,648 bits over 12
+       blocks at 25 dB SNR (40 with 16 candidates, 9,826 without refinement). The correction
        is clamped at 0.195% of the ratio.
    * - Decoding under Doppler
      - The bit-error figures of these documents hold for a Doppler of a = 0, where the refined

@@ -907,10 +907,10 @@ block. That limits the refinement to the residual left by a search of 12 or more
 (half their spacing is at most 0.083% of the ratio, 0.54 samples a block). In the reference model,
 with the Doppler halfway between candidates 7 and 8 of 16 (a = 0, 0.067% from both), the ratio
 error falls from 2,799 LSB to about 300 LSB by block 3 and then stays within about 350 LSB at
-25 dB SNR (about 600 LSB at 10 dB and -20 dB), and the window stays within 1.14 samples of the
-ideal. The bit errors over 12 blocks, three seeds and 25 dB SNR fall from 9,832 to 41 of 27,648,
+25 dB SNR (about 600 LSB at 10 dB and -20 dB), and the window stays within 1.13 samples of the
+ideal. The bit errors over 12 blocks, three seeds and 25 dB SNR fall from 9,826 to 40 of 27,648,
 all of them in block 1, before the first correction applies. Halfway between candidates of 12,
-10 and 8, the refined receiver loses 272, 1,704 and 3,265 of the same 27,648 bits. Each element's
+10 and 8, the refined receiver loses 274, 1,708 and 3,257 of the same 27,648 bits. Each element's
 refinement starts from its own best candidate at the initial estimate.
 
 13.10 MRC, refresh, noise and LLRs
