@@ -77,6 +77,11 @@ CASES = {
              "DC offset (27000, -27000) on every element",
         settings=dict(count_m1=0, carrier_ratio=2048, llr_gain=16, forget_shift=2, data_blocks=1),
         packets=[(1, 601, dict(seed=61, snr_db=10.0, level_db=-6.0, offset=27000 - 27000j))]),
+    "track": dict(
+        text="Estimate tracking at a low level: single path, 60 dB SNR, no Doppler, component rms about 145 "
+             "(-27.5 dB), forget_shift 3, one candidate, 14 blocks",
+        settings=dict(count_m1=0, carrier_ratio=2048, llr_gain=16, forget_shift=3, data_blocks=14),
+        packets=[(14, 881, dict(seed=81, snr_db=60.0, level_db=-27.5, taps=1))]),
 }
 
 
