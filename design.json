@@ -85,7 +85,8 @@
       "+test=ring +seed=5",
       "+test=update +seed=6 +trials=4",
       "+test=bist +seed=7",
-      "+test=abort +seed=8"
+      "+test=abort +seed=8",
+      "+test=tracking"
     ],
     "timescale": "1ns/1ps"
   },

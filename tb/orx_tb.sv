@@ -182,8 +182,8 @@ module orx_tb;
   // Case data
   // ----------------------------------------------------------------------
   localparam int SLOTS        = 4;
-  localparam int STIM_LINES   = 8192;
-  localparam int EXPECT_WORDS = 4096;
+  localparam int STIM_LINES   = 16384;
+  localparam int EXPECT_WORDS = 8192;
   localparam int MAX_PACKETS  = 8;
   localparam logic [127:0] STIM_EMPTY = {4{32'hdead_beef}};
 
@@ -613,9 +613,11 @@ module orx_tb;
     return expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK);
   endfunction
 
-  int cut_words = 0;
+  int cut_words       = 0;
+  int bit_error_limit = -1;
 
-  // Hard decisions of a judged block against the transmitted bits: a negative LLR means bit 1
+  // Hard decisions of a judged block against the transmitted bits: a negative LLR means bit 1.
+  // With a limit set, every judged block is held to it.
   task automatic block_bits_seen();
     string cut = "";
     if (!block_active || block_ignored || !case_bits[block_slot])
@@ -626,6 +628,10 @@ module orx_tb;
       cut = " (block cut)";
     note($sformatf("%s: %0d of %0d bits in error against the transmitted bits%s", block_label, block_bits,
                    2 * block_count, cut));
+    if (bit_error_limit >= 0)
+      check(block_bits <= bit_error_limit,
+            $sformatf("%s: %0d of %0d bits in error against the transmitted bits, at most %0d allowed",
+                      block_label, block_bits, 2 * block_count, bit_error_limit));
   endtask
 
   task automatic word_seen(input logic start, input logic [15:0] data);
@@ -1111,6 +1117,23 @@ module orx_tb;
     run_case(0);
     run_case(1);
     check_sticky_clear("after cfo and level");
+  endtask
+
+  // A clean packet at a low level with slow forgetting. The estimates must hold over its 14
+  // blocks, so every block is held to zero bit errors.
+  task automatic test_tracking();
+    int blocks;
+    load_case(0, "track");
+    deadline_ns = 6.0e6;
+    reset_all();
+    ring_poll       = 1'b1;
+    bit_error_limit = 0;
+    run_case(0);
+    blocks = packet_blocks[0][0];
+    check(bits_judged[0] == 2 * WORDS_PER_BLOCK * blocks,
+          $sformatf("track: %0d bits judged, expected %0d from %0d blocks", bits_judged[0],
+                    2 * WORDS_PER_BLOCK * blocks, blocks));
+    check_sticky_clear("after the track packet");
   endtask
 
   // ----------------------------------------------------------------------
@@ -2037,16 +2060,17 @@ module orx_tb;
   // ----------------------------------------------------------------------
   task automatic run_test();
     case (test_name)
-      "workload": test_workload();
-      "search":   test_search();
-      "channel":  test_channel();
-      "reset":    test_reset();
-      "offset":   test_offset();
-      "ring":     test_ring();
-      "update":   test_update();
-      "bist":     test_bist();
-      "abort":    test_abort();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "search":    test_search();
+      "channel":   test_channel();
+      "tracking":  test_tracking();
+      "reset":     test_reset();
+      "offset":    test_offset();
+      "ring":      test_ring();
+      "update":    test_update();
+      "bist":      test_bist();
+      "abort":     test_abort();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (!outputs_done())
       fail($sformatf("%0d expected blocks never came out", expect_tail - expect_head));
