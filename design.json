@@ -86,6 +86,7 @@
       "+test=update +seed=6 +trials=4",
       "+test=bist +seed=7",
       "+test=abort +seed=8",
+      "+test=bist_exit +seed=9",
       "+test=tracking"
     ],
     "timescale": "1ns/1ps"

@@ -142,6 +142,11 @@ module orx_tb;
   real ring_phase   = 11.71;
   bit  smp_stopped  = 1'b0;
   bit  ring_stopped = 1'b0;
+  real smp_gap_ns   = 0.0;
+  real ring_gap_ns  = 0.0;
+  real core_edge_ns = 0.0;
+  real smp_edge_ns  = 0.0;
+  real ring_edge_ns = 0.0;
   longint cycle     = 0;
 
   initial begin
@@ -152,11 +157,15 @@ module orx_tb;
     end
   end
 
-  // smp_clk stops low and restarts with a full low phase
+  // smp_clk stops low and restarts with a full low phase. A gap lengthens one low phase.
   initial begin
     #(smp_phase);
     forever begin
       #(smp_period / 2.0);
+      if (!smp_clk && smp_gap_ns > 0.0) begin
+        #(smp_gap_ns);
+        smp_gap_ns = 0.0;
+      end
       if (smp_clk || !smp_stopped)
         smp_clk = ~smp_clk;
     end
@@ -166,13 +175,58 @@ module orx_tb;
     #(ring_phase);
     forever begin
       #(ring_period / 2.0);
+      if (!ring_clk && ring_gap_ns > 0.0) begin
+        #(ring_gap_ns);
+        ring_gap_ns = 0.0;
+      end
       if (ring_clk || !ring_stopped)
         ring_clk = ~ring_clk;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge smp_clk)
+    smp_edge_ns = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_ns = $realtime;
+
+  // First rising edge of core_clk after a given time, from the last edge and a steady period
+  function automatic real core_edge_after(input real time_ns);
+    return core_edge_ns + ($floor((time_ns - core_edge_ns) / core_period) + 1.0) * core_period;
+  endfunction
+
+  // Core edges after a time up to and including one on an edge
+  function automatic int edges_between(input real from_ns, input real to_ns);
+    return int'($ceil((to_ns - from_ns) / core_period - 0.001));
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // One longer low phase moves the later rising edges of smp_clk or ring_clk so that one of them
+  // falls on a given time, which must be at least two periods ahead
+  task automatic smp_edge_at(input real time_ns);
+    real from_ns;
+    @(posedge smp_clk);
+    #0.5;
+    from_ns    = smp_edge_ns;
+    smp_gap_ns = (time_ns - from_ns) - smp_period * $floor((time_ns - from_ns) / smp_period);
+  endtask
+
+  task automatic ring_edge_at(input real time_ns);
+    real from_ns;
+    @(posedge ring_clk);
+    #1.0;
+    from_ns     = ring_edge_ns;
+    ring_gap_ns = (time_ns - from_ns) - ring_period * $floor((time_ns - from_ns) / ring_period);
+  endtask
 
   task automatic wait_cycles(input longint count);
     repeat (count) @(posedge core_clk);
@@ -310,13 +364,22 @@ module orx_tb;
     end
   end
 
-  int port_sops = 0;
+  int  port_sops      = 0;
+  bit  port_sop_open  = 1'b0;
+  real port_sop_q_ns  = 0.0;
 
+  // The Q word of element 0 completes the sop sample
   always @(posedge smp_clk) begin
     if (smp_valid && smp_q)
       port_last_q_ns = $realtime;
-    if (smp_valid && smp_sop)
+    if (smp_valid && smp_q && smp_elem == 2'd0 && port_sop_open) begin
+      port_sop_q_ns = $realtime;
+      port_sop_open = 1'b0;
+    end
+    if (smp_valid && smp_sop) begin
       port_sops++;
+      port_sop_open = 1'b1;
+    end
   end
 
   task automatic push_word(input logic [19:0] word);
@@ -526,6 +589,7 @@ module orx_tb;
   int  bist_done_rises = 0;
   int  bist_done_falls = 0;
   real bist_edge_ns    = -1.0e9;
+  real bist_rise_ns    = -1.0e9;
 
   logic bist_done_before = 1'b0;
   bit   core_reset_acted = 1'b0;
@@ -545,8 +609,10 @@ module orx_tb;
     bist_edge_ns = $realtime;
     note($sformatf("bist_done %b", bist_done));
     if (core_reset_acted) begin
-      if (bist_done === 1'b1 && bist_done_before === 1'b0)
+      if (bist_done === 1'b1 && bist_done_before === 1'b0) begin
         bist_done_rises++;
+        bist_rise_ns = $realtime;
+      end
       else if (bist_done === 1'b0 && bist_done_before === 1'b1)
         bist_done_falls++;
       bist_done_before = bist_done;
@@ -1929,6 +1995,150 @@ module orx_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Command and packet start right after a BIST run
+  // ----------------------------------------------------------------------
+  int  bist_rise_edges = 0;
+  real run_update_ns   = 0.0;
+  real run_edge_ns     = 0.0;
+
+  // Idle run from a direct command, with the ring already taken
+  task automatic bist_idle_start();
+    bist_rises_at_request = bist_done_rises;
+    bist_command_direct();
+    run_update_ns = ring_update_ns;
+    run_edge_ns   = core_edge_after(run_update_ns);
+  endtask
+
+  // bist_done rises on the bist_rise_edges-th core edge after the update edge of the command
+  function automatic real bist_rise_expected();
+    return run_edge_ns + real'(bist_rise_edges - 1) * core_period;
+  endfunction
+
+  task automatic wait_bist_rise(input int rises);
+    longint limit = cycle + 400000;
+    while (!(bist_done_rises > rises || cycle >= limit))
+      @(posedge core_clk);
+  endtask
+
+  // The run of the last command has ended with one rise, within the idle run length
+  task automatic bist_run_ended(input int rises, input string what);
+    int edges = edges_between(run_update_ns, bist_rise_ns);
+    check(bist_done_rises == rises + 1 && bist_done === 1'b1,
+          $sformatf("%s: %0d bist_done rises, expected one", what, bist_done_rises - rises));
+    check(edges >= BIST_IDLE_CYCLES - 2 && edges <= BIST_IDLE_CYCLES + 1,
+          $sformatf("%s: bist_done rose %0d core cycles after the update edge, expected %0d to %0d", what, edges,
+                    BIST_IDLE_CYCLES - 2, BIST_IDLE_CYCLES + 1));
+    check(bist_fail === 1'b0, $sformatf("%s: bist_fail set", what));
+  endtask
+
+  // A command whose update edge comes a given number of core cycles after bist_done rose. The run
+  // under way was started by bist_idle_start or by the previous call, and the ring is taken.
+  task automatic bist_command_at_done(input int offset);
+    real   target_ns = bist_rise_expected() + (real'(offset) + 0.5) * core_period;
+    real   update_ns;
+    real   late;
+    int    rises     = bist_done_rises;
+    int    falls;
+    string what;
+
+    ring_edge_at(target_ns);
+    wait_until(target_ns - 97.0 * ring_period + 1.0);
+    bist_command_direct();
+    update_ns = ring_update_ns;
+    late      = (update_ns - bist_rise_ns) / core_period;
+    what      = $sformatf("command %0.1f core cycles after bist_done rose", late);
+    bist_run_ended(rises, $sformatf("run before the %s", what));
+    check(late > 0.0 && late < real'(offset) + 1.0,
+          $sformatf("%s, aimed at %0d.5: stimulus off its cycle", what, offset));
+
+    // A run clears bist_done within about 30 cycles of its command
+    falls = bist_done_falls;
+    wait_cycles(200);
+    if (bist_done_falls == falls + 1 && bist_done === 1'b0) begin
+      note($sformatf("%s started a run", what));
+      run_update_ns = update_ns;
+      run_edge_ns   = core_edge_after(update_ns);
+    end else begin
+      fail($sformatf("%s started no run: bist_done %b, bist_fail %b", what, bist_done, bist_fail));
+      bist_idle_start();
+    end
+  endtask
+
+  // A packet whose sop sample is completed a given number of core cycles after bist_done rose
+  task automatic bist_sop_at_done(input int offset);
+    real         target_ns;
+    real         late;
+    int          rises;
+    logic [55:0] value;
+
+    ring_take();
+    rises = bist_done_rises;
+    bist_idle_start();
+    ring_release();
+    target_ns = bist_rise_expected() + (real'(offset) + 0.5) * core_period;
+    smp_edge_at(target_ns);
+    wait_until(target_ns - 1.75 * smp_period);
+    judge_outputs();
+    run_packet(0, 0);
+
+    late = (port_sop_q_ns - bist_rise_ns) / core_period;
+    note($sformatf("sop's Q word sampled %0.1f core cycles after bist_done rose", late));
+    bist_run_ended(rises, "run before the sop");
+    check(port_sop_q_ns > target_ns - 0.01 && port_sop_q_ns < target_ns + 0.01 && late >= 2.0 && late <= 11.0,
+          $sformatf("sop's Q word %0.1f core cycles after bist_done rose, aimed at %0d.5: stimulus off its cycle",
+                    late, offset));
+    check_best(0, 0);
+    read_status(value);
+    check(value[ST_DROPPED] === 1'b0,
+          $sformatf("sop %0.1f core cycles after bist_done rose: dropped set, the intake was still held", late));
+    check(value[6:4] === 3'b000, $sformatf("sop %0.1f core cycles after bist_done rose: sticky status %b", late,
+                                           value[7:4]));
+    check(bist_done === 1'b1 && bist_done_rises == rises + 1, "packet after a BIST run started another run");
+
+    // The next trial starts from clear sticky bits
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(200);
+  endtask
+
+  task automatic test_bist_exit();
+    int rises;
+
+    load_case(0, "short");
+    deadline_ns = 12.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    program_settings(settings_mem[0]);
+
+    // Rise latency of an idle run in core edges, for the timing of every later trial
+    note("idle BIST run to time the end of a run");
+    ring_take();
+    rises = bist_done_rises;
+    bist_idle_start();
+    wait_bist_rise(rises);
+    bist_rise_edges = edges_between(run_update_ns, bist_rise_ns);
+    note($sformatf("idle run: bist_done rose on core edge %0d after the update edge", bist_rise_edges));
+    bist_run_ended(rises, "idle run");
+
+    // Each command starts the run that the next one follows
+    note("BIST commands 0 to 14 core cycles after bist_done rose");
+    bist_idle_start();
+    for (int offset = 0; offset <= 14; offset++)
+      bist_command_at_done(offset);
+    rises = bist_done_rises;
+    wait_bist_rise(rises);
+    bist_run_ended(rises, "run of the last command");
+    ring_release();
+    wait_stray_run();
+    check(bist_done === 1'b1 && bist_done_rises == rises + 1, "a run followed the last one");
+    check_sticky_clear("after commands at the end of runs");
+
+    note("sop 2 to 11 core cycles after bist_done rose");
+    bist_sop_at_done(2);
+    bist_sop_at_done(6);
+    bist_sop_at_done(10);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Packet aborts, window overrun and FIFO overflow
   // ----------------------------------------------------------------------
   task automatic test_abort();
@@ -2070,6 +2280,7 @@ module orx_tb;
       "update":    test_update();
       "bist":      test_bist();
       "abort":     test_abort();
+      "bist_exit": test_bist_exit();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (!outputs_done())
