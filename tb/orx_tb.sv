@@ -1734,6 +1734,168 @@ module orx_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Ring reset next to a settings copy
+  // ----------------------------------------------------------------------
+  // New frame with every field off its default
+  localparam logic [39:0] RING_COPY_NEW = {8'd2, 3'd0, 1'b0, 3'd4, 8'd5, 13'd2052, 4'd3};
+
+  logic [39:0] held_forced = '0;
+  int          sop_edges   = 0;
+  real         seq_sop_ns  = 0.0;
+
+  // The sop as the sequencer takes it, to time a packet start against the core's settings copy
+  always @(posedge core_clk)
+    if (dut.u_core.u_seq.sop === 1'b1)
+      seq_sop_ns = $realtime;
+
+  task automatic check_defaults_packet(input int slot, input int blocks_before, input string what);
+    int blocks = data_blocks(SETTINGS_DEFAULT);
+    wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000, what);
+    check(blocks_seen - blocks_before == blocks,
+          $sformatf("%s: %0d blocks, the defaults give %0d", what, blocks_seen - blocks_before, blocks));
+    check_best(slot, 0);
+    check_idle(what);
+  endtask
+
+  // Settings written, then rst_ring_n 100 core cycles later, and a sop sampled 13 core cycles
+  // after it falls. The ring is still in reset at the packet start, so the packet runs on the defaults.
+  task automatic ring_reset_before_start(input int slot);
+    logic [39:0] written       = {8'd3, SETTINGS_DEFAULT[31:25], 8'd5, SETTINGS_DEFAULT[16:0]};
+    logic [95:0] data_out;
+    bit          valid;
+    real         sop_ns;
+    real         fall_ns;
+    real         release_ns;
+    int          blocks_before = blocks_seen;
+    string       what          = "edge packet started during rst_ring_n";
+
+    note($sformatf("settings %010h, rst_ring_n 100 core cycles after the update, sop 13 core cycles later", written));
+    judge_outputs();
+    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    ring_take();
+    ring_access({56'd0, written}, data_out, valid);
+    ring_last_written = {56'd0, written};
+    sop_ns        = ring_update_ns + 113.5 * core_period;
+    fall_ns       = sop_ns - 13.0 * core_period;
+    search_timed  = 1'b1;
+    host_settings = SETTINGS_DEFAULT;
+    fork
+      begin
+        smp_edge_at(sop_ns);
+        wait_until(sop_ns - 1.75 * smp_period);
+        send_packet(slot, 0);
+      end
+      begin
+        wait_until(fall_ns);
+        rst_ring_n = 1'b0;
+        wait_until(fall_ns + RING_RESET_NS + 200.0);
+        @(posedge ring_clk);
+        #1.0;
+        rst_ring_n = 1'b1;
+        release_ns = $realtime;
+        ring_first_access(SETTINGS_DEFAULT);
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+
+    sop_edges = edges_between(port_sop_q_ns, seq_sop_ns);
+    note($sformatf("sop's Q word %0.1f core cycles after rst_ring_n fell, seen by the sequencer %0d core edges later",
+                   (port_sop_q_ns - fall_ns) / core_period, sop_edges));
+    check(port_sop_q_ns > sop_ns - 0.01 && port_sop_q_ns < sop_ns + 0.01 && seq_sop_ns < release_ns,
+          $sformatf("%s: sop at %0.3f ns, aimed at %0.3f ns, or after the ring reset: stimulus off its cycle", what,
+                    port_sop_q_ns, sop_ns));
+    check_defaults_packet(slot, blocks_before, what);
+  endtask
+
+  // An update whose copy into the core meets the asynchronous clear of rst_ring_n. For that one
+  // core edge held is forced to a mixture of the new frame and the defaults, and the sequencer
+  // takes the sop on the copy edge or a given number of edges later. The packet runs on the defaults.
+  task automatic ring_reset_on_copy(input int slot, input int late);
+    logic [95:0] data_out;
+    bit          valid;
+    real         update_ns;
+    real         updated_ns;
+    real         copy_ns;
+    real         sop_ns;
+    real         margin;
+    int          blocks_before = blocks_seen;
+    string       what;
+
+    held_forced = {RING_COPY_NEW[39:17], SETTINGS_DEFAULT[16:0]};
+    what        = $sformatf("edge packet with its sop taken %0d core edges after a copy of %010h", late, held_forced);
+    note($sformatf("update to %010h, rst_ring_n on its copy edge, held read as %010h on that edge, sop taken %0d edges later",
+                   RING_COPY_NEW, held_forced, late));
+    judge_outputs();
+    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    ring_take();
+
+    // The update edge must stay clear of the core edges, so that the first core edge after it is
+    // the one that samples the toggle
+    do begin
+      @(posedge ring_clk);
+      #1.0;
+      update_ns = ring_edge_ns + 97.0 * ring_period;
+      margin    = core_edge_after(update_ns) - update_ns;
+    end while (margin < 0.3 || margin > core_period - 0.3);
+    copy_ns       = core_edge_after(update_ns) + 3.0 * core_period;
+    sop_ns        = copy_ns + (real'(late - sop_edges) + 0.5) * core_period;
+    search_timed  = 1'b1;
+    host_settings = SETTINGS_DEFAULT;
+    fork
+      begin
+        ring_access({56'd0, RING_COPY_NEW}, data_out, valid);
+        ring_last_written = {56'd0, RING_COPY_NEW};
+        updated_ns        = ring_update_ns;
+      end
+      begin
+        smp_edge_at(sop_ns);
+        wait_until(sop_ns - 1.75 * smp_period);
+        send_packet(slot, 0);
+      end
+      begin
+        wait_until(copy_ns - 0.2);
+        force dut.u_core.u_ring.held = held_forced;
+        rst_ring_n = 1'b0;
+        wait_until(copy_ns + 0.3);
+        check(dut.u_core.u_seq.pending === held_forced,
+              $sformatf("%s: the copy edge did not take the forced held value: stimulus off its cycle", what));
+        release dut.u_core.u_ring.held;
+        wait_until(copy_ns + RING_RESET_NS + 200.0);
+        @(posedge ring_clk);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_first_access(SETTINGS_DEFAULT);
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+
+    check(updated_ns > update_ns - 0.01 && updated_ns < update_ns + 0.01
+          && seq_sop_ns > copy_ns + (real'(late) - 0.1) * core_period
+          && seq_sop_ns < copy_ns + (real'(late) + 0.1) * core_period,
+          $sformatf("%s: update at %0.3f ns (aimed at %0.3f), sop taken at %0.3f ns (aimed at %0.3f): stimulus off its cycle",
+                    what, updated_ns, update_ns, seq_sop_ns, copy_ns + real'(late) * core_period));
+    check_defaults_packet(slot, blocks_before, what);
+  endtask
+
+  task automatic test_ring_copy();
+    load_case(0, "short");
+    load_case(3, "edge");
+    deadline_ns = 20.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    check(settings_mem[3] === SETTINGS_DEFAULT,
+          $sformatf("edge case settings %010h, the defaults are %010h", settings_mem[3], SETTINGS_DEFAULT));
+    program_settings(settings_mem[0]);
+    ring_reset_before_start(3);
+    program_settings(settings_mem[0]);
+    ring_reset_on_copy(3, 0);
+    program_settings(settings_mem[0]);
+    ring_reset_on_copy(3, 1);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Memory BIST
   // ----------------------------------------------------------------------
   int bist_rises_at_request = 0;
@@ -2278,6 +2440,7 @@ module orx_tb;
       "offset":    test_offset();
       "ring":      test_ring();
       "update":    test_update();
+      "ring_copy": test_ring_copy();
       "bist":      test_bist();
       "abort":     test_abort();
       "bist_exit": test_bist_exit();

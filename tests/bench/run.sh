@@ -31,6 +31,7 @@ runs=(
   "+test=abort +seed=8"
   "+test=bist_exit +seed=9"
   "+test=tracking"
+  "+test=ring_copy +seed=10"
 )
 
 # Sources
