@@ -142,6 +142,11 @@ module orx_tb;
   real ring_phase   = 11.71;
   bit  smp_stopped  = 1'b0;
   bit  ring_stopped = 1'b0;
+  real smp_gap_ns   = 0.0;
+  real ring_gap_ns  = 0.0;
+  real core_edge_ns = 0.0;
+  real smp_edge_ns  = 0.0;
+  real ring_edge_ns = 0.0;
   longint cycle     = 0;
 
   initial begin
@@ -152,11 +157,15 @@ module orx_tb;
     end
   end
 
-  // smp_clk stops low and restarts with a full low phase
+  // smp_clk stops low and restarts with a full low phase. A gap lengthens one low phase.
   initial begin
     #(smp_phase);
     forever begin
       #(smp_period / 2.0);
+      if (!smp_clk && smp_gap_ns > 0.0) begin
+        #(smp_gap_ns);
+        smp_gap_ns = 0.0;
+      end
       if (smp_clk || !smp_stopped)
         smp_clk = ~smp_clk;
     end
@@ -166,13 +175,58 @@ module orx_tb;
     #(ring_phase);
     forever begin
       #(ring_period / 2.0);
+      if (!ring_clk && ring_gap_ns > 0.0) begin
+        #(ring_gap_ns);
+        ring_gap_ns = 0.0;
+      end
       if (ring_clk || !ring_stopped)
         ring_clk = ~ring_clk;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge smp_clk)
+    smp_edge_ns = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_ns = $realtime;
+
+  // First rising edge of core_clk after a given time, from the last edge and a steady period
+  function automatic real core_edge_after(input real time_ns);
+    return core_edge_ns + ($floor((time_ns - core_edge_ns) / core_period) + 1.0) * core_period;
+  endfunction
+
+  // Core edges after a time up to and including one on an edge
+  function automatic int edges_between(input real from_ns, input real to_ns);
+    return int'($ceil((to_ns - from_ns) / core_period - 0.001));
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  // One longer low phase moves the later rising edges of smp_clk or ring_clk so that one of them
+  // falls on a given time, which must be at least two periods ahead
+  task automatic smp_edge_at(input real time_ns);
+    real from_ns;
+    @(posedge smp_clk);
+    #0.5;
+    from_ns    = smp_edge_ns;
+    smp_gap_ns = (time_ns - from_ns) - smp_period * $floor((time_ns - from_ns) / smp_period);
+  endtask
+
+  task automatic ring_edge_at(input real time_ns);
+    real from_ns;
+    @(posedge ring_clk);
+    #1.0;
+    from_ns     = ring_edge_ns;
+    ring_gap_ns = (time_ns - from_ns) - ring_period * $floor((time_ns - from_ns) / ring_period);
+  endtask
 
   task automatic wait_cycles(input longint count);
     repeat (count) @(posedge core_clk);
@@ -182,8 +236,8 @@ module orx_tb;
   // Case data
   // ----------------------------------------------------------------------
   localparam int SLOTS        = 4;
-  localparam int STIM_LINES   = 8192;
-  localparam int EXPECT_WORDS = 4096;
+  localparam int STIM_LINES   = 16384;
+  localparam int EXPECT_WORDS = 8192;
   localparam int MAX_PACKETS  = 8;
   localparam logic [127:0] STIM_EMPTY = {4{32'hdead_beef}};
 
@@ -310,13 +364,22 @@ module orx_tb;
     end
   end
 
-  int port_sops = 0;
+  int  port_sops      = 0;
+  bit  port_sop_open  = 1'b0;
+  real port_sop_q_ns  = 0.0;
 
+  // The Q word of element 0 completes the sop sample
   always @(posedge smp_clk) begin
     if (smp_valid && smp_q)
       port_last_q_ns = $realtime;
-    if (smp_valid && smp_sop)
+    if (smp_valid && smp_q && smp_elem == 2'd0 && port_sop_open) begin
+      port_sop_q_ns = $realtime;
+      port_sop_open = 1'b0;
+    end
+    if (smp_valid && smp_sop) begin
       port_sops++;
+      port_sop_open = 1'b1;
+    end
   end
 
   task automatic push_word(input logic [19:0] word);
@@ -526,6 +589,7 @@ module orx_tb;
   int  bist_done_rises = 0;
   int  bist_done_falls = 0;
   real bist_edge_ns    = -1.0e9;
+  real bist_rise_ns    = -1.0e9;
 
   logic bist_done_before = 1'b0;
   bit   core_reset_acted = 1'b0;
@@ -545,8 +609,10 @@ module orx_tb;
     bist_edge_ns = $realtime;
     note($sformatf("bist_done %b", bist_done));
     if (core_reset_acted) begin
-      if (bist_done === 1'b1 && bist_done_before === 1'b0)
+      if (bist_done === 1'b1 && bist_done_before === 1'b0) begin
         bist_done_rises++;
+        bist_rise_ns = $realtime;
+      end
       else if (bist_done === 1'b0 && bist_done_before === 1'b1)
         bist_done_falls++;
       bist_done_before = bist_done;
@@ -613,9 +679,11 @@ module orx_tb;
     return expect_head == expect_tail && (!block_active || block_ignored || block_count >= WORDS_PER_BLOCK);
   endfunction
 
-  int cut_words = 0;
+  int cut_words       = 0;
+  int bit_error_limit = -1;
 
-  // Hard decisions of a judged block against the transmitted bits: a negative LLR means bit 1
+  // Hard decisions of a judged block against the transmitted bits: a negative LLR means bit 1.
+  // With a limit set, every judged block is held to it.
   task automatic block_bits_seen();
     string cut = "";
     if (!block_active || block_ignored || !case_bits[block_slot])
@@ -626,6 +694,10 @@ module orx_tb;
       cut = " (block cut)";
     note($sformatf("%s: %0d of %0d bits in error against the transmitted bits%s", block_label, block_bits,
                    2 * block_count, cut));
+    if (bit_error_limit >= 0)
+      check(block_bits <= bit_error_limit,
+            $sformatf("%s: %0d of %0d bits in error against the transmitted bits, at most %0d allowed",
+                      block_label, block_bits, 2 * block_count, bit_error_limit));
   endtask
 
   task automatic word_seen(input logic start, input logic [15:0] data);
@@ -1111,6 +1183,23 @@ module orx_tb;
     run_case(0);
     run_case(1);
     check_sticky_clear("after cfo and level");
+  endtask
+
+  // A clean packet at a low level with slow forgetting. The estimates must hold over its 14
+  // blocks, so every block is held to zero bit errors.
+  task automatic test_tracking();
+    int blocks;
+    load_case(0, "track");
+    deadline_ns = 6.0e6;
+    reset_all();
+    ring_poll       = 1'b1;
+    bit_error_limit = 0;
+    run_case(0);
+    blocks = packet_blocks[0][0];
+    check(bits_judged[0] == 2 * WORDS_PER_BLOCK * blocks,
+          $sformatf("track: %0d bits judged, expected %0d from %0d blocks", bits_judged[0],
+                    2 * WORDS_PER_BLOCK * blocks, blocks));
+    check_sticky_clear("after the track packet");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1645,6 +1734,168 @@ module orx_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Ring reset next to a settings copy
+  // ----------------------------------------------------------------------
+  // New frame with every field off its default
+  localparam logic [39:0] RING_COPY_NEW = {8'd2, 3'd0, 1'b0, 3'd4, 8'd5, 13'd2052, 4'd3};
+
+  logic [39:0] held_forced = '0;
+  int          sop_edges   = 0;
+  real         seq_sop_ns  = 0.0;
+
+  // The sop as the sequencer takes it, to time a packet start against the core's settings copy
+  always @(posedge core_clk)
+    if (dut.u_core.u_seq.sop === 1'b1)
+      seq_sop_ns = $realtime;
+
+  task automatic check_defaults_packet(input int slot, input int blocks_before, input string what);
+    int blocks = data_blocks(SETTINGS_DEFAULT);
+    wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000, what);
+    check(blocks_seen - blocks_before == blocks,
+          $sformatf("%s: %0d blocks, the defaults give %0d", what, blocks_seen - blocks_before, blocks));
+    check_best(slot, 0);
+    check_idle(what);
+  endtask
+
+  // Settings written, then rst_ring_n 100 core cycles later, and a sop sampled 13 core cycles
+  // after it falls. The ring is still in reset at the packet start, so the packet runs on the defaults.
+  task automatic ring_reset_before_start(input int slot);
+    logic [39:0] written       = {8'd3, SETTINGS_DEFAULT[31:25], 8'd5, SETTINGS_DEFAULT[16:0]};
+    logic [95:0] data_out;
+    bit          valid;
+    real         sop_ns;
+    real         fall_ns;
+    real         release_ns;
+    int          blocks_before = blocks_seen;
+    string       what          = "edge packet started during rst_ring_n";
+
+    note($sformatf("settings %010h, rst_ring_n 100 core cycles after the update, sop 13 core cycles later", written));
+    judge_outputs();
+    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    ring_take();
+    ring_access({56'd0, written}, data_out, valid);
+    ring_last_written = {56'd0, written};
+    sop_ns        = ring_update_ns + 113.5 * core_period;
+    fall_ns       = sop_ns - 13.0 * core_period;
+    search_timed  = 1'b1;
+    host_settings = SETTINGS_DEFAULT;
+    fork
+      begin
+        smp_edge_at(sop_ns);
+        wait_until(sop_ns - 1.75 * smp_period);
+        send_packet(slot, 0);
+      end
+      begin
+        wait_until(fall_ns);
+        rst_ring_n = 1'b0;
+        wait_until(fall_ns + RING_RESET_NS + 200.0);
+        @(posedge ring_clk);
+        #1.0;
+        rst_ring_n = 1'b1;
+        release_ns = $realtime;
+        ring_first_access(SETTINGS_DEFAULT);
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+
+    sop_edges = edges_between(port_sop_q_ns, seq_sop_ns);
+    note($sformatf("sop's Q word %0.1f core cycles after rst_ring_n fell, seen by the sequencer %0d core edges later",
+                   (port_sop_q_ns - fall_ns) / core_period, sop_edges));
+    check(port_sop_q_ns > sop_ns - 0.01 && port_sop_q_ns < sop_ns + 0.01 && seq_sop_ns < release_ns,
+          $sformatf("%s: sop at %0.3f ns, aimed at %0.3f ns, or after the ring reset: stimulus off its cycle", what,
+                    port_sop_q_ns, sop_ns));
+    check_defaults_packet(slot, blocks_before, what);
+  endtask
+
+  // An update whose copy into the core meets the asynchronous clear of rst_ring_n. For that one
+  // core edge held is forced to a mixture of the new frame and the defaults, and the sequencer
+  // takes the sop on the copy edge or a given number of edges later. The packet runs on the defaults.
+  task automatic ring_reset_on_copy(input int slot, input int late);
+    logic [95:0] data_out;
+    bit          valid;
+    real         update_ns;
+    real         updated_ns;
+    real         copy_ns;
+    real         sop_ns;
+    real         margin;
+    int          blocks_before = blocks_seen;
+    string       what;
+
+    held_forced = {RING_COPY_NEW[39:17], SETTINGS_DEFAULT[16:0]};
+    what        = $sformatf("edge packet with its sop taken %0d core edges after a copy of %010h", late, held_forced);
+    note($sformatf("update to %010h, rst_ring_n on its copy edge, held read as %010h on that edge, sop taken %0d edges later",
+                   RING_COPY_NEW, held_forced, late));
+    judge_outputs();
+    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    ring_take();
+
+    // The update edge must stay clear of the core edges, so that the first core edge after it is
+    // the one that samples the toggle
+    do begin
+      @(posedge ring_clk);
+      #1.0;
+      update_ns = ring_edge_ns + 97.0 * ring_period;
+      margin    = core_edge_after(update_ns) - update_ns;
+    end while (margin < 0.3 || margin > core_period - 0.3);
+    copy_ns       = core_edge_after(update_ns) + 3.0 * core_period;
+    sop_ns        = copy_ns + (real'(late - sop_edges) + 0.5) * core_period;
+    search_timed  = 1'b1;
+    host_settings = SETTINGS_DEFAULT;
+    fork
+      begin
+        ring_access({56'd0, RING_COPY_NEW}, data_out, valid);
+        ring_last_written = {56'd0, RING_COPY_NEW};
+        updated_ns        = ring_update_ns;
+      end
+      begin
+        smp_edge_at(sop_ns);
+        wait_until(sop_ns - 1.75 * smp_period);
+        send_packet(slot, 0);
+      end
+      begin
+        wait_until(copy_ns - 0.2);
+        force dut.u_core.u_ring.held = held_forced;
+        rst_ring_n = 1'b0;
+        wait_until(copy_ns + 0.3);
+        check(dut.u_core.u_seq.pending === held_forced,
+              $sformatf("%s: the copy edge did not take the forced held value: stimulus off its cycle", what));
+        release dut.u_core.u_ring.held;
+        wait_until(copy_ns + RING_RESET_NS + 200.0);
+        @(posedge ring_clk);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_first_access(SETTINGS_DEFAULT);
+        ring_release();
+      end
+    join
+    search_timed = 1'b0;
+
+    check(updated_ns > update_ns - 0.01 && updated_ns < update_ns + 0.01
+          && seq_sop_ns > copy_ns + (real'(late) - 0.1) * core_period
+          && seq_sop_ns < copy_ns + (real'(late) + 0.1) * core_period,
+          $sformatf("%s: update at %0.3f ns (aimed at %0.3f), sop taken at %0.3f ns (aimed at %0.3f): stimulus off its cycle",
+                    what, updated_ns, update_ns, seq_sop_ns, copy_ns + real'(late) * core_period));
+    check_defaults_packet(slot, blocks_before, what);
+  endtask
+
+  task automatic test_ring_copy();
+    load_case(0, "short");
+    load_case(3, "edge");
+    deadline_ns = 20.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    check(settings_mem[3] === SETTINGS_DEFAULT,
+          $sformatf("edge case settings %010h, the defaults are %010h", settings_mem[3], SETTINGS_DEFAULT));
+    program_settings(settings_mem[0]);
+    ring_reset_before_start(3);
+    program_settings(settings_mem[0]);
+    ring_reset_on_copy(3, 0);
+    program_settings(settings_mem[0]);
+    ring_reset_on_copy(3, 1);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Memory BIST
   // ----------------------------------------------------------------------
   int bist_rises_at_request = 0;
@@ -1906,6 +2157,150 @@ module orx_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Command and packet start right after a BIST run
+  // ----------------------------------------------------------------------
+  int  bist_rise_edges = 0;
+  real run_update_ns   = 0.0;
+  real run_edge_ns     = 0.0;
+
+  // Idle run from a direct command, with the ring already taken
+  task automatic bist_idle_start();
+    bist_rises_at_request = bist_done_rises;
+    bist_command_direct();
+    run_update_ns = ring_update_ns;
+    run_edge_ns   = core_edge_after(run_update_ns);
+  endtask
+
+  // bist_done rises on the bist_rise_edges-th core edge after the update edge of the command
+  function automatic real bist_rise_expected();
+    return run_edge_ns + real'(bist_rise_edges - 1) * core_period;
+  endfunction
+
+  task automatic wait_bist_rise(input int rises);
+    longint limit = cycle + 400000;
+    while (!(bist_done_rises > rises || cycle >= limit))
+      @(posedge core_clk);
+  endtask
+
+  // The run of the last command has ended with one rise, within the idle run length
+  task automatic bist_run_ended(input int rises, input string what);
+    int edges = edges_between(run_update_ns, bist_rise_ns);
+    check(bist_done_rises == rises + 1 && bist_done === 1'b1,
+          $sformatf("%s: %0d bist_done rises, expected one", what, bist_done_rises - rises));
+    check(edges >= BIST_IDLE_CYCLES - 2 && edges <= BIST_IDLE_CYCLES + 1,
+          $sformatf("%s: bist_done rose %0d core cycles after the update edge, expected %0d to %0d", what, edges,
+                    BIST_IDLE_CYCLES - 2, BIST_IDLE_CYCLES + 1));
+    check(bist_fail === 1'b0, $sformatf("%s: bist_fail set", what));
+  endtask
+
+  // A command whose update edge comes a given number of core cycles after bist_done rose. The run
+  // under way was started by bist_idle_start or by the previous call, and the ring is taken.
+  task automatic bist_command_at_done(input int offset);
+    real   target_ns = bist_rise_expected() + (real'(offset) + 0.5) * core_period;
+    real   update_ns;
+    real   late;
+    int    rises     = bist_done_rises;
+    int    falls;
+    string what;
+
+    ring_edge_at(target_ns);
+    wait_until(target_ns - 97.0 * ring_period + 1.0);
+    bist_command_direct();
+    update_ns = ring_update_ns;
+    late      = (update_ns - bist_rise_ns) / core_period;
+    what      = $sformatf("command %0.1f core cycles after bist_done rose", late);
+    bist_run_ended(rises, $sformatf("run before the %s", what));
+    check(late > 0.0 && late < real'(offset) + 1.0,
+          $sformatf("%s, aimed at %0d.5: stimulus off its cycle", what, offset));
+
+    // A run clears bist_done within about 30 cycles of its command
+    falls = bist_done_falls;
+    wait_cycles(200);
+    if (bist_done_falls == falls + 1 && bist_done === 1'b0) begin
+      note($sformatf("%s started a run", what));
+      run_update_ns = update_ns;
+      run_edge_ns   = core_edge_after(update_ns);
+    end else begin
+      fail($sformatf("%s started no run: bist_done %b, bist_fail %b", what, bist_done, bist_fail));
+      bist_idle_start();
+    end
+  endtask
+
+  // A packet whose sop sample is completed a given number of core cycles after bist_done rose
+  task automatic bist_sop_at_done(input int offset);
+    real         target_ns;
+    real         late;
+    int          rises;
+    logic [55:0] value;
+
+    ring_take();
+    rises = bist_done_rises;
+    bist_idle_start();
+    ring_release();
+    target_ns = bist_rise_expected() + (real'(offset) + 0.5) * core_period;
+    smp_edge_at(target_ns);
+    wait_until(target_ns - 1.75 * smp_period);
+    judge_outputs();
+    run_packet(0, 0);
+
+    late = (port_sop_q_ns - bist_rise_ns) / core_period;
+    note($sformatf("sop's Q word sampled %0.1f core cycles after bist_done rose", late));
+    bist_run_ended(rises, "run before the sop");
+    check(port_sop_q_ns > target_ns - 0.01 && port_sop_q_ns < target_ns + 0.01 && late >= 2.0 && late <= 11.0,
+          $sformatf("sop's Q word %0.1f core cycles after bist_done rose, aimed at %0d.5: stimulus off its cycle",
+                    late, offset));
+    check_best(0, 0);
+    read_status(value);
+    check(value[ST_DROPPED] === 1'b0,
+          $sformatf("sop %0.1f core cycles after bist_done rose: dropped set, the intake was still held", late));
+    check(value[6:4] === 3'b000, $sformatf("sop %0.1f core cycles after bist_done rose: sticky status %b", late,
+                                           value[7:4]));
+    check(bist_done === 1'b1 && bist_done_rises == rises + 1, "packet after a BIST run started another run");
+
+    // The next trial starts from clear sticky bits
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(200);
+  endtask
+
+  task automatic test_bist_exit();
+    int rises;
+
+    load_case(0, "short");
+    deadline_ns = 12.0e6;
+    reset_all();
+    ring_poll = 1'b1;
+    program_settings(settings_mem[0]);
+
+    // Rise latency of an idle run in core edges, for the timing of every later trial
+    note("idle BIST run to time the end of a run");
+    ring_take();
+    rises = bist_done_rises;
+    bist_idle_start();
+    wait_bist_rise(rises);
+    bist_rise_edges = edges_between(run_update_ns, bist_rise_ns);
+    note($sformatf("idle run: bist_done rose on core edge %0d after the update edge", bist_rise_edges));
+    bist_run_ended(rises, "idle run");
+
+    // Each command starts the run that the next one follows
+    note("BIST commands 0 to 14 core cycles after bist_done rose");
+    bist_idle_start();
+    for (int offset = 0; offset <= 14; offset++)
+      bist_command_at_done(offset);
+    rises = bist_done_rises;
+    wait_bist_rise(rises);
+    bist_run_ended(rises, "run of the last command");
+    ring_release();
+    wait_stray_run();
+    check(bist_done === 1'b1 && bist_done_rises == rises + 1, "a run followed the last one");
+    check_sticky_clear("after commands at the end of runs");
+
+    note("sop 2 to 11 core cycles after bist_done rose");
+    bist_sop_at_done(2);
+    bist_sop_at_done(6);
+    bist_sop_at_done(10);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Packet aborts, window overrun and FIFO overflow
   // ----------------------------------------------------------------------
   task automatic test_abort();
@@ -2037,16 +2432,19 @@ module orx_tb;
   // ----------------------------------------------------------------------
   task automatic run_test();
     case (test_name)
-      "workload": test_workload();
-      "search":   test_search();
-      "channel":  test_channel();
-      "reset":    test_reset();
-      "offset":   test_offset();
-      "ring":     test_ring();
-      "update":   test_update();
-      "bist":     test_bist();
-      "abort":    test_abort();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "search":    test_search();
+      "channel":   test_channel();
+      "tracking":  test_tracking();
+      "reset":     test_reset();
+      "offset":    test_offset();
+      "ring":      test_ring();
+      "update":    test_update();
+      "ring_copy": test_ring_copy();
+      "bist":      test_bist();
+      "abort":     test_abort();
+      "bist_exit": test_bist_exit();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (!outputs_done())
       fail($sformatf("%0d expected blocks never came out", expect_tail - expect_head));
