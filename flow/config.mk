@@ -54,15 +54,7 @@ export DONT_BUFFER_PORTS     = 1
 # check and its SRAM input slews); the netlist is flattened after synthesis
 # with the RTL's separator (flow/Makefile.inc).
 ORX_BANKS = raw0 raw1 raw2 raw3 spec0 spec1 spec2 spec3 est0 est1
-# Each carry-propagate adder of the lanes' accumulators and the MRC's sums
-# (rtl/orx_adder.sv) is kept too, so that ABC maps it for its own carry path;
-# in the flat core it relaxed them to ripple carries (run 32).
-ORX_LANE_ADDERS = u_position_add u_phase_add
-ORX_ADDERS = $(foreach adder,u_real_add u_imag_add u_rot_real_add u_rot_imag_add,u_mrc.$(adder)) \
-  $(foreach served,g_lane[0].u_lane.g_element[0] g_lane[0].u_lane.g_element[1] \
-    g_lane[1].u_lane.g_element[2] g_lane[1].u_lane.g_element[3], \
-    $(foreach adder,$(ORX_LANE_ADDERS),$(served).g_served.$(adder)))
-export ORX_ADDER_COUNT = $(words $(ORX_ADDERS))
+include $(ORX_FLOW)/adders.mk
 export SYNTH_KEEP_MODULES = $(foreach bank,$(ORX_BANKS),orx_bank$$orx_chip.u_core.u_$(bank)) \
   $(foreach adder,$(ORX_ADDERS),orx_adder$$orx_chip.u_core.$(adder))
 

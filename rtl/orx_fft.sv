@@ -229,8 +229,15 @@ module orx_fft (
     end
   end
 
-  // Products are registered alone; the sum belongs to the next stage
-  assign product = 32'(product_1) + 32'(product_2);
+  // Products are registered alone; the sum belongs to the next stage, on a
+  // kept adder (run 34 after the tree: product_2 to result_a -0.58 ns through
+  // the rippled sum and the butterfly add)
+  orx_adder #(.WIDTH(32)) u_product_add (
+    .a       (32'(product_1)),
+    .b       (32'(product_2)),
+    .carry_in(1'b0),
+    .sum     (product)
+  );
   assign share_product = product;
 
   // ----------------------------------------------------------------------

@@ -73,6 +73,39 @@ module orx_search
     return {sat16(real_sum >>> 1), sat16(imag_sum >>> 1)};
   endfunction
 
+  function automatic logic [63:0] csa32(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
+
+  // The same 16 rows reduced by six levels of 3:2 compressors to a sum and a
+  // carry word, added on a kept adder (run 33 after the tree: square_imag to
+  // imag_out -0.349 ns through the rows' rippled sums)
+  function automatic logic [63:0] square16_cs(input logic [15:0] value);
+    logic [15:0][31:0] rows;
+    logic [63:0]       l1a, l1b, l1c, l1d, l1e, l2a, l2b, l2c, l3a, l3b, l4a, l4b, l5;
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = '0;
+      rows[i][2*i] = value[i];
+      for (int j = i + 1; j < 16; j++) begin
+        rows[i][i+j+1] = value[i] & value[j];
+      end
+    end
+    l1a = csa32(rows[0], rows[1], rows[2]);
+    l1b = csa32(rows[3], rows[4], rows[5]);
+    l1c = csa32(rows[6], rows[7], rows[8]);
+    l1d = csa32(rows[9], rows[10], rows[11]);
+    l1e = csa32(rows[12], rows[13], rows[14]);
+    l2a = csa32(l1a[31:0], l1a[63:32], l1b[31:0]);
+    l2b = csa32(l1b[63:32], l1c[31:0], l1c[63:32]);
+    l2c = csa32(l1d[31:0], l1d[63:32], l1e[31:0]);
+    l3a = csa32(l2a[31:0], l2a[63:32], l2b[31:0]);
+    l3b = csa32(l2b[63:32], l2c[31:0], l2c[63:32]);
+    l4a = csa32(l3a[31:0], l3a[63:32], l3b[31:0]);
+    l4b = csa32(l3b[63:32], l1e[63:32], rows[15]);
+    l5  = csa32(l4a[31:0], l4a[63:32], l4b[31:0]);
+    return csa32(l5[31:0], l5[63:32], l4b[63:32]);
+  endfunction
+
   // Square of a 16-bit magnitude as a sum of partial-product rows
   function automatic logic [30:0] square16(input logic [15:0] value);
     logic [31:0] sum;
@@ -379,6 +412,31 @@ module orx_search
   logic [38:0]        energy_held;
   logic               better;
   logic               write_slot;
+  logic [31:0]        real_square;
+  logic [31:0]        imag_square;
+  logic [63:0]        real_square_cs;
+  logic [63:0]        imag_square_cs;
+
+  assign real_square_cs = square16_cs(square_real);
+  assign imag_square_cs = square16_cs(square_imag);
+
+  orx_adder #(.WIDTH(32)) u_square_real_add (
+    .a       (real_square_cs[31:0]),
+    .b       (real_square_cs[63:32]),
+    .carry_in(1'b0),
+    .sum     (real_square)
+  );
+
+  orx_adder #(.WIDTH(32)) u_square_imag_add (
+    .a       (imag_square_cs[31:0]),
+    .b       (imag_square_cs[63:32]),
+    .carry_in(1'b0),
+    .sum     (imag_square)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   real_square[30:0] == square16(square_real) && imag_square[30:0] == square16(square_imag))
+    else $error("orx_search: compressed squares differ from the row sums");
 
   logic [3:0][38:0]   energy_best;
   logic [4:0]         energy_shift;
@@ -507,8 +565,8 @@ module orx_search
       square_imag  <= pair_q[15] ? 16'(-pair_q[15:0]) : pair_q[15:0];
       square_valid <= pair_valid;
       square_pilot <= pair_pilot;
-      real_out     <= square16(square_real);
-      imag_out     <= square16(square_imag);
+      real_out     <= real_square[30:0];
+      imag_out     <= imag_square[30:0];
       out_valid    <= square_valid;
       out_pilot    <= square_pilot;
 
