@@ -122,16 +122,16 @@ export POST_DETAIL_PLACE_TCL = $(ORX_FLOW)/check_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 # IHP's fanout limit of 8 binds the tree, so leaves cluster by 8 at most.
-# The tree builder takes the smallest buffer whose max_capacitance, derated,
-# covers a leaf cluster. At its default derate of 0.01 every leaf was a
-# buf_16 (run 33: 2,823 of them, 128,000 um2 of the core's cell area); at 0.02
-# a cluster of up to 48 fF gets a buf_8. CTS_ARGS replaces the flow's own
-# arguments, so they are repeated.
+# The leaf buffer is named: the tree builder's own choice made every leaf a
+# buf_16 (run 33: 2,823 of them, 128,000 um2), and a derated max-cap choice
+# (-sink_buffer_max_cap_derate 0.02, run 34) still gave 3,002 buf_16 and 274
+# buf_8. A leaf drives at most 8 registers within 50 um. CTS_ARGS replaces
+# the flow's own arguments, so they are repeated.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -sink_buffer_max_cap_derate 0.02
+  -sink_clustering_buffer sg13g2_buf_8
 # Port budgets follow the tree: the SDC is read again before the repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(ORX_FLOW)/pre_cts.tcl
