@@ -87,7 +87,6 @@
       "+test=bist +seed=7",
       "+test=abort +seed=8",
       "+test=bist_exit +seed=9",
-      "+test=tracking",
       "+test=ring_copy +seed=10"
     ],
     "timescale": "1ns/1ps"

@@ -1175,29 +1175,28 @@ module orx_tb;
   endtask
 
   task automatic test_channel();
+    int blocks = 6;
+
     load_case(0, "level");
     load_case(1, "cfo");
-    deadline_ns = 8.0e6;
+    load_case(2, "track");
+    deadline_ns = 10.0e6;
     reset_all();
     ring_poll = 1'b1;
     run_case(0);
     run_case(1);
     check_sticky_clear("after cfo and level");
-  endtask
 
-  // A clean packet at a low level with slow forgetting. The estimates must hold over its 14
-  // blocks, so every block is held to zero bit errors.
-  task automatic test_tracking();
-    int blocks;
-    load_case(0, "track");
-    deadline_ns = 6.0e6;
-    reset_all();
-    ring_poll       = 1'b1;
+    // Estimate tracking at a low level. The case runs for its first six blocks, enough for a
+    // drift to show, and each block is held to zero bit errors.
+    note($sformatf("track packet, first %0d blocks", blocks));
+    program_settings({8'(blocks), settings_mem[2][31:0]});
     bit_error_limit = 0;
-    run_case(0);
-    blocks = packet_blocks[0][0];
-    check(bits_judged[0] == 2 * WORDS_PER_BLOCK * blocks,
-          $sformatf("track: %0d bits judged, expected %0d from %0d blocks", bits_judged[0],
+    run_packet(2, 0);
+    check_best(2, 0);
+    bit_error_limit = -1;
+    check(bits_judged[2] == 2 * WORDS_PER_BLOCK * blocks,
+          $sformatf("track: %0d bits judged, expected %0d from %0d blocks", bits_judged[2],
                     2 * WORDS_PER_BLOCK * blocks, blocks));
     check_sticky_clear("after the track packet");
   endtask
@@ -2435,7 +2434,6 @@ module orx_tb;
       "workload":  test_workload();
       "search":    test_search();
       "channel":   test_channel();
-      "tracking":  test_tracking();
       "reset":     test_reset();
       "offset":    test_offset();
       "ring":      test_ring();

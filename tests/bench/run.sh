@@ -30,7 +30,6 @@ runs=(
   "+test=bist +seed=7"
   "+test=abort +seed=8"
   "+test=bist_exit +seed=9"
-  "+test=tracking"
   "+test=ring_copy +seed=10"
 )
 
