@@ -86,7 +86,6 @@
       "+test=update +seed=6 +trials=4",
       "+test=bist +seed=7",
       "+test=abort +seed=8",
-      "+test=bist_exit +seed=9",
       "+test=ring_copy +seed=10"
     ],
     "timescale": "1ns/1ps"

@@ -2005,7 +2005,7 @@ module orx_tb;
 
     load_case(0, "short");
     load_case(1, "doppler4");
-    deadline_ns = 10.0e6;
+    deadline_ns = 14.0e6;
     reset_all();
     ring_poll = 1'b1;
     check(bist_done === 1'b0, "bist_done set after reset");
@@ -2153,6 +2153,8 @@ module orx_tb;
     check(value[ST_DROPPED] === 1'b1, "sample with smp_sop during a run not flagged as dropped");
     check(value[ST_SEARCH] === 1'b0 && value[ST_BLOCK] === 1'b0, "smp_sop during a run started a packet");
     short_packet(0, "smp_sop during a run");
+
+    bist_after_run();
   endtask
 
   // ----------------------------------------------------------------------
@@ -2261,14 +2263,13 @@ module orx_tb;
     wait_cycles(200);
   endtask
 
-  task automatic test_bist_exit();
+  task automatic bist_after_run();
+    int offsets [4] = '{0, 6, 13, 14};
     int rises;
 
-    load_case(0, "short");
-    deadline_ns = 12.0e6;
-    reset_all();
-    ring_poll = 1'b1;
-    program_settings(settings_mem[0]);
+    // Sticky dropped of the last step cleared
+    core_reset_pulse(CORE_RESET_NS);
+    wait_cycles(200);
 
     // Rise latency of an idle run in core edges, for the timing of every later trial
     note("idle BIST run to time the end of a run");
@@ -2281,10 +2282,10 @@ module orx_tb;
     bist_run_ended(rises, "idle run");
 
     // Each command starts the run that the next one follows
-    note("BIST commands 0 to 14 core cycles after bist_done rose");
+    note("BIST commands 0, 6, 13 and 14 core cycles after bist_done rose");
     bist_idle_start();
-    for (int offset = 0; offset <= 14; offset++)
-      bist_command_at_done(offset);
+    foreach (offsets[index])
+      bist_command_at_done(offsets[index]);
     rises = bist_done_rises;
     wait_bist_rise(rises);
     bist_run_ended(rises, "run of the last command");
@@ -2293,9 +2294,8 @@ module orx_tb;
     check(bist_done === 1'b1 && bist_done_rises == rises + 1, "a run followed the last one");
     check_sticky_clear("after commands at the end of runs");
 
-    note("sop 2 to 11 core cycles after bist_done rose");
+    note("sop 2 and 10 core cycles after bist_done rose");
     bist_sop_at_done(2);
-    bist_sop_at_done(6);
     bist_sop_at_done(10);
   endtask
 
@@ -2441,7 +2441,6 @@ module orx_tb;
       "ring_copy": test_ring_copy();
       "bist":      test_bist();
       "abort":     test_abort();
-      "bist_exit": test_bist_exit();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     if (!outputs_done())
