@@ -85,8 +85,7 @@
       "+test=ring +seed=5",
       "+test=update +seed=6 +trials=4",
       "+test=bist +seed=7",
-      "+test=abort +seed=8",
-      "+test=ring_copy +seed=10"
+      "+test=abort +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1574,7 +1574,7 @@ module orx_tb;
     load_case(0, "short");
     load_case(2, "search1");
     load_case(3, "edge");
-    deadline_ns = 12.0e6;
+    deadline_ns = 16.0e6;
     reset_all();
 
     // Defaults: no update before the packet start, so the core runs on the reset values. The edge
@@ -1640,6 +1640,7 @@ module orx_tb;
       program_settings(patterns[index]);
 
     capture_mode_check(settings_mem[0]);
+    ring_reset_copy_trials();
   endtask
 
   // ----------------------------------------------------------------------
@@ -1735,18 +1736,11 @@ module orx_tb;
   // ----------------------------------------------------------------------
   // Ring reset next to a settings copy
   // ----------------------------------------------------------------------
-  // New frame with every field off its default
-  localparam logic [39:0] RING_COPY_NEW = {8'd2, 3'd0, 1'b0, 3'd4, 8'd5, 13'd2052, 4'd3};
+  // Written frame with every field off its default and a single candidate, so that a packet on it
+  // ends its search long before one on the defaults (16 candidates)
+  localparam logic [39:0] RING_COPY_NEW = {8'd2, 3'd0, 1'b0, 3'd4, 8'd5, 13'd2052, 4'd0};
 
-  logic [39:0] held_forced = '0;
-  int          sop_edges   = 0;
-  real         seq_sop_ns  = 0.0;
-
-  // The sop as the sequencer takes it, to time a packet start against the core's settings copy
-  always @(posedge core_clk)
-    if (dut.u_core.u_seq.sop === 1'b1)
-      seq_sop_ns = $realtime;
-
+  // Full check: words, block count and best candidates of the edge case
   task automatic check_defaults_packet(input int slot, input int blocks_before, input string what);
     int blocks = data_blocks(SETTINGS_DEFAULT);
     wait_outputs(longint'(blocks) * 2 * BLOCK_LIMIT + 40000, what);
@@ -1756,33 +1750,50 @@ module orx_tb;
     check_idle(what);
   endtask
 
+  // Short check: the search must still be busy two candidate budgets after the preamble, which
+  // the written frame's single candidate never is. rst_core_n then ends the packet.
+  task automatic check_defaults_search(input int rises, input string what);
+    logic [55:0] value;
+    wait_until(packet_sop_ns + 2.0 * ELEMENTS * BLOCK_SAMPLES * smp_period + 2.0 * CANDIDATE_LIMIT * core_period);
+    read_status(value);
+    check(search_rises > rises, $sformatf("%s: search_busy never seen, no packet started", what));
+    check(value[ST_SEARCH] === 1'b1,
+          $sformatf("%s: search over within two candidate budgets, so the packet did not run on the defaults", what));
+    core_reset_pulse(CORE_RESET_NS);
+    check_idle($sformatf("%s, after rst_core_n", what));
+  endtask
+
+  // Preamble alone, enough for a whole search
+  task automatic send_preamble(input int slot);
+    send_lines(slot, 0, 0, BLOCK_SAMPLES + SEARCH_EXTRA, 1'b0);
+    port_drain();
+  endtask
+
   // Settings written, then rst_ring_n 100 core cycles later, and a sop sampled 13 core cycles
   // after it falls. The ring is still in reset at the packet start, so the packet runs on the defaults.
   task automatic ring_reset_before_start(input int slot);
-    logic [39:0] written       = {8'd3, SETTINGS_DEFAULT[31:25], 8'd5, SETTINGS_DEFAULT[16:0]};
     logic [95:0] data_out;
     bit          valid;
     real         sop_ns;
     real         fall_ns;
     real         release_ns;
-    int          blocks_before = blocks_seen;
-    string       what          = "edge packet started during rst_ring_n";
+    int          rises = search_rises;
+    string       what  = "edge packet started during rst_ring_n";
 
-    note($sformatf("settings %010h, rst_ring_n 100 core cycles after the update, sop 13 core cycles later", written));
-    judge_outputs();
-    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    note($sformatf("settings %010h, rst_ring_n 100 core cycles after the update, sop 13 core cycles later",
+                   RING_COPY_NEW));
+    ignore_outputs();
     ring_take();
-    ring_access({56'd0, written}, data_out, valid);
-    ring_last_written = {56'd0, written};
+    ring_access({56'd0, RING_COPY_NEW}, data_out, valid);
+    ring_last_written = {56'd0, RING_COPY_NEW};
     sop_ns        = ring_update_ns + 113.5 * core_period;
     fall_ns       = sop_ns - 13.0 * core_period;
-    search_timed  = 1'b1;
     host_settings = SETTINGS_DEFAULT;
     fork
       begin
         smp_edge_at(sop_ns);
         wait_until(sop_ns - 1.75 * smp_period);
-        send_packet(slot, 0);
+        send_preamble(slot);
       end
       begin
         wait_until(fall_ns);
@@ -1796,37 +1807,42 @@ module orx_tb;
         ring_release();
       end
     join
-    search_timed = 1'b0;
 
-    sop_edges = edges_between(port_sop_q_ns, seq_sop_ns);
-    note($sformatf("sop's Q word %0.1f core cycles after rst_ring_n fell, seen by the sequencer %0d core edges later",
-                   (port_sop_q_ns - fall_ns) / core_period, sop_edges));
-    check(port_sop_q_ns > sop_ns - 0.01 && port_sop_q_ns < sop_ns + 0.01 && seq_sop_ns < release_ns,
-          $sformatf("%s: sop at %0.3f ns, aimed at %0.3f ns, or after the ring reset: stimulus off its cycle", what,
+    check(port_sop_q_ns > sop_ns - 0.01 && port_sop_q_ns < sop_ns + 0.01
+          && port_sop_q_ns + 20.0 * core_period < release_ns,
+          $sformatf("%s: sop at %0.3f ns, aimed at %0.3f ns, or near the ring release: stimulus off its cycle", what,
                     port_sop_q_ns, sop_ns));
-    check_defaults_packet(slot, blocks_before, what);
+    check_defaults_search(rises, what);
   endtask
 
-  // An update whose copy into the core meets the asynchronous clear of rst_ring_n. For that one
-  // core edge held is forced to a mixture of the new frame and the defaults, and the sequencer
-  // takes the sop on the copy edge or a given number of edges later. The packet runs on the defaults.
-  task automatic ring_reset_on_copy(input int slot, input int late);
+  // An update, rst_ring_n falling at an offset from the core edge that copies it, and a sop taken
+  // between the copy and the core's first sight of the reset. The sop is aimed at the edge after
+  // the copy, the sixth core edge after its Q word (four write pointer flops, the read and the
+  // intake register), so that one edge of error either way stays inside that window. The ring
+  // holds the defaults before the update, so the packet must run on the defaults wherever its sop
+  // falls.
+  task automatic ring_reset_at_copy(input int slot, input real offset, input bit full);
     logic [95:0] data_out;
     bit          valid;
     real         update_ns;
     real         updated_ns;
     real         copy_ns;
+    real         fall_ns;
     real         sop_ns;
     real         margin;
+    int          rises         = search_rises;
     int          blocks_before = blocks_seen;
     string       what;
 
-    held_forced = {RING_COPY_NEW[39:17], SETTINGS_DEFAULT[16:0]};
-    what        = $sformatf("edge packet with its sop taken %0d core edges after a copy of %010h", late, held_forced);
-    note($sformatf("update to %010h, rst_ring_n on its copy edge, held read as %010h on that edge, sop taken %0d edges later",
-                   RING_COPY_NEW, held_forced, late));
-    judge_outputs();
-    expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    what = $sformatf("edge packet with rst_ring_n %0.1f core cycles from the copy edge", offset);
+    note($sformatf("update to %010h, rst_ring_n %0.1f core cycles from its copy edge, sop taken on the edge after the copy",
+                   RING_COPY_NEW, offset));
+    if (full) begin
+      judge_outputs();
+      expect_packet(slot, 0, data_blocks(SETTINGS_DEFAULT), 1'b0);
+    end else begin
+      ignore_outputs();
+    end
     ring_take();
 
     // The update edge must stay clear of the core edges, so that the first core edge after it is
@@ -1838,7 +1854,8 @@ module orx_tb;
       margin    = core_edge_after(update_ns) - update_ns;
     end while (margin < 0.3 || margin > core_period - 0.3);
     copy_ns       = core_edge_after(update_ns) + 3.0 * core_period;
-    sop_ns        = copy_ns + (real'(late - sop_edges) + 0.5) * core_period;
+    fall_ns       = copy_ns + offset * core_period;
+    sop_ns        = copy_ns - 4.5 * core_period;
     search_timed  = 1'b1;
     host_settings = SETTINGS_DEFAULT;
     fork
@@ -1850,17 +1867,15 @@ module orx_tb;
       begin
         smp_edge_at(sop_ns);
         wait_until(sop_ns - 1.75 * smp_period);
-        send_packet(slot, 0);
+        if (full)
+          send_packet(slot, 0);
+        else
+          send_preamble(slot);
       end
       begin
-        wait_until(copy_ns - 0.2);
-        force dut.u_core.u_ring.held = held_forced;
+        wait_until(fall_ns);
         rst_ring_n = 1'b0;
-        wait_until(copy_ns + 0.3);
-        check(dut.u_core.u_seq.pending === held_forced,
-              $sformatf("%s: the copy edge did not take the forced held value: stimulus off its cycle", what));
-        release dut.u_core.u_ring.held;
-        wait_until(copy_ns + RING_RESET_NS + 200.0);
+        wait_until(fall_ns + RING_RESET_NS + 200.0);
         @(posedge ring_clk);
         #1.0;
         rst_ring_n = 1'b1;
@@ -1871,27 +1886,25 @@ module orx_tb;
     search_timed = 1'b0;
 
     check(updated_ns > update_ns - 0.01 && updated_ns < update_ns + 0.01
-          && seq_sop_ns > copy_ns + (real'(late) - 0.1) * core_period
-          && seq_sop_ns < copy_ns + (real'(late) + 0.1) * core_period,
-          $sformatf("%s: update at %0.3f ns (aimed at %0.3f), sop taken at %0.3f ns (aimed at %0.3f): stimulus off its cycle",
-                    what, updated_ns, update_ns, seq_sop_ns, copy_ns + real'(late) * core_period));
-    check_defaults_packet(slot, blocks_before, what);
+          && port_sop_q_ns > sop_ns - 0.01 && port_sop_q_ns < sop_ns + 0.01,
+          $sformatf("%s: update at %0.3f ns (aimed at %0.3f), sop's Q word at %0.3f ns (aimed at %0.3f): stimulus off its cycle",
+                    what, updated_ns, update_ns, port_sop_q_ns, sop_ns));
+    if (full)
+      check_defaults_packet(slot, blocks_before, what);
+    else
+      check_defaults_search(rises, what);
   endtask
 
-  task automatic test_ring_copy();
-    load_case(0, "short");
-    load_case(3, "edge");
-    deadline_ns = 20.0e6;
-    reset_all();
+  // rst_ring_n half a cycle before the copy edge, then half a cycle and one and a half cycles
+  // after it. The core sees the later two within the four-cycle check that follows the copy.
+  task automatic ring_reset_copy_trials();
+    note("ring reset next to a settings copy");
     ring_poll = 1'b1;
-    check(settings_mem[3] === SETTINGS_DEFAULT,
-          $sformatf("edge case settings %010h, the defaults are %010h", settings_mem[3], SETTINGS_DEFAULT));
-    program_settings(settings_mem[0]);
+    program_settings(SETTINGS_DEFAULT);
     ring_reset_before_start(3);
-    program_settings(settings_mem[0]);
-    ring_reset_on_copy(3, 0);
-    program_settings(settings_mem[0]);
-    ring_reset_on_copy(3, 1);
+    ring_reset_at_copy(3, -0.5, 1'b0);
+    ring_reset_at_copy(3, 0.5, 1'b1);
+    ring_reset_at_copy(3, 1.5, 1'b0);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2438,7 +2451,6 @@ module orx_tb;
       "offset":    test_offset();
       "ring":      test_ring();
       "update":    test_update();
-      "ring_copy": test_ring_copy();
       "bist":      test_bist();
       "abort":     test_abort();
       default:     fail($sformatf("unknown test %s", test_name));

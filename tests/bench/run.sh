@@ -29,7 +29,6 @@ runs=(
   "+test=update +seed=6 +trials=4"
   "+test=bist +seed=7"
   "+test=abort +seed=8"
-  "+test=ring_copy +seed=10"
 )
 
 # Sources
