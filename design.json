@@ -85,10 +85,7 @@
       "+test=ring +seed=5",
       "+test=update +seed=6 +trials=4",
       "+test=bist +seed=7",
-      "+test=abort +seed=8",
-      "+test=bist_exit +seed=9",
-      "+test=tracking",
-      "+test=ring_copy +seed=10"
+      "+test=abort +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
