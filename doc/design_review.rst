@@ -503,3 +503,52 @@ flow runs with the specification.
        which is the normal input of a round (run 32). Only a run that cannot judge (exit 2) stops
        the rounds now.
      - Run 32's ECO round, started by ``make eco-rounds``.
+   * - BIST exit after ``bist_done``
+     - The sequencer held the intake and the command path for 16 cycles after ``bist_done``
+       rose, so a command in those cycles became the toggle's new baseline and was lost, and a
+       sop was dropped with its packet. The sequencer now returns to idle when ``bist_done`` is
+       set (commit 6459f94).
+     - ``+test=bist``'s exit trials (commands 0, 6, 13 and 14 cycles and sops 2 and 10 cycles
+       after ``bist_done`` rose) pass, and fail on the RTL before the repair.
+   * - Estimate drift at low levels
+     - The estimate's turn and its refresh floored, so a positive component lost 1 LSB a block
+       and settled up to 2^f - 1 LSB low. At a component level of about 100 the model lost up to
+       197 of 768 bits a block by block 14 at 60 dB (forget_shift 3). Both now round to nearest,
+       in the specification, the model and the RTL (commit 6459f94).
+     - ``+test=channel``'s ``track`` packet (component rms about 145, single path, 60 dB,
+       forget_shift 3) holds every block to zero bit errors, and fails on the RTL before the
+       repair (1 to 18 errors a block in blocks 2 to 6).
+   * - Ring reset next to a settings copy
+     - The asynchronous clear of the held settings was not guarded, and the core only marked a
+       copy for the ring's release, so a packet could start with a copy that the reset was
+       clearing. The core now loads the defaults when it sees the ring reset, and a packet start
+       waits for the end of the check after a copy (commit 6459f94).
+     - ``+test=ring``'s trials with ``rst_ring_n`` falling 0.5 cycles before and 0.5 and 1.5
+       cycles after the copy edge, and 13 cycles before a sop, pass, and fail on the RTL before
+       the repair. Zero-delay simulation cannot show a copy that takes a mixture of fields, only
+       the timing of the guard.
+   * - Supply via current density
+     - The current density check read a via's limit per cut, which let run27_eco2's supply vias
+       pass. Read per um2 of cut, Via1 to Via3 stand at 1.09 and Via4 at 1.44 of 70% of the
+       limit. The ring is 12 um wide and the SRAM grid's Metal5 straps 5 um from run 34 on.
+     - Open, ``signoff/pending`` (``current_density``). The check's self-test has a case that
+       passes per cut and must fail per um2; neither it nor the new grid has been measured on a
+       routed database yet.
+   * - FFT product sum and search squares
+     - Run 34 after the tree read -0.583 ns (TNS -15.7 ns) on lane 1's ``product_2`` to
+       ``result_a``, a rippled 32-bit product sum followed by the butterfly add and three detours
+       round spec3, and run 33 -0.349 ns on the search's squares. Both sums are kept adders
+       from commit 06e39b0, the squares on six levels of 3:2 compressors.
+     - The synth step's count of kept adders (16); the square assertion, seen to fire on a copy
+       with one partial-product row dropped; run 35.
+   * - Clock tree leaves
+     - The tree builder made every leaf a buf_16 (run 33: 2,823, 128,000 um2), and a derated
+       max-cap choice (run 34) kept 3,002 of them. The leaf buffer is named buf_8 from commit
+       54c8248.
+     - Run 35's tree.
+   * - Bench clock phases
+     - The per-seed core-clock phase may never take effect, since runs with seeds 1, 5 and 11
+       gave identical event times. Found by reading, not yet confirmed. The ring-copy and BIST
+       exit trials place their edges from the measured clocks and do not rest on it.
+     - Open, listed as a weakness.
+
