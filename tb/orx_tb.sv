@@ -140,6 +140,7 @@ module orx_tb;
   real core_phase   = 1.313;
   real smp_phase    = 3.137;
   real ring_phase   = 11.71;
+  bit  phases_set   = 1'b0;
   bit  smp_stopped  = 1'b0;
   bit  ring_stopped = 1'b0;
   real smp_gap_ns   = 0.0;
@@ -149,7 +150,9 @@ module orx_tb;
   real ring_edge_ns = 0.0;
   longint cycle     = 0;
 
+  // The generators wait for setup() to draw the phases, because initial blocks at time 0 run in no fixed order
   initial begin
+    wait (phases_set);
     #(core_phase);
     forever begin
       #(core_period / 2.0);
@@ -159,6 +162,7 @@ module orx_tb;
 
   // smp_clk stops low and restarts with a full low phase. A gap lengthens one low phase.
   initial begin
+    wait (phases_set);
     #(smp_phase);
     forever begin
       #(smp_period / 2.0);
@@ -172,6 +176,7 @@ module orx_tb;
   end
 
   initial begin
+    wait (phases_set);
     #(ring_phase);
     forever begin
       #(ring_period / 2.0);
@@ -969,6 +974,7 @@ module orx_tb;
     core_phase = random_real(0.1, core_period);
     smp_phase  = random_real(0.1, smp_period);
     ring_phase = random_real(0.1, ring_period);
+    phases_set = 1'b1;
     note($sformatf("test %s seed %0d: core %0.3f ns, smp %0.3f ns, ring %0.3f ns, phases %0.3f %0.3f %0.3f",
                    test_name, seed, core_period, smp_period, ring_period, core_phase, smp_phase, ring_phase));
   endtask
