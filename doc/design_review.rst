@@ -547,8 +547,10 @@ flow runs with the specification.
        54c8248.
      - Run 35's tree.
    * - Bench clock phases
-     - The per-seed core-clock phase may never take effect, since runs with seeds 1, 5 and 11
-       gave identical event times. Found by reading, not yet confirmed. The ring-copy and BIST
-       exit trials place their edges from the measured clocks and do not rest on it.
-     - Open, listed as a weakness.
+     - The clock generators waited their phase at time 0, before the setup had drawn the
+       phases from the seed, so every run had the default phases (seeds 1 and 2 gave the first
+       ``core_clk`` edge at 5.550 ns both). The generators now start once the phases are drawn
+       (commit 4a1c109).
+     - All 11 runs pass with the drawn phases; the first edge follows the phase (seed 1:
+       11.906 ns for 7.669 ns), and a copy that never sets the phases stops at the watchdog.
 
