@@ -46,6 +46,15 @@ review or a failing test. Changes after the freeze:
   multiply -0.669 ns, lane ratio negation -0.586 ns, raw3's read data to the BIST fail flag
   -0.568 ns) and its placement (noise sum -0.656 ns). Only the BIST compare takes a cycle more,
   inside the drain; the block still takes 22,965 cycles.
+* Commits 11e6d94 and c2da263 put the MRC's rotation products in carry-save form and keep the
+  12 carry-propagate adds of the lanes and the MRC as ``orx_adder`` blocks, and rewind a lane by
+  an inverted operand and carry-in instead of negating its ratio (``runs/32_adder_blocks.rst``).
+* Commit 6459f94 repairs three defects: the sequencer returns to idle when ``bist_done`` is set
+  (the 16-cycle exit state is gone), the estimate's turn and refresh round to nearest, and a
+  ring reset loads the default settings into the pending copy while a packet start waits for
+  the end of the check after a copy (at most five cycles). The block still takes 22,965 cycles.
+* Commit 06e39b0 keeps the FFT's product sum and the search's squares (after 3:2 compressors) as
+  ``orx_adder`` blocks, for run 34 after the tree (-0.583 ns) and run 33 (-0.349 ns).
 
 The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
 ``runs/11_rtl_freeze.rst``; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and
