@@ -50,3 +50,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 33_adder_blocks,5_1_grt,,,,128,,
 32_carry_save_llr,5_2_route,,,,,0,
 32_carry_save_llr,signoff_timing,-1.065,-20.43,-0.839,,,
+34_defect_repair,3_place,-0.089,-0.263,,,,3062154
+34_defect_repair,4_cts,-0.583,-15.73,0.093,,,
+34_defect_repair,5_1_grt,-0.623,-50.5,,40,,

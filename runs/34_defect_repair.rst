@@ -1,0 +1,66 @@
+Runs 34 and 35: the defect repair laid out
+==========================================
+
+Run 34 carries the repair of three RTL defects (commit 6459f94: the BIST exit, the rounding of
+the estimate's turn and refresh, and the ring-reset settings copy) and a supply grid with more
+via cuts where run27_eco2's supply vias miss the current-density target read per um2 of cut
+(commits b862704 and 9470896). Figures are at the slow corner with OCV and the uncertainties,
+on the fitted layer parasitics (``flow/set_rc.tcl``), from the flow's logs and from
+``report_checks`` on each stage's database.
+
+Grid
+----
+
+The ring went from 10 to 12 um and the SRAM grid's Metal5 straps from 3 to 5 um (at 7 um
+spacing, since a 5 um pair at 9 um does not fit the 24 um pitch: PDN-0175 in the first try).
+The via arrays of run 34's grid, counted on its database after the grid step, are listed below.
+
+===============================================  ============  ============
+Via                                              run27_eco2    run 34
+===============================================  ============  ============
+Metal1 to TopMetal1 at the ring (Via1 to Via3)   24 cuts       29 cuts
+Metal1 to TopMetal1 at the straps                24 cuts       24 cuts
+Metal4 to Metal5 on a full macro stripe (Via4)   36 cuts       60 cuts
+Metal4 to Metal5 at the end of a short VDD!      not counted   18 cuts
+===============================================  ============  ============
+
+A VDD strap 37.5 um above an R0 macro's origin overlaps the end of the short ``VDD!`` stripes
+(0 to 38.825 um) by 1.3 um, which gives 256 arrays of 3 x 6 cuts. Their current is not yet
+known; the check of a routed database will say whether they bind.
+
+Run 34
+------
+
+Run 34 placed at -0.089 ns (TNS -0.263 ns) with 3,062,154 um2 of cells and macros (run 33:
+3,060,537), inside the bar of -0.1 ns. After the tree it read -0.583 ns (TNS -15.73 ns, hold
++0.093 ns) on lane 1's FFT::
+
+    product_2[1]/CLK  4.674   launch clock
+    ... 16 nand2 (the rippled 32-bit product sum) ...  6.567
+    ... nand3 chain (the butterfly add), detour_858, detour_1026, detour_871 (buf_16) ...
+    result_a[8]/D     13.047  arrival, 12.466 required, -0.581 slack
+
+The product sum and the butterfly add run in one cycle, and lane 1's butterflies sit in the
+channels below and above spec3, so three nets detour round the macro at x = 1,967 um. In run
+33 this path was not among the worst (-0.349 ns on the search's squares).
+
+The tree option ``-sink_buffer_max_cap_derate 0.02`` was meant to give the leaves buf_8, but
+the tree builder characterized one buffer type and kept 3,002 buf_16 (and 274 buf_8 from the
+repair), 151,000 um2 of clock cells with the inverters and loads. Utilization after the tree
+was 53.59% (``scripts/check_utilization.tcl``; band 52.5 to 53.5%).
+
+The global route ended with 40 overflowed edges (at most 2 on an edge), all at the corners of
+the back-to-back macro rows by the spine (x = 1,173 to 1,181 um and 2,009 to 2,016 um, y =
+1,649 to 1,692 um), where the detour nets turn (run 33: 128, at most 13).
+
+Fixes for run 35
+----------------
+
+* Commit 06e39b0: the FFT's product sum is a kept adder, and the search's squares are reduced
+  by 3:2 compressors onto kept adders (16 kept adders in all). The square assertion fired on a
+  copy with one partial-product row dropped.
+* Commit 54c8248: the leaf buffer is named (``-sink_clustering_buffer sg13g2_buf_8``).
+
+Its repair after the global route worked on the same lane 1 endpoints at -0.623 ns (TNS -50.5
+ns, 705 endpoints) for over 500 iterations, and run 34 was stopped there, before detailed
+routing, since run 35 carries both fixes.
