@@ -18,45 +18,48 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The chip is **not signed off**. The final RTL (commit c2da263, with the ratio refinement of
-specification section 13.9 and the timing fixes of runs 28 to 33) is laid out as run 33, which
-has not yet been through its ECO rounds or a whole sign-off run. The last whole sign-off run is
-that of `run27_eco2`, the hand-off database of the RTL before the refinement: SIGNOFF OPEN with
-28 checks passing and `slack` open (setup -0.151 ns on 12 endpoints, the spectrum read that the
-final RTL registers). Release 1.0 has not been made.
+The chip is **not signed off**. The RTL of commit 06e39b0 (the ratio refinement of
+specification section 13.9, the timing fixes of runs 28 to 34, and the repair of three defects:
+the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
+copy) is laid out as run 35, which had not passed its global route when this was written. No
+routed database of this RTL exists yet, so no ECO round and no whole sign-off run has been made
+on it. The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL
+before the refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on
+12 endpoints). Read per um2 of cut, its supply vias also miss the current-density target
+(Via1 to Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has not been made.
 
-Run 33 placed at +0.007 ns (TNS 0) against the bar of -0.1 ns, the first placement of the
-refinement RTL to meet it, after the adds that ABC had mapped as ripple carries became kept
-adder blocks (`runs/32_adder_blocks.rst`). After the tree it read -0.349 ns. Its global route
-ended with 128 overflowed edges beside spec1 (run 32, one RTL step earlier, had none), and it
-was still in its global-route repair at the time of writing. Run 32 (commit f45bbc6's RTL) was
-routed to exercise the ECO rounds: its timing run read setup -1.065 ns on 62 endpoints (the
-lane ratio's negation, which run 33's RTL removes), shift and capture hold -0.839 ns on up to
-56 endpoints (sample inputs into the FIFO), capture removal -0.079 ns on 9 endpoints and clock
-slew 217.9 ps on 18 pins; its ECO round found two faults in `make eco-rounds` and the ECO
-route, both fixed (`doc/design_review.rst`).
+Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
+more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
+rippled product sum and the butterfly add share a cycle and three nets detour round spec3; its
+global route left 40 overflowed edges at the corners of the back-to-back macro rows (run 33:
+128), and it was stopped in the repair after the global route (`runs/34_defect_repair.rst`).
+Run 35 keeps the FFT's product sum and the search's squares as adder blocks and names buf_8 as
+the clock tree's leaf buffer (run 34: 3,002 buf_16, 53.59% utilization after the tree).
 
-CI trials in a fresh clone with an empty HOME passed on commit d58216e (63 minutes, beside the
-layout runs: lock, design, bench, coverage and mutants in `signoff`, placement, the early
-sign-off of the placed database and the floorplan check with its self-test) and on commit
-d55ad49 (64 minutes).
+The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 430b7d8
+passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
+in control. Each of the three defects has a bench check that fails on the RTL before the repair
+(`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
+d58216e and d55ad49 (63 and 64 minutes).
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold and every check after routing on the final RTL: run 33's ECO rounds and the whole
-  sign-off run are still to be made (`make signoff VARIANT=run33`).
-- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%). The refinement
-  and the timing fixes that followed it raise the cell area in that locked outline; run 32
-  read 53.56% after the tree and run 33's final figure is to come.
+- Setup, hold and every check after routing on the final RTL: run 35's route, its ECO rounds
+  and the whole sign-off run (`make signoff VARIANT=run35`).
+- Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
+  stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured.
+- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); run 34 read
+  53.59% after the tree, and run 35's smaller clock leaves are the next figure.
 - The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
-  slope (review cases T2 and T8); the model has no overrun rule (T6).
+  slope (review cases T2 and T8); the model has no overrun rule (T6). Under Doppler the
+  outermost subcarriers lose about 8 to 15 bits a block (interface section 7).
 - Mutant survivors, each with the reason that no legal stimulus reaches it, are listed in
-  `runs/target_history.md`; the chip bench catches 27 of 30 and 14 of 20 in control.
+  `runs/target_history.md`.
 - The ECO stage's targets come from the sign-off report before it, which names only the worst
   pin of each failed clock item.
 - Run 32's ECO route (`run32_eco`) left 33,301 routing violations after its first pass and 9,067
-  after its fourth, far above run27_eco's 1,307 for a similar count of nets, and had not
-  converged when this was written; the cause is not yet known.
+  after its fourth, far above run27_eco's 1,307, and had not converged; its repair had touched
+  more nets than run27_eco's, and the cause is not yet known.
 
 ## Targets
 
@@ -64,14 +67,14 @@ Each figure names its run and the commit that built it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, c2da263 |
-| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, c2da263 |
-| Testbench | every run passes | 16 of 16 runs | `signoff --only` function run, c2da263 |
-| Coverage | 90% of lines and branches | 98.06% of lines, 96.91% of branches | `signoff --only` function run, c2da263 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 in control | `signoff --only` function run, c2da263 |
-| Placed setup, slow | no worse than -0.1 ns | +0.007 ns, TNS 0 | run 33, c2da263 |
-| Setup after the tree, slow | | -0.349 ns (TNS -1.52 ns; search `imag_out` and SRAM data inputs), hold +0.094 ns | run 33, c2da263 |
-| Global routing | no overflow | 128 overflowed edges (at most 13), at spec1's north-west corner by the spine (fail); run 32: 0 | run 33, c2da263 |
+| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, 430b7d8 |
+| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, 430b7d8 |
+| Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, 430b7d8 |
+| Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 430b7d8 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 430b7d8 |
+| Placed setup, slow | no worse than -0.1 ns | -0.089 ns, TNS -0.263 ns | run 34, 9470896 (RTL 6459f94) |
+| Setup after the tree, slow | | -0.583 ns (TNS -15.73 ns; lane 1's FFT product sum), hold +0.093 ns | run 34, 9470896 |
+| Global routing | no overflow | 40 overflowed edges (at most 2), at the corners of the back-to-back macro rows by the spine (fail); run 33: 128 | run 34, 9470896 |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
