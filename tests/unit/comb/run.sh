@@ -9,13 +9,16 @@ mkdir -p "$BUILD"
 
 RTL="rtl/orx_pkg.sv rtl/orx_sincos.sv rtl/orx_pilot_rom.sv rtl/orx_reciprocal.sv rtl/orx_cordic.sv
      rtl/orx_search.sv rtl/orx_chest.sv rtl/orx_adder.sv rtl/orx_mrc.sv"
+# The adders are drawn in library cells
+CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+RTL="$RTL $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
 
 # Lane count and case seed
 RUNS="2:11 2:12 1:13 3:14 4:15 4:16 2:17 2:18"
 
 failed=0
 for lanes in 1 2 3 4; do
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-lint -Wno-style +define+FUNCTIONAL \
        -GFFT_LANES=$lanes --top-module tb_comb -Mdir "$BUILD/obj_l$lanes" \
        $RTL tests/unit/comb/tb_comb.sv > "$BUILD/build_l$lanes.log" 2>&1; then
     echo "build with FFT_LANES=$lanes failed, see $BUILD/build_l$lanes.log"

@@ -8,6 +8,9 @@ BUILD=${BUILD:-$ROOT/build/lane}
 PASSES=${PASSES:-12}
 SEED=${SEED:-1}
 RTL="$ROOT/rtl/orx_adder.sv $ROOT/rtl/orx_sincos.sv $ROOT/rtl/orx_farrow.sv $ROOT/rtl/orx_derotator.sv $ROOT/rtl/orx_fft.sv $ROOT/rtl/orx_lane.sv"
+# The adders are drawn in library cells
+CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+RTL="$RTL $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
 status=0
 
 # Lane configurations: two elements per lane, and one lane for all four
@@ -22,7 +25,7 @@ for range in "0 1" "2 3" "0 3"; do
     echo "FAIL vector generation"
     exit 1
   fi
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane \
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --top-module tb_lane \
       -GELEM_LO="$lo" -GELEM_HI="$hi" +define+VECTORS=\"$work/lane.vec\" +define+TABLE=\"$work/sincos.hex\" \
       --Mdir "$work/obj" -o tb_lane $RTL "$ROOT/tests/unit/lane/tb_lane.sv" > "$work/build.log" 2>&1; then
     echo "FAIL build of lane $lo..$hi, see $work/build.log"
