@@ -1,5 +1,5 @@
-Runs 34 and 35: the defect repair laid out
-==========================================
+Runs 34 to 36: the defect repair laid out
+=========================================
 
 Run 34 carries the repair of three RTL defects (commit 6459f94: the BIST exit, the rounding of
 the estimate's turn and refresh, and the ring-reset settings copy) and a supply grid with more
@@ -64,3 +64,32 @@ Fixes for run 35
 Its repair after the global route worked on the same lane 1 endpoints at -0.623 ns (TNS -50.5
 ns, 705 endpoints) for over 500 iterations, and run 34 was stopped there, before detailed
 routing, since run 35 carries both fixes.
+
+Run 35
+------
+
+Run 35 (commit 54c8248) placed at -2.020 ns (TNS -47.3 ns), on lane 0's FFT::
+
+    product_1[1]/CLK  0.000   launch (ideal clocks)
+    u_product_add: xor2, 22 nand2/nand3 stages, xor2    3.448
+    ... butterfly add (o21ai/nand2 chain) ...
+    result_a[5]/D     9.883   arrival, 7.863 required, -2.020 slack
+
+The kept block, written as ``a + b + carry_in``, came out of ABC as a 32-bit ripple, slower
+than the flat netlist's sum in run 34. Keeping a block therefore does not keep a fast adder.
+
+Its tree, with the named buf_8 leaves, has 2,066 buf_8 and 1,158 buf_16 (109,300 um2 of clock
+cells with the inverters, from 151,000 in run 34), and utilization after the tree fell to
+52.73% (band 52.5 to 53.5%). After the tree it read -2.042 ns (TNS -53.5 ns, hold +0.099 ns),
+and it was stopped there.
+
+Run 36
+------
+
+Commit 1b02db7 draws ``orx_adder`` as a Kogge-Stone tree of library cells (``sg13g2_xor2_1``,
+``sg13g2_and2_1``, ``sg13g2_a21o_1``), which ABC leaves as drawn and the resizer can still
+size. A random test of widths 5, 23, 32 and 34 (200,000 vectors each, a scratch bench outside
+the tree) found no difference from ``a + b + carry_in``, and the bench's rotation-sum and
+square assertions check the adders on every run. The tree costs about 320 cells for a 32-bit
+add, against about 100 for a ripple. Run 36 carries it with the rest of run 35.
+

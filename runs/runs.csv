@@ -53,3 +53,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 34_defect_repair,3_place,-0.089,-0.263,,,,3062154
 34_defect_repair,4_cts,-0.583,-15.73,0.093,,,
 34_defect_repair,5_1_grt,-0.623,-50.5,,40,,
+35_kept_fft_adders,3_place,-2.020,-47.3,,,,3062419
+35_kept_fft_adders,4_cts,-2.042,-53.5,0.099,,,
