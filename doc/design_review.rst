@@ -538,14 +538,19 @@ flow runs with the specification.
      - Run 34 after the tree read -0.583 ns (TNS -15.7 ns) on lane 1's ``product_2`` to
        ``result_a``, a rippled 32-bit product sum followed by the butterfly add and three detours
        round spec3, and run 33 -0.349 ns on the search's squares. Both sums are kept adders
-       from commit 06e39b0, the squares on six levels of 3:2 compressors.
+       from commit 06e39b0, the squares on six levels of 3:2 compressors. A kept block written
+       as ``a + b`` still came out of ABC as a ripple (run 35 placed at -2.020 ns on the FFT's
+       product sum), so every kept adder is drawn as a Kogge-Stone tree of library cells from
+       commit 1b02db7.
      - The synth step's count of kept adders (16); the square assertion, seen to fire on a copy
-       with one partial-product row dropped; run 35.
+       with one partial-product row dropped; a scratch random test of the cell adder at four
+       widths; run 36.
    * - Clock tree leaves
      - The tree builder made every leaf a buf_16 (run 33: 2,823, 128,000 um2), and a derated
        max-cap choice (run 34) kept 3,002 of them. The leaf buffer is named buf_8 from commit
        54c8248.
-     - Run 35's tree.
+     - Run 35's tree: 2,066 buf_8 and 1,158 buf_16, 109,300 um2 of clock cells (run 34:
+       151,000), utilization after the tree 52.73% (run 34: 53.59%).
    * - Bench clock phases
      - The clock generators waited their phase at time 0, before the setup had drawn the
        phases from the seed, so every run had the default phases (seeds 1 and 2 gave the first
