@@ -18,23 +18,24 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The chip is **not signed off**. The RTL of commit 06e39b0 (the ratio refinement of
-specification section 13.9, the timing fixes of runs 28 to 34, and the repair of three defects:
+The chip is **not signed off**. The RTL of commit 1b02db7 (the ratio refinement of
+specification section 13.9, the timing fixes of runs 28 to 35, and the repair of three defects:
 the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
-copy) is laid out as run 35, which had not passed its global route when this was written. No
-routed database of this RTL exists yet, so no ECO round and no whole sign-off run has been made
-on it. The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL
-before the refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on
-12 endpoints). Read per um2 of cut, its supply vias also miss the current-density target
-(Via1 to Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has not been made.
+copy) is laid out as run 36, which was in its placement when this was written. No routed
+database of this RTL exists yet, so no ECO round and no whole sign-off run has been made on it.
+The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the
+refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
+endpoints). Read per um2 of cut, its supply vias also miss the current-density target (Via1 to
+Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has not been made.
 
 Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
 more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
 rippled product sum and the butterfly add share a cycle and three nets detour round spec3; its
 global route left 40 overflowed edges at the corners of the back-to-back macro rows (run 33:
-128), and it was stopped in the repair after the global route (`runs/34_defect_repair.rst`).
-Run 35 keeps the FFT's product sum and the search's squares as adder blocks and names buf_8 as
-the clock tree's leaf buffer (run 34: 3,002 buf_16, 53.59% utilization after the tree).
+128). Run 35 kept that sum as an adder block, which ABC mapped as a 32-bit ripple (placed
+-2.020 ns), and named buf_8 as the clock tree's leaf buffer (utilization after the tree 52.73%,
+from 53.59%). Run 36 draws every kept adder as a Kogge-Stone tree of library cells
+(`runs/34_defect_repair.rst`).
 
 The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 430b7d8
 passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
@@ -44,12 +45,12 @@ d58216e and d55ad49 (63 and 64 minutes).
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold and every check after routing on the final RTL: run 35's route, its ECO rounds
-  and the whole sign-off run (`make signoff VARIANT=run35`).
+- Setup, hold and every check after routing on the final RTL: run 36's route, its ECO rounds
+  and the whole sign-off run (`make signoff VARIANT=run36`).
 - Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
   stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured.
 - Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); run 34 read
-  53.59% after the tree, and run 35's smaller clock leaves are the next figure.
+  53.59% after the tree and run 35 52.73%; the final figure waits for a routed database.
 - The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
   slope (review cases T2 and T8); the model has no overrun rule (T6). Under Doppler the
   outermost subcarriers lose about 8 to 15 bits a block (interface section 7).
