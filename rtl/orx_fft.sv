@@ -268,9 +268,28 @@ module orx_fft (
 
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
+  logic [17:0]        sum_im;
+  logic [17:0]        diff_im;
 
   assign a_re = a_word[31:16];
   assign a_im = a_word[15:0];
+
+  // The imaginary part follows the product sum in the same cycle, so its
+  // sum and difference are kept adders too (run 36 after the tree: product_1
+  // to result_a -0.495 ns, 4 ns of it in the rippled butterfly add)
+  orx_adder #(.WIDTH(18)) u_sum_im_add (
+    .a       (18'(a_im)),
+    .b       (18'(rotated_im)),
+    .carry_in(1'b0),
+    .sum     (sum_im)
+  );
+
+  orx_adder #(.WIDTH(18)) u_diff_im_add (
+    .a       (18'(a_im)),
+    .b       (~18'(rotated_im)),
+    .carry_in(1'b1),
+    .sum     (diff_im)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,8 +325,8 @@ module orx_fft (
 
       if (sum_now) begin
         result_full <= 1'b1;
-        result_a <= {half_sat(18'(a_re) + 18'(rotated_re)), half_sat(18'(a_im) + 18'(rotated_im))};
-        result_b <= {half_sat(18'(a_re) - 18'(rotated_re)), half_sat(18'(a_im) - 18'(rotated_im))};
+        result_a <= {half_sat(18'(a_re) + 18'(rotated_re)), half_sat(sum_im)};
+        result_b <= {half_sat(18'(a_re) - 18'(rotated_re)), half_sat(diff_im)};
       end else if (write_slot && phase[0] && gnt) begin
         result_full <= 1'b0;
       end
