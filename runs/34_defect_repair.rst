@@ -1,4 +1,4 @@
-Runs 34 to 36: the defect repair laid out
+Runs 34 to 37: the defect repair laid out
 =========================================
 
 Run 34 carries the repair of three RTL defects (commit 6459f94: the BIST exit, the rounding of
@@ -92,4 +92,20 @@ size. A random test of widths 5, 23, 32 and 34 (200,000 vectors each, a scratch 
 the tree) found no difference from ``a + b + carry_in``, and the bench's rotation-sum and
 square assertions check the adders on every run. The tree costs about 320 cells for a 32-bit
 add, against about 100 for a ripple. Run 36 carries it with the rest of run 35.
+
+Run 36 (commit 1b02db7) placed at -0.099 ns (TNS -0.623 ns) with 3,084,725 um2 (run 34:
+3,062,154). The tree's first hold repair met 10,718 endpoints and left raw3's falling-edge
+``neg_addr[6]`` at -2.160 ns on its scan input, which the second repair after the rebuffer
+chains cleared (hold +0.080 ns). After the tree it read -0.495 ns (TNS -7.29 ns) on 20
+endpoints, 16 of them lane 1's ``result_a``, and 53.14% utilization::
+
+    product_1[0]/CLK  4.817   launch clock
+    u_product_add: and2, a21o x5, xor2 (Kogge-Stone)    7.028
+    ... detour_16, then 17 o21ai/nand2 stages (the butterfly's 18-bit add) ...  12.193
+    result_a[1]/D     12.914  arrival, 12.419 required, -0.495 slack
+
+The product sum now takes 1.8 ns, and the rippled butterfly add after it 4 ns. Commit dc5e52e
+puts the butterfly's imaginary sum and difference, which follow the product sum in the same
+cycle, on kept adders (20 in all), and run 37 carries it. Run 36 was stopped in its global
+route.
 

@@ -55,3 +55,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 34_defect_repair,5_1_grt,-0.623,-50.5,,40,,
 35_kept_fft_adders,3_place,-2.020,-47.3,,,,3062419
 35_kept_fft_adders,4_cts,-2.042,-53.5,0.099,,,
+36_cell_adders,3_place,-0.099,-0.623,,,,3084725
+36_cell_adders,4_cts,-0.495,-7.29,0.080,,,
