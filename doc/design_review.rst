@@ -541,10 +541,12 @@ flow runs with the specification.
        from commit 06e39b0, the squares on six levels of 3:2 compressors. A kept block written
        as ``a + b`` still came out of ABC as a ripple (run 35 placed at -2.020 ns on the FFT's
        product sum), so every kept adder is drawn as a Kogge-Stone tree of library cells from
-       commit 1b02db7.
-     - The synth step's count of kept adders (16); the square assertion, seen to fire on a copy
+       commit 1b02db7. Run 36 then read -0.495 ns after the tree on the rippled butterfly add
+       that follows the product sum, whose imaginary sum and difference are kept adders from
+       commit dc5e52e (20 in all).
+     - The synth step's count of kept adders; the square assertion, seen to fire on a copy
        with one partial-product row dropped; a scratch random test of the cell adder at four
-       widths; run 36.
+       widths; run 37.
    * - Clock tree leaves
      - The tree builder made every leaf a buf_16 (run 33: 2,823, 128,000 um2), and a derated
        max-cap choice (run 34) kept 3,002 of them. The leaf buffer is named buf_8 from commit

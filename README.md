@@ -18,10 +18,10 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The chip is **not signed off**. The RTL of commit 1b02db7 (the ratio refinement of
-specification section 13.9, the timing fixes of runs 28 to 35, and the repair of three defects:
+The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of
+specification section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects:
 the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
-copy) is laid out as run 36, which was in its placement when this was written. No routed
+copy) is laid out as run 37, which was in its placement when this was written. No routed
 database of this RTL exists yet, so no ECO round and no whole sign-off run has been made on it.
 The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the
 refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
@@ -34,7 +34,9 @@ rippled product sum and the butterfly add share a cycle and three nets detour ro
 global route left 40 overflowed edges at the corners of the back-to-back macro rows (run 33:
 128). Run 35 kept that sum as an adder block, which ABC mapped as a 32-bit ripple (placed
 -2.020 ns), and named buf_8 as the clock tree's leaf buffer (utilization after the tree 52.73%,
-from 53.59%). Run 36 draws every kept adder as a Kogge-Stone tree of library cells
+from 53.59%). Run 36 drew every kept adder as a Kogge-Stone tree of library cells: placed at
+-0.099 ns, it read -0.495 ns after the tree on 20 endpoints, the rippled butterfly add behind
+the product sum, with 53.14% utilization. Run 37 puts that add on kept adders too
 (`runs/34_defect_repair.rst`).
 
 The function run of `signoff` (lock, design, bench, coverage, mutants) on commit eba3684
@@ -45,12 +47,13 @@ f520772 (68 minutes, beside the layout runs), as earlier ones did on d58216e and
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold and every check after routing on the final RTL: run 36's route, its ECO rounds
-  and the whole sign-off run (`make signoff VARIANT=run36`).
+- Setup, hold and every check after routing on the final RTL: run 37's route, its ECO rounds
+  and the whole sign-off run (`make signoff VARIANT=run37`).
 - Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
   stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured.
-- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); run 34 read
-  53.59% after the tree and run 35 52.73%; the final figure waits for a routed database.
+- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); after the tree
+  run 34 read 53.59%, run 35 52.73% and run 36 53.14%; the final figure waits for a routed
+  database.
 - The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
   slope (review cases T2 and T8); the model has no overrun rule (T6). Under Doppler the
   outermost subcarriers lose about 8 to 15 bits a block (interface section 7).
