@@ -39,7 +39,7 @@ from 53.59%). Run 36 drew every kept adder as a Kogge-Stone tree of library cell
 the product sum, with 53.14% utilization. Run 37 puts that add on kept adders too
 (`runs/34_defect_repair.rst`).
 
-The function run of `signoff` (lock, design, bench, coverage, mutants) on commit eba3684
+The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the RTL of dc5e52e)
 passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
 (`doc/design_review.rst`). A CI trial in a fresh clone with an empty HOME passed on commit
@@ -71,11 +71,11 @@ Each figure names its run and the commit that built it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, eba3684 |
-| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, eba3684 |
-| Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, eba3684 |
-| Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, eba3684 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, eba3684 |
+| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, 7c70b25 |
+| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, 7c70b25 |
+| Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, 7c70b25 |
+| Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 7c70b25 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 7c70b25 |
 | Placed setup, slow | no worse than -0.1 ns | -0.089 ns, TNS -0.263 ns | run 34, 9470896 (RTL 6459f94) |
 | Setup after the tree, slow | | -0.583 ns (TNS -15.73 ns; lane 1's FFT product sum), hold +0.093 ns | run 34, 9470896 |
 | Global routing | no overflow | 40 overflowed edges (at most 2), at the corners of the back-to-back macro rows by the spine (fail); run 33: 128 | run 34, 9470896 |
