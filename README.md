@@ -42,8 +42,9 @@ the product sum, with 53.14% utilization. Run 37 puts that add on kept adders to
 The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the RTL of dc5e52e)
 passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
-(`doc/design_review.rst`). A CI trial in a fresh clone with an empty HOME passed on commit
-f520772 (68 minutes, beside the layout runs), as earlier ones did on d58216e and d55ad49.
+(`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
+f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
+adders). The FFT's butterfly adders of commit dc5e52e came after the last trial.
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
