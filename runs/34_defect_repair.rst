@@ -109,3 +109,16 @@ puts the butterfly's imaginary sum and difference, which follow the product sum 
 cycle, on kept adders (20 in all), and run 37 carries it. Run 36 was stopped in its global
 route.
 
+Run 37
+------
+
+Run 37 (commit dc5e52e) placed at -0.706 ns (TNS -2.44 ns) with 3,091,516 um2, on lane 0's
+FFT multiplier (``mul_y1`` to ``product_1[30]``, a 16 x 16 Booth product whose final add ABC
+mapped as a ripple of nand2 stages; 14 endpoints fail, the others in the search's
+``best_step`` and ``best_ratio`` by up to 0.06 ns). The same multiplier met timing in every
+earlier run. Each rippled add that is moved to a kept adder exposes the next one, because the
+flow's ABC script maps for the design's longest path and recovers area on every shorter one
+(yosys passes ``-D 8474``, but the script's ``map`` takes no delay target). The next step is a
+delay target inside the mapping for the whole core, not more kept adders. Run 37 was in its
+clock tree stage when this was written.
+

@@ -57,3 +57,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 35_kept_fft_adders,4_cts,-2.042,-53.5,0.099,,,
 36_cell_adders,3_place,-0.099,-0.623,,,,3084725
 36_cell_adders,4_cts,-0.495,-7.29,0.080,,,
+37_butterfly_adders,3_place,-0.706,-2.44,,,,3091516

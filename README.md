@@ -21,7 +21,7 @@ TopMetal2 grid, the pad ring and the seal ring.
 The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of
 specification section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects:
 the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
-copy) is laid out as run 37, which was in its placement when this was written. No routed
+copy) is laid out as run 37, which was in its clock tree stage when this was written. No routed
 database of this RTL exists yet, so no ECO round and no whole sign-off run has been made on it.
 The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the
 refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
@@ -36,7 +36,10 @@ global route left 40 overflowed edges at the corners of the back-to-back macro r
 -2.020 ns), and named buf_8 as the clock tree's leaf buffer (utilization after the tree 52.73%,
 from 53.59%). Run 36 drew every kept adder as a Kogge-Stone tree of library cells: placed at
 -0.099 ns, it read -0.495 ns after the tree on 20 endpoints, the rippled butterfly add behind
-the product sum, with 53.14% utilization. Run 37 puts that add on kept adders too
+the product sum, with 53.14% utilization. Run 37 puts that add on kept adders too and placed
+at -0.706 ns on the FFT multiplier's final add, which ABC now maps as a ripple. The flow's ABC
+script maps for the longest path and recovers area on every shorter one, so each add moved to a
+kept adder exposes the next; a delay target in the mapping is the next step
 (`runs/34_defect_repair.rst`).
 
 The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the RTL of dc5e52e)
