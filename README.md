@@ -42,8 +42,8 @@ script maps for the longest path and recovers area on every shorter one, so each
 kept adder exposes the next; a delay target in the mapping is the next step
 (`runs/34_defect_repair.rst`).
 
-The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the RTL of dc5e52e)
-passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
+The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the
+RTL of dc5e52e) passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
 (`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
 f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
@@ -54,7 +54,9 @@ Open items (each in `signoff/pending` or `doc/design_review.rst`):
 - Setup, hold and every check after routing on the final RTL: run 37's route, its ECO rounds
   and the whole sign-off run (`make signoff VARIANT=run37`).
 - Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
-  stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured.
+  stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured, and
+  the check's per-um2 reading and its new self-test case have not yet run, for want of a
+  sign-off run of a routed database.
 - Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); after the tree
   run 34 read 53.59%, run 35 52.73% and run 36 53.14%; the final figure waits for a routed
   database.
@@ -80,8 +82,8 @@ Each figure names its run and the commit that built it.
 | Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, 7c70b25 |
 | Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 7c70b25 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 7c70b25 |
-| Placed setup, slow | no worse than -0.1 ns | -0.089 ns, TNS -0.263 ns | run 34, 9470896 (RTL 6459f94) |
-| Setup after the tree, slow | | -0.583 ns (TNS -15.73 ns; lane 1's FFT product sum), hold +0.093 ns | run 34, 9470896 |
+| Placed setup, slow | no worse than -0.1 ns | -0.706 ns, TNS -2.44 ns (fail; FFT multiplier's final add); run 36: -0.099 ns | run 37, dc5e52e |
+| Setup after the tree, slow | | -0.495 ns (TNS -7.29 ns; lane 1's FFT butterfly add), hold +0.080 ns | run 36, 1b02db7 |
 | Global routing | no overflow | 40 overflowed edges (at most 2), at the corners of the back-to-back macro rows by the spine (fail); run 33: 128 | run 34, 9470896 |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
