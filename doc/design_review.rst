@@ -543,7 +543,9 @@ flow runs with the specification.
        product sum), so every kept adder is drawn as a Kogge-Stone tree of library cells from
        commit 1b02db7. Run 36 then read -0.495 ns after the tree on the rippled butterfly add
        that follows the product sum, whose imaginary sum and difference are kept adders from
-       commit dc5e52e (20 in all).
+       commit dc5e52e (20 in all). Run 37 then placed at -0.706 ns on the FFT multiplier's final
+       add, also a ripple: the flow's ABC script maps for the longest path and recovers area on
+       every shorter one, and a delay target in its mapping is still open.
      - The synth step's count of kept adders; the square assertion, seen to fire on a copy
        with one partial-product row dropped; a scratch random test of the cell adder at four
        widths; run 37.
