@@ -545,7 +545,11 @@ flow runs with the specification.
        that follows the product sum, whose imaginary sum and difference are kept adders from
        commit dc5e52e (20 in all). Run 37 then placed at -0.706 ns on the FFT multiplier's final
        add, also a ripple: the flow's ABC script maps for the longest path and recovers area on
-       every shorter one, and a delay target in its mapping is still open.
+       every shorter one. A delay target in the mapping cannot tighten it (ABC takes the larger
+       of the target and the longest arrival as every output's required time: targets of 3.0,
+       4.5 and 6.0 ns gave identical netlists), and mapping without area recovery grew the
+       synthesized area by 0.8 mm2, so neither was laid out; run 37's tree stage repaired the
+       product path to -0.106 ns.
      - The synth step's count of kept adders; the square assertion, seen to fire on a copy
        with one partial-product row dropped; a scratch random test of the cell adder at four
        widths; run 37.

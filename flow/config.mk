@@ -145,7 +145,11 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/post_grt.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# One antenna repair at the global route (jumpers): in run 37 the second
+# iteration's diodes moved cells, and the incremental reroute of their nets
+# through the few overflowed edges at the macro-row corners had not ended
+# after 70 minutes. The rest is repaired after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 # Nets across the macro stacks are split at a gap beside them
 # (flow/detour.tcl), which left 15 overflowed edges at the stacks' corners in a
 # probe on run 11's tree; the router's own iterations take those.

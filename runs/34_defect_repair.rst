@@ -118,7 +118,21 @@ mapped as a ripple of nand2 stages; 14 endpoints fail, the others in the search'
 ``best_step`` and ``best_ratio`` by up to 0.06 ns). The same multiplier met timing in every
 earlier run. Each rippled add that is moved to a kept adder exposes the next one, because the
 flow's ABC script maps for the design's longest path and recovers area on every shorter one
-(yosys passes ``-D 8474``, but the script's ``map`` takes no delay target). The next step is a
-delay target inside the mapping for the whole core, not more kept adders. Run 37 was in its
-clock tree stage when this was written.
+(yosys passes ``-D 8474``, but the script's ``map`` takes no delay target).
+
+A delay target in the mapping was tried on commit 0c814cc's RTL (synthesis alone, scratch
+variants, not committed): a run-time copy of the area script with ``map -B 0.9 -D 3000``,
+``-D 4500`` and ``-D 6000`` put in by the synthesis step gave three netlists identical byte for
+byte. ABC's mapper takes the larger of the target and the longest arrival it can reach as the
+required time of every output, so a target can only relax the mapping, never tighten it. The
+mapping without area recovery (``map -r``) grew the synthesized area from 2.74 to 3.54 mm2
+(with macros and pads, ABC's buffers removed) and 90,700 to 173,300 cells, and its fanout
+trees made its unbuffered paths slower. Neither was laid out. An STA probe of run 37's own
+netlist (slow corner, no wires, ideal clock) gives the product path 6.19 ns through a ripple of
+about 40 nand2 stages, met by 1.83 ns before placement.
+
+Run 37's tree stage (``4_1_cts``, commit dc5e52e, 8 threads) then repaired setup from the
+placed -0.706 ns to -0.106 ns (TNS -0.127 ns) with hold at +0.092 ns; the tree's first hold
+repair again met raw3's falling-edge ``neg_addr[6]`` at -2.360 ns on its scan input, which the
+second repair cleared. Run 37 went on to global routing as it stands.
 
