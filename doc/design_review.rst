@@ -559,6 +559,12 @@ flow runs with the specification.
        54c8248.
      - Run 35's tree: 2,066 buf_8 and 1,158 buf_16, 109,300 um2 of clock cells (run 34:
        151,000), utilization after the tree 52.73% (run 34: 53.59%).
+   * - Antenna repair at the global route
+     - Run 37's global route left 10 one-track overflows at the macro-row corners; its antenna
+       repair's diodes moved cells, and the incremental reroute of their nets did not end (70
+       minutes and more, with five iterations allowed and again with one). Antennas are
+       repaired after detailed routing only (``SKIP_ANTENNA_REPAIR`` in ``flow/config.mk``).
+     - Not yet run: run 37's global route again from ``4_cts.odb`` and its detailed route.
    * - Bench clock phases
      - The clock generators waited their phase at time 0, before the setup had drawn the
        phases from the seed, so every run had the default phases (seeds 1 and 2 gave the first

@@ -145,11 +145,13 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(ORX_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/post_grt.tcl
-# One antenna repair at the global route (jumpers): in run 37 the second
-# iteration's diodes moved cells, and the incremental reroute of their nets
-# through the few overflowed edges at the macro-row corners had not ended
-# after 70 minutes. The rest is repaired after detailed routing.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# No antenna repair at the global route: in run 37 the repair's first pass
+# put in jumpers for 407 violations, its diodes for the 142 left moved cells,
+# and the incremental reroute of their nets through the few overflowed edges
+# at the macro-row corners did not end (70 minutes with five iterations
+# allowed, again with one). Antennas are repaired after detailed routing
+# (MAX_REPAIR_ANTENNAS_ITER_DRT, 5 by default).
+export SKIP_ANTENNA_REPAIR = 1
 # Nets across the macro stacks are split at a gap beside them
 # (flow/detour.tcl), which left 15 overflowed edges at the stacks' corners in a
 # probe on run 11's tree; the router's own iterations take those.

@@ -134,5 +134,27 @@ about 40 nand2 stages, met by 1.83 ns before placement.
 Run 37's tree stage (``4_1_cts``, commit dc5e52e, 8 threads) then repaired setup from the
 placed -0.706 ns to -0.106 ns (TNS -0.127 ns) with hold at +0.092 ns; the tree's first hold
 repair again met raw3's falling-edge ``neg_addr[6]`` at -2.360 ns on its scan input, which the
-second repair cleared. Run 37 went on to global routing as it stands.
+second repair cleared (``4_cts.odb``: 53.21% utilization by ``scripts/check_utilization.tcl``).
+An STA probe of ``4_cts.odb`` (slow corner, the placement estimate, propagated clocks) gives
+the worst endpoint as est0's ``A_DIN[15]`` (-0.106 ns), lane 0's ``product_1[30]`` at -0.02 ns,
+and a wall of MRC ``rotation`` and ``pilot_ls_q`` endpoints within 0.06 ns; u_chest's
+``acc_imag[17]`` (est0's ``rdata[0]`` through a mux and a rippled add of about 20 stages) meets
+by 0.065 ns there. Run 37 went on to global routing as it stands.
+
+Run 37's global route (8 threads) left 10 overflowed edges of one track each (Metal2 2, Metal3
+1, Metal4 5, Metal5 2; run 34: 40), at the corners of the back-to-back macro rows 3 and 4 and
+beside spec3, some on edges of no capacity that one net crosses (u_core's ``bist_rdata[575]``
+at x = 1,166 to 1,181 um, y = 1,663 to 1,678 um). Its repair on the global route's estimate
+found 777 setup endpoints at -2.080 ns and ended at -0.397 ns (TNS -8.1 ns, 83 endpoints, led
+by u_chest's ``acc_imag[17]``; 619 resized, 297 buffers, 225 pin swaps), and hold at -0.329 ns
+on spec2's ``rdata[23]`` scan input after 19 hold buffers (4,165 endpoints at the start, the
+worst, -1.296 ns, on the MRC's ``hold_imag[17]`` scan enable, which the flow's SDC leaves free). The antenna repair then put
+jumpers on 266 nets for 407 violations and diodes for the 142 left (228); the detailed
+placement that followed moved cells, and the incremental reroute of their nets (the stack was
+in FastRoute's maze routing under ``repairAntennas``) had not ended after 70 minutes with five
+iterations allowed. The stage was stopped and started again from ``4_cts.odb`` with one
+iteration allowed, which gave the same figures up to the same reroute, since the diodes come in
+the repair's first iteration; it too had not ended when this was written. The flow now skips
+antenna repair at the global route (``SKIP_ANTENNA_REPAIR``), and repairs antennas after
+detailed routing with its five iterations.
 

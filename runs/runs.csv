@@ -59,3 +59,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 36_cell_adders,4_cts,-0.495,-7.29,0.080,,,
 37_butterfly_adders,3_place,-0.706,-2.44,,,,3091516
 37_butterfly_adders,4_cts,-0.106,-0.127,0.092,,,
+37_butterfly_adders,5_1_grt,-0.397,-8.1,-0.329,10,,

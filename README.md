@@ -21,45 +21,55 @@ TopMetal2 grid, the pad ring and the seal ring.
 The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of
 specification section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects:
 the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
-copy) is laid out as run 37, which was in its clock tree stage when this was written. No routed
-database of this RTL exists yet, so no ECO round and no whole sign-off run has been made on it.
-The last whole sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the
-refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
-endpoints). Read per um2 of cut, its supply vias also miss the current-density target (Via1 to
-Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has not been made.
+copy) is laid out as run 37. Its tree stage repaired setup from the placed -0.706 ns to
+-0.106 ns (TNS -0.127 ns, hold +0.092 ns); its global route left 10 overflowed edges of one
+track each at the corners of the back-to-back macro rows (run 34: 40) and its repair read
+-0.397 ns (TNS -8.1 ns, 83 endpoints, led by u_chest's `acc_imag[17]`) on the global route's
+estimate. Its antenna repair then did not end: the incremental reroute after its diodes had
+run 70 minutes when the stage was stopped, and stopped there again when the stage was run once
+more with one iteration allowed (commit fd95c18). The flow now leaves antenna repair to the
+detailed route (`SKIP_ANTENNA_REPAIR`). No routed database of this RTL exists yet, so no ECO
+round and no whole sign-off run has been made on it. The last whole sign-off run is that of `run27_eco2`, the
+hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28 checks passing and
+`slack` open (setup -0.151 ns on 12 endpoints). Read per um2 of cut, its supply vias also miss
+the current-density target (Via1 to Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has
+not been made.
 
 Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
 more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
-rippled product sum and the butterfly add share a cycle and three nets detour round spec3; its
-global route left 40 overflowed edges at the corners of the back-to-back macro rows (run 33:
-128). Run 35 kept that sum as an adder block, which ABC mapped as a 32-bit ripple (placed
--2.020 ns), and named buf_8 as the clock tree's leaf buffer (utilization after the tree 52.73%,
-from 53.59%). Run 36 drew every kept adder as a Kogge-Stone tree of library cells: placed at
--0.099 ns, it read -0.495 ns after the tree on 20 endpoints, the rippled butterfly add behind
-the product sum, with 53.14% utilization. Run 37 puts that add on kept adders too and placed
-at -0.706 ns on the FFT multiplier's final add, which ABC now maps as a ripple. The flow's ABC
-script maps for the longest path and recovers area on every shorter one, so each add moved to a
-kept adder exposes the next; a delay target in the mapping is the next step
-(`runs/34_defect_repair.rst`).
+rippled product sum and the butterfly add share a cycle and three nets detour round spec3.
+Run 35 kept that sum as an adder block, which ABC mapped as a 32-bit ripple (placed -2.020 ns),
+and named buf_8 as the clock tree's leaf buffer (utilization after the tree 52.73%, from
+53.59%). Run 36 drew every kept adder as a Kogge-Stone tree of library cells: placed at
+-0.099 ns, it read -0.495 ns after the tree on the rippled butterfly add behind the product sum
+(53.14%). Run 37 puts that add on kept adders too and placed at -0.706 ns on the FFT
+multiplier's final add, which ABC maps as a ripple, since the flow's ABC script maps for the
+longest path and recovers area on every shorter one. A delay target in that mapping cannot
+tighten it (targets of 3.0, 4.5 and 6.0 ns gave identical netlists), and mapping without area
+recovery grew the synthesized area by 0.8 mm2 (`runs/34_defect_repair.rst`).
 
 The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the
 RTL of dc5e52e) passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
 (`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
 f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
-adders). The FFT's butterfly adders of commit dc5e52e came after the last trial.
+adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s).
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold and every check after routing on the final RTL: run 37's route, its ECO rounds
-  and the whole sign-off run (`make signoff VARIANT=run37`).
+- Setup, hold and every check after routing on the final RTL: run 37's global route again from
+  its `4_cts.odb` with antenna repair after detailed routing (`SKIP_ANTENNA_REPAIR` in
+  `flow/config.mk`), its detailed route, its ECO rounds and the whole sign-off run
+  (`make signoff VARIANT=run37`).
+- Global routing leaves 10 overflowed edges at the macro-row corners (run 37), which the
+  detailed router has to take.
 - Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
   stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured, and
   the check's per-um2 reading and its new self-test case have not yet run, for want of a
   sign-off run of a routed database.
 - Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); after the tree
-  run 34 read 53.59%, run 35 52.73% and run 36 53.14%; the final figure waits for a routed
-  database.
+  run 34 read 53.59%, run 35 52.73%, run 36 53.14% and run 37 53.21% (`4_cts.odb`); the final
+  figure waits for a routed database.
 - The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
   slope (review cases T2 and T8); the model has no overrun rule (T6). Under Doppler the
   outermost subcarriers lose about 8 to 15 bits a block (interface section 7).
@@ -83,8 +93,8 @@ Each figure names its run and the commit that built it.
 | Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 7c70b25 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 7c70b25 |
 | Placed setup, slow | no worse than -0.1 ns | -0.706 ns, TNS -2.44 ns (fail; FFT multiplier's final add); run 36: -0.099 ns | run 37, dc5e52e |
-| Setup after the tree, slow | | -0.495 ns (TNS -7.29 ns; lane 1's FFT butterfly add), hold +0.080 ns | run 36, 1b02db7 |
-| Global routing | no overflow | 40 overflowed edges (at most 2), at the corners of the back-to-back macro rows by the spine (fail); run 33: 128 | run 34, 9470896 |
+| Setup after the tree, slow | | -0.106 ns (TNS -0.127 ns), hold +0.092 ns; run 36: -0.495 ns | run 37, dc5e52e |
+| Global routing | no overflow | 10 overflowed edges (one track each), at the corners of the back-to-back macro rows (fail); run 34: 40 | run 37, dc5e52e |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
