@@ -154,7 +154,7 @@ placement that followed moved cells, and the incremental reroute of their nets (
 in FastRoute's maze routing under ``repairAntennas``) had not ended after 70 minutes with five
 iterations allowed. The stage was stopped and started again from ``4_cts.odb`` with one
 iteration allowed, which gave the same figures up to the same reroute, since the diodes come in
-the repair's first iteration; it too had not ended when this was written. The flow now skips
+the repair's first iteration; it too had not ended after 53 minutes and was stopped. The flow now skips
 antenna repair at the global route (``SKIP_ANTENNA_REPAIR``), and repairs antennas after
 detailed routing with its five iterations.
 
