@@ -18,22 +18,22 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of
-specification section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects:
-the BIST exit, the rounding of the estimate's turn and refresh, and the ring-reset settings
-copy) is laid out as run 37. Its tree stage repaired setup from the placed -0.706 ns to
--0.106 ns (TNS -0.127 ns, hold +0.092 ns); its global route left 10 overflowed edges of one
-track each at the corners of the back-to-back macro rows (run 34: 40) and its repair read
--0.397 ns (TNS -8.1 ns, 83 endpoints, led by u_chest's `acc_imag[17]`) on the global route's
-estimate. Its antenna repair then did not end: the incremental reroute after its diodes had
-run 70 minutes when the stage was stopped, and stopped there again when the stage was run once
-more with one iteration allowed (commit fd95c18). The flow now leaves antenna repair to the
-detailed route (`SKIP_ANTENNA_REPAIR`). No routed database of this RTL exists yet, so no ECO
-round and no whole sign-off run has been made on it. The last whole sign-off run is that of `run27_eco2`, the
-hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28 checks passing and
-`slack` open (setup -0.151 ns on 12 endpoints). Read per um2 of cut, its supply vias also miss
-the current-density target (Via1 to Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has
-not been made.
+The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of specification
+section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects: the BIST exit,
+the rounding of the estimate's turn and refresh, and the ring-reset settings copy) is laid out
+as run 37. Its tree stage repaired setup from the placed -0.706 ns to -0.106 ns (TNS -0.127 ns,
+hold +0.092 ns); its global route left 10 overflowed edges of one track each at the corners of
+the back-to-back macro rows (run 34: 40) and its repair read -0.397 ns (TNS -8.1 ns, 83
+endpoints, led by u_chest's `acc_imag[17]`) on the global route's estimate. Its antenna repair
+then did not end: the incremental reroute after its diodes had run 70 minutes when the stage was
+stopped, and 53 minutes when the stage, run again with one iteration allowed (the setting of
+commit fd95c18, given on the command line), was stopped in the same place. The flow now leaves
+antenna repair to the detailed route (`SKIP_ANTENNA_REPAIR`). No routed database of this RTL
+exists yet, so no ECO round and no whole sign-off run has been made on it. The last whole
+sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the refinement:
+SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12 endpoints). Read per
+um2 of cut, its supply vias also miss the current-density target (Via1 to Via3 1.09, Via4 1.44
+of 70% of the limit). Release 1.0 has not been made.
 
 Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
 more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
