@@ -90,20 +90,46 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
     }
   }
 
-  # Wires of the nets whose pins changed
+  # Wires of the nets whose pins changed: every net of a new, moved or
+  # resized instance; of an instance that stayed where and what it was, only
+  # the nets of the pins that changed nets, the net before and the net after.
+  # The whole instance's nets were taken before, so that a load moved to a
+  # repair buffer's net also gave up the wires of its output and its other
+  # inputs (run37_eco's first start: 3,053 nets to route again after the
+  # functional step).
   set touched {}
+  proc touch_net {block name} {
+    if {$name eq ""} return
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched $name $net }
+  }
+  set now {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    set state [instance_state $inst]
+    dict set now $name 1
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    lassign $state location master nets
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_location old_master old_nets
+      if {$old_location eq $location && $old_master eq $master} {
+        foreach old $old_nets new $nets {
+          if {$old ne $new} { touch_net $block $old; touch_net $block $new }
+        }
+        continue
+      }
+      foreach old $old_nets { touch_net $block $old }
     }
+    foreach new $nets { touch_net $block $new }
   }
-  foreach net [dict values $touched] {
+  # Removed instances leave their nets with wires to pins that are gone
+  dict for {name state} $before {
+    if {![dict exists $now $name]} { foreach old [lindex $state 2] { touch_net $block $old } }
+  }
+  foreach net [dict values $::touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  utl::report "ECO repair: [dict size $touched] nets to route again"
+  utl::report "ECO repair: [dict size $::touched] nets to route again"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 } else {
