@@ -564,7 +564,9 @@ flow runs with the specification.
        repair's diodes moved cells, and the incremental reroute of their nets did not end (70
        minutes and more, with five iterations allowed and again with one). Antennas are
        repaired after detailed routing only (``SKIP_ANTENNA_REPAIR`` in ``flow/config.mk``).
-     - Not yet run: run 37's global route again from ``4_cts.odb`` and its detailed route.
+     - Run 37's global route, started again from ``4_cts.odb``, ended; its detailed route had
+       no violation, and the repair after it (852, 18 and one diodes, each followed by a
+       route) left no antenna violation (``runs/34_defect_repair.rst``).
    * - Bench clock phases
      - The clock generators waited their phase at time 0, before the setup had drawn the
        phases from the seed, so every run had the default phases (seeds 1 and 2 gave the first

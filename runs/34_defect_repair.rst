@@ -158,3 +158,75 @@ the repair's first iteration; it too had not ended after 53 minutes and was stop
 antenna repair at the global route (``SKIP_ANTENNA_REPAIR``), and repairs antennas after
 detailed routing with its five iterations.
 
+
+Run 37's global route, third start, and its detailed route
+-----------------------------------------------------------
+
+The global route was started a third time from ``4_cts.odb`` (8 threads) with antenna repair
+left to the detailed route. It repeated the figures above up to the antenna step (10 overflowed
+edges; ``repair_design`` 739 buffers in 559 nets in 19 minutes; ``repair_timing`` to -0.397 ns
+and hold -0.329 ns in 39 minutes). The electrical repair of ``flow/post_grt.tcl`` (20% margins
+on the global route's estimate) then fixed 345 slews with 271 buffers and 83 resized cells and
+swapped 269 SRAM input drivers to ``sg13g2_buf_4``; legalization moved cells by up to 49.1 um,
+and the incremental reroute of their nets left the stage at setup -1.498 ns (TNS -20.1 ns) and
+hold -0.219 ns. The stage took 1 h 46 min.
+
+An STA probe of ``5_1_grt.odb`` (slow corner, the global route's estimate, propagated clocks)
+finds 72 failing endpoints. The worst, u_search's ``imag_out[20]`` (-1.498 ns), and the next
+twelve ``imag_out`` bits (-0.82 to -1.07 ns) pass net ``_009261_``: an ``sg13g2_nand3_1`` at
+(1,990, 2,236) um whose two loads lie within 50 um, but whose guides run 250 um west to
+x = 1,742 um and back, 0.122 pF of wire, a 1.76 ns slew and 1.45 ns of stage delay. Then come
+est1's ``A_DIN[9]`` (-0.94 ns) and u_chest's ``acc_imag[14]``, ``[16]`` and ``[17]`` (-0.46 to
+-0.51 ns). A probe of the guides of every net gives 1,523 nets whose guides reach more than
+100 um beyond their pins' bounding box (575 beyond 200 um, 82 beyond 400 um, 3 beyond 800 um),
+most of them beside the east macro column (x about 1,950 um, y 1,240 to 1,630 um), where the
+back-to-back rows 3 and 4 stand. These detours are left to the ECO rounds, which time the
+routed wires with sign-off's extraction.
+
+The detailed route (12 threads) went from 64,254 violations after its first pass to none after
+84 minutes. The antenna repair after it then found 364 violations and put in 852 diodes, then
+18 for 9 and one for one, each followed by a route with no violation, and ``check_antennas``
+found no net or pin violation at the end. The stage took 1 h 57 min: 8,781,183 um of wire and
+941,135 vias. ``6_final.odb`` has 125,741 standard cells (10,060 registers, 81,606 logic,
+25,612 buffers, 2,710 hold cells, 1,399 ties, 4,331 antenna diodes, of which 3,460 are the
+SRAM-pin diodes of ``flow/macro_antenna.tcl``), the 10 macros and 621,043 fill cells.
+``scripts/check_utilization.tcl`` reads 54.18% (cells 29.81%, macros 24.37%) against the band
+of 52.5 to 53.5% (fail): the global route's repairs added 1,380 buffers and 643 hold cells after
+the tree (53.21%), and the diodes 23,574 um2 (0.38%).
+
+Run 37: timing run and first ECO round
+--------------------------------------
+
+The timing group of sign-off on ``run37`` (``signoff run --only timing``, 12 threads, about
+8 minutes; ``build/signoff/run37_timing``) gave:
+
+=====================================  ======================================================
+Item                                   Result
+=====================================  ======================================================
+Setup, func, slow                      -1.321 ns on 28 of 22,264 endpoints (12.98 ns in all),
+                                       u_search's ``square_imag[13]`` to ``imag_out[20]``
+                                       through the detoured net ``_009261_``
+Hold, func                             -0.110 ns fast, -0.016 ns typical, on one endpoint
+                                       (spec2's ``rdata[23]`` scan input); slow +0.188 ns
+Hold, shift and capture                -0.332 ns slow to -0.318 ns fast, 6 to 44 endpoints,
+                                       ``ring_update`` into u_ring's ``sr[88]``
+Clock port skew, func, slow            0.610 ns against 0.5 (lane 1's Farrow ``window[190]``)
+Clock slew, typical                    219.0 ps against 150 on 15 of 10,060 pins (u_mbist's
+                                       ``fail``)
+SRAM input slew                        3 pins over at each corner (est1's ``A_DIN[9]``
+                                       0.921 ns against 0.595 at slow, ``A_DIN[39]``, est0's
+                                       ``A_DIN[40]``)
+Corners, parasitics, SDC, constrained  pass
+and exceptions
+=====================================  ======================================================
+
+The first start of the ECO round (``make eco-rounds``) found the worst path's drivers beyond
+its rebuffering (RSZ-0075 on the detoured net's drivers), resized 38 cells and ended the
+functional step's setup repair at -0.162 ns in its own timing; the step then took the wires of
+3,053 nets. A load that a repair moves to a new buffer's net gave up the wires of all its
+nets, its output and its other inputs as well. The round was stopped in its capture step and
+``flow/eco.tcl`` now takes only the nets of the pins that changed nets from an instance that
+kept its place and master (commit 1657234). The round started again from the same timing
+run: the functional step now leaves 517 nets to route again, the shift step 36 (hold repair)
+and the capture step 2, and the route step created 555 nets anew for the incremental global
+route. Its detailed route went from 9,050 violations after the first pass to 4 after 20.

@@ -60,3 +60,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 37_butterfly_adders,3_place,-0.706,-2.44,,,,3091516
 37_butterfly_adders,4_cts,-0.106,-0.127,0.092,,,
 37_butterfly_adders,5_1_grt,-0.397,-8.1,-0.329,10,,
+37_butterfly_adders,5_1_grt_end,-1.498,-20.1,-0.219,10,,
+37_butterfly_adders,5_2_route,,,,,0,
+37_butterfly_adders,signoff_timing,-1.321,-12.98,-0.332,,,

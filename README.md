@@ -21,19 +21,23 @@ TopMetal2 grid, the pad ring and the seal ring.
 The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of specification
 section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects: the BIST exit,
 the rounding of the estimate's turn and refresh, and the ring-reset settings copy) is laid out
-as run 37. Its tree stage repaired setup from the placed -0.706 ns to -0.106 ns (TNS -0.127 ns,
-hold +0.092 ns); its global route left 10 overflowed edges of one track each at the corners of
-the back-to-back macro rows (run 34: 40) and its repair read -0.397 ns (TNS -8.1 ns, 83
-endpoints, led by u_chest's `acc_imag[17]`) on the global route's estimate. Its antenna repair
-then did not end: the incremental reroute after its diodes had run 70 minutes when the stage was
-stopped, and 53 minutes when the stage, run again with one iteration allowed (the setting of
-commit fd95c18, given on the command line), was stopped in the same place. The flow now leaves
-antenna repair to the detailed route (`SKIP_ANTENNA_REPAIR`). No routed database of this RTL
-exists yet, so no ECO round and no whole sign-off run has been made on it. The last whole
-sign-off run is that of `run27_eco2`, the hand-off database of the RTL before the refinement:
-SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12 endpoints). Read per
-um2 of cut, its supply vias also miss the current-density target (Via1 to Via3 1.09, Via4 1.44
-of 70% of the limit). Release 1.0 has not been made.
+as run 37. Its tree stage repaired setup from the placed -0.706 ns to -0.106 ns (hold
++0.092 ns); its global route left 10 overflowed edges of one track each at the corners of the
+back-to-back macro rows, and ended at -1.498 ns on its own estimate, after the electrical repair
+of `flow/post_grt.tcl` whose reroute sent one u_search net 250 um out of its way. Antenna repair
+runs after detailed routing (`SKIP_ANTENNA_REPAIR`), since the global route's did not end
+twice. The detailed route of run 37 ended with no violation and no antenna violation (4,331
+diodes). The timing run of `signoff` on that routed database (`run37`) read setup -1.321 ns (28
+endpoints, behind that net), hold -0.110 ns (func) and -0.332 ns (shift and capture,
+`ring_update`), a port-register clock skew of 0.610 ns, 15 clock pins at 219 ps and 3 SRAM
+input slews over their limits. Its first ECO round, `run37_eco`, was in its detailed route at
+the figures of this README (`runs/34_defect_repair.rst`); the second round and the whole
+sign-off run of the final RTL have not been made. Utilization on `run37`'s routed database is
+54.18% against the band of 52.5 to 53.5% (fail). The last whole sign-off run is that of
+`run27_eco2`, the hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28
+checks passing and `slack` open (setup -0.151 ns on 12 endpoints). Read per um2 of cut, its
+supply vias also miss the current-density target (Via1 to Via3 1.09, Via4 1.44 of 70% of the
+limit). Release 1.0 has not been made.
 
 Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
 more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
@@ -57,19 +61,20 @@ adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s)
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold and every check after routing on the final RTL: run 37's global route again from
-  its `4_cts.odb` with antenna repair after detailed routing (`SKIP_ANTENNA_REPAIR` in
-  `flow/config.mk`), its detailed route, its ECO rounds and the whole sign-off run
-  (`make signoff VARIANT=run37`).
+- Setup, hold, clocks and electrical checks on the final RTL: the ECO rounds of run 37
+  (`run37_eco`, then `run37_eco2`) and the whole sign-off run on the last
+  (`make signoff-run own-checks power-integrity VARIANT=run37_eco2`).
 - Global routing leaves 10 overflowed edges at the macro-row corners (run 37), which the
-  detailed router has to take.
+  detailed router took (no violation), and detours about 1,500 nets by over 100 um, most beside
+  the east macro column; the repair after the global route is undone there by its own reroute.
 - Supply via current density: the new grid (29 cuts at the ring stacks, 60 on full macro
   stripes, 18 where a strap overlaps the end of a short `VDD!` stripe) is not yet measured, and
   the check's per-um2 reading and its new self-test case have not yet run, for want of a
   sign-off run of a routed database.
-- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); after the tree
-  run 34 read 53.59%, run 35 52.73%, run 36 53.14% and run 37 53.21% (`4_cts.odb`); the final
-  figure waits for a routed database.
+- Utilization: the outline was fixed at RTL freeze at 53% (run27_eco2: 53.21%); run 37 read
+  53.21% after the tree and 54.18% on its routed database (the global route's repairs added
+  1,380 buffers and 643 hold cells, and the antenna diodes 0.38%), outside the band of 52.5 to
+  53.5%.
 - The ratio refinement's pull-in needs 12 or more candidates, and a large DC offset skews its
   slope (review cases T2 and T8); the model has no overrun rule (T6). Under Doppler the
   outermost subcarriers lose about 8 to 15 bits a block (interface section 7).
@@ -95,12 +100,14 @@ Each figure names its run and the commit that built it.
 | Placed setup, slow | no worse than -0.1 ns | -0.706 ns, TNS -2.44 ns (fail; FFT multiplier's final add); run 36: -0.099 ns | run 37, dc5e52e |
 | Setup after the tree, slow | | -0.106 ns (TNS -0.127 ns), hold +0.092 ns; run 36: -0.495 ns | run 37, dc5e52e |
 | Global routing | no overflow | 10 overflowed edges (one track each), at the corners of the back-to-back macro rows (fail); run 34: 40 | run 37, dc5e52e |
+| Detailed routing | no violation | none, and no antenna violation after three repairs (871 diodes) | run 37, dc5e52e |
+| Setup and hold, timing run of `signoff` on the routed database | no negative slack | setup -1.321 ns (28 endpoints), hold -0.110 ns func, -0.332 ns shift and capture (fail; ECO rounds to follow) | run37, dc5e52e |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
 | Static IR drop at 1.25 x workload | 2% per rail | VDD 0.719%, VSS 0.561% | run27_eco2, 56951c2 |
 | Current density at 1.25 x workload | 70% of the LEF limit | wires 0.860 of that limit (Metal1); vias read per um2 of cut: Via1 to Via3 1.09, Via4 1.44 (fail) | run27_eco2, 56951c2 |
-| Core utilization | 53% (52.5 to 53.5%) | 53.21% | run27_eco2, 56951c2 |
+| Core utilization | 53% (52.5 to 53.5%) | 54.18% on the routed database (fail); run27_eco2: 53.21% | run 37, dc5e52e |
 | Instances as placed | about 33,000 planned, corrected to about 119,000 (specification section 9) | 119,298 cells and 10 macros | run27_eco2, 56951c2 |
 | Netlist scan flush, reset check, BIST | pass | pass | run27_eco2, 56951c2 |
 
