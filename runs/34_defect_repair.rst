@@ -230,3 +230,20 @@ kept its place and master (commit 1657234). The round started again from the sam
 run: the functional step now leaves 517 nets to route again, the shift step 36 (hold repair)
 and the capture step 2, and the route step created 555 nets anew for the incremental global
 route. Its detailed route went from 9,050 violations after the first pass to 4 after 20.
+
+The first round (``run37_eco``) then ended its route with no violation and no antenna
+violation, and its GDS was written. The timing run of sign-off on it
+(``build/signoff/run37_eco_timing``) read setup -0.512 ns on 9 endpoints (u_mrc's
+``prod5_cs[6]`` to ``z_imag[9]``), hold met in every mode and corner, electrical checks met,
+and clock slew 204.6 ps against 150 on 8 pins (u_mbist's ``expect_odd``). The second round
+(``run37_eco2``) routed with no violation and no antenna violation and wrote its GDS; it has no
+timing run yet.
+
+A run of sign-off's ``power`` and ``ir`` groups on ``run37`` (``build/signoff/run37_ir``) stopped
+before any power figure: the workload bench fails on the final netlist (packet 0's search
+picked candidates 8888 for 4444, and 1,621 of 3,072 bits were in error), so the per-um2 via
+reading of the new grid is still not made. The same bench passes on the RTL (the function run
+of commit 7c70b25), and it passed on run27_eco2's final netlist. Whether the synthesized
+netlist already fails, or a later step (scan stitching, the repairs, the ECO rounds) breaks it,
+is not yet known; the ``equiv`` and ``gatesim`` groups on ``run37`` were started to tell and had
+not ended.

@@ -63,3 +63,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 37_butterfly_adders,5_1_grt_end,-1.498,-20.1,-0.219,10,,
 37_butterfly_adders,5_2_route,,,,,0,
 37_butterfly_adders,signoff_timing,-1.321,-12.98,-0.332,,,
+37_eco_round,signoff_timing,-0.512,-2.143,,,0,
+37_eco2_round,5_route,,,,,0,

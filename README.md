@@ -30,9 +30,13 @@ twice. The detailed route of run 37 ended with no violation and no antenna viola
 diodes). The timing run of `signoff` on that routed database (`run37`) read setup -1.321 ns (28
 endpoints, behind that net), hold -0.110 ns (func) and -0.332 ns (shift and capture,
 `ring_update`), a port-register clock skew of 0.610 ns, 15 clock pins at 219 ps and 3 SRAM
-input slews over their limits. Its first ECO round, `run37_eco`, was in its detailed route at
-the figures of this README (`runs/34_defect_repair.rst`); the second round and the whole
-sign-off run of the final RTL have not been made. Utilization on `run37`'s routed database is
+input slews over their limits. Its first ECO round, `run37_eco`, routed with no violation and read setup -0.512 ns on 9
+endpoints, hold met, electrical met and clock slew 204.6 ps on 8 pins; the second,
+`run37_eco2`, routed with no violation and has no timing run yet (`runs/34_defect_repair.rst`).
+**The workload bench fails on run 37's final netlist** (a `power` and `ir` run of `signoff` on
+`run37`: wrong search candidates, 1,621 of 3,072 bits in error), though it passes on the RTL;
+where the netlist departs from the RTL is not yet found, and the whole sign-off run of the final
+RTL has not been made. Utilization on `run37`'s routed database is
 54.18% against the band of 52.5 to 53.5% (fail). The last whole sign-off run is that of
 `run27_eco2`, the hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28
 checks passing and `slack` open (setup -0.151 ns on 12 endpoints). Read per um2 of cut, its
@@ -101,7 +105,8 @@ Each figure names its run and the commit that built it.
 | Setup after the tree, slow | | -0.106 ns (TNS -0.127 ns), hold +0.092 ns; run 36: -0.495 ns | run 37, dc5e52e |
 | Global routing | no overflow | 10 overflowed edges (one track each), at the corners of the back-to-back macro rows (fail); run 34: 40 | run 37, dc5e52e |
 | Detailed routing | no violation | none, and no antenna violation after three repairs (871 diodes) | run 37, dc5e52e |
-| Setup and hold, timing run of `signoff` on the routed database | no negative slack | setup -1.321 ns (28 endpoints), hold -0.110 ns func, -0.332 ns shift and capture (fail; ECO rounds to follow) | run37, dc5e52e |
+| Setup and hold, timing run of `signoff` on the routed database | no negative slack | setup -0.512 ns (9 endpoints, fail), hold met; before the ECO round (run37): -1.321 ns, hold -0.332 ns | run37_eco, dc5e52e |
+| Workload bench on the final netlist | passes | fails (search candidates 8888 for 4444; 1,621 of 3,072 bits in error) | run37 (`power` run of `signoff`), dc5e52e |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
