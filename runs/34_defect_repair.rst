@@ -245,5 +245,7 @@ picked candidates 8888 for 4444, and 1,621 of 3,072 bits were in error), so the 
 reading of the new grid is still not made. The same bench passes on the RTL (the function run
 of commit 7c70b25), and it passed on run27_eco2's final netlist. Whether the synthesized
 netlist already fails, or a later step (scan stitching, the repairs, the ECO rounds) breaks it,
-is not yet known; the ``equiv`` and ``gatesim`` groups on ``run37`` were started to tell and had
-not ended.
+is not yet known. The ``equiv`` group on ``run37`` (``build/signoff/run37_logic``) then passed
+(6 of 6 items; compared with ``scan_en`` = 0 and without the scan outputs): the final netlist
+equals the synthesized one, so the departure lies in synthesis or in the gate-level simulation
+itself. The ``gatesim`` group, which runs the bench on both netlists, had not ended.

@@ -35,7 +35,7 @@ endpoints, hold met, electrical met and clock slew 204.6 ps on 8 pins; the secon
 `run37_eco2`, routed with no violation and has no timing run yet (`runs/34_defect_repair.rst`).
 **The workload bench fails on run 37's final netlist** (a `power` and `ir` run of `signoff` on
 `run37`: wrong search candidates, 1,621 of 3,072 bits in error), though it passes on the RTL;
-where the netlist departs from the RTL is not yet found, and the whole sign-off run of the final
+sign-off's `equiv` proves the final netlist equal to the synthesized one, so the departure lies in synthesis or in the gate-level simulation and is not yet found, and the whole sign-off run of the final
 RTL has not been made. Utilization on `run37`'s routed database is
 54.18% against the band of 52.5 to 53.5% (fail). The last whole sign-off run is that of
 `run27_eco2`, the hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28
