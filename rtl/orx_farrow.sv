@@ -192,14 +192,15 @@ module orx_farrow (
   endfunction
 
   function automatic logic [75:0] mul21_cs(input logic signed [20:0] a, input logic [15:0] b);
-    logic [17:0] digits;
+    logic [18:0] digits;
     logic [2:0]  d;
     logic [21:0] magnitude;
     logic        negative;
     logic [37:0] pp [10];
     logic [37:0] s1a, c1a, s1b, c1b, s1c, c1c;
     logic [37:0] s2a, c2a, s2b, c2b, s3, c3, s4, c4;
-    digits = {1'b0, b, 1'b0};
+    // Nine radix-4 digits of the zero-extended mu read bits 18:0
+    digits = {2'b00, b, 1'b0};
     pp[9]  = '0;
     for (int i = 0; i < 9; i++) begin
       d        = digits[2*i +: 3];
