@@ -6,14 +6,14 @@ BUILD      := build
 CONFIG     := signoff/orx_chip.toml
 THREADS    ?= 8
 
-.PHONY: test lock function bench unit cases count
+.PHONY: test lock function bench bench-elaborated bench-elaborated-bad unit cases count
 
 include flow/Makefile.inc
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-test: lock function place early check-floorplan-bad check-floorplan
+test: lock function bench-elaborated bench-elaborated-bad place early check-floorplan-bad check-floorplan
 
 lock:
 	signoff lock
@@ -26,6 +26,14 @@ function:
 # ----------------------------------------------------------------------
 bench:
 	bash tests/bench/run.sh
+
+# The chip bench on the RTL as the synthesis front end elaborates it, and its
+# self-test on a copy with an out-of-range Booth digit read
+bench-elaborated:
+	bash tests/bench/elaborated.sh
+
+bench-elaborated-bad:
+	bash tests/bench/elaborated.sh --self-test test=workload
 
 unit:
 	bash tests/unit/lane/run.sh

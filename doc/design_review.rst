@@ -575,3 +575,11 @@ flow runs with the specification.
      - All 11 runs pass with the drawn phases; the first edge follows the phase (seed 1:
        11.906 ns for 7.669 ns), and a copy that never sets the phases stops at the watchdog.
 
+   * - Out-of-range Booth digit in the Farrow
+     - The Farrow multiplier's ninth Booth digit read bit 18 of an 18-bit vector. Verilator reads
+       the missing bit as 0, so the RTL benches passed; synthesis took it as 1, and run 37's
+       netlist failed the workload (1,621 of 3,072 bits in error, wrong search candidates). The
+       vector is 19 bits wide from commit 3d3ee97.
+     - ``make bench-elaborated``: the chip bench on the RTL as the synthesis front end
+       elaborates it, undefined bits set to 1; it fails on the RTL before the mend
+       (``make bench-elaborated-bad``). Gate-level: sign-off's ``gatesim`` on run 38.

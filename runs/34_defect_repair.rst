@@ -249,3 +249,34 @@ is not yet known. The ``equiv`` group on ``run37`` (``build/signoff/run37_logic`
 (6 of 6 items; compared with ``scan_en`` = 0 and without the scan outputs): the final netlist
 equals the synthesized one, so the departure lies in synthesis or in the gate-level simulation
 itself. The ``gatesim`` group, which runs the bench on both netlists, had not ended.
+
+Run 37's workload failure: an out-of-range Booth digit
+------------------------------------------------------
+
+The workload bench (``+test=workload``, seed 1, random initial state) fails on run 37's
+synthesized netlist too (``1_2_yosys.v``, 1,621 of 3,072 bits in error, the same figure as on
+the final netlist), and sign-off's ``rtl`` group on ``run37`` (``build/signoff/run37_rtl``)
+passes: the final netlist is proved equal to the RTL as the synthesis front end reads it (33,018
+compare points, 100 of them on 20,000 random cycles). The RTL elaborated by ``read_slang`` and
+``proc``, written back as Verilog and run in the same bench, fails the workload as well (1,557
+bits in error); so Verilator and the synthesis front end read some line of the RTL differently.
+
+With each unit of the chip bench taken in turn from that elaboration and the rest from the RTL,
+the workload passes for the search, estimator, MRC, sequencer, intake, FFT and derotator, and
+fails for the Farrow interpolator alone. Its carry-save multiplier ``mul21_cs`` recodes the
+16-bit ``mu`` into nine radix-4 Booth digits read as ``digits[2*i +: 3]`` from
+``digits = {1'b0, mu, 1'b0}``, an 18-bit vector: digit 8 reads bit 18, which does not exist.
+Verilator reads it as 0, which is what the recoding needs, so every RTL bench and the
+multiplier's assertion passed; ``read_slang`` reads it as an undefined bit, and synthesis took
+it as 1, which turns digit 8 negative whenever ``mu[15]`` is 0, in all three Horner products of
+both lanes. No other Booth function of the RTL reads past its vector (the estimator's and the
+MRC's 8 digits of 17-bit vectors and 9 of 19-bit vectors).
+
+Commit 3d3ee97 widens the vector to 19 bits (``{2'b00, mu, 1'b0}``). The chip bench on the RTL
+passes all 11 runs, and the workload passes on the elaborated RTL with that Farrow. A new test,
+``tests/bench/elaborated.sh`` (``make bench-elaborated`` in ``make test``), runs the chip bench
+on the RTL as the flow's front end elaborates it (``read_slang`` with the flow's options,
+hierarchy kept), with every undefined bit of the elaboration set to 1; its self-test
+(``make bench-elaborated-bad``) elaborates a copy with the 18-bit vector and must fail the
+workload, and does. Run 38 lays out commit 3d3ee97 from synthesis (``make signoff
+VARIANT=run38``).

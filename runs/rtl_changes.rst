@@ -55,6 +55,10 @@ review or a failing test. Changes after the freeze:
   the end of the check after a copy (at most five cycles). The block still takes 22,965 cycles.
 * Commit 06e39b0 keeps the FFT's product sum and the search's squares (after 3:2 compressors) as
   ``orx_adder`` blocks, for run 34 after the tree (-0.583 ns) and run 33 (-0.349 ns).
+* Commit 3d3ee97 reads the Farrow multiplier's nine Booth digits from a 19-bit vector: digit 8
+  read bit 18 of an 18-bit vector, which Verilator takes as 0 and synthesis took as 1, so run
+  37's netlist failed the workload (``runs/34_defect_repair.rst``). The RTL's behaviour in the
+  benches is unchanged.
 
 The measured areas after the clock tree of run 11 and the outline they gave at 53% are listed in
 ``runs/11_rtl_freeze.rst``; runs 13 to 24 took that outline (core 2,380 um, die 3,092 um), and

@@ -3,8 +3,9 @@
 # run.sh  Builds the chip testbench in Verilator and runs it
 # ----------------------------------------------------------------------
 # Usage: tests/bench/run.sh [run filter]   e.g. tests/bench/run.sh test=reset
-# BENCH_RTL and BENCH_BUILD point the build at another RTL copy (self-tests),
-# BENCH_CASES the runs at another case folder
+# BENCH_RTL and BENCH_BUILD point the build at another RTL copy (self-tests,
+# tests/bench/elaborated.sh), BENCH_CASES the runs at another case folder;
+# BENCH_VFLAGS adds Verilator options, BENCH_RUNARGS plusargs to every run
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -49,7 +50,7 @@ bench=(tb/orx_tb_pkg.sv tb/orx_tb.sv)
 mkdir -p "$build"
 echo "building in $build"
 if ! verilator --binary --timing -j 2 --top-module orx_tb -Mdir "$build/obj" \
-      +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN \
+      +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN ${BENCH_VFLAGS:-} \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 -i "error" "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -67,7 +68,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/Vorx_tb" $run "${cases[@]}" "+period_ns=$period" > "$log" 2>&1
+  timeout 600 "$build/obj/Vorx_tb" $run ${BENCH_RUNARGS:-} "${cases[@]}" "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

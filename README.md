@@ -18,30 +18,34 @@ TopMetal2 grid, the pad ring and the seal ring.
 
 ## Status
 
-The chip is **not signed off**. The RTL of commit dc5e52e (the ratio refinement of specification
-section 13.9, the timing fixes of runs 28 to 36, and the repair of three defects: the BIST exit,
-the rounding of the estimate's turn and refresh, and the ring-reset settings copy) is laid out
-as run 37. Its tree stage repaired setup from the placed -0.706 ns to -0.106 ns (hold
-+0.092 ns); its global route left 10 overflowed edges of one track each at the corners of the
-back-to-back macro rows, and ended at -1.498 ns on its own estimate, after the electrical repair
-of `flow/post_grt.tcl` whose reroute sent one u_search net 250 um out of its way. Antenna repair
-runs after detailed routing (`SKIP_ANTENNA_REPAIR`), since the global route's did not end
-twice. The detailed route of run 37 ended with no violation and no antenna violation (4,331
-diodes). The timing run of `signoff` on that routed database (`run37`) read setup -1.321 ns (28
-endpoints, behind that net), hold -0.110 ns (func) and -0.332 ns (shift and capture,
-`ring_update`), a port-register clock skew of 0.610 ns, 15 clock pins at 219 ps and 3 SRAM
-input slews over their limits. Its first ECO round, `run37_eco`, routed with no violation and read setup -0.512 ns on 9
-endpoints, hold met, electrical met and clock slew 204.6 ps on 8 pins; the second,
-`run37_eco2`, routed with no violation and has no timing run yet (`runs/34_defect_repair.rst`).
-**The workload bench fails on run 37's final netlist** (a `power` and `ir` run of `signoff` on
-`run37`: wrong search candidates, 1,621 of 3,072 bits in error), though it passes on the RTL;
-sign-off's `equiv` proves the final netlist equal to the synthesized one, so the departure lies in synthesis or in the gate-level simulation and is not yet found, and the whole sign-off run of the final
-RTL has not been made. Utilization on `run37`'s routed database is
-54.18% against the band of 52.5 to 53.5% (fail). The last whole sign-off run is that of
-`run27_eco2`, the hand-off database of the RTL before the refinement: SIGNOFF OPEN with 28
-checks passing and `slack` open (setup -0.151 ns on 12 endpoints). Read per um2 of cut, its
-supply vias also miss the current-density target (Via1 to Via3 1.09, Via4 1.44 of 70% of the
-limit). Release 1.0 has not been made.
+The chip is **not signed off**. The RTL of commit 3d3ee97 (the ratio refinement of specification
+section 13.9, the timing fixes of runs 28 to 36, the repair of three defects: the BIST exit, the
+rounding of the estimate's turn and refresh, and the ring-reset settings copy, and the mend of
+an out-of-range Booth digit read in the Farrow multiplier) is being laid out as run 38
+(`make signoff VARIANT=run38`: layout, two ECO rounds, the whole sign-off run), which has not
+ended; no figure of it is given here yet.
+
+Run 37 laid out the RTL of commit dc5e52e, which the workload bench passes, but its netlist
+failed the same bench (wrong search candidates, 1,621 of 3,072 bits in error). The cause was
+the Farrow multiplier's ninth Booth digit, which read bit 18 of an 18-bit vector: Verilator
+reads the missing bit as 0, the synthesis front end as an undefined bit that synthesis took as
+1. Commit 3d3ee97 widens the vector; `make bench-elaborated` now runs the chip bench on the RTL
+as the synthesis front end elaborates it, and fails on the RTL before the mend
+(`runs/34_defect_repair.rst`). Run 37's figures remain the best measure of the flow on the
+final RTL's size: its tree stage repaired setup from the placed -0.706 ns to -0.106 ns; its
+global route left 10 overflowed edges of one track each at the corners of the back-to-back
+macro rows and ended at -1.498 ns on its own estimate, after the electrical repair of
+`flow/post_grt.tcl` whose reroute sent one u_search net 250 um out of its way; its detailed
+route ended with no violation and no antenna violation (antennas are repaired after detailed
+routing, `SKIP_ANTENNA_REPAIR`). The timing run of `signoff` on it read setup -1.321 ns, hold
+-0.110 ns (func) and -0.332 ns (shift and capture), a port-register clock skew of 0.610 ns,
+15 clock pins at 219 ps and 3 SRAM input slews over their limits; its first ECO round,
+`run37_eco`, read setup -0.512 ns on 9 endpoints, hold met, electrical met and clock slew
+204.6 ps on 8 pins. Utilization on run 37's routed database is 54.18% against the band of 52.5
+to 53.5% (fail). The last whole sign-off run is that of `run27_eco2`, the hand-off database of
+the RTL before the refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup
+-0.151 ns on 12 endpoints). Read per um2 of cut, its supply vias also miss the current-density
+target (Via1 to Via3 1.09, Via4 1.44 of 70% of the limit). Release 1.0 has not been made.
 
 Run 34 (commit 6459f94's RTL, with a 12 um core ring and 5 um Metal5 straps over the SRAMs for
 more via cuts) placed at -0.089 ns and read -0.583 ns after the tree on lane 1's FFT, where a
@@ -65,9 +69,8 @@ adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s)
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Setup, hold, clocks and electrical checks on the final RTL: the ECO rounds of run 37
-  (`run37_eco`, then `run37_eco2`) and the whole sign-off run on the last
-  (`make signoff-run own-checks power-integrity VARIANT=run37_eco2`).
+- Every check of `signoff` on the final RTL (commit 3d3ee97): run 38, its two ECO rounds and
+  the whole sign-off run on the last (`make signoff VARIANT=run38`), not yet ended.
 - Global routing leaves 10 overflowed edges at the macro-row corners (run 37), which the
   detailed router took (no violation), and detours about 1,500 nets by over 100 um, most beside
   the east macro column; the repair after the global route is undone there by its own reroute.
@@ -106,7 +109,8 @@ Each figure names its run and the commit that built it.
 | Global routing | no overflow | 10 overflowed edges (one track each), at the corners of the back-to-back macro rows (fail); run 34: 40 | run 37, dc5e52e |
 | Detailed routing | no violation | none, and no antenna violation after three repairs (871 diodes) | run 37, dc5e52e |
 | Setup and hold, timing run of `signoff` on the routed database | no negative slack | setup -0.512 ns (9 endpoints, fail), hold met; before the ECO round (run37): -1.321 ns, hold -0.332 ns | run37_eco, dc5e52e |
-| Workload bench on the final netlist | passes | fails (search candidates 8888 for 4444; 1,621 of 3,072 bits in error) | run37 (`power` run of `signoff`), dc5e52e |
+| Workload bench on the final netlist | passes | fails (search candidates 8888 for 4444; 1,621 of 3,072 bits in error; an out-of-range Booth digit, mended in 3d3ee97) | run37 (`power` run of `signoff`), dc5e52e |
+| Chip bench on the RTL as synthesis elaborates it | every run passes | 11 of 11 runs; the copy before the mend fails the workload | `make bench-elaborated`, 3d3ee97 |
 | Setup at sign-off, slow | no negative slack | -0.151 ns on 12 endpoints | run27_eco2, 56951c2 (RTL before the refinement) |
 | Hold, every mode and corner | no negative slack | met | run27_eco2, 56951c2 |
 | DRC, LVS, antennas, seal ring, fill | clean | pass (863 rules, LVS 25 of 25) | run27_eco2, 56951c2 |
@@ -126,7 +130,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, bench, coverage and mutants in `signoff`, the flow through global placement, the early sign-off of the placed database, and the floorplan check with its self-test |
+| `make test` | The CI test: lock, design, bench, coverage and mutants in `signoff`, the chip bench on the elaborated RTL and its self-test, the flow through global placement, the early sign-off of the placed database, and the floorplan check with its self-test |
 | `make signoff` | Layout to GDS (`make layout`, `make gds`), the ECO rounds (`ECO_ROUNDS`, 2 by default: a timing run of `signoff` on each variant, its ECO round and GDS), the whole `signoff` run on the last round, the project's own checks and their self-tests, and the hand-off views |
 | `make own-checks` | Scan flush, four-state reset check and BIST on the final netlist; IR drop and current density, clock skew, utilization and the pad check |
 | `make handoff`, `make check-handoff` | Hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) in `build/handoff`, and their check against the database |
@@ -134,6 +138,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | `make power-integrity` | IR drop, current density and supply pad currents of the final sign-off run (`doc/power_integrity.rst`) |
 | `make own-checks-bad`, `make check-handoff-bad` | The self-tests of those checks, each on a broken input that must fail |
 | `make bench` | All testbench runs in Verilator (`tests/bench/run.sh`) |
+| `make bench-elaborated`, `make bench-elaborated-bad` | The chip bench on the RTL as the flow's synthesis front end elaborates it, undefined bits set to 1 (`tests/bench/elaborated.sh`), and its self-test on a copy with an out-of-range Booth digit read |
 | `make unit` | Unit testbenches of the lane, the estimation and combining units, the infrastructure and the core |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching (`flow/Makefile.inc`) |
