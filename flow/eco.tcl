@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------
 # eco.tcl  Timing repair round on the routed database
 # ----------------------------------------------------------------------
+# ORX_ECO_STEP clock: sign-off's typical parasitics and the functional SDC;
+# the clock pins that sign-off's report names, and every clock pin over 90%
+# of the slew limit at typical, are mended (flow/clock_eco.tcl), since the
+# check 'clocks' reads slew at the typical corner.
 # ORX_ECO_STEP repair: sign-off's parasitics at both corners and one mode's
 # SDC; cells are resized and buffered, and the wires of every net whose pins
 # changed are removed. One repair step runs for each mode, since a session
@@ -11,17 +15,49 @@ set kit_copy $::env(ORX_KIT_COPY)
 set io_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 # Corners
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner slow $io_libs/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty -corner fast $io_libs/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+if {$::env(ORX_ECO_STEP) eq "clock"} {
+  define_corners typ
+  read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -corner typ $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+  read_liberty -corner typ $io_libs/sg13g2_io_typ_1p2V_3p3V_25C.lib
+} else {
+  define_corners slow fast
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner slow $io_libs/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $kit_copy/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty -corner fast $io_libs/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+}
 read_db $::env(ORX_ECO_IN)
 set block [ord::get_db_block]
 
-if {$::env(ORX_ECO_STEP) eq "repair"} {
+if {$::env(ORX_ECO_STEP) eq "clock"} {
+  set ::clock_tree_built 1
+  source $::env(ORX_ECO_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner typ $::env(ORX_ECO_SPEF)/typ_1p20V_25C.spef
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  source $::env(ORX_ROOT)/flow/clock_eco.tcl
+  # The sweep reads every pin before any net changes; the report's pins
+  # follow (their slew nets are split by then)
+  orx_clock_slew_sweep 0.150 0.9
+  orx_clock_eco $::env(ORX_ECO_CLOCK)
+  # Only the new buffers move in legalization
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+} elseif {$::env(ORX_ECO_STEP) eq "repair"} {
   set ::clock_tree_built 1
   source $::env(ORX_ECO_SDC)
   if {[file tail $::env(ORX_ECO_SDC)] in {shift.sdc capture.sdc}} {
@@ -52,10 +88,6 @@ if {$::env(ORX_ECO_STEP) eq "repair"} {
 
   remove_fillers
   if {$::env(ORX_ECO_SETUP)} {
-    # Clock pins named by sign-off's check 'clocks' (flow/clock_eco.tcl);
-    # their supply pins join in the route step's global_connect
-    source $::env(ORX_ROOT)/flow/clock_eco.tcl
-    orx_clock_eco $::env(ORX_ECO_CLOCK)
     # SRAM inputs whose slew on sign-off's wires is near the macro's limit
     source $::env(ORX_ROOT)/flow/sram_drivers.tcl
     orx_buffer_sram_inputs
