@@ -280,3 +280,36 @@ hierarchy kept), with every undefined bit of the elaboration set to 1; its self-
 (``make bench-elaborated-bad``) elaborates a copy with the 18-bit vector and must fail the
 workload, and does. Run 38 lays out commit 3d3ee97 from synthesis (``make signoff
 VARIANT=run38``).
+
+Run 37's second ECO round and a clock step for the rounds
+---------------------------------------------------------
+
+The timing run of sign-off on ``run37_eco2`` (``build/signoff/run37_eco2_timing``, ``--only
+timing``) read setup -0.153 ns on 3 endpoints (est0's ``rdata[0]`` register to u_chest's
+``acc_imag[14]``), hold met (+0.032 ns), electrical checks met, and clock slew 217.8 ps against
+150 at typical on 7 pins, all u_mbist's (``state[0]`` worst). The first round had given
+``expect_odd``, the pin that its report named, a buffer of its own next to it, but on the same
+leaf net ``clknet_3_4_0_u_core.bist_clk``: its buf_16 driver stands 300 to 500 um from the
+net's other sinks and 440 um from the new buffer, and the net spans about 950 um. Sign-off's
+report names only the worst pin of a failed slew item, so a round mends one pin while the
+net's other pins stay over.
+
+Commit bd1300b gives ``make eco`` a first step of its own at the typical corner, the corner
+of the check (``ORX_ECO_STEP=clock``: the sign-off run's typical SPEF and the functional
+SDC). It reads the slew of every register and macro clock pin and splits each net with a pin
+over 90% of the limit (135 ps): the loads are grouped within 60 um, the farthest from the
+driver first, and each group gets a buf_8 at its centre; the report's early and late pins
+follow, and only the new buffers are legalized. On ``run37_eco2`` with its timing run's
+parasitics the step read 10,090 pins, found 8 over on 3 nets (the 7 u_mbist pins and one
+u_seq ``lane_pos``), placed 11 buffers (largest legalization move 43.5 um) and took 46 s.
+
+An ECO round with it on ``run37_eco2`` (``run37_eco3``, 4 threads) routed with no violation
+and no antenna violation. The timing run on it (``build/signoff/run37_eco3_timing``) passes
+``clocks`` (21 of 21 items), ``electrical``, ``corners``, ``constrained``, ``exceptions`` and
+``sdc``; hold stays at +0.032 ns, and setup reads -0.216 ns on 4 endpoints on the same
+est0-to-estimator path (the round's functional repair had reached +0.053 ns on sign-off's
+parasitics by four pin swaps and one resize, which the route did not keep). That path crosses
+the die: est0's read register drives 1.1 ns of repeaters (eight ``wire`` buffers) to the
+estimator's add, whose result drives another long wire into ``acc_imag``. Run 38 carries the
+clock step into its ECO rounds (its worktree moved from commit 3d3ee97 to bd1300b while its
+global route ran; the layout steps are unchanged between the two).

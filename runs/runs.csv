@@ -65,3 +65,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 37_butterfly_adders,signoff_timing,-1.321,-12.98,-0.332,,,
 37_eco_round,signoff_timing,-0.512,-2.143,,,0,
 37_eco2_round,5_route,,,,,0,
+37_eco2_round,signoff_timing,-0.153,-0.226,0.032,,0,
+37_eco3_clock_step,signoff_timing,-0.216,-0.389,0.032,,0,

@@ -41,7 +41,11 @@ routing, `SKIP_ANTENNA_REPAIR`). The timing run of `signoff` on it read setup -1
 -0.110 ns (func) and -0.332 ns (shift and capture), a port-register clock skew of 0.610 ns,
 15 clock pins at 219 ps and 3 SRAM input slews over their limits; its first ECO round,
 `run37_eco`, read setup -0.512 ns on 9 endpoints, hold met, electrical met and clock slew
-204.6 ps on 8 pins. Utilization on run 37's routed database is 54.18% against the band of 52.5
+204.6 ps on 8 pins; the second, `run37_eco2`, read setup -0.153 ns on 3 endpoints and 217.8 ps
+on 7 u_mbist clock pins of one leaf net. The ECO round's new clock step (commit bd1300b), which
+reads every clock pin's slew at typical and splits each net with a pin over 135 ps, made
+`clocks` pass on a third round (`run37_eco3`, setup -0.216 ns on the same est0-to-estimator
+path). Utilization on run 37's routed database is 54.18% against the band of 52.5
 to 53.5% (fail). The last whole sign-off run is that of `run27_eco2`, the hand-off database of
 the RTL before the refinement: SIGNOFF OPEN with 28 checks passing and `slack` open (setup
 -0.151 ns on 12 endpoints). Read per um2 of cut, its supply vias also miss the current-density
@@ -65,7 +69,9 @@ RTL of dc5e52e) passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 2
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
 (`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
 f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
-adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s).
+adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s). A CI trial of
+commit c8011c2 (the RTL of 3d3ee97 and the elaborated-RTL bench) in a fresh clone with an empty
+HOME passed in 6,232 s, beside run 38 and an ECO trial.
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
