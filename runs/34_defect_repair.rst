@@ -313,3 +313,33 @@ the die: est0's read register drives 1.1 ns of repeaters (eight ``wire`` buffers
 estimator's add, whose result drives another long wire into ``acc_imag``. Run 38 carries the
 clock step into its ECO rounds (its worktree moved from commit 3d3ee97 to bd1300b while its
 global route ran; the layout steps are unchanged between the two).
+
+Run 38
+------
+
+Run 38 lays out commit 3d3ee97 (the Booth digit mend) from synthesis with the flow of run 37
+(``make signoff VARIANT=run38``: layout, GDS, two ECO rounds with the clock step of commit
+bd1300b, then the whole sign-off run; 8 threads, 12 for the detailed route). Figures so far,
+each from the flow's own timing on its estimate (slow corner):
+
+=====================================  ======================================================
+Stage                                  run 38
+=====================================  ======================================================
+Placement (``3_place``)                setup -0.207 ns (TNS -0.378 ns), 3,092,090 um2 of cells
+                                       and macros; global placement took 58 minutes
+Tree (``4_cts``)                       setup -0.217 ns (TNS -1.369 ns), hold +0.072 ns
+Global route                           8 overflowed edges (Metal2 3, Metal3 1, Metal4 4), at
+                                       most one track each
+Global route's repair                  setup -1.703 ns (TNS -76.9 ns, 422 endpoints) on
+                                       spec3's ``A_ADDR[2]``, which the repair did not move in
+                                       2,000 iterations; hold -0.304 ns (u_mrc's
+                                       ``fresh_q[14]``, margin 0.1 ns) after 17 hold buffers;
+                                       the repair took 75 minutes
+=====================================  ======================================================
+
+spec3's ``A_ADDR[2]`` is driven by one buf_16 (``place53167``) about 190 um from the macro's
+origin, in the tree's database; why its global route costs 1.7 ns has not been read yet. The
+electrical repair of ``flow/post_grt.tcl`` had run more than 55 minutes at the end of this
+record (run 37: 18 minutes for the whole script), each repaired net waiting on the incremental
+router's search for congested nets round it (a stack sample: ``repairNet``, then
+``updateDirtyRoutes``, ``getCongestionNets``, ``findNetsNearPosition``).

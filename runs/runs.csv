@@ -67,3 +67,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 37_eco2_round,5_route,,,,,0,
 37_eco2_round,signoff_timing,-0.153,-0.226,0.032,,0,
 37_eco3_clock_step,signoff_timing,-0.216,-0.389,0.032,,0,
+38_booth_mend,3_place,-0.207,-0.378,,,,3092090
+38_booth_mend,4_cts,-0.217,-1.369,0.072,,,
+38_booth_mend,5_1_grt_repair,-1.703,-76.9,-0.304,8,,

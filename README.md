@@ -22,8 +22,13 @@ The chip is **not signed off**. The RTL of commit 3d3ee97 (the ratio refinement 
 section 13.9, the timing fixes of runs 28 to 36, the repair of three defects: the BIST exit, the
 rounding of the estimate's turn and refresh, and the ring-reset settings copy, and the mend of
 an out-of-range Booth digit read in the Farrow multiplier) is being laid out as run 38
-(`make signoff VARIANT=run38`: layout, two ECO rounds, the whole sign-off run), which has not
-ended; no figure of it is given here yet.
+(`make signoff VARIANT=run38`: layout, two ECO rounds with the clock step of commit bd1300b,
+the whole sign-off run), which has not ended. On the flow's own estimate it placed at -0.207 ns
+and read -0.217 ns after the tree (hold +0.072 ns); its global route left 8 overflowed edges of
+one track each, and the repair after it ended at -1.703 ns on spec3's `A_ADDR[2]` and hold
+-0.304 ns (against a 0.1 ns margin); the electrical repair of `flow/post_grt.tcl` was still
+running at the time of this commit (`runs/34_defect_repair.rst`). No sign-off figure of run 38
+exists yet.
 
 Run 37 laid out the RTL of commit dc5e52e, which the workload bench passes, but its netlist
 failed the same bench (wrong search candidates, 1,621 of 3,072 bits in error). The cause was
@@ -111,6 +116,7 @@ Each figure names its run and the commit that built it.
 | Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 7c70b25 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 7c70b25 |
 | Placed setup, slow | no worse than -0.1 ns | -0.706 ns, TNS -2.44 ns (fail; FFT multiplier's final add); run 36: -0.099 ns | run 37, dc5e52e |
+| Placed setup, slow | no worse than -0.1 ns | -0.207 ns, TNS -0.378 ns (fail); after the tree -0.217 ns | run 38, 3d3ee97 |
 | Setup after the tree, slow | | -0.106 ns (TNS -0.127 ns), hold +0.092 ns; run 36: -0.495 ns | run 37, dc5e52e |
 | Global routing | no overflow | 10 overflowed edges (one track each), at the corners of the back-to-back macro rows (fail); run 34: 40 | run 37, dc5e52e |
 | Detailed routing | no violation | none, and no antenna violation after three repairs (871 diodes) | run 37, dc5e52e |
