@@ -339,7 +339,11 @@ Global route's repair                  setup -1.703 ns (TNS -76.9 ns, 422 endpoi
 
 spec3's ``A_ADDR[2]`` is driven by one buf_16 (``place53167``) about 190 um from the macro's
 origin, in the tree's database; why its global route costs 1.7 ns has not been read yet. The
-electrical repair of ``flow/post_grt.tcl`` had run more than 55 minutes at the end of this
-record (run 37: 18 minutes for the whole script), each repaired net waiting on the incremental
-router's search for congested nets round it (a stack sample: ``repairNet``, then
-``updateDirtyRoutes``, ``getCongestionNets``, ``findNetsNearPosition``).
+electrical repair of ``flow/post_grt.tcl`` ran about 70 minutes (run 37: 18 minutes for the
+whole script), each repaired net waiting on the incremental router's search for congested nets
+round it (a stack sample: ``repairNet``, then ``updateDirtyRoutes``, ``getCongestionNets``,
+``findNetsNearPosition``); its table printed no final row. The script's closing
+``global_route -end_incremental`` then stopped the stage with GRT-0232 (routing congestion
+too high) after 3 hours 10 minutes, where the flow's own incremental routes before it had
+ended with the warning GRT-0115. No ``5_1_grt.odb`` was written; run 38 stops there, and its
+global route starts again from ``4_cts.odb`` once ``flow/post_grt.tcl`` is changed.
