@@ -12,11 +12,14 @@
 # their nets routed again.
 source $::env(ORX_ROOT)/flow/sram_drivers.tcl
 estimate_parasitics -global_routing
-global_route -start_incremental
+# The overflow that the first route left is allowed here as there (see
+# flow/pre_route.tcl's wrapper, which adds the flag when this is sourced in
+# the flow; written out for a run of this script alone).
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 orx_size_sram_drivers
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose

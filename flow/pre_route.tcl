@@ -9,10 +9,16 @@ source $::env(ORX_ROOT)/flow/port_pins.tcl
 # repair (GRT-0232). The incremental routes here keep the overflow, as the
 # first route does, for detailed routing to take (runs 16 to 19 cleared their
 # overflowed edges there); the reports of each route still count it.
+# Each global_route call sets the router's allow-congestion flag from its own
+# arguments, and the repairs between -start_incremental and -end_incremental
+# reroute their nets with that flag: with it cleared by the start call, run
+# 38's electrical repair in flow/post_grt.tcl spent about 70 minutes ripping
+# up nets round the 8 overflowed edges for each net it repaired, and the stage
+# stopped with GRT-0232 after 3 h 10 min. Both calls therefore carry it.
 if {[info commands ::orx_global_route] eq ""} {
   rename ::global_route ::orx_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    if {("-end_incremental" in $args || "-start_incremental" in $args) && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     uplevel 1 [list ::orx_global_route {*}$args]
@@ -36,7 +42,7 @@ if {[info commands ::orx_estimate_parasitics] eq ""} {
       return -options $options $message
     }
     utl::warn ORX 910 "estimate_parasitics -global_routing refused ($message): the global route is read again"
-    ::orx_global_route -start_incremental
+    ::orx_global_route -start_incremental -allow_congestion
     ::orx_global_route -end_incremental -allow_congestion
     if {![catch {uplevel 1 [list ::orx_estimate_parasitics {*}$args]} message options]} {
       return $message
