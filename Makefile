@@ -91,22 +91,26 @@ check-gds-finish:
 # That run fails (exit 1) while violations remain, which is what the round is
 # for; a run that cannot judge (exit 2) stops the rounds.
 ECO_ROUNDS ?= 2
-FINAL_VARIANT := $(VARIANT)$(if $(filter 1,$(ECO_ROUNDS)),_eco)$(if $(filter 2,$(ECO_ROUNDS)),_eco2)
+# First round to make (a later start goes on from the rounds already made)
+ECO_START  ?= 1
+# Variant after round N: VARIANT, VARIANT_eco, VARIANT_eco2, VARIANT_eco3 ...
+eco_name = $(VARIANT)$(if $(filter 0,$(1)),,_eco$(if $(filter 1,$(1)),,$(1)))
+FINAL_VARIANT := $(call eco_name,$(ECO_ROUNDS))
 
 signoff: layout gds eco-rounds
 	$(MAKE) signoff-run own-checks own-checks-bad handoff check-handoff check-handoff-bad \
 	  pad-list power-integrity VARIANT=$(FINAL_VARIANT)
 
 eco-rounds:
-	from=$(VARIANT); \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  to=$(VARIANT)_eco$$([ $$round -gt 1 ] && echo $$round); \
+	for round in $$(seq $(ECO_START) $(ECO_ROUNDS)); do \
+	  from=$(VARIANT); \
+	  if [ $$round -eq 2 ]; then from=$(VARIANT)_eco; elif [ $$round -gt 2 ]; then from=$(VARIANT)_eco$$((round - 1)); fi; \
+	  to=$(VARIANT)_eco; [ $$round -gt 1 ] && to=$(VARIANT)_eco$$round; \
 	  signoff run $(CONFIG) -D variant=$$from --only timing --out $(BUILD)/signoff/$${from}_timing -j $(THREADS); \
 	  [ $$? -le 1 ] || exit 1; \
 	  $(MAKE) -f flow/Makefile.inc eco FLOW_VARIANT=$$from ECO_VARIANT=$$to \
 	    ECO_SPEF=$(CURDIR)/$(BUILD)/signoff/$${from}_timing/parasitics || exit 1; \
 	  $(MAKE) gds VARIANT=$$to || exit 1; \
-	  from=$$to; \
 	done
 
 signoff-run:

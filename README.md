@@ -146,7 +146,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 ki
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: lock, design, bench, coverage and mutants in `signoff`, the chip bench on the elaborated RTL and its self-test, the flow through global placement, the early sign-off of the placed database, and the floorplan check with its self-test |
-| `make signoff` | Layout to GDS (`make layout`, `make gds`), the ECO rounds (`ECO_ROUNDS`, 2 by default: a timing run of `signoff` on each variant, its ECO round and GDS), the whole `signoff` run on the last round, the project's own checks and their self-tests, and the hand-off views |
+| `make signoff` | Layout to GDS (`make layout`, `make gds`), the ECO rounds (`ECO_ROUNDS`, 2 by default: a timing run of `signoff` on each variant, its ECO round and GDS; `ECO_START` goes on from rounds already made), the whole `signoff` run on the last round, the project's own checks and their self-tests, and the hand-off views |
 | `make own-checks` | Scan flush, four-state reset check and BIST on the final netlist; IR drop and current density, clock skew, utilization and the pad check |
 | `make handoff`, `make check-handoff` | Hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode) in `build/handoff`, and their check against the database |
 | `make pad-list`, `make check-pads` | The pad list of the final database (`doc/pad_list.rst`, `build/handoff/pad_list.csv`) and its check against the specification's pad plan |
