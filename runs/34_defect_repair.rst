@@ -347,3 +347,22 @@ round it (a stack sample: ``repairNet``, then ``updateDirtyRoutes``, ``getConges
 too high) after 3 hours 10 minutes, where the flow's own incremental routes before it had
 ended with the warning GRT-0115. No ``5_1_grt.odb`` was written; run 38 stops there, and its
 global route starts again from ``4_cts.odb`` once ``flow/post_grt.tcl`` is changed.
+
+Run 39: the incremental routes allow the overflow
+-------------------------------------------------
+
+Every ``global_route`` call sets the router's allow-congestion flag from its own arguments.
+The wrapper of ``flow/pre_route.tcl`` added ``-allow_congestion`` to the flow's
+``-end_incremental`` calls only, so each ``-start_incremental`` cleared it, and the repairs
+between a start and an end rerouted their nets with the flag cleared: the incremental router
+then rips up and reroutes the nets round every overflowed edge for each net it updates, which
+is the stack sampled in run 38's electrical repair. Commit 70fa7e1 adds the flag to the start
+calls as well (in the wrapper, and written out in ``flow/post_grt.tcl``). The first route's
+overflow, which the detailed router has taken in every run since run 16, is then kept by each
+incremental route as by the first.
+
+The build area of run 38 did not survive into the next working day, so run 39 lays out commit
+3d3ee97's RTL from synthesis with the flow of commit 70fa7e1 (``make signoff VARIANT=run39``,
+8 threads, 12 for the detailed route). Up to the tree its figures equal run 38's, as they must
+at the same thread count: placed at -0.207 ns (TNS -0.378 ns), -0.217 ns after the tree (TNS
+-1.369 ns, hold +0.072 ns). Global placement took 45 minutes.
