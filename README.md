@@ -21,16 +21,16 @@ TopMetal2 grid, the pad ring and the seal ring.
 The chip is **not signed off**. The RTL of commit 3d3ee97 (the ratio refinement of specification
 section 13.9, the timing fixes of runs 28 to 36, the repair of three defects: the BIST exit, the
 rounding of the estimate's turn and refresh, and the ring-reset settings copy, and the mend of
-an out-of-range Booth digit read in the Farrow multiplier) is laid out as run 38
-(`make signoff VARIANT=run38`: layout, two ECO rounds with the clock step of commit bd1300b,
-the whole sign-off run), which stopped in its global route. On the flow's own estimate it placed at -0.207 ns
-and read -0.217 ns after the tree (hold +0.072 ns); its global route left 8 overflowed edges of
-one track each, and the repair after it ended at -1.703 ns on spec3's `A_ADDR[2]` and hold
--0.304 ns (against a 0.1 ns margin). The electrical repair of `flow/post_grt.tcl` then took
-about 70 minutes in the incremental router, and its closing incremental route stopped the stage
-with GRT-0232 (routing congestion too high) after 3 hours 10 minutes, so run 38 has no global
-route database yet and must start that stage again (`runs/34_defect_repair.rst`). No sign-off
-figure of run 38 exists.
+an out-of-range Booth digit read in the Farrow multiplier) is being laid out as run 39
+(`make signoff VARIANT=run39`, flow of commit 70fa7e1: layout, two ECO rounds with the clock
+step of commit bd1300b, the whole sign-off run). Run 38, the first layout of that RTL, stopped
+in its global route: the electrical repair of `flow/post_grt.tcl` ran about 70 minutes in the
+incremental router and its closing incremental route stopped with GRT-0232 (routing congestion
+too high), because each incremental start call cleared the router's allow-congestion flag;
+commit 70fa7e1 keeps the flag (`runs/34_defect_repair.rst`). On the flow's own estimate run 39
+placed at -0.207 ns and read -0.217 ns after the tree (hold +0.072 ns), as run 38 did; its
+global route left 8 overflowed edges of one track each. No sign-off figure of the RTL of
+3d3ee97 exists yet.
 
 Run 37 laid out the RTL of commit dc5e52e, which the workload bench passes, but its netlist
 failed the same bench (wrong search candidates, 1,621 of 3,072 bits in error). The cause was
@@ -82,8 +82,7 @@ HOME passed in 6,232 s, beside run 38 and an ECO trial.
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Every check of `signoff` on the final RTL (commit 3d3ee97): run 38 stopped in its global
-  route (GRT-0232 in the incremental route of `flow/post_grt.tcl`); its global route, detailed
+- Every check of `signoff` on the final RTL (commit 3d3ee97): run 39 lays it out; its detailed
   route, ECO rounds and the whole sign-off run are still to be made.
 - Global routing leaves 10 overflowed edges at the macro-row corners (run 37), which the
   detailed router took (no violation), and detours about 1,500 nets by over 100 um, most beside
