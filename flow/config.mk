@@ -152,6 +152,15 @@ export POST_GLOBAL_ROUTE_TCL = $(ORX_FLOW)/post_grt.tcl
 # allowed, again with one). Antennas are repaired after detailed routing
 # (MAX_REPAIR_ANTENNAS_ITER_DRT, 5 by default).
 export SKIP_ANTENNA_REPAIR = 1
+# No setup and hold repair on the global route's parasitics: in run 37 it
+# read -0.397 ns after its repairs and the stage ended at -1.498 ns (the tree
+# had read -0.106 ns), and in run 39 its electrical repair turned spec3's
+# A_ADDR[2] path from +0.768 ns (a probe on the tree's database routed with
+# no repair) to -3.997 ns, which its timing repair took 81 minutes to bring
+# to -1.703 ns, again below the tree's -0.217 ns. Timing is repaired on the
+# sign-off parasitics by the ECO rounds after detailed routing; slew and load
+# are still repaired after the global route (flow/post_grt.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 # Nets across the macro stacks are split at a gap beside them
 # (flow/detour.tcl), which left 15 overflowed edges at the stacks' corners in a
 # probe on run 11's tree; the router's own iterations take those.
