@@ -366,3 +366,41 @@ The build area of run 38 did not survive into the next working day, so run 39 la
 8 threads, 12 for the detailed route). Up to the tree its figures equal run 38's, as they must
 at the same thread count: placed at -0.207 ns (TNS -0.378 ns), -0.217 ns after the tree (TNS
 -1.369 ns, hold +0.072 ns). Global placement took 45 minutes.
+
+Run 39's global route, and its loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 39's global-route stage took 2 hours 21 minutes (flow log of the stage): the first route
+16 minutes, with 8 overflowed edges (Metal2 3, Metal3 1, Metal4 4) and 11,383,228 um of wire;
+the flow's electrical repair 1,072 s (654 buffers on 469 nets); its timing repair 4,845 s,
+from -3.997 ns on spec3's ``A_ADDR[2]`` to setup -1.703 ns (TNS -76.9 ns, 422 endpoints: 884
+cells resized, 264 buffers, 112 pin swaps) and hold -0.304 ns (u_mrc's ``fresh_q[14]``, 17
+hold buffers). ``flow/post_grt.tcl`` then took 1,070 s (352 slew and 1 load violations: 91
+cells resized, 310 buffers on 297 nets, 265 SRAM input drivers set to buf_4, largest
+legalization move 239.1 um) and ended at setup -2.300 ns, hold -0.279 ns, with no GRT-0232:
+the kept flag did what it was for. Detailed routing started with 12 threads.
+
+A probe on run 39's tree database, routed globally with no electrical repair, read +0.768 ns
+on the same ``A_ADDR[2]`` path (from u_chest's ``ls_slot[4]`` through a nand2_1 whose net
+carries 0.251 pF at a 2.38 ns slew, a buffer chain and a buf_16 at x = 1,980 um, to the pin at
+x = 2,408 um). The -3.997 ns therefore comes from the flow's electrical repair, its
+legalization or its incremental reroute; which of them was not found before the run was lost.
+
+The build area, with run 39's databases and the probe, did not survive into the next working
+day, so run 39 stopped in its detailed route.
+
+A CI trial of commit ac38a80 in a fresh clone with an empty HOME passed in 4,932 s beside run
+39's placement and global route.
+
+Run 40: no timing repair on the global route's parasitics
+---------------------------------------------------------
+
+The timing repair on the global route's parasitics has left the stage below the tree's slack in
+both runs of the final RTL's size that reached it: run 37 read -0.106 ns after the tree,
+-0.397 ns after that repair and -1.498 ns at the stage's end; run 39 read -0.217 ns after the
+tree and -2.300 ns at the end, and the repair took 81 of the stage's 141 minutes. The timing
+that counts is repaired on sign-off parasitics by the ECO rounds after detailed routing, which
+took run 37 from -1.321 ns to -0.153 ns in two rounds. Commit 0a3c8e5 sets
+``SKIP_INCREMENTAL_REPAIR``, so the stage is the first route and ``flow/post_grt.tcl``'s slew
+and load repair. Run 40 lays out commit 3d3ee97's RTL from synthesis with that flow
+(``make signoff VARIANT=run40``, 12 threads, 14 for the detailed route).

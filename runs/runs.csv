@@ -70,3 +70,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 38_booth_mend,3_place,-0.207,-0.378,,,,3092090
 38_booth_mend,4_cts,-0.217,-1.369,0.072,,,
 38_booth_mend,5_1_grt_repair,-1.703,-76.9,-0.304,8,,
+39_flag_kept,3_place,-0.207,-0.378,,,,
+39_flag_kept,4_cts,-0.217,-1.369,0.072,,,
+39_flag_kept,5_1_grt_repair,-1.703,-76.9,-0.304,8,,
+39_flag_kept,5_1_grt_end,-2.300,,-0.279,8,,
