@@ -21,16 +21,17 @@ TopMetal2 grid, the pad ring and the seal ring.
 The chip is **not signed off**. The RTL of commit 3d3ee97 (the ratio refinement of specification
 section 13.9, the timing fixes of runs 28 to 36, the repair of three defects: the BIST exit, the
 rounding of the estimate's turn and refresh, and the ring-reset settings copy, and the mend of
-an out-of-range Booth digit read in the Farrow multiplier) is being laid out as run 39
-(`make signoff VARIANT=run39`, flow of commit 70fa7e1: layout, two ECO rounds with the clock
+an out-of-range Booth digit read in the Farrow multiplier) is being laid out as run 40
+(`make signoff VARIANT=run40`, flow of commit 0a3c8e5: layout, two ECO rounds with the clock
 step of commit bd1300b, the whole sign-off run). Run 38, the first layout of that RTL, stopped
-in its global route: the electrical repair of `flow/post_grt.tcl` ran about 70 minutes in the
-incremental router and its closing incremental route stopped with GRT-0232 (routing congestion
-too high), because each incremental start call cleared the router's allow-congestion flag;
-commit 70fa7e1 keeps the flag (`runs/34_defect_repair.rst`). On the flow's own estimate run 39
-placed at -0.207 ns and read -0.217 ns after the tree (hold +0.072 ns), as run 38 did; its
-global route left 8 overflowed edges of one track each. No sign-off figure of the RTL of
-3d3ee97 exists yet.
+in its global route: each incremental start call cleared the router's allow-congestion flag,
+and its closing incremental route stopped with GRT-0232 (routing congestion too high); commit
+70fa7e1 keeps the flag. Run 39 (flow of 70fa7e1) placed at -0.207 ns, read -0.217 ns after the
+tree (hold +0.072 ns) and ended its global route with 8 overflowed edges of one track each and
+no GRT-0232, but at -2.300 ns after 81 minutes of timing repair on the global route's
+parasitics; its build area was lost in its detailed route. Run 40 leaves timing repair to the
+ECO rounds on sign-off's parasitics (`SKIP_INCREMENTAL_REPAIR`, `runs/34_defect_repair.rst`).
+No sign-off figure of the RTL of 3d3ee97 exists yet.
 
 Run 37 laid out the RTL of commit dc5e52e, which the workload bench passes, but its netlist
 failed the same bench (wrong search candidates, 1,621 of 3,072 bits in error). The cause was
@@ -78,12 +79,13 @@ in control. Each of the three defects has a bench check that fails on the RTL be
 f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
 adders), and CI passed on commit 0c814cc, which has the RTL of dc5e52e (4,411 s). A CI trial of
 commit c8011c2 (the RTL of 3d3ee97 and the elaborated-RTL bench) in a fresh clone with an empty
-HOME passed in 6,232 s, beside run 38 and an ECO trial.
+HOME passed in 6,232 s, beside run 38 and an ECO trial. A CI trial of commit ac38a80 (the
+flow's ECO-round options) passed in 4,932 s, beside run 39.
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Every check of `signoff` on the final RTL (commit 3d3ee97): run 39 lays it out; its detailed
-  route, ECO rounds and the whole sign-off run are still to be made.
+- Every check of `signoff` on the final RTL (commit 3d3ee97): run 40 lays it out; its route,
+  ECO rounds and the whole sign-off run are still to be made.
 - Global routing leaves 10 overflowed edges at the macro-row corners (run 37), which the
   detailed router took (no violation), and detours about 1,500 nets by over 100 um, most beside
   the east macro column; the repair after the global route is undone there by its own reroute.
