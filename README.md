@@ -72,8 +72,8 @@ longest path and recovers area on every shorter one. A delay target in that mapp
 tighten it (targets of 3.0, 4.5 and 6.0 ns gave identical netlists), and mapping without area
 recovery grew the synthesized area by 0.8 mm2 (`runs/34_defect_repair.rst`).
 
-The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 7c70b25 (the
-RTL of dc5e52e) passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
+The function run of `signoff` (lock, design, bench, coverage, mutants) on commit 975eab4 (the
+RTL of 3d3ee97) passed: 11 bench runs, 98.08% of lines and 96.91% of branches, 27 of 30 mutants and 15 of 20
 in control. Each of the three defects has a bench check that fails on the RTL before the repair
 (`doc/design_review.rst`). CI trials in a fresh clone with an empty HOME passed on commits
 f520772 and 8c5b7e4 (68 minutes each, beside the layout runs; 8c5b7e4 has the cell-drawn
@@ -114,11 +114,11 @@ Each figure names its run and the commit that built it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, 7c70b25 |
-| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, 7c70b25 |
-| Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, 7c70b25 |
-| Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 7c70b25 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 7c70b25 |
+| Data block, two lanes | at most 24,000 cycles | 22,965 cycles | bench `+test=workload`, 975eab4 |
+| Search candidate, two lanes | at most 21,000 cycles | 20,703 cycles | bench `+test=workload`, 975eab4 |
+| Testbench | every run passes | 11 of 11 runs (16 of 16 items) | `signoff --only` function run, 975eab4 |
+| Coverage | 90% of lines and branches | 98.08% of lines, 96.91% of branches | `signoff --only` function run, 975eab4 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 in control | `signoff --only` function run, 975eab4 |
 | Placed setup, slow | no worse than -0.1 ns | -0.706 ns, TNS -2.44 ns (fail; FFT multiplier's final add); run 36: -0.099 ns | run 37, dc5e52e |
 | Placed setup, slow | no worse than -0.1 ns | -0.207 ns, TNS -0.378 ns (fail); after the tree -0.217 ns | run 38, 3d3ee97 |
 | Setup after the tree, slow | | -0.106 ns (TNS -0.127 ns), hold +0.092 ns; run 36: -0.495 ns | run 37, dc5e52e |
