@@ -404,3 +404,13 @@ took run 37 from -1.321 ns to -0.153 ns in two rounds. Commit 0a3c8e5 sets
 ``SKIP_INCREMENTAL_REPAIR``, so the stage is the first route and ``flow/post_grt.tcl``'s slew
 and load repair. Run 40 lays out commit 3d3ee97's RTL from synthesis with that flow
 (``make signoff VARIANT=run40``, 12 threads, 14 for the detailed route).
+
+The first start of run 40 was lost with its build area in global placement. The second start
+(``make layout gds VARIANT=run40 THREADS=12 ROUTE_THREADS=14`` from commit 0a3c8e5, the
+ECO rounds and the sign-off run to follow as separate steps) synthesized in 10 minutes. The
+``gatesim`` and ``size`` groups of sign-off on its synthesized netlist
+(``build/signoff/run40_synth_gatesim``) gave: ``size`` pass (181,780 synthesized cells); every
+one of the 11 bench runs passes on the synthesized netlist from three random starts and from
+all ones, the workload bench among them, which failed on run 37's synthesized netlist with the
+Booth digit read out of range. The group's final-netlist item failed there only because no
+final database existed yet.
