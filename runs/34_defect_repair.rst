@@ -414,3 +414,39 @@ one of the 11 bench runs passes on the synthesized netlist from three random sta
 all ones, the workload bench among them, which failed on run 37's synthesized netlist with the
 Booth digit read out of range. The group's final-netlist item failed there only because no
 final database existed yet.
+
+Placement, tree and global route of run 40
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to the tree run 40 equals runs 38 and 39 (placed at -0.207 ns, TNS -0.378 ns; -0.217 ns
+after the tree, TNS -1.369 ns, hold +0.072 ns), and its first global route equals run 39's
+(899 s, 8 overflowed edges of one track each: Metal2 3, Metal3 1, Metal4 4; 11,383,228 um).
+``flow/post_grt.tcl`` then took 1,148 s (470 slew, 163 fanout and 2 load violations: 196 cells
+resized, 763 buffers on 553 nets, 327 SRAM input drivers set to buf_4, largest legalization
+move 239.1 um) and the stage ended at setup -5.472 ns (TNS -425.5 ns), hold -0.800 ns on the
+global route's parasitics.
+
+A probe of the stage's database (slow corner, the global route's parasitics) read the worst
+path from u_chest's ``ls_slot[4]`` to est1's ``A_DIN[8]``: a nand2_1 drives 0.185 pF at a 1.7 ns
+slew, and the last stage, the hold cell ``hold70965`` at (1,960, 1,671) um, drives 0.394 pF
+(2.198 ns, a 3.43 ns slew at the pin) on a net of three pins within 150 x 260 um whose guides
+run round the macro (78 guide boxes). This is the detour of est1's SRAM inputs that the ECO
+round's route already met (run27_eco, ``flow/eco.tcl``).
+
+A trial of the same stage from run 40's tree database (variant ``run40b``, one thread) with
+``flow/post_grt.tcl`` first reporting the first route's timing, and then setting the ECO
+route's lower capacity adjustments before its incremental route, read -2.639 ns and hold
+-0.672 ns after the first route, and ended at the same -5.472 ns and -0.800 ns with the same
+78 guides on ``hold70965``'s net: the adjustments set in the session of the first route do not
+reach its incremental route, or the detour is the first route's own. The trial was not kept in
+the flow; run 40 goes on with the flow of commit 0a3c8e5, and the ECO rounds repair on
+sign-off's parasitics.
+
+Detailed route of run 40
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route (14 threads) took 3,064 s to no violation (27 iterations); the antenna
+repair after it found 322 violations and put in 668 diodes, then 13 (38 diodes) and 1 (3
+diodes), each followed by a detailed route to no violation, and found no net or pin violation
+at the end. The stage took 1 h 19 min (peak memory 22.5 GB): 8,889,288 um of wire (Metal2
+2,124,249, Metal3 3,176,579, Metal4 1,653,441, Metal5 1,935,018).
