@@ -450,3 +450,24 @@ repair after it found 322 violations and put in 668 diodes, then 13 (38 diodes) 
 diodes), each followed by a detailed route to no violation, and found no net or pin violation
 at the end. The stage took 1 h 19 min (peak memory 22.5 GB): 8,889,288 um of wire (Metal2
 2,124,249, Metal3 3,176,579, Metal4 1,653,441, Metal5 1,935,018).
+
+Run 40: timing run and first ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Finish and GDS followed (the sealed GDS at 04:26, 3 h 36 min after synthesis began). The
+timing group of sign-off on ``run40`` (``build/signoff/run40_timing``, 12 threads, about 7
+minutes) read setup -5.676 ns on 578 of 22,276 endpoints (216.6 ns in all; the worst est1's
+``A_DIN[8]``, the next u_search's ``pair_q`` at -1.75 ns), hold -0.409 ns slow, -0.421 ns typical
+and -0.447 ns fast (43, 92 and 230 endpoints in func; the global route's hold repair is skipped),
+slew misses on 7 pins (est1's ``A_DIN[8]`` 3.59 ns, spec2's ``A_ADDR[3]`` 1.376 ns at slow), load
+misses on 3 pins (``hold72585`` 490.5 fF, ``hold70965`` 414.3 fF against 300 fF), and a
+port-register clock skew of 0.772 ns (``out_valid``) in func and 1.255 ns in capture; corners,
+parasitics, SDC, constrained and exceptions passed. At the same stage run 37 read -1.321 ns on
+28 endpoints after the global route's timing repair.
+
+The first ECO round (``make eco-rounds VARIANT=run40 ECO_ROUNDS=1``) moved the two late clock
+pins, buffered 7 SRAM inputs (est1's ``A_DIN[8]`` among them), repaired 34 slew and 30 fanout
+violations (48 buffers), then setup from -1.684 ns on 566 endpoints to -0.153 ns on 6 (141 cells
+resized, 40 pin swaps) and hold in func, shift and capture to +0.030 ns, all in its own timing
+on sign-off's parasitics. Its route took 2,076 nets: 19,288 violations after the first pass,
+6,791, 6,382 and 3,519 after the next three.

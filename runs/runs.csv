@@ -74,3 +74,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 39_flag_kept,4_cts,-0.217,-1.369,0.072,,,
 39_flag_kept,5_1_grt_repair,-1.703,-76.9,-0.304,8,,
 39_flag_kept,5_1_grt_end,-2.300,,-0.279,8,,
+40_no_grt_repair,3_place,-0.207,-0.378,,,,
+40_no_grt_repair,4_cts,-0.217,-1.369,0.072,,,
+40_no_grt_repair,5_1_grt_end,-5.472,-425.5,-0.800,8,,
+40_no_grt_repair,5_route,,,,,0,
+40_no_grt_repair,signoff_timing,-5.676,-216.6,-0.447,,0,
