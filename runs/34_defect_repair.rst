@@ -468,6 +468,9 @@ parasitics, SDC, constrained and exceptions passed. At the same stage run 37 rea
 The first ECO round (``make eco-rounds VARIANT=run40 ECO_ROUNDS=1``) moved the two late clock
 pins, buffered 7 SRAM inputs (est1's ``A_DIN[8]`` among them), repaired 34 slew and 30 fanout
 violations (48 buffers), then setup from -1.684 ns on 566 endpoints to -0.153 ns on 6 (141 cells
-resized, 40 pin swaps) and hold in func, shift and capture to +0.030 ns, all in its own timing
-on sign-off's parasitics. Its route took 2,076 nets: 19,288 violations after the first pass,
+resized, 40 pin swaps) and hold in func from -0.492 ns on 2,426 endpoints to +0.030 ns (465 hold
+buffers), in its own timing on sign-off's parasitics; its slew and load repair on the placement
+estimate then put 73 buffers on 68 nets, and the step's closing report, with the new nets on that
+estimate, read -0.597 ns and hold -0.152 ns. The shift step put in 8 hold buffers (from -0.173 ns
+to +0.030 ns) and the capture step found no hold violation. Its route took 2,076 nets: 19,288 violations after the first pass,
 6,791, 6,382 and 3,519 after the next three.

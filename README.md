@@ -39,8 +39,9 @@ VARIANT=run40`, then `make eco-rounds VARIANT=run40 ECO_ROUNDS=1` and the whole 
   route's hold repair is left to the ECO rounds), 7 slew and 3 load misses on that net and one
   other, and a port-register clock skew of 0.772 ns.
 - Its first ECO round (`run40_eco`) repaired setup to -0.153 ns and hold to +0.030 ns in its own
-  timing on sign-off's parasitics; its route, timing run and the whole sign-off run had not
-  ended when this was written.
+  timing on sign-off's parasitics (the functional step's closing report, with its new nets on
+  the placement estimate, read -0.597 ns and hold -0.152 ns); its route, timing run and the
+  whole sign-off run had not ended when this was written.
 
 The last finished layout is `run27_eco2` (RTL of commit 56951c2, shown above), whose whole
 sign-off run is SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
