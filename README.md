@@ -40,8 +40,9 @@ VARIANT=run40`, then `make eco-rounds VARIANT=run40 ECO_ROUNDS=1` and the whole 
   other, and a port-register clock skew of 0.772 ns.
 - Its first ECO round (`run40_eco`) repaired setup to -0.153 ns and hold to +0.030 ns in its own
   timing on sign-off's parasitics (the functional step's closing report, with its new nets on
-  the placement estimate, read -0.597 ns and hold -0.152 ns); its route, timing run and the
-  whole sign-off run had not ended when this was written.
+  the placement estimate, read -0.597 ns and hold -0.152 ns). Its route of 2,076 nets still
+  had 503 violations after its twelfth pass, 2 h 15 min in, when this was written; its timing
+  run and the whole sign-off run on it are not made.
 
 The last finished layout is `run27_eco2` (RTL of commit 56951c2, shown above), whose whole
 sign-off run is SIGNOFF OPEN with 28 checks passing and `slack` open (setup -0.151 ns on 12
@@ -68,9 +69,12 @@ flow's ECO-round options) passed in 4,932 s, beside run 39.
 
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
-- Every check of `signoff` on the final RTL (commit 3d3ee97): run 40 is routed and its first
-  ECO round was under way when this was written; the whole sign-off run on it, and with it the
-  gate-level runs of the final netlist, are still to be made.
+- Every check of `signoff` on the final RTL (commit 3d3ee97): run 40 is routed; its first ECO
+  round's route had not converged (503 violations after 12 passes) when this was written, and
+  the whole sign-off run, with the gate-level runs of the final netlist, is still to be made.
+- The ECO route of run 40's first round converges slowly (2,076 nets; 19,288 violations after
+  the first pass, 503 after the twelfth) and runs on about one thread from its third pass; the
+  cause is not yet known.
 - Global routing leaves 8 overflowed edges of one track each at the macro-row corners (run 40),
   which the detailed router takes (no violation). The electrical repair after it
   (`flow/post_grt.tcl`) and its incremental reroute took run 40 from -2.639 ns after the first
