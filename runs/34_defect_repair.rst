@@ -473,7 +473,7 @@ buffers), in its own timing on sign-off's parasitics; its slew and load repair o
 estimate then put 73 buffers on 68 nets, and the step's closing report, with the new nets on that
 estimate, read -0.597 ns and hold -0.152 ns. The shift step put in 8 hold buffers (from -0.173 ns
 to +0.030 ns) and the capture step found no hold violation. Its route took 2,076 nets: 19,288 violations after the first pass,
-6,791, 6,382 and 3,519 after the next three, and 503 after the twelfth, at 07:02, about 2 h 15 min
+6,791, 6,382 and 3,519 after the next three, and 287 after the fourteenth, at 07:05, about 2 h 20 min
 after the route began; from the third pass on the router ran on about one thread (load average
 1.0 of 12 threads), so the passes took 10 to 15 minutes each. The round had not ended when the
 working day stopped, and the timing run and the whole sign-off run on ``run40_eco`` were not

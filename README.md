@@ -41,7 +41,7 @@ VARIANT=run40`, then `make eco-rounds VARIANT=run40 ECO_ROUNDS=1` and the whole 
 - Its first ECO round (`run40_eco`) repaired setup to -0.153 ns and hold to +0.030 ns in its own
   timing on sign-off's parasitics (the functional step's closing report, with its new nets on
   the placement estimate, read -0.597 ns and hold -0.152 ns). Its route of 2,076 nets still
-  had 503 violations after its twelfth pass, 2 h 15 min in, when this was written; its timing
+  had 287 violations after its fourteenth pass, 2 h 20 min in, when this was written; its timing
   run and the whole sign-off run on it are not made.
 
 The last finished layout is `run27_eco2` (RTL of commit 56951c2, shown above), whose whole
@@ -70,7 +70,7 @@ flow's ECO-round options) passed in 4,932 s, beside run 39.
 Open items (each in `signoff/pending` or `doc/design_review.rst`):
 
 - Every check of `signoff` on the final RTL (commit 3d3ee97): run 40 is routed; its first ECO
-  round's route had not converged (503 violations after 12 passes) when this was written, and
+  round's route had not converged (287 violations after 14 passes) when this was written, and
   the whole sign-off run, with the gate-level runs of the final netlist, is still to be made.
 - The ECO route of run 40's first round converges slowly (2,076 nets; 19,288 violations after
   the first pass, 503 after the twelfth) and runs on about one thread from its third pass; the
