@@ -73,7 +73,7 @@ Open items (each in `signoff/pending` or `doc/design_review.rst`):
   round's route had not converged (287 violations after 14 passes) when this was written, and
   the whole sign-off run, with the gate-level runs of the final netlist, is still to be made.
 - The ECO route of run 40's first round converges slowly (2,076 nets; 19,288 violations after
-  the first pass, 503 after the twelfth) and runs on about one thread from its third pass; the
+  the first pass, 287 after the fourteenth) and runs on about one thread from its third pass; the
   cause is not yet known.
 - Global routing leaves 8 overflowed edges of one track each at the macro-row corners (run 40),
   which the detailed router takes (no violation). The electrical repair after it
